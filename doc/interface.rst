@@ -1,0 +1,390 @@
+Interface of tmr_store
+======================
+
+``tmr_store`` keeps one retransmit deadline for each of 32,768 connections and
+reports every armed deadline that has passed. Software arms, rearms and disarms
+connections over the rearm port, reads expiries from the expiry port, and sets
+the rate of each of eight rate classes over APB. This page gives everything that
+can be seen at the ports and registers. All timing is in rising edges of
+``core_clk`` unless another clock is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 941.2 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rearm_valid``
+     - in
+     - 1
+     - core
+     - rearm word offered
+   * - ``rearm_ready``
+     - out
+     - 1
+     - core
+     - rearm word accepted when both are high
+   * - ``rearm_data``
+     - in
+     - 32
+     - core
+     - rearm word
+   * - ``expiry_valid``
+     - out
+     - 1
+     - core
+     - expiry word offered
+   * - ``expiry_ready``
+     - in
+     - 1
+     - core
+     - expiry word taken when both are high
+   * - ``expiry_data``
+     - out
+     - 24
+     - core
+     - expiry word
+   * - ``rxbus_in``
+     - in
+     - 576
+     - core
+     - receive bus from the MAC
+   * - ``rxbus_out``
+     - out
+     - 576
+     - core
+     - receive bus to the packet buffer
+   * - ``apb_pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``core_clk``
+   * - ``apb_presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - apb
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - apb
+     - byte address; bits 1:0 are ignored
+   * - ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
+     - in
+     - 32, 4, 3
+     - apb
+     - write data, byte strobes, protection (ignored)
+   * - ``apb_pready``, ``apb_prdata``, ``apb_pslverr``
+     - out
+     - 1, 32, 1
+     - apb
+     - APB4 response
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 8, 8
+     - core
+     - scan enable and eight chains; ``scan_en`` is low in functional mode
+
+Entries
+-------
+
+Each connection has a 16-bit entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 15
+     - armed
+     - the entry holds a live deadline
+   * - 14
+     - spare
+     - always 0 in the base revision
+   * - 13:11
+     - class
+     - rate class 0 to 7
+   * - 10:0
+     - deadline
+     - class time at which the entry expires
+
+An armed entry is expired when ``(T - deadline) mod 2048 < 1024``, where ``T``
+is the current time of its class. Its lateness is ``(T - deadline) mod 2048``.
+A deadline therefore aliases once its class time has moved 1024 ticks past it,
+and the block must report it before that happens (see `Delivery`_).
+
+Rearm port
+----------
+
+A rearm word is transferred at a rising edge where ``rearm_valid`` and
+``rearm_ready`` are both high. ``rearm_valid`` may rise at any time and need
+not wait for ``rearm_ready``. ``rearm_ready`` does not depend on
+``rearm_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 31:30
+     - opcode
+     - ``00`` arm, ``01`` disarm, ``1x`` reserved
+   * - 29:28
+     - reserved
+     - ignored; software writes 0
+   * - 27:18
+     - timeout
+     - ticks from now, 0 to 1023 (arm only)
+   * - 17:15
+     - class
+     - rate class (arm only)
+   * - 14:0
+     - connection
+     - connection number
+
+An arm accepted at edge ``a`` writes the entry as armed, with its class and a
+deadline of ``T + timeout`` (mod 2048), where ``T`` is the time of that class in
+the cycle after edge ``a``. A timeout of 0 expires at the next compare. A
+disarm writes the whole entry to zero. A word with a reserved opcode is accepted
+and dropped, and counts up ``DROPPED``.
+
+An accepted word is visible to the sweep from edge ``a + 4``, or ``a + 5`` when
+its write had to wait one cycle for the macro's write port. Either is inside the
+6-cycle limit of the specification. Words are applied in the order in which they
+were accepted, so the last word for a connection decides its entry.
+
+``rearm_ready`` is high whenever the core is out of reset and its clearing pass
+has ended, with one exception. When the clear of an entry that is at least 31
+ticks late loses its macro's write port (see `Rearm against clear`_), the block
+lowers ``rearm_ready`` for two cycles one sweep later, so that the entry's next
+clear is sure of its port. This happens at most once per sweep in each of the
+eight partitions, and never while expiries are delivered on time.
+
+Expiry port
+-----------
+
+An expiry word is transferred at a rising edge where ``expiry_valid`` and
+``expiry_ready`` are both high. Once ``expiry_valid`` is high, it and
+``expiry_data`` hold until the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 23
+     - type
+     - 0 expiry, 1 warning; always 0 in the base revision
+   * - 22:18
+     - lateness
+     - ticks past the deadline when the entry was read, saturated at 31
+   * - 17:15
+     - class
+     - the entry's class
+   * - 14:0
+     - connection
+     - connection number
+
+A reported entry is disarmed by the block in the same step, so each arm is
+reported at most once.
+
+Sweep and extraction
+--------------------
+
+Connection ``c`` is stored in partition ``c[2:0]``, macro ``c[12:9]``, slot
+``c[14:13]`` and row ``c[8:3] XOR c[14:9]``. Each partition reads one row of
+every macro each cycle, compares its 64 entries, and every 64 cycles has
+compared all of its 4,096 entries. Connections 0, 1, 2 and so on land in
+different partitions, and connections that share their low nine bits land in
+different rows, so a burst of such expiries drains at one word a cycle.
+
+Each partition takes at most one expired entry from a row at each read. Among
+the expired entries of the row it takes the one with the greatest lateness,
+and the lowest slot and macro among equals. While a partition's expiry FIFO is
+full, it takes none. Rows share the FIFO in turn: once a row has been served, it
+is passed over while another row that found the FIFO full has not been served,
+and when every such row has been served, all rows are eligible again. A backlog
+of expired entries is thus served oldest first within a row and in rotation
+across rows. The top takes words from the eight partitions in round-robin order.
+
+Rearm against clear
+-------------------
+
+Taking an expired entry and clearing its armed bit happen together, four
+cycles after the read, and the memory write follows half a cycle later, inside
+the specification's five cycles. The outcomes where requests meet are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - arm or disarm of an entry accepted at least four edges before the read
+       of its row
+     - the read sees the new entry
+   * - arm or disarm accepted from three edges before that read up to one edge
+       after it
+     - the old deadline is not reported; the new entry stands
+   * - arm or disarm accepted two or more edges after the read
+     - an expired old deadline is reported and cleared, then the new entry is
+       written
+   * - two words for one connection
+     - the later one stands
+   * - an arm and a clear for different rows of one macro
+     - the clear is written, the arm one cycle later, ahead of any new clear
+   * - a clear and an arm that waited from the cycle before, in one macro
+     - the arm is written; the entry is not reported and is read again one sweep
+       later
+   * - disarm of an entry that is not armed
+     - the entry stays zero
+   * - expiry and warning of one entry
+     - warning revision only; see the specification
+
+Seen from the ports, a report carries an old deadline only if that deadline
+had passed before the edge that accepted the superseding word.
+
+Delivery
+--------
+
+With ``expiry_ready`` high and no other expired entry in its row or its
+partition, an entry is reported within one sweep plus 16 cycles of the cycle in
+which its class time reaches its deadline plus two cycles for the class time to
+reach the partition.
+
+Every expired entry is reported before its class time moves 1024 ticks past
+its deadline, provided that
+
+- ``expiry_ready`` is high in at least 32,896 of any 65,536 consecutive
+  cycles (32,768 plus 128 for the pipeline), and
+- no class ticks more than once per sweep, which the rate register ensures.
+
+The limit bounds the total time that ``expiry_ready`` is low in a window, not
+the length of one low stretch. A user that holds ``expiry_ready`` high one cycle
+in three breaks it, even though no stretch is long.
+
+Through bus
+-----------
+
+``rxbus_out`` at edge ``k + 2`` equals ``rxbus_in`` at edge ``k``, for every bit,
+through both resets. The bus has no reset and no enable.
+
+Registers
+---------
+
+Registers lie in ``core_clk`` and are reached over APB. Addresses are byte
+addresses of 32-bit words. Bits not listed read 0 and ignore writes. Writes
+honour ``apb_pstrb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x544D5200
+     - 31:8 the block's code, 7:0 revision (0 base, 1 warning)
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - 0
+     - 0: ready, set when the clearing pass after a core reset has ended
+   * - 0x008
+     - ``DROPPED``
+     - RO
+     - 0
+     - 31:0 count of rearm words with a reserved opcode, wrapping
+   * - 0x040 + 4k
+     - ``RATE[k]``
+     - RW
+     - 0
+     - 15:0 rate of class k
+   * - 0x060 + 4k
+     - ``TIME[k]``
+     - RO
+     - 0
+     - 10:0 time of class k
+   * - 0x080 + 4k
+     - ``WINDOW[k]``
+     - reserved
+     - 0
+     - read 0 in the base revision; the warning revision's window of class k
+
+An access outside 0x000 to 0x00B, 0x040 to 0x09F completes with
+``apb_pslverr`` high, reads 0 and writes nothing. Transfers complete in order,
+with wait states while the request crosses into ``core_clk`` and back, at most
+12 ``apb_pclk`` cycles after the setup phase while the core is out of reset.
+
+Class clocks
+------------
+
+Each class ``k`` has a 22-bit accumulator. At every edge of ``core_clk`` it adds
+``RATE[k]``, and the class time advances by one tick at each edge where the sum
+carries out of 22 bits. A class therefore ticks every ``2^22 / RATE[k]``
+cycles, at most once per 64-cycle sweep, and a rate of 0 stops it. A ``RATE``
+write takes effect at the edge where the register is written. Both the
+accumulator and the class time are cleared by a core reset.
+
+Resets
+------
+
+Both resets are asynchronous and active low at the pins, and each takes effect
+in its own domain on a clock edge. A reset must be held low for at least two
+rising edges of its own clock, and ``core_rst_n`` also needs ``core_clk`` to be
+running.
+
+The core domain enters reset at the second rising edge of ``core_clk`` after
+``core_rst_n`` falls, and ``rearm_ready`` and ``expiry_valid`` fall at that same
+edge. A word accepted before then is either applied or lost with the rest of the
+state. The domain leaves reset at the fourth rising edge after the pin rises, or the
+fifth when the release falls close to an edge. Each
+partition then writes every entry to zero, one row of every macro a cycle, and
+``rearm_ready`` and ``STATUS.ready`` rise after those 64 cycles and a few more
+for the pipeline. A core reset clears every entry, the class clocks, the rates,
+``DROPPED``, and all words in flight. It does not touch the through bus.
+
+An APB access that meets a core reset is completed, not torn. One that the core
+had already acknowledged completes with its result. One that it had not yet
+seen waits, with ``apb_pready`` low, until the clearing pass has ended, and is
+then carried out on the reset registers.
+
+An APB reset resets only the ``apb_pclk`` side of the bridge. ``apb_pready``
+falls at the second rising edge of ``apb_pclk`` after ``apb_presetn`` falls, and
+a transfer in progress is abandoned. The core registers and the rest of the
+block carry on. After the APB reset the bridge starts its first transfer once
+the core has dropped any acknowledge still pending from before.
+
+Scan
+----
+
+In functional mode ``scan_en`` is low and ``scan_in`` is ignored. With
+``scan_en`` high, eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` at
+100 MHz, each through a segment of the top and then the same chain of each
+partition in floorplan order.
