@@ -223,7 +223,8 @@ different rows, so a burst of such expiries drains at one word a cycle.
 
 Each partition takes at most one expired entry from a row at each read. Among
 the expired entries of the row it takes the one with the greatest lateness,
-and the lowest slot and macro among equals. While a partition's expiry FIFO is
+and among equals the one of the lowest lane (4 x macro + slot). While a
+partition's expiry FIFO is
 full, it takes none. Rows share the FIFO in turn: once a row has been served, it
 is passed over while another row that found the FIFO full has not been served,
 and when every such row has been served, all rows are eligible again. A backlog

@@ -1,0 +1,66 @@
+{
+  "top": "tmr_partition",
+  "files": [
+    "rtl/tmr_pkg.sv",
+    "rtl/tmr_clock_gate.sv",
+    "rtl/tmr_sync.sv",
+    "rtl/tmr_reset_sync.sv",
+    "rtl/tmr_sram_64x64.sv",
+    "rtl/tmr_sweep.sv",
+    "rtl/tmr_compare.sv",
+    "rtl/tmr_hit_extract.sv",
+    "rtl/tmr_write_merge.sv",
+    "rtl/tmr_expiry_fifo.sv",
+    "rtl/tmr_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tmr_store_tb",
+    "files": [
+      "rtl/tmr_class_clock.sv",
+      "rtl/tmr_rearm_front.sv",
+      "rtl/tmr_expiry_merge.sv",
+      "rtl/tmr_apb_bridge.sv",
+      "rtl/tmr_regs.sv",
+      "rtl/tmr_rxbus_pipe.sv",
+      "rtl/tmr_store.sv",
+      "tb/tmr_store_tb.sv"
+    ],
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tmr_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tmr_partition/config.mk",
+    "sdc": [
+      "flow/tmr_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,81 @@
+{
+  "top": "tmr_store",
+  "files": [
+    "rtl/tmr_pkg.sv",
+    "rtl/tmr_clock_gate.sv",
+    "rtl/tmr_sync.sv",
+    "rtl/tmr_reset_sync.sv",
+    "rtl/tmr_sram_64x64.sv",
+    "rtl/tmr_sweep.sv",
+    "rtl/tmr_compare.sv",
+    "rtl/tmr_hit_extract.sv",
+    "rtl/tmr_write_merge.sv",
+    "rtl/tmr_expiry_fifo.sv",
+    "rtl/tmr_partition.sv",
+    "rtl/tmr_class_clock.sv",
+    "rtl/tmr_rearm_front.sv",
+    "rtl/tmr_expiry_merge.sv",
+    "rtl/tmr_apb_bridge.sv",
+    "rtl/tmr_regs.sv",
+    "rtl/tmr_rxbus_pipe.sv",
+    "rtl/tmr_store.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.9412,
+      "target_ns": 0.9412
+    },
+    {
+      "port": "apb_pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tmr_store_tb",
+    "files": [
+      "tb/tmr_store_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tmr_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "tmr_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tmr_store/config.mk",
+    "sdc": [
+      "flow/tmr_store/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
