@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the Fenghuang-TMR
+partition hand-off sheet alone. The review worked concrete cases through the
+plan and recomputed its budgets, and it reports only faults that it could show
+with a failing case. Rows R1 to R12 come from the first review. Rows S1 to S5
+come from a second review of the revised plan. "Specification of tmr_store"
+carries every fix below.
+
+The last column names the run that covers each finding. Bench runs are runs of
+the ``tmr_store`` testbench, model tests are ``model/test_tmr_model.py`` and
+studies are ``model/studies.py``. None of them has run yet, so each entry is
+marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - R1
+     - Connections 0 to 63 are rearmed in turn, one per cycle, so a rearm
+       reaches macro 0 of partition 0 at the merge of every clear there. With
+       rearms winning the port, the clear of an idle expired entry in another
+       row of macro 0 (connection 8256) is dropped on every sweep until the
+       entry aliases.
+     - serious
+     - The clear wins its macro's write port over a new rearm, and the rearm is
+       written one cycle later ahead of new clears, still visible within five
+       cycles.
+     - bench ``collide`` with this pattern and with rearms in phase with the
+       sweep, model tests of the merge (planned)
+   * - R2
+     - Rearms written in phase with the sweep (connections 8k) meet every read
+       of macro 0, and the rule that skipped a compare on a colliding read left
+       192 entries never compared.
+     - serious
+     - Memories write on the falling edge from an inverted ``wclk`` branch, so
+       no read and write share an edge, and the skip rule is gone.
+     - bench ``collide`` in-phase pattern with a check that no macro reads and
+       writes on one edge (planned)
+   * - R3
+     - With ``expiry_ready`` low for 200 cycles, a class with a two-tick window
+       at the fastest rate loses its warning. With one arm a cycle and a
+       window of 8, warnings and expiries offer two words a cycle to a
+       one-word port.
+     - serious
+     - Expiries go before warnings, a warning is picked only while the FIFO is
+       less than half full, an entry that expires unwarned reports its expiry
+       alone, and throughput counts words of both types. The window floor was
+       later raised (S5).
+     - bench ``backpressure`` and ``directed`` on the warning revision,
+       counting skipped warnings and an unwarned expiry (planned)
+   * - R4
+     - Connections 5 + 512k (k = 0 to 63) time out together. With row =
+       ``conn[8:3]`` they all sit in one row of partition 5 and drain at one
+       word per 64 cycles.
+     - moderate
+     - Row = ``conn[8:3] XOR conn[14:9]``, inverted at the top.
+     - bench ``directed`` burst of connections that share their low nine
+       bits, model tests of the mapping (planned)
+   * - R5
+     - With 32 compares the sweep takes 128 cycles, but a 22-bit accumulator
+       still ticks every 64, so a class moves two ticks between reads and a
+       one-tick window is never seen.
+     - moderate
+     - Accumulator width is 16 plus log2 of the sweep length, from the package
+       constant ``COMPARES`` read by both levels.
+     - bench ``ratemax`` at the fastest rate and the sweep-cycle figure of
+       ``workload`` (planned)
+   * - R6
+     - The expiry credit loop is five cycles (send, buffer, pop, credit flop,
+       input flop, counter) against four credits, so one active partition
+       delivers 0.8 words a cycle.
+     - serious
+     - Credit buffer depth at least the round trip plus two and at least six.
+       The plan has 8 against 7.
+     - bench ``one_partition``, expiries from one partition only, printing
+       words per cycle (planned)
+   * - R7
+     - A core reset one cycle after the core acknowledged an APB read cleared
+       the acknowledge and the read-data hold. In about 9% of phase alignments
+       ``apb_pclk`` sampled the 0.94 ns pulse and returned torn data, and
+       otherwise the access was repeated.
+     - serious
+     - The core side clears its acknowledge and read-data hold only once the
+       synchronized request is low. An acknowledged transfer completes with
+       its result, and an unseen one waits for the clearing pass.
+     - bench ``resets`` and ``apb``, core reset at each core cycle of an APB
+       read and write (planned)
+   * - R8
+     - ``core_rst_n`` falling 0.3 ns after an edge left the synchronously reset
+       ``rearm_ready`` high at the next edge, so a rearm was accepted into
+       reset. ``apb_pready`` had the same fault.
+     - moderate
+     - ``rearm_ready`` and ``apb_pready`` are cleared through the reset
+       synchronizer, so they fall on the edge at which their domain enters
+       reset.
+     - bench ``resets``, reset asserted at each phase of a rearm and of an APB
+       handshake (planned)
+   * - R9
+     - At about 1.7 W/mm2 with bumps 50 um apart, one feed point per bump reads
+       about 2.8% static drop at the top alone, over the top's 1.75% and the
+       total 2.5%. Each memory's 2.3 mA needs about ten via cuts per rail.
+     - serious
+     - Each bump is fed as its pad footprint on the M9 straps. The M8 and M9
+       straps and the M5 strap density over the memories are derived in the
+       specification.
+     - ``signoff ir`` at both levels with bump sources (planned)
+   * - R10
+     - An early memory clock of 60 to 80 ps at SS shrinks to 32 to 43 ps at FF,
+       against 50 + 8 ps of hold on 2,272 memory inputs per partition. Slack
+       is -1 to +10 ps, or 2,272 hold buffers.
+     - serious
+     - ``wclk`` on an inverted branch gives the 135 write inputs of each macro
+       half a cycle of hold. ``rclk`` leads by at least 45 ps at FF, and a
+       read-address pin that still falls short takes a hold buffer.
+     - ``signoff timing`` hold at FF at both levels, hold-buffer count in each
+       run (planned)
+   * - R11
+     - An outline sized at 51% from synthesis area reaches 53 to 57% routed
+       and 55 to 59% with the drop, in an outline frozen across the drop.
+     - serious
+     - The outline is sized at 51% from the first routed base run and frozen
+       at RTL freeze. The drop must land at 55%.
+     - ``scripts/check_floorplan.py`` on both revisions' routed partitions
+       (planned)
+   * - R12
+     - The 45 um central strip held logic only at its centre and ends, so 80%
+       of its length was a plain channel almost four times the 12 um limit.
+     - serious
+     - The strip is a logic region, with each partition's credit buffer and
+       repeaters beside its pins. Only the 10 um channels within a row are
+       plain. The strip height follows from its track demand.
+     - ``scripts/check_floorplan.py`` channel widths, global-route congestion
+       map of the strip (planned)
+   * - S1
+     - With every partition backlogged, a FIFO slot frees every eight cycles at
+       the same point of the sweep, so rows r, r + 8 and so on take every
+       slot. The 28,672 connections of the other 56 rows are never reported and
+       alias after 65,536 cycles.
+     - serious
+     - Rows share the FIFO in rotation with served and waiting bits, and a row
+       gives its oldest entry first.
+     - bench ``fairness`` with every partition backlogged, checking that every
+       entry is reported before it aliases, and studies of the rotation
+       (planned)
+   * - S2
+     - Back-to-back rearms to one macro (connection 0 in every cycle) keep a
+       held rearm in every cycle, so the clear of connection 16 in row 2 loses
+       its port on every sweep without bound.
+     - serious
+     - Late-clear rule. A clear at least 31 ticks late that loses its port
+       raises ``req_hold`` one sweep later, and the rearm port is blanked for
+       two cycles so that the next clear has its port. ``req_hold`` was added
+       before the partition pins freeze.
+     - bench ``hog`` with this pattern, model tests of the merge (planned)
+   * - S3
+     - A reset asserted asynchronously into synchronously reset flops and a
+       live handshake lets a skid buffer's pointer and valid bit see the reset
+       on different edges, so a stale word is offered. An APB read returns
+       partly cleared bits, and ``rearm_ready`` changes inside the neighbour's
+       setup window.
+     - serious
+     - Two ordinary flops follow the reset synchronizer, so that assertion is
+       synchronous too, and the ready outputs fall on that same edge.
+     - bench ``resets``, each reset at its minimum length, alone and together,
+       in each cycle of a transfer (planned)
+   * - S4
+     - The limit on a single low stretch of ``expiry_ready`` does not prevent
+       aliasing. With ready high one cycle in three, 32,768 entries take 98,304
+       cycles to drain, past the 65,536-cycle alias point.
+     - serious
+     - The limit is on the total low time, at most 32,640 cycles in any
+       65,536-cycle window.
+     - bench ``backpressure`` with ready one cycle in three and at the limit,
+       studies of the drain (planned)
+   * - S5
+     - Three entries share a row and a two-tick window. Extraction takes one
+       candidate per row per read, so a warning is lost while the port is
+       idle.
+     - moderate
+     - Window floor derived from the extraction rate, at least 128 sweeps'
+       worth of ticks, and more for a burst across partitions. The warning
+       revision is not built yet, so the case is in its test plan.
+     - bench ``directed`` on the warning revision with this case, studies of
+       the window floor (planned)

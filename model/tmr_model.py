@@ -1,0 +1,413 @@
+"""Reference model of tmr_store, written from its interface specification."""
+
+from collections import deque, namedtuple
+
+import numpy as np
+
+# Sizes
+CONNECTIONS = 32768
+PARTITIONS = 8
+MACROS = 16
+SLOTS = 4
+ROWS = 64
+LANES = MACROS * SLOTS
+CLASSES = 8
+
+# Time
+TIME_MODULUS = 2048
+ALIAS_TICKS = 1024
+LATENESS_LIMIT = 31
+ACCUMULATOR_BITS = 22
+SWEEP_CYCLES = ROWS
+
+# Queues
+FIFO_DEPTH = 8
+OUTPUT_DEPTH = 8
+
+# Credits cover the five-edge loop of SEND_TO_BUFFER and CREDIT_RETURN with two to spare
+DEFAULT_CREDITS = 7
+
+# Pipeline distances in core_clk edges
+REARM_TO_MERGE = 3
+READ_TO_MERGE = 4
+CLASS_TIME_DELAY = 2
+SEND_TO_BUFFER = 2
+CREDIT_RETURN = 3
+LATE_HOLD_CYCLES = 2
+
+# Opcodes
+ARM = 0
+DISARM = 1
+
+# Registers
+ID_VALUE = 0x544D5200
+ADDRESS_ID = 0x000
+ADDRESS_STATUS = 0x004
+ADDRESS_DROPPED = 0x008
+ADDRESS_RATE = 0x040
+ADDRESS_TIME = 0x060
+ADDRESS_WINDOW = 0x080
+ADDRESS_END = 0x0A0
+
+Entry = namedtuple("Entry", "armed spare rate_class deadline")
+RearmWord = namedtuple("RearmWord", "opcode timeout rate_class connection")
+ExpiryWord = namedtuple("ExpiryWord", "warning lateness rate_class connection")
+Location = namedtuple("Location", "partition macro slot row")
+
+
+# Entry
+
+def encode_entry(armed, rate_class, deadline, spare=0):
+    return (armed << 15) | (spare << 14) | (rate_class << 11) | deadline
+
+
+def decode_entry(entry):
+    return Entry((entry >> 15) & 1, (entry >> 14) & 1, (entry >> 11) & 7, entry & 0x7FF)
+
+
+# Rearm word
+
+def encode_rearm(opcode, timeout, rate_class, connection):
+    return (opcode << 30) | (timeout << 18) | (rate_class << 15) | connection
+
+
+def decode_rearm(word):
+    return RearmWord((word >> 30) & 3, (word >> 18) & 0x3FF, (word >> 15) & 7, word & 0x7FFF)
+
+
+# Expiry word
+
+def encode_expiry(lateness, rate_class, connection, warning=0):
+    return (warning << 23) | (min(lateness, LATENESS_LIMIT) << 18) | (rate_class << 15) | connection
+
+
+def decode_expiry(word):
+    return ExpiryWord((word >> 23) & 1, (word >> 18) & 0x1F, (word >> 15) & 7, word & 0x7FFF)
+
+
+# Placement of a connection
+
+def locate(connection):
+    partition = connection & 7
+    macro = (connection >> 9) & 15
+    slot = (connection >> 13) & 3
+    row = ((connection >> 3) & 63) ^ ((connection >> 9) & 63)
+    return Location(partition, macro, slot, row)
+
+
+def connection_at(partition, macro, slot, row):
+    upper = (slot << 4) | macro
+    return (upper << 9) | ((row ^ upper) << 3) | partition
+
+
+def lane_of(macro, slot):
+    return SLOTS * macro + slot
+
+
+# Wrap-around time
+
+def lateness(class_time, deadline):
+    return (class_time - deadline) % TIME_MODULUS
+
+
+def is_expired(class_time, deadline):
+    return lateness(class_time, deadline) < ALIAS_TICKS
+
+
+def deadline_for(class_time, timeout):
+    return (class_time + timeout) % TIME_MODULUS
+
+
+# Class clock
+
+class ClassClock:
+    def __init__(self):
+        self.rate = 0
+        self.accumulator = 0
+        self.time = 0
+
+    def step(self):
+        total = self.accumulator + self.rate
+        self.accumulator = total & ((1 << ACCUMULATOR_BITS) - 1)
+        carry = total >> ACCUMULATOR_BITS
+        if carry:
+            self.time = (self.time + 1) % TIME_MODULUS
+        return bool(carry)
+
+
+# Partition
+
+Candidate = namedtuple("Candidate", "read_edge row lane lateness rate_class")
+Request = namedtuple("Request", "merge_edge row lane entry")
+
+
+class Partition:
+    """One partition's sweep, extraction, write-port merge and expiry FIFO.
+
+    Every edge reads one row of all 16 macros, takes at most one expired entry
+    from it, and four edges later either pushes and clears that entry or drops
+    it. Each macro has one write port a cycle, shared by clears and rearms.
+    """
+
+    def __init__(self, index, credits, row_fairness=True):
+        self.index = index
+        self.memory = np.zeros((ROWS, LANES), dtype=np.int64)
+        self.row_fairness = row_fairness
+        self.fifo = deque()
+        self.credits = credits
+        self.credit_returns = deque()
+        self.in_flight = deque()
+        self.requests = deque()
+        self.held = {}
+        self.history = deque()
+        self.waiting = set()
+        self.served = set()
+        self.last_late_loss = None
+        self.events = []
+
+    # Row read and candidate pick
+    def read(self, edge, class_time):
+        row = edge % ROWS
+        entries = self.memory[row]
+        late = (class_time[(entries >> 11) & 7] - (entries & 0x7FF)) & 0x7FF
+        expired = ((entries >> 15) & 1).astype(bool) & (late < ALIAS_TICKS)
+        if not expired.any():
+            self.waiting.discard(row)
+            return
+        if len(self.fifo) + len(self.in_flight) >= FIFO_DEPTH:
+            if self.row_fairness:
+                self.waiting.add(row)
+            return
+        if not self._eligible(row):
+            return
+
+        # Greatest lateness, then lowest lane
+        lane = int(np.argmax(np.where(expired, late, -1)))
+        rate_class = int(entries[lane] >> 11) & 7
+        self.in_flight.append(Candidate(edge, row, lane, int(late[lane]), rate_class))
+        if self.row_fairness:
+            self.served.add(row)
+            self.waiting.discard(row)
+            if self.waiting <= self.served:
+                self.served.clear()
+
+    def _eligible(self, row):
+        if not self.row_fairness or row not in self.served:
+            return True
+        return not (self.waiting - self.served - {row})
+
+    # Expiry stream to the top
+    def send(self, edge):
+        while self.credit_returns and self.credit_returns[0] <= edge:
+            self.credit_returns.popleft()
+            self.credits += 1
+        if self.credits and self.fifo:
+            self.credits -= 1
+            return self.fifo.popleft()
+        return None
+
+    # Write-port merge
+    def merge(self, edge):
+        while self.history and self.history[0][0] < edge - READ_TO_MERGE:
+            self.history.popleft()
+
+        port = {}
+        writes = []
+        for macro, request in self.held.items():
+            port[macro] = request.row
+            writes.append(request)
+        self.held = {}
+
+        new = None
+        if self.requests and self.requests[0].merge_edge == edge:
+            new = self.requests.popleft()
+
+        candidate = None
+        if self.in_flight and self.in_flight[0].read_edge + READ_TO_MERGE == edge:
+            candidate = self.in_flight.popleft()
+
+        late_loss = False
+        clear = None
+        if candidate is not None:
+            macro = candidate.lane // SLOTS
+            if self._rewritten(candidate, writes, new):
+                self.events.append(("dropped", edge, candidate))
+            elif port.get(macro, candidate.row) != candidate.row:
+                self.events.append(("lost", edge, candidate))
+                late_loss = candidate.lateness >= LATENESS_LIMIT
+            else:
+                port[macro] = candidate.row
+                clear = candidate
+
+        if new is not None:
+            macro = new.lane // SLOTS
+            if port.get(macro, new.row) == new.row:
+                port[macro] = new.row
+                writes.append(new)
+            else:
+                self.held[macro] = new
+                self.events.append(("held", edge, new))
+
+        # Memory writes at the falling edge, after this edge's read
+        if clear is not None:
+            assert len(self.fifo) < FIFO_DEPTH
+            self.memory[clear.row, clear.lane] &= 0x7FFF
+            macro, slot = divmod(clear.lane, SLOTS)
+            connection = connection_at(self.index, macro, slot, clear.row)
+            self.fifo.append(encode_expiry(clear.lateness, clear.rate_class, connection))
+        for request in writes:
+            self.memory[request.row, request.lane] = request.entry
+            self.history.append((edge, request.row, request.lane))
+
+        # One late hold per sweep in each partition
+        if late_loss:
+            if self.last_late_loss is None or edge - self.last_late_loss >= SWEEP_CYCLES:
+                self.last_late_loss = edge
+                return True
+        return False
+
+    def _rewritten(self, candidate, writes, new):
+        key = (candidate.row, candidate.lane)
+        for written_edge, row, lane in self.history:
+            if written_edge >= candidate.read_edge and (row, lane) == key:
+                return True
+        for request in writes:
+            if (request.row, request.lane) == key:
+                return True
+        return new is not None and (new.row, new.lane) == key
+
+
+# Block
+
+StepResult = namedtuple("StepResult", "accepted delivered")
+
+
+class Store:
+    """tmr_store from the ports: class clocks, rearm front end, eight partitions,
+    expiry merge and registers.
+
+    The model starts with the clearing pass done. Call step() once per rising
+    edge of core_clk. APB accesses are whole transfers applied before the next
+    edge, so a RATE write is used by the accumulator at that edge.
+    """
+
+    def __init__(self, credits=DEFAULT_CREDITS, row_fairness=True):
+        self.cycle = 0
+        self.clocks = [ClassClock() for _ in range(CLASSES)]
+        self.partitions = [Partition(index, credits, row_fairness) for index in range(PARTITIONS)]
+        self.dropped = 0
+        self.ready_low = set()
+        self.buffers = [deque() for _ in range(PARTITIONS)]
+        self.output = deque()
+        self.next_partition = 0
+        self.times = deque([self.class_times()] * (CLASS_TIME_DELAY + 1),
+                           maxlen=CLASS_TIME_DELAY + 1)
+
+    def class_times(self):
+        return np.array([clock.time for clock in self.clocks], dtype=np.int64)
+
+    # Backdoor access to entries
+    def load(self, connection, entry):
+        where = locate(connection)
+        self.partitions[where.partition].memory[where.row, lane_of(where.macro, where.slot)] = entry
+
+    def entry(self, connection):
+        where = locate(connection)
+        return int(self.partitions[where.partition].memory[where.row, lane_of(where.macro, where.slot)])
+
+    def set_time(self, rate_class, time):
+        self.clocks[rate_class].time = time
+        self.times = deque([self.class_times()] * (CLASS_TIME_DELAY + 1),
+                           maxlen=CLASS_TIME_DELAY + 1)
+
+    @property
+    def rearm_ready(self):
+        return self.cycle not in self.ready_low
+
+    @property
+    def expiry_valid(self):
+        return bool(self.output)
+
+    # One rising edge of core_clk
+    def step(self, rearm_word=None, expiry_ready=True):
+        edge = self.cycle
+        accepted = rearm_word is not None and self.rearm_ready
+        self.ready_low.discard(edge)
+
+        for clock in self.clocks:
+            clock.step()
+        self.times.append(self.class_times())
+
+        if accepted:
+            self._accept(edge, rearm_word)
+
+        for partition in self.partitions:
+            partition.read(edge, self.times[0])
+            word = partition.send(edge)
+            if word is not None:
+                self.buffers[partition.index].append((edge + SEND_TO_BUFFER, word))
+            if partition.merge(edge):
+                first = edge + SWEEP_CYCLES - REARM_TO_MERGE - LATE_HOLD_CYCLES
+                self.ready_low.update(range(first, first + LATE_HOLD_CYCLES))
+
+        delivered = None
+        if self.output and expiry_ready:
+            delivered = self.output.popleft()
+        if len(self.output) < OUTPUT_DEPTH:
+            self._round_robin(edge)
+
+        self.cycle += 1
+        return StepResult(accepted, delivered)
+
+    def _accept(self, edge, word):
+        fields = decode_rearm(word)
+        if fields.opcode > DISARM:
+            self.dropped = (self.dropped + 1) & 0xFFFFFFFF
+            return
+        if fields.opcode == ARM:
+            deadline = deadline_for(self.clocks[fields.rate_class].time, fields.timeout)
+            value = encode_entry(1, fields.rate_class, deadline)
+        else:
+            value = 0
+        where = locate(fields.connection)
+        request = Request(edge + REARM_TO_MERGE, where.row, lane_of(where.macro, where.slot), value)
+        self.partitions[where.partition].requests.append(request)
+
+    def _round_robin(self, edge):
+        for offset in range(PARTITIONS):
+            index = (self.next_partition + offset) % PARTITIONS
+            buffer = self.buffers[index]
+            if buffer and buffer[0][0] <= edge:
+                self.output.append(buffer.popleft()[1])
+                self.partitions[index].credit_returns.append(edge + CREDIT_RETURN)
+                self.next_partition = (index + 1) % PARTITIONS
+                return
+
+    # Registers
+    @staticmethod
+    def _in_map(address):
+        return address <= ADDRESS_DROPPED or ADDRESS_RATE <= address < ADDRESS_END
+
+    def apb_read(self, address):
+        address &= 0xFFC
+        if not self._in_map(address):
+            return 0, True
+        if address == ADDRESS_ID:
+            return ID_VALUE, False
+        if address == ADDRESS_STATUS:
+            return 1, False
+        if address == ADDRESS_DROPPED:
+            return self.dropped, False
+        if ADDRESS_RATE <= address < ADDRESS_TIME:
+            return self.clocks[(address - ADDRESS_RATE) >> 2].rate, False
+        if ADDRESS_TIME <= address < ADDRESS_WINDOW:
+            return self.clocks[(address - ADDRESS_TIME) >> 2].time, False
+        return 0, False
+
+    def apb_write(self, address, data, strobe=0xF):
+        address &= 0xFFC
+        if ADDRESS_RATE <= address < ADDRESS_TIME:
+            clock = self.clocks[(address - ADDRESS_RATE) >> 2]
+            mask = (0xFF if strobe & 1 else 0) | (0xFF00 if strobe & 2 else 0)
+            clock.rate = (clock.rate & ~mask) | (data & mask)
+        return not self._in_map(address)

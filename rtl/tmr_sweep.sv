@@ -1,0 +1,105 @@
+// Row sweep, clearing pass and rearm hold of one partition
+//
+// The read counter steps every cycle and never stalls. Its low six bits are the
+// row address of every macro, and at 32 compares its top bit picks the group of
+// macros that is read. The first 64 counts after reset are the clearing pass,
+// whose reads are not live. req_hold covers reset, the pass, and two cycles one
+// sweep after a late clear lost its write port.
+module tmr_sweep
+  import tmr_pkg::*;
+#(
+  localparam int ROW_BITS = $clog2(ROWS),
+  localparam int READ_BITS = $clog2(SWEEP_CYCLES)
+) (
+  input  logic                 clk,
+  input  logic                 reset,
+
+  // memory reads
+  output logic [MACROS-1:0]    read_enable,
+  output logic [ROW_BITS-1:0]  read_addr,
+  output logic [READ_BITS-1:0] fetched_index,
+  output logic                 fetched_live,
+
+  // clearing pass
+  output logic                 clearing,
+
+  // rearm hold
+  input  logic                 late_loss,
+  output logic                 req_hold
+);
+
+  // req_hold after edge h stops the merge at h + HOLD_TO_ACCEPT + REARM_TO_MERGE
+  localparam int HOLD_LEAD = HOLD_TO_ACCEPT + REARM_TO_MERGE + 1;
+
+  logic [READ_BITS-1:0] read_index;
+  logic                 late_pending;
+  logic [READ_BITS-1:0] late_mark;
+  logic                 hold_start;
+  logic                 hold_tail;
+
+  // read counter and clearing pass
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_index <= '0;
+      clearing <= 1'b1;
+    end else begin
+      read_index <= read_index + 1'b1;
+      if (read_addr == ROW_BITS'(ROWS - 1)) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  assign read_addr = read_index[ROW_BITS-1:0];
+
+  // read enables
+  if (READ_GROUPS == 1) begin : g_all_macros
+    assign read_enable = '1;
+  end else begin : g_one_group
+    for (genvar macro = 0; macro < MACROS; macro++) begin : g_macro
+      assign read_enable[macro] = read_index[READ_BITS-1:ROW_BITS] == (READ_BITS - ROW_BITS)'(macro / MACROS_PER_READ);
+    end
+  end
+
+  // row now on the read data
+  // A row read during the pass is written only after that read, so it is not live.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetched_index <= '0;
+      fetched_live <= 1'b0;
+    end else begin
+      fetched_index <= read_index;
+      fetched_live <= ~clearing;
+    end
+  end
+
+  // late clear record
+  // We keep the counter of the merge edge where the clear lost. The counter
+  // returns to that value at the same row's next merge, one sweep later, and
+  // we blank that merge and the one before it. Further losses are ignored
+  // until then, so the hold comes at most once a sweep.
+  assign hold_start = late_pending & (read_index == late_mark - READ_BITS'(HOLD_LEAD));
+
+  always_ff @(posedge clk) begin
+    if (late_loss & ~late_pending) begin
+      late_mark <= read_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_pending <= 1'b0;
+      hold_tail <= 1'b0;
+      req_hold <= 1'b1;
+    end else begin
+      if (late_loss & ~late_pending) begin
+        late_pending <= 1'b1;
+      end else if (read_index == late_mark) begin
+        late_pending <= 1'b0;
+      end
+      hold_tail <= hold_start;
+      req_hold <= clearing | hold_start | hold_tail;
+    end
+  end
+
+endmodule
