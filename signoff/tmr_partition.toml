@@ -27,3 +27,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# every partition input goes straight to a flop and every output comes from
+# one, so each side of the boundary gets half the period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

@@ -39,3 +39,36 @@ scheme = "reset"
 from = ["core_rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "pins asynchronous to both clocks, each caught by its own reset synchronizer"
+
+# functional ports keep their budgets while scan shifts
+[[timing.port]]
+name = "rearm_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "expiry_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.425]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rxbus_*"
+modes = ["shift"]
+input_ns = [0.0, 0.510]
+output_ns = [0.0, 0.510]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0

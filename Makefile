@@ -1,0 +1,90 @@
+# Fenghuang-TMR build
+
+REV ?= base
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+# tmr_partition
+PARTITION_BUILD ?= $(CURDIR)/build/$(REV)/tmr_partition
+PARTITION_RESULTS = $(PARTITION_BUILD)/results
+
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# to it. DFFHQx4 has no scan twin, and RVT cells are read only for the port driver.
+PARTITION_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* *_ASAP7_75t_R
+
+ORFS_PARTITION = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/tmr_partition/config.mk \
+	WORK_HOME=$(PARTITION_BUILD) \
+	RESULTS_DIR=$(PARTITION_RESULTS) \
+	LOG_DIR=$(PARTITION_BUILD)/logs \
+	REPORTS_DIR=$(PARTITION_BUILD)/reports \
+	OBJECTS_DIR=$(PARTITION_BUILD)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(PARTITION_DONT_USE)"
+
+.PHONY: synth-partition floorplan-partition place-partition timing-partition \
+	check-partition early-partition image-partition clean-partition
+
+synth-partition:
+	$(ORFS_PARTITION) synth
+
+floorplan-partition:
+	$(ORFS_PARTITION) floorplan
+
+place-partition:
+	$(ORFS_PARTITION) place
+
+timing-partition:
+	$(ORFS_PARTITION) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/report_setup.tcl \
+		SETUP_REPORT_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb \
+		SETUP_REPORT_DIR=$(PARTITION_BUILD)/reports \
+		RUN_LOG_NAME_STEM=setup_slow
+
+check-partition:
+	$(ORFS_PARTITION) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+		CHECK_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb \
+		RUN_LOG_NAME_STEM=check_floorplan
+
+early-partition:
+	signoff run signoff/tmr_partition.toml -D rev=$(REV) -j $(NUM_CORES) \
+		--early $(PARTITION_RESULTS)/3_3_place_gp.odb
+
+image-partition:
+	IMAGE_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb IMAGE_FILE=$(PARTITION_BUILD)/tmr_partition_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
+
+clean-partition:
+	rm -rf $(PARTITION_BUILD)
+
+# tmr_store
+include flow/tmr_store/top.mk
+
+# Checks on every landing: reference model, bench and mutants at both levels,
+# the partition through placement with its floorplan check, and early
+# sign-off of both levels
+SIGNOFF_CORES ?= 4
+
+.PHONY: ci ci-model ci-function-partition ci-function-store ci-flow
+
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-model ci-function-partition ci-function-store ci-flow
+
+ci-model:
+	python3 -m pytest -q model
+
+ci-function-partition:
+	signoff run signoff/tmr_partition.toml -D rev=$(REV) -j $(SIGNOFF_CORES) \
+		--only lock,design,bench,mutants --out build/ci/tmr_partition
+
+ci-function-store:
+	signoff run signoff/tmr_store.toml -D rev=$(REV) -j $(SIGNOFF_CORES) \
+		--only lock,design,bench,mutants --out build/ci/tmr_store
+
+ci-flow:
+	$(MAKE) --no-print-directory place-partition
+	$(MAKE) --no-print-directory check-partition
+	$(MAKE) --no-print-directory early-partition
+	$(MAKE) --no-print-directory tmr_store-partition-views
+	$(MAKE) --no-print-directory tmr_store-early

@@ -1,0 +1,62 @@
+# tmr_store block top, eight hardened tmr_partition instances
+
+export DESIGN_NAME = tmr_store
+export DESIGN_NICKNAME = tmr_store
+export PLATFORM = asap7
+
+export TOP_FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+export PROJECT_ROOT ?= $(abspath $(TOP_FLOW_DIR)/../..)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(TMR_STORE_RTL)
+export SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 941.2
+export CORNER = WC
+export ASAP7_USE_VT = LVT
+# The stock full- and half-adder map gives ripple carries that miss the clock at SS by 400 ps
+# on the 32-bit counters. Without it the carries use the parallel-prefix map.
+export ADDER_MAP_FILE =
+
+# The port driver of the constraints is an RVT buffer. Its views are read at both corners,
+# and DONT_USE_CELLS keeps RVT cells out of the netlist.
+DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
+
+# Partitions, timed by their own views at each corner
+export ADDITIONAL_LEFS = $(TMR_PARTITION_LEF)
+export ADDITIONAL_LIBS = $(TMR_PARTITION_VIEWS)/tmr_partition_slow.lib $(call DRIVER_LIB,SS)
+# The memory view lets the memory wrapper among the RTL files elaborate. The partitions
+# themselves stay black boxes.
+export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(TMR_PARTITION_VIEWS)/tmr_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(TMR_PARTITION_VIEWS)/tmr_partition_fast.lib
+
+# Floorplan
+export DIE_AREA = 0 0 500 312.5
+export CORE_AREA = 1.08 1.08 498.92 311.42
+export PARTITION_CHANNEL = 10
+export CENTRAL_STRIP = 45
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/bus_stages.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/bus_release.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/check_placed.tcl
+export TOP_SDC_FILES = $(TOP_FLOW_DIR)/func.sdc $(TOP_FLOW_DIR)/shift.sdc
+# Reset pins with a set_max_delay bound instead of an input delay
+export ASYNC_INPUTS = core_rst_n apb_presetn
+# Scan ports whose chains are stitched after placement
+export INSERTED_PORTS = scan_in* scan_out*

@@ -1,0 +1,37 @@
+# Abstract and one corner's timing view of tmr_partition, from its latest database
+#
+# Each corner gets a session of its own. With several corners loaded, the fast view took
+# the slow clock-to-output and hid hold misses at the top.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PARTITION_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# write_timing_model counts the clock port's driving cell into every arc (25 ps), so the
+# partition's constraints are read without set_driving_cell
+rename ::set_driving_cell ::skipped_set_driving_cell
+proc ::set_driving_cell {args} {}
+uplevel #0 [list source $::env(PARTITION_SDC)]
+rename ::set_driving_cell {}
+rename ::skipped_set_driving_cell ::set_driving_cell
+
+# Parasitics as far as the database goes
+set stage [string index [file tail $::env(PARTITION_ODB)] 0]
+set spef [file rootname $::env(PARTITION_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$stage >= 3} {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(PARTITION_VIEWS)
+write_timing_model -library_name tmr_partition_$::env(PARTITION_CORNER) -cell_name tmr_partition \
+  $::env(PARTITION_VIEWS)/tmr_partition_$::env(PARTITION_CORNER).lib
+if {$::env(PARTITION_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(PARTITION_LEF_OUT)
+}
