@@ -61,6 +61,9 @@ clean-partition:
 # tmr_store
 include flow/tmr_store/top.mk
 
+# formal proof and own checks
+include formal/formal.mk
+
 # Checks on every landing: reference model, bench and mutants at both levels,
 # the partition through placement with its floorplan check, and early
 # sign-off of both levels

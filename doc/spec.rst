@@ -151,8 +151,8 @@ served in this order:
 A rearm that loses is held for exactly one cycle and then written ahead of
 anything else, so each partition holds at most one rearm at a time and no rearm
 waits more than one cycle. An arm writes the whole entry (armed, spare 0,
-class, deadline) and a disarm writes it to zero. A clear writes bits 15 and 14
-of its slot to zero.
+class, deadline) and a disarm writes it to zero. A clear writes only the armed
+bit (bit 15) of its slot to zero.
 
 The candidate is dropped, neither pushed nor cleared, in two cases:
 

@@ -78,12 +78,7 @@ module tmr_hit_extract
     for (genvar position = 0; position < FAN_IN; position++) begin : g_lane
       localparam int LANE = group * FAN_IN + position;
 
-      assign lanes[position] = '{
-        valid:      lane_hit[LANE],
-        late:       lane_late[LANE],
-        rate_class: lane_class[LANE],
-        lane:       LANE_BITS'(LANE)
-      };
+      assign lanes[position] = {lane_hit[LANE], lane_late[LANE], lane_class[LANE], LANE_BITS'(LANE)};
     end
 
     always_ff @(posedge clk) begin
