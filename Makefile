@@ -85,9 +85,12 @@ ci-function-store:
 	signoff run signoff/tmr_store.toml -D rev=$(REV) -j $(SIGNOFF_CORES) \
 		--only lock,design,bench,mutants --out build/ci/tmr_store
 
+# The flow's own makefile needs its stages in order, so these run one job at a time.
 ci-flow:
-	$(MAKE) --no-print-directory place-partition
-	$(MAKE) --no-print-directory check-partition
-	$(MAKE) --no-print-directory early-partition
-	$(MAKE) --no-print-directory tmr_store-partition-views
-	$(MAKE) --no-print-directory tmr_store-early
+	$(MAKE) --no-print-directory -j1 synth-partition
+	$(MAKE) --no-print-directory -j1 floorplan-partition
+	$(MAKE) --no-print-directory -j1 place-partition
+	$(MAKE) --no-print-directory -j1 check-partition
+	$(MAKE) --no-print-directory -j1 early-partition
+	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
+	$(MAKE) --no-print-directory -j1 tmr_store-early
