@@ -10,8 +10,8 @@ carries every fix below.
 
 The last column names the run that covers each finding. Bench runs are runs of
 the ``tmr_store`` testbench, model tests are ``model/test_tmr_model.py`` and
-studies are ``model/studies.py``. None of them has run yet, so each entry is
-marked planned.
+studies are ``model/studies.py``. An entry marked planned has not run yet.
+Bench results are from commit 1d645fb and proof results from 818e711.
 
 .. list-table::
    :header-rows: 1
@@ -32,8 +32,9 @@ marked planned.
      - The clear wins its macro's write port over a new rearm, and the rearm is
        written one cycle later ahead of new clears, still visible within five
        cycles.
-     - bench ``collide`` with this pattern and with rearms in phase with the
-       sweep, model tests of the merge (planned)
+     - bench ``collide`` (eight idle expired entries, 8256 among them, each
+       reported within the delivery bound), model test of R1, and the merge
+       proof ``make formal`` (``clear_wins``): all pass
    * - R2
      - Rearms written in phase with the sweep (connections 8k) meet every read
        of macro 0, and the rule that skipped a compare on a colliding read left
@@ -41,8 +42,9 @@ marked planned.
      - serious
      - Memories write on the falling edge from an inverted ``wclk`` branch, so
        no read and write share an edge, and the skip rule is gone.
-     - bench ``collide`` in-phase pattern with a check that no macro reads and
-       writes on one edge (planned)
+     - bench ``collide`` in-phase pattern (all 192 other entries of macro 0
+       reported), and ``make memclocks`` on the synthesized netlist (every
+       ``wclk`` behind one inversion, every ``rclk`` behind none): both pass
    * - R3
      - With ``expiry_ready`` low for 200 cycles, a class with a two-tick window
        at the fastest rate loses its warning. With one arm a cycle and a
@@ -61,8 +63,8 @@ marked planned.
        word per 64 cycles.
      - moderate
      - Row = ``conn[8:3] XOR conn[14:9]``, inverted at the top.
-     - bench ``directed`` burst of connections that share their low nine
-       bits, model tests of the mapping (planned)
+     - bench ``collide`` burst of connections 5 + 512k (64 words in 64
+       cycles), model tests of the mapping: both pass
    * - R5
      - With 32 compares the sweep takes 128 cycles, but a 22-bit accumulator
        still ticks every 64, so a class moves two ticks between reads and a
@@ -70,8 +72,9 @@ marked planned.
      - moderate
      - Accumulator width is 16 plus log2 of the sweep length, from the package
        constant ``COMPARES`` read by both levels.
-     - bench ``ratemax`` at the fastest rate and the sweep-cycle figure of
-       ``workload`` (planned)
+     - bench ``ratemax`` at the fastest rate (never two ticks in 64 cycles)
+       and the sweep-cycle figure of ``workload`` (64): both pass. The
+       32-compare build has run only in the RTL's own smoke test.
    * - R6
      - The expiry credit loop is five cycles (send, buffer, pop, credit flop,
        input flop, counter) against four credits, so one active partition
@@ -79,8 +82,8 @@ marked planned.
      - serious
      - Credit buffer depth at least the round trip plus two and at least six.
        The plan has 8 against 7.
-     - bench ``one_partition``, expiries from one partition only, printing
-       words per cycle (planned)
+     - bench ``one_partition`` (512 words in 512 cycles), model test of the
+       credit count: both pass
    * - R7
      - A core reset one cycle after the core acknowledged an APB read cleared
        the acknowledge and the read-data hold. In about 9% of phase alignments
@@ -90,8 +93,8 @@ marked planned.
      - The core side clears its acknowledge and read-data hold only once the
        synchronized request is low. An acknowledged transfer completes with
        its result, and an unseen one waits for the clearing pass.
-     - bench ``resets`` and ``apb``, core reset at each core cycle of an APB
-       read and write (planned)
+     - bench ``resets``, core reset at each of 46 core cycles of an APB read and
+       of a write (44 completed with their result, 2 waited, none torn): pass
    * - R8
      - ``core_rst_n`` falling 0.3 ns after an edge left the synchronously reset
        ``rearm_ready`` high at the next edge, so a rearm was accepted into
@@ -100,8 +103,8 @@ marked planned.
      - ``rearm_ready`` and ``apb_pready`` are cleared through the reset
        synchronizer, so they fall on the edge at which their domain enters
        reset.
-     - bench ``resets``, reset asserted at each phase of a rearm and of an APB
-       handshake (planned)
+     - bench ``resets``, core reset at 8 phases of a rearm handshake and APB
+       reset at 20 points of an APB handshake: pass
    * - R9
      - At about 1.7 W/mm2 with bumps 50 um apart, one feed point per bump reads
        about 2.8% static drop at the top alone, over the top's 1.75% and the
@@ -146,9 +149,10 @@ marked planned.
      - serious
      - Rows share the FIFO in rotation with served and waiting bits, and a row
        gives its oldest entry first.
-     - bench ``fairness`` with every partition backlogged, checking that every
-       entry is reported before it aliases, and studies of the rotation
-       (planned)
+     - bench ``fairness`` at full size (all 32,768 connections rearmed on each
+       report for 70,000 cycles, worst wait 475 ticks of 1,024) and study 1 of
+       ``model/studies.py`` (worst 521 ticks with rotation, 28,672 entries
+       never reported without it): both pass
    * - S2
      - Back-to-back rearms to one macro (connection 0 in every cycle) keep a
        held rearm in every cycle, so the clear of connection 16 in row 2 loses
@@ -158,7 +162,9 @@ marked planned.
        raises ``req_hold`` one sweep later, and the rearm port is blanked for
        two cycles so that the next clear has its port. ``req_hold`` was added
        before the partition pins freeze.
-     - bench ``hog`` with this pattern, model tests of the merge (planned)
+     - bench ``hog`` (connection 16 reported at lateness 31, ``rearm_ready``
+       low for one stretch of two cycles) and the model test of the case: both
+       pass
    * - S3
      - A reset asserted asynchronously into synchronously reset flops and a
        live handshake lets a skid buffer's pointer and valid bit see the reset
@@ -169,7 +175,9 @@ marked planned.
      - Two ordinary flops follow the reset synchronizer, so that assertion is
        synchronous too, and the ready outputs fall on that same edge.
      - bench ``resets``, each reset at its minimum length, alone and together,
-       in each cycle of a transfer (planned)
+       in mid-traffic and across APB transfers, outputs judged from the edge
+       the domain enters reset: pass. ``make xprop`` from an all-X start:
+       pass
    * - S4
      - The limit on a single low stretch of ``expiry_ready`` does not prevent
        aliasing. With ready high one cycle in three, 32,768 entries take 98,304
@@ -177,8 +185,10 @@ marked planned.
      - serious
      - The limit is on the total low time, at most 32,640 cycles in any
        65,536-cycle window.
-     - bench ``backpressure`` with ready one cycle in three and at the limit,
-       studies of the drain (planned)
+     - study 2 of ``model/studies.py`` (one cycle in three delivers 21,842
+       before aliasing; patterns at the new limit deliver all 32,768): pass.
+       The bench ``backpressure`` run uses shorter patterns, not the full
+       drain.
    * - S5
      - Three entries share a row and a two-tick window. Extraction takes one
        candidate per row per read, so a warning is lost while the port is

@@ -243,11 +243,13 @@ the specification's five cycles. The outcomes where requests meet are these.
 
    * - case
      - outcome
-   * - arm or disarm of an entry accepted at least four edges before the read
-       of its row
+   * - arm or disarm of an entry written before the read of its row
+       (accepted at least four edges before the read, or five when its write
+       waited a cycle for the port)
      - the read sees the new entry
-   * - arm or disarm accepted from three edges before that read up to one edge
-       after it
+   * - arm or disarm written after that read and up to the clear (accepted
+       from three edges before the read up to one edge after it, or four
+       edges before it when its write waited)
      - the old deadline is not reported; the new entry stands
    * - arm or disarm accepted two or more edges after the read
      - an expired old deadline is reported and cleared, then the new entry is
