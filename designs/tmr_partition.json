@@ -40,7 +40,18 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=directed +seed=1",
+      "+test=workload +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=apb +seed=4",
+      "+test=rxbus +seed=5",
+      "+test=resets +seed=6",
+      "+test=collide +seed=7",
+      "+test=one_partition +seed=8",
+      "+test=ratemax +seed=9 +cycles=140000",
+      "+test=hog +seed=10",
+      "+test=fairness +seed=11 +conns=32768 +cycles=70000",
+      "+test=race +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

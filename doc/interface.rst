@@ -179,8 +179,12 @@ were accepted, so the last word for a connection decides its entry.
 has ended, with one exception. When the clear of an entry that is at least 31
 ticks late loses its macro's write port (see `Rearm against clear`_), the block
 lowers ``rearm_ready`` for two cycles one sweep later, so that the entry's next
-clear is sure of its port. This happens at most once per sweep in each of the
-eight partitions, and never while expiries are delivered on time.
+clear is sure of its port. The two cycles fall just before that clear, so with
+the expiry path otherwise idle the entry is reported within 16 cycles after
+``rearm_ready`` rises again. A partition keeps one such entry at a time, and
+others that lose their port meanwhile wait for later sweeps. This happens at
+most once per sweep in each of the eight partitions, and never while expiries
+are delivered on time.
 
 Expiry port
 -----------
