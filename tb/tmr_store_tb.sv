@@ -9,6 +9,7 @@ module tmr_store_tb;
   localparam int SWEEP = 64;
   localparam int DELIVERY_BOUND = SWEEP + 16 + 2 + 1;
   localparam int CLEAR_SLACK = 32;
+  localparam int RESCUE_REPORT = 16;
   localparam int APB_WAIT_LIMIT = 12;
   localparam logic [31:0] ID_VALUE = 32'h544D_5200;
   localparam int MAX_ERRORS = 20;
@@ -164,6 +165,7 @@ module tmr_store_tb;
   longint time_high [CLASSES];
   longint time_high_history [CLASSES][8];
   longint tick_edge [longint];
+  longint high_tick_edge [longint];
   longint epoch_edge = 0;
 
   function automatic longint tick_key(int class_id, longint ticks);
@@ -186,7 +188,10 @@ module tmr_store_tb;
         time_low[k] = sum_low[k] >>> 22;
         tick_edge[tick_key(k, time_low[k])] = cycle;
       end
-      time_high[k] = sum_high[k] >>> 22;
+      if ((sum_high[k] >>> 22) != time_high[k]) begin
+        time_high[k] = sum_high[k] >>> 22;
+        if (!high_tick_edge.exists(tick_key(k, time_high[k]))) high_tick_edge[tick_key(k, time_high[k])] = cycle;
+      end
       time_high_history[k][cycle & 7] = time_high[k];
     end
   endfunction
@@ -202,6 +207,13 @@ module tmr_store_tb;
     if (ticks > time_low[class_id]) return UNKNOWN_EDGE;
     if (ticks <= 0) return epoch_edge;
     return tick_edge[tick_key(class_id, ticks)];
+  endfunction
+
+  // first edge at which the class may have reached a tick count
+  function automatic longint possible_edge(int class_id, longint ticks);
+    if (ticks <= 0) return epoch_edge;
+    if (!high_tick_edge.exists(tick_key(class_id, ticks))) return UNKNOWN_EDGE;
+    return high_tick_edge[tick_key(class_id, ticks)];
   endfunction
 
   // ---------------------------------------------------------------------
@@ -262,6 +274,24 @@ module tmr_store_tb;
   bit     fair_member [CONNS];
   longint fair_worst [CONNS];
 
+  // late-clear rescues, each owed a report once rearm_ready is back
+  bit     rescue_check = 1'b0;
+  longint rescue_due = UNKNOWN_EDGE;
+  longint rescue_rise = UNKNOWN_EDGE;
+  longint late_report_edge = UNKNOWN_EDGE;
+  int     rescues = 0;
+
+  // The rescued entry lost its clear one sweep before the read that
+  // reports it, and was at least 31 ticks late at that earlier read. A
+  // report leaves no sooner than four edges after its read.
+  function automatic bit rescue_fits(int conn, int class_id, int lateness, longint at_edge);
+    longint earliest;
+    if (partition_of(conn) != 0 || lateness != 31) return 1'b0;
+    if (!armed[conn] || arm_class[conn] != class_id) return 1'b0;
+    earliest = possible_edge(class_id, deadline_low[conn] + 31);
+    return earliest != UNKNOWN_EDGE && earliest <= at_edge - SWEEP - 4;
+  endfunction
+
   function automatic void wipe_model();
     for (int c = 0; c < CONNS; c++) begin
       armed[c] = 1'b0;
@@ -278,6 +308,7 @@ module tmr_store_tb;
       for (int h = 0; h < 8; h++) time_high_history[k][h] = 0;
     end
     tick_edge.delete();
+    high_tick_edge.delete();
     epoch_edge = cycle;
     dropped_model = 0;
   endfunction
@@ -384,6 +415,14 @@ module tmr_store_tb;
 
     if (word[23]) begin
       fail($sformatf("expiry word %06h has the type bit set; the base revision reports type 0", word));
+    end
+
+    if (rescue_check && rescue_fits(conn, class_id, lateness, at_edge)) begin
+      late_report_edge = at_edge;
+      if (rescue_due != UNKNOWN_EDGE && at_edge <= rescue_due) begin
+        rescue_due = UNKNOWN_EDGE;
+        rescues++;
+      end
     end
 
     // current arm
@@ -607,6 +646,13 @@ module tmr_store_tb;
       ready_low_start = UNKNOWN_EDGE;
     end
 
+    // report owed after a late-clear hold
+    if (rescue_due != UNKNOWN_EDGE && cycle > rescue_due) begin
+      fail($sformatf("no report of a partition 0 entry at lateness 31, late since a sweep before, within %0d cycles after rearm_ready rose at edge %0d",
+                     RESCUE_REPORT, rescue_rise));
+      rescue_due = UNKNOWN_EDGE;
+    end
+
     if (enter_now) begin
       if (core_phase != PHASE_START) core_resets++;
       core_phase = PHASE_RESET;
@@ -619,7 +665,7 @@ module tmr_store_tb;
     if (!allow_ready_drop) begin
       fail($sformatf("rearm_ready low for %0d cycles outside reset", length));
     end else begin
-      if (length > 2) begin
+      if (length != 2) begin
         fail($sformatf("rearm_ready low for %0d cycles; the late-clear exception lowers it for two", length));
       end
       if (previous_stretch_start != UNKNOWN_EDGE && ready_low_start - previous_stretch_start < SWEEP) begin
@@ -627,6 +673,16 @@ module tmr_store_tb;
                        ready_low_start - previous_stretch_start));
       end
       previous_stretch_start = ready_low_start;
+
+      // rearm_ready rose at the edge before this one
+      if (rescue_check) begin
+        rescue_rise = cycle - 1;
+        rescue_due = rescue_rise + RESCUE_REPORT;
+        if (late_report_edge == cycle) begin
+          rescue_due = UNKNOWN_EDGE;
+          rescues++;
+        end
+      end
     end
   endfunction
 
@@ -1979,17 +2035,24 @@ module tmr_store_tb;
 
   // -------------------------------------------------------------------
   task automatic run_hog();
-    longint stretch;
+    longint limit;
     longint start;
-    int victims [2];
+    longint late_edge;
+    longint previous;
+    int victims [6];
+    int waiting [$];
+    bit all_reported;
 
     power_on();
     set_rate(1, 32'h0);
     set_rate(2, 32'hFFFF);
     miss_bound = FOREVER;
     allow_ready_drop = 1'b1;
-    stretch = (run_cycles > 0) ? run_cycles : 45 * 64;
-    victims = '{8, 16};
+    rescue_check = 1'b1;
+    limit = (run_cycles > 0) ? run_cycles : 64 * SWEEP;
+
+    // macro 0 of partition 0, rows 1, 2, 4, 8, 16 and 32
+    victims = '{8, 16, 32, 64, 128, 256};
 
     stream_stop = 1'b0;
     fork
@@ -2001,11 +2064,30 @@ module tmr_store_tb;
       end
     join_none
     wait_cycles(2 * SWEEP);
-    rearm_queue.push_back(arm_word(8, 2, 0));
-    rearm_queue.push_back(arm_word(16, 2, 0));
+    foreach (victims[i]) rearm_queue.push_back(arm_word(victims[i], 2, 0));
     start = cycle;
-    while (cycle - start < stretch) @(negedge core_clk);
+    foreach (victims[i]) while (!armed[victims[i]] && report_count[victims[i]] == 0) @(negedge core_clk);
+
+    // all victims 31 ticks late at the partition
+    late_edge = 0;
+    foreach (victims[i]) begin
+      longint reached;
+      reached = UNKNOWN_EDGE;
+      while (reached == UNKNOWN_EDGE && cycle - start < limit) begin
+        reached = sure_edge(2, deadline_high[victims[i]] + 31);
+        if (reached == UNKNOWN_EDGE) @(negedge core_clk);
+      end
+      if (reached + 2 > late_edge) late_edge = reached + 2;
+    end
+
+    all_reported = 1'b0;
+    while (!all_reported && cycle - start < limit) begin
+      @(negedge core_clk);
+      all_reported = 1'b1;
+      foreach (victims[i]) if (report_count[victims[i]] == 0) all_reported = 1'b0;
+    end
     stream_stop = 1'b1;
+
     foreach (victims[i]) begin
       int conn;
       conn = victims[i];
@@ -2016,9 +2098,32 @@ module tmr_store_tb;
         ticks = (last_report_edge[conn] - arm_edge[conn]) / SWEEP;
         $display("hog: connection %0d reported %0d cycles after its arm with lateness %0d",
                  conn, last_report_edge[conn] - arm_edge[conn], last_report_word[conn][22:18]);
-        if (ticks > 31 + 4) fail($sformatf("connection %0d waited %0d ticks behind a hogged write port", conn, ticks));
+        if (ticks > 31 + 2 * $size(victims)) fail($sformatf("connection %0d waited %0d ticks behind a hogged write port", conn, ticks));
+        if (last_report_edge[conn] > late_edge) waiting.push_back(conn);
+
+        // read after it was 31 ticks late
+        if (last_report_edge[conn] > late_edge + 4 + RESCUE_REPORT && last_report_word[conn][22:18] != 31) begin
+          fail($sformatf("connection %0d reported at edge %0d with lateness %0d; it was 31 ticks late from edge %0d",
+                         conn, last_report_edge[conn], last_report_word[conn][22:18], late_edge));
+        end
       end
     end
+
+    // A partition holds one late entry at a time. Once all are 31 ticks
+    // late, each waiting victim is read within a sweep of the last report
+    // and, if its clear loses, is rescued one sweep later, so reports
+    // follow each other within two sweeps plus the clear and report delay.
+    waiting.sort() with (last_report_edge[item]);
+    previous = late_edge;
+    foreach (waiting[i]) begin
+      if (last_report_edge[waiting[i]] - previous > 2 * SWEEP + 4 + RESCUE_REPORT) begin
+        fail($sformatf("connection %0d reported at edge %0d, %0d cycles after the report before it; one held entry at a time allows %0d",
+                       waiting[i], last_report_edge[waiting[i]], last_report_edge[waiting[i]] - previous, 2 * SWEEP + 4 + RESCUE_REPORT));
+      end
+      previous = last_report_edge[waiting[i]];
+    end
+    $display("hog: victims 31 ticks late from edge %0d, %0d reported after it, %0d late-clear holds, %0d reports after them",
+             late_edge, waiting.size(), ready_low_stretches, rescues);
     $display("FIGURE hog_ready_low_cycles %0d", ready_low_cycles);
     $display("FIGURE hog_ready_low_stretches %0d", ready_low_stretches);
     finish_run();
