@@ -1,0 +1,172 @@
+# Flat timing of tmr_store with every partition copy linked in, one mode and corner a session
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc fail {text} {
+  puts "flat_timing: FAIL, $text"
+  exit 1
+}
+
+proc need_file {path} {
+  if {![file isfile $path]} {
+    fail "missing $path"
+  }
+}
+
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER slow]
+set parasitics [setting FLAT_PARASITICS spef]
+set clocks [setting FLAT_CLOCKS propagated]
+set reports [setting FLAT_REPORTS $root/build/checks/flat_timing]
+file mkdir $reports
+
+# libraries of the corner
+switch $corner {
+  slow {set tag SS}
+  fast {set tag FF}
+  default {fail "FLAT_CORNER is $corner, not slow or fast"}
+}
+set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
+set libraries {}
+foreach flavour {LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      fail "expected one $group $flavour $tag library in $library_dir, found [llength $found]"
+    }
+    lappend libraries [lindex $found 0]
+  }
+}
+# RVT is read only for the port driver of the constraints.
+set driver [glob -nocomplain $library_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
+if {[llength $driver] != 1} {
+  fail "expected one INVBUF RVT $tag library in $library_dir"
+}
+lappend libraries [lindex $driver 0] $library_dir/fakeregfile_64x64.lib
+# The kit's libraries carry timing groups on some output pins, which the reader reports and skips.
+suppress_msg 1212
+foreach library $libraries {
+  need_file $library
+  read_liberty $library
+}
+
+# netlists
+set partition_netlist [setting FLAT_PARTITION_NETLIST $root/build/base/tmr_partition/results/6_final.v]
+set top_netlist [setting FLAT_TOP_NETLIST $root/build/base/tmr_store/results/6_final.v]
+need_file $partition_netlist
+need_file $top_netlist
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design tmr_store
+
+# Every copy must be the partition's own netlist, not a black box.
+set partitions {}
+foreach cell [get_cells -filter "ref_name == tmr_partition" *] {
+  if {![get_property $cell is_hierarchical]} {
+    fail "[get_full_name $cell] is not linked to the partition netlist"
+  }
+  lappend partitions [get_full_name $cell]
+}
+set partitions [lsort $partitions]
+if {[llength $partitions] != 8} {
+  fail "[llength $partitions] tmr_partition instances in the top, expected 8"
+}
+set leaf_count [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
+
+# parasitics, each partition copy from the partition extraction
+switch $parasitics {
+  spef {
+    set partition_spef [setting FLAT_PARTITION_SPEF $root/build/base/tmr_partition/results/6_final.spef]
+    set top_spef [setting FLAT_TOP_SPEF $root/build/base/tmr_store/results/6_final.spef]
+    need_file $partition_spef
+    need_file $top_spef
+    foreach partition $partitions {
+      read_spef -path $partition $partition_spef
+    }
+    # OpenSTA keeps one parasitic network for a net across the hierarchy, so a
+    # net through a partition pin takes the top's, read last. The driver of a
+    # partition output then counts as unannotated.
+    read_spef $top_spef
+  }
+  none {
+    puts "flat_timing: note, no parasitics read, so wire delay is zero"
+  }
+  default {
+    fail "FLAT_PARASITICS is $parasitics, not spef or none"
+  }
+}
+
+# constraints of the mode
+set sdc $root/flow/tmr_store/$mode.sdc
+need_file $sdc
+switch $clocks {
+  propagated {
+    set ::clock_tree_built 1
+  }
+  ideal {
+    puts "flat_timing: note, clocks are ideal"
+  }
+  default {
+    fail "FLAT_CLOCKS is $clocks, not propagated or ideal"
+  }
+}
+read_sdc $sdc
+if {$clocks eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+
+set unannotated 0
+if {$parasitics eq "spef"} {
+  set annotation $reports/${mode}_${corner}_annotation.rpt
+  report_parasitic_annotation -report_unannotated > $annotation
+  set handle [open $annotation]
+  set first [gets $handle]
+  close $handle
+  if {![regexp {Found ([0-9]+) unannotated drivers} $first -> unannotated]} {
+    fail "unparsed annotation report $annotation"
+  }
+}
+
+# worst paths and slack
+set stem $reports/${mode}_${corner}
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 1 > ${stem}_setup.rpt
+report_checks -path_delay min -sort_by_slack -group_path_count 3 -format full_clock_expanded -digits 1 > ${stem}_hold.rpt
+
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_total [total_negative_slack -max]
+set hold_total [total_negative_slack -min]
+foreach value [list $setup $hold] {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    fail "$mode $corner has no constrained path (worst slack $value)"
+  }
+}
+
+# paths through a partition pin, which no level's own timing sees whole
+set boundary_pins [get_pins -of_objects [get_cells $partitions]]
+set boundary {}
+foreach side {max min} {
+  set ends [find_timing_paths -through $boundary_pins -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    fail "$mode $corner has no path through a partition pin"
+  }
+  lappend boundary [get_property [lindex $ends 0] slack]
+}
+report_checks -through $boundary_pins -path_delay max -format full_clock_expanded -digits 1 > ${stem}_boundary_setup.rpt
+report_checks -through $boundary_pins -path_delay min -format full_clock_expanded -digits 1 > ${stem}_boundary_hold.rpt
+
+puts [format "flat_timing: %s %s setup %.1f ps (TNS %.1f) hold %.1f ps (TNS %.1f), %d cells, parasitics %s (%d drivers unannotated), clocks %s" \
+  $mode $corner $setup $setup_total $hold $hold_total $leaf_count $parasitics $unannotated $clocks]
+puts [format "flat_timing: %s %s through partition pins setup %.1f ps hold %.1f ps" $mode $corner {*}$boundary]
+if {$setup < 0 || $hold < 0} {
+  puts "flat_timing: FAIL, negative slack in $mode at $corner"
+  exit 1
+}
+puts "flat_timing: PASS, $mode at $corner"
