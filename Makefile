@@ -22,26 +22,55 @@ ORFS_PARTITION = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(PARTITION_DONT_USE)"
 
-.PHONY: synth-partition floorplan-partition place-partition timing-partition \
-	check-partition early-partition image-partition clean-partition
+# The register file's view with the specification's power, copied from the kit's
+PARTITION_MEMORY_LIB = $(PARTITION_BUILD)/memory/fakeregfile_64x64.lib
 
-synth-partition:
+# The routing stages run on 8 threads, the others on NUM_CORES.
+ROUTE_CORES = 8
+
+.PHONY: synth-partition floorplan-partition place-partition timing-partition \
+	check-partition early-partition image-partition clean-partition \
+	cts-partition grt-partition route-partition finish-partition \
+	image-partition-routed signoff-partition
+
+$(PARTITION_MEMORY_LIB): flow/common/scale_memory_power.py
+	mkdir -p $(dir $@)
+	python3 flow/common/scale_memory_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@ \
+		--frequency-ghz 1.0625 --power-mw 1.5
+
+synth-partition: $(PARTITION_MEMORY_LIB)
 	$(ORFS_PARTITION) synth
 
-floorplan-partition:
+floorplan-partition: $(PARTITION_MEMORY_LIB)
 	$(ORFS_PARTITION) floorplan
 
-place-partition:
+place-partition: $(PARTITION_MEMORY_LIB)
 	$(ORFS_PARTITION) place
 
-timing-partition:
+cts-partition: place-partition
+	$(ORFS_PARTITION) cts
+
+grt-partition: cts-partition
+	$(ORFS_PARTITION) NUM_CORES=$(ROUTE_CORES) grt
+
+route-partition: grt-partition
+	$(ORFS_PARTITION) NUM_CORES=$(ROUTE_CORES) route
+
+# fill, final report with extracted parasitics, GDS
+finish-partition: route-partition
+	$(ORFS_PARTITION) NUM_CORES=$(ROUTE_CORES) finish
+
+signoff-partition:
+	signoff run signoff/tmr_partition.toml -D rev=$(REV) -j $(ROUTE_CORES)
+
+timing-partition: $(PARTITION_MEMORY_LIB)
 	$(ORFS_PARTITION) run \
 		RUN_SCRIPT=$(CURDIR)/flow/common/report_setup.tcl \
 		SETUP_REPORT_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb \
 		SETUP_REPORT_DIR=$(PARTITION_BUILD)/reports \
 		RUN_LOG_NAME_STEM=setup_slow
 
-check-partition:
+check-partition: $(PARTITION_MEMORY_LIB)
 	$(ORFS_PARTITION) run \
 		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
 		CHECK_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb \
@@ -55,6 +84,10 @@ image-partition:
 	IMAGE_ODB=$(PARTITION_RESULTS)/3_5_place_dp.odb IMAGE_FILE=$(PARTITION_BUILD)/tmr_partition_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
 
+image-partition-routed:
+	IMAGE_ODB=$(PARTITION_RESULTS)/6_final.odb IMAGE_FILE=$(PARTITION_BUILD)/tmr_partition_routed.png IMAGE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
+
 clean-partition:
 	rm -rf $(PARTITION_BUILD)
 
@@ -63,6 +96,7 @@ include flow/tmr_store/top.mk
 
 # formal proof and own checks
 include formal/formal.mk
+include scripts/checks.mk
 
 # Checks on every landing: reference model, bench and mutants at both levels,
 # the partition through placement with its floorplan check, and early

@@ -58,3 +58,53 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - not run
      - 2,114
      - a94be1f
+   * - p3
+     - tmr_partition
+     - global route at 53.7% utilization, detailed route stopped (DRT-0255)
+     - -0.4
+     - -0.4
+     - +12.4 (+5.0 at FF)
+     - 0
+     - not run
+     - 2,962
+     - 4d9da0f, flow uncommitted
+   * - p4
+     - tmr_partition
+     - GDS and sign-off (FAIL), 51.0% utilization
+     - +6.9
+     - 0
+     - -6.9 (-4.9 at FF)
+     - 0
+     - 0
+     - 2,973
+     - 4d9da0f, flow uncommitted
+   * - p5
+     - tmr_partition
+     - GDS and sign-off (FAIL, one hold path), 51.2% utilization
+     - +14.8
+     - 0
+     - +3.0 (-4.4 at FF)
+     - 0
+     - 0
+     - 3,000
+     - 56cb185, flow uncommitted
+   * - t3
+     - tmr_store
+     - global route, partition views from placement; stopped in the router's repair
+     - 0.0 (flow)
+     -
+     - +5.0 (flow)
+     - 0
+     - not run
+     -
+     - 56cb185, flow uncommitted
+   * - t4
+     - tmr_store
+     - global route, partition views from routing; detailed route not finished
+     - -44.5
+     - -511.7
+     - -27.4
+     - 0
+     - 9,224 after the first pass
+     - 2,981
+     - 56cb185, flow uncommitted

@@ -10,9 +10,12 @@ synth = "build/$rev/tmr_partition/results/1_2_yosys.v"
 odb = "build/$rev/tmr_partition/results/6_final.odb"
 gds = "build/$rev/tmr_partition/results/6_final.gds"
 
+# The kit's timing with the internal power scaled to the specification's
+# 1.5 mW a macro at full sweep, built by the root Makefile
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.sv"]
+lib = "build/$rev/tmr_partition/memory/fakeregfile_64x64.lib"
 
 [[mode]]
 name = "func"
@@ -44,3 +47,14 @@ input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
+
+# pins that the warning revision uses and the base revision keeps
+[[allow]]
+what = "constant_output"
+names = ["exp_data[20]"]
+reason = "the type bit of the expiry word, always 0 in the base revision"
+
+[[allow]]
+what = "unread_input"
+names = ["warn_window"]
+reason = "the warning windows, which only the warning revision reads. Both revisions keep the pins, so that they never change"

@@ -1,7 +1,11 @@
-# Picture of a placed database (IMAGE_ODB to IMAGE_FILE), without the grid
+# Picture of a database (IMAGE_ODB to IMAGE_FILE), without the grid
 
 read_db $::env(IMAGE_ODB)
-save_image -resolution 0.1 \
+set resolution 0.1
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -76,6 +76,8 @@ proc output_net {block inst} {
   return $net
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
 set by_x [lsort -integer -index 1 $flops]
 set total [llength $by_x]
 set lengths {}
@@ -88,7 +90,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set up [lsort -integer -increasing -index 2 [lrange $slice $middle end]]
   set order [concat $down $up]
 
-  set net [port_net $block "scan_in\[$chain\]"]
+  # Each chain starts behind a port buffer of its own, beside its pin.
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [port_net $block "scan_in\[$chain\]"]
+  set net [odb::dbNet_create $block "scan_in_chain_$chain"]
+  [$buffer findITerm Y] connect $net
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [expr {[$core yMax] - [$port_buffer getHeight]}]
+  $buffer setPlacementStatus PLACED
+
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $net
@@ -101,7 +112,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $bterm disconnect
     drop_dead_drivers $old
   }
-  $bterm connect $net
+
+  # The ports were buffered before the chains existed, so the chain's end
+  # gets its port buffer here too.
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [expr {[$core yMax] - [$port_buffer getHeight]}]
+  $buffer setPlacementStatus PLACED
   lappend lengths [llength $order]
 }
 

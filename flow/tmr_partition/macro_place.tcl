@@ -37,17 +37,54 @@ set column_x [list \
   [expr {[$core xMax] - 2 * $macro_width - round($channel_width * $dbu)}] \
   [expr {[$core xMax] - $macro_width}]]
 
+# Every signal pin is an M4 stub on the macro's edge, 48 nm apart like the
+# M4 tracks, but the macro is 28 um tall, which is no whole number of
+# tracks. Placed on the core's rows, the pins fell between tracks and the
+# detailed router could not reach some of them (DRT-0255). Each macro is
+# therefore moved up to the next M4 track and right to the next M5 track,
+# and each row of macros starts on the first track above the one below it.
+proc track_offset {layer direction position} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$direction eq "x"} {
+    lassign [$grid getGridPatternX 0] origin count step
+  } else {
+    lassign [$grid getGridPatternY 0] origin count step
+  }
+  set off [expr {($position - $origin) % $step}]
+  return [list [expr {$off == 0 ? 0 : $step - $off}] $step]
+}
+
+proc pin_centre {inst} {
+  set box [[$inst findITerm rclk] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Macros 0 to 7 serve the west channel and 8 to 15 the east one. Each row
 # pairs two consecutive macros across a channel, counting down from the pin
 # edge, so row 0 is the northern one.
-set top_row_y [expr {[$core yMin] + 3 * $macro_height}]
+set row_y {}
+set y [$core yMin]
+foreach row {3 2 1 0} {
+  set probe [dict get $memories 0]
+  $probe setOrient R0
+  $probe setLocation [$core xMin] $y
+  set y [expr {$y + [lindex [track_offset M4 y [lindex [pin_centre $probe] 1]] 0]}]
+  dict set row_y $row $y
+  set y [expr {$y + $macro_height}]
+}
 dict for {index inst} $memories {
   set side [expr {$index / 8}]
   set column [expr {2 * $side + $index % 2}]
   set row [expr {($index % 8) / 2}]
   set x [lindex $column_x $column]
-  set y [expr {$top_row_y - $row * $macro_height}]
+  set y [dict get $row_y $row]
   $inst setOrient [lindex $orients $column]
+  $inst setLocation $x $y
+  lassign [track_offset M5 x [lindex [pin_centre $inst] 0]] shift step
+  if {$x + $macro_width + $shift > [$core xMax]} {
+    set shift [expr {$shift - $step}]
+  }
+  set x [expr {$x + $shift}]
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
   $inst setHalo $keep_out $keep_out $keep_out $keep_out 0
