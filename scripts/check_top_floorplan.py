@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold the placed tmr_store top and its flow settings to the floorplan targets."""
+"""Hold the placed tmr_store top and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import os
@@ -23,6 +23,10 @@ PIN_EDGES = [
     (r"core_(clk|rst_n)$", "south", {"M5"}),
 ]
 CENTRED_PORTS = {"core_clk", "core_rst_n"}
+SCAN_CHAINS = 8
+CHAIN_SPREAD = 0.10
+# Flops that stay off the chains: four in each reset synchronizer, the first stage of each data synchronizer
+PLAIN_FLOPS = 10
 
 DUMP_TCL = r"""
 read_db $::env(CHECK_ODB)
@@ -49,6 +53,96 @@ foreach bterm [$block getBTerms] {
     puts "DUMP pin [$bterm getName] NONE 0 0 0 0"
   }
 }
+
+# Scan chains, from each scan_in port along SI, lockup latches and partitions to a port.
+# Repeaters are looked through. Tokens: F (top flop, with its clock port), L (lockup
+# latch), P (partition), O (scan_out port).
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
+    set upstream "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set upstream [[$driver findITerm CLK] getNet]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set upstream [[$driver findITerm A] getNet]
+      }
+    }
+    set net $upstream
+  }
+  return none
+}
+proc chain_loads {net chain} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "scan_out\[$chain\]"} { lappend found [list O [$bterm getName] NULL] }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master isBlock] && $pin eq "scan_in\[$chain\]"} {
+      lappend found [list P [$inst getName] [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+    } elseif {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+      lappend found [list F:[clock_port [[$inst findITerm CLK] getNet]] [$inst getName] [[$inst findITerm QN] getNet]]
+    } elseif {[string match DLL* [$master getName]] && $pin eq "D"} {
+      lappend found [list L [$inst getName] [[$inst findITerm Q] getNet]]
+    } elseif {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend found {*}[chain_loads $out $chain] }
+    }
+  }
+  return $found
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    puts "DUMP chain $chain broken at_port"
+    continue
+  }
+  set net [$bterm getNet]
+  set tokens {}
+  set seen [dict create]
+  while {1} {
+    set loads [chain_loads $net $chain]
+    if {[llength $loads] != 1} {
+      lappend tokens "broken:[llength $loads]"
+      break
+    }
+    lassign [lindex $loads 0] kind name next
+    if {[dict exists $seen $name]} {
+      lappend tokens loop
+      break
+    }
+    dict set seen $name 1
+    lappend tokens [expr {$kind eq "P" ? "P:$name" : $kind}]
+    if {$kind eq "O" || $next eq "NULL"} break
+    set net $next
+  }
+  # Runs are folded to keep the line short
+  set folded {}
+  foreach token $tokens {
+    if {[llength $folded] && [lindex $folded end 0] eq $token} {
+      lset folded end 1 [expr {[lindex $folded end 1] + 1}]
+    } else {
+      lappend folded [list $token 1]
+    }
+  }
+  puts "DUMP chain $chain [join [lmap entry $folded {join $entry *}] ,]"
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+  if {[string match DFF* [[$inst getMaster] getName]]} { incr plain_flops }
+}
+puts "DUMP flops $scan_flops $plain_flops"
 puts "DUMP end"
 """
 
@@ -79,7 +173,8 @@ def read_placed(odb):
     if result.returncode != 0:
         sys.exit(f"ERROR openroad failed on {odb}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
 
-    placed = {"die": None, "insts": [], "blockages": [], "pins": {}, "complete": False}
+    placed = {"die": None, "insts": [], "blockages": [], "pins": {}, "chains": {}, "flops": None,
+              "complete": False}
     for line in result.stdout.splitlines():
         if not line.startswith("DUMP "):
             continue
@@ -94,6 +189,14 @@ def read_placed(odb):
                 placed["blockages"].append((fields[1], tuple(map(float, fields[2:6]))))
             elif fields[0] == "pin":
                 placed["pins"].setdefault(fields[1], []).append((fields[2], tuple(map(float, fields[3:7]))))
+            elif fields[0] == "chain":
+                tokens = []
+                for run in fields[2].split(","):
+                    token, count = run.rsplit("*", 1)
+                    tokens.extend([token] * int(count))
+                placed["chains"][int(fields[1])] = tokens
+            elif fields[0] == "flops":
+                placed["flops"] = (int(fields[1]), int(fields[2]))
             elif fields[0] == "end":
                 placed["complete"] = True
             else:
@@ -119,6 +222,17 @@ def read_settings(config):
 
 def overlaps(a, b):
     return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+def runs(tokens):
+    """Tokens with repeats folded, for a readable chain."""
+    folded = []
+    for token in tokens:
+        if folded and folded[-1][0] == token:
+            folded[-1][1] += 1
+        else:
+            folded.append([token, 1])
+    return " ".join(token if count == 1 else f"{token}x{count}" for token, count in folded)
 
 
 def layer_number(name):
@@ -213,6 +327,29 @@ def main():
             if name not in ("VDD", "VSS") and any(layer_number(layer) and layer_number(layer) > 7
                                                   for layer, _ in shapes)]
     report.check(not high, f"{len(high)} signal pins above {TOP_SIGNAL_LAYER}")
+
+    # Scan chains: a top segment (apb_pclk flops behind a lockup latch), then every
+    # partition in floorplan order, each behind a lockup latch, then the port
+    expected = [f"L,P:u_part{number}" for number in range(PARTITIONS)]
+    lengths = []
+    for chain in range(SCAN_CHAINS):
+        tokens = placed["chains"].get(chain, ["missing"])
+        core = tokens.count("F:core_clk")
+        apb = tokens.count("F:apb_pclk")
+        segment = ["F:core_clk"] * core + (["L"] + ["F:apb_pclk"] * apb if apb else [])
+        ok = tokens == segment + ",".join(expected).split(",") + ["O"]
+        lengths.append(core + apb)
+        report.check(ok and core > 0, f"chain {chain}: {core} core_clk and {apb} apb_pclk flops in its top segment, "
+                     f"then u_part0 to u_part7 behind lockup latches"
+                     + ("" if ok else f" (found {runs(tokens)})"))
+    scan_flops, plain_flops = placed["flops"] if placed["flops"] else (0, 0)
+    report.check(sum(lengths) == scan_flops and scan_flops > 0,
+                 f"{sum(lengths)} of {scan_flops} scan flops on the chains")
+    report.check(plain_flops == PLAIN_FLOPS, f"{plain_flops} flops off the chains (target {PLAIN_FLOPS})")
+    if lengths and min(lengths) > 0:
+        spread = (max(lengths) - min(lengths)) / (sum(lengths) / len(lengths))
+        report.check(spread <= CHAIN_SPREAD, f"top segments of {min(lengths)} to {max(lengths)} flops, "
+                     f"spread {100 * spread:.1f}% (limit {100 * CHAIN_SPREAD:.0f}%)")
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0

@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
@@ -53,10 +54,27 @@ export MIN_CLK_ROUTING_LAYER = M4
 # Placement
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/bus_stages.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/bus_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/check_placed.tcl
 export TOP_SDC_FILES = $(TOP_FLOW_DIR)/func.sdc $(TOP_FLOW_DIR)/shift.sdc
 # Reset pins with a set_max_delay bound instead of an input delay
 export ASYNC_INPUTS = core_rst_n apb_presetn
 # Scan ports whose chains are stitched after placement
 export INSERTED_PORTS = scan_in* scan_out*
+
+# Clock tree
+# Repair waits for POST_CTS_TCL, which first reads the port budgets again against the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export TOP_FUNC_SDC = $(TOP_FLOW_DIR)/func.sdc
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 5
+
+# Routing and GDS
+# The global router's incremental pass after its own repair ran for over 15 minutes here
+# without finishing, so the repair after the clock tree is the last one.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
+export ADDITIONAL_GDS = $(TMR_PARTITION_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -62,11 +62,14 @@ set_input_delay {*}$core_outside -max 4000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-# scan_in feeds only the scan inputs of the chains' first flops, which capture nothing while
-# scan_en is low, so these paths are not timed at the functional clock
-set_false_path -from [get_ports {scan_in[*]}]
-# scan_out follows the last flop of each chain, and nothing outside reads it in functional mode
-set_false_path -to [get_ports {scan_out[*]}]
+# scan_in reaches only the SI pins of each chain's first flop, which capture nothing while
+# scan_en is low, and nothing outside reads scan_out in this mode. The ports keep their 4.0 ns
+# shift budgets, so these paths get six core cycles. A false path would leave the SI pins
+# without any check.
+set_multicycle_path -setup 6 -from [get_ports {scan_in[*]}]
+set_multicycle_path -hold 5 -from [get_ports {scan_in[*]}]
+set_multicycle_path -setup 6 -to [get_ports {scan_out[*]}]
+set_multicycle_path -hold 5 -to [get_ports {scan_out[*]}]
 
 # Crossings between core_clk and apb_pclk go through the bridge's four-phase handshake and its
 # synchronizers. Bound the data and control to one core period and drop the hold check.

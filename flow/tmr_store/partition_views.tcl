@@ -9,12 +9,17 @@ read_db $::env(PARTITION_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # write_timing_model counts the clock port's driving cell into every arc (25 ps), so the
-# partition's constraints are read without set_driving_cell
-rename ::set_driving_cell ::skipped_set_driving_cell
-proc ::set_driving_cell {args} {}
+# partition's constraints are read without set_driving_cell. scan_en is left free as well,
+# because the top times both modes with this one view and needs the scan_in and scan_out arcs.
+foreach command {set_driving_cell set_case_analysis} {
+  rename ::$command ::skipped_$command
+  proc ::$command {args} {}
+}
 uplevel #0 [list source $::env(PARTITION_SDC)]
-rename ::set_driving_cell {}
-rename ::skipped_set_driving_cell ::set_driving_cell
+foreach command {set_driving_cell set_case_analysis} {
+  rename ::$command {}
+  rename ::skipped_$command ::$command
+}
 
 # Parasitics as far as the database goes
 set stage [string index [file tail $::env(PARTITION_ODB)] 0]

@@ -8,8 +8,9 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 25 -offset 6.25
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 25 -offset 6.25
+# Each rail every 12.5 um on M8 and M9, so that a 16 um bump pad always covers a strap of its own rail
+add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.5 -offset 3.125
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.5 -offset 3.125
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}

@@ -21,6 +21,11 @@ proc port_bits {pattern} {
   return [lmap entry [lsort -integer -index 0 $names] {lindex $entry 1}]
 }
 
+# place_pin takes the centre of the pin, so each pin is set in by half its length to end
+# exactly on the edge instead of crossing it
+set ::pin_length 0.4
+set ::inset [expr {$::pin_length / 2}]
+
 # One pin per track step along an edge, centred at the given position
 proc place_row {names edge centre pitch layer} {
   set count [llength $names]
@@ -31,9 +36,9 @@ proc place_row {names edge centre pitch layer} {
   foreach name $names {
     set x [expr {$start + $index * $pitch}]
     if {$edge eq "north"} {
-      place_pin -pin_name $name -layer $layer -location [list $x $top] -pin_size {0.024 0.4}
+      place_pin -pin_name $name -layer $layer -location [list $x [expr {$top - $::inset}]] -pin_size [list 0.024 $::pin_length]
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $x 0] -pin_size {0.024 0.4}
+      place_pin -pin_name $name -layer $layer -location [list $x $::inset] -pin_size [list 0.024 $::pin_length]
     }
     incr index
   }
@@ -54,16 +59,16 @@ foreach inst [$block getInsts] {
 }
 set strip_bottom [expr {$strip_bottom + 1}]
 set strip_top [expr {$strip_top - 1}]
-foreach {pattern x} [list rxbus_in* 0 rxbus_out* $die_width] {
+foreach {pattern x} [list rxbus_in* $::inset rxbus_out* [expr {$die_width - $::inset}]] {
   set names [port_bits $pattern]
   set pitch [expr {($strip_top - $strip_bottom) / ([llength $names] - 1)}]
   set index 0
   foreach name $names {
     set y [expr {$strip_bottom + $index * $pitch}]
     if {$index % 2 == 0} {
-      place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.4 0.024}
+      place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size [list $::pin_length 0.024]
     } else {
-      place_pin -pin_name $name -layer M6 -location [list $x $y] -pin_size {0.4 0.032}
+      place_pin -pin_name $name -layer M6 -location [list $x $y] -pin_size [list $::pin_length 0.032]
     }
     incr index
   }

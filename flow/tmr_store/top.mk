@@ -9,6 +9,7 @@ TOP_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_store
 PARTITION_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_partition
 TMR_PARTITION_LEF ?= $(PARTITION_WORK)/results/tmr_partition.lef
 TMR_PARTITION_VIEWS ?= $(PARTITION_WORK)/views
+TMR_PARTITION_GDS ?= $(PARTITION_WORK)/results/6_final.gds
 # The partition comes from its views. Its own RTL is left out, because the front end would
 # hand its generate variables to the black box as parameters.
 TMR_STORE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("/tmr_partition.sv")))' $(PROJECT_ROOT)/designs/tmr_store.json))
@@ -29,12 +30,15 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	TMR_PARTITION_LEF=$(TMR_PARTITION_LEF) \
 	TMR_PARTITION_VIEWS=$(TMR_PARTITION_VIEWS) \
+	TMR_PARTITION_GDS=$(TMR_PARTITION_GDS) \
 	TMR_STORE_RTL="$(TMR_STORE_RTL)"
 
 TOP_VIEWS = $(TMR_PARTITION_LEF) $(foreach corner,slow fast typical,$(TMR_PARTITION_VIEWS)/tmr_partition_$(corner).lib)
 
 .PHONY: tmr_store-synth tmr_store-floorplan tmr_store-place tmr_store-place-report \
-	tmr_store-image tmr_store-check-floorplan tmr_store-early tmr_store-partition-views
+	tmr_store-image tmr_store-check-floorplan tmr_store-early tmr_store-partition-views \
+	tmr_store-cts tmr_store-route tmr_store-final tmr_store-image-routed tmr_store-report-modes \
+	tmr_store-bump-sources
 
 tmr_store-synth: $(TOP_VIEWS)
 	$(TOP_ORFS) synth
@@ -45,12 +49,37 @@ tmr_store-floorplan: tmr_store-synth
 tmr_store-place: tmr_store-floorplan
 	$(TOP_ORFS) place
 
+tmr_store-cts: tmr_store-place
+	$(TOP_ORFS) cts
+
+tmr_store-route: tmr_store-cts
+	$(TOP_ORFS) route
+
+# Fill, final report and GDS, with the partition's own GDS merged in
+tmr_store-final: tmr_store-route
+	@test -s $(TMR_PARTITION_GDS) || { echo "missing $(TMR_PARTITION_GDS)" >&2; exit 1; }
+	$(TOP_ORFS) finish
+
 tmr_store-place-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
 
-# The picture needs Qt without a display
+# The pictures need Qt without a display
 tmr_store-image:
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/save_image.tcl RUN_LOG_NAME_STEM=3_image
+
+tmr_store-image-routed:
+	QT_QPA_PLATFORM=offscreen IMAGE_STAGE=routed $(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/save_image.tcl \
+		RUN_LOG_NAME_STEM=6_image
+
+# Setup and hold of each mode at both corners on the final layout, one session a mode
+tmr_store-report-modes:
+	$(foreach sdc,func shift,$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/report_modes.tcl \
+		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(sdc).sdc RUN_LOG_NAME_STEM=6_report_$(sdc) &&) true
+
+# Bump feed points of the IR check, from the power grid
+tmr_store-bump-sources:
+	python3 $(PROJECT_ROOT)/$(TOP_FLOW)/bump_sources.py --odb $(TOP_WORK)/results/2_floorplan.odb \
+		--config $(PROJECT_ROOT)/signoff/tmr_store.toml
 
 tmr_store-check-floorplan:
 	python3 $(PROJECT_ROOT)/scripts/check_top_floorplan.py \
