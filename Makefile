@@ -91,6 +91,34 @@ image-partition-routed:
 clean-partition:
 	rm -rf $(PARTITION_BUILD)
 
+# Hold ECO on the routed partition, timed on the parasitics that sign-off
+# extracted from 6_final. The GDS step of the flow streams the new database
+# from a folder of its own, whose DEF it must find as 6_final.def.
+ECO_PARASITICS ?= $(CURDIR)/build/signoff/tmr_partition-$(REV)/parasitics
+ECO_WORK = $(PARTITION_BUILD)/eco
+ECO_CORES = 6
+
+.PHONY: eco-partition
+
+eco-partition: $(PARTITION_MEMORY_LIB)
+	@test -s $(PARTITION_RESULTS)/6_final.odb || { echo "missing $(PARTITION_RESULTS)/6_final.odb" >&2; exit 1; }
+	@for corner in SS FF; do test -s $(ECO_PARASITICS)/$$corner.spef || { echo "missing $(ECO_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
+	mkdir -p $(ECO_WORK)
+	$(ORFS_PARTITION) NUM_CORES=$(ECO_CORES) run \
+		RUN_SCRIPT=$(CURDIR)/flow/tmr_partition/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=7_eco \
+		ECO_PARASITICS=$(ECO_PARASITICS) \
+		ECO_HOLD_MARGIN=5 \
+		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+		ECO_DEF=$(ECO_WORK)/6_final.def
+	$(ORFS_PARTITION) do-gds \
+		RESULTS_DIR=$(ECO_WORK) \
+		OBJECTS_DIR=$(ECO_WORK)/objects \
+		LOG_DIR=$(ECO_WORK)/logs \
+		GDS_MERGED_FILE=$(ECO_WORK)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(PARTITION_RESULTS)/7_eco.gds
+	@test -s $(PARTITION_RESULTS)/7_eco.odb && test -s $(PARTITION_RESULTS)/7_eco.gds
+
 # tmr_store
 include flow/tmr_store/top.mk
 
@@ -128,3 +156,23 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 early-partition
 	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
 	$(MAKE) --no-print-directory -j1 tmr_store-early
+
+# Every level from a clean checkout to GDS, then the sign-off command at each
+# level, the partition first, and the project's own checks. Every step runs
+# even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-build signoff-store signoff-own
+
+signoff:
+	$(MAKE) --no-print-directory -k -j1 signoff-build signoff-partition signoff-store signoff-own
+
+signoff-build:
+	$(MAKE) --no-print-directory -j1 finish-partition
+	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
+	$(MAKE) --no-print-directory -j1 tmr_store-final
+
+signoff-store:
+	signoff run signoff/tmr_store.toml -D rev=$(REV) -j $(ROUTE_CORES)
+
+signoff-own:
+	$(MAKE) --no-print-directory -k -j1 checks formal formal-mutants xprop memclocks check-partition tmr_store-check-floorplan \
+		MEMCLOCK_NETLIST=$(PARTITION_RESULTS)/6_final.v

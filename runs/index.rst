@@ -67,7 +67,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - not run
      - 2,962
-     - 4d9da0f, flow uncommitted
+     - intermediate flow, before 1db2ea9
    * - p4
      - tmr_partition
      - GDS and sign-off (FAIL), 51.0% utilization
@@ -77,7 +77,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - 0
      - 2,973
-     - 4d9da0f, flow uncommitted
+     - intermediate flow, before 1db2ea9
    * - p5
      - tmr_partition
      - GDS and sign-off (FAIL, one hold path), 51.2% utilization
@@ -87,7 +87,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - 0
      - 3,000
-     - 56cb185, flow uncommitted
+     - 1db2ea9
    * - t3
      - tmr_store
      - global route, partition views from placement; stopped in the router's repair
@@ -97,7 +97,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - not run
      -
-     - 56cb185, flow uncommitted
+     - intermediate flow, before 592bca0
    * - t4
      - tmr_store
      - global route, partition views from routing; detailed route not finished
@@ -107,4 +107,4 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - 9,224 after the first pass
      - 2,981
-     - 56cb185, flow uncommitted
+     - 592bca0

@@ -9,49 +9,59 @@ with 16 two-clock 64x64 register files each (128 in all), around a central strip
 that carries the shared logic and the 576-bit receive bus passing through from
 west to east. It is built on ASAP7 at 1.0625 GHz (941.2 ps).
 
-![placed partition](runs/img/tmr_partition_placed.png)
+![routed partition](runs/img/tmr_partition_routed_small.png)
 
-The picture is the placed partition (run p2): four columns of four memories,
-with the compare lanes and write registers in the two channels between them
-and extraction, merge and FIFO in the central region under the pins.
+The picture is the routed partition (run p5): four columns of four memories
+(pale green), with the compare lanes and write registers in the two channels
+between them and extraction, merge and FIFO in the central region under the
+pins on the north edge.
 
-**Status.** Not signed off. Both levels are synthesized and placed on the
-designed floorplan. Clock trees, routing, GDS and a complete `signoff run` are
-not done yet. The figures below come from the runs named in
+**Status.** Not signed off. The partition is routed to GDS and its complete
+`signoff run` (p5) passes every check but one hold path, 4.4 ps short at FF
+(listed in `signoff/pending`). The top is through scan stitching, the clock
+tree and global routing (t4), misses setup by 44.5 ps and hold by 27.4 ps at
+global route, and has not been detail-routed or signed off. The RTL is not
+frozen yet. The figures below come from the runs named in
 [runs/index.rst](runs/index.rst), at the commits given there.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 941.2 ps at SS, 0.63 V, 100 C | partition WNS +5.2 ps, top +58.5 ps after placement, ideal clocks (estimate: typical-only memory view) | p2, t2, a94be1f |
-| hold at SS and FF | met | not run | |
-| rearm accepted per cycle | 1.0 | 1.0 | bench workload, 1d645fb |
-| expiry delivered per cycle | 1.0 | 1.0 | bench workload, 1d645fb |
-| sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 1d645fb |
-| rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait (by design; race run pins the 4) | bench race, 1d645fb |
-| clear written after its read | within 5 cycles | 4.5 | bench race, 1d645fb |
-| port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; early sign-off of both levels | CI |
-| SLVT share | at most 28% of cells | 7.8% (partition, placed) | p2, a94be1f |
-| partition utilization | 51% base, 55% with the drop | 52.6% placed, not routed | p2, a94be1f |
-| block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t2, a94be1f |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -44.5 ps at global route | p5, 1db2ea9; t4, 592bca0 |
+| hold at SS and FF | slack >= 0 | partition +3.0 ps at SS, -4.4 ps at FF on one scan-in path; top -27.4 ps at FF at global route | p5; t4 |
+| rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
+| expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
+| sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
+| rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c |
+| clear written after its read | within 5 cycles | 4.5 | bench race, 510244c |
+| port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p5; CI |
+| SLVT share | at most 28% of cells | 7.6% partition, 0% top, 6.9% block | p5, t4 (`make check-vt-mix`) |
+| partition utilization | 51% base, 55% with the drop | 51.2% routed, outline 109.512 x 122.580 um frozen | p5, 1db2ea9 |
+| block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
-| pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified (`scripts/check_top_floorplan.py`) | t2, a94be1f |
-| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as set in the flows | p2, t2 |
-| static IR drop | 2.5% per rail | not run | |
-| partition size | 27,500 cells planned | 23,106 after synthesis | p1, 9f95693 |
-| top size | 17,000 cells planned | 11,861 after synthesis | t2, a94be1f |
+| pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified (`scripts/check_top_floorplan.py`) | t4, 592bca0 |
+| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as set in the flows; sign-off `routing` passes at the partition | p5 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65% (estimate: scaled typical memory view); top not run | p5 |
+| partition size | 27,500 cells planned | 23,090 after synthesis, 24,054 placed | p5 |
+| top size | 17,000 cells planned | 20,052 placed without taps | t4 |
 
 ## What is open
 
-- Clock trees, routing, GDS and the complete sign-off run at both levels.
-- The final partition outline, from the first routed run.
+- Top: detailed routing, fill, GDS and the complete sign-off run; the
+  through bus's input stage needs an early clock (setup -44.5 ps at SS), and
+  the partition-to-top paths need the partitions' clock pins delayed (hold
+  -27.4 ps at FF).
+- Partition: one scan-in hold path, -4.4 ps at FF, for an ECO on the routed
+  database.
+- RTL freeze, coverage in CI, `make signoff` from a clean checkout, and the
+  hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
-- Three of the 50 mutants drawn survive the bench (the bar is met): the reset
-  value of `grouped_index` in the extractor, bit 4 of one class accumulator's
-  reset value, and the reset term of the merge's clearing-pass write.
-- Scan-shift simulation, flat timing, skew and insertion checks, and the
-  hand-off views.
+- Flat timing across the hierarchy fails until the top is routed
+  (`make check-flat-timing`).
+- Three of the 50 mutants drawn at the top and four at the partition survive
+  the bench (the bars are met). They change only a reset value of a
+  qualified register or rewrite a memory's last word, which no port shows.
 
 ## Using it
 
@@ -67,10 +77,13 @@ early sign-off of both levels.
 
 | target | what it does |
 |---|---|
-| `make synth-partition`, `floorplan-partition`, `place-partition` | partition flow stages |
+| `make synth-partition`, `floorplan-partition`, `place-partition`, `cts-partition`, `route-partition`, `finish-partition` | partition flow stages, to GDS |
+| `make signoff-partition` | the complete sign-off run of the partition |
 | `make timing-partition`, `check-partition`, `early-partition` | setup report, floorplan check, early sign-off |
 | `make tmr_store-partition-views` | the partition's abstract and timing views for the top |
-| `make tmr_store-synth`, `tmr_store-place`, `tmr_store-early` | top flow stages and early sign-off |
+| `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-route`, `tmr_store-final` | top flow stages |
+| `make tmr_store-early`, `tmr_store-check-floorplan` | early sign-off and floorplan check of the top |
+| `make checks` | scan shift through every chain, flat timing, Vt mix, clock tree, hold buffers |
 | `make formal`, `xprop`, `memclocks` | merge proof, four-state check after reset, memory clock check |
 
 ## Where things are
