@@ -94,16 +94,21 @@ clean-partition:
 # Hold ECO on the routed partition, timed on the parasitics that sign-off
 # extracted from 6_final. The GDS step of the flow streams the new database
 # from a folder of its own, whose DEF it must find as 6_final.def.
-ECO_PARASITICS ?= $(CURDIR)/build/signoff/tmr_partition-$(REV)/parasitics
 ECO_WORK = $(PARTITION_BUILD)/eco
+ECO_PARASITICS ?= $(ECO_WORK)/signoff/parasitics
 ECO_CORES = 6
 
-.PHONY: eco-partition
+.PHONY: eco-partition eco-parasitics-partition
+
+# sign-off's own extraction of the routed database before the ECO
+eco-parasitics-partition:
+	signoff run signoff/tmr_partition.toml -D rev=$(REV) -D stage=6_final -j $(ECO_CORES) \
+		--only parasitics --out $(ECO_WORK)/signoff
 
 eco-partition: $(PARTITION_MEMORY_LIB)
 	@test -s $(PARTITION_RESULTS)/6_final.odb || { echo "missing $(PARTITION_RESULTS)/6_final.odb" >&2; exit 1; }
 	@for corner in SS FF; do test -s $(ECO_PARASITICS)/$$corner.spef || { echo "missing $(ECO_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
-	mkdir -p $(ECO_WORK)
+	mkdir -p $(ECO_WORK)/logs $(ECO_WORK)/objects
 	$(ORFS_PARTITION) NUM_CORES=$(ECO_CORES) run \
 		RUN_SCRIPT=$(CURDIR)/flow/tmr_partition/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=7_eco \
@@ -167,6 +172,8 @@ signoff:
 
 signoff-build:
 	$(MAKE) --no-print-directory -j1 finish-partition
+	$(MAKE) --no-print-directory -j1 eco-parasitics-partition
+	$(MAKE) --no-print-directory -j1 eco-partition
 	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
 	$(MAKE) --no-print-directory -j1 tmr_store-final
 

@@ -4,11 +4,13 @@ design = "designs/tmr_partition.json"
 
 [vars]
 rev = "base"
+# the routed database that is signed off: 7_eco after the hold ECO, 6_final before it
+stage = "7_eco"
 
 [files]
 synth = "build/$rev/tmr_partition/results/1_2_yosys.v"
-odb = "build/$rev/tmr_partition/results/6_final.odb"
-gds = "build/$rev/tmr_partition/results/6_final.gds"
+odb = "build/$rev/tmr_partition/results/$stage.odb"
+gds = "build/$rev/tmr_partition/results/$stage.gds"
 
 # The kit's timing with the internal power scaled to the specification's
 # 1.5 mW a macro at full sweep, built by the root Makefile

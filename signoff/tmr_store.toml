@@ -17,7 +17,7 @@ model = ["sim/fakeregfile_64x64.sv"]
 [[macro]]
 name = "tmr_partition"
 lef = "build/$rev/tmr_partition/results/tmr_partition.lef"
-gds = "build/$rev/tmr_partition/results/6_final.gds"
+gds = "build/$rev/tmr_partition/results/7_eco.gds"
 lib = { slow = "build/$rev/tmr_partition/views/tmr_partition_slow.lib", fast = "build/$rev/tmr_partition/views/tmr_partition_fast.lib", typical = "build/$rev/tmr_partition/views/tmr_partition_typical.lib" }
 
 [[mode]]

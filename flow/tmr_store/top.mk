@@ -9,7 +9,7 @@ TOP_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_store
 PARTITION_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_partition
 TMR_PARTITION_LEF ?= $(PARTITION_WORK)/results/tmr_partition.lef
 TMR_PARTITION_VIEWS ?= $(PARTITION_WORK)/views
-TMR_PARTITION_GDS ?= $(PARTITION_WORK)/results/6_final.gds
+TMR_PARTITION_GDS ?= $(PARTITION_WORK)/results/7_eco.gds
 # The partition comes from its views. Its own RTL is left out, because the front end would
 # hand its generate variables to the black box as parameters.
 TMR_STORE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("/tmr_partition.sv")))' $(PROJECT_ROOT)/designs/tmr_store.json))
@@ -91,7 +91,7 @@ tmr_store-early: tmr_store-synth
 
 # Abstract and timing views of the partition from its latest database, one corner a session,
 # with the partition's own libraries (CORNER selects them)
-PARTITION_ODB ?= $(lastword $(sort $(filter-out %-failed.odb,$(wildcard $(PARTITION_WORK)/results/[2-6]_*.odb))))
+PARTITION_ODB ?= $(lastword $(sort $(filter-out %-failed.odb,$(wildcard $(PARTITION_WORK)/results/[2-7]_*.odb))))
 PARTITION_CORNERS = slow:WC fast:BC typical:TC
 
 PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
