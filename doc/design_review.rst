@@ -113,7 +113,9 @@ Bench results are from commit 1d645fb and proof results from 818e711.
      - Each bump is fed as its pad footprint on the M9 straps. The M8 and M9
        straps and the M5 strap density over the memories are derived in the
        specification.
-     - ``signoff ir`` at both levels with bump sources (planned)
+     - ``signoff ir`` at the partition: 0.65% against its 0.75% share, an
+       estimate on the scaled memory view (run p6). At the top, with bump
+       sources written as pad footprints: planned
    * - R10
      - An early memory clock of 60 to 80 ps at SS shrinks to 32 to 43 ps at FF,
        against 50 + 8 ps of hold on 2,272 memory inputs per partition. Slack
@@ -122,16 +124,17 @@ Bench results are from commit 1d645fb and proof results from 818e711.
      - ``wclk`` on an inverted branch gives the 135 write inputs of each macro
        half a cycle of hold. ``rclk`` leads by at least 45 ps at FF, and a
        read-address pin that still falls short takes a hold buffer.
-     - ``signoff timing`` hold at FF at both levels, hold-buffer count in each
-       run (planned)
+     - ``signoff timing`` hold at FF at the partition: +6.8 ps (run p6), with
+       ``rclk`` leading the flops by 56 ps at FF and 990 hold buffers. At the
+       top: planned
    * - R11
      - An outline sized at 51% from synthesis area reaches 53 to 57% routed
        and 55 to 59% with the drop, in an outline frozen across the drop.
      - serious
      - The outline is sized at 51% from the first routed base run and frozen
        at RTL freeze. The drop must land at 55%.
-     - ``scripts/check_floorplan.py`` on both revisions' routed partitions
-       (planned)
+     - sign-off utilization of the routed base partition: 51.3% on the outline
+       sized from run p3 (run p6). The warning revision: planned
    * - R12
      - The 45 um central strip held logic only at its centre and ends, so 80%
        of its length was a plain channel almost four times the 12 um limit.

@@ -108,3 +108,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 9,224 after the first pass
      - 2,981
      - 592bca0
+   * - p6
+     - tmr_partition
+     - hold ECO on p5, GDS, sign-off PASS, 51.3% utilization
+     - +14.8
+     - 0
+     - +18.7 (+6.8 at FF)
+     - 0
+     - 0
+     - 3,000
+     - 91e98b7

@@ -63,30 +63,40 @@ Hold slack is in ps, at each corner in the functional mode.
      - p6, sign-off
    * - scan_in[0] to u_merge.write_enable[0], FF
      - -4.4
-     - not measured
-     - not run
+     - +12.6
+     - above the worst
    * - worst hold, FF
      - -4.4
-     - not measured
-     - not run
+     - +6.6
+     - +6.8
    * - worst hold, SS
      - +3.0
-     - not measured
-     - not run
+     - +18.7
+     - +18.7
    * - worst hold, TT
      - +0.1
      - not timed
-     - not run
+     - +12.2
    * - worst setup, SS
      - +14.8
-     - not measured
-     - not run
+     - +14.8
+     - +14.8
+
+The whole sign-off run of ``7_eco.odb`` ended::
+
+   SIGNOFF PASS tmr_partition-base: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+with 0 router violations, DRC and LVS clean, 51.3% utilization, 31.0 mW and a
+static drop of 4.6 mV (0.65%) against the partition's 0.75%. The power and
+the drop rest on the scaled typical-only memory view, so they are estimates.
+The run was made with ``--record``, so ``runs/signoff.csv`` now holds its
+figures.
 
 Not checked
 -----------
 
-The ECO session's slack after the edit comes from the flow's extraction
-rules, not sign-off's. Sign-off has not yet been run on ``7_eco.odb``, so the
-two pending rows of p5 stay, and ``runs/signoff.csv`` still holds the figures
-of p5. TT is not loaded in the ECO session, and its worst hold at sign-off of
-p5 was +0.1 ps.
+The ECO session's slack comes from the flow's extraction rules, not
+sign-off's, and sign-off alone decides. The first run of the make target
+stopped in the GDS step because its log folder did not exist. The recipe now
+creates it, and the GDS of this run was streamed by that step alone, from the
+database that the first run had written.

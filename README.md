@@ -16,34 +16,35 @@ The picture is the routed partition (run p5): four columns of four memories
 between them and extraction, merge and FIFO in the central region under the
 pins on the north edge.
 
-**Status.** Not signed off. The partition is routed to GDS and its complete
-`signoff run` (p5) passes every check but one hold path, 4.4 ps short at FF
-(listed in `signoff/pending`). The top is through scan stitching, the clock
-tree and global routing (t4), misses setup by 44.5 ps and hold by 27.4 ps at
-global route, and has not been detail-routed or signed off. The RTL is not
-frozen yet. The figures below come from the runs named in
-[runs/index.rst](runs/index.rst), at the commits given there.
+**Status.** The block is not signed off. The partition `tmr_partition`
+(base revision) is signed off: its complete `signoff run` on the routed and
+hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7). The top is
+through scan stitching, the clock tree and global routing (run t4), misses
+setup by 44.5 ps and hold by 27.4 ps at global route, and has not been
+detail-routed or signed off. The RTL is not frozen yet. The figures below
+come from the runs named in [runs/index.rst](runs/index.rst), at the commits
+given there.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -44.5 ps at global route | p5, 1db2ea9; t4, 592bca0 |
-| hold at SS and FF | slack >= 0 | partition +3.0 ps at SS, -4.4 ps at FF on one scan-in path; top -27.4 ps at FF at global route | p5; t4 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -44.5 ps at global route | p6, 91e98b7; t4, 592bca0 |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top -27.4 ps at FF at global route | p6; t4 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
 | rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c |
 | clear written after its read | within 5 cycles | 4.5 | bench race, 510244c |
-| port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p5; CI |
+| port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
 | SLVT share | at most 28% of cells | 7.6% partition, 0% top, 6.9% block | p5, t4 (`make check-vt-mix`) |
-| partition utilization | 51% base, 55% with the drop | 51.2% routed, outline 109.512 x 122.580 um frozen | p5, 1db2ea9 |
+| partition utilization | 51% base, 55% with the drop | 51.3% routed, outline 109.512 x 122.580 um frozen | p6, 91e98b7 |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
 | pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified (`scripts/check_top_floorplan.py`) | t4, 592bca0 |
-| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as set in the flows; sign-off `routing` passes at the partition | p5 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65% (estimate: scaled typical memory view); top not run | p5 |
-| partition size | 27,500 cells planned | 23,090 after synthesis, 24,054 placed | p5 |
+| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as set in the flows; sign-off `routing` passes at the partition | p6 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65% (estimate: scaled typical memory view); top not run | p6 |
+| partition size | 27,500 cells planned | 23,090 after synthesis, 24,057 placed | p6 |
 | top size | 17,000 cells planned | 20,052 placed without taps | t4 |
 
 ## What is open
@@ -52,8 +53,6 @@ frozen yet. The figures below come from the runs named in
   through bus's input stage needs an early clock (setup -44.5 ps at SS), and
   the partition-to-top paths need the partitions' clock pins delayed (hold
   -27.4 ps at FF).
-- Partition: one scan-in hold path, -4.4 ps at FF, for an ECO on the routed
-  database.
 - RTL freeze, coverage in CI, `make signoff` from a clean checkout, and the
   hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
