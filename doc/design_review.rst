@@ -142,8 +142,10 @@ Bench results are from commit 1d645fb and proof results from 818e711.
      - The strip is a logic region, with each partition's credit buffer and
        repeaters beside its pins. Only the 10 um channels within a row are
        plain. The strip height follows from its track demand.
-     - ``scripts/check_floorplan.py`` channel widths, global-route congestion
-       map of the strip (planned)
+     - ``scripts/check_top_floorplan.py`` channel widths (10.1 um, free of
+       cells) and the strip's use at global route from the route guides, with
+       no overflow (run t4). The congestion map of a detail-routed top:
+       planned
    * - S1
      - With every partition backlogged, a FIFO slot frees every eight cycles at
        the same point of the sweep, so rows r, r + 8 and so on take every
