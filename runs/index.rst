@@ -118,3 +118,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - 3,000
      - 91e98b7
+   * - t5
+     - tmr_store
+     - t4 repeated from the floorplan; detailed route not finished
+     - as t4
+     - as t4
+     - as t4
+     - 0
+     - 779 after six passes
+     - as t4
+     - 592bca0

@@ -194,11 +194,27 @@ global route overflow                  0                0
 Not checked
 -----------
 
-Detailed routing of t4 started at 21:50. It had 9,224 violations after its
-first pass, 22 minutes in, and 5,446 at 60% of the second pass 45 minutes in,
-when this record was written. Its result, fill, the GDS, the routed picture,
-the IR check with the bump sources and the sign-off run of the routed top are
-not in this record.
+Detailed routing of t4 started at 21:50 and was stopped at 80% of its second
+pass with 3,398 violations, when its session ended. Run t5 repeated the flow
+of commit 592bca0 from the floorplan on the same views, on 8 threads, and its
+detailed routing converged slowly:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 9930.
+   [INFO DRT-0199]   Number of violations = 1943.
+   [INFO DRT-0199]   Number of violations = 1833.
+   [INFO DRT-0199]   Number of violations = 921.
+   [INFO DRT-0199]   Number of violations = 841.
+   [INFO DRT-0199]   Number of violations = 779.
+
+Each pass took about ten minutes, and the run was still going when this
+record was written. Global routing of t5 had no overflow (11.8% of the
+resources used, 520,375 um of wire). The violations were not read by type
+or place yet, so we do not know whether they gather in the central strip or
+at the partition pins. The result of the detailed route, fill, the GDS, the
+routed picture, the IR check with the bump sources and the sign-off run of the
+routed top are not in this record.
 
 Before routing, sign-off passed lock, design, placement, macros, size,
 structure and crossings on the global-route database, failed equivalence on
