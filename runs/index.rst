@@ -121,10 +121,10 @@ view are estimates. Area is standard-cell area without taps, in um2.
    * - t5
      - tmr_store
      - t4 repeated from the floorplan; detailed route not finished
-     - as t4
-     - as t4
-     - as t4
+     - not read
+     - not read
+     - not read
      - 0
      - 779 after six passes
-     - as t4
+     - not read
      - 592bca0

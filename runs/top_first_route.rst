@@ -195,7 +195,7 @@ Not checked
 -----------
 
 Detailed routing of t4 started at 21:50 and was stopped at 80% of its second
-pass with 3,398 violations, when its session ended. Run t5 repeated the flow
+pass with 3,398 violations. Run t5 repeated the flow
 of commit 592bca0 from the floorplan on the same views, on 8 threads, and its
 detailed routing converged slowly:
 
