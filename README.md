@@ -59,8 +59,10 @@ given there.
 - Flat timing across the hierarchy fails until the top is routed
   (`make check-flat-timing`).
 - Three of the 50 mutants drawn at the top and four at the partition survive
-  the bench (the bars are met). They change only a reset value of a
-  qualified register or rewrite a memory's last word, which no port shows.
+  the bench (the bars are met). Five change a reset value that the clearing
+  pass or a valid bit covers, or rewrite a memory's last word, which no port
+  shows. One moves a class accumulator's reset value by 16 in 2^22, a phase
+  that a short run cannot see.
 
 ## Using it
 
