@@ -61,8 +61,9 @@ given there.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
   pass or a valid bit covers, load a write bank while no write is enabled, or
-  rewrite a memory's last word, which no port shows. One moves a class accumulator's reset value by 16 in 2^22, a phase
-  that a short run cannot see.
+  rewrite a memory's last word, which no port shows. One moves a class
+  accumulator's reset value by 16 in 2^22, a phase that a short run cannot
+  see.
 
 ## Using it
 
