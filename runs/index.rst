@@ -125,6 +125,6 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - not read
      - not read
      - 0
-     - 779 after six passes
+     - 617 after eight passes, stopped
      - not read
      - 592bca0

@@ -207,9 +207,11 @@ detailed routing converged slowly:
    [INFO DRT-0199]   Number of violations = 921.
    [INFO DRT-0199]   Number of violations = 841.
    [INFO DRT-0199]   Number of violations = 779.
+   [INFO DRT-0199]   Number of violations = 618.
+   [INFO DRT-0199]   Number of violations = 617.
 
-Each pass took about ten minutes, and the run was still going when this
-record was written. Global routing of t5 had no overflow (11.8% of the
+Each pass took about ten minutes, and with the count flat at 617 the run was
+stopped. Global routing of t5 had no overflow (11.8% of the
 resources used, 520,375 um of wire). The violations were not read by type
 or place yet, so we do not know whether they gather in the central strip or
 at the partition pins. The result of the detailed route, fill, the GDS, the
