@@ -131,9 +131,9 @@ include flow/tmr_store/top.mk
 include formal/formal.mk
 include scripts/checks.mk
 
-# Checks on every landing: reference model, bench and mutants at both levels,
-# the partition through placement with its floorplan check, and early
-# sign-off of both levels
+# Checks on every landing: reference model, bench, coverage and mutants at both
+# levels (coverage since the RTL freeze), the partition through placement with
+# its floorplan check, and early sign-off of both levels
 SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function-partition ci-function-store ci-flow
@@ -146,11 +146,11 @@ ci-model:
 
 ci-function-partition:
 	signoff run signoff/tmr_partition.toml -D rev=$(REV) -j $(SIGNOFF_CORES) \
-		--only lock,design,bench,mutants --out build/ci/tmr_partition
+		--only lock,design,bench,coverage,mutants --out build/ci/tmr_partition
 
 ci-function-store:
 	signoff run signoff/tmr_store.toml -D rev=$(REV) -j $(SIGNOFF_CORES) \
-		--only lock,design,bench,mutants --out build/ci/tmr_store
+		--only lock,design,bench,coverage,mutants --out build/ci/tmr_store
 
 # The flow's own makefile needs its stages in order, so these run one job at a time.
 ci-flow:

@@ -411,9 +411,9 @@ floorplan, with outlines, pins and macro placement frozen.
 Floorplan
 ---------
 
-The RTL is not frozen yet, so the outline figures here are planning values. The
-partition outline will be set from the first routed base run and frozen at RTL
-freeze.
+The partition outline was set from the first routed base run and is frozen with
+the RTL (see "RTL freeze" below): 109.512 x 122.580 um, 51.3% utilization in
+run p6. The figures in the tables below are the planning values it came from.
 
 Partition
 ~~~~~~~~~
@@ -657,3 +657,17 @@ sheet. The flow therefore uses a build-time copy of the view with its
 internal-power tables scaled by 0.24, so that a macro clocked in every cycle
 draws 1.5 mW together with its 0.13 mW of leakage. Every power and drop figure
 that rests on this copy is an estimate.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 818e711, the last commit that changed ``rtl/``. Runs
+p3 to p6 of the partition and t3 to t5 of the top, which took this RTL through
+scan, the clock trees and routing, called for changes to the floorplan, the
+pins, the clock branches and the constraints, and none to the RTL. From the commit that declares the freeze on, a change to
+``rtl/`` or ``sim/`` needs a reason from a sign-off report, a review finding or a
+failing test, given in its commit message and in the design review. The warning
+revision is no change to the base RTL: it is a patch in ``eco/`` applied to a
+copy. Coverage of the bench is part of every landing's checks from the freeze
+on.
+

@@ -21,7 +21,9 @@ pins on the north edge.
 hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7). The top is
 through scan stitching, the clock tree and global routing (run t4), misses
 setup by 44.5 ps and hold by 27.4 ps at global route, and has not been
-detail-routed or signed off. The RTL is not frozen yet. The figures below
+detail-routed or signed off. The RTL is frozen at commit 818e711 (see
+"RTL freeze" in the specification), and the bench's coverage is checked on
+every landing. The figures below
 come from the runs named in [runs/index.rst](runs/index.rst), at the commits
 given there.
 
@@ -53,8 +55,8 @@ given there.
   through bus's input stage needs an early clock (setup -44.5 ps at SS), and
   the partition-to-top paths need the partitions' clock pins delayed (hold
   -27.4 ps at FF).
-- RTL freeze, coverage in CI, `make signoff` from a clean checkout, and the
-  hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of both levels.
+- `make signoff` from a clean checkout, and the hand-off views (GDS, LEF,
+  Liberty, netlist, SPEF, SDC) of both levels.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
 - Flat timing across the hierarchy fails until the top is routed
   (`make check-flat-timing`).
