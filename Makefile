@@ -126,6 +126,7 @@ eco-partition: $(PARTITION_MEMORY_LIB)
 
 # tmr_store
 include flow/tmr_store/top.mk
+include flow/handoff.mk
 
 # formal proof and own checks
 include formal/formal.mk

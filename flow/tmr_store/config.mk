@@ -22,15 +22,22 @@ export ADDER_MAP_FILE =
 # and DONT_USE_CELLS keeps RVT cells out of the netlist.
 DRIVER_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz
 
-# Partitions, timed by their own views at each corner
+# Partitions, timed by their own views at each corner. Timing repair sees the slow and the
+# fast corner together. A session for one corner alone, such as the one that writes a
+# hand-off view, names CORNER on the command line and reads that corner's libraries and
+# partition view only.
 export ADDITIONAL_LEFS = $(TMR_PARTITION_LEF)
-export ADDITIONAL_LIBS = $(TMR_PARTITION_VIEWS)/tmr_partition_slow.lib $(call DRIVER_LIB,SS)
+VIEW_OF_CORNER = $(if $(filter BC,$(CORNER)),fast,$(if $(filter TC,$(CORNER)),typical,slow))
+DRIVER_OF_CORNER = $(if $(filter BC,$(CORNER)),FF,$(if $(filter TC,$(CORNER)),TT,SS))
+export ADDITIONAL_LIBS = $(TMR_PARTITION_VIEWS)/tmr_partition_$(VIEW_OF_CORNER).lib $(call DRIVER_LIB,$(DRIVER_OF_CORNER))
 # The memory view lets the memory wrapper among the RTL files elaborate. The partitions
 # themselves stay black boxes.
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+ifneq ($(origin CORNER),command line)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call DRIVER_LIB,SS) $(TMR_PARTITION_VIEWS)/tmr_partition_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call DRIVER_LIB,FF) $(TMR_PARTITION_VIEWS)/tmr_partition_fast.lib
+endif
 
 # Floorplan
 export DIE_AREA = 0 0 500 312.5

@@ -37,7 +37,7 @@ TOP_VIEWS = $(TMR_PARTITION_LEF) $(foreach corner,slow fast typical,$(TMR_PARTIT
 
 .PHONY: tmr_store-synth tmr_store-floorplan tmr_store-place tmr_store-place-report \
 	tmr_store-image tmr_store-check-floorplan tmr_store-early tmr_store-partition-views \
-	tmr_store-cts tmr_store-route tmr_store-final tmr_store-image-routed tmr_store-report-modes \
+	tmr_store-cts tmr_store-grt tmr_store-route tmr_store-final tmr_store-image-routed tmr_store-report-modes \
 	tmr_store-bump-sources
 
 tmr_store-synth: $(TOP_VIEWS)
@@ -52,13 +52,19 @@ tmr_store-place: tmr_store-floorplan
 tmr_store-cts: tmr_store-place
 	$(TOP_ORFS) cts
 
-tmr_store-route: tmr_store-cts
-	$(TOP_ORFS) route
+# Global and detailed routing run on TOP_ROUTE_CORES threads, pinned so that runs repeat
+TOP_ROUTE_CORES = 12
+
+tmr_store-grt: tmr_store-cts
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) grt
+
+tmr_store-route: tmr_store-grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 # Fill, final report and GDS, with the partition's own GDS merged in
 tmr_store-final: tmr_store-route
 	@test -s $(TMR_PARTITION_GDS) || { echo "missing $(TMR_PARTITION_GDS)" >&2; exit 1; }
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) finish
 
 tmr_store-place-report:
 	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
@@ -106,9 +112,9 @@ PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 tmr_store-partition-views:
 	@test -n "$(PARTITION_ODB)" || { echo "no tmr_partition database under $(PARTITION_WORK)/results" >&2; exit 1; }
 	$(foreach pair,$(PARTITION_CORNERS),$(PARTITION_ORFS) run CORNER=$(word 2,$(subst :, ,$(pair))) \
-		RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/partition_views.tcl \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/write_views.tcl \
 		RUN_LOG_NAME_STEM=partition_view_$(word 1,$(subst :, ,$(pair))) \
-		PARTITION_ODB=$(PARTITION_ODB) PARTITION_SDC=$(PROJECT_ROOT)/flow/tmr_partition/func.sdc \
-		PARTITION_CORNER=$(word 1,$(subst :, ,$(pair))) PARTITION_VIEWS=$(TMR_PARTITION_VIEWS) \
-		PARTITION_LEF_OUT=$(TMR_PARTITION_LEF) &&) true
+		VIEW_ODB=$(PARTITION_ODB) VIEW_SDC=$(PROJECT_ROOT)/flow/tmr_partition/func.sdc VIEW_CELL=tmr_partition \
+		VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_DIR=$(TMR_PARTITION_VIEWS) \
+		VIEW_LEF=$(TMR_PARTITION_LEF) &&) true
 	@for file in $(TOP_VIEWS); do test -s $$file || { echo "missing $$file" >&2; exit 1; }; done

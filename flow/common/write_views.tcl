@@ -1,0 +1,50 @@
+# Abstract and one corner's timing view of a hardened level, from one of its databases
+#
+# Used for tmr_partition, whose views the top reads, and for the hand-off views of both
+# levels. Each corner gets a session of its own: with several corners loaded, the fast view
+# took the slow clock-to-output and hid hold misses at the top.
+#
+# VIEW_ODB      the database; its stage is the first character of the file name
+# VIEW_SDC      the level's functional constraints
+# VIEW_CELL     the cell name of the view
+# VIEW_CORNER   slow, fast or typical; the session has read that corner's libraries
+# VIEW_DIR      where VIEW_CELL_VIEW_CORNER.lib goes
+# VIEW_LEF      where the abstract goes, written in the slow session
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# write_timing_model counts the clock port's driving cell into every arc (25 ps), so the
+# constraints are read without set_driving_cell. scan_en is left free as well, because a
+# reader times both modes with this one view and needs the scan_in and scan_out arcs.
+foreach command {set_driving_cell set_case_analysis} {
+  rename ::$command ::skipped_$command
+  proc ::$command {args} {}
+}
+uplevel #0 [list source $::env(VIEW_SDC)]
+foreach command {set_driving_cell set_case_analysis} {
+  rename ::$command {}
+  rename ::skipped_$command ::$command
+}
+
+# Parasitics as far as the database goes
+set stage [string index [file tail $::env(VIEW_ODB)] 0]
+set spef [file rootname $::env(VIEW_ODB)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} elseif {$stage >= 3} {
+  estimate_parasitics -placement
+}
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
+}
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $::env(VIEW_DIR)
+write_timing_model -library_name $::env(VIEW_CELL)_$::env(VIEW_CORNER) -cell_name $::env(VIEW_CELL) \
+  $::env(VIEW_DIR)/$::env(VIEW_CELL)_$::env(VIEW_CORNER).lib
+if {$::env(VIEW_CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

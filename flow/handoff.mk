@@ -1,0 +1,49 @@
+# Hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and
+# the constraints of each mode, with a manifest. Included by the root Makefile.
+#
+# The partition's views come from its hold-fixed database (7_eco) and the top's from its
+# final database (6_final). Each Liberty view is written in a session of its own corner by
+# flow/common/write_views.tcl. The SPEF is the flow's own extraction of the database that
+# the views come from.
+
+HANDOFF = $(CURDIR)/build/$(REV)/handoff
+HANDOFF_CORNERS = slow:WC fast:BC typical:TC
+
+.PHONY: handoff handoff-partition handoff-store
+
+handoff: handoff-partition handoff-store
+
+# name, results folder, database stem, views folder, LEF, mode constraints folder
+define handoff_copy
+	@for file in $(2)/$(3).gds $(2)/$(3).v $(2)/$(3).spef $(5) \
+		$(foreach pair,$(HANDOFF_CORNERS),$(4)/$(1)_$(word 1,$(subst :, ,$(pair))).lib); do \
+		test -s $$file || { echo "missing $$file" >&2; exit 1; }; done
+	rm -rf $(HANDOFF)/$(1) && mkdir -p $(HANDOFF)/$(1)
+	cp $(2)/$(3).gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(2)/$(3).v $(HANDOFF)/$(1)/$(1).v
+	cp $(2)/$(3).spef $(HANDOFF)/$(1)/$(1).spef
+	cp $(5) $(HANDOFF)/$(1)/$(1).lef
+	cp $(foreach pair,$(HANDOFF_CORNERS),$(4)/$(1)_$(word 1,$(subst :, ,$(pair))).lib) $(HANDOFF)/$(1)/
+	cp $(6)/func.sdc $(HANDOFF)/$(1)/$(1)_func.sdc
+	cp $(6)/shift.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc
+	{ echo "$(1) hand-off views, revision $(REV), from commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)"; \
+	  echo "database: $(2)/$(3).odb"; \
+	  cd $(HANDOFF)/$(1) && sha256sum $$(ls | grep -v MANIFEST); } > $(HANDOFF)/$(1)/MANIFEST.txt
+	cat $(HANDOFF)/$(1)/MANIFEST.txt
+endef
+
+handoff-partition:
+	$(MAKE) --no-print-directory tmr_store-partition-views PARTITION_ODB=$(PARTITION_RESULTS)/7_eco.odb
+	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),7_eco,$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,flow/tmr_partition)
+
+TOP_HANDOFF_VIEWS = $(CURDIR)/build/$(REV)/tmr_store/views
+
+handoff-store:
+	@test -s build/$(REV)/tmr_store/results/6_final.odb || { echo "missing build/$(REV)/tmr_store/results/6_final.odb" >&2; exit 1; }
+	$(foreach pair,$(HANDOFF_CORNERS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(pair))) \
+		RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+		RUN_LOG_NAME_STEM=view_$(word 1,$(subst :, ,$(pair))) \
+		VIEW_ODB=$(CURDIR)/build/$(REV)/tmr_store/results/6_final.odb VIEW_SDC=$(CURDIR)/flow/tmr_store/func.sdc \
+		VIEW_CELL=tmr_store VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_DIR=$(TOP_HANDOFF_VIEWS) \
+		VIEW_LEF=$(TOP_HANDOFF_VIEWS)/tmr_store.lef &&) true
+	$(call handoff_copy,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results,6_final,$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)/tmr_store.lef,flow/tmr_store)
