@@ -517,6 +517,26 @@ to the eight partition clock pins and the top's flop groups. The top's tree
 allows for the partitions' insertion delay from their timing views. The
 ``apb_pclk`` tree stays in the south edge strip.
 
+The port budgets count from the mean clock arrival of the top's registers, and
+the bus inputs may change at that mean (minimum delay 0). The first bus stage
+stands at the west end of the strip, the farthest leaves from the root, and on
+the stock tree it was clocked 39 to 54 ps after the mean at FF (run t4). Each
+bus input then needed about 100 ps of hold delay, which at SS, where delay cells
+are twice as slow, missed setup. The 576 first-stage registers therefore leave
+the stock tree and get a branch of their own: a root buffer beside the clock
+port, a buffer about every 50 um along the strip, four group buffers and 24
+leaves of 24 registers, behind a chain of delay buffers chosen so that the stage
+leads the mean by 8 to 28 ps at FF. Each partition's clock pin gets a chain of
+its own, chosen so that its flops (the pin's arrival plus the view's latency)
+lie within -12 to +8 ps of the mean at FF. Both chains are tuned on placement
+parasitics in the clock-tree stage (``flow/tmr_store/post_cts.tcl``).
+
+The bus pins sit on their layers' routing tracks, the even bits on every third
+M4 track (0.144 um) and the odd bits on every second M6 track (0.128 um), both
+rows centred on the strip. Off the tracks, every wire into a pin needs a jog,
+and the detailed route of run t5 stood at 779 violations after five passes, 766
+of them at the bus pins.
+
 Inside a partition, each memory's ``wclk`` hangs on an inverted branch, made by
 the inverter in ``tmr_sram_64x64``, and each ``rclk`` on an early branch that
 leads the partition's flops by at least 45 ps at FF. Buffer delay roughly

@@ -79,9 +79,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # Routing and GDS
-# The global router's incremental pass after its own repair ran for over 15 minutes here
-# without finishing, so the repair after the clock tree is the last one.
+# The global router's incremental pass after the flow's own repair ran for over 15 minutes
+# here without finishing. That repair is skipped, and post_global_route.tcl repairs on
+# global-route parasitics and then routes the whole design globally again.
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 export ADDITIONAL_GDS = $(TMR_PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fake.*

@@ -1,10 +1,27 @@
-# Port budgets and repair on the built tree
+# Clock branches of the through bus and the partitions, then port budgets and repair on the
+# built tree
 
-# The port budgets count from the registers' mean clock arrival, which is known only now
-set ::clock_tree_built 1
-source $::env(TOP_FUNC_SDC)
+set block [ord::get_db_block]
+set ::buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A clock buffer driving a new net from the given one, placed at x y (dbu)
+proc clock_buffer {name input x y} {
+  set block [ord::get_db_block]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set inst [odb::dbInst_create $block $::buffer_master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
 
 # Partition flops are clocked at the pin arrival plus the view's own latency
 proc view_latency {corner} {
@@ -17,16 +34,245 @@ proc view_latency {corner} {
   return $latency
 }
 
+# Rising clock arrival at an instance pin, in ps, at one corner
+proc pin_arrival {pin_name corner} {
+  set pin [get_pins $pin_name]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrivals core_clk $corner]} {
+    utl::error FLW 885 "no core_clk arrival at $pin_name"
+  }
+  return [sta::time_sta_ui [dict get $arrivals core_clk $corner]]
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc timing_update {} {
+  estimate_parasitics -placement
+}
+
+# 1. Tree buffers left far from their loads. Legalization moved some of the stock tree's
+# buffers tens of microns off their sinks (one apb_pclk buffer stood 130 um from its 15
+# flops in run t4, whose leaf wire then took 115 ps at FF). A buffer whose loads are all
+# cells within a 60 um box and that stands over 20 um outside it goes to the box's centre.
+set limit [ord::microns_to_dbu 20]
+set span [ord::microns_to_dbu 60]
+set pulled 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set cells_only 1
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set cells_only 0
+      break
+    }
+    lassign [centre [[$iterm getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$cells_only || ![llength $xs]} continue
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  if {$x_high - $x_low > $span || $y_high - $y_low > $span} continue
+  lassign [centre [$inst getBBox]] x y
+  set away [expr {max(0, $x_low - $x, $x - $x_high) + max(0, $y_low - $y, $y - $y_high)}]
+  if {$away > $limit} {
+    $inst setLocation [expr {($x_low + $x_high) / 2}] [expr {($y_low + $y_high) / 2}]
+    incr pulled
+  }
+}
+utl::info FLW 886 "$pulled tree buffers moved to their loads"
+
+# 2. The first bus stage's own branch: a root buffer beside the clock port, the channel
+# between the middle partitions of the south row crossed by wire, a buffer in the strip
+# about every 50 um westward, then four buffers each driving six leaves of 24 registers.
+# A chain of delay buffers between the port and the root sets the branch's latency.
+set port_net [[$block findBTerm core_clk] getNet]
+lassign [centre [[$block findBTerm core_clk] getBBox]] port_x port_y
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set strip_bottom 0
+set strip_top [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMin] < $strip_top / 2} {
+      set strip_bottom [expr {max($strip_bottom, [$box yMax])}]
+    } else {
+      set strip_top [expr {min($strip_top, [$box yMin])}]
+    }
+  }
+}
+set strip_y [expr {($strip_bottom + $strip_top) / 2}]
+
+set bus_sinks {}
+foreach name $::bus_clock_pins {
+  set inst [$block findInst $name]
+  lassign [centre [$inst getBBox]] x y
+  lappend bus_sinks [list $y $x $inst]
+}
+set bus_sinks [lsort -integer -index 0 $bus_sinks]
+set stage_x [tcl::mathfunc::max {*}[lmap entry $bus_sinks {lindex $entry 1}]]
+
+set root_net [clock_buffer bus_clock_root $port_net $port_x [expr {$port_y + 2 * $row_height}]]
+set trunk_net [clock_buffer bus_clock_trunk_0 $root_net $port_x $strip_y]
+set step [ord::microns_to_dbu 50]
+set x [expr {$port_x - $step}]
+set index 1
+while {$x > $stage_x + $step / 2} {
+  set trunk_net [clock_buffer bus_clock_trunk_$index $trunk_net $x $strip_y]
+  set x [expr {$x - $step}]
+  incr index
+}
+set leaves_per_group 6
+set sinks_per_leaf [expr {int(ceil([llength $bus_sinks] / 24.0))}]
+set group_net ""
+for {set leaf 0} {$leaf * $sinks_per_leaf < [llength $bus_sinks]} {incr leaf} {
+  set sinks [lrange $bus_sinks [expr {$leaf * $sinks_per_leaf}] [expr {($leaf + 1) * $sinks_per_leaf - 1}]]
+  set leaf_x [expr {int([mean_of [lmap entry $sinks {lindex $entry 1}]])}]
+  set leaf_y [expr {int([mean_of [lmap entry $sinks {lindex $entry 0}]])}]
+  if {$leaf % $leaves_per_group == 0} {
+    set group [expr {$leaf / $leaves_per_group}]
+    set group_sinks [lrange $bus_sinks [expr {$leaf * $sinks_per_leaf}] \
+      [expr {($leaf + $leaves_per_group) * $sinks_per_leaf - 1}]]
+    set group_y [expr {int([mean_of [lmap entry $group_sinks {lindex $entry 0}]])}]
+    set group_net [clock_buffer bus_clock_group_$group $trunk_net [expr {$stage_x + $step / 5}] $group_y]
+  }
+  set leaf_net [clock_buffer bus_clock_leaf_$leaf $group_net $leaf_x $leaf_y]
+  foreach entry $sinks {
+    [[lindex $entry 2] findITerm CLK] connect $leaf_net
+  }
+}
+utl::info FLW 887 "first bus stage on its own branch: $index trunk buffers, [expr {$group + 1}] groups, $leaf leaves"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# A delay chain of n buffers in front of a load pin, beside that pin. The chain's buffers
+# are named prefix_0 ... and rebuilt from scratch on each call.
+proc set_delay_chain {prefix iterm n} {
+  set block [ord::get_db_block]
+  set source ""
+  set existing {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^${prefix}_(\\d+)\$" [$inst getName] -> index]} {
+      lappend existing $index
+    }
+  }
+  foreach index [lsort -integer -decreasing $existing] {
+    set inst [$block findInst ${prefix}_$index]
+    if {$index == 0} {
+      set source [[$inst findITerm A] getNet]
+    }
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {[$net getName] ne [[$iterm getNet] getName]} {
+      odb::dbNet_destroy $net
+    }
+  }
+  set load_net [$iterm getNet]
+  if {$source ne ""} {
+    $iterm connect $source
+    if {[llength [$load_net getITerms]] == 0} {
+      odb::dbNet_destroy $load_net
+    }
+  }
+  lassign [centre [$iterm getBBox]] x y
+  for {set index 0} {$index < $n} {incr index} {
+    set net [clock_buffer ${prefix}_$index [$iterm getNet] $x $y]
+    $iterm connect $net
+  }
+}
+
+# 3. Latencies against the top registers' mean at FF, the corner that decides hold. The bus
+# stage leads the mean by 8 to 28 ps: its inputs then need little hold delay, and at SS it
+# still leaves about 360 ps of the 431 ps after the bus's 510 ps input budget. Each
+# partition's flops (pin arrival plus the view's own latency) come within -12 to +8 ps of
+# the mean, behind a delay chain at the partition's clock pin. In run t4 they were 10 to 32
+# ps early at FF, which left the partition-to-top paths short of hold.
+set ::partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend ::partitions [$inst getName]
+  }
+}
+set ::partitions [lsort $::partitions]
+set ::fast_latency [view_latency fast]
+set ::bus_pins [lmap entry $bus_sinks {string cat [[lindex $entry 2] getName] /CLK}]
+set chains [dict create bus 0]
+foreach name $::partitions {
+  dict set chains $name 0
+}
+# one BUFx24 with a short wire, at FF
+set buffer_delay 16.0
+
+proc clock_offsets {} {
+  set mean [mean_clock_arrival core_clk fast]
+  set offsets [dict create bus [expr {[mean_of [lmap pin $::bus_pins {pin_arrival $pin fast}]] - $mean}]]
+  foreach name $::partitions {
+    dict set offsets $name [expr {[pin_arrival $name/core_clk fast] + $::fast_latency - $mean}]
+  }
+  return [list $mean $offsets]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  timing_update
+  lassign [clock_offsets] mean offsets
+  utl::info FLW 888 [format "round %d: mean %.1f ps at FF, offsets %s" $round $mean \
+    [join [lmap {key value} $offsets {format "%s %+.1f" $key $value}] ", "]]
+  set changed 0
+  dict for {key offset} $offsets {
+    if {$key eq "bus"} {
+      set low -28.0
+      set high -8.0
+    } else {
+      set low -12.0
+      set high 8.0
+    }
+    set count [dict get $chains $key]
+    if {$offset < $low || $offset > $high} {
+      set wanted [expr {max(0, $count + int(round(((($low + $high) / 2) - $offset) / $buffer_delay)))}]
+      if {$wanted != $count} {
+        if {$key eq "bus"} {
+          set_delay_chain bus_clock_delay [[$block findInst bus_clock_root] findITerm A] $wanted
+        } else {
+          set_delay_chain ${key}_clock_delay [[$block findInst $key] findITerm core_clk] $wanted
+        }
+        dict set chains $key $wanted
+        set changed 1
+      }
+    }
+  }
+  if {!$changed} break
+  detailed_placement
+}
+utl::info FLW 889 "delay chains: [join [lmap {key value} $chains {string cat $key " " $value}] {, }]"
+global_connect
+
+# The port budgets count from the registers' mean clock arrival, which is known only now
+set ::clock_tree_built 1
+source $::env(TOP_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 proc report_clock_balance {} {
   foreach name [sta::scenes] {
     set mean [mean_clock_arrival core_clk $name]
     set latency [view_latency $name]
     set line [format "%s: top registers %.1f ps, partition flops" $name $mean]
-    for {set number 0} {$number < 8} {incr number} {
-      set pin [get_pins u_part$number/core_clk]
-      set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] core_clk $name]
-      append line [format " %.1f" [expr {[sta::time_sta_ui $arrival] + $latency}]]
+    foreach partition $::partitions {
+      append line [format " %.1f" [expr {[pin_arrival $partition/core_clk $name] + $latency}]]
     }
+    append line [format ", first bus stage %.1f" [mean_of [lmap pin $::bus_pins {pin_arrival $pin $name}]]]
     utl::info FLW 881 $line
   }
 }
