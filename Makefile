@@ -110,7 +110,7 @@ eco-partition: $(PARTITION_MEMORY_LIB)
 	@for corner in SS FF; do test -s $(ECO_PARASITICS)/$$corner.spef || { echo "missing $(ECO_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
 	mkdir -p $(ECO_WORK)/logs $(ECO_WORK)/objects
 	$(ORFS_PARTITION) NUM_CORES=$(ECO_CORES) run \
-		RUN_SCRIPT=$(CURDIR)/flow/tmr_partition/eco_hold.tcl \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
 		RUN_LOG_NAME_STEM=7_eco \
 		ECO_PARASITICS=$(ECO_PARASITICS) \
 		ECO_HOLD_MARGIN=5 \

@@ -1,8 +1,8 @@
 # Hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and
 # the constraints of each mode, with a manifest. Included by the root Makefile.
 #
-# The partition's views come from its hold-fixed database (7_eco) and the top's from its
-# final database (6_final). Each Liberty view is written in a session of its own corner by
+# The partition's views come from its hold-fixed database (7_eco), and the top's from its
+# hold-fixed database where the top has one, else from its final database (6_final). Each Liberty view is written in a session of its own corner by
 # flow/common/write_views.tcl. The SPEF is the flow's own extraction of the database that
 # the views come from.
 
@@ -37,13 +37,14 @@ handoff-partition:
 	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),7_eco,$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,flow/tmr_partition)
 
 TOP_HANDOFF_VIEWS = $(CURDIR)/build/$(REV)/tmr_store/views
+TOP_HANDOFF_STAGE ?= $(if $(wildcard build/$(REV)/tmr_store/results/7_eco.odb),7_eco,6_final)
 
 handoff-store:
-	@test -s build/$(REV)/tmr_store/results/6_final.odb || { echo "missing build/$(REV)/tmr_store/results/6_final.odb" >&2; exit 1; }
+	@test -s build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb || { echo "missing build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb" >&2; exit 1; }
 	$(foreach pair,$(HANDOFF_CORNERS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(pair))) \
 		RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 		RUN_LOG_NAME_STEM=view_$(word 1,$(subst :, ,$(pair))) \
-		VIEW_ODB=$(CURDIR)/build/$(REV)/tmr_store/results/6_final.odb VIEW_SDC=$(CURDIR)/flow/tmr_store/func.sdc \
+		VIEW_ODB=$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb VIEW_SDC=$(CURDIR)/flow/tmr_store/func.sdc \
 		VIEW_CELL=tmr_store VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_DIR=$(TOP_HANDOFF_VIEWS) \
 		VIEW_LEF=$(TOP_HANDOFF_VIEWS)/tmr_store.lef &&) true
-	$(call handoff_copy,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results,6_final,$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)/tmr_store.lef,flow/tmr_store)
+	$(call handoff_copy,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results,$(TOP_HANDOFF_STAGE),$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)/tmr_store.lef,flow/tmr_store)

@@ -4,11 +4,13 @@ design = "designs/tmr_store.json"
 
 [vars]
 rev = "base"
+# the routed database that sign-off reads: 6_final from the flow, or 7_eco after the hold ECO
+stage = "6_final"
 
 [files]
 synth = "build/$rev/tmr_store/results/1_2_yosys.v"
-odb = "build/$rev/tmr_store/results/6_final.odb"
-gds = "build/$rev/tmr_store/results/6_final.gds"
+odb = "build/$rev/tmr_store/results/$stage.odb"
+gds = "build/$rev/tmr_store/results/$stage.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"

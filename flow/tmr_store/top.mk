@@ -118,3 +118,42 @@ tmr_store-partition-views:
 		VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_DIR=$(TMR_PARTITION_VIEWS) \
 		VIEW_LEF=$(TMR_PARTITION_LEF) &&) true
 	@for file in $(TOP_VIEWS); do test -s $$file || { echo "missing $$file" >&2; exit 1; }; done
+
+# ECO on the routed top, timed on sign-off's own extraction of 6_final, as at the partition
+# (see the root Makefile): setup repair, then delay cells in front of the hold endpoints of
+# both modes, found by hold_survey.tcl one mode a session. The HB4xp67 delay cell adds
+# about 35 ps at FF, and each endpoint takes one per 30 ps of its miss.
+TOP_ECO_WORK = $(TOP_WORK)/eco
+TOP_ECO_PARASITICS ?= $(TOP_ECO_WORK)/signoff/parasitics
+TOP_ECO_CORES = 8
+
+.PHONY: tmr_store-eco-parasitics tmr_store-eco
+
+tmr_store-eco-parasitics:
+	cd $(PROJECT_ROOT) && signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=6_final -j $(TOP_ECO_CORES) \
+		--only parasitics --out $(TOP_ECO_WORK)/signoff
+
+tmr_store-eco:
+	@test -s $(TOP_WORK)/results/6_final.odb || { echo "missing $(TOP_WORK)/results/6_final.odb" >&2; exit 1; }
+	@for corner in SS FF; do test -s $(TOP_ECO_PARASITICS)/$$corner.spef || { echo "missing $(TOP_ECO_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
+	mkdir -p $(TOP_ECO_WORK)/logs $(TOP_ECO_WORK)/objects
+	$(foreach mode,func shift,$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/hold_survey.tcl \
+		RUN_LOG_NAME_STEM=7_survey_$(mode) REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(mode).sdc \
+		SURVEY_SPEF_DIR=$(TOP_ECO_PARASITICS) SURVEY_MARGIN=5 SURVEY_OUT=$(TOP_ECO_WORK)/hold_$(mode).txt &&) true
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=7_eco \
+		ECO_PARASITICS=$(TOP_ECO_PARASITICS) \
+		ECO_HOLD_MARGIN=5 \
+		ECO_HOLD_BUFFER=HB4xp67_ASAP7_75t_L \
+		ECO_BUFFER_DELAY=30 \
+		ECO_EXTRA_HOLD=$(TOP_ECO_WORK)/hold_shift.txt \
+		ECO_SETUP=1 \
+		ECO_DEF=$(TOP_ECO_WORK)/6_final.def
+	$(TOP_ORFS) do-gds \
+		RESULTS_DIR=$(TOP_ECO_WORK) \
+		OBJECTS_DIR=$(TOP_ECO_WORK)/objects \
+		LOG_DIR=$(TOP_ECO_WORK)/logs \
+		GDS_MERGED_FILE=$(TOP_ECO_WORK)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(TOP_WORK)/results/7_eco.gds
+	@test -s $(TOP_WORK)/results/7_eco.odb && test -s $(TOP_WORK)/results/7_eco.gds

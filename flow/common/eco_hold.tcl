@@ -1,0 +1,228 @@
+# Hold ECO on a routed level, timed on sign-off's extracted parasitics
+#
+# ECO_PARASITICS   folder of sign-off's SS.spef and FF.spef of 6_final
+# ECO_HOLD_MARGIN  hold slack (ps) at FF that every endpoint must reach
+# ECO_HOLD_BUFFER  the buffer put in front of each endpoint
+# ECO_BUFFER_DELAY if set, that buffer's delay (ps) at FF: an endpoint then takes as many
+#                  buffers in a chain as its miss needs; if unset, one buffer each
+# ECO_DEF          where the new database's DEF goes, for the GDS step
+# ECO_EXTRA_HOLD   optional: a file of 'pin slack' lines, hold endpoints of another mode
+#                  under the margin at FF (from hold_survey.tcl), buffered as well
+# ECO_SETUP        optional: if 1, repair_timing -setup runs first, and every net of a new,
+#                  resized or moved cell is routed again
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+
+# Sign-off extracts each corner itself, with its own via resistances, and
+# those figures decide the margin. The flow's own SPEF read 3 to 6 ps
+# away from them on the worst hold paths.
+foreach {corner signoff_corner} {slow SS fast FF} {
+  read_spef -corner $corner $::env(ECO_PARASITICS)/$signoff_corner.spef
+}
+
+# hold endpoints under the margin at FF
+set margin $::env(ECO_HOLD_MARGIN)
+set fast [sta::find_scene fast]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -scenes $fast -group_path_count 1000 \
+                -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    error "hold endpoint [get_full_name $pin] is an output port, which this ECO does not buffer"
+  }
+  lappend endpoints $pin
+}
+# endpoints of another mode, with their slack there
+set extra_slack [dict create]
+if {[info exists ::env(ECO_EXTRA_HOLD)]} {
+  set handle [open $::env(ECO_EXTRA_HOLD)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+      error "unreadable line in $::env(ECO_EXTRA_HOLD): $line"
+    }
+    set pin [get_pins $name]
+    dict set extra_slack $name $slack
+    if {[lsearch -exact [lmap known $endpoints {get_full_name $known}] $name] < 0} {
+      lappend endpoints $pin
+    }
+  }
+  close $handle
+}
+puts "ECO: [llength $endpoints] hold endpoints under $margin ps at FF"
+if {![llength $endpoints]} {
+  error "no hold endpoint under $margin ps at FF, so there is nothing to mend"
+}
+
+set before [open $::env(REPORTS_DIR)/7_eco_before.rpt w]
+set counts [dict create]
+foreach pin $endpoints {
+  report_checks -path_delay min -scenes $fast -to $pin -format full_clock_expanded -digits 1 >> $::env(REPORTS_DIR)/7_eco_before_paths.rpt
+  set slack [get_property [find_timing_paths -path_delay min -scenes $fast -to $pin] slack]
+  if {[dict exists $extra_slack [get_full_name $pin]]} {
+    set slack [expr {min($slack, [dict get $extra_slack [get_full_name $pin]])}]
+  }
+  set count 1
+  if {[info exists ::env(ECO_BUFFER_DELAY)]} {
+    set count [expr {max(1, int(ceil(($margin - $slack) / $::env(ECO_BUFFER_DELAY))))}]
+  }
+  dict set counts [get_full_name $pin] $count
+  puts $before "[get_full_name $pin] hold FF [format %.1f $slack], $count buffers"
+}
+close $before
+
+# open the routing for edits
+source $::env(FASTROUTE_TCL)
+remove_fillers
+# The setup repair estimates the nets it changes from global routes, and the database's
+# route guides no longer matched its nets (RSZ-0074 in the first try at the top), so the
+# design is routed globally once more before the edits. Detailed wires stay as they are.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+global_route -start_incremental
+
+# One buffer, or a chain of them, goes in front of each endpoint, placed at
+# its flop. At the partition a BUFx2 adds about 10 ps at FF, the size of the
+# misses it mends there.
+set block [ord::get_db_block]
+set buffer_cell $::env(ECO_HOLD_BUFFER)
+set changed_nets {}
+set new_cells {}
+
+# Setup repair first, where asked. A new, resized or moved cell, and every net of it or
+# with other pins than before, count as changed.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  set nets_before [dict create]
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+  }
+  # An input port's buffer that global placement left far from its pin makes the port's
+  # weak driver charge the long wire: expiry_ready reached its buffer after 140 ps at SS
+  # in run t6. Each such buffer goes back beside its pin.
+  set limit [ord::microns_to_dbu 20]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} continue
+    set inst [[lindex $loads 0] getInst]
+    if {![string match input* [$inst getName]]} continue
+    set pin [$bterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $limit} {
+      puts "ECO: [$inst getName] moved to the pin of [$bterm getName], [format %.1f [ord::dbu_to_microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]] um away"
+      $inst setLocation $pin_x $pin_y
+    }
+  }
+
+  # Sizing and pin swaps only: new buffers made the resizer build trees from global
+  # routes, which stopped at the top on a net whose guide reached one of its two pins
+  # (RSZ-0074), even after a fresh global route.
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence "sizeup,swap" \
+    -skip_buffering -skip_gate_cloning -repair_tns 100 -verbose
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] ||
+        [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend new_cells $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend changed_nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set pins [lsort [lmap iterm [$net getITerms] {
+      string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    if {![dict exists $nets_before [$net getName]] || [dict get $nets_before [$net getName]] ne $pins} {
+      lappend changed_nets $net
+    }
+  }
+  puts "ECO: setup repair changed [llength $new_cells] cells and [llength [lsort -unique $changed_nets]] nets"
+}
+foreach pin $endpoints {
+  set iterm [sta::sta_to_db_pin $pin]
+  set location [[$iterm getInst] getLocation]
+  set x [ord::dbu_to_microns [lindex $location 0]]
+  set y [ord::dbu_to_microns [lindex $location 1]]
+  for {set index 0} {$index < [dict get $counts [get_full_name $pin]]} {incr index} {
+    # insert_buffer appends a number to both names
+    set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
+      -buffer_name eco_hold_buffer_ -net_name eco_hold_net_]
+    set new_cell [sta::sta_to_db_inst $buffer]
+    lappend new_cells $new_cell
+    lappend changed_nets [[$new_cell findITerm A] getNet] [[$new_cell findITerm Y] getNet]
+    puts "ECO: [$new_cell getName] ($buffer_cell) ahead of [get_full_name $pin], net [[[$new_cell findITerm A] getNet] getName]"
+  }
+}
+
+# legalize the new cells alone
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# reroute the nets whose pins changed
+foreach net [lsort -unique $changed_nets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "the ECO left unrouted nets"
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# outputs
+orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+write_verilog $::env(RESULTS_DIR)/7_eco.v
+write_def $::env(ECO_DEF)
+
+# Slack after the edit. This extraction uses the flow's rules, not
+# sign-off's, so it guides the margin and sign-off decides.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/7_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/7_eco.spef
+}
+set after [open $::env(REPORTS_DIR)/7_eco_after.rpt w]
+foreach pin $endpoints {
+  set slack [get_property [find_timing_paths -path_delay min -scenes $fast -to $pin] slack]
+  puts $after "[get_full_name $pin] hold FF [format %.1f $slack]"
+}
+foreach corner $::env(CORNERS) {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    puts $after "$corner $side worst [format %.1f [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]]"
+  }
+}
+close $after
+puts [exec cat $::env(REPORTS_DIR)/7_eco_after.rpt]
