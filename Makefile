@@ -164,12 +164,13 @@ ci-flow:
 	$(MAKE) --no-print-directory -j1 tmr_store-early
 
 # Every level from a clean checkout to GDS, then the sign-off command at each
-# level, the partition first, and the project's own checks. Every step runs
-# even when an earlier one fails, and the target fails if any did.
+# level, the partition first, the project's own checks and the hand-off views.
+# Every step runs even when an earlier one fails, and the target fails if any
+# did.
 .PHONY: signoff signoff-build signoff-store signoff-own
 
 signoff:
-	$(MAKE) --no-print-directory -k -j1 signoff-build signoff-partition signoff-store signoff-own
+	$(MAKE) --no-print-directory -k -j1 signoff-build signoff-partition signoff-store signoff-own handoff
 
 signoff-build:
 	$(MAKE) --no-print-directory -j1 finish-partition
@@ -177,10 +178,12 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 eco-partition
 	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
 	$(MAKE) --no-print-directory -j1 tmr_store-final
+	$(MAKE) --no-print-directory -j1 tmr_store-eco-parasitics
+	$(MAKE) --no-print-directory -j1 tmr_store-eco
 
 signoff-store:
-	signoff run signoff/tmr_store.toml -D rev=$(REV) -j $(ROUTE_CORES)
+	signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=7_eco -j $(ROUTE_CORES)
 
 signoff-own:
 	$(MAKE) --no-print-directory -k -j1 checks formal formal-mutants xprop memclocks check-partition tmr_store-check-floorplan \
-		MEMCLOCK_NETLIST=$(PARTITION_RESULTS)/6_final.v
+		MEMCLOCK_NETLIST=$(PARTITION_RESULTS)/7_eco.v

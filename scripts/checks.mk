@@ -5,13 +5,16 @@ CHECKS_BUILD ?= $(CURDIR)/build/checks/$(REV)
 CHECK_PARTITION_RESULTS ?= $(CURDIR)/build/$(REV)/tmr_partition/results
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/$(REV)/tmr_store/results
 CHECK_PARTITION_VIEWS ?= $(CURDIR)/build/$(REV)/tmr_partition/views
-CHECK_PARTITION_ODB ?= $(CHECK_PARTITION_RESULTS)/6_final.odb
-CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/6_final.odb
+# Each level's last database: the hold ECO's (7_eco) where there is one, else the flow's
+CHECK_PARTITION_STAGE ?= $(if $(wildcard $(CHECK_PARTITION_RESULTS)/7_eco.odb),7_eco,6_final)
+CHECK_TOP_STAGE ?= $(if $(wildcard $(CHECK_TOP_RESULTS)/7_eco.odb),7_eco,6_final)
+CHECK_PARTITION_ODB ?= $(CHECK_PARTITION_RESULTS)/$(CHECK_PARTITION_STAGE).odb
+CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb
 # A netlist may also be given as a database, which the script writes one from.
-CHECK_PARTITION_NETLIST ?= $(CHECK_PARTITION_RESULTS)/6_final.v
-CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/6_final.v
-CHECK_PARTITION_SPEF ?= $(CHECK_PARTITION_RESULTS)/6_final.spef
-CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/6_final.spef
+CHECK_PARTITION_NETLIST ?= $(CHECK_PARTITION_RESULTS)/$(CHECK_PARTITION_STAGE).v
+CHECK_TOP_NETLIST ?= $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).v
+CHECK_PARTITION_SPEF ?= $(CHECK_PARTITION_RESULTS)/$(CHECK_PARTITION_STAGE).spef
+CHECK_TOP_SPEF ?= $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).spef
 # Before routing: CHECK_CLOCK_PARASITICS=placement, CHECK_FLAT_OPTIONS="--no-parasitics --ideal-clocks"
 CHECK_CLOCK_PARASITICS ?= spef
 CHECK_FLAT_OPTIONS ?=
