@@ -137,6 +137,18 @@ module tmr_store_tb;
     return word;
   endfunction
 
+  // The design's assertions hold from the first core reset on. Sign-off's gate-level runs
+  // start from random or all-ones state, where the partitions' assertions fired at time 0,
+  // before any reset had reached them. They are off until the core reset has been low for
+  // eight core edges, by which time it has passed the reset synchronizer and each
+  // partition's registered reset; power_on holds it low for at least three APB periods.
+  initial begin
+    $assertoff;
+    wait (core_rst_n === 1'b0);
+    repeat (8) @(posedge core_clk);
+    $asserton;
+  end
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));

@@ -8,8 +8,11 @@
 # ECO_DEF          where the new database's DEF goes, for the GDS step
 # ECO_EXTRA_HOLD   optional: a file of 'pin slack' lines, hold endpoints of another mode
 #                  under the margin at FF (from hold_survey.tcl), buffered as well
-# ECO_SETUP        optional: if 1, repair_timing -setup runs first, and every net of a new,
-#                  resized or moved cell is routed again
+# ECO_SETUP        optional: if 1, input buffers far from their pins go back to them,
+#                  repair_timing -setup resizes, and every net of a new, resized or moved
+#                  cell is routed again
+# ECO_FREE_PORTS   optional, with ECO_SETUP: ports held at 0 by case analysis in the
+#                  functional mode whose nets get a buffer tree
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -73,27 +76,13 @@ foreach pin $endpoints {
 }
 close $before
 
-# open the routing for edits
-source $::env(FASTROUTE_TCL)
-remove_fillers
-# The setup repair estimates the nets it changes from global routes, and the database's
-# route guides no longer matched its nets (RSZ-0074 in the first try at the top), so the
-# design is routed globally once more before the edits. Detailed wires stay as they are.
-if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-}
-global_route -start_incremental
-
-# One buffer, or a chain of them, goes in front of each endpoint, placed at
-# its flop. At the partition a BUFx2 adds about 10 ps at FF, the size of the
-# misses it mends there.
 set block [ord::get_db_block]
 set buffer_cell $::env(ECO_HOLD_BUFFER)
 set changed_nets {}
 set new_cells {}
 
-# Setup repair first, where asked. A new, resized or moved cell, and every net of it or
-# with other pins than before, count as changed.
+# Where setup repair is asked, the cells and nets as they are now, then input buffers
+# back at their pins and the freed ports buffered
 if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   set cells_before [dict create]
   foreach inst [$block getInsts] {
@@ -125,6 +114,58 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     }
   }
 
+  # A port held by case analysis in the functional mode gets no buffer from the flow
+  # (buffer_ports and repair_design skip constant nets), and scan_en reached its 3,739 pins
+  # straight from the port in run t6, with a slew of 126 ns. Each port in ECO_FREE_PORTS gets
+  # a buffer at its pin, and repair_design then builds its tree on placement parasitics,
+  # with every other net held.
+  if {[info exists ::env(ECO_FREE_PORTS)]} {
+    foreach port $::env(ECO_FREE_PORTS) {
+      set bterm [$block findBTerm $port]
+      set port_net [$bterm getNet]
+      set load_pins [get_pins -of_objects [get_nets [$port_net getName]]]
+      set pin [$bterm getBBox]
+      set buffer [insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -load_pins $load_pins \
+        -location [list [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] \
+                        [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]] \
+        -buffer_name eco_port_buffer_ -net_name eco_port_net_]
+      puts "ECO: [get_full_name $buffer] drives the [llength $load_pins] loads of $port"
+      unset_case_analysis [get_ports $port]
+    }
+    set_dont_touch [get_nets *]
+    set free_nets {}
+    foreach inst [$block getInsts] {
+      if {[string match eco_port_buffer_* [$inst getName]]} {
+        lappend free_nets [get_nets [[[$inst findITerm Y] getNet] getName]]
+      }
+    }
+    unset_dont_touch $free_nets
+    estimate_parasitics -placement
+    repair_design_helper
+    unset_dont_touch [get_nets *]
+    foreach port $::env(ECO_FREE_PORTS) {
+      set_case_analysis 0 [get_ports $port]
+    }
+  }
+}
+
+# open the routing for edits
+source $::env(FASTROUTE_TCL)
+remove_fillers
+# The setup repair estimates the nets it changes from global routes, and the database's
+# route guides no longer matched its nets (RSZ-0074 in the first try at the top), so the
+# design is routed globally once more before the edits. Detailed wires stay as they are.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
+  # The detailed wires already hold their resources, so this pass can end congested
+  # (GRT-0116 at the top); the detailed router settles it.
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+  estimate_parasitics -global_routing
+}
+global_route -start_incremental
+
+# Setup repair, where asked, on global-route parasitics. A new, resized or moved cell, and
+# every net of it or with other pins than before, count as changed.
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   # Sizing and pin swaps only: new buffers made the resizer build trees from global
   # routes, which stopped at the top on a net whose guide reached one of its two pins
   # (RSZ-0074), even after a fresh global route.
@@ -151,6 +192,10 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
   }
   puts "ECO: setup repair changed [llength $new_cells] cells and [llength [lsort -unique $changed_nets]] nets"
 }
+
+# One buffer, or a chain of them, goes in front of each hold endpoint, placed
+# at its flop. At the partition a BUFx2 adds about 10 ps at FF, the size of
+# the misses it mends there.
 foreach pin $endpoints {
   set iterm [sta::sta_to_db_pin $pin]
   set location [[$iterm getInst] getLocation]

@@ -149,6 +149,7 @@ tmr_store-eco:
 		ECO_BUFFER_DELAY=30 \
 		ECO_EXTRA_HOLD=$(TOP_ECO_WORK)/hold_shift.txt \
 		ECO_SETUP=1 \
+		ECO_FREE_PORTS=scan_en \
 		ECO_DEF=$(TOP_ECO_WORK)/6_final.def
 	$(TOP_ORFS) do-gds \
 		RESULTS_DIR=$(TOP_ECO_WORK) \
