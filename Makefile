@@ -180,6 +180,7 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 tmr_store-final
 	$(MAKE) --no-print-directory -j1 tmr_store-eco-parasitics
 	$(MAKE) --no-print-directory -j1 tmr_store-eco
+	$(MAKE) --no-print-directory -j1 tmr_store-via-fix
 
 signoff-store:
 	signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=7_eco -j $(ROUTE_CORES)

@@ -735,3 +735,11 @@ sources.VSS = [
   ["M9", 491.705, 295.500],
 ]
 # End of bump feed points
+
+# The bus's first stage is clocked ahead of the registers' mean on a branch of its own
+# (flow/tmr_store/post_cts.tcl), so that its inputs, which may change at the mean, meet hold
+# without delay cells that would then miss setup at SS (run t4). It is the one group of port
+# registers clocked apart on purpose.
+[[timing.offset]]
+name = ["u_rxbus_pipe.west_stage*"]
+reason = "first through-bus stage clocked to lead the mean arrival for the bus inputs' hold, by its own tuned branch"

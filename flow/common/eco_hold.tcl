@@ -13,6 +13,8 @@
 #                  cell is routed again
 # ECO_FREE_PORTS   optional, with ECO_SETUP: ports held at 0 by case analysis in the
 #                  functional mode whose nets get a buffer tree
+# ECO_NEIGHBOUR_HALO optional: um around each new, resized or moved cell; the nets of every
+#                  cell within it are routed again as well
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -225,6 +227,37 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Where asked, the nets of every cell beside a new, resized or moved one are routed again
+# too: at the top, detailed routing stopped after 30 minutes with DRT-1231 on a flop's D pin
+# next to the new cells, on a net the ECO had not touched.
+if {[info exists ::env(ECO_NEIGHBOUR_HALO)]} {
+  set halo [ord::microns_to_dbu $::env(ECO_NEIGHBOUR_HALO)]
+  set boxes {}
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            lappend changed_nets [$iterm getNet]
+          }
+        }
+        incr neighbours
+        break
+      }
+    }
+  }
+  puts "ECO: $neighbours cells beside the new ones have their nets routed again"
+}
 
 # reroute the nets whose pins changed
 foreach net [lsort -unique $changed_nets] {

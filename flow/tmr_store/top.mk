@@ -125,7 +125,7 @@ tmr_store-partition-views:
 # about 35 ps at FF, and each endpoint takes one per 30 ps of its miss.
 TOP_ECO_WORK = $(TOP_WORK)/eco
 TOP_ECO_PARASITICS ?= $(TOP_ECO_WORK)/signoff/parasitics
-TOP_ECO_CORES = 8
+TOP_ECO_CORES = 12
 
 .PHONY: tmr_store-eco-parasitics tmr_store-eco
 
@@ -150,6 +150,7 @@ tmr_store-eco:
 		ECO_EXTRA_HOLD=$(TOP_ECO_WORK)/hold_shift.txt \
 		ECO_SETUP=1 \
 		ECO_FREE_PORTS=scan_en \
+		ECO_NEIGHBOUR_HALO=1.5 \
 		ECO_DEF=$(TOP_ECO_WORK)/6_final.def
 	$(TOP_ORFS) do-gds \
 		RESULTS_DIR=$(TOP_ECO_WORK) \
@@ -158,3 +159,19 @@ tmr_store-eco:
 		GDS_MERGED_FILE=$(TOP_ECO_WORK)/6_1_merged.gds \
 		GDS_FINAL_FILE=$(TOP_WORK)/results/7_eco.gds
 	@test -s $(TOP_WORK)/results/7_eco.odb && test -s $(TOP_WORK)/results/7_eco.gds
+
+# Supply via arrays respaced on the ECO's database (see via_fix.tcl), then its GDS again
+.PHONY: tmr_store-via-fix
+
+tmr_store-via-fix:
+	@test -s $(TOP_WORK)/results/7_eco.odb || { echo "missing $(TOP_WORK)/results/7_eco.odb" >&2; exit 1; }
+	VIA_FIX_ODB=$(TOP_WORK)/results/7_eco.odb VIA_FIX_DEF=$(TOP_ECO_WORK)/6_final.def VIA_FIX_LAYERS="V6 48" \
+		timeout 1200 openroad -no_init -no_splash -exit $(PROJECT_ROOT)/$(TOP_FLOW)/via_fix.tcl \
+		> $(TOP_ECO_WORK)/logs/7_via_fix.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/logs/7_via_fix.log; exit 1; }
+	grep -E '^(FIX|\[INFO FLW-0897)' $(TOP_ECO_WORK)/logs/7_via_fix.log
+	$(TOP_ORFS) do-gds \
+		RESULTS_DIR=$(TOP_ECO_WORK) \
+		OBJECTS_DIR=$(TOP_ECO_WORK)/objects \
+		LOG_DIR=$(TOP_ECO_WORK)/logs \
+		GDS_MERGED_FILE=$(TOP_ECO_WORK)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(TOP_WORK)/results/7_eco.gds
