@@ -115,7 +115,9 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        specification.
      - ``signoff ir`` at the partition: 0.65% against its 0.75% share, an
        estimate on the scaled memory view (run p6). At the top, with bump
-       sources written as pad footprints: planned
+       sources written as pad footprints: 2.47% on VDD and 2.20% on VSS
+       against 1.75%, worst at the partitions' supply terminals, a miss and
+       an estimate (run t6)
    * - R10
      - An early memory clock of 60 to 80 ps at SS shrinks to 32 to 43 ps at FF,
        against 50 + 8 ps of hold on 2,272 memory inputs per partition. Slack
@@ -126,7 +128,8 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        read-address pin that still falls short takes a hold buffer.
      - ``signoff timing`` hold at FF at the partition: +6.8 ps (run p6), with
        ``rclk`` leading the flops by 56 ps at FF and 990 hold buffers. At the
-       top: planned
+       top: hold -3.5 ps at FF on six endpoints of the routed top, with
+       2,157 hold buffers from the tree and global-route repairs (run t6)
    * - R11
      - An outline sized at 51% from synthesis area reaches 53 to 57% routed
        and 55 to 59% with the drop, in an outline frozen across the drop.
@@ -144,8 +147,8 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        plain. The strip height follows from its track demand.
      - ``scripts/check_top_floorplan.py`` channel widths (10.1 um, free of
        cells) and the strip's use at global route from the route guides, with
-       no overflow (run t4). The congestion map of a detail-routed top:
-       planned
+       no overflow (run t4). The top then routed with no violation on the same
+       floorplan (run t6, picture in ``runs/top_route.rst``)
    * - S1
      - With every partition backlogged, a FIFO slot frees every eight cycles at
        the same point of the sweep, so rows r, r + 8 and so on take every

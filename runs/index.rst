@@ -128,3 +128,23 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 617 after eight passes, stopped
      - not read
      - 592bca0
+   * - t6
+     - tmr_store
+     - routed to GDS (6_final), complete sign-off FAIL (see top_route.rst)
+     - -34.9
+     - -782.6
+     - -3.5 at FF
+     - 0
+     - 0 (router); 32,701 V6 in sign-off drc
+     - 2,886
+     - e0c0670
+   * - p7
+     - tmr_partition
+     - p6's database signed off again with the bench of 37362d3, PASS
+     - +14.8
+     - 0
+     - +18.7 (+6.8 at FF)
+     - 0
+     - 0
+     - 3,000
+     - 37362d3
