@@ -9,30 +9,33 @@ with 16 two-clock 64x64 register files each (128 in all), around a central strip
 that carries the shared logic and the 576-bit receive bus passing through from
 west to east. It is built on ASAP7 at 1.0625 GHz (941.2 ps).
 
-![routed partition](runs/img/tmr_partition_routed_small.png)
+![routed top](runs/img/tmr_store_routed_small.png)
 
-The picture is the routed partition (run p5): four columns of four memories
-(pale green), with the compare lanes and write registers in the two channels
-between them and extraction, merge and FIFO in the central region under the
-pins on the north edge.
+The picture is the routed top (run t6): the eight partitions in two rows, the
+central strip between them with the two bus stages at its ends and the shared
+logic at its centre, and the bus pins on the west and east edges. The routed
+partition is pictured in [runs/partition_first_route.rst](runs/partition_first_route.rst).
 
 **Status.** The block is not signed off. The partition `tmr_partition`
 (base revision) is signed off: its complete `signoff run` on the routed and
-hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7). The top is
-through scan stitching, the clock tree and global routing (run t4), misses
-setup by 44.5 ps and hold by 27.4 ps at global route, and has not been
-detail-routed or signed off. The RTL is frozen at commit 818e711 (see
-"RTL freeze" in the specification), and the bench's coverage is checked on
-every landing. The figures below
-come from the runs named in [runs/index.rst](runs/index.rst), at the commits
-given there.
+hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7, and again as
+run p7 with the bench of commit 37362d3, 28 checks). The top is routed to GDS
+with no router violation (run t6, commit e0c0670), and its complete
+`signoff run` on that database fails on setup (-34.9 ps at SS), hold (-3.5 ps
+at FF), scan_en's slew, 32,701 V6 spacing misses in the power grid's via
+stacks, port-register skew, clock-pin slew on eight pins, and static IR drop
+(2.47% against the top's 1.75%); see [runs/top_route.rst](runs/top_route.rst).
+A scripted ECO and via fix on the routed top address the first four. The RTL
+is frozen at commit 818e711 (see "RTL freeze" in the specification), and the
+bench's coverage is checked on every landing. The figures below come from the
+runs named in [runs/index.rst](runs/index.rst), at the commits given there.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -44.5 ps at global route | p6, 91e98b7; t4, 592bca0 |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top -27.4 ps at FF at global route | p6; t4 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -34.9 ps (sign-off of 6_final, 41 endpoints) | p7, 37362d3; t6, e0c0670 |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top +16.8 ps at SS, -3.5 ps at FF (sign-off of 6_final, 6 endpoints) | p7; t6 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
@@ -43,23 +46,32 @@ given there.
 | partition utilization | 51% base, 55% with the drop | 51.3% routed, outline 109.512 x 122.580 um frozen | p6, 91e98b7 |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
-| pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified (`scripts/check_top_floorplan.py`) | t4, 592bca0 |
-| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | as set in the flows; sign-off `routing` passes at the partition | p6 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65% (estimate: scaled typical memory view); top not run | p6 |
+| pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified, every pin on its layer's tracks (`scripts/check_top_floorplan.py`) | t6, e0c0670 |
+| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels | p7; t6 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 2.47% VDD, 2.20% VSS, a miss (both estimates: scaled typical memory view) | p7; t6 |
 | partition size | 27,500 cells planned | 23,090 after synthesis, 24,057 placed | p6 |
-| top size | 17,000 cells planned | 20,052 placed without taps | t4 |
+| top size | 17,000 cells planned | 18,713 routed without taps and fill, 2,886 um2 | t6 |
 
 ## What is open
 
-- Top: detailed routing, fill, GDS and the complete sign-off run; the
-  through bus's input stage needs an early clock (setup -44.5 ps at SS), and
-  the partition-to-top paths need the partitions' clock pins delayed (hold
-  -27.4 ps at FF).
-- `make signoff` from a clean checkout, and the hand-off views (GDS, LEF,
-  Liberty, netlist, SPEF, SDC) of both levels.
+- Top sign-off. Pending with their figures in `signoff/pending`: setup and
+  hold, scan_en's slew and the V6 via spacing (the ECO and via fix address
+  them, see the run record); registers on port paths more than 47 ps from the
+  mean (579 of 1,240 at SS and 490 at FF on 6_final, the worst
+  `u_regs.dropped_count[26]` at +128.5 ps; the first bus stage, 59 ps ahead
+  at SS on purpose, is now listed as a timing offset, and the rest needs
+  branches balanced to the mean); clock-pin slew at TT on eight pins, worst
+  the lockup latch `scan_lockup_part0_chain2` (155.6 ps against 60); static
+  IR drop at the top. The drop's cause is not analysed yet: the worst nodes
+  are the partitions' supply terminals, each partition draws about 44 mA
+  (30.96 mW at 0.7 V), and the M7 straps that feed them (0.544 um every
+  10.8 um) are the first thing to widen.
+- Flat timing across the hierarchy (`make check-flat-timing`) and the other
+  own checks on the routed top have not been run yet.
+- `make signoff` has not been run end to end from a clean checkout; its
+  stages have each been run on this machine. `make handoff-store` needs the
+  top's final database and has not been run; `make handoff-partition` has.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
-- Flat timing across the hierarchy fails until the top is routed
-  (`make check-flat-timing`).
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
   pass or a valid bit covers, load a write bank while no write is enabled, or
@@ -85,7 +97,10 @@ early sign-off of both levels.
 | `make signoff-partition` | the complete sign-off run of the partition |
 | `make timing-partition`, `check-partition`, `early-partition` | setup report, floorplan check, early sign-off |
 | `make tmr_store-partition-views` | the partition's abstract and timing views for the top |
-| `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-route`, `tmr_store-final` | top flow stages |
+| `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-grt`, `tmr_store-route`, `tmr_store-final` | top flow stages, to GDS |
+| `make tmr_store-eco-parasitics`, `tmr_store-eco`, `tmr_store-via-fix` | sign-off's extraction of the routed top, the scripted ECO on it, the power-grid via respacing and the GDS again |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of both levels, the own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels, with a manifest, under `build/REV/handoff` |
 | `make tmr_store-early`, `tmr_store-check-floorplan` | early sign-off and floorplan check of the top |
 | `make checks` | scan shift through every chain, flat timing, Vt mix, clock tree, hold buffers |
 | `make formal`, `xprop`, `memclocks` | merge proof, four-state check after reset, memory clock check |
