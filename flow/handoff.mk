@@ -1,8 +1,9 @@
 # Hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and
 # the constraints of each mode, with a manifest. Included by the root Makefile.
 #
-# The partition's views come from its hold-fixed database (7_eco), and the top's from its
-# hold-fixed database where the top has one, else from its final database (6_final). Each Liberty view is written in a session of its own corner by
+# The partition's views come from its hold-fixed database (7_eco), and the top's from the
+# first of its ECO database (7_eco), its via-fixed database (7_via) and the flow's
+# (6_final) that exists. Each Liberty view is written in a session of its own corner by
 # flow/common/write_views.tcl. The SPEF is the flow's own extraction of the database that
 # the views come from.
 
@@ -37,7 +38,7 @@ handoff-partition:
 	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),7_eco,$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,flow/tmr_partition)
 
 TOP_HANDOFF_VIEWS = $(CURDIR)/build/$(REV)/tmr_store/views
-TOP_HANDOFF_STAGE ?= $(if $(wildcard build/$(REV)/tmr_store/results/7_eco.odb),7_eco,6_final)
+TOP_HANDOFF_STAGE ?= $(firstword $(foreach stage,7_eco 7_via 6_final,$(if $(wildcard build/$(REV)/tmr_store/results/$(stage).odb),$(stage))))
 
 handoff-store:
 	@test -s build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb || { echo "missing build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb" >&2; exit 1; }

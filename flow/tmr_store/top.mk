@@ -160,18 +160,28 @@ tmr_store-eco:
 		GDS_FINAL_FILE=$(TOP_WORK)/results/7_eco.gds
 	@test -s $(TOP_WORK)/results/7_eco.odb && test -s $(TOP_WORK)/results/7_eco.gds
 
-# Supply via arrays respaced on the ECO's database (see via_fix.tcl), then its GDS again
+# Supply via arrays respaced on a routed database (see via_fix.tcl), written as a new stage
+# with its GDS: by default the ECO's database in place, or VIA_FIX_FROM=6_final
+# VIA_FIX_TO=7_via for the flow's own
+VIA_FIX_FROM ?= 7_eco
+VIA_FIX_TO ?= 7_eco
+VIA_FIX_WORK = $(TOP_WORK)/via_$(VIA_FIX_TO)
 .PHONY: tmr_store-via-fix
 
 tmr_store-via-fix:
-	@test -s $(TOP_WORK)/results/7_eco.odb || { echo "missing $(TOP_WORK)/results/7_eco.odb" >&2; exit 1; }
-	VIA_FIX_ODB=$(TOP_WORK)/results/7_eco.odb VIA_FIX_DEF=$(TOP_ECO_WORK)/6_final.def VIA_FIX_LAYERS="V6 48" \
+	@test -s $(TOP_WORK)/results/$(VIA_FIX_FROM).odb || { echo "missing $(TOP_WORK)/results/$(VIA_FIX_FROM).odb" >&2; exit 1; }
+	mkdir -p $(VIA_FIX_WORK)/logs $(VIA_FIX_WORK)/objects
+	$(if $(filter $(VIA_FIX_FROM),$(VIA_FIX_TO)),true,cp $(TOP_WORK)/results/$(VIA_FIX_FROM).odb $(TOP_WORK)/results/$(VIA_FIX_TO).odb)
+	$(if $(filter $(VIA_FIX_FROM),$(VIA_FIX_TO)),true,cp $(TOP_WORK)/results/$(VIA_FIX_FROM).v $(TOP_WORK)/results/$(VIA_FIX_TO).v)
+	$(if $(filter $(VIA_FIX_FROM),$(VIA_FIX_TO)),true,cp $(TOP_WORK)/results/$(VIA_FIX_FROM).spef $(TOP_WORK)/results/$(VIA_FIX_TO).spef)
+	VIA_FIX_ODB=$(TOP_WORK)/results/$(VIA_FIX_TO).odb VIA_FIX_DEF=$(VIA_FIX_WORK)/6_final.def VIA_FIX_LAYERS="V6 48" \
 		timeout 1200 openroad -no_init -no_splash -exit $(PROJECT_ROOT)/$(TOP_FLOW)/via_fix.tcl \
-		> $(TOP_ECO_WORK)/logs/7_via_fix.log 2>&1 || { tail -20 $(TOP_ECO_WORK)/logs/7_via_fix.log; exit 1; }
-	grep -E '^(FIX|\[INFO FLW-0897)' $(TOP_ECO_WORK)/logs/7_via_fix.log
+		> $(VIA_FIX_WORK)/logs/via_fix.log 2>&1 || { tail -20 $(VIA_FIX_WORK)/logs/via_fix.log; exit 1; }
+	grep -E '^(FIX|\[INFO FLW-0897)' $(VIA_FIX_WORK)/logs/via_fix.log
 	$(TOP_ORFS) do-gds \
-		RESULTS_DIR=$(TOP_ECO_WORK) \
-		OBJECTS_DIR=$(TOP_ECO_WORK)/objects \
-		LOG_DIR=$(TOP_ECO_WORK)/logs \
-		GDS_MERGED_FILE=$(TOP_ECO_WORK)/6_1_merged.gds \
-		GDS_FINAL_FILE=$(TOP_WORK)/results/7_eco.gds
+		RESULTS_DIR=$(VIA_FIX_WORK) \
+		OBJECTS_DIR=$(VIA_FIX_WORK)/objects \
+		LOG_DIR=$(VIA_FIX_WORK)/logs \
+		GDS_MERGED_FILE=$(VIA_FIX_WORK)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(TOP_WORK)/results/$(VIA_FIX_TO).gds
+	@test -s $(TOP_WORK)/results/$(VIA_FIX_TO).gds
