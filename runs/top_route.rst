@@ -161,3 +161,41 @@ record         no row yet in ``runs/signoff.csv`` for the top.
 Passed: lock, size, design, structure, placement, crossings, parasitics,
 corners, grid, macros, coverage, lvs, constrained, exceptions, sdc, bench,
 power, routing, mutants, goals and levels.
+
+ECO on the routed top
+---------------------
+
+``make tmr_store-eco`` reads sign-off's extraction of ``6_final``
+(``make tmr_store-eco-parasitics``) and takes the hold endpoints under 5 ps at
+FF in each mode (``hold_survey.tcl``: 27 in the functional mode, 5 in the
+shift mode, all but one among the first). In its last attempt it moved
+``input680`` back to the ``expiry_ready`` pin (139.5 um), put a BUFx24 at the
+``scan_en`` pin and let ``repair_design`` build a tree of 46 buffers under it,
+found no setup miss on global-route parasitics after that, and put 27 HB4xp67
+delay cells in front of the hold endpoints. It has not finished:
+
+====  ==================================================================
+try   change, and how it ended
+====  ==================================================================
+1, 2  setup repair with new buffers, the second after a fresh global
+      route: RSZ-0074 in the resizer, on a net whose guide reached one of
+      its two pins
+3     sizing and pin swaps only: stopped in detailed routing to add the
+      input-buffer move
+4     ``input680`` moved to its pin: stopped in detailed routing to add the
+      ``scan_en`` tree once sign-off of ``6_final`` had shown its slew
+5, 6  ``scan_en`` tree: an unknown command, then the fresh global route
+      ended congested (GRT-0116); both mended in the script
+7     DRT-1231 on ``u_expiry_merge.g_buffer[5].g_slot[3].word[8]/D`` after
+      30 minutes of detailed routing
+8     nets of every cell within 1.5 um of a new one routed again as well
+      (2,808 cells): DRT-1231 on ``u_rxbus_pipe.rxbus_out[376]/D`` after
+      45 minutes, with 11 violations left
+====  ==================================================================
+
+The ECO is left out of ``make signoff`` until it completes. The top is signed
+off instead on ``7_via``: ``6_final`` with its supply via arrays respaced
+(``make tmr_store-via-fix VIA_FIX_FROM=6_final VIA_FIX_TO=7_via``), which
+changed the one via definition of the M2-to-M7 stacks::
+
+   FIX: via6_7_544_36_1_8_66_66 X: 8 cuts 34 nm apart -> 6 cuts 60 nm apart
