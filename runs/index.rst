@@ -130,14 +130,14 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 592bca0
    * - t6
      - tmr_store
-     - routed to GDS (6_final), complete sign-off FAIL (see top_route.rst)
+     - routed to GDS (6_final); complete sign-off of 7_via (vias respaced) FAIL on ir, slack, clocks, electrical (see top_route.rst)
      - -34.9
      - -782.6
      - -3.5 at FF
      - 0
-     - 0 (router); 32,701 V6 in sign-off drc
+     - 0 (router); sign-off drc passes on 7_via
      - 2,886
-     - e0c0670
+     - e0c0670, 7_via at 4a0b509
    * - p7
      - tmr_partition
      - p6's database signed off again with the bench of 37362d3, PASS

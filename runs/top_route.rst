@@ -199,3 +199,49 @@ off instead on ``7_via``: ``6_final`` with its supply via arrays respaced
 changed the one via definition of the M2-to-M7 stacks::
 
    FIX: via6_7_544_36_1_8_66_66 X: 8 cuts 34 nm apart -> 6 cuts 60 nm apart
+
+Sign-off of 7_via
+-----------------
+
+A complete ``signoff run`` of ``7_via`` (``-D stage=7_via -j 14 --record``,
+about 26 minutes, the row for ``tmr_store-base`` in ``runs/signoff.csv``)
+ended::
+
+   SIGNOFF FAIL tmr_store-base (not signed off): 23 passed; failed: ir, slack,
+   clocks, electrical; open: equiv, rtl
+
+drc now passes, and gatesim passes 24 of 24 with the bench's assertion
+hold-off. With the first bus stage listed as an offset, 3 of 664 port
+registers are beyond 47 ps of the mean (worst ``u_regs.dropped_count[26]``,
++128.5 ps at SS). ir, slack and electrical fail as on ``6_final``: setup
+-34.9 ps at SS (41 endpoints), hold -3.5 ps at FF (6 endpoints), ``scan_en``'s
+slew, and 2.47% drop on VDD. Each miss stands in ``signoff/pending`` with its
+figure. Figures of the run: power 266.6 mW (an estimate on the scaled memory
+view), clock latency 557.6 ps and skew 291.3 ps at SS, clock-pin slew 155.6
+ps, 178,638 cells over both levels.
+
+Own checks on 7_via
+-------------------
+
+``make checks`` on ``7_via`` and the partition's ``7_eco``:
+
+====================  ======================================================
+check                 result
+====================  ======================================================
+scan shift            PASS, 8 chains at each level, through the routed
+                      netlists
+flat timing           FAIL: setup -34.9 ps at SS; hold -78.4 ps at SS and
+                      -68.5 ps at FF on paths through partition pins, against
+                      -3.5 ps in sign-off's view-based timing; 2,467 nets
+                      without parasitics. Not analysed yet.
+Vt mix                PASS, SLVT 6.79% of the block's cells (at most 28%)
+clock tree            PASS at the partition in both modes and at the top in
+                      the functional mode; FAIL at the top in the shift mode,
+                      1,880 sink pins with no clock arrival (for example
+                      ``u_rearm_front.g_request[4].disarm_q``). Not analysed
+                      yet.
+hold buffers          990 in the partition, 2,390 HB4xp67 at the top
+====================  ======================================================
+
+``make handoff-store`` wrote the top's ten hand-off files from ``7_via``
+with their manifest.
