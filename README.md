@@ -20,29 +20,31 @@ partition is pictured in [runs/partition_first_route.rst](runs/partition_first_r
 (base revision) is signed off: its complete `signoff run` on the routed and
 hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7, and again as
 run p7 with the bench of commit 37362d3, 28 checks). The top is routed to GDS
-with no router violation (run t6, commit e0c0670), and its complete
-`signoff run` on that database fails on setup (-34.9 ps at SS), hold (-3.5 ps
-at FF), scan_en's slew, 32,701 V6 spacing misses in the power grid's via
-stacks, port-register skew, clock-pin slew on eight pins, and static IR drop
-(2.47% against the top's 1.75%); see [runs/top_route.rst](runs/top_route.rst).
-A scripted ECO and via fix on the routed top address the first four. The RTL
-is frozen at commit 818e711 (see "RTL freeze" in the specification), and the
-bench's coverage is checked on every landing. The figures below come from the
-runs named in [runs/index.rst](runs/index.rst), at the commits given there.
+with no router violation (run t6, flow of commit e0c0670). Its complete
+`signoff run` on that database with the power grid's V6 vias respaced (`7_via`,
+commit 4a0b509) passes drc, lvs, routing, gatesim and 19 other checks and
+fails on four: setup -34.9 ps at SS (41 endpoints), hold -3.5 ps at FF (6
+endpoints), scan_en's slew (unbuffered from its port), port-register skew on
+3 registers and clock-pin slew on 8 pins, and static IR drop (2.47% against the
+top's 1.75%, an estimate). Each miss stands in `signoff/pending`; see
+[runs/top_route.rst](runs/top_route.rst). The RTL is frozen at commit 818e711
+(see "RTL freeze" in the specification), and the bench's coverage is checked on
+every landing. The figures below come from the runs named in
+[runs/index.rst](runs/index.rst), at the commits given there.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -34.9 ps (sign-off of 6_final, 41 endpoints) | p7, 37362d3; t6, e0c0670 |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top +16.8 ps at SS, -3.5 ps at FF (sign-off of 6_final, 6 endpoints) | p7; t6 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -34.9 ps (sign-off of 7_via, 41 endpoints); flat -34.9 ps | p7, 37362d3; t6, 4a0b509 |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top -3.5 ps at FF (sign-off of 7_via, 6 endpoints); flat -78.4 ps at SS, -68.5 ps at FF through partition pins | p7; t6 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
 | rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c |
 | clear written after its read | within 5 cycles | 4.5 | bench race, 510244c |
 | port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
-| SLVT share | at most 28% of cells | 7.6% partition, 0% top, 6.9% block | p5, t4 (`make check-vt-mix`) |
+| SLVT share | at most 28% of cells | 6.79% of the block's cells | p7, t6 (`make check-vt-mix`) |
 | partition utilization | 51% base, 55% with the drop | 51.3% routed, outline 109.512 x 122.580 um frozen | p6, 91e98b7 |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
@@ -54,23 +56,28 @@ runs named in [runs/index.rst](runs/index.rst), at the commits given there.
 
 ## What is open
 
-- Top sign-off. Pending with their figures in `signoff/pending`: setup and
-  hold, scan_en's slew and the V6 via spacing (the ECO and via fix address
-  them, see the run record); registers on port paths more than 47 ps from the
-  mean (579 of 1,240 at SS and 490 at FF on 6_final, the worst
-  `u_regs.dropped_count[26]` at +128.5 ps; the first bus stage, 59 ps ahead
-  at SS on purpose, is now listed as a timing offset, and the rest needs
-  branches balanced to the mean); clock-pin slew at TT on eight pins, worst
-  the lockup latch `scan_lockup_part0_chain2` (155.6 ps against 60); static
-  IR drop at the top. The drop's cause is not analysed yet: the worst nodes
-  are the partitions' supply terminals, each partition draws about 44 mA
-  (30.96 mW at 0.7 V), and the M7 straps that feed them (0.544 um every
-  10.8 um) are the first thing to widen.
-- Flat timing across the hierarchy (`make check-flat-timing`) and the other
-  own checks on the routed top have not been run yet.
-- `make signoff` has not been run end to end from a clean checkout; its
-  stages have each been run on this machine. `make handoff-store` needs the
-  top's final database and has not been run; `make handoff-partition` has.
+- Top sign-off, with each miss and its figure in `signoff/pending`:
+  setup and hold (the scripted ECO, `make tmr_store-eco`, that moves
+  `expiry_ready`'s buffer to its pin, resizes and adds delay cells has not
+  completed: its detailed route stopped twice with DRT-1231); scan_en's slew
+  (the flow leaves a net under case analysis unbuffered; the ECO's tree is not
+  routed either, and the next run should buffer it in the flow); three port
+  registers on late leaves of the register tree (worst
+  `u_regs.dropped_count[26]`, +128.5 ps at SS) and eight clock pins over 60 ps
+  of slew (worst the lockup latch `scan_lockup_part0_chain2`, 155.6 ps); static
+  IR drop, worst at the partitions' supply terminals, where each partition
+  draws about 44 mA (30.96 mW at 0.7 V) through M7 straps of 0.544 um every
+  10.8 um. The cause of the drop is not analysed yet.
+- The V6 vias are respaced on the routed database (`make tmr_store-via-fix`);
+  the floorplan's `pdn.tcl` still builds them 34 nm apart, to be given a cut
+  pitch with the next floorplan.
+- Own checks on the routed top: flat timing fails (hold -78.4 ps at SS
+  through partition pins, 2,467 nets without parasitics), and the clock-tree
+  check finds 1,880 sinks without a clock arrival in the shift mode; neither is
+  analysed yet. Scan shift, Vt mix and the hold-buffer count pass or are
+  recorded.
+- `make signoff` has not been run end to end from a clean checkout; each of
+  its stages has been run on this machine.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
