@@ -117,6 +117,15 @@ proc set_max_transition {args} {
 }
 set ::clock_tree_built 1
 read_sdc $sdc
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1 ('signoff help
+# closing'), so with the top's shift mode holding scan_en at 1 every register behind a clock
+# gate got no arrival (1,880 sink pins in run t6). scan_en is on no clock path, so the case
+# analysis is lifted here, and only here.
+set scan_enable [get_ports -quiet scan_en]
+if {$mode eq "shift" && [llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+  puts "check_clock_tree: note, the case analysis on scan_en is lifted for the clock gates"
+}
 set_propagated_clock [all_clocks]
 
 # Mid-point of early and late arrival of the active edge, less the edge time;

@@ -83,7 +83,14 @@ def main():
                 if not path.is_file():
                     raise CheckError(f"missing {path}")
             inputs["FLAT_PARTITION_SPEF"] = str(args.partition_spef)
-            inputs["FLAT_TOP_SPEF"] = str(args.top_spef)
+            joined = args.out / "tmr_store_joined.spef"
+            result = subprocess.run([sys.executable, str(ROOT / "scripts/flat_spef.py"), "--top", str(args.top_spef),
+                                     "--partition", str(args.partition_spef), "--out", str(joined)],
+                                    capture_output=True, text=True, timeout=args.timeout)
+            if result.returncode != 0 or not joined.is_file():
+                raise CheckError(f"flat_spef.py failed: {(result.stdout + result.stderr).strip()[-500:]}")
+            print(result.stdout.strip())
+            inputs["FLAT_TOP_SPEF"] = str(joined)
     except CheckError as error:
         print(f"flat_timing: FAIL, {error}")
         return 1
@@ -92,7 +99,7 @@ def main():
     if args.no_parasitics:
         print("parasitics: none, so wire delay is zero")
     else:
-        print(f"parasitics: {args.partition_spef} in each copy, {args.top_spef}")
+        print(f"parasitics: {args.partition_spef} in each copy, {args.top_spef} joined to it at the partition pins")
     print(f"clocks: {inputs['FLAT_CLOCKS']}; 'pins' columns are paths through a partition pin")
 
     sessions = [(mode, corner) for mode in args.modes for corner in args.corners]

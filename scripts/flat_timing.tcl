@@ -91,8 +91,9 @@ switch $parasitics {
       read_spef -path $partition $partition_spef
     }
     # OpenSTA keeps one parasitic network for a net across the hierarchy, so a
-    # net through a partition pin takes the top's, read last. The driver of a
-    # partition output then counts as unannotated.
+    # net through a partition pin takes the top's, read last. The top's SPEF
+    # here is the one that scripts/flat_spef.py joined: each such net has the
+    # partition side of its pins in it as well.
     read_spef $top_spef
   }
   none {
@@ -123,14 +124,56 @@ if {$clocks eq "propagated"} {
 }
 
 set unannotated 0
+set partial 0
 if {$parasitics eq "spef"} {
   set annotation $reports/${mode}_${corner}_annotation.rpt
   report_parasitic_annotation -report_unannotated > $annotation
+  # Two sections: drivers with no parasitics at all, then drivers some of whose loads are
+  # missing from their network, each load on a line of its own. Drivers with no load
+  # (unread ports and memory outputs, the tree's dummy loads) have no wire to annotate. Any
+  # other unannotated driver, and any partly annotated one, means missing parasitics: the
+  # top's own SPEF, not joined, left 786 drivers across partition pins partly annotated.
   set handle [open $annotation]
-  set first [gets $handle]
+  set lines [split [read $handle] "\n"]
   close $handle
-  if {![regexp {Found ([0-9]+) unannotated drivers} $first -> unannotated]} {
-    fail "unparsed annotation report $annotation"
+  set section ""
+  set loaded {}
+  set partial_drivers {}
+  foreach line $lines {
+    if {[regexp {^Found ([0-9]+) unannotated drivers\.$} $line -> unannotated]} {
+      set section full
+    } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers\.$} $line -> partial]} {
+      set section partial
+    } elseif {[string trim $line] eq ""} {
+      continue
+    } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+      set object [get_pins -quiet $name]
+      if {[llength $object]} {
+        set net [get_nets -quiet -of_objects $object]
+      } elseif {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } else {
+        fail "unannotated driver $name is neither a pin nor a port"
+      }
+      if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+      }
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> name]} {
+      lappend partial_drivers $name
+    } elseif {$section eq "partial" && [regexp {^  \S+$} $line]} {
+      continue
+    } else {
+      fail "unparsed line in $annotation: $line"
+    }
+  }
+  if {$section ne "partial"} {
+    fail "no count of partly annotated drivers in $annotation"
+  }
+  if {[llength $loaded]} {
+    fail "[llength $loaded] unannotated drivers with loads, for example [lrange $loaded 0 4]"
+  }
+  if {$partial > 0} {
+    fail "$partial drivers partly annotated, for example [lrange $partial_drivers 0 4]"
   }
 }
 
