@@ -15,9 +15,16 @@
 #                  functional mode whose nets get a buffer tree
 # ECO_NEIGHBOUR_HALO optional: um around each new, resized or moved cell; the nets of every
 #                  cell within it are routed again as well
+# ECO_SDC          optional: constraints sourced over the flow's 6_final.sdc
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+# ECO_SDC, where given, replaces the flow's constraints with sign-off's: at the top the flow
+# times scan_en as a free input (flow/tmr_store/flow.sdc), and sign-off holds it at 0.
+if {[info exists ::env(ECO_SDC)]} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(ECO_SDC)]
+}
 set_propagated_clock [all_clocks]
 
 # Sign-off extracts each corner itself, with its own via resistances, and
@@ -268,7 +275,51 @@ foreach net [lsort -unique $changed_nets] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
+
+# The detailed router can stop with DRT-1231, a pin without an access point, on a net that
+# the edit did not touch: at the top it stopped twice so on a flop's D pin beside the new
+# cells, 30 to 45 minutes in. Each time, the wires of every net of the cells within 5 um of
+# that pin's cell are destroyed as well, and the changed nets are routed again, at most
+# three times.
+proc route_eco {attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1} message]} {
+    return
+  }
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+    error "detailed routing stopped: $message"
+  }
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "detailed routing stopped on $inst_name/$pin_name, which is no instance: $message"
+  }
+  set halo [ord::microns_to_dbu 5]
+  set centre [$inst getBBox]
+  global_route -start_incremental
+  set cleared {}
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set box [$other getBBox]
+    if {[$box xMax] < [$centre xMin] - $halo || [$box xMin] > [$centre xMax] + $halo ||
+        [$box yMax] < [$centre yMin] - $halo || [$box yMin] > [$centre yMax] + $halo} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        lappend cleared [$net getName]
+      }
+    }
+  }
+  global_route -end_incremental
+  utl::warn FLW 895 "DRT-1231 at [$inst getName]/$pin_name: [llength [lsort -unique $cleared]] nets around it routed again (attempt [expr {$attempt + 1}])"
+  route_eco [expr {$attempt + 1}]
+}
+route_eco 0
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }

@@ -10,7 +10,11 @@ export PROJECT_ROOT ?= $(abspath $(TOP_FLOW_DIR)/../..)
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(TMR_STORE_RTL)
-export SDC_FILE = $(TOP_FLOW_DIR)/func.sdc
+# The flow reads the functional constraints with scan_en free (flow.sdc); sign-off reads
+# func.sdc and shift.sdc.
+export SDC_FILE = $(TOP_FLOW_DIR)/flow.sdc
+export TOP_FUNC_SDC = $(TOP_FLOW_DIR)/func.sdc
+export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 941.2
 export CORNER = WC
 export ASAP7_USE_VT = LVT
@@ -63,7 +67,7 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/bus_stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/check_placed.tcl
-export TOP_SDC_FILES = $(TOP_FLOW_DIR)/func.sdc $(TOP_FLOW_DIR)/shift.sdc
+export TOP_SDC_FILES = $(TOP_FLOW_DIR)/func.sdc $(TOP_FLOW_DIR)/shift.sdc $(TOP_FLOW_DIR)/flow.sdc
 # Reset pins with a set_max_delay bound instead of an input delay
 export ASYNC_INPUTS = core_rst_n apb_presetn
 # Scan ports whose chains are stitched after placement
@@ -74,9 +78,8 @@ export INSERTED_PORTS = scan_in* scan_out*
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
-export TOP_FUNC_SDC = $(TOP_FLOW_DIR)/func.sdc
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Routing and GDS
 # The global router's incremental pass after the flow's own repair ran for over 15 minutes

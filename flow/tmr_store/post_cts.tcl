@@ -152,6 +152,63 @@ for {set leaf 0} {$leaf * $sinks_per_leaf < [llength $bus_sinks]} {incr leaf} {
 }
 utl::info FLW 887 "first bus stage on its own branch: $index trunk buffers, [expr {$group + 1}] groups, $leaf leaves"
 
+# 2b. The edge channels' branch: a root buffer beside the clock port, then for each channel
+# with sinks a buffer about every 50 um along it (up the channel between the middle
+# partitions first, for the north one), and a leaf buffer for each run of up to 16 sinks in x,
+# driven by the nearest of those buffers. A delay chain ahead of the root sets its latency.
+set ::edge_pins {}
+if {[llength $::edge_clock_pins]} {
+  set edge_root_net [clock_buffer edge_clock_root $port_net [expr {$port_x + 2 * $row_height}] \
+    [expr {$port_y + 2 * $row_height}]]
+  set sides [dict create]
+  foreach name $::edge_clock_pins {
+    set inst [$block findInst $name]
+    lassign [centre [$inst getBBox]] x y
+    dict lappend sides [expr {$y < $strip_y ? "south" : "north"}] [list $x $y $inst]
+    lappend ::edge_pins $name/CLK
+  }
+  set edge_leaves 0
+  dict for {side sinks} $sides {
+    set channel_y [expr {int([mean_of [lmap entry $sinks {lindex $entry 1}]])}]
+    set net $edge_root_net
+    set y [expr {$port_y + 2 * $row_height}]
+    set index 0
+    while {abs($channel_y - $y) > $step} {
+      set y [expr {$y + ($channel_y > $y ? $step : -$step)}]
+      set net [clock_buffer edge_clock_${side}_rise_$index $net $port_x $y]
+      incr index
+    }
+    set centre_net [clock_buffer edge_clock_${side}_centre $net $port_x $channel_y]
+    # buffers along the channel, west and east of the port
+    set taps [list [list $port_x $centre_net]]
+    set xs [lmap entry $sinks {lindex $entry 0}]
+    foreach {direction limit} [list -1 [tcl::mathfunc::min {*}$xs] 1 [tcl::mathfunc::max {*}$xs]] {
+      set net $centre_net
+      set x $port_x
+      set index 0
+      while {($direction < 0 && $x - $step / 2 > $limit) || ($direction > 0 && $x + $step / 2 < $limit)} {
+        set x [expr {$x + $direction * $step}]
+        set net [clock_buffer edge_clock_${side}_[expr {$direction < 0 ? "west" : "east"}]_$index $net $x $channel_y]
+        lappend taps [list $x $net]
+        incr index
+      }
+    }
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set first 0} {$first < [llength $sinks]} {incr first 16} {
+      set run [lrange $sinks $first [expr {$first + 15}]]
+      set leaf_x [expr {int([mean_of [lmap entry $run {lindex $entry 0}]])}]
+      set leaf_y [expr {int([mean_of [lmap entry $run {lindex $entry 1}]])}]
+      set tap [lindex [lsort -integer -index 0 [lmap entry $taps {list [expr {abs([lindex $entry 0] - $leaf_x)}] [lindex $entry 1]}]] 0 1]
+      set leaf_net [clock_buffer edge_clock_leaf_$edge_leaves $tap $leaf_x $leaf_y]
+      foreach entry $run {
+        [[lindex $entry 2] findITerm CLK] connect $leaf_net
+      }
+      incr edge_leaves
+    }
+  }
+  utl::info FLW 893 "[llength $::edge_pins] edge-channel clock pins on their own branch, $edge_leaves leaves"
+}
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -194,11 +251,16 @@ proc set_delay_chain {prefix iterm n} {
 }
 
 # 3. Latencies against the top registers' mean at FF, the corner that decides hold. The bus
-# stage leads the mean by 8 to 28 ps: its inputs then need little hold delay, and at SS it
-# still leaves about 360 ps of the 431 ps after the bus's 510 ps input budget. Each
+# stage leads the mean by 26 to 40 ps, so that its inputs need no hold delay. The port
+# budgets count from one register picked near the mean at both corners when the constraints
+# are read, which can stand 20 or 30 ps off the mean at FF: in run t7's first try the stage
+# led by 18 ps, and hold repair put two HB4 delay cells on every bus input, 250 ps at SS,
+# which then missed setup by up to 75 ps. The lead leaves about 300 ps of the 431 ps after
+# the bus's 510 ps input budget at SS. Each
 # partition's flops (pin arrival plus the view's own latency) come within -12 to +8 ps of
 # the mean, behind a delay chain at the partition's clock pin. In run t4 they were 10 to 32
-# ps early at FF, which left the partition-to-top paths short of hold.
+# ps early at FF, which left the partition-to-top paths short of hold. The edge channels'
+# branch is held to the same window by the chain ahead of its root.
 set ::partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -209,6 +271,9 @@ set ::partitions [lsort $::partitions]
 set ::fast_latency [view_latency fast]
 set ::bus_pins [lmap entry $bus_sinks {string cat [[lindex $entry 2] getName] /CLK}]
 set chains [dict create bus 0]
+if {[llength $::edge_pins]} {
+  dict set chains edge 0
+}
 foreach name $::partitions {
   dict set chains $name 0
 }
@@ -218,6 +283,9 @@ set buffer_delay 16.0
 proc clock_offsets {} {
   set mean [mean_clock_arrival core_clk fast]
   set offsets [dict create bus [expr {[mean_of [lmap pin $::bus_pins {pin_arrival $pin fast}]] - $mean}]]
+  if {[llength $::edge_pins]} {
+    dict set offsets edge [expr {[mean_of [lmap pin $::edge_pins {pin_arrival $pin fast}]] - $mean}]
+  }
   foreach name $::partitions {
     dict set offsets $name [expr {[pin_arrival $name/core_clk fast] + $::fast_latency - $mean}]
   }
@@ -232,8 +300,8 @@ for {set round 0} {$round < 6} {incr round} {
   set changed 0
   dict for {key offset} $offsets {
     if {$key eq "bus"} {
-      set low -28.0
-      set high -8.0
+      set low -40.0
+      set high -26.0
     } else {
       set low -12.0
       set high 8.0
@@ -244,6 +312,8 @@ for {set round 0} {$round < 6} {incr round} {
       if {$wanted != $count} {
         if {$key eq "bus"} {
           set_delay_chain bus_clock_delay [[$block findInst bus_clock_root] findITerm A] $wanted
+        } elseif {$key eq "edge"} {
+          set_delay_chain edge_clock_delay [[$block findInst edge_clock_root] findITerm A] $wanted
         } else {
           set_delay_chain ${key}_clock_delay [[$block findInst $key] findITerm core_clk] $wanted
         }
@@ -260,7 +330,7 @@ global_connect
 
 # The port budgets count from the registers' mean clock arrival, which is known only now
 set ::clock_tree_built 1
-source $::env(TOP_FUNC_SDC)
+source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -273,6 +343,9 @@ proc report_clock_balance {} {
       append line [format " %.1f" [expr {[pin_arrival $partition/core_clk $name] + $latency}]]
     }
     append line [format ", first bus stage %.1f" [mean_of [lmap pin $::bus_pins {pin_arrival $pin $name}]]]
+    if {[llength $::edge_pins]} {
+      append line [format ", edge channels %.1f" [mean_of [lmap pin $::edge_pins {pin_arrival $pin $name}]]]
+    }
     utl::info FLW 881 $line
   }
 }

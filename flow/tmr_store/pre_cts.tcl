@@ -25,3 +25,34 @@ foreach name $::bus_clock_pins {
   [[$block findInst $name] findITerm CLK] disconnect
 }
 utl::info FLW 884 "[llength $::bus_clock_pins] first-stage bus clock pins taken off core_clk for the tree"
+
+# Registers and latches in the channels between the partition rows and the die's south and
+# north edges (the APB bridge, the reset synchronizers, u_regs's counters). The stock tree
+# fed them from leaves in the strip: in run t6 the leaf net of u_regs.dropped_count ran 130
+# um down the channel, and three port registers were clocked 107 to 128 ps after the mean.
+# Their clock pins leave core_clk here and get a branch of their own in post_cts.tcl.
+set south_edge 0
+set north_edge [[$block getDieArea] yMax]
+set partition_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_rows [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+  }
+}
+set south_edge [tcl::mathfunc::min {*}$partition_rows]
+set north_edge [tcl::mathfunc::max {*}$partition_rows]
+set ::edge_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match ICG* $master]} continue
+  set y [lindex [$inst getLocation] 1]
+  if {$y < $south_edge || $y > $north_edge} {
+    lappend ::edge_clock_pins [$inst getName]
+  }
+}
+foreach name $::edge_clock_pins {
+  [[$block findInst $name] findITerm CLK] disconnect
+}
+utl::info FLW 890 "[llength $::edge_clock_pins] clock pins in the edge channels taken off core_clk for the tree"

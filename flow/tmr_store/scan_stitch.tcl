@@ -94,8 +94,9 @@ proc nearest_order {flops x y} {
   return $order
 }
 
-# Lockup latch on the way into a partition or segment pin, set down beside it
-proc insert_lockup {block master name clock_net from_net into_iterm} {
+# Lockup latch on the way into a partition or segment pin, set down beside it, or at the
+# given place
+proc insert_lockup {block master name clock_net from_net into_iterm {place {}}} {
   set latch [odb::dbInst_create $block $master $name]
   [$latch findITerm CLK] connect $clock_net
   [$latch findITerm D] connect $from_net
@@ -114,6 +115,9 @@ proc insert_lockup {block master name clock_net from_net into_iterm} {
     } else {
       set y [expr {[$box yMin] - $step}]
     }
+  }
+  if {[llength $place]} {
+    lassign $place x y
   }
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
@@ -213,8 +217,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr length [llength $apb_order]
   }
 
-  # Hand the segment to u_part0 through its lockup latch
-  insert_lockup $block $latch_master scan_lockup_part0_chain$chain $clock_net $net $entry_iterm
+  # Hand the segment to u_part0 through its lockup latch. Behind the APB flops the latch is on
+  # apb_pclk, whose leaves are all in the south channel: it goes beside the segment's last
+  # flop. Set down at the partition pin in run t6, it took a 140 um leaf wire and 155.6 ps of
+  # clock slew at TT.
+  if {$clock_net eq $apb_clock} {
+    lassign [lindex $apb_order end] last_apb x y
+    insert_lockup $block $latch_master scan_lockup_part0_chain$chain $clock_net $net $entry_iterm \
+      [list $x $y]
+  } else {
+    insert_lockup $block $latch_master scan_lockup_part0_chain$chain $clock_net $net $entry_iterm
+  }
   lappend lengths $length
 }
 

@@ -149,7 +149,7 @@ tmr_store-eco:
 		ECO_BUFFER_DELAY=30 \
 		ECO_EXTRA_HOLD=$(TOP_ECO_WORK)/hold_shift.txt \
 		ECO_SETUP=1 \
-		ECO_FREE_PORTS=scan_en \
+		ECO_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc \
 		ECO_NEIGHBOUR_HALO=1.5 \
 		ECO_DEF=$(TOP_ECO_WORK)/6_final.def
 	$(TOP_ORFS) do-gds \

@@ -1,0 +1,15 @@
+# tmr_store for the flow: the functional constraints with scan_en free
+
+# The functional mode holds scan_en at 0. Under that case analysis the flow neither buffered
+# the port nor repaired its 3,739 loads, which then switched in 123 ns at SS (run t6), so
+# the flow times scan_en as a free input for hold alone: the tree then gets buffered for
+# slew, and the hold delay that the partitions' scan_en pins ask for (about 150 ps at FF).
+# scan_en has no setup requirement here. It is held low in the functional mode and held high
+# for the whole shift, and changes between shift and capture only, while the clock runs at
+# the shift rate or is stopped. With a setup budget (200 ps, then 0 ps, in run t7's tries)
+# the paths to the far bus stage missed by up to 106 ps once the hold delay was in, and the
+# repair spent 15 minutes on paths that sign-off does not time. Sign-off keeps the case
+# analysis in both modes, and the shift mode's 4 ns budget for the scan ports.
+source $::env(TOP_FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
