@@ -16,15 +16,12 @@
 # ECO_NEIGHBOUR_HALO optional: um around each new, resized or moved cell; the nets of every
 #                  cell within it are routed again as well
 # ECO_SDC          optional: constraints sourced over the flow's 6_final.sdc
+# ECO_PRE_TCL      optional: edits made before the hold search (the top's clock edits)
+# ECO_SLEW_MARGIN  optional, with ECO_SETUP: percent of margin for repair_design on slew
+#                  and capacitance, ahead of the setup repair
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-# ECO_SDC, where given, replaces the flow's constraints with sign-off's: at the top the flow
-# times scan_en as a free input (flow/tmr_store/flow.sdc), and sign-off holds it at 0.
-if {[info exists ::env(ECO_SDC)]} {
-  set ::clock_tree_built 1
-  uplevel #0 [list source $::env(ECO_SDC)]
-}
 set_propagated_clock [all_clocks]
 
 # Sign-off extracts each corner itself, with its own via resistances, and
@@ -32,6 +29,26 @@ set_propagated_clock [all_clocks]
 # away from them on the worst hold paths.
 foreach {corner signoff_corner} {slow SS fast FF} {
   read_spef -corner $corner $::env(ECO_PARASITICS)/$signoff_corner.spef
+}
+
+# Edits that come before the hold search, such as clock edits (ECO_PRE_TCL); they leave
+# their new cells and changed nets in ::eco_pre_cells and ::eco_pre_nets
+set ::eco_pre_cells {}
+set ::eco_pre_nets {}
+if {[info exists ::env(ECO_PRE_TCL)]} {
+  source $::env(ECO_PRE_TCL)
+}
+
+# ECO_SDC, where given, replaces the flow's constraints with sign-off's: at the top the flow
+# times scan_en as a free input (flow/tmr_store/flow.sdc), and sign-off holds it at 0. It is
+# read after the edits above, since its port budgets count from a register picked near the
+# mean clock arrival as the layout then stands. Read before them (run t7's first ECO try),
+# 635 endpoints fell under the hold margin, where the survey of the same database, without
+# the edits, found 12.
+if {[info exists ::env(ECO_SDC)]} {
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(ECO_SDC)]
+  set_propagated_clock [all_clocks]
 }
 
 # hold endpoints under the margin at FF
@@ -87,8 +104,8 @@ close $before
 
 set block [ord::get_db_block]
 set buffer_cell $::env(ECO_HOLD_BUFFER)
-set changed_nets {}
-set new_cells {}
+set changed_nets $::eco_pre_nets
+set new_cells $::eco_pre_cells
 
 # Where setup repair is asked, the cells and nets as they are now, then input buffers
 # back at their pins and the freed ports buffered
@@ -155,6 +172,14 @@ if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP)} {
     foreach port $::env(ECO_FREE_PORTS) {
       set_case_analysis 0 [get_ports $port]
     }
+  }
+
+  # Slew repair, where ECO_SLEW_MARGIN asks for it, on sign-off's parasitics. In run t7, 88
+  # pins of nets that cross the 126 um channels between the partitions, where no cell may
+  # stand, were over the 320 ps slew limit at SS after detailed routing, driven by BUFx2
+  # and BUFx3; global-route parasitics had not shown them.
+  if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
   }
 }
 

@@ -126,6 +126,9 @@ tmr_store-partition-views:
 TOP_ECO_WORK = $(TOP_WORK)/eco
 TOP_ECO_PARASITICS ?= $(TOP_ECO_WORK)/signoff/parasitics
 TOP_ECO_CORES = 12
+# Clock edits from the sign-off of run t7's 7_via (see flow/tmr_store/eco_clock.tcl)
+TOP_ECO_CLOCK_SPLIT = u_expiry_merge.g_buffer[3].credit_q/CLK
+TOP_ECO_CLOCK_EARLIER = u_apb_bridge.access_address[1]/CLK
 
 .PHONY: tmr_store-eco-parasitics tmr_store-eco
 
@@ -150,6 +153,10 @@ tmr_store-eco:
 		ECO_EXTRA_HOLD=$(TOP_ECO_WORK)/hold_shift.txt \
 		ECO_SETUP=1 \
 		ECO_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc \
+		ECO_PRE_TCL=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_clock.tcl \
+		ECO_CLOCK_SPLIT='$(TOP_ECO_CLOCK_SPLIT)' \
+		ECO_CLOCK_EARLIER='$(TOP_ECO_CLOCK_EARLIER)' \
+		ECO_SLEW_MARGIN=20 \
 		ECO_NEIGHBOUR_HALO=1.5 \
 		ECO_DEF=$(TOP_ECO_WORK)/6_final.def
 	$(TOP_ORFS) do-gds \
