@@ -652,19 +652,28 @@ block current at 0.7 V                             about 380 mA
 bumps per rail, 500 x 312 / 50^2                   62
 current per bump                                   about 6.1 mA
 top share of the drop                              1.75% x 0.7 V = 12.25 mV
-M8 and M9 straps                                   1.6 um wide, each rail
-                                                   every 12.5 um
-effective sheet, 0.401 ohm/sq x 12.5 / 1.6         3.1 ohm/sq
-mesh drop, 0.13 x 6.1 mA x 3.1 ohm                 2.5 mV (0.36%)
+M8 straps                                          1.6 um wide, each rail
+                                                   every 6.25 um
+M9 straps                                          2 um wide, three 7 um apart in
+                                                   a 16 um column under each
+                                                   column of a rail's bumps
+planning mesh drop, 0.13 x 6.1 mA x 3.1 ohm/sq     2.5 mV (0.36%), for straps of
+                                                   1.6 um every 12.5 um
 =================================================  ==========================
 
 The factor 0.13 is the peak drop of a uniformly loaded resistive sheet in a
 50 um bump cell, fed over a 16 x 16 um footprint, per unit of bump current and
-sheet resistance. It is a planning estimate, and ``signoff ir`` with the real
-bump sources decides. Four straps of each rail per bump pitch make sure that
-every footprint covers a strap of its own rail, and the rest of the top's share
-is left for M7, the via stacks and the top's own cells. The kit gives M8 and M9
-no resistance, so the flow sets them from the extraction rules before any drop
+sheet resistance, here with an effective sheet of 0.401 ohm/sq x 12.5 / 1.6.
+It is a planning estimate, and ``signoff ir`` with the real bump sources
+decides. The first routed top (run t6) had that plan, 1.6 um M8 and M9 straps
+of each rail every 12.5 um, and read 2.47% of static drop: a 16 um pad then
+covered one M9 strap of its own rail and one or two M8 crossings, and each
+bump's 6 mA crowded into them. The grid now puts M9 only under the bumps,
+each rail in 16 um columns of three 2 um straps (M9's widest wire) that no
+strap of the other rail crosses, and M8 at twice the density. On the same
+routed database that read 1.53% on VDD and 1.54% on VSS (run t7's grid
+trial, an estimate). M8 and M9 carry no signal. The kit gives M8 and M9 no
+resistance, so the flow sets them from the extraction rules before any drop
 analysis.
 
 Memory power view

@@ -148,3 +148,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - 3,000
      - 37362d3
+   * - t7
+     - tmr_store
+     - routed to GDS with the grid in bump columns, scan_en buffered, an edge-channel clock branch; complete sign-off of 7_via FAIL on slack (hold), clocks, electrical, ir passes (see top_t7.rst)
+     - 0.0
+     - 0
+     - -15.2 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_via
+     - 2,941
+     - bfa47c2
