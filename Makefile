@@ -182,7 +182,8 @@ signoff-build:
 
 # The top is signed off on the flow's database with its supply vias respaced (7_via). Its
 # ECO stage (tmr_store-eco, then tmr_store-via-fix on 7_eco) stopped twice in detailed
-# routing with DRT-1231 and is left out until it completes.
+# routing with DRT-1231 in run t6, and ended with 643 router violations in run t7, so it is
+# left out until it completes.
 TOP_SIGNOFF_STAGE = 7_via
 
 signoff-store:

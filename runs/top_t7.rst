@@ -183,3 +183,29 @@ Own checks on ``7_via``
 - clock tree: PASS at both levels, both modes, both corners; the top's shift
   mode now reaches every sink (3,639 register pins, skew 84.6 ps at FF).
 - hold buffers: 990 in the partition, 2,485 at the top.
+
+ECO on ``6_final`` (not completed)
+----------------------------------
+
+``make tmr_store-eco-parasitics tmr_store-eco`` ran the scripted ECO on t7's
+``6_final`` with sign-off's extraction (the ECO of commit d4087ba, with the
+router-report capture that this record's commit adds to its DRT-1231 retry):
+
+- clock edits: a BUFx24 beside ``u_expiry_merge.g_buffer[3].credit_q``;
+  ``u_apb_bridge.access_address[1]`` one buffer earlier on the edge branch;
+- 17 hold endpoints under 5 ps at FF, one HB4xp67 each (the surveys of the
+  two modes found 12 and 16). A first try read sign-off's constraints before
+  the clock edits and found 635; they are now read after them;
+- slew repair with a 20% margin on sign-off's extraction: 165 violations,
+  45 cells resized, 105 buffers in 129 nets; setup repair changed 151 cells;
+- the nets of 2,046 cells within 1.5 um of a changed one routed again.
+
+Detailed routing stopped once with DRT-1231 on
+``u_expiry_merge.g_buffer[1].g_slot[3].word[5]/SI``, 43 minutes in; the retry
+routed the 547 nets around that cell again and went on past that point, but
+ended after 68 passes in all with 643 violations, 498 of them metal spacing
+to the VDD and VSS rails, and the flow's extraction of the result read setup
+-149.6 ps at SS. ``eco_hold.tcl`` wrote the database anyway, since only open
+nets stopped it; it now stops on any marker left. The database is kept aside
+in the build folder and is not signed off. The cause of the spacing markers
+to the rails has not been analysed.

@@ -307,10 +307,14 @@ global_route -end_incremental
 # that pin's cell are destroyed as well, and the changed nets are routed again, at most
 # three times.
 proc route_eco {attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1} message]} {
+  # The error's own message is its code alone, so the router's report is kept as well
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1} message]
+  set report [utl::teeStringEnd]
+  if {!$failed} {
     return
   }
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $report -> inst_name pin_name]} {
     error "detailed routing stopped: $message"
   }
   set block [ord::get_db_block]
@@ -345,6 +349,19 @@ proc route_eco {attempt} {
   route_eco [expr {$attempt + 1}]
 }
 route_eco 0
+# The router can also end with markers left, which writes a database that sign-off's routing
+# check would fail (643 in run t7's ECO, most of them spacing to the supply rails)
+set markers 0
+set handle [open $::env(REPORTS_DIR)/7_eco_route_drc.rpt]
+foreach line [split [read $handle] \n] {
+  if {[string match "*violation type:*" $line]} {
+    incr markers
+  }
+}
+close $handle
+if {$markers > 0} {
+  error "detailed routing of the ECO left $markers violations, see $::env(REPORTS_DIR)/7_eco_route_drc.rpt"
+}
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }

@@ -28,8 +28,8 @@ fails on hold (-15.2 ps at FF on 4 input paths), the slew of 88 pins on nets
 that cross the channels between the partitions, the port skew of one register
 (47.25 ps against 47.06) and the clock slew of one pin (99.8 ps against 60).
 Each miss stands in `signoff/pending`; see [runs/top_t7.rst](runs/top_t7.rst).
-A scripted ECO on that database for those misses (`make tmr_store-eco`) is the
-next stage. The RTL is frozen at commit 818e711 (see "RTL freeze" in the
+A scripted ECO for those misses (`make tmr_store-eco`) ran and did not
+complete (643 router violations); `make signoff` signs off `7_via`. The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification), and the bench's coverage is checked on every landing. The
 figures below come from the runs named in [runs/index.rst](runs/index.rst), at
 the commits given there.
@@ -65,7 +65,10 @@ the commits given there.
   0.19 ps beyond the port-skew limit and one clock pin at 99.8 ps of slew. The
   scripted ECO (`make tmr_store-eco`: clock edits, slew repair, delay cells at
   the hold endpoints, detailed route of the changed nets, with a retry on
-  DRT-1231) is written for exactly these; its result is the next record.
+  DRT-1231) was run for exactly these and did not complete: its detailed
+  route ended with 643 violations, most of them spacing to the supply rails,
+  and setup -149.6 ps at SS on the flow's extraction (see
+  [runs/top_t7.rst](runs/top_t7.rst)). The cause is not analysed.
 - The flow itself does not see the channel nets' slew (global-route
   parasitics), and times the port budgets from one register picked for both
   corners, which stood 25 ps off the mean at FF; a slew margin in the flow
