@@ -22,15 +22,16 @@ hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7, and again as
 run p7 with the bench of commit 37362d3, 28 checks). The top's second routed
 run (t7, flow of commit bfa47c2) routes to GDS with no router violation. Its
 complete `signoff run` on that database with the power grid's V6 vias
-respaced (`7_via`) passes ir (1.54% against the top's 1.75%, an estimate),
-setup at every corner, drc, lvs, routing, gatesim and 19 other checks, and
-fails on hold (-15.2 ps at FF on 4 input paths), the slew of 88 pins on nets
+respaced (`7_via`) passes 23 checks, drc, lvs, routing and gatesim among
+them; static drop is 1.54% against the top's 1.75% (an estimate; `ir` failed
+only on the two pending rows that nothing was left under, since removed) and
+setup is met at every corner. It fails on hold (-15.2 ps at FF on 4 input paths), the slew of 88 pins on nets
 that cross the channels between the partitions, the port skew of one register
 (47.25 ps against 47.06) and the clock slew of one pin (99.8 ps against 60).
 Each miss stands in `signoff/pending`; see [runs/top_t7.rst](runs/top_t7.rst).
 A scripted ECO for those misses (`make tmr_store-eco`) ran and did not
-complete (643 router violations); `make signoff` signs off `7_via`. The RTL is frozen at commit 818e711 (see "RTL freeze" in the
-specification), and the bench's coverage is checked on every landing. The
+complete (643 router violations); `make signoff` signs off `7_via`. The RTL
+is frozen at commit 818e711 (see "RTL freeze" in the specification), and the bench's coverage is checked on every landing. The
 figures below come from the runs named in [runs/index.rst](runs/index.rst), at
 the commits given there.
 
