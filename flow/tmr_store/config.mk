@@ -80,12 +80,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
+# repair_design aims 20% under the slew and capacitance limits. On the worst channel net of
+# run t7 the platform's table gives 19 fF for 126 um of M3, where sign-off extracted 43 fF
+# with coupling; 88 pins missed the 320 ps slew limit at SS that the flow's repair had met.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing and GDS
 # The global router's incremental pass after the flow's own repair ran for over 15 minutes
 # here without finishing. That repair is skipped, and post_global_route.tcl repairs on
 # global-route parasitics and then routes the whole design globally again.
 export SKIP_INCREMENTAL_REPAIR = 1
+# M3 and M5 closed to global routing in the channels between partitions (see the script)
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_global_route.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
 export ADDITIONAL_GDS = $(TMR_PARTITION_GDS)

@@ -13,3 +13,12 @@
 source $::env(TOP_FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+
+# The flow times the port budgets from one register picked near the mean at both corners
+# (at_mean_arrival with the slow and fast corners loaded), sign-off from the register nearest
+# the mean at each corner alone. In run t7 the flow's hold repair left the rearm and expiry
+# inputs at +10 ps or more, and sign-off read -15.2 ps at FF on rearm_data[7] into
+# u_rearm_front.word_connection[7] (a register 72 ps after the mean). The flow asks these
+# inputs for 30 ps more hold than the specification's 0 ns minimum budget. The bus inputs
+# keep 0: their first stage leads the mean on its own branch (post_cts.tcl).
+set_input_delay {*}$core_outside -min -30 $rearm_expiry_inputs

@@ -91,6 +91,64 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 886 "$pulled tree buffers moved to their loads"
 
+# 1b. Sinks far out on a leaf. The tree builder's clusters can take in a register far from
+# the rest: in run t7 u_expiry_merge.g_buffer[3].credit_q stood 100 um from its leaf buffer
+# clkbuf_leaf_34_core_clk_regs, whose other sinks stood within 22 um of it, and its clock
+# pin switched in 99.8 ps at TT against the 60 ps limit. A register or latch clock pin over
+# 40 um (x plus y) from its leaf buffer gets a BUFx24 beside it, which takes that leaf's
+# sinks within 20 um of it. The tree's dummy loads (clkload*) stay where they are.
+set far [ord::microns_to_dbu 40]
+set near [ord::microns_to_dbu 20]
+set far_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  lassign [centre [$inst getBBox]] buffer_x buffer_y
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock] || [string match clk* [$load getName]]} continue
+    lassign [centre [$load getBBox]] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  while {1} {
+    set outlier ""
+    foreach entry $sinks {
+      lassign $entry x y
+      if {abs($x - $buffer_x) + abs($y - $buffer_y) > $far} {
+        set outlier $entry
+        break
+      }
+    }
+    if {$outlier eq ""} break
+    lassign $outlier outlier_x outlier_y
+    set group {}
+    set rest {}
+    foreach entry $sinks {
+      lassign $entry x y
+      if {abs($x - $outlier_x) + abs($y - $outlier_y) <= $near} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set net [clock_buffer clock_far_$far_buffers $output $outlier_x $outlier_y]
+    foreach entry $group {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    utl::info FLW 869 [format "clock_far_%d takes %d sinks of %s, %.1f um from its buffer" \
+      $far_buffers [llength $group] [$output getName] \
+      [ord::dbu_to_microns [expr {abs($outlier_x - $buffer_x) + abs($outlier_y - $buffer_y)}]]]
+    set sinks $rest
+    incr far_buffers
+  }
+}
+utl::info FLW 868 "$far_buffers buffers beside far sinks of the tree's leaves"
+
 # 2. The first bus stage's own branch: a root buffer beside the clock port, the channel
 # between the middle partitions of the south row crossed by wire, a buffer in the strip
 # about every 50 um westward, then four buffers each driving six leaves of 24 registers.
@@ -260,7 +318,10 @@ proc set_delay_chain {prefix iterm n} {
 # partition's flops (pin arrival plus the view's own latency) come within -12 to +8 ps of
 # the mean, behind a delay chain at the partition's clock pin. In run t4 they were 10 to 32
 # ps early at FF, which left the partition-to-top paths short of hold. The edge channels'
-# branch is held to the same window by the chain ahead of its root.
+# branch is held to -20 to -4 ps by the chain ahead of its root: its long wires make it
+# slower at SS than the tree, and in run t7, at +0.6 ps at FF, it stood 27 ps after the mean
+# at SS, where one of its port registers, u_apb_bridge.access_address[1], missed the port-skew
+# limit of 47.06 ps by 0.19 ps.
 set ::partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -302,6 +363,9 @@ for {set round 0} {$round < 6} {incr round} {
     if {$key eq "bus"} {
       set low -40.0
       set high -26.0
+    } elseif {$key eq "edge"} {
+      set low -20.0
+      set high -4.0
     } else {
       set low -12.0
       set high 8.0

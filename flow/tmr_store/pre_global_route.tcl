@@ -1,0 +1,49 @@
+# Vertical runs through the channels between partitions on M7
+#
+# No cell may stand in the 10 um channels between neighbouring partitions (floorplan.tcl),
+# so a net that runs from a south or north edge pin to the strip crosses 126 um of channel
+# without a repeater. In run t7 the global router put such runs on M3 side by side: sign-off
+# extracted 4.5 kohm and 43 fF (12 fF of it coupling to the next run) on one of them, and 88
+# pins missed the 320 ps slew limit at SS, worst 604.7 ps. The flow's estimate from the
+# global route had missed them. M3 and M5, the lower vertical layers, get no global-routing
+# capacity in the channels here, so that these runs take M7 (12.5 against 36.3 ohm/um in the
+# platform's table), over the channel or over the partitions, whose abstract blocks M1 to M6.
+# The channels' horizontal layers keep their capacity for nets that cross a channel, and the
+# regions stop 3 um short of the rows' edges, where the partitions' pins stand on M5.
+
+set block [ord::get_db_block]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+if {[llength $partitions] != 8} {
+  utl::error FLW 870 "expected 8 partitions, found [llength $partitions]"
+}
+
+# Neighbours in a row share their y span; the channel is the gap between them
+set channels 0
+foreach left $partitions {
+  lassign $left left_x0 left_y0 left_x1 left_y1
+  set next ""
+  foreach right $partitions {
+    lassign $right x0 y0 x1 y1
+    if {$y0 != $left_y0 || $x0 <= $left_x1} continue
+    if {$next eq "" || $x0 < [lindex $next 0]} {
+      set next $right
+    }
+  }
+  if {$next eq ""} continue
+  set region [list [ord::dbu_to_microns $left_x1] [expr {[ord::dbu_to_microns $left_y0] + 3}] \
+    [ord::dbu_to_microns [lindex $next 0]] [expr {[ord::dbu_to_microns $left_y1] - 3}]]
+  foreach layer {M3 M5} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
+  }
+  utl::info FLW 871 [format "channel %.2f %.2f %.2f %.2f: no M3 or M5 capacity for global routing" {*}$region]
+  incr channels
+}
+if {$channels != 6} {
+  utl::error FLW 872 "expected 6 channels between partitions, found $channels"
+}
