@@ -20,5 +20,8 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # inputs at +10 ps or more, and sign-off read -15.2 ps at FF on rearm_data[7] into
 # u_rearm_front.word_connection[7] (a register 72 ps after the mean). The flow asks these
 # inputs for 30 ps more hold than the specification's 0 ns minimum budget. The bus inputs
-# keep 0: their first stage leads the mean on its own branch (post_cts.tcl).
+# get the same: in run t8 the flow's global route read them at +10 ps or more with an HB4
+# each, and sign-off at -14.7 ps at FF, the first stage's branch being 35 ps later against
+# the mean in the routed extraction than in the flow's estimate (post_cts.tcl).
 set_input_delay {*}$core_outside -min -30 $rearm_expiry_inputs
+set_input_delay {*}$core_outside -min -30 [get_ports {rxbus_in[*]}]

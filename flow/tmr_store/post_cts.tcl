@@ -309,12 +309,17 @@ proc set_delay_chain {prefix iterm n} {
 }
 
 # 3. Latencies against the top registers' mean at FF, the corner that decides hold. The bus
-# stage leads the mean by 26 to 40 ps, so that its inputs need no hold delay. The port
-# budgets count from one register picked near the mean at both corners when the constraints
-# are read, which can stand 20 or 30 ps off the mean at FF: in run t7's first try the stage
-# led by 18 ps, and hold repair put two HB4 delay cells on every bus input, 250 ps at SS,
-# which then missed setup by up to 75 ps. The lead leaves about 300 ps of the 431 ps after
-# the bus's 510 ps input budget at SS. Each
+# stage is to lead the mean by about 45 ps once routed. The port budgets count from one
+# register picked near the mean at both corners when the constraints are read, which can
+# stand 20 or 30 ps off the mean at FF: in run t7's first try the stage led by 18 ps, and
+# hold repair put two HB4 delay cells on every bus input, 250 ps at SS, which then missed
+# setup by up to 75 ps. This estimate (placement parasitics, clock wires as M5) puts the
+# stage earlier against the mean than the routed extraction does: in run t8 it read -32.7
+# ps here, -38.8 ps at global route and -3.8 ps in sign-off's extraction at FF, where the
+# branch's 160 um root wire carries 37 fF, 29 fF of it coupling, and the register tree got
+# faster than its estimate. All 576 bus inputs then missed hold there (-14.7 ps on
+# rxbus_in[106]), with an HB4 each. The window is therefore -81 to -67 ps here, 29 ps
+# earlier than the -40 to -26 ps of run t8, for a lead of about 45 ps routed. Each
 # partition's flops (pin arrival plus the view's own latency) come within -12 to +8 ps of
 # the mean, behind a delay chain at the partition's clock pin. In run t4 they were 10 to 32
 # ps early at FF, which left the partition-to-top paths short of hold. The edge channels'
@@ -361,8 +366,8 @@ for {set round 0} {$round < 6} {incr round} {
   set changed 0
   dict for {key offset} $offsets {
     if {$key eq "bus"} {
-      set low -40.0
-      set high -26.0
+      set low -81.0
+      set high -67.0
     } elseif {$key eq "edge"} {
       set low -20.0
       set high -4.0

@@ -9,7 +9,11 @@
 # capacity in the channels here, so that these runs take M7 (12.5 against 36.3 ohm/um in the
 # platform's table), over the channel or over the partitions, whose abstract blocks M1 to M6.
 # The channels' horizontal layers keep their capacity for nets that cross a channel, and the
-# regions stop 3 um short of the rows' edges, where the partitions' pins stand on M5.
+# regions stop 3 um short of the rows' edges, where the partitions' pins stand on M5. Each
+# region reaches 1 um into the partitions on either side: their abstract leaves 0.216 um
+# unblocked along its east and west edges, and in run t8, with the regions at the channels'
+# own edges, the channel runs took the M3 tracks there (130 um of M3 each, 26 pins still
+# over the slew limit at SS).
 
 set block [ord::get_db_block]
 set partitions {}
@@ -36,8 +40,8 @@ foreach left $partitions {
     }
   }
   if {$next eq ""} continue
-  set region [list [ord::dbu_to_microns $left_x1] [expr {[ord::dbu_to_microns $left_y0] + 3}] \
-    [ord::dbu_to_microns [lindex $next 0]] [expr {[ord::dbu_to_microns $left_y1] - 3}]]
+  set region [list [expr {[ord::dbu_to_microns $left_x1] - 1}] [expr {[ord::dbu_to_microns $left_y0] + 3}] \
+    [expr {[ord::dbu_to_microns [lindex $next 0]] + 1}] [expr {[ord::dbu_to_microns $left_y1] - 3}]]
   foreach layer {M3 M5} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
   }
