@@ -158,3 +158,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_via
      - 2,941
      - bfa47c2
+   * - t8
+     - tmr_store
+     - routed to GDS with channel runs closed to M3 and M5, a 20% slew margin, far clock sinks rebuffered; complete sign-off of 7_via FAIL on slack (setup -17.2, hold on the 576 bus inputs), electrical (26 pins); clocks pass (see top_t8.rst)
+     - -17.2
+     - -37.0
+     - -33.0 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_via
+     - 2,979
+     - 783e32a
