@@ -111,6 +111,21 @@ Short excerpts::
    PASS  ir           2 of 2 items passed
    drop/VDD 1.5294 % (at most 1.75); drop/VSS 1.5423 % (at most 1.75)
 
+Own checks on ``7_via``
+-----------------------
+
+``make checks`` with ``CHECK_TOP_RESULTS`` on t8's results (4 threads):
+
+- scan shift: PASS, every chain of both levels, 5,207 to 5,216 bits each.
+- flat timing, parasitics joined at the partition pins: FAIL. Setup -17.2 ps
+  at SS, hold -15.3 ps at SS and -34.1 ps at FF in the functional mode
+  (-14.6 and -36.0 ps in the shift mode), the paths that sign-off finds;
+  paths through partition pins +19.8 ps at SS and +4.2 ps at FF for hold
+  (t7: +12.0 ps at FF).
+- Vt mix: PASS, 6.78% SLVT in the block.
+- clock tree: PASS at both levels, both modes, both corners.
+- hold buffers: 990 in the partition, 2,776 at the top.
+
 Why the first bus stage missed hold
 -----------------------------------
 

@@ -40,15 +40,15 @@ there.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -17.2 ps on 7 endpoints (sign-off of 7_via; t7: met); flat met on t7 | p7, 37362d3; t8, 783e32a; t7, bfa47c2 |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top -14.6 ps at SS, -33.0 ps at FF on 578 endpoints at the first bus stage (sign-off of 7_via; t7: -15.2 ps at FF on 4 input paths); flat on t7 -27.6 ps at SS, -28.5 ps at FF on t7's paths, +12.0 ps through partition pins | p7; t8; t7 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -17.2 ps on 7 endpoints (sign-off of 7_via; t7: met); flat -17.2 ps | p7, 37362d3; t8, 783e32a; t7, bfa47c2 |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top -14.6 ps at SS, -33.0 ps at FF on 578 endpoints at the first bus stage (sign-off of 7_via; t7: -15.2 ps at FF on 4 input paths); flat -15.3 ps at SS, -34.1 ps at FF on the same paths, +4.2 ps through partition pins | p7; t8; t7 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
 | rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c |
 | clear written after its read | within 5 cycles | 4.5 | bench race, 510244c |
 | port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
-| SLVT share | at most 28% of cells | 6.79% of the block's cells | p7, t7 (`make check-vt-mix`; not run on t8) |
+| SLVT share | at most 28% of cells | 6.78% of the block's cells | p7, t8 (`make check-vt-mix`) |
 | partition utilization | 51% base, 55% with the drop | 51.3% routed, outline 109.512 x 122.580 um frozen | p6, 91e98b7 |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
@@ -86,10 +86,11 @@ there.
   latches, and the scan-shift simulation shifts every chain of both levels.
 - The V6 vias are respaced on the routed database (`make tmr_store-via-fix`);
   `pdn.tcl` still builds them 34 nm apart.
-- Own checks on the routed top, run on t7 (not yet on t8): flat timing
-  fails on t7's input paths (hold -28.5 ps at FF on the flow's extraction;
-  its registers' mean includes the partitions' flops). Scan shift, Vt mix and
-  the clock trees (both modes) pass; the hold-buffer count is recorded.
+- Own checks on the routed top (run t8): flat timing fails on the paths
+  that sign-off finds (setup -17.2 ps at SS, hold -34.1 ps at FF at the first
+  bus stage; through partition pins +4.2 ps at FF). Scan shift, Vt mix
+  (6.78% SLVT) and the clock trees (both modes) pass; the hold-buffer count
+  is recorded (2,776 at the top).
 - `make signoff` has not been run end to end from a clean checkout; each of
   its stages has been run on this machine.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
