@@ -25,3 +25,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 # the mean in the routed extraction than in the flow's estimate (post_cts.tcl).
 set_input_delay {*}$core_outside -min -30 $rearm_expiry_inputs
 set_input_delay {*}$core_outside -min -30 [get_ports {rxbus_in[*]}]
+
+# The scan lockup latches: in run t9 sign-off read hold -3.3 ps at FF into
+# scan_lockup_part0_chain1 from the first bus stage, where t9's global-route parasitics
+# read +25.3 ps on the same path. The flow asks the latches for 30 ps more hold: 38 ps of
+# hold uncertainty on their clock pins against the clock's 8. They exist once the chains
+# are stitched after global placement, and this file is read again after the clock tree.
+set lockup_clocks [get_pins -quiet scan_lockup_*/CLK]
+if {[llength $lockup_clocks]} {
+  set_clock_uncertainty -hold 38 $lockup_clocks
+}
