@@ -134,7 +134,8 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        -15.2 ps at FF on four input paths, with 2,485 hold buffers (run t7,
        ``7_via``); -33.0 ps at FF on the 576 bus inputs and the scan paths
        into the first bus stage, with 2,776 hold buffers (run t8,
-       ``runs/top_t8.rst``); the partition-to-top paths pass in run t7
+       ``runs/top_t8.rst``); -3.3 ps at FF on two endpoints, with 2,813
+       (run t9, ``runs/top_t9.rst``); the partition-to-top paths pass in run t7
    * - R11
      - An outline sized at 51% from synthesis area reaches 53 to 57% routed
        and 55 to 59% with the drop, in an outline frozen across the drop.

@@ -168,3 +168,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_via
      - 2,979
      - 783e32a
+   * - t9
+     - tmr_store
+     - routed to GDS with the channel regions over the partitions' edge tracks and the first bus stage 29 ps earlier; complete sign-off of 7_via FAIL on slack (setup -35.3, hold -3.3 at FF on 2 endpoints), clocks (port skew, 13 registers), electrical (34 pins) (see top_t9.rst)
+     - -35.3
+     - -106.1
+     - -3.3 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_via
+     - 2,977
+     - b22561e

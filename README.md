@@ -9,9 +9,9 @@ with 16 two-clock 64x64 register files each (128 in all), around a central strip
 that carries the shared logic and the 576-bit receive bus passing through from
 west to east. It is built on ASAP7 at 1.0625 GHz (941.2 ps).
 
-![routed top](runs/img/tmr_store_t8_routed_small.png)
+![routed top](runs/img/tmr_store_t9_routed_small.png)
 
-The picture is the routed top (run t8): the eight partitions in two rows, the
+The picture is the routed top (run t9): the eight partitions in two rows, the
 central strip between them with the two bus stages at its ends and the shared
 logic at its centre, and the bus pins on the west and east edges. The routed
 partition is pictured in [runs/partition_first_route.rst](runs/partition_first_route.rst).
@@ -19,29 +19,29 @@ partition is pictured in [runs/partition_first_route.rst](runs/partition_first_r
 **Status.** The block is not signed off. The partition `tmr_partition`
 (base revision) is signed off: its complete `signoff run` on the routed and
 hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7, and again as
-run p7 with the bench of commit 37362d3, 28 checks). The top's latest
-routed run (t8, flow of commit 783e32a) routes to GDS with no router
-violation. Its complete `signoff run` on that database with the power
-grid's V6 vias respaced (`7_via`) passes 24 checks, clocks, drc, lvs,
-routing, gatesim and ir among them (static drop 1.54% against the top's
-1.75%, an estimate). It fails on setup (-17.2 ps at SS on 7 endpoints), on
-hold (-33.0 ps at FF on the 576 bus inputs and the scan paths into the first
-bus stage) and on the slew of 26 pins on nets that cross the channels
+run p7 with the bench of commit 37362d3, 28 checks). The top's latest signed
+run (t9, flow of commit b22561e) routes to GDS with no router violation. Its
+complete `signoff run` on that database with the power grid's V6 vias
+respaced (`7_via`) passes 24 checks, drc, lvs, routing, gatesim and ir among
+them (static drop 1.54% against the top's 1.75%, an estimate). It fails on
+setup (-35.3 ps at SS on 6 rearm input paths), hold (-3.3 ps at FF on 2
+endpoints), the port skew of 13 registers of the last bus stage (49.4 ps
+against 47.06) and the slew of 34 pins on nets that cross the channels
 between the partitions. Each miss stands in `signoff/pending`; see
-[runs/top_t8.rst](runs/top_t8.rst) and, for the run before, [runs/top_t7.rst](runs/top_t7.rst).
-The scripted ECO for such misses (`make tmr_store-eco`) ran on t7 and did
-not complete (643 router violations); `make signoff` signs off `7_via`. The
-RTL is frozen at commit 818e711 (see "RTL freeze" in the specification), and
-the bench's coverage is checked on every landing. The figures below come
-from the runs named in [runs/index.rst](runs/index.rst), at the commits given
-there.
+[runs/top_t9.rst](runs/top_t9.rst), and [runs/top_t8.rst](runs/top_t8.rst)
+and [runs/top_t7.rst](runs/top_t7.rst) for the runs before. The scripted ECO
+for such misses (`make tmr_store-eco`) ran on t7 and did not complete (643
+router violations); `make signoff` signs off `7_via`. The RTL is frozen at
+commit 818e711 (see "RTL freeze" in the specification), and the bench's
+coverage is checked on every landing. The figures below come from the runs
+named in [runs/index.rst](runs/index.rst), at the commits given there.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -17.2 ps on 7 endpoints (sign-off of 7_via; t7: met); flat -17.2 ps | p7, 37362d3; t8, 783e32a; t7, bfa47c2 |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top -14.6 ps at SS, -33.0 ps at FF on 578 endpoints at the first bus stage (sign-off of 7_via; t7: -15.2 ps at FF on 4 input paths); flat -15.3 ps at SS, -34.1 ps at FF on the same paths, +4.2 ps through partition pins | p7; t8; t7 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top -35.3 ps on 6 endpoints (sign-off of 7_via; t8: -17.2 ps, t7: met); flat on t8 -17.2 ps | p7, 37362d3; t9, b22561e; t8, 783e32a |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top met at SS and TT, -3.3 ps at FF on 2 endpoints (sign-off of 7_via; t8: -33.0 ps at FF on 578 endpoints); flat on t8 -15.3 ps at SS, -34.1 ps at FF on t8's paths, +4.2 ps through partition pins | p7; t9; t8 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
@@ -53,21 +53,24 @@ there.
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
 | pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified, every pin on its layer's tracks (`scripts/check_top_floorplan.py`) | t6, e0c0670 |
-| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels | p7; t8 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 1.53% VDD, 1.54% VSS (both estimates: scaled typical memory view) | p7; t8 (t7 the same) |
+| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels | p7; t9 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 1.53% VDD, 1.54% VSS (both estimates: scaled typical memory view) | p7; t9 (t7, t8 the same) |
 | partition size | 27,500 cells planned | 23,090 after synthesis, 24,057 placed | p6 |
-| top size | 17,000 cells planned | 19,850 placed, 2,979 um2 at sign-off | t8 |
+| top size | 17,000 cells planned | 19,875 placed, 2,977 um2 at sign-off | t9 |
 
 ## What is open
 
-- Top sign-off, with each miss and its figure in `signoff/pending` (run t8,
-  `7_via`): setup -17.2 ps at SS on 7 endpoints, hold -33.0 ps at FF on the
-  576 bus inputs and the scan paths into the first bus stage, and 26 pins
-  over the slew limit on nets that cross the channels between the
-  partitions, on the M3 tracks that the partition abstract leaves unblocked
-  along its edges. [runs/top_t8.rst](runs/top_t8.rst) gives the causes; the
-  next flow change widens the closed channel regions over those tracks and
-  sets the first bus stage 29 ps earlier.
+- Top sign-off, with each miss and its figure in `signoff/pending` (run t9,
+  `7_via`): setup -35.3 ps at SS on rearm input paths whose nets cross the
+  north channel, hold -3.3 ps at FF into one scan lockup latch, port skew on
+  13 registers of the last bus stage (+49.4 ps against 47.06, the first
+  stage's lead having moved the mean 7 ps earlier), and 34 pins over the slew
+  limit on channel nets, now on M7 but driven by BUFx2 and BUFx3 into 42 to
+  47 fF. [runs/top_t9.rst](runs/top_t9.rst) gives the causes; run t10
+  (commit 483e218) makes the drivers of nets over 100 um tall BUFx12f and
+  asks the lockup latches for 30 ps more hold. The port-skew miss has no fix
+  yet: a first try on t10's tree database moved hundreds of registers and
+  was dropped before any run.
 - The scripted ECO (`make tmr_store-eco`: clock edits, slew repair, delay
   cells at the hold endpoints, detailed route of the changed nets, with a
   retry on DRT-1231) ran on t7 and did not complete: its detailed route
