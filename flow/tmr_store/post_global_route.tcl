@@ -8,31 +8,6 @@
 # the repair runs in this hook and global routing then starts over, which takes about three
 # minutes.
 
-# Buffers on long vertical nets. A net from a south or north edge pin to the strip crosses
-# 126 um of channel, where no repeater may stand. In run t9 those runs lay on M7, and
-# sign-off extracted 42 to 47 fF on them (0.147 fF/um in the platform's table, about 0.3
-# with the coupling between neighbouring runs), so the BUFx2 and BUFx3 that drove them left
-# 34 pins over the 320 ps slew limit at SS (worst 412 ps), and the rearm input paths through
-# them missed setup by 35.3 ps, while repair on global-route parasitics saw no violation.
-# A buffer that drives a net whose pins span over 100 um in y becomes a BUFx12f.
-set strong [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set span_limit [ord::microns_to_dbu 100]
-set upsized 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set box [$net getTermBBox]
-  if {[$box dy] <= $span_limit} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^BUFx(2|3|4|4f|5|6f)_ASAP7_75t_L$} [[$inst getMaster] getName]]} {
-      $inst swapMaster $strong
-      incr upsized
-    }
-  }
-}
-utl::info FLW 867 "$upsized buffers on nets over 100 um tall made BUFx12f"
-
 estimate_parasitics -global_routing
 utl::info FLW 891 "before repair"
 report_worst_slack -max -digits 1
