@@ -110,7 +110,9 @@ tree; it was dropped, and the miss stays open.
 Next run (t10)
 --------------
 
-- At global route, each buffer that drives a net over 100 um tall becomes a
-  BUFx12f before repair (128 in t10).
+- Before global routing, each buffer that drives a net over 100 um tall
+  becomes a BUFx12f (128 in t10). A first try of t10 swapped them after
+  global routing, and the resizer stopped there with EST-0104
+  (inconsistent parasitics state).
 - The scan lockup latches get 38 ps of hold uncertainty in the flow's
   constraints, 30 ps over the clock's.
