@@ -178,3 +178,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_via
      - 2,977
      - b22561e
+   * - t10
+     - tmr_store
+     - routed to GDS with the channel nets' buffers made BUFx12f before global routing and 30 ps more hold at the lockup latches; complete sign-off of 7_via FAIL on slack (setup -6.1 at SS), electrical (5 pins); hold and clocks pass (see top_t10.rst)
+     - -6.1
+     - -38.1
+     - +3.7 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_via
+     - 2,998
+     - 0ba0347
