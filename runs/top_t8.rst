@@ -126,6 +126,22 @@ Own checks on ``7_via``
 - clock tree: PASS at both levels, both modes, both corners.
 - hold buffers: 990 in the partition, 2,776 at the top.
 
+Repeated from a clean checkout
+------------------------------
+
+``make signoff`` on a clean clone of commit 783e32a (as root, empty HOME,
+the same thread counts) rebuilt the partition (SIGNOFF PASS, 27 checks) and
+the top to ``7_via``; the top's global route wrote a database with the same
+checksum as t8's (``36746bf1f543...``), and its sign-off read the same
+figures::
+
+   fail setup/func/SS: -0.017239 ns ... 7 of 8447 endpoints miss, by 0.03696 ns in all
+   fail hold/func/FF: -0.033008 ns ... 578 of 8443 endpoints miss, by 6.031 ns in all
+   fail slew/func/SS: 26 pins over; worst _16867_/A1 0.5013 ns (at most 0.32)
+
+Its ``clocks`` also failed on three rows of that commit's ``signoff/pending``
+with nothing under them, the rows that this record removes.
+
 Why the first bus stage missed hold
 -----------------------------------
 

@@ -97,8 +97,14 @@ checked on every landing. The figures below come from the runs named in
   from another register. Setup is met flat, and paths through partition
   pins have +12.8 ps of hold at FF. Scan shift, Vt mix (6.77% SLVT) and the
   clock trees pass; the hold-buffer count is recorded.
-- `make signoff` has not been run end to end from a clean checkout; each of
-  its stages has been run on this machine.
+- `make signoff` was run from a clean clone of commit 783e32a (t8's flow),
+  as root with an empty HOME: it rebuilt the partition from synthesis to its
+  hold ECO (SIGNOFF PASS, 27 checks; the lock, which lives outside the
+  repository, was not found there) and the top to `7_via`, whose sign-off
+  repeated t8's figures to the last digit (setup -17.239 ps, hold -33.008
+  ps at FF, 26 slew pins). Its own checks and hand-off views had not
+  finished when these records were written, and the flow at the latest
+  commit (t10's) has not been run from a clean checkout.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
