@@ -23,10 +23,10 @@ run p7 with the bench of commit 37362d3, 28 checks; and from a clean checkout
 of commit 783e32a by `make signoff`, 27 checks, the lock not being found
 there). The top's latest run (t10, flow of commit 0ba0347) routes to GDS
 with no router violation. Its complete `signoff run` on that database with
-the power grid's V6 vias respaced (`7_via`) passes hold at every corner,
-clocks, drc, lvs, routing, gatesim and ir among others (static drop 1.54%
-against the top's 1.75%, an estimate), 24 checks in all. It fails on setup (-6.1 ps at SS on 10
-endpoints from `expiry_ready`) and on the slew of 5 pins on four nets that
+the power grid's V6 vias respaced (`7_via`) passes 24 checks, clocks, drc,
+lvs, routing, gatesim and ir among them (static drop 1.54% against the
+top's 1.75%, an estimate), and meets hold at every corner. It fails on setup
+(-6.1 ps at SS on 10 endpoints from `expiry_ready`) and on the slew of 5 pins on four nets that
 cross the channels between the partitions (338.3 ps against 320), and
 `equiv` and `rtl` stay open on their 'tool:' rows. Each miss stands in
 `signoff/pending`; see [runs/top_t10.rst](runs/top_t10.rst), and
