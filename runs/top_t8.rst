@@ -140,7 +140,12 @@ figures::
    fail slew/func/SS: 26 pins over; worst _16867_/A1 0.5013 ns (at most 0.32)
 
 Its ``clocks`` also failed on three rows of that commit's ``signoff/pending``
-with nothing under them, the rows that this record removes.
+with nothing under them, the rows that this record removes. Its own checks
+read as below (flat timing -17.2 ps setup, -34.1 ps hold at FF; the rest
+pass), formal, xprop, the memory clocks and both floorplan checks passed,
+and it wrote the hand-off views of both levels (GDS, LEF, Liberty at three
+corners, netlist, SPEF, SDC of both modes). The whole target took 265
+minutes at a lower priority beside runs t9 and t10.
 
 Why the first bus stage missed hold
 -----------------------------------

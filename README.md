@@ -102,9 +102,11 @@ checked on every landing. The figures below come from the runs named in
   hold ECO (SIGNOFF PASS, 27 checks; the lock, which lives outside the
   repository, was not found there) and the top to `7_via`, whose sign-off
   repeated t8's figures to the last digit (setup -17.239 ps, hold -33.008
-  ps at FF, 26 slew pins). Its own checks and hand-off views had not
-  finished when these records were written, and the flow at the latest
-  commit (t10's) has not been run from a clean checkout.
+  ps at FF, 26 slew pins). Its own checks gave t8's results (flat timing
+  fails as recorded, the rest pass), it wrote the hand-off views of both
+  levels, and it ended with make's error for the failing items, as it
+  should; 265 minutes at a lower priority beside other runs. The flow at
+  the latest commit (t10's) has not been run from a clean checkout.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
