@@ -141,7 +141,7 @@ figures::
 
 Its ``clocks`` also failed on three rows of that commit's ``signoff/pending``
 with nothing under them, the rows that this record removes. Its own checks
-read as below (flat timing -17.2 ps setup, -34.1 ps hold at FF; the rest
+read as above (flat timing -17.2 ps setup, -34.1 ps hold at FF; the rest
 pass), formal, xprop, the memory clocks and both floorplan checks passed,
 and it wrote the hand-off views of both levels (GDS, LEF, Liberty at three
 corners, netlist, SPEF, SDC of both modes). The whole target took 265
