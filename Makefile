@@ -178,12 +178,18 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 eco-partition
 	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
 	$(MAKE) --no-print-directory -j1 tmr_store-final
-	$(MAKE) --no-print-directory -j1 tmr_store-via-fix VIA_FIX_FROM=6_final VIA_FIX_TO=$(TOP_SIGNOFF_STAGE)
+	$(MAKE) --no-print-directory -j1 tmr_store-trim-parasitics
+	$(MAKE) --no-print-directory -j1 tmr_store-trim
+	$(MAKE) --no-print-directory -j1 tmr_store-route-fix
+	$(MAKE) --no-print-directory -j1 tmr_store-vt
+	$(MAKE) --no-print-directory -j1 tmr_store-via-fix VIA_FIX_FROM=7_vt VIA_FIX_TO=$(TOP_SIGNOFF_STAGE)
 
-# The top is signed off on the flow's database with its supply vias respaced (7_via). Its
-# ECO stage (tmr_store-eco, then tmr_store-via-fix on 7_eco) stopped twice in detailed
-# routing with DRT-1231 in run t6, and ended with 643 router violations in run t7, so it is
-# left out until it completes.
+# The top is signed off on the flow's database after the hold-cell trim (7_trim, see
+# flow/tmr_store/eco_trim.tcl), the routing repair (7_route, eco_route.tcl) and the
+# threshold-voltage swaps (7_vt, eco_vt.tcl), with its supply vias respaced (7_via). Its hold ECO stage
+# (tmr_store-eco, then tmr_store-via-fix on 7_eco) stopped twice in detailed routing with
+# DRT-1231 in run t6, and ended with 643 router violations in run t7, so it is left out
+# until it completes.
 TOP_SIGNOFF_STAGE = 7_via
 
 signoff-store:

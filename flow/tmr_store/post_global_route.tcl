@@ -34,3 +34,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# pre_global_route.tcl widened the global router's range to M8 with no M8 capacity; the
+# detailed router gets the specification's top routing layer, M7, back.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -52,6 +52,21 @@ if {$channels != 6} {
   utl::error FLW 872 "expected 6 channels between partitions, found $channels"
 }
 
+# M7 over the partitions. The global router takes a layer for blocked where a macro blocks
+# the layer under it and the layer above is out of the routing range, so with M7 the top
+# routing layer and the partitions' abstract blocking M1 to M6 it gave M7 no capacity over
+# any partition (1,179,071 tracks before derating with M7 on top, 2,286,751 with M8 on top,
+# the difference being the partitions' area). In run t10 every net from a south or north
+# edge pin to the strip therefore ran up a channel: the four nets that missed the slew limit
+# ran 50 um east along the south strip on M4, 128 um up a channel on M7 and 50 um back on
+# M6, where the straight M7 run over the partition is 128 um (a global route of t10's
+# tree database with M8 in the range took it). M8 joins the global router's range here with
+# no capacity, so that M7 counts as open over the partitions and no signal is routed on M8;
+# post_global_route.tcl puts the range back to M2 to M7 for detailed routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+set_global_routing_layer_adjustment M8 1.0
+utl::info FLW 866 "global routing range to M8 with no M8 capacity: M7 open over the partitions"
+
 # Buffers on long vertical nets. A net from a south or north edge pin to the strip crosses
 # 126 um of channel, where no repeater may stand. In run t9 those runs lay on M7, and
 # sign-off extracted 42 to 47 fF on them (0.147 fF/um in the platform's table, about 0.3

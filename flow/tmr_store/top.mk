@@ -167,6 +167,76 @@ tmr_store-eco:
 		GDS_FINAL_FILE=$(TOP_WORK)/results/7_eco.gds
 	@test -s $(TOP_WORK)/results/7_eco.odb && test -s $(TOP_WORK)/results/7_eco.gds
 
+# Hold-cell trim of the routed top (see flow/tmr_store/eco_trim.tcl): sign-off's extraction
+# of 6_final, a survey of each mode at SS and FF, one corner a session, then 7_trim. The
+# first survey lists the setup endpoints of the functional mode under TOP_TRIM_SETUP_MARGIN
+# ps at SS with the hold cells on their worst paths; a cell becomes a BUFx4 of its footprint
+# where every survey leaves it TOP_TRIM_HOLD_MARGIN ps of hold without its whole delay.
+TOP_TRIM_WORK = $(TOP_WORK)/trim
+TOP_TRIM_PARASITICS ?= $(TOP_TRIM_WORK)/signoff/parasitics
+TOP_TRIM_SETUP_MARGIN = 5
+TOP_TRIM_HOLD_MARGIN = 10
+TOP_TRIM_SURVEYS = func:WC:SS func:BC:FF shift:WC:SS shift:BC:FF
+.PHONY: tmr_store-trim-parasitics tmr_store-trim
+
+tmr_store-trim-parasitics:
+	cd $(PROJECT_ROOT) && signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=6_final -j $(TOP_ROUTE_CORES) \
+		--only parasitics --out $(TOP_TRIM_WORK)/signoff
+
+tmr_store-trim:
+	@test -s $(TOP_WORK)/results/6_final.odb || { echo "missing $(TOP_WORK)/results/6_final.odb" >&2; exit 1; }
+	@for corner in SS FF; do test -s $(TOP_TRIM_PARASITICS)/$$corner.spef || { echo "missing $(TOP_TRIM_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
+	mkdir -p $(TOP_TRIM_WORK)
+	rm -f $(TOP_TRIM_WORK)/*.txt $(TOP_WORK)/results/7_trim.*
+	$(foreach survey,$(TOP_TRIM_SURVEYS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(survey))) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/trim_survey.tcl \
+		RUN_LOG_NAME_STEM=7_trim_survey_$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))) \
+		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(word 1,$(subst :, ,$(survey))).sdc \
+		TRIM_SPEF=$(TOP_TRIM_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
+		TRIM_OUT=$(TOP_TRIM_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt \
+		$(if $(filter func:WC:SS,$(survey)),TRIM_SETUP_MARGIN=$(TOP_TRIM_SETUP_MARGIN),TRIM_CANDIDATES=$(TOP_TRIM_WORK)/func_SS.txt) &&) true
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_trim.tcl \
+		RUN_LOG_NAME_STEM=7_trim \
+		TRIM_SURVEYS="$(foreach survey,$(TOP_TRIM_SURVEYS),$(TOP_TRIM_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt)" \
+		TRIM_HOLD_MARGIN=$(TOP_TRIM_HOLD_MARGIN)
+	@test -s $(TOP_WORK)/results/7_trim.odb && test -s $(TOP_WORK)/results/7_trim.v && test -s $(TOP_WORK)/results/7_trim.spef
+	grep -E '^TRIM:|FLW-085[5-7]' $(TOP_WORK)/logs/7_trim.log
+
+# Routing repair on the routed top (see flow/tmr_store/eco_route.tcl), 7_trim to 7_route: the
+# nets of the sign-off 'routing' items of run t11's 7_via (flow and trim of the same
+# commits) are routed again, net15325 (M3 spacing to VSS, left by the flow's router) and
+# _07694_ and net15370 (M3 corner spacing)
+TOP_ROUTE_FIX_NETS = net15325 _07694_ net15370
+.PHONY: tmr_store-route-fix
+
+tmr_store-route-fix:
+	@test -s $(TOP_WORK)/results/7_trim.odb || { echo "missing $(TOP_WORK)/results/7_trim.odb" >&2; exit 1; }
+	rm -f $(TOP_WORK)/results/7_route.*
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_route.tcl \
+		RUN_LOG_NAME_STEM=7_route ROUTE_FIX_FROM=7_trim ROUTE_FIX_NETS='$(TOP_ROUTE_FIX_NETS)'
+	@test -s $(TOP_WORK)/results/7_route.odb && test -s $(TOP_WORK)/results/7_route.v && test -s $(TOP_WORK)/results/7_route.spef
+	grep -E '^ROUTE:|FLW-087[78]' $(TOP_WORK)/logs/7_route.log
+
+# Threshold-voltage swaps on the routed top (see flow/tmr_store/eco_vt.tcl), 7_route to 7_vt,
+# named from the sign-off of run t11's 7_via (flow and trim of the same commits): the clock
+# leaves of the 27 registers of the last bus stage that stood 0.9 ps over the port skew
+# limit at SS become SLVT, and the cell that drives the one endpoint under the hold limit
+# at FF (u_apb_bridge.hold_data[16], -0.5 ps, 408 ps of setup slack) becomes RVT.
+TOP_VT_FASTER = clkbuf_leaf_33_core_clk_regs clkbuf_leaf_15_core_clk_regs
+TOP_VT_SLOWER = _17727_
+# The swaps' session reads the Liberty of all three flavours, and the GDS of a stage after
+# them merges the cells of all three
+TOP_GDS_VT = LVT RVT SLVT
+.PHONY: tmr_store-vt
+
+tmr_store-vt:
+	@test -s $(TOP_WORK)/results/7_route.odb || { echo "missing $(TOP_WORK)/results/7_route.odb" >&2; exit 1; }
+	rm -f $(TOP_WORK)/results/7_vt.*
+	$(TOP_ORFS) run ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=7_vt \
+		VT_FROM=7_route VT_FASTER='$(TOP_VT_FASTER)' VT_SLOWER='$(TOP_VT_SLOWER)'
+	@test -s $(TOP_WORK)/results/7_vt.odb && test -s $(TOP_WORK)/results/7_vt.v && test -s $(TOP_WORK)/results/7_vt.spef
+	grep -E '^VT:|FLW-0859' $(TOP_WORK)/logs/7_vt.log
+
 # Supply via arrays respaced on a routed database (see via_fix.tcl), written as a new stage
 # with its GDS: by default the ECO's database in place, or VIA_FIX_FROM=6_final
 # VIA_FIX_TO=7_via for the flow's own
@@ -185,7 +255,7 @@ tmr_store-via-fix:
 		timeout 1200 openroad -no_init -no_splash -exit $(PROJECT_ROOT)/$(TOP_FLOW)/via_fix.tcl \
 		> $(VIA_FIX_WORK)/logs/via_fix.log 2>&1 || { tail -20 $(VIA_FIX_WORK)/logs/via_fix.log; exit 1; }
 	grep -E '^(FIX|\[INFO FLW-0897)' $(VIA_FIX_WORK)/logs/via_fix.log
-	$(TOP_ORFS) do-gds \
+	$(TOP_ORFS) do-gds ASAP7_USE_VT="$(TOP_GDS_VT)" \
 		RESULTS_DIR=$(VIA_FIX_WORK) \
 		OBJECTS_DIR=$(VIA_FIX_WORK)/objects \
 		LOG_DIR=$(VIA_FIX_WORK)/logs \
