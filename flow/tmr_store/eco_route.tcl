@@ -5,10 +5,11 @@
 # of the same flow (top.mk), since the flow repeats exactly at a fixed thread count.
 #
 # The clock tree's nets carry the tree builder's non-default rules (CTS_NDR_*). Begun on
-# the routed database with those rules in place, the router read 513 spacing markers
-# between those nets' pin wires and the supply rails on M1 and M2 that the flow's own route
-# had not left, and did not clear them in the iteration after (a trial on run t11's
-# 7_trim); with the rules taken off for the session it read 53, and cleared them. The rules
+# the routed database with those rules in place (run t11's 6_final), the router read 533
+# markers after its first pass, 513 of them spacing on M1 and M2 between those nets' pin
+# wires and the supply rails, which the flow's own route had not left, and 515 after its
+# second; with the rules off for the session (run t11's 7_trim) it read 53 after the first
+# pass and none after the second. The rules
 # come off for this session and go back on before the database is written; sign-off holds
 # those nets to the LEF's spacing in either case. The fill comes out for the detailed route,
 # as in the flow, and goes back after it.

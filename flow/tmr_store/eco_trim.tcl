@@ -98,10 +98,11 @@ foreach line $setup_lines {
 utl::info FLW 855 "[llength $setup_lines] setup endpoints under the margin, [llength $taken] hold cells taken"
 
 # Each cell taken out becomes a BUFx4, the one buffer of the HB4xp67's footprint (0.378 by
-# 0.27 um), in place and with its wires as they are. A detailed route of the changed nets
-# is not used: begun on the routed database, the router read 513 spacing markers between
-# the clock nets' pin wires and the supply rails on M1 and M2 that the flow's own route had
-# not left (a trial on run t11's 6_final), and did not clear them. The swap stands only
+# 0.27 um), in place and with its wires as they are. A detailed route of the joined nets
+# is not used: on run t11's 6_final with the cells removed, the router read 533 markers
+# after its first pass, most of them spacing on M1 and M2 between the clock nets' pin wires
+# and the supply rails, which the flow's own route had not left, and 515 after its second
+# (eco_route.tcl has the cause, the clock nets' non-default rules). The swap stands only
 # where every via of the cell's two nets that lands in the cell falls on the same pin of
 # the BUFx4 and keeps the M1 spacing to its other shapes; the slack that the survey allowed
 # for assumed the whole delay gone, so the swap keeps more hold than that.
