@@ -119,7 +119,7 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        against 1.75% with one M9 strap under each pad (run t6); 1.53% and
        1.54%, a pass and an estimate, with M9 in columns under each rail's
        bumps and M8 twice as dense (run t7, ``runs/top_t7.rst``), and
-       passes again in runs t8 to t10
+       passes again in runs t8 to t11
    * - R10
      - An early memory clock of 60 to 80 ps at SS shrinks to 32 to 43 ps at FF,
        against 50 + 8 ps of hold on 2,272 memory inputs per partition. Slack
@@ -136,8 +136,11 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        into the first bus stage, with 2,776 hold buffers (run t8,
        ``runs/top_t8.rst``); -3.3 ps at FF on two endpoints, with 2,813
        (run t9, ``runs/top_t9.rst``); met at every corner, with 2,871
-       (run t10, ``runs/top_t10.rst``); the partition-to-top paths pass in
-       run t7
+       (run t10, ``runs/top_t10.rst``); met at every corner and mode after
+       the flow's stages on the routed top, with 2,884 cells of the hold
+       repair (2,881 HB4xp67, two of them made BUFx4 on input paths that
+       missed setup) and one cell made RVT for the last 0.5 ps (run t11,
+       ``runs/top_t11.rst``); the partition-to-top paths pass in run t7
    * - R11
      - An outline sized at 51% from synthesis area reaches 53 to 57% routed
        and 55 to 59% with the drop, in an outline frozen across the drop.

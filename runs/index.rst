@@ -188,3 +188,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_via
      - 2,998
      - 0ba0347
+   * - t11
+     - tmr_store
+     - routed to GDS with M7 open over the partitions for global routing, then the hold-cell trim, the routing repair and the Vt swaps on the routed database; complete sign-off of 7_via OPEN on the 'tool:' rows (equiv, rtl) only: slack, clocks, electrical, routing, drc pass (see top_t11.rst)
+     - 0.0
+     - 0
+     - +1.9 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_via
+     - 3,001
+     - cebcc13

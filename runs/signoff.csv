@@ -31,17 +31,17 @@ tmr_store-base,bench_one_partition_per_cycle,1
 tmr_store-base,bench_rearm_per_cycle,1
 tmr_store-base,bench_sweep_cycles,64
 tmr_store-base,bench_worst_wait_ticks,475
-tmr_store-base,cell_area_um2,2997.72
+tmr_store-base,cell_area_um2,3000.86
 tmr_store-base,core_area_um2,154441
 tmr_store-base,die_area_um2,156250
 tmr_store-base,excepted_endpoints,312
 tmr_store-base,exceptions,18
-tmr_store-base,hold_slack_ns,0.003681
+tmr_store-base,hold_slack_ns,0.001902
 tmr_store-base,max_delays_ns,0.94
 tmr_store-base,multicycles,11
 tmr_store-base,period_ns,0.9412
-tmr_store-base,power_mw,266.617
-tmr_store-base,setup_slack_ns,-0.006098
+tmr_store-base,power_mw,266.584
+tmr_store-base,setup_slack_ns,0
 tmr_store-base,synth_cells,11861
 tmr_store-base,timed_endpoints,18190
-tmr_store-base,wire_length_um,469385
+tmr_store-base,wire_length_um,464118
