@@ -4,7 +4,8 @@
 # The partition's views come from its hold-fixed database (7_eco), and the top's from the
 # first of its ECO database (7_eco), its via-fixed database (7_via) and the flow's
 # (6_final) that exists. Each Liberty view is written in a session of its own corner by
-# flow/common/write_views.tcl. The SPEF is the flow's own extraction of the database that
+# flow/common/write_views.tcl; the top's sessions read the Liberty of all three threshold-
+# voltage flavours, since its threshold-voltage swaps leave SLVT and RVT cells in it. The SPEF is the flow's own extraction of the database that
 # the views come from.
 
 HANDOFF = $(CURDIR)/build/$(REV)/handoff
@@ -42,7 +43,7 @@ TOP_HANDOFF_STAGE ?= $(firstword $(foreach stage,7_eco 7_via 6_final,$(if $(wild
 
 handoff-store:
 	@test -s build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb || { echo "missing build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb" >&2; exit 1; }
-	$(foreach pair,$(HANDOFF_CORNERS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(pair))) \
+	$(foreach pair,$(HANDOFF_CORNERS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(pair))) ASAP7_USE_VT="$(TOP_GDS_VT)" \
 		RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 		RUN_LOG_NAME_STEM=view_$(word 1,$(subst :, ,$(pair))) \
 		VIEW_ODB=$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb VIEW_SDC=$(CURDIR)/flow/tmr_store/func.sdc \

@@ -259,6 +259,18 @@ Own checks on ``7_via`` from ``7_vt``
 - clock tree: PASS at both levels, both modes, both corners.
 - hold buffers: 990 in the partition, 2,884 at the top.
 
+That flat-timing run read the LVT and SLVT libraries and the RVT port driver
+only, and linked ``_17727_`` (``OAI21x1_ASAP7_75t_R``) as a black box, with
+a warning and no failure. ``scripts/flat_timing.tcl`` and
+``scripts/check_clock_tree.tcl`` now read all three flavours, in the
+platform's releases, and flat timing fails on any cell that no library
+describes but the fill, decap and tap cells; it failed so on a copy of the
+netlist with one cell renamed (``tests/cases/unknown_cell.py``: "cells
+without a timing view, linked as black boxes: NAND2x1_NO_SUCH_CELL (1)"),
+and first on the kit's two SIMPLE RVT FF releases. Run again on ``7_via``,
+flat timing gave the same figures (the path through ``_17727_`` is not the
+worst) and the clock trees passed again.
+
 What is left
 ------------
 

@@ -59,17 +59,18 @@ switch $corner {
 }
 set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 set libraries {}
-foreach flavour {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib*]
+# All three threshold-voltage flavours: the top carries SLVT and RVT cells from its
+# threshold-voltage swaps (flow/tmr_store/eco_vt.tcl), and the constraints' port driver is RVT.
+foreach flavour {LVT SLVT RVT} {
+  # the releases that the platform reads (the kit also has a later SIMPLE RVT FF)
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib*]
     if {[llength $found] != 1} {
       fail "expected one $group $flavour $tag library in $library_dir, found [llength $found]"
     }
     lappend libraries [lindex $found 0]
   }
 }
-# RVT is read only for the port driver of the constraints.
-lappend libraries {*}[glob -nocomplain $library_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
 lappend libraries $library_dir/fakeregfile_64x64.lib
 if {$level eq "tmr_store"} {
   set views [setting CLOCK_PARTITION_VIEWS $root/build/base/tmr_partition/views]

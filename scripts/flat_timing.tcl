@@ -35,21 +35,20 @@ switch $corner {
 }
 set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 set libraries {}
-foreach flavour {LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_*.lib*]
+# All three threshold-voltage flavours: the top's netlist carries SLVT and RVT cells from its
+# threshold-voltage swaps (flow/tmr_store/eco_vt.tcl), besides the RVT port driver of the
+# constraints.
+foreach flavour {LVT SLVT RVT} {
+  # the releases that the platform reads (the kit also has a later SIMPLE RVT FF)
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib*]
     if {[llength $found] != 1} {
       fail "expected one $group $flavour $tag library in $library_dir, found [llength $found]"
     }
     lappend libraries [lindex $found 0]
   }
 }
-# RVT is read only for the port driver of the constraints.
-set driver [glob -nocomplain $library_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_*.lib*]
-if {[llength $driver] != 1} {
-  fail "expected one INVBUF RVT $tag library in $library_dir"
-}
-lappend libraries [lindex $driver 0] $library_dir/fakeregfile_64x64.lib
+lappend libraries $library_dir/fakeregfile_64x64.lib
 # The kit's libraries carry timing groups on some output pins, which the reader reports and skips.
 suppress_msg 1212
 foreach library $libraries {
@@ -78,7 +77,24 @@ set partitions [lsort $partitions]
 if {[llength $partitions] != 8} {
   fail "[llength $partitions] tmr_partition instances in the top, expected 8"
 }
-set leaf_count [llength [get_cells -hierarchical -filter "is_hierarchical == 0" *]]
+set leaf_cells [get_cells -hierarchical -filter "is_hierarchical == 0" *]
+set leaf_count [llength $leaf_cells]
+
+# A cell that no library describes is linked as a black box, and the paths through it go
+# untimed. Only the physical cells (fill, decap, tap) may be without a timing view.
+set masters [dict create]
+foreach cell $leaf_cells {
+  dict incr masters [get_property $cell ref_name]
+}
+set unknown {}
+dict for {master count} $masters {
+  if {[llength [get_lib_cells -quiet */$master]] == 0 && ![regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
+    lappend unknown "$master ($count)"
+  }
+}
+if {[llength $unknown]} {
+  fail "cells without a timing view, linked as black boxes: [join $unknown {, }]"
+}
 
 # parasitics, each partition copy from the partition extraction
 switch $parasitics {

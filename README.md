@@ -97,6 +97,10 @@ at the commits given there.
   port budgets count from another register. Setup is met flat, and paths
   through partition pins have +12.5 ps of hold at FF. Scan shift, Vt mix
   (6.77% SLVT) and the clock trees pass; the hold-buffer count is recorded.
+  Flat timing and the clock-tree check read all three threshold-voltage
+  flavours since t11's swaps, and flat timing fails on a cell that no
+  library describes (its first t11 run had linked the RVT cell as a black
+  box without failing).
 - `make signoff` was run from a clean clone of commit 783e32a (t8's flow),
   as root with an empty HOME: it rebuilt the partition from synthesis to its
   hold ECO (SIGNOFF PASS, 27 checks; the lock, which lives outside the
