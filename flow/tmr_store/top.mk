@@ -221,9 +221,14 @@ tmr_store-route-fix:
 # named from the sign-off of run t11's 7_via (flow and trim of the same commits): the clock
 # leaves of the 27 registers of the last bus stage that stood 0.9 ps over the port skew
 # limit at SS become SLVT, and the cell that drives the one endpoint under the hold limit
-# at FF (u_apb_bridge.hold_data[16], -0.5 ps, 408 ps of setup slack) becomes RVT.
+# at FF (u_apb_bridge.hold_data[16], -0.5 ps, 408 ps of setup slack) becomes RVT. So do
+# cells on the four scan_in paths that flat timing (make checks) read under the hold limit
+# on the same run, up to -20.7 ps at SS in the shift mode, where sign-off read them at
+# +3.7 ps and more, each with over 1.3 ns of setup slack: scan_in[1] (hold15671, input1290,
+# place15313), scan_in[2] (hold16538, input1291), scan_in[3] (hold16518) and scan_in[7]
+# (input1296).
 TOP_VT_FASTER = clkbuf_leaf_33_core_clk_regs clkbuf_leaf_15_core_clk_regs
-TOP_VT_SLOWER = _17727_
+TOP_VT_SLOWER = _17727_ hold15671 input1290 place15313 hold16538 input1291 hold16518 input1296
 # The swaps' session reads the Liberty of all three flavours, and the GDS of a stage after
 # them merges the cells of all three
 TOP_GDS_VT = LVT RVT SLVT
