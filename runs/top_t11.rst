@@ -184,11 +184,21 @@ as the clean-checkout run of t8 showed.
   ``OAI21x1_ASAP7_75t_R``. The stage checks that each twin has the same
   size and the same pin and routing-layer shapes; the GDS merges the cells
   of all three flavours.
+- After the first sign-off of ``7_vt`` and its own checks (below, "first
+  pass"), seven more cells became RVT on the four ``scan_in`` paths that
+  flat timing read under the hold limit, each with over 1.3 ns of setup
+  slack: ``hold15671``, ``input1290`` and ``place15313`` (``scan_in[1]``,
+  -20.7 ps at SS in shift), ``hold16538`` and ``input1291``
+  (``scan_in[2]``, -8.3 ps), ``hold16518`` (``scan_in[3]``, -4.4 ps) and
+  ``input1296`` (``scan_in[7]``, -2.5 ps at FF). The stage was run again
+  with the ten names, and sign-off and the own checks again on its
+  result.
 
-Sign-off of ``7_via`` (the final stage)
----------------------------------------
+Sign-off of ``7_via`` (first pass of the swaps)
+-----------------------------------------------
 
-A complete ``signoff run`` of ``7_via`` made from ``7_vt`` (``-D
+A complete ``signoff run`` of ``7_via`` made from ``7_vt`` with the three
+first swaps (``-D
 stage=7_via -j 12 --record``, drc included, 29 minutes beside the own
 checks), with the pending rows of t10 that nothing failed under any more
 (six slew rows and the setup row) taken out, ended::
@@ -240,8 +250,8 @@ signal wire (sign-off)                 464,118 um (t10: 469,385)
 router violations (sign-off)           0
 =====================================  ==========================
 
-Own checks on ``7_via`` from ``7_vt``
--------------------------------------
+Own checks on ``7_via`` (first pass of the swaps)
+-------------------------------------------------
 
 ``make checks`` (3 threads, at a lower priority beside the sign-off):
 
@@ -271,15 +281,45 @@ and first on the kit's two SIMPLE RVT FF releases. Run again on ``7_via``,
 flat timing gave the same figures (the path through ``_17727_`` is not the
 worst) and the clock trees passed again.
 
+Sign-off and own checks of ``7_via`` (the final stage)
+------------------------------------------------------
+
+The complete ``signoff run`` of ``7_via`` made from ``7_vt`` with the ten
+swaps (flow of commit 3f42387; ``-j 12 --record``, drc included, 28
+minutes), with the flat-timing row taken out of ``signoff/pending``,
+ended::
+
+   SIGNOFF OPEN tmr_store-base (not signed off): 27 passed; open: equiv, rtl;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure of the first pass stands but hold, which rose to +10.7 ps at SS
+and +8.0 ps at TT in both modes (+1.9 ps at FF unchanged, on
+``u_apb_bridge.hold_data[16]``); port skew 46.13 ps at SS, setup 0.0 ps at
+SS on the two borrowing lockup latches (+1.8 ps next), routing and drc
+without a marker, ir 1.53% and 1.54%. ``runs/signoff.csv`` holds this run's
+figures.
+
+``make checks`` on it (3 threads, at a lower priority beside the sign-off):
+
+- scan shift: PASS, every chain of both levels.
+- flat timing: PASS in both modes at both corners, setup met, hold +10.7
+  ps at SS and +1.9 ps at FF in the functional mode, +10.7 ps and +0.3 ps in
+  the shift mode; paths through partition pins +17.7 ps at SS and +12.5
+  ps at FF.
+- Vt mix: PASS, 6.77% SLVT in the block; the top has 19,913 LVT, 2 SLVT and
+  8 RVT cells.
+- clock tree: PASS at both levels, both modes, both corners.
+- hold buffers: 990 in the partition, 2,884 at the top.
+
 What is left
 ------------
 
 - ``equiv`` and ``rtl`` stay open on their 'tool:' rows; only SIGNOFF PASS
   signs the block off.
 - The routing repair and the swaps take their lists from this run's
-  sign-off; a change upstream of them means reading the lists again from a
+  sign-off and own checks; a change upstream of them means reading the lists again from a
   new sign-off (the trim finds its cells itself).
-- The flow at commit cebcc13 has not been run end to end from a clean
-  checkout; t8's flow was (``runs/top_t8.rst``).
+- The flow of commits cebcc13 to 3f42387 has not been run end to end
+  from a clean checkout; t8's flow was (``runs/top_t8.rst``).
 - The flow's extra input hold (30 ps) still puts delay cells on input paths
   that then need the trim; it should come down to what sign-off needs.

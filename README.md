@@ -21,9 +21,9 @@ partition is pictured in [runs/partition_first_route.rst](runs/partition_first_r
 hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7, and again as
 run p7 with the bench of commit 37362d3, 28 checks; and from a clean checkout
 of commit 783e32a by `make signoff`, 27 checks, the lock not being found
-there). The top's latest run (t11, flow of commit cebcc13) routes to GDS and
+there). The top's latest run (t11, flow of commits cebcc13 to 3f42387) routes to GDS and
 then takes three scripted stages on the routed database: a hold-cell trim,
-a routing repair of three named nets, and threshold-voltage swaps of three
+a routing repair of three named nets, and threshold-voltage swaps of ten
 named cells. Its complete `signoff run` on the result with the power grid's
 V6 vias respaced (`7_via`) ends SIGNOFF OPEN: every check passes, slack
 (setup and hold at every corner and mode), clocks, electrical, routing,
@@ -35,7 +35,7 @@ read as changed macro inputs. Only SIGNOFF PASS counts, so the top stays
 open on those two rows. See [runs/top_t11.rst](runs/top_t11.rst), and
 [runs/top_t10.rst](runs/top_t10.rst) back to
 [runs/top_t7.rst](runs/top_t7.rst) for the runs before. The flow at commit
-cebcc13 has not been run end to end from a clean checkout (t8's flow was).
+3f42387 has not been run end to end from a clean checkout (t8's flow was).
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification), and the bench's coverage is checked on every landing. The
 figures below come from the runs named in [runs/index.rst](runs/index.rst),
@@ -46,7 +46,7 @@ at the commits given there.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top met at every corner (sign-off of 7_via: 0.0 ps at SS on two scan lockup latches that borrow, +1.8 ps next; t10: -6.1 ps); flat met (0.0 ps at SS) | p7, 37362d3; t11, cebcc13 |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top met at every corner and mode (sign-off of 7_via, worst +1.9 ps at FF; t10: +3.7 ps); flat -11.1 ps at SS in func and -20.7 ps at SS in shift on `scan_in[1]` into the APB chain's first register (its port budget counts from another register than sign-off's), +12.5 ps at FF through partition pins | p7; t11 |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top met at every corner and mode (sign-off of 7_via, worst +1.9 ps at FF, +10.7 ps at SS; t10: +3.7 ps); flat met, +10.7 ps at SS and +0.3 ps at FF in shift after seven RVT swaps on four `scan_in` paths (first pass: -20.7 ps at SS in shift), +12.5 ps at FF through partition pins | p7; t11 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
@@ -73,7 +73,8 @@ at the commits given there.
   `scripts/check_top_floorplan.py` traces every chain through those
   latches, and the scan-shift simulation shifts every chain of both levels.
 - The routing repair and the threshold-voltage swaps take their nets and
-  cells by name from the sign-off of the run before them (`top.mk`), which
+  cells by name from the sign-off and own checks of the run before them
+  (`top.mk`), which
   holds while the flow repeats exactly; a change upstream of them needs
   their lists read again from a new sign-off. The hold-cell trim finds its
   cells itself.
@@ -90,17 +91,14 @@ at the commits given there.
   endpoints that missed setup at SS; the trim made two of them BUFx4.
 - The V6 vias are respaced on the routed database (`make tmr_store-via-fix`);
   `pdn.tcl` still builds them 34 nm apart.
-- Own checks on the routed top (run t11, `7_via`): flat timing fails on
-  one input path, `scan_in[1]` into `u_apb_bridge.access_address[1]` (hold
-  -11.1 ps at SS in func, -20.7 ps at SS in shift), which sign-off passes:
-  flat timing counts the partitions' flops into the registers' mean, so its
-  port budgets count from another register. Setup is met flat, and paths
-  through partition pins have +12.5 ps of hold at FF. Scan shift, Vt mix
+- Own checks on the routed top (run t11, `7_via`, flow of commit 3f42387):
+  scan shift, flat timing (hold +0.3 ps at FF in shift at worst), Vt mix
   (6.77% SLVT) and the clock trees pass; the hold-buffer count is recorded.
-  Flat timing and the clock-tree check read all three threshold-voltage
-  flavours since t11's swaps, and flat timing fails on a cell that no
-  library describes (its first t11 run had linked the RVT cell as a black
-  box without failing).
+  Flat timing had failed on four `scan_in` paths (-20.7 ps at SS in shift,
+  paths sign-off passed), which took seven RVT swaps. Flat timing and the
+  clock-tree check read all three threshold-voltage flavours since t11's
+  swaps, and flat timing fails on a cell that no library describes (its
+  first t11 run had linked the RVT cell as a black box without failing).
 - `make signoff` was run from a clean clone of commit 783e32a (t8's flow),
   as root with an empty HOME: it rebuilt the partition from synthesis to its
   hold ECO (SIGNOFF PASS, 27 checks; the lock, which lives outside the
