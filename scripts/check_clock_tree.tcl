@@ -2,23 +2,8 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {text} {
-  puts "check_clock_tree: FAIL, $text"
-  exit 1
-}
-
-proc need_file {path} {
-  if {![file isfile $path]} {
-    fail "missing $path"
-  }
-}
+set check_name check_clock_tree
+source $root/scripts/check_common.tcl
 
 set level [setting CLOCK_LEVEL tmr_partition]
 set mode [setting CLOCK_MODE func]
@@ -51,27 +36,7 @@ foreach port {core_clk apb_pclk} {
   }
 }
 
-# libraries of the corner
-switch $corner {
-  slow {set tag SS}
-  fast {set tag FF}
-  default {fail "CLOCK_CORNER is $corner, not slow or fast"}
-}
-set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set libraries {}
-# All three threshold-voltage flavours: the top carries SLVT and RVT cells from its
-# threshold-voltage swaps (flow/tmr_store/eco_vt.tcl), and the constraints' port driver is RVT.
-foreach flavour {LVT SLVT RVT} {
-  # the releases that the platform reads (the kit also has a later SIMPLE RVT FF)
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib*]
-    if {[llength $found] != 1} {
-      fail "expected one $group $flavour $tag library in $library_dir, found [llength $found]"
-    }
-    lappend libraries [lindex $found 0]
-  }
-}
-lappend libraries $library_dir/fakeregfile_64x64.lib
+set libraries [corner_libraries $corner CLOCK_CORNER]
 if {$level eq "tmr_store"} {
   set views [setting CLOCK_PARTITION_VIEWS $root/build/base/tmr_partition/views]
   lappend libraries $views/tmr_partition_$corner.lib

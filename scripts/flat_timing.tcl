@@ -2,23 +2,8 @@
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc fail {text} {
-  puts "flat_timing: FAIL, $text"
-  exit 1
-}
-
-proc need_file {path} {
-  if {![file isfile $path]} {
-    fail "missing $path"
-  }
-}
+set check_name flat_timing
+source $root/scripts/check_common.tcl
 
 set mode [setting FLAT_MODE func]
 set corner [setting FLAT_CORNER slow]
@@ -27,28 +12,7 @@ set clocks [setting FLAT_CLOCKS propagated]
 set reports [setting FLAT_REPORTS $root/build/checks/flat_timing]
 file mkdir $reports
 
-# libraries of the corner
-switch $corner {
-  slow {set tag SS}
-  fast {set tag FF}
-  default {fail "FLAT_CORNER is $corner, not slow or fast"}
-}
-set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
-set libraries {}
-# All three threshold-voltage flavours: the top's netlist carries SLVT and RVT cells from its
-# threshold-voltage swaps (flow/tmr_store/eco_vt.tcl), besides the RVT port driver of the
-# constraints.
-foreach flavour {LVT SLVT RVT} {
-  # the releases that the platform reads (the kit also has a later SIMPLE RVT FF)
-  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-    set found [glob -nocomplain $library_dir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_${release}.lib*]
-    if {[llength $found] != 1} {
-      fail "expected one $group $flavour $tag library in $library_dir, found [llength $found]"
-    }
-    lappend libraries [lindex $found 0]
-  }
-}
-lappend libraries $library_dir/fakeregfile_64x64.lib
+set libraries [corner_libraries $corner FLAT_CORNER]
 # The kit's libraries carry timing groups on some output pins, which the reader reports and skips.
 suppress_msg 1212
 foreach library $libraries {
