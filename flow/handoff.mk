@@ -5,8 +5,14 @@
 # first of its ECO database (7_eco), its via-fixed database (7_via) and the flow's
 # (6_final) that exists. Each Liberty view is written in a session of its own corner by
 # flow/common/write_views.tcl; the top's sessions read the Liberty of all three threshold-
-# voltage flavours, since its threshold-voltage swaps leave SLVT and RVT cells in it. The SPEF is the flow's own extraction of the database that
-# the views come from.
+# voltage flavours, since its threshold-voltage swaps leave SLVT and RVT cells in it. The
+# SPEF is the flow's own extraction of the database that the views come from.
+#
+# The constraints of each mode count their port budgets from a register clock pin that the
+# sign-off command's sdc.tcl picks on the layout. The hand-off copies have that pin written
+# in by flow/common/resolve_sdc.tcl, so that they stand without it; a second session reads
+# each copy alone, and its worst port-path slacks at every corner must equal those of the
+# original.
 
 HANDOFF = $(CURDIR)/build/$(REV)/handoff
 HANDOFF_CORNERS = slow:WC fast:BC typical:TC
@@ -15,7 +21,7 @@ HANDOFF_CORNERS = slow:WC fast:BC typical:TC
 
 handoff: handoff-partition handoff-store
 
-# name, results folder, database stem, views folder, LEF, mode constraints folder
+# name, results folder, database stem, views folder, LEF, folder of the resolved constraints
 define handoff_copy
 	@for file in $(2)/$(3).gds $(2)/$(3).v $(2)/$(3).spef $(5) \
 		$(foreach pair,$(HANDOFF_CORNERS),$(4)/$(1)_$(word 1,$(subst :, ,$(pair))).lib); do \
@@ -34,9 +40,34 @@ define handoff_copy
 	cat $(HANDOFF)/$(1)/MANIFEST.txt
 endef
 
+# Resolved constraints of one level: name, database, SPEF, partition views (top only), mode
+# constraints folder. One session writes each mode's copy, a second reads it alone, and the
+# slack lines of the two must agree.
+HANDOFF_SDC_WORK = $(CURDIR)/build/$(REV)/handoff_sdc
+define handoff_sdc
+	@mkdir -p $(HANDOFF_SDC_WORK)/$(1)
+	@for mode in func shift; do \
+	  for step in resolve check; do \
+	    log=$(HANDOFF_SDC_WORK)/$(1)/$${mode}_$${step}.log; \
+	    RESOLVE_STEP=$$step RESOLVE_ODB=$(2) RESOLVE_SPEF=$(3) RESOLVE_VIEWS=$(4) \
+	    RESOLVE_SDC=$(5)/$$mode.sdc RESOLVE_OUT=$(HANDOFF_SDC_WORK)/$(1)/$$mode.sdc \
+	      timeout 3600 openroad -no_init -no_splash -threads 4 -exit $(CURDIR)/flow/common/resolve_sdc.tcl \
+	      > $$log 2>&1 || { grep '^resolve_sdc' $$log; echo "resolve_sdc: FAIL, $(1) $$mode $$step, see $$log"; exit 1; }; \
+	    grep '^resolve_sdc: slack' $$log > $(HANDOFF_SDC_WORK)/$(1)/$${mode}_$${step}.slack; \
+	  done; \
+	  test $$(wc -l < $(HANDOFF_SDC_WORK)/$(1)/$${mode}_resolve.slack) -eq 6 \
+	    || { echo "resolve_sdc: FAIL, $(1) $$mode: expected six slack lines"; exit 1; }; \
+	  cmp -s $(HANDOFF_SDC_WORK)/$(1)/$${mode}_resolve.slack $(HANDOFF_SDC_WORK)/$(1)/$${mode}_check.slack \
+	    || { diff $(HANDOFF_SDC_WORK)/$(1)/$${mode}_resolve.slack $(HANDOFF_SDC_WORK)/$(1)/$${mode}_check.slack; \
+	         echo "resolve_sdc: FAIL, $(1) $$mode: the copy times the ports differently"; exit 1; }; \
+	  echo "resolve_sdc: $(1) $$mode, the copy gives the same port slacks at every corner"; \
+	done
+endef
+
 handoff-partition:
 	$(MAKE) --no-print-directory tmr_store-partition-views PARTITION_ODB=$(PARTITION_RESULTS)/7_eco.odb
-	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),7_eco,$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,flow/tmr_partition)
+	$(call handoff_sdc,tmr_partition,$(PARTITION_RESULTS)/7_eco.odb,$(PARTITION_RESULTS)/7_eco.spef,,flow/tmr_partition)
+	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),7_eco,$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,$(HANDOFF_SDC_WORK)/tmr_partition)
 
 TOP_HANDOFF_VIEWS = $(CURDIR)/build/$(REV)/tmr_store/views
 TOP_HANDOFF_STAGE ?= $(firstword $(foreach stage,7_eco 7_via 6_final,$(if $(wildcard build/$(REV)/tmr_store/results/$(stage).odb),$(stage))))
@@ -49,4 +80,5 @@ handoff-store:
 		VIEW_ODB=$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb VIEW_SDC=$(CURDIR)/flow/tmr_store/func.sdc \
 		VIEW_CELL=tmr_store VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_DIR=$(TOP_HANDOFF_VIEWS) \
 		VIEW_LEF=$(TOP_HANDOFF_VIEWS)/tmr_store.lef &&) true
-	$(call handoff_copy,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results,$(TOP_HANDOFF_STAGE),$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)/tmr_store.lef,flow/tmr_store)
+	$(call handoff_sdc,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb,$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).spef,$(TMR_PARTITION_VIEWS),flow/tmr_store)
+	$(call handoff_copy,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results,$(TOP_HANDOFF_STAGE),$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)/tmr_store.lef,$(HANDOFF_SDC_WORK)/tmr_store)

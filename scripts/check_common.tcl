@@ -1,5 +1,6 @@
-# Procedures shared by the own checks that run in OpenROAD or OpenSTA (check_clock_tree.tcl,
-# flat_timing.tcl). The caller sets ::check_name, which starts every failure line.
+# Procedures shared by the Tcl scripts that run in OpenROAD or OpenSTA outside the flow: the
+# own checks check_clock_tree.tcl and flat_timing.tcl, and the hand-off's
+# flow/common/resolve_sdc.tcl. The caller sets ::check_name, which starts every failure line.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -19,16 +20,16 @@ proc need_file {path} {
   }
 }
 
-# The kit's standard-cell Liberty of one corner (slow or fast) in all three threshold-
-# voltage flavours, and the memory's view. The top carries SLVT and RVT cells from its
-# threshold-voltage swaps (flow/tmr_store/eco_vt.tcl), and the constraints' port driver is RVT.
-# variable names the setting that chose the corner, for the failure line.
-proc corner_libraries {corner variable} {
-  switch $corner {
-    slow {set tag SS}
-    fast {set tag FF}
-    default {fail "$variable is $corner, not slow or fast"}
+# The kit's standard-cell Liberty of one corner in all three threshold-voltage flavours, and
+# the memory's view. The top carries SLVT and RVT cells from its threshold-voltage swaps
+# (flow/tmr_store/eco_vt.tcl), and the constraints' port driver is RVT. variable names the
+# setting that chose the corner, for the failure line; the checks allow slow and fast only.
+proc corner_libraries {corner variable {allowed {slow fast}}} {
+  set tags {slow SS fast FF typical TT}
+  if {$corner ni $allowed} {
+    fail "$variable is $corner, not one of: $allowed"
   }
+  set tag [dict get $tags $corner]
   set library_dir [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
   set libraries {}
   foreach flavour {LVT SLVT RVT} {
