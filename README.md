@@ -140,7 +140,7 @@ early sign-off of both levels.
 | `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt`, `tmr_store-via-fix` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair, the threshold-voltage swaps, the power-grid via respacing and the GDS again |
 | `make tmr_store-eco-parasitics`, `tmr_store-eco` | the hold ECO of run t7 (not part of `make signoff`) |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels, the own checks and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels, with a manifest, under `build/REV/handoff` |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in), with a manifest, under `build/REV/handoff`; see `doc/integration.rst` |
 | `make tmr_store-early`, `tmr_store-check-floorplan` | early sign-off and floorplan check of the top |
 | `make checks` | scan shift through every chain, flat timing, Vt mix, clock tree, hold buffers |
 | `make formal`, `xprop`, `memclocks` | merge proof, four-state check after reset, memory clock check |
@@ -149,7 +149,7 @@ early sign-off of both levels.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes for the chip team, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the bench of `tmr_store` |
 | `model/` | Python reference model with its tests and studies |
