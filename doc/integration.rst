@@ -49,6 +49,16 @@ second session reads each copy without the helper, and its worst port-path
 slacks at all three corners must equal those of the original, or
 ``make handoff`` fails.
 
+``scripts/check_handoff.py`` then reads each level's folder: the abstract,
+the three Liberty views and the netlist must give the same ports, widths and
+directions, every port that either SDC names must exist, and the manifest's
+checksums must hold. The Liberty views list ``VDD`` and ``VSS`` as plain input
+pins without arcs, as OpenROAD writes them. The inputs that the block never
+reads (``apb_paddr[1:0]``, ``apb_pprot``, ``apb_pstrb[3:2]``,
+``apb_pwdata[31:16]``, ``rearm_data[29:28]``, 25 pins) carry no timing arc;
+the check accepts an untimed pin only where the sign-off configuration lists it as an
+unread input or a constant output.
+
 Outline and pins
 ----------------
 

@@ -12,7 +12,7 @@
 # sign-off command's sdc.tcl picks on the layout. The hand-off copies have that pin written
 # in by flow/common/resolve_sdc.tcl, so that they stand without it; a second session reads
 # each copy alone, and its worst port-path slacks at every corner must equal those of the
-# original.
+# original. scripts/check_handoff.py then compares the ports of every view of the level.
 
 HANDOFF = $(CURDIR)/build/$(REV)/handoff
 HANDOFF_CORNERS = slow:WC fast:BC typical:TC
@@ -68,6 +68,7 @@ handoff-partition:
 	$(MAKE) --no-print-directory tmr_store-partition-views PARTITION_ODB=$(PARTITION_RESULTS)/7_eco.odb
 	$(call handoff_sdc,tmr_partition,$(PARTITION_RESULTS)/7_eco.odb,$(PARTITION_RESULTS)/7_eco.spef,,flow/tmr_partition)
 	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),7_eco,$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,$(HANDOFF_SDC_WORK)/tmr_partition)
+	python3 scripts/check_handoff.py $(HANDOFF)/tmr_partition
 
 TOP_HANDOFF_VIEWS = $(CURDIR)/build/$(REV)/tmr_store/views
 TOP_HANDOFF_STAGE ?= $(firstword $(foreach stage,7_eco 7_via 6_final,$(if $(wildcard build/$(REV)/tmr_store/results/$(stage).odb),$(stage))))
@@ -82,3 +83,4 @@ handoff-store:
 		VIEW_LEF=$(TOP_HANDOFF_VIEWS)/tmr_store.lef &&) true
 	$(call handoff_sdc,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb,$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).spef,$(TMR_PARTITION_VIEWS),flow/tmr_store)
 	$(call handoff_copy,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results,$(TOP_HANDOFF_STAGE),$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)/tmr_store.lef,$(HANDOFF_SDC_WORK)/tmr_store)
+	python3 scripts/check_handoff.py $(HANDOFF)/tmr_store
