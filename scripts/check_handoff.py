@@ -17,20 +17,12 @@ import re
 import sys
 import tomllib
 
+from check_top_floorplan import Report
+
 CORNERS = ("slow", "fast", "typical")
 MODES = ("func", "shift")
 POWER_USES = ("POWER", "GROUND")
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-
-
-class Report:
-    def __init__(self):
-        self.failures = 0
-
-    def check(self, ok, text):
-        print(("PASS " if ok else "FAIL ") + text)
-        if not ok:
-            self.failures += 1
 
 
 def read(path):
