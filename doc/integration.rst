@@ -201,7 +201,8 @@ Eight chains, ``scan_in[i]`` to ``scan_out[i]``, shift at 100 MHz on
 ``core_clk`` with ``scan_en`` high. Chain i runs through a top segment of 454
 or 455 flops (chain 2: 390 ``core_clk`` flops, then a lockup latch and 65
 ``apb_pclk`` flops) and then chain i of ``u_part0`` to ``u_part7``, 2,141 scan
-flops a partition over its eight chains, with a lockup latch (DLLx1) at every
+flops a partition over its eight chains (267 or 268 a chain; 2,590 to 2,599
+stages a whole chain, from the scan-shift check), with a lockup latch (DLLx1) at every
 partition boundary (``scripts/check_top_floorplan.py`` on t11). The kit's scan
 flop has only an inverted output, so the data inverts at every flop. In
 shift, the memories' write registers carry chain data and write the memories

@@ -198,3 +198,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_via
      - 3,001
      - cebcc13
+   * - t11, clean
+     - both levels
+     - ``make signoff`` from a clean checkout of 46d24fc: the same databases as t11 from the top's routed database on; partition SIGNOFF PASS, top SIGNOFF OPEN on the 'tool:' rows with t11's figures; own checks and hand-off as t11 (see top_t11.rst)
+     - 0.0
+     - 0
+     - +1.9 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_via
+     - 3,001
+     - 46d24fc

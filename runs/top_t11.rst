@@ -311,6 +311,42 @@ figures.
 - clock tree: PASS at both levels, both modes, both corners.
 - hold buffers: 990 in the partition, 2,884 at the top.
 
+Repeated from a clean checkout
+------------------------------
+
+``make signoff`` on a clean clone of commit 46d24fc (the flow of 3f42387,
+with this record), as root with an empty HOME and the Makefile's thread
+counts, took 241 minutes and ended with exit status 0:
+
+- The partition rebuilt from synthesis to its hold ECO; its netlist,
+  abstract and three timing views came out byte for byte as those that t11
+  read (its SPEF differs in its date line). Its sign-off: SIGNOFF PASS, 27
+  checks (the lock, which lives outside the repository, was not found
+  there).
+- The top rebuilt from synthesis. Its ``4_cts`` database equals t10's, from
+  which t11 had resumed, and its detailed route wrote the same design hash
+  as t11's (``72a10066cedf6334713f`` in the flow's log). The four stages on
+  the routed database (``7_trim``, ``7_route``, ``7_vt``, ``7_via``) wrote
+  databases with the same SHA-256 as t11's, so the named nets and cells of
+  the routing repair and the swaps were found and changed as in t11.
+- The top's sign-off of ``7_via`` (``-j 8``, not ``--record``): SIGNOFF
+  OPEN, 27 passed, open only ``equiv`` and ``rtl`` on their 'tool:' rows;
+  all 119 figures of its report equal those of t11's ``--record`` run but
+  the simulation time::
+
+     SIGNOFF OPEN tmr_store-base (not signed off): 27 passed; open: equiv, rtl; not applicable: lock, frozen, antenna, rebuilt, faults
+
+- Own checks as in t11: scan shift through every chain of both levels
+  (partition chains of 267 and 268 flops, top chains of 2,590 to 2,599
+  stages), flat timing (the same table to the tenth of a ps: hold +0.3 ps at
+  FF in shift at worst), Vt mix 6.77%, clock trees, 990 and 2,884 hold
+  buffers; formal, formal mutants, xprop, memory clocks and both floorplan
+  checks pass. The merge proof's induction took 189 s of its 240 s
+  time-out.
+- The hand-off views of both levels were written (the hand-off of that
+  commit; the resolved constraints and ``scripts/check_handoff.py`` came
+  after it and ran on this checkout's identical databases).
+
 What is left
 ------------
 
@@ -319,7 +355,5 @@ What is left
 - The routing repair and the swaps take their lists from this run's
   sign-off and own checks; a change upstream of them means reading the lists again from a
   new sign-off (the trim finds its cells itself).
-- The flow of commits cebcc13 to 3f42387 has not been run end to end
-  from a clean checkout; t8's flow was (``runs/top_t8.rst``).
 - The flow's extra input hold (30 ps) still puts delay cells on input paths
   that then need the trim; it should come down to what sign-off needs.

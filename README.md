@@ -34,8 +34,11 @@ only, so the 64 partition `scan_in` pins behind the flow's lockup latches
 read as changed macro inputs. Only SIGNOFF PASS counts, so the top stays
 open on those two rows. See [runs/top_t11.rst](runs/top_t11.rst), and
 [runs/top_t10.rst](runs/top_t10.rst) back to
-[runs/top_t7.rst](runs/top_t7.rst) for the runs before. The flow at commit
-3f42387 has not been run end to end from a clean checkout (t8's flow was).
+[runs/top_t7.rst](runs/top_t7.rst) for the runs before. `make signoff`
+from a clean checkout of commit 46d24fc (t11's flow) rebuilt both levels
+to the same databases, byte for byte from the top's routed database on,
+and its sign-offs and own checks gave t11's results (runs/top_t11.rst,
+"Repeated from a clean checkout").
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification), and the bench's coverage is checked on every landing. The
 figures below come from the runs named in [runs/index.rst](runs/index.rst),
@@ -99,17 +102,18 @@ at the commits given there.
   clock-tree check read all three threshold-voltage flavours since t11's
   swaps, and flat timing fails on a cell that no library describes (its
   first t11 run had linked the RVT cell as a black box without failing).
-- `make signoff` was run from a clean clone of commit 783e32a (t8's flow),
-  as root with an empty HOME: it rebuilt the partition from synthesis to its
-  hold ECO (SIGNOFF PASS, 27 checks; the lock, which lives outside the
-  repository, was not found there) and the top to `7_via`, whose sign-off
-  repeated t8's figures to the last digit (setup -17.239 ps, hold -33.008
-  ps at FF, 26 slew pins). Its own checks gave t8's results (flat timing
-  fails as recorded, the rest pass), it wrote the hand-off views of both
-  levels, and it ended with make's error for the failing items, as it
-  should; 265 minutes at a lower priority beside other runs. The flow at
-  the latest commit (t11's, with its three stages after routing) has not
-  been run from a clean checkout.
+- `make signoff` was run from a clean clone of commit 46d24fc (t11's
+  flow), as root with an empty HOME, in 241 minutes, exit status 0: the
+  partition signed off again (SIGNOFF PASS, 27 checks; the lock, which
+  lives outside the repository, was not found there), the top's four
+  stages after routing wrote databases with the same SHA-256 as t11's, its
+  sign-off ended SIGNOFF OPEN on the two 'tool:' rows with all 119 report
+  figures equal to t11's, the own checks gave t11's results, and the
+  hand-off views were written. The hand-off's resolved constraints and
+  `scripts/check_handoff.py` came later (commits ccee4f7 to 68fe616) and
+  ran on this checkout's databases, which are the same.
+- The merge proof's induction step took 189 s of its 240 s time-out in
+  that run, beside no other load; on a busier machine it may time out.
 - The warning revision (`warn`), which comes as a patch in `eco/`.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
@@ -140,7 +144,7 @@ early sign-off of both levels.
 | `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt`, `tmr_store-via-fix` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair, the threshold-voltage swaps, the power-grid via respacing and the GDS again |
 | `make tmr_store-eco-parasitics`, `tmr_store-eco` | the hold ECO of run t7 (not part of `make signoff`) |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels, the own checks and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in), with a manifest, under `build/REV/handoff`; see `doc/integration.rst` |
+| `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in and checked by a second session), with a manifest, under `build/REV/handoff`; `scripts/check_handoff.py` then checks that the views of each level agree; see `doc/integration.rst` |
 | `make tmr_store-early`, `tmr_store-check-floorplan` | early sign-off and floorplan check of the top |
 | `make checks` | scan shift through every chain, flat timing, Vt mix, clock tree, hold buffers |
 | `make formal`, `xprop`, `memclocks` | merge proof, four-state check after reset, memory clock check |
