@@ -10,11 +10,12 @@ PYTHON ?= python3
 .PHONY: formal formal-mutants xprop memclocks
 
 # The induction task ends UNKNOWN because its base case comes from the bmc
-# task, so we read its verdict from the log.
+# task, so we read its verdict from the log. Its induction took 189 s of the old
+# 240 s time-out in the clean-checkout run of 46d24fc, hence 600 s.
 formal:
 	timeout 120 sby -f -d $(FORMAL_BUILD)/base $(FORMAL_SBY) base
 	rm -rf $(FORMAL_BUILD)/step
-	timeout 240 sby -f -d $(FORMAL_BUILD)/step $(FORMAL_SBY) step; \
+	timeout 600 sby -f -d $(FORMAL_BUILD)/step $(FORMAL_SBY) step; \
 	grep -q "returned pass for induction" $(FORMAL_BUILD)/step/logfile.txt || \
 	{ echo "formal: induction did not pass"; exit 1; }
 	timeout 120 sby -f -d $(FORMAL_BUILD)/cover $(FORMAL_SBY) cover

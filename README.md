@@ -113,7 +113,7 @@ at the commits given there.
   `scripts/check_handoff.py` came later (commits ccee4f7 to 68fe616) and
   ran on this checkout's databases, which are the same.
 - The merge proof's induction step took 189 s of its 240 s time-out in
-  that run, beside no other load; on a busier machine it may time out.
+  that run; the time-out is now 600 s (`formal/formal.mk`).
 - The warning revision (`warn`), which comes as a patch in `eco/`.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
