@@ -23,3 +23,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline frozen at RTL freeze: 109.512 x 122.580 um, 51.3% utilization in the base revision
+[[goal]]
+figure = "die_area_um2"
+max = 13424.0

@@ -86,3 +86,8 @@ min = 1.0
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 128
+
+# outline frozen at RTL freeze: 500 x 312.5 um, 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 156250.0
