@@ -35,6 +35,7 @@
       "rtl/tmr_apb_bridge.sv",
       "rtl/tmr_regs.sv",
       "rtl/tmr_rxbus_pipe.sv",
+      "rtl/tmr_scan_lockup.sv",
       "rtl/tmr_store.sv",
       "tb/tmr_store_tb.sv"
     ],

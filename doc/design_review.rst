@@ -218,3 +218,35 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        revision is not built yet, so the case is in its test plan.
      - bench ``directed`` on the warning revision with this case, studies of
        the window floor (planned)
+
+Changes after the RTL freeze
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - F1
+     - Sign-off's ``equiv:macros`` and ``rtl:macros`` items of run t11 read 64
+       of the 1,680 partition input pins as different from the RTL. The RTL
+       joined ``scan_in`` to ``u_part0`` and each partition's ``scan_out`` to
+       the next one's ``scan_in``, while the layout drove each ``u_part0``
+       scan input from its chain's top segment and every other one from a
+       lockup latch that the flow put in. A hardened block's input pins are
+       part of what equivalence compares, and ``[[inserted]]`` excuses ports
+       only.
+     - serious
+     - The RTL now holds the lockup latches between neighbouring partitions
+       (``rtl/tmr_scan_lockup.sv``, one DLLx1 per chain), and each chain runs
+       through the partitions first and through its top segment last, at the
+       ``scan_out`` end that ``[[inserted]]`` covers. RTL and layout then
+       drive every partition pin alike.
+     - ``scripts/check_top_floorplan.py`` traces the new order on the placed
+       top (run t12); the scan-shift simulation, ``equiv`` and ``rtl`` on
+       the routed top of run t12
+

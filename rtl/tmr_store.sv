@@ -183,12 +183,14 @@ module tmr_store
 
   assign warn_window = '0;
 
-  // Partitions, with scan running through them in floorplan order. The flow
-  // stitches in the top's own segments and the lockup latches.
-  logic [PARTITIONS:0][SCAN_CHAINS-1:0] scan_chain;
+  // Scan runs from scan_in through the partitions in floorplan order, with a
+  // lockup latch between neighbours because each partition has its own clock
+  // tree. The flow stitches the top's own flops in between u_part7 and scan_out.
+  logic [PARTITIONS-1:0][SCAN_CHAINS-1:0] part_scan_in;
+  logic [PARTITIONS-1:0][SCAN_CHAINS-1:0] part_scan_out;
 
-  assign scan_chain[0] = scan_in;
-  assign scan_out = scan_chain[PARTITIONS];
+  assign part_scan_in[0] = scan_in;
+  assign scan_out = part_scan_out[PARTITIONS-1];
 
   tmr_partition u_part0 (
     .core_clk    (core_clk),
@@ -204,8 +206,16 @@ module tmr_store
     .exp_data    (exp_data[0]),
     .exp_credit  (exp_credit[0]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[0]),
-    .scan_out    (scan_chain[1])
+    .scan_in     (part_scan_in[0]),
+    .scan_out    (part_scan_out[0])
+  );
+
+  tmr_scan_lockup #(
+    .WIDTH (SCAN_CHAINS)
+  ) scan_lockup_part1 (
+    .clk      (core_clk),
+    .scan_in  (part_scan_out[0]),
+    .scan_out (part_scan_in[1])
   );
 
   tmr_partition u_part1 (
@@ -222,8 +232,16 @@ module tmr_store
     .exp_data    (exp_data[1]),
     .exp_credit  (exp_credit[1]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[1]),
-    .scan_out    (scan_chain[2])
+    .scan_in     (part_scan_in[1]),
+    .scan_out    (part_scan_out[1])
+  );
+
+  tmr_scan_lockup #(
+    .WIDTH (SCAN_CHAINS)
+  ) scan_lockup_part2 (
+    .clk      (core_clk),
+    .scan_in  (part_scan_out[1]),
+    .scan_out (part_scan_in[2])
   );
 
   tmr_partition u_part2 (
@@ -240,8 +258,16 @@ module tmr_store
     .exp_data    (exp_data[2]),
     .exp_credit  (exp_credit[2]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[2]),
-    .scan_out    (scan_chain[3])
+    .scan_in     (part_scan_in[2]),
+    .scan_out    (part_scan_out[2])
+  );
+
+  tmr_scan_lockup #(
+    .WIDTH (SCAN_CHAINS)
+  ) scan_lockup_part3 (
+    .clk      (core_clk),
+    .scan_in  (part_scan_out[2]),
+    .scan_out (part_scan_in[3])
   );
 
   tmr_partition u_part3 (
@@ -258,8 +284,16 @@ module tmr_store
     .exp_data    (exp_data[3]),
     .exp_credit  (exp_credit[3]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[3]),
-    .scan_out    (scan_chain[4])
+    .scan_in     (part_scan_in[3]),
+    .scan_out    (part_scan_out[3])
+  );
+
+  tmr_scan_lockup #(
+    .WIDTH (SCAN_CHAINS)
+  ) scan_lockup_part4 (
+    .clk      (core_clk),
+    .scan_in  (part_scan_out[3]),
+    .scan_out (part_scan_in[4])
   );
 
   tmr_partition u_part4 (
@@ -276,8 +310,16 @@ module tmr_store
     .exp_data    (exp_data[4]),
     .exp_credit  (exp_credit[4]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[4]),
-    .scan_out    (scan_chain[5])
+    .scan_in     (part_scan_in[4]),
+    .scan_out    (part_scan_out[4])
+  );
+
+  tmr_scan_lockup #(
+    .WIDTH (SCAN_CHAINS)
+  ) scan_lockup_part5 (
+    .clk      (core_clk),
+    .scan_in  (part_scan_out[4]),
+    .scan_out (part_scan_in[5])
   );
 
   tmr_partition u_part5 (
@@ -294,8 +336,16 @@ module tmr_store
     .exp_data    (exp_data[5]),
     .exp_credit  (exp_credit[5]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[5]),
-    .scan_out    (scan_chain[6])
+    .scan_in     (part_scan_in[5]),
+    .scan_out    (part_scan_out[5])
+  );
+
+  tmr_scan_lockup #(
+    .WIDTH (SCAN_CHAINS)
+  ) scan_lockup_part6 (
+    .clk      (core_clk),
+    .scan_in  (part_scan_out[5]),
+    .scan_out (part_scan_in[6])
   );
 
   tmr_partition u_part6 (
@@ -312,8 +362,16 @@ module tmr_store
     .exp_data    (exp_data[6]),
     .exp_credit  (exp_credit[6]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[6]),
-    .scan_out    (scan_chain[7])
+    .scan_in     (part_scan_in[6]),
+    .scan_out    (part_scan_out[6])
+  );
+
+  tmr_scan_lockup #(
+    .WIDTH (SCAN_CHAINS)
+  ) scan_lockup_part7 (
+    .clk      (core_clk),
+    .scan_in  (part_scan_out[6]),
+    .scan_out (part_scan_in[7])
   );
 
   tmr_partition u_part7 (
@@ -330,8 +388,8 @@ module tmr_store
     .exp_data    (exp_data[7]),
     .exp_credit  (exp_credit[7]),
     .scan_en     (scan_en),
-    .scan_in     (scan_chain[7]),
-    .scan_out    (scan_chain[8])
+    .scan_in     (part_scan_in[7]),
+    .scan_out    (part_scan_out[7])
   );
 
 endmodule

@@ -328,19 +328,20 @@ def main():
                                                   for layer, _ in shapes)]
     report.check(not high, f"{len(high)} signal pins above {TOP_SIGNAL_LAYER}")
 
-    # Scan chains: a top segment (apb_pclk flops behind a lockup latch), then every
-    # partition in floorplan order, each behind a lockup latch, then the port
-    expected = [f"L,P:u_part{number}" for number in range(PARTITIONS)]
+    # Scan chains: u_part0 to u_part7 in floorplan order with a lockup latch between
+    # neighbours, then a lockup latch and the top segment (on one chain, apb_pclk flops and
+    # a second lockup latch ahead of the core_clk flops), then the port
+    partitions = ["P:u_part0"] + [token for number in range(1, PARTITIONS) for token in ("L", f"P:u_part{number}")]
     lengths = []
     for chain in range(SCAN_CHAINS):
         tokens = placed["chains"].get(chain, ["missing"])
         core = tokens.count("F:core_clk")
         apb = tokens.count("F:apb_pclk")
-        segment = ["F:core_clk"] * core + (["L"] + ["F:apb_pclk"] * apb if apb else [])
-        ok = tokens == segment + ",".join(expected).split(",") + ["O"]
+        segment = (["F:apb_pclk"] * apb + ["L"] if apb else []) + ["F:core_clk"] * core
+        ok = tokens == partitions + ["L"] + segment + ["O"]
         lengths.append(core + apb)
-        report.check(ok and core > 0, f"chain {chain}: {core} core_clk and {apb} apb_pclk flops in its top segment, "
-                     f"then u_part0 to u_part7 behind lockup latches"
+        report.check(ok and core > 0, f"chain {chain}: u_part0 to u_part7 behind lockup latches, then "
+                     f"{apb} apb_pclk and {core} core_clk flops in its top segment"
                      + ("" if ok else f" (found {runs(tokens)})"))
     scan_flops, plain_flops = placed["flops"] if placed["flops"] else (0, 0)
     report.check(sum(lengths) == scan_flops and scan_flops > 0,

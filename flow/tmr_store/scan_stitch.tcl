@@ -1,11 +1,11 @@
-# Top scan segments and lockup latches, after global placement
+# Top scan segments and their lockup latches, after global placement
 
-# Chain k runs from scan_in[k] through its own top segment, then through chain
-# k of u_part0 to u_part7 and out at scan_out[k]. The RTL already joins the
-# partitions, so here each segment goes in ahead of u_part0 and a DLLx1 goes in
-# at every partition boundary. The latch is open while its launching clock is
-# low, which moves the launch half a period later and covers any skew to the
-# next clock. SDFH has only QN, so every top flop inverts the shifted data.
+# Chain k runs from scan_in[k] through chain k of u_part0 to u_part7, which the RTL joins
+# with a lockup latch between neighbours, and then through its own top segment to
+# scan_out[k]. Each segment goes in between u_part7 and the port, behind a DLLx1 of its
+# own. The latch is open while its launching clock is low, which moves the launch half a
+# period later and covers any skew to the next clock. SDFH has only QN, so every top flop
+# inverts the shifted data.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -94,18 +94,10 @@ proc nearest_order {flops x y} {
   return $order
 }
 
-# Lockup latch on the way into a partition or segment pin, set down beside it, or at the
-# given place
-proc insert_lockup {block master name clock_net from_net into_iterm {place {}}} {
-  set latch [odb::dbInst_create $block $master $name]
-  [$latch findITerm CLK] connect $clock_net
-  [$latch findITerm D] connect $from_net
-  $into_iterm disconnect
-  set net [odb::dbNet_create $block ${name}_q]
-  [$latch findITerm Q] connect $net
-  $into_iterm connect $net
-  lassign [pin_centre $into_iterm] x y
-  set target [$into_iterm getInst]
+# A place beside a pin, outside the partition where the pin is a partition's
+proc beside_pin {iterm} {
+  lassign [pin_centre $iterm] x y
+  set target [$iterm getInst]
   if {[[$target getMaster] isBlock]} {
     # Partition pins sit on the edge that faces the central strip
     set box [$target getBBox]
@@ -116,12 +108,32 @@ proc insert_lockup {block master name clock_net from_net into_iterm {place {}}} 
       set y [expr {[$box yMin] - $step}]
     }
   }
-  if {[llength $place]} {
-    lassign $place x y
-  }
+  return [list $x $y]
+}
+
+# Lockup latch from from_net to a new net, which it returns, set down at the given place
+proc insert_lockup {block master name clock_net from_net place} {
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $from_net
+  set net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $net
+  lassign $place x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
-  return $latch
+  return $net
+}
+
+# Every load of from_net moves to to_net, and from_net goes
+proc move_loads {from_net to_net} {
+  foreach iterm [$from_net getITerms] {
+    $iterm disconnect
+    $iterm connect $to_net
+  }
+  foreach bterm [$from_net getBTerms] {
+    $bterm connect $to_net
+  }
+  odb::dbNet_destroy $from_net
 }
 
 # Scan flops by clock
@@ -176,73 +188,122 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set shortfall [expr {[llength $core_flops] - [tcl::mathop::+ {*}$counts]}]
 lset counts end [expr {[lindex $counts end] + $shortfall}]
 
-# Segments into u_part0, each from its scan_in port
+# The RTL's joins: scan_in to u_part0, lockup latches between partitions, u_part7 to scan_out
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set entry_net [[[lindex $partitions 0] findITerm "scan_in\[$chain\]"] getNet]
+  if {$entry_net eq "NULL" || [source_net $entry_net] ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} {
+    utl::error FLW 874 "u_part0 scan_in\[$chain\] is not joined to its port"
+  }
+  for {set number 1} {$number < 8} {incr number} {
+    set net [source_net [[[lindex $partitions $number] findITerm "scan_in\[$chain\]"] getNet]]
+    set latch ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+        set latch [$iterm getInst]
+      }
+    }
+    set from [[lindex $partitions [expr {$number - 1}]] findITerm "scan_out\[$chain\]"]
+    if {$latch eq "" || [source_net [[$latch findITerm D] getNet]] ne [$from getNet]} {
+      set drivers [lmap iterm [$net getITerms] {
+        expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])" : [continue]}
+      }]
+      utl::error FLW 875 "u_part$number scan_in\[$chain\] is not behind a lockup latch from u_part[expr {$number - 1}] scan_out\[$chain\]: [$net getName] driven by [join $drivers {, }]"
+    }
+    # The latch stands beside the pin it drives, so that the long wire from the previous
+    # partition lies ahead of it, where the path has a whole cycle while the latch is open.
+    # Repeaters that global placement put between the latch and the pin go, since they
+    # stand where the latch was.
+    set into [[lindex $partitions $number] findITerm "scan_in\[$chain\]"]
+    set latch_net [[$latch findITerm Q] getNet]
+    set pin_net [$into getNet]
+    while {$pin_net ne $latch_net} {
+      set repeater ""
+      set loads 0
+      foreach iterm [$pin_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set repeater [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if {$loads != 1 || [llength [$pin_net getBTerms]]} {
+        utl::error FLW 818 "[$pin_net getName] between [$latch getName] and its partition pin has other loads"
+      }
+      set upstream [[$repeater findITerm A] getNet]
+      $into disconnect
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $pin_net
+      $into connect $upstream
+      set pin_net $upstream
+    }
+    lassign [beside_pin $into] x y
+    $latch setLocation $x $y
+  }
+}
+
+# Segments behind u_part7, each ending at its scan_out port. On the chain that carries
+# them, the apb_pclk flops come first, so the port is driven by a core_clk flop like the
+# others.
 set first 0
 set lengths {}
+set exit_partition [lindex $partitions end]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set slice [lrange $by_x $first [expr {$first + [lindex $counts $chain] - 1}]]
   incr first [lindex $counts $chain]
 
-  set entry_iterm [[lindex $partitions 0] findITerm "scan_in\[$chain\]"]
-  set net [$entry_iterm getNet]
-  if {$net eq "NULL" || ![llength [$net getITerms]]} {
-    utl::error FLW 874 "u_part0 scan_in\[$chain\] is not joined to its port"
+  set exit_iterm [$exit_partition findITerm "scan_out\[$chain\]"]
+  set tail_net [$exit_iterm getNet]
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set joined 0
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal] && [source_net [[[$iterm getInst] findITerm A] getNet]] eq $tail_net} {
+      set joined 1
+    }
   }
-  set port_pin [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
-  set x [expr {([$port_pin xMin] + [$port_pin xMax]) / 2}]
-  set y [$port_pin yMax]
+  if {$tail_net eq "NULL" || ($port_net ne $tail_net && !$joined)} {
+    utl::error FLW 817 "scan_out\[$chain\] is not driven by [$exit_partition getName] scan_out\[$chain\]"
+  }
+  $exit_iterm disconnect
+  set net [odb::dbNet_create $block "scan_head_chain$chain"]
+  $exit_iterm connect $net
+  lassign [pin_centre $exit_iterm] x y
+  set length 0
 
-  $entry_iterm disconnect
+  # Each segment's first latch stands beside its first flop, so that the long wire from
+  # u_part7 lies ahead of it
+  set latch_name scan_lockup_top_chain$chain
+  set latch_clock $core_clock
+  if {$chain == $apb_chain && [llength $apb_flops]} {
+    set apb_order [nearest_order $apb_flops $x $y]
+    lassign [lindex $apb_order 0] first_apb x y
+    set net [insert_lockup $block $latch_master $latch_name $latch_clock $net [list $x $y]]
+    foreach entry $apb_order {
+      set inst [lindex $entry 0]
+      [$inst findITerm SI] connect $net
+      set net [output_net $block $inst]
+    }
+    incr length [llength $apb_order]
+    # apb_pclk leaves are all in the south channel, so this latch goes beside the last APB flop
+    lassign [lindex $apb_order end] last_apb x y
+    set latch_name scan_lockup_apb_chain$chain
+    set latch_clock $apb_clock
+    set latch_place [list $x $y]
+  }
+
   set order [nearest_order $slice $x $y]
-  set clock_net $core_clock
+  if {$latch_clock eq $core_clock} {
+    set latch_place [lrange [lindex $order 0] 1 2]
+  }
+  set net [insert_lockup $block $latch_master $latch_name $latch_clock $net $latch_place]
   foreach entry $order {
     set inst [lindex $entry 0]
     [$inst findITerm SI] connect $net
     set net [output_net $block $inst]
   }
-  set length [llength $order]
-
-  if {$chain == $apb_chain && [llength $apb_flops]} {
-    lassign [lindex $order end] last x y
-    set apb_order [nearest_order $apb_flops $x $y]
-    set first_apb [lindex $apb_order 0 0]
-    insert_lockup $block $latch_master scan_lockup_apb_chain$chain $core_clock $net [$first_apb findITerm SI]
-    set net [output_net $block $first_apb]
-    foreach entry [lrange $apb_order 1 end] {
-      set inst [lindex $entry 0]
-      [$inst findITerm SI] connect $net
-      set net [output_net $block $inst]
-    }
-    set clock_net $apb_clock
-    incr length [llength $apb_order]
-  }
-
-  # Hand the segment to u_part0 through its lockup latch. Behind the APB flops the latch is on
-  # apb_pclk, whose leaves are all in the south channel: it goes beside the segment's last
-  # flop. Set down at the partition pin in run t6, it took a 140 um leaf wire and 155.6 ps of
-  # clock slew at TT.
-  if {$clock_net eq $apb_clock} {
-    lassign [lindex $apb_order end] last_apb x y
-    insert_lockup $block $latch_master scan_lockup_part0_chain$chain $clock_net $net $entry_iterm \
-      [list $x $y]
-  } else {
-    insert_lockup $block $latch_master scan_lockup_part0_chain$chain $clock_net $net $entry_iterm
-  }
+  incr length [llength $order]
+  move_loads $tail_net $net
   lappend lengths $length
 }
 
-# Lockup latches between neighbouring partitions, already joined by the RTL
-for {set number 1} {$number < 8} {incr number} {
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set into [[lindex $partitions $number] findITerm "scan_in\[$chain\]"]
-    set net [$into getNet]
-    set from [[lindex $partitions [expr {$number - 1}]] findITerm "scan_out\[$chain\]"]
-    if {$net eq "NULL" || [source_net $net] ne [$from getNet]} {
-      utl::error FLW 875 "u_part$number scan_in\[$chain\] is not driven by u_part[expr {$number - 1}] scan_out\[$chain\]"
-    }
-    insert_lockup $block $latch_master scan_lockup_part${number}_chain$chain $core_clock $net $into
-  }
-}
-
-set latches [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] scan_lockup_*]]
+set latches [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] DLL*]]
 utl::info FLW 876 "Top segments of [join $lengths {, }] flops (APB flops on chain $apb_chain), $latches lockup latches"

@@ -18,6 +18,21 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
+// Transparent while CLK is low
+module DLLx1_ASAP7_75t_L (
+  input      CLK,
+  input      D,
+  output reg Q
+);
+
+  always @* begin
+    if (!CLK) begin
+      Q = D;
+    end
+  end
+
+endmodule
+
 module INVx2_ASAP7_75t_L (
   input  A,
   output Y
