@@ -127,6 +127,7 @@ eco-partition: $(PARTITION_MEMORY_LIB)
 # tmr_store
 include flow/tmr_store/top.mk
 include flow/handoff.mk
+include eco/warn.mk
 
 # formal proof and own checks
 include formal/formal.mk
@@ -181,16 +182,15 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 tmr_store-trim-parasitics
 	$(MAKE) --no-print-directory -j1 tmr_store-trim
 	$(MAKE) --no-print-directory -j1 tmr_store-route-fix
+	$(MAKE) --no-print-directory -j1 tmr_store-vt-parasitics
 	$(MAKE) --no-print-directory -j1 tmr_store-vt
-	$(MAKE) --no-print-directory -j1 tmr_store-via-fix VIA_FIX_FROM=7_vt VIA_FIX_TO=$(TOP_SIGNOFF_STAGE)
+	$(MAKE) --no-print-directory -j1 tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE)
 
 # The top is signed off on the flow's database after the hold-cell trim (7_trim, see
 # flow/tmr_store/eco_trim.tcl), the routing repair (7_route, eco_route.tcl) and the
-# threshold-voltage swaps (7_vt, eco_vt.tcl), with its supply vias respaced (7_via). Its hold ECO stage
-# (tmr_store-eco, then tmr_store-via-fix on 7_eco) stopped twice in detailed routing with
-# DRT-1231 in run t6, and ended with 643 router violations in run t7, so it is left out
-# until it completes.
-TOP_SIGNOFF_STAGE = 7_via
+# threshold-voltage swaps (7_vt, eco_vt.tcl). Each stage finds its targets on the
+# database that it reads.
+TOP_SIGNOFF_STAGE = 7_vt
 
 signoff-store:
 	signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=$(TOP_SIGNOFF_STAGE) -j $(ROUTE_CORES)

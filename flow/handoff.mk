@@ -2,10 +2,10 @@
 # the constraints of each mode, with a manifest. Included by the root Makefile.
 #
 # The partition's views come from its hold-fixed database (7_eco), and the top's from the
-# first of its ECO database (7_eco), its via-fixed database (7_via) and the flow's
-# (6_final) that exists. Each Liberty view is written in a session of its own corner by
-# flow/common/write_views.tcl; the top's sessions read the Liberty of all three threshold-
-# voltage flavours, since its threshold-voltage swaps leave SLVT and RVT cells in it. The
+# database that it is signed off on (TOP_SIGNOFF_STAGE). Each Liberty view is written in a
+# session of its own corner by flow/common/write_views.tcl; the top's sessions read the
+# Liberty of both threshold-voltage flavours in it (TOP_GDS_VT), since its swaps can leave
+# RVT cells. The
 # SPEF is the flow's own extraction of the database that the views come from.
 #
 # The constraints of each mode count their port budgets from a register clock pin that the
@@ -71,7 +71,7 @@ handoff-partition:
 	python3 scripts/check_handoff.py $(HANDOFF)/tmr_partition
 
 TOP_HANDOFF_VIEWS = $(CURDIR)/build/$(REV)/tmr_store/views
-TOP_HANDOFF_STAGE ?= $(firstword $(foreach stage,7_eco 7_via 6_final,$(if $(wildcard build/$(REV)/tmr_store/results/$(stage).odb),$(stage))))
+TOP_HANDOFF_STAGE ?= $(TOP_SIGNOFF_STAGE)
 
 handoff-store:
 	@test -s build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb || { echo "missing build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb" >&2; exit 1; }

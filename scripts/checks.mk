@@ -5,9 +5,10 @@ CHECKS_BUILD ?= $(CURDIR)/build/checks/$(REV)
 CHECK_PARTITION_RESULTS ?= $(CURDIR)/build/$(REV)/tmr_partition/results
 CHECK_TOP_RESULTS ?= $(CURDIR)/build/$(REV)/tmr_store/results
 CHECK_PARTITION_VIEWS ?= $(CURDIR)/build/$(REV)/tmr_partition/views
-# Each level's last database: the hold ECO's (7_eco) where there is one, else the flow's
+# Each level's signed-off database: the partition's hold ECO (7_eco) where there is one,
+# else the flow's, and the top's last post-route stage
 CHECK_PARTITION_STAGE ?= $(if $(wildcard $(CHECK_PARTITION_RESULTS)/7_eco.odb),7_eco,6_final)
-CHECK_TOP_STAGE ?= $(firstword $(foreach stage,7_eco 7_via 6_final,$(if $(wildcard $(CHECK_TOP_RESULTS)/$(stage).odb),$(stage))))
+CHECK_TOP_STAGE ?= $(TOP_SIGNOFF_STAGE)
 CHECK_PARTITION_ODB ?= $(CHECK_PARTITION_RESULTS)/$(CHECK_PARTITION_STAGE).odb
 CHECK_TOP_ODB ?= $(CHECK_TOP_RESULTS)/$(CHECK_TOP_STAGE).odb
 # A netlist may also be given as a database, which the script writes one from.

@@ -26,12 +26,13 @@ foreach {net centre} {VDD 12.5 VSS 37.5} {
   }
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The default V6 arrays of the M2-to-M7 stacks put cuts 34 nm apart, against the 45 nm of
+# V6.S.1-2-3, hence the cut pitch here and in the partitions' grid
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # The default M8 to M9 via array breaks the wire rules of the GDS check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 pins join the M7 straps that cross them. The default V6 array puts
-# cuts 34 nm apart where the rule asks for 45, hence the cut pitch.
+# Partitions: their M6 pins join the M7 straps that cross them
 define_pdn_grid -macro -cells tmr_partition -name partition -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}

@@ -210,6 +210,22 @@ for {set leaf 0} {$leaf * $sinks_per_leaf < [llength $bus_sinks]} {incr leaf} {
 }
 utl::info FLW 887 "first bus stage on its own branch: $index trunk buffers, [expr {$group + 1}] groups, $leaf leaves"
 
+# The bus branch's root and trunk nets take the tree builder's non-default rule (double
+# spacing). In run t8 its 160 um root wire carried 37 fF in sign-off's extraction, 29 fF
+# of it coupling, which the estimate here leaves out.
+set tree_rules [$block getNonDefaultRules]
+if {![llength $tree_rules]} {
+  utl::error FLW 898 "the tree builder left no non-default rule"
+}
+set ruled 0
+foreach net [$block getNets] {
+  if {[regexp {^bus_clock_(root|trunk_\d+)_net$} [$net getName]]} {
+    $net setNonDefaultRule [lindex $tree_rules 0]
+    incr ruled
+  }
+}
+utl::info FLW 899 "$ruled bus branch nets on [[lindex $tree_rules 0] getName]"
+
 # 2b. The edge channels' branch: a root buffer beside the clock port, then for each channel
 # with sinks a buffer about every 50 um along it (up the channel between the middle
 # partitions first, for the north one), and a leaf buffer for each run of up to 16 sinks in x,

@@ -119,54 +119,6 @@ tmr_store-partition-views:
 		VIEW_LEF=$(TMR_PARTITION_LEF) &&) true
 	@for file in $(TOP_VIEWS); do test -s $$file || { echo "missing $$file" >&2; exit 1; }; done
 
-# ECO on the routed top, timed on sign-off's own extraction of 6_final, as at the partition
-# (see the root Makefile): setup repair, then delay cells in front of the hold endpoints of
-# both modes, found by hold_survey.tcl one mode a session. The HB4xp67 delay cell adds
-# about 35 ps at FF, and each endpoint takes one per 30 ps of its miss.
-TOP_ECO_WORK = $(TOP_WORK)/eco
-TOP_ECO_PARASITICS ?= $(TOP_ECO_WORK)/signoff/parasitics
-TOP_ECO_CORES = 12
-# Clock edits from the sign-off of run t7's 7_via (see flow/tmr_store/eco_clock.tcl)
-TOP_ECO_CLOCK_SPLIT = u_expiry_merge.g_buffer[3].credit_q/CLK
-TOP_ECO_CLOCK_EARLIER = u_apb_bridge.access_address[1]/CLK
-
-.PHONY: tmr_store-eco-parasitics tmr_store-eco
-
-tmr_store-eco-parasitics:
-	cd $(PROJECT_ROOT) && signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=6_final -j $(TOP_ECO_CORES) \
-		--only parasitics --out $(TOP_ECO_WORK)/signoff
-
-tmr_store-eco:
-	@test -s $(TOP_WORK)/results/6_final.odb || { echo "missing $(TOP_WORK)/results/6_final.odb" >&2; exit 1; }
-	@for corner in SS FF; do test -s $(TOP_ECO_PARASITICS)/$$corner.spef || { echo "missing $(TOP_ECO_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
-	mkdir -p $(TOP_ECO_WORK)/logs $(TOP_ECO_WORK)/objects
-	$(foreach mode,func shift,$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/hold_survey.tcl \
-		RUN_LOG_NAME_STEM=7_survey_$(mode) REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(mode).sdc \
-		SURVEY_SPEF_DIR=$(TOP_ECO_PARASITICS) SURVEY_MARGIN=5 SURVEY_OUT=$(TOP_ECO_WORK)/hold_$(mode).txt &&) true
-	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run \
-		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_hold.tcl \
-		RUN_LOG_NAME_STEM=7_eco \
-		ECO_PARASITICS=$(TOP_ECO_PARASITICS) \
-		ECO_HOLD_MARGIN=5 \
-		ECO_HOLD_BUFFER=HB4xp67_ASAP7_75t_L \
-		ECO_BUFFER_DELAY=30 \
-		ECO_EXTRA_HOLD=$(TOP_ECO_WORK)/hold_shift.txt \
-		ECO_SETUP=1 \
-		ECO_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc \
-		ECO_PRE_TCL=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_clock.tcl \
-		ECO_CLOCK_SPLIT='$(TOP_ECO_CLOCK_SPLIT)' \
-		ECO_CLOCK_EARLIER='$(TOP_ECO_CLOCK_EARLIER)' \
-		ECO_SLEW_MARGIN=20 \
-		ECO_NEIGHBOUR_HALO=1.5 \
-		ECO_DEF=$(TOP_ECO_WORK)/6_final.def
-	$(TOP_ORFS) do-gds \
-		RESULTS_DIR=$(TOP_ECO_WORK) \
-		OBJECTS_DIR=$(TOP_ECO_WORK)/objects \
-		LOG_DIR=$(TOP_ECO_WORK)/logs \
-		GDS_MERGED_FILE=$(TOP_ECO_WORK)/6_1_merged.gds \
-		GDS_FINAL_FILE=$(TOP_WORK)/results/7_eco.gds
-	@test -s $(TOP_WORK)/results/7_eco.odb && test -s $(TOP_WORK)/results/7_eco.gds
-
 # Hold-cell trim of the routed top (see flow/tmr_store/eco_trim.tcl): sign-off's extraction
 # of 6_final, a survey of each mode at SS and FF, one corner a session, then 7_trim. The
 # first survey lists the setup endpoints of the functional mode under TOP_TRIM_SETUP_MARGIN
@@ -203,67 +155,67 @@ tmr_store-trim:
 	grep -E '^TRIM:|FLW-085[5-7]' $(TOP_WORK)/logs/7_trim.log
 
 # Routing repair on the routed top (see flow/tmr_store/eco_route.tcl), 7_trim to 7_route: the
-# nets of the sign-off 'routing' items of run t11's 7_via (flow and trim of the same
-# commits) are routed again, net15325 (M3 spacing to VSS, left by the flow's router) and
-# _07694_ and net15370 (M3 corner spacing)
-TOP_ROUTE_FIX_NETS = net15325 _07694_ net15370
+# nets that the router's own checker marks on 7_trim are routed again
 .PHONY: tmr_store-route-fix
 
 tmr_store-route-fix:
 	@test -s $(TOP_WORK)/results/7_trim.odb || { echo "missing $(TOP_WORK)/results/7_trim.odb" >&2; exit 1; }
 	rm -f $(TOP_WORK)/results/7_route.*
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_route.tcl \
-		RUN_LOG_NAME_STEM=7_route ROUTE_FIX_FROM=7_trim ROUTE_FIX_NETS='$(TOP_ROUTE_FIX_NETS)'
+		RUN_LOG_NAME_STEM=7_route ROUTE_FIX_FROM=7_trim
 	@test -s $(TOP_WORK)/results/7_route.odb && test -s $(TOP_WORK)/results/7_route.v && test -s $(TOP_WORK)/results/7_route.spef
-	grep -E '^ROUTE:|FLW-087[78]' $(TOP_WORK)/logs/7_route.log
+	grep -E '^ROUTE:|FLW-087[789]' $(TOP_WORK)/logs/7_route.log
 
-# Threshold-voltage swaps on the routed top (see flow/tmr_store/eco_vt.tcl), 7_route to 7_vt,
-# named from the sign-off of run t11's 7_via (flow and trim of the same commits): the clock
-# leaves of the 27 registers of the last bus stage that stood 0.9 ps over the port skew
-# limit at SS become SLVT, and the cell that drives the one endpoint under the hold limit
-# at FF (u_apb_bridge.hold_data[16], -0.5 ps, 408 ps of setup slack) becomes RVT. So do
-# cells on the four scan_in paths that flat timing (make checks) read under the hold limit
-# on the same run, up to -20.7 ps at SS in the shift mode, where sign-off read them at
-# +3.7 ps and more, each with over 1.3 ns of setup slack: scan_in[1] (hold15671, input1290,
-# place15313), scan_in[2] (hold16538, input1291), scan_in[3] (hold16518) and scan_in[7]
-# (input1296).
-TOP_VT_FASTER = clkbuf_leaf_33_core_clk_regs clkbuf_leaf_15_core_clk_regs
-TOP_VT_SLOWER = _17727_ hold15671 input1290 place15313 hold16538 input1291 hold16518 input1296
-# The swaps' session reads the Liberty of all three flavours, and the GDS of a stage after
-# them merges the cells of all three
-TOP_GDS_VT = LVT RVT SLVT
-.PHONY: tmr_store-vt
+# Threshold-voltage swaps on the routed top (see flow/tmr_store/eco_vt.tcl), 7_route to 7_vt:
+# sign-off's extraction of 7_route, a survey of each mode at FF and then at SS, one corner a
+# session, then the swaps. Hold endpoints under TOP_VT_HOLD_MARGIN ps get one LVT cell of
+# their path made RVT where it has TOP_VT_SETUP_NEED ps of setup slack at SS.
+TOP_VT_WORK = $(TOP_WORK)/vt
+TOP_VT_PARASITICS ?= $(TOP_VT_WORK)/signoff/parasitics
+TOP_VT_HOLD_MARGIN = 2
+TOP_VT_SETUP_NEED = 60
+TOP_VT_SURVEYS = func:BC:FF shift:BC:FF func:WC:SS shift:WC:SS
+TOP_VT_FILES = $(foreach survey,$(TOP_VT_SURVEYS),$(TOP_VT_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt)
+.PHONY: tmr_store-vt-parasitics tmr_store-vt
+
+tmr_store-vt-parasitics:
+	cd $(PROJECT_ROOT) && signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=7_route -j $(TOP_ROUTE_CORES) \
+		--only parasitics --out $(TOP_VT_WORK)/signoff
 
 tmr_store-vt:
 	@test -s $(TOP_WORK)/results/7_route.odb || { echo "missing $(TOP_WORK)/results/7_route.odb" >&2; exit 1; }
-	rm -f $(TOP_WORK)/results/7_vt.*
+	@for corner in SS FF; do test -s $(TOP_VT_PARASITICS)/$$corner.spef || { echo "missing $(TOP_VT_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
+	mkdir -p $(TOP_VT_WORK)
+	rm -f $(TOP_VT_WORK)/*.txt $(TOP_WORK)/results/7_vt.*
+	$(foreach survey,$(TOP_VT_SURVEYS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(survey))) \
+		RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/vt_survey.tcl \
+		RUN_LOG_NAME_STEM=7_vt_survey_$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))) \
+		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(word 1,$(subst :, ,$(survey))).sdc \
+		VT_FROM=7_route VT_SPEF=$(TOP_VT_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
+		VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) VT_OUT=$(TOP_VT_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt \
+		$(if $(filter %:SS,$(survey)),VT_CANDIDATES="$(TOP_VT_FILES)") &&) true
 	$(TOP_ORFS) run ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=7_vt \
-		VT_FROM=7_route VT_FASTER='$(TOP_VT_FASTER)' VT_SLOWER='$(TOP_VT_SLOWER)'
+		VT_FROM=7_route VT_SURVEYS="$(TOP_VT_FILES)" VT_SETUP_NEED=$(TOP_VT_SETUP_NEED) VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN)
 	@test -s $(TOP_WORK)/results/7_vt.odb && test -s $(TOP_WORK)/results/7_vt.v && test -s $(TOP_WORK)/results/7_vt.spef
 	grep -E '^VT:|FLW-0859' $(TOP_WORK)/logs/7_vt.log
 
-# Supply via arrays respaced on a routed database (see via_fix.tcl), written as a new stage
-# with its GDS: by default the ECO's database in place, or VIA_FIX_FROM=6_final
-# VIA_FIX_TO=7_via for the flow's own
-VIA_FIX_FROM ?= 7_eco
-VIA_FIX_TO ?= 7_eco
-VIA_FIX_WORK = $(TOP_WORK)/via_$(VIA_FIX_TO)
-.PHONY: tmr_store-via-fix
+# The swaps' session reads the Liberty of both flavours, and the GDS merges the cells of both
+TOP_GDS_VT = LVT RVT
 
-tmr_store-via-fix:
-	@test -s $(TOP_WORK)/results/$(VIA_FIX_FROM).odb || { echo "missing $(TOP_WORK)/results/$(VIA_FIX_FROM).odb" >&2; exit 1; }
-	mkdir -p $(VIA_FIX_WORK)/logs $(VIA_FIX_WORK)/objects
-	$(if $(filter $(VIA_FIX_FROM),$(VIA_FIX_TO)),true,cp $(TOP_WORK)/results/$(VIA_FIX_FROM).odb $(TOP_WORK)/results/$(VIA_FIX_TO).odb)
-	$(if $(filter $(VIA_FIX_FROM),$(VIA_FIX_TO)),true,cp $(TOP_WORK)/results/$(VIA_FIX_FROM).v $(TOP_WORK)/results/$(VIA_FIX_TO).v)
-	$(if $(filter $(VIA_FIX_FROM),$(VIA_FIX_TO)),true,cp $(TOP_WORK)/results/$(VIA_FIX_FROM).spef $(TOP_WORK)/results/$(VIA_FIX_TO).spef)
-	VIA_FIX_ODB=$(TOP_WORK)/results/$(VIA_FIX_TO).odb VIA_FIX_DEF=$(VIA_FIX_WORK)/6_final.def VIA_FIX_LAYERS="V6 48" \
-		timeout 1200 openroad -no_init -no_splash -exit $(PROJECT_ROOT)/$(TOP_FLOW)/via_fix.tcl \
-		> $(VIA_FIX_WORK)/logs/via_fix.log 2>&1 || { tail -20 $(VIA_FIX_WORK)/logs/via_fix.log; exit 1; }
-	grep -E '^(FIX|\[INFO FLW-0897)' $(VIA_FIX_WORK)/logs/via_fix.log
+# GDS of a post-route stage, streamed from its DEF in a folder of its own
+GDS_STAGE ?= 7_vt
+GDS_WORK = $(TOP_WORK)/gds_$(GDS_STAGE)
+.PHONY: tmr_store-gds
+
+tmr_store-gds:
+	@test -s $(TOP_WORK)/results/$(GDS_STAGE).odb || { echo "missing $(TOP_WORK)/results/$(GDS_STAGE).odb" >&2; exit 1; }
+	mkdir -p $(GDS_WORK)/logs $(GDS_WORK)/objects
+	echo 'read_db $(TOP_WORK)/results/$(GDS_STAGE).odb; write_def $(GDS_WORK)/6_final.def' > $(GDS_WORK)/write_def.tcl
+	openroad -no_init -no_splash -exit $(GDS_WORK)/write_def.tcl > $(GDS_WORK)/logs/write_def.log 2>&1
 	$(TOP_ORFS) do-gds ASAP7_USE_VT="$(TOP_GDS_VT)" \
-		RESULTS_DIR=$(VIA_FIX_WORK) \
-		OBJECTS_DIR=$(VIA_FIX_WORK)/objects \
-		LOG_DIR=$(VIA_FIX_WORK)/logs \
-		GDS_MERGED_FILE=$(VIA_FIX_WORK)/6_1_merged.gds \
-		GDS_FINAL_FILE=$(TOP_WORK)/results/$(VIA_FIX_TO).gds
-	@test -s $(TOP_WORK)/results/$(VIA_FIX_TO).gds
+		RESULTS_DIR=$(GDS_WORK) \
+		OBJECTS_DIR=$(GDS_WORK)/objects \
+		LOG_DIR=$(GDS_WORK)/logs \
+		GDS_MERGED_FILE=$(GDS_WORK)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(TOP_WORK)/results/$(GDS_STAGE).gds
+	@test -s $(TOP_WORK)/results/$(GDS_STAGE).gds
