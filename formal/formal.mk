@@ -2,7 +2,7 @@
 
 FORMAL_BUILD ?= $(CURDIR)/build/formal
 FORMAL_SBY = formal/tmr_write_merge.sby
-FORMAL_MUTANTS = held_last rearm_wins short_history
+FORMAL_MUTANTS = held_last rearm_wins short_history spare_one
 REV ?= base
 MEMCLOCK_NETLIST ?= $(CURDIR)/build/$(REV)/tmr_partition/results/1_2_yosys.v
 PYTHON ?= python3

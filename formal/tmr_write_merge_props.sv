@@ -269,6 +269,7 @@ module tmr_write_merge_props
     logic [SLOTS-1:0] clear_slot;
     logic [SLOTS-1:0] slot_ok;
     logic [SLOTS-1:0] field_slot;
+    logic [SLOTS-1:0] spare_zero;
     logic             row_ok;
 
     assign held_here = held_now.valid & (held_now.place.macro == MACRO);
@@ -283,6 +284,8 @@ module tmr_write_merge_props
                               | (arriving_here & (arriving_now.place.slot == SLOT_BITS'(slot)));
       assign clear_slot[slot] = clear_here & (last_candidate.slot == SLOT_BITS'(slot));
       assign field_slot[slot] = |mask[SPARE_BIT-1:0];
+      // the base revision always writes the spare bit as 0
+      assign spare_zero[slot] = ~mask[SPARE_BIT] | ~write_data[macro][slot * ENTRY_WIDTH + SPARE_BIT];
 
       // A clear may also write the spare bit.
       assign slot_ok[slot] = rearm_slot[slot] ? mask == REARM_MASK
@@ -299,6 +302,7 @@ module tmr_write_merge_props
         port_one_rearm: assert ((field_slot & (field_slot - 1'b1)) == '0);
         port_no_idle_write: assert (write_enable[macro] == (|{rearm_slot, clear_slot}));
         if (write_enable[macro]) begin
+          spare_written_zero: assert (&spare_zero);
           port_slot_masks: assert (&slot_ok);
           port_one_row: assert (row_ok);
         end
