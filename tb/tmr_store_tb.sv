@@ -672,6 +672,11 @@ module tmr_store_tb;
     end
   end
 
+  // type bit low in the base revision
+  type_bit_low: assert property (@(posedge core_clk) disable iff (core_phase != PHASE_RUN)
+                                 expiry_valid |-> !expiry_data[23])
+    else fail($sformatf("expiry word %06h offered with the type bit set", expiry_data));
+
   function automatic void end_ready_stretch(longint length);
     ready_low_stretches++;
     if (!allow_ready_drop) begin
