@@ -55,8 +55,9 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        less than half full, an entry that expires unwarned reports its expiry
        alone, and throughput counts words of both types. The window floor was
        later raised (S5).
-     - bench ``backpressure`` and ``directed`` on the warning revision,
-       counting skipped warnings and an unwarned expiry (planned)
+     - warn bench ``warn_backpressure`` (expiry first at an exact edge, an
+       unwarned expiry reported alone, 1,264 skipped warnings each checked)
+       and the model tests: pass on the first warn RTL
    * - R4
      - Connections 5 + 512k (k = 0 to 63) time out together. With row =
        ``conn[8:3]`` they all sit in one row of partition 5 and drain at one
@@ -148,7 +149,8 @@ Bench results are from commit 1d645fb and proof results from 818e711.
      - The outline is sized at 51% from the first routed base run and frozen
        at RTL freeze. The drop must land at 55%.
      - sign-off utilization of the routed base partition: 51.3% on the outline
-       sized from run p3 (run p6). The warning revision: planned
+       sized from run p3 (run p6). The warning revision: its first RTL
+       synthesizes to +1,038 um2 (+38%), an estimated 59%, open (see W1)
    * - R12
      - The 45 um central strip held logic only at its centre and ends, so 80%
        of its length was a plain channel almost four times the 12 um limit.
@@ -214,10 +216,114 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        idle.
      - moderate
      - Window floor derived from the extraction rate, at least 128 sweeps'
-       worth of ticks, and more for a burst across partitions. The warning
-       revision is not built yet, so the case is in its test plan.
-     - bench ``directed`` on the warning revision with this case, studies of
-       the window floor (planned)
+       worth of ticks, and more for a burst across partitions. The hardware
+       applies the floor to every nonzero window.
+     - model test of the case (the loss shows only with the floor turned
+       off, since the hardware applies it) and warn bench ``warn_once`` with
+       three entries of one row: pass on the first warn RTL
+
+Review of the warning revision
+------------------------------
+
+The warning revision's plan (the specification's "Warning revision" and the
+interface, with the decisions on windows, candidates and the spare bit) was
+reviewed before its RTL against the hand-off sheet alone. Rows W1 to W9 are
+that review's findings. Model tests are in ``model/test_tmr_model.py``; bench
+runs are runs of the warn bench (``eco/warn/tb.patch``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - W1
+     - The frozen outline leaves 9,679 um2 for cells and the base routes at
+       51.3%. The sheet's 2,200 cells at 0.18 um2 give 55.4%, and a scratch
+       synthesis of one compare lane with a window test added 12 um2 a lane,
+       about 59 to 62% over 64 lanes.
+     - serious
+     - The window test is the cheapest exact form (the inverted lateness
+       compared with the window), and the drop's first synthesis is counted
+       and placed in the frozen outline before layout goes further. No logic
+       is cut for size.
+     - first synthesis of the warn partition: +10,555 cells, +1,038 um2
+       (+38%) with the first RTL, an estimated 59% (open, see the README)
+   * - W2
+     - With all eight partitions sending warnings, one partition can queue 4
+       warnings in its FIFO and 8 in its credit buffer ahead of an expiry,
+       which then reaches the port about 96 cycles late and breaks both the
+       single-entry bound and the alias margin of 128 cycles.
+     - moderate
+     - A warning is picked only while the FIFO words, the credits in use and
+       the candidate in flight number fewer than 4. At most 4 warnings then
+       stand ahead of an expiry, and the margin keeps 4 of 36 spare cycles.
+     - model tests of the queue and delivery bounds (pass); bench on the
+       RTL with the rule (open)
+   * - W3
+     - The order among warning candidates of one row was not stated, and it
+       decides which words come out (two arms of timeout 100 and 1 in one
+       row).
+     - moderate
+     - Least remaining time first, then the lowest lane, through the pick key
+       the expiries already use.
+     - model test of the two-lane case (pass); bench ``warn_once`` (pass)
+   * - W4
+     - Whether warnings take part in the row rotation was not stated. One
+       reading stalls expiries for about 64 cycles a round, the other breaks
+       the one service per row and round behind the delivery limit.
+     - moderate
+     - A warning candidate never marks a row waiting, a row that the rotation
+       passes over offers nothing, and a warning hand-off sets the row's
+       served bit.
+     - model test of the rotation (pass); bench on the RTL with the rule
+       (open)
+   * - W5
+     - A rearm of connection 0 in every cycle holds a rearm for macro 0 in
+       every cycle, so every warning of rows 1 to 63 of that macro loses its
+       port, even with the expiry port idle.
+     - moderate
+     - None in hardware. Warnings are best effort under write-port contention,
+       as under back-pressure; the late-clear rule stays for expiries only,
+       because blanking ``rearm_ready`` for an advisory word costs more than
+       it saves.
+     - model test of the held-rearm chain (pass)
+   * - W6
+     - An entry inside its window goes unwarned with the port idle after a
+       rate increase, when other arms into its row win every read, or when
+       it is armed with a timeout shorter than the window.
+     - minor
+     - None in hardware. The guarantee is stated for an entry armed at least
+       one window ahead with no rate change and no other arm into its row,
+       and the other cases are listed as best effort.
+     - model tests of the guarantee (pass)
+   * - W7
+     - The interface did not give the WINDOW field, when a write takes
+       effect, whether a core reset clears it, the warning word's lateness
+       field, the pick rules or the rearm-against-warning outcomes.
+     - moderate
+     - The interface now gives each of them, with a table of the requests
+       that meet on one entry.
+     - bench ``warn_window``, ``warn_rearm`` and ``warn_resets`` (pass on
+       the first RTL)
+   * - W8
+     - The decisions said that a rearm to the row drops the warning, the
+       specification that a rearm of the same entry does.
+     - minor
+     - A rearm drops only its own entry's warning, as for expiries, through
+       the history compare that exists.
+     - model test and bench ``warn_rearm``, a rearm of another entry of the
+       row (pass)
+   * - W9
+     - A burst of all 32,768 entries at the fastest rate needs a window of
+       1,024 ticks, and the register holds at most 1,023.
+     - minor
+     - None in hardware, because a wider window would reach the alias
+       distance. The limit is stated beside the burst rule.
+     - none needed beyond the text
 
 Changes after the RTL freeze
 ----------------------------

@@ -4,8 +4,11 @@ Interface of tmr_store
 ``tmr_store`` keeps one retransmit deadline for each of 32,768 connections and
 reports every armed deadline that has passed. Software arms, rearms and disarms
 connections over the rearm port, reads expiries from the expiry port, and sets
-the rate of each of eight rate classes over APB. This page gives everything that
-can be seen at the ports and registers. All timing is in rising edges of
+the rate of each of eight rate classes over APB. Revision ``warn`` can also warn
+once of a deadline that is near, on the same expiry port and with a window set
+for each class (see `Warnings`_). Revision ``base`` never warns, and
+`Revisions`_ lists everything that differs. This page gives everything that can
+be seen at the ports and registers of both. All timing is in rising edges of
 ``core_clk`` unless another clock is named.
 
 Ports
@@ -121,7 +124,8 @@ Each connection has a 16-bit entry.
      - the entry holds a live deadline
    * - 14
      - spare
-     - always 0 in the base revision
+     - ``warn``: set when the entry's warning is taken, written 0 by every
+       arm. ``base``: always 0
    * - 13:11
      - class
      - rate class 0 to 7
@@ -177,14 +181,15 @@ were accepted, so the last word for a connection decides its entry.
 
 ``rearm_ready`` is high whenever the core is out of reset and its clearing pass
 has ended, with one exception. When the clear of an entry that is at least 31
-ticks late loses its macro's write port (see `Rearm against clear`_), the block
+ticks late loses its macro's write port (see `Requests that meet`_), the block
 lowers ``rearm_ready`` for two cycles one sweep later, so that the entry's next
 clear is sure of its port. The two cycles fall just before that clear, so with
 the expiry path otherwise idle the entry is reported within 16 cycles after
 ``rearm_ready`` rises again. A partition keeps one such entry at a time, and
 others that lose their port meanwhile wait for later sweeps. This happens at
 most once per sweep in each of the eight partitions, and never while expiries
-are delivered on time.
+are delivered on time. A warning that loses its port never lowers
+``rearm_ready``.
 
 Expiry port
 -----------
@@ -201,10 +206,13 @@ An expiry word is transferred at a rising edge where ``expiry_valid`` and
      - meaning
    * - 23
      - type
-     - 0 expiry, 1 warning; always 0 in the base revision
+     - 0 expiry, 1 warning. Always 0 in ``base``
    * - 22:18
      - lateness
-     - ticks past the deadline when the entry was read, saturated at 31
+     - expiry: ticks past the deadline when the entry was read,
+       ``(T - deadline) mod 2048``, from 0. Warning: ticks left to the
+       deadline when the entry was read, ``(deadline - T) mod 2048``, from 1.
+       Both saturate at 31
    * - 17:15
      - class
      - the entry's class
@@ -212,8 +220,10 @@ An expiry word is transferred at a rising edge where ``expiry_valid`` and
      - connection
      - connection number
 
-A reported entry is disarmed by the block in the same step, so each arm is
-reported at most once.
+An entry reported as expired is disarmed by the block in the same step, so each
+arm gives at most one expiry. A warned entry has its spare bit set in the same
+step, so each arm gives at most one warning as well. A connection reaches the
+port at most once per read of its row.
 
 Sweep and extraction
 --------------------
@@ -235,8 +245,78 @@ and when every such row has been served, all rows are eligible again. A backlog
 of expired entries is thus served oldest first within a row and in rotation
 across rows. The top takes words from the eight partitions in round-robin order.
 
-Rearm against clear
--------------------
+Warnings
+--------
+
+This section applies to revision ``warn``. Each class k has a window in force,
+in ticks,
+
+    W[k] = max(WINDOW[k], ceil(RATE[k] / 512)), and 0 when WINDOW[k] is 0.
+
+At a read of its row, an armed entry of class k whose spare bit is clear is a
+warning candidate when its remaining time r = ``(deadline - T) mod 2048`` lies
+from 1 to W[k], with T the class time used for the read. When a candidate is
+taken, the block sends a warning word (type 1, lateness min(r, 31)) and sets
+the entry's spare bit. The entry stays armed and later reports its expiry as
+usual. At the fastest rate (``RATE[k]`` = 0xFFFF) the floor is 128 ticks, so
+``WINDOW[k]`` = 1 gives a window of 128 ticks (8,192 cycles) and
+``WINDOW[k]`` = 300 gives 300 ticks. At ``RATE[k]`` = 0x1000 the floor is 8.
+
+A partition picks from a row as follows:
+
+- An expired entry always goes first. A row gives a warning only at a read that
+  finds none of its entries expired.
+- Among the warning candidates of a row it takes the one with the least
+  remaining time, and among equals the one of the lowest lane.
+- A warning is taken only while fewer than four words of the partition are
+  queued. The count takes in the words in its 8-word expiry FIFO, the words
+  it has sent to the top whose credits have not come back, and one candidate
+  on its way in. A candidate that is not taken is offered again at the next
+  read of its row.
+- A warning serves its row in the rotation of `Sweep and extraction`_ in the
+  same way as an expiry. A row that the rotation passes over gives no warning,
+  and a warning that is not taken does not count as finding the FIFO full.
+
+No entry is expired and a warning candidate at the same read, so an entry gives
+at most one word per read. Since a class ticks at most once a sweep, an arm that
+is warned is found expired at least one sweep after its warning was taken, and
+the warning reaches the port first.
+
+An entry armed at least one window ahead of its deadline is warned, provided
+that while it is inside its window the expiry path is otherwise idle, the rate
+of its class does not change, no other arm lands in its row, and no held rearm
+takes its macro's write port at its reads (see `Requests that meet`_). Beyond
+that, warnings are best effort, and an entry that reaches its deadline unwarned
+reports its expiry alone. This can happen in these cases:
+
+- while words of its partition are backed up, since warnings wait for room,
+- when rearms into its macro arrive at every accept edge, so that one is held
+  at each read of its row,
+- when the rate of its class is raised while it is inside the window,
+- when other arms into its row win its reads, and
+- when the timeout of its arm is shorter than the reads that its row needs.
+  A timeout of 0 is never warned, and at the fastest rate a timeout of 1 is
+  warned only when its first read comes before the next tick.
+
+A warning word counts against the port's one word a cycle in the same way as an
+expiry.
+
+With ``expiry_ready`` high and no other word on its way from its row or its
+partition, a warning is reported within one sweep plus 18 cycles, as an expiry
+is in `Delivery`_, counted from the cycle in which the entry's remaining time
+falls to W[k]. For an arm that is
+already inside its window, the count starts at the edge from which the arm is
+visible to the sweep.
+
+A write to ``WINDOW[k]`` or ``RATE[k]`` changes W[k]. A row read before the
+write's APB transfer completes may use the old or the new window, and every row
+read after it uses the new one. A warning that was taken before the change is
+still reported, even when the new window no longer covers it or is 0. An entry
+that was warned keeps its spare bit until its next arm, whatever happens to the
+window meanwhile.
+
+Requests that meet
+------------------
 
 Taking an expired entry and clearing its armed bit happen together, four
 cycles after the read, and the memory write follows half a cycle later, inside
@@ -267,19 +347,65 @@ the specification's five cycles. The outcomes where requests meet are these.
        later
    * - disarm of an entry that is not armed
      - the entry stays zero
+
+In revision ``warn`` a warning is taken and its spare bit written at the same
+points as an expiry and its clear, so the same offsets apply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - arm or disarm of an entry written before the read that would warn it
+     - the read sees the new entry
+   * - arm or disarm of an entry whose warning was taken at a read, accepted
+       from three edges before that read up to one edge after it, or four
+       edges before it when its write waited
+     - the warning is not reported and the spare bit is not set. The new entry
+       stands with its spare bit clear, and a new deadline inside its window
+       is warned at a later read
+   * - the same, accepted two or more edges after the read
+     - the warning of the old deadline is reported, then the new entry is
+       written. After an arm the spare bit is clear and the new deadline can be
+       warned again. After a disarm the entry is zero, so the warning reaches
+       the port after the disarm was accepted
+   * - arm or disarm of another connection in the same row, at any edge
+     - the warning is reported, and the word is applied as usual
+   * - a warning and an arm for different rows of one macro
+     - the spare bit is written, the arm one cycle later
+   * - a warning and an arm that waited from the cycle before, in one macro
+     - the arm is written. The warning is not reported, ``rearm_ready`` is not
+       lowered, and the entry is offered again at the next read of its row.
+       Rearms into the macro at every accept edge can repeat this at every read
    * - expiry and warning of one entry
-     - warning revision only; see the specification
+     - never at one read. An arm's warning is taken at least one sweep before
+       its expiry and reaches the port first
+   * - an expired entry and a warning candidate in one row
+     - the expiry is taken first. The warning waits for a read that finds no
+       expired entry in the row
+   * - disarm of a warned entry
+     - the entry is zero, and no expiry is reported
+   * - write to ``WINDOW[k]`` or ``RATE[k]`` and a warning candidate of class k
+     - the order is free until the write's APB transfer completes. Rows read
+       after it use the new window. A warning already taken is reported
+   * - writes to ``WINDOW[k]`` and ``RATE[k]`` of one class
+     - the order is free. Once both have completed, W[k] follows both values
+   * - two writes to one ``WINDOW`` register
+     - the later one stands, since APB transfers complete in order
 
 Seen from the ports, a report carries an old deadline only if that deadline
-had passed before the edge that accepted the superseding word.
+had passed, or for a warning had come inside its window, before the edge that
+accepted the superseding word.
 
 Delivery
 --------
 
-With ``expiry_ready`` high and no other expired entry in its row or its
-partition, an entry is reported within one sweep plus 16 cycles of the cycle in
-which its class time reaches its deadline plus two cycles for the class time to
-reach the partition.
+With ``expiry_ready`` high and no other expired entry on its way from its row
+or its partition, an entry is reported within one sweep plus 16 cycles of the
+cycle in which its class time reaches its deadline, plus two cycles for the
+class time to reach the partition. In ``warn`` each warning of its partition
+that is queued ahead of it can add 8 cycles, and at most four are queued, so
+with warnings on the bound is one sweep plus 50 cycles.
 
 Every expired entry is reported before its class time moves 1024 ticks past
 its deadline, provided that
@@ -291,6 +417,8 @@ its deadline, provided that
 The limit bounds the total time that ``expiry_ready`` is low in a window, not
 the length of one low stretch. A user that holds ``expiry_ready`` high one cycle
 in three breaks it, even though no stretch is long.
+
+The limit holds in both revisions, with warnings on or off.
 
 Through bus
 -----------
@@ -316,8 +444,8 @@ honour ``apb_pstrb``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x544D5200
-     - 31:8 the block's code, 7:0 revision (0 base, 1 warning)
+     - 0x544D5200 (``base``), 0x544D5201 (``warn``)
+     - 31:8 the block's code, 7:0 revision (0 ``base``, 1 ``warn``)
    * - 0x004
      - ``STATUS``
      - RO
@@ -340,9 +468,14 @@ honour ``apb_pstrb``.
      - 10:0 time of class k
    * - 0x080 + 4k
      - ``WINDOW[k]``
-     - reserved
+     - RW in ``warn``, reserved in ``base``
      - 0
-     - read 0 in the base revision; the warning revision's window of class k
+     - ``warn``: 9:0 warning window of class k in ticks, 0 for off.
+       ``base``: reads 0 and ignores writes
+
+A read of ``WINDOW[k]`` returns the value written, not the window in force of
+`Warnings`_. ``apb_pstrb[0]`` writes its bits 7:0 and ``apb_pstrb[1]`` its
+bits 9:8.
 
 An access outside 0x000 to 0x00B, 0x040 to 0x09F completes with
 ``apb_pslverr`` high, reads 0 and writes nothing. Transfers complete in order,
@@ -375,7 +508,7 @@ fifth when the release falls close to an edge. Each
 partition then writes every entry to zero, one row of every macro a cycle, and
 ``rearm_ready`` and ``STATUS.ready`` rise after those 64 cycles and a few more
 for the pipeline. A core reset clears every entry, the class clocks, the rates,
-``DROPPED``, and all words in flight. It does not touch the through bus.
+the windows, ``DROPPED``, and all words in flight. It does not touch the through bus.
 
 An APB access that meets a core reset is completed, not torn. One that the core
 had already acknowledged completes with its result. One that it had not yet
@@ -395,3 +528,39 @@ In functional mode ``scan_en`` is low and ``scan_in`` is ignored. With
 ``scan_en`` high, eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` at
 100 MHz, each through a segment of the top and then the same chain of each
 partition in floorplan order.
+
+Revisions
+---------
+
+Both revisions have the same ports, register map and timing. A reader of the
+base revision sees the following, and revision ``warn`` differs only here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``base``
+     - ``warn``
+   * - ``ID`` bits 7:0
+     - 0
+     - 1
+   * - ``WINDOW[k]``
+     - reads 0, writes ignored, no error
+     - read and write, 10 bits, reset 0
+   * - expiry word bit 23
+     - always 0
+     - 1 on a warning
+   * - expiry word bits 22:18
+     - lateness of an expiry
+     - lateness of an expiry, remaining time of a warning
+   * - entry spare bit
+     - always written 0
+     - set by a warning, written 0 by an arm
+   * - delivery bound of one entry in `Delivery`_
+     - one sweep plus 18 cycles
+     - one sweep plus 50 cycles with warnings on
+
+With every ``WINDOW[k]`` at 0, its reset value, revision ``warn`` gives the same
+words at the same edges as ``base`` for the same inputs, and differs only in the
+``ID`` register. Software written for the base sees no warning until it writes a
+window.

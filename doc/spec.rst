@@ -4,12 +4,13 @@ Specification of tmr_store
 ``tmr_store`` is the retransmission timer store of an 800G RDMA NIC, built on
 ASAP7 for ``core_clk`` at 1.0625 GHz (941.2 ps). It keeps a 16-bit deadline for
 each of 32,768 connections, compares all of them against their class time every
-64 cycles, and reports every armed entry whose deadline has passed. The entries
-live in eight instances of one hardened partition, ``tmr_partition``
-(``u_part0`` to ``u_part7``), each with 16 two-clock register files of 64 rows
-by 64 bits. The top holds the eight rate-class clocks, the rearm front end, the
-expiry merge, the APB4 registers and the two flop stages of the 576-bit receive
-bus that passes through the block from west to east.
+64 cycles, and reports every armed entry whose deadline has passed. Revision
+``warn`` also reports, once, an entry whose deadline is near (see `Warning
+revision`_). The entries live in eight instances of one hardened partition,
+``tmr_partition`` (``u_part0`` to ``u_part7``), each with 16 two-clock register
+files of 64 rows by 64 bits. The top holds the eight rate-class clocks, the
+rearm front end, the expiry merge, the APB4 registers and the two flop stages
+of the 576-bit receive bus that passes through the block from west to east.
 
 What is seen at the ports and registers is specified in "Interface of
 tmr_store", and this page does not repeat it. Here we describe the design
@@ -132,7 +133,8 @@ review, case 1).
 
 The extractor also skips a row when the FIFO is full, counting the candidate
 that is already registered for the merge. A candidate therefore always finds
-room when it is pushed.
+room when it is pushed. Revision ``warn`` extends the pick to warning
+candidates, as described in `Picking a warning`_.
 
 Write-port merge
 ----------------
@@ -152,7 +154,8 @@ A rearm that loses is held for exactly one cycle and then written ahead of
 anything else, so each partition holds at most one rearm at a time and no rearm
 waits more than one cycle. An arm writes the whole entry (armed, spare 0,
 class, deadline) and a disarm writes it to zero. A clear writes only the armed
-bit (bit 15) of its slot to zero.
+bit (bit 15) of its slot to zero. In revision ``warn`` a warning's spare-bit
+write takes the place of the clear (see `Spare-bit write`_).
 
 The candidate is dropped, neither pushed nor cleared, in two cases:
 
@@ -162,8 +165,8 @@ The candidate is dropped, neither pushed nor cleared, in two cases:
 - the macro's port goes to a held rearm for a different row.
 
 In the first case the rearm wins and the old deadline is not reported, which
-gives the outcomes listed in "Interface of tmr_store", section "Rearm against
-clear". In the second case the entry stays armed and is read again one sweep
+gives the outcomes listed in "Interface of tmr_store", section "Requests that
+meet". In the second case the entry stays armed and is read again one sweep
 later. Putting the clear ahead of new rearms is the fix for R1, where a steady
 stream of rearms into macro 0 won the port from the clear of an idle expired
 entry on every sweep until it aliased. A clear can now lose only to a rearm that
@@ -186,6 +189,7 @@ raises ``req_hold`` after edges e' - 2 and e' - 1, and the top lowers
 Those are the words that would reach the merge together with the clear of row
 r - 1 and with the clear of row r, so neither a held nor a new rearm can meet
 the recorded clear, and it gets its port. The record empties at that merge.
+Only the clear of an expiry can fill the record, never a warning.
 Since a record lasts one sweep, the port is blanked at most once per sweep in
 each partition, and only when entries are already 31 ticks late, which never
 happens while expiries are delivered on time.
@@ -202,12 +206,12 @@ Expiry path
 -----------
 
 A pushed candidate goes into the partition's 8-entry expiry FIFO, which sends
-words to the top against credits. Each partition has a credit buffer in the top,
-placed in the central strip beside that partition's pins. The round robin of
-``tmr_expiry_merge`` takes one word a cycle from the eight buffers into an
-8-entry output FIFO at the centre of the strip, and a 2-entry skid buffer at the
-north edge drives ``expiry_valid`` and ``expiry_data`` from flops and registers
-``expiry_ready``.
+words of both types to the top against credits. Each partition has a credit
+buffer in the top, placed in the central strip beside that partition's pins.
+The round robin of ``tmr_expiry_merge`` takes one word a cycle from the eight
+buffers into an 8-entry output FIFO at the centre of the strip, and a 2-entry
+skid buffer at the north edge drives ``expiry_valid`` and ``expiry_data`` from
+flops and registers ``expiry_ready``.
 
 The credit buffer depth must be at least the credit round trip plus two, and at
 least six (R6). The round trip follows from the pipeline:
@@ -260,6 +264,11 @@ review, case 4).
 The count assumes that a candidate's clear gets its port and that no new arms
 join the backlog while it drains. Port losses are bounded separately in
 `Late clears`_, and the 128-cycle margin does not include them.
+
+The count holds in revision ``warn`` with warnings on as well, because a
+warning hand-off is one of its row's services in a round and at most four
+warnings of a partition are queued when a backlog starts (see `Delivery with
+warnings`_).
 
 APB bridge and registers
 ------------------------
@@ -353,10 +362,14 @@ Scan and clock gating
 
 Scan replaces every flop except the four flops of each reset synchronizer and
 the first stage of each data synchronizer. A partition has eight chains. The
-block has eight, and chain i runs through its own top segment and then chain i
-of every partition in floorplan order, ``u_part0`` to ``u_part7``. A lockup
-latch (DLLx1) sits at each partition boundary and at the entry to the
-``apb_pclk`` segment. The kit's scan flop (SDFHx1) has only a QN output, so the
+block has eight, and chain i runs from ``scan_in[i]`` through chain i of every
+partition in floorplan order, ``u_part0`` to ``u_part7``, and then through its
+own top segment to ``scan_out[i]``. A lockup latch (DLLx1) sits between
+neighbouring partitions, in the RTL behind the ``tmr_scan_lockup`` wrapper, so
+that every partition pin is driven the same way in the RTL and in the layout.
+The flow adds the top segments after placement, each behind a lockup latch of
+its own, and on the chain that carries the ``apb_pclk`` flops they come first,
+with one more latch ahead of the ``core_clk`` flops. The kit's scan flop (SDFHx1) has only a QN output, so the
 data inverts at every flop and a shift test must allow for it. In shift mode
 the write registers carry chain data, so the memories are written at random,
 and a core reset with its clearing pass must follow any scan test.
@@ -369,25 +382,179 @@ sits on a memory clock.
 Warning revision
 ----------------
 
-The final RTL drop adds a pre-expiry warning. It is not built yet, and the base
-revision already carries what it needs: the ``warn_window`` pins, the type bit of
-the expiry word, a write path for the spare bit, room for 55% utilization and
-timing margin on the compare path.
+Revision ``warn`` is the final RTL drop, delivered beside ``base``. It tells
+software ahead of time that a deadline is near. An entry whose remaining time
+falls inside its class's window is reported once on the expiry port with the
+type bit set, and its spare bit is set so that it is not reported again. The
+revision is one patch to a copy of the frozen RTL, placed on the base floorplan
+with outlines, pins and macro placement frozen. The base already carries what
+the drop needs: the ``warn_window`` pins, the type bit of the expiry word, a
+write path for the spare bit, room for 55% utilization and timing margin on the
+compare path. The revision field of ``ID`` reads 1. With every window at 0,
+the reset value, the warning revision behaves at the ports exactly as the base
+apart from that field.
 
-An armed entry whose spare bit is clear and whose remaining time
-``(deadline - T) mod 2048`` lies from 1 to ``WINDOW[k]`` ticks is warned once.
-It is reported with the type bit set and the remaining ticks (saturated at 31)
-in the lateness field, and the merge sets its spare bit with a masked write.
-A rearm writes the spare bit to zero, so a new deadline can be warned again, and
-a rearm drops a warning candidate in the same way as an expiry candidate. An
-entry is never expired and inside its window at the same read, so it gives at
-most one word per read, and a warned entry later reports its expiry as usual.
+Windows
+~~~~~~~
 
-Expiries go before warnings. A row offers a warning only when it has no expired
-entry, and a warning is picked only while the FIFO, counting the candidate in
-flight, is less than half full. Warnings are therefore best effort under
-back-pressure, and an entry that expires unwarned reports its expiry alone. The
-port's throughput counts words of both types (R3).
+Each class has a 10-bit ``WINDOW[k]`` register in the space that the base
+reserves. A value of 0 turns the class's warnings off. Any other value is raised
+to the floor derived in `Window floor`_, so the window in force is
+
+    W[k] = max(WINDOW[k], ceil(RATE[k] / 512)), and 0 when WINDOW[k] is 0.
+
+Reads return the value written, not the window in force. The floor is
+``RATE[15:9]``, plus one when any bit of ``RATE[8:0]`` is set, so it is at most
+128 and the window in force fits in ten bits. The hardware applies the floor
+itself, so that no setting of the register can leave a row too little time to
+give its warnings.
+
+The top computes the eight windows in force beside the register file and
+registers them there, and each partition registers them again at its input on
+``warn_window`` (ten bits a class, class k in bits 10k + 9 to 10k). A write to
+``WINDOW[k]`` at edge w is therefore used by the compare of every row read from
+edge w + 2, and a write to ``RATE[k]`` moves the floor with the same delay.
+Both happen long before the APB transfer completes, and the interface promises
+no more than that.
+
+Candidates
+~~~~~~~~~~
+
+With T the class time of the read, an armed entry whose spare bit is clear is
+a warning candidate when its remaining time r = ``(deadline - T) mod 2048``
+lies from 1 to W[k]. An expired entry has r = 0 or r of at least 1,025, and the
+window is at most 1,023 ticks, so no entry is expired and a warning candidate at
+the same read. The warning word has the type bit set and r, saturated at 31, in
+the lateness field. With a window of 100 ticks, for example, an entry due in 40
+ticks gives 31 and one due in 3 ticks gives 3. A class ticks at most once a
+sweep, so a warned entry is found expired at least one sweep later and reports
+its expiry as usual. Both words pass through the same FIFO, so the warning
+reaches the port first.
+
+The warning test sits in the compare stage, behind the lateness subtract. Each
+lane selects the window of its entry's class with the same 8-to-1 select as the
+class time. For an entry that has not expired, bit 10 of
+``(T - deadline) mod 2048`` is set, and its low ten bits inverted give
+``(deadline - T - 1) mod 2048``, which is r - 1. The entry is in its window
+exactly when those inverted bits are less than W[k], so no second subtract is
+needed. The lane registers a warning flag beside its hit when the entry is also
+armed with its spare bit clear.
+
+The 10-bit compare is in series with the subtract, so it takes part of the
+340 ps left in `Read path`_. At about 200 ps with its share of OCV, it brings
+the path to about 810 ps of 941 (estimate).
+
+Picking a warning
+~~~~~~~~~~~~~~~~~
+
+Expiries go before warnings. The pickers rank each lane by its hit, then its
+warning flag, then the low ten bits of ``(T - deadline) mod 2048``, greatest
+first and the lowest lane among equals. A row with an expired entry gives its
+most late one, as in the base. A row without one gives the warning candidate
+with the least remaining time, because for a candidate those ten bits are
+1,024 - r. A row gives at most one word per read.
+
+The order decides which entries are warned, not only when. Take a window of 128
+ticks at the fastest rate, and two arms into one row that are read before the
+next tick, lane 0 with a timeout of 100 and lane 1 with a timeout of 1. Least
+remaining time first gives the warning of lane 1, then its expiry, then the
+warning of lane 0. Lowest lane first would warn lane 0 and never lane 1.
+
+An expiry is taken while the FIFO is not full, counting the candidate that is
+registered for the merge. A warning is taken only while fewer than four words of
+the partition are queued, counting the words in its FIFO, its credits in use
+(words sent to the top whose credits have not come back) and the registered
+candidate. A warning that finds too little room is simply not taken, and the
+entry is offered again at the next read of its row.
+
+The credits are counted because the words in a partition's credit buffer are
+also ahead of its next expiry. Counting the FIFO alone would let 8 + 4 = 12
+warnings queue ahead of an expiry, and with every partition busy each of them
+costs the expiry 8 cycles of the round robin. With the credits counted, no more
+than four warnings of a partition are ever queued (see `Delivery with
+warnings`_). The price is the rate of a partition on its own. A warning keeps
+its credit for five cycles after it leaves the FIFO, so a lone partition sends
+warnings in bursts of four every eight cycles, half the port's rate. In the
+reference model one partition delivers 128 warnings in 256 cycles, and eight
+partitions streaming warnings still fill the port at one word a cycle.
+
+Warnings follow the row rotation with three rules. A warning candidate never
+marks its row waiting, a row that the rotation passes over offers nothing, and
+a warning hand-off sets the row's served bit. A round therefore still has at
+most one service of each row, of either type, which the delivery limit counts
+on. If a blocked warning marked its row waiting, every served row with expiries
+would be passed over until that row found fewer than four words queued, which
+can stall the partition's expiries for most of a sweep. If a warning hand-off
+left the served bit clear, a row could add a warning to every round beside its
+one expiry. A row read without an expired entry still stops waiting, as in the
+base.
+
+Delivery with warnings
+~~~~~~~~~~~~~~~~~~~~~~
+
+A queued warning delays a later expiry of its partition by at most 8 cycles,
+one turn of the round robin, and at most four are queued. With warnings on, the
+bound for a single entry in "Interface of tmr_store" therefore grows by 32
+cycles, from one sweep plus 18 cycles to one sweep plus 50.
+
+The limit on ``expiry_ready`` holds with warnings on. Of its 128 cycles of
+margin, the class-time delay takes 2, the sweep that finds the entry 64, the
+pipeline to the port 16, and the output FIFO and skid buffer 10. That is 92,
+which leaves 36 for the four warnings that can be queued in a partition when a
+backlog starts, 4 x 8 = 32 cycles. Once the backlog runs, a warning hand-off is
+one of its row's services in a round, so the count of 4,096 services already
+includes it. In the reference model a burst of all 32,768 entries at the
+fastest rate, with warnings queued at the deadline and ``expiry_ready`` low for
+the first 32,640 cycles after it, delivers its last expiry 96 cycles
+before the alias point, against 130 in the base.
+
+Spare-bit write
+~~~~~~~~~~~~~~~
+
+A warning candidate takes the place of a clear in the merge. Its masked write
+sets only bit 14 of its slot, can share a write with a rearm of the same row,
+and has the clear's place in the port order. It is dropped, neither pushed nor
+written, in the same two cases as a clear. When a rearm or disarm of the same
+entry loads its write register at one of the edges e to e+4, the new entry
+stands with its spare bit clear, and a new deadline inside the window is warned
+at a later read. A rearm of another entry, even in the same row, leaves the
+warning alone. When the port goes to a held rearm for another row, the entry is
+read again one sweep later and warned then if it is still inside its window.
+A warning that loses its port never fills the late-clear record, because that
+would lower ``rearm_ready`` for an advisory word.
+
+An arm writes the spare bit to zero and a disarm writes the whole entry to
+zero, so each arm is warned at most once and a rearmed connection can be warned
+again. The clear of an expiry still writes only the armed bit, so a warned entry
+keeps its spare bit after it expires. That bit means nothing while the entry is
+disarmed. In the base the type bit stays low and every write puts 0 in the
+spare bit.
+
+Where the logic sits
+~~~~~~~~~~~~~~~~~~~~
+
+========================================  ==========================================
+place                                     what the drop adds
+========================================  ==========================================
+register file, centre of the top          ``WINDOW[0]`` to ``WINDOW[7]``, the floor
+                                          and the registered windows in force
+partition input register                  ``warn_window``, 80 bits
+compare lanes, edge e+1                   window select, window compare on the
+                                          lateness subtract, warning flag
+pickers and candidate register, e+2, e+3  warning flag in the rank, room check
+                                          with the credits in use, served bit for
+                                          a warning
+write-port merge, e+4                     spare-bit write, type bit of the word
+========================================  ==========================================
+
+The hand-off sheet estimated the drop at about 2,200 cells a partition and a
+few hundred in the top. The drop's cell count is measured at its first
+synthesis and recorded in the run record, and the partition is then checked
+against the 55% that its outline leaves room for. The expiry stream, the credit
+buffers and the output FIFO already carry the type bit.
+
+Window floor
+~~~~~~~~~~~~
 
 The window must leave extraction time for every warning. Extraction takes one
 candidate per row per read, so three entries sharing a row with a two-tick
@@ -398,15 +565,55 @@ cycles and a sweep is 2^(ACC_WIDTH - 16) cycles, so the floor is
 
     window >= ceil(128 x RATE[k] / 65,536) = ceil(RATE[k] / 512) ticks,
 
-which is 128 ticks at the fastest rate for either value of ``COMPARES``. A burst
-across partitions needs more, because the port takes one word a cycle. A burst
-of B entries whose deadlines fall inside one window needs 2B cycles, so the
-window must also be at least ceil(2B x RATE[k] / 2^ACC_WIDTH) ticks. For
-example, 16,384 entries due together at the fastest rate need 512 ticks. The
-window register is 10 bits wide, so the largest window is 1,023 ticks.
+which is 128 ticks at the fastest rate for either value of ``COMPARES``. At
+``RATE`` = 4,096 it is 8 ticks, again 128 sweeps.
 
-The drop will be applied as a patch to a copy of the RTL and placed on the base
-floorplan, with outlines, pins and macro placement frozen.
+A burst across partitions needs more, because the port takes one word a cycle.
+A burst of B entries whose deadlines fall inside one window needs 2B cycles, so
+the window must also be at least ceil(2B x RATE[k] / 2^ACC_WIDTH) ticks. For
+example, 16,384 entries due together at the fastest rate need 512 ticks.
+Software sets ``WINDOW[k]`` above the floor for such bursts, up to 1,023 ticks.
+The whole block, 32,768 entries, needs ceil(2 x 32,768 x 65,535 / 2^22) =
+1,024 ticks at the fastest rate, one more than the register holds. A window of
+1,023 covers at most 32,736 entries at that rate, and the whole block at
+``RATE`` = 65,472 or below. The rule assumes that the burst spreads over the
+partitions, as consecutive connections do. Within one partition warnings leave
+at one word every two cycles, so a burst that falls into one partition needs
+about 3B cycles.
+
+What is guaranteed
+~~~~~~~~~~~~~~~~~~
+
+An entry armed at least one window ahead of its deadline is warned, provided
+that while it is inside the window the expiry path is otherwise idle, its class
+keeps its rate, no other arm lands in its row and no held rearm takes its
+macro's write port. The floor then gives its row 128 reads inside the window,
+enough for 63 other warnings and 63 other expiries. Outside these conditions
+warnings are best effort, and an entry that reaches its deadline unwarned
+reports its expiry alone. We know of these cases:
+
+- Back-pressure. Warnings wait while four or more words of the partition are
+  queued, and an entry can reach its deadline while it waits.
+- Write-port contention. Connection 0 rearmed at every accept edge keeps a held
+  rearm in macro 0 in every cycle, once one write for another row has held one
+  back. Every warning in rows 1 to 63 of that macro, up to 252 entries, then
+  loses its port at every read. The expiries still get out through the
+  late-clear rule.
+- A rate raised while entries are inside the window. Class 0 at ``RATE`` = 512
+  with ``WINDOW`` = 1 has a window of 1 tick, 8,192 cycles or 128 reads. If a
+  row holds 64 entries at r = 1 and the rate is raised to 65,535 after 10
+  reads, the next tick comes within 64 cycles and 53 or 54 entries expire
+  unwarned. The floor protects only entries that enter the window after the
+  last rate change.
+- Arms into the row during the window. An entry rearmed in every sweep with a
+  timeout of 1 can win every read of its row, with an expiry or with r = 1, so
+  that another entry of the row, 128 ticks from its deadline in a window of
+  128, is never warned.
+- A timeout shorter than the time that the row needs. At the fastest rate an
+  arm with a timeout of 1 is warned only if its first read comes before the
+  next tick, about half the time, and a timeout of 0 is never warned. Three
+  entries of one row armed together with a timeout of 2 give two warnings and
+  three expiries, whatever the window.
 
 Floorplan
 ---------
@@ -450,9 +657,17 @@ item                      value
 outline                   110 x 122 = 13,420 um2
 memories                  16 x 234.1 = 3,745 um2
 area left for cells       9,675 um2
-cells at 51%              4,934 um2 (0.18 um2 for each of 27,500)
+cells at 51%              4,934 um2
 cells at 55%              5,321 um2
 ========================  =====================================
+
+The hand-off sheet planned 27,500 cells for a partition and about 237,000 for
+the block. With ``COMPARES`` = 64 the partition synthesizes to 23,090 cells and
+places at 24,057 with its taps and tree (run p6), and sign-off counts 178,638
+cells over both levels of the block (run t11). The sheet's figures were
+estimates made before the partition's logic was designed. The design holds the
+logic that its function needs and nothing is added to reach a size, so the
+smaller count stands and the outline is sized from the routed area below.
 
 The outline is sized for 51% from the first routed base run, after scan, the
 clock tree and repair, not from synthesis area, because cell area grows by 8 to
@@ -484,8 +699,8 @@ west and east ends (15 um)      through-bus stages and their pin buffers
 The central strip runs the full width. It is a logic region along its whole
 length, not a plain channel (R12). The shared logic (class clocks, rearm front
 end, expiry merge and registers) sits at its centre, the two through-bus stages
-at its ends, and each partition's credit buffer, class-time and window repeaters
-and bus repeaters beside that partition's pins. Its height comes from the wires
+at its ends, and each partition's credit buffer, class-time repeaters and bus
+repeaters beside that partition's pins. Its height comes from the wires
 that run along it. At the centre they are:
 
 =================================================  ======
@@ -526,10 +741,17 @@ are twice as slow, missed setup. The 576 first-stage registers therefore leave
 the stock tree and get a branch of their own: a root buffer beside the clock
 port, a buffer about every 50 um along the strip, four group buffers and 24
 leaves of 24 registers, behind a chain of delay buffers chosen so that the stage
-leads the mean by 8 to 28 ps at FF. Each partition's clock pin gets a chain of
-its own, chosen so that its flops (the pin's arrival plus the view's latency)
-lie within -12 to +8 ps of the mean at FF. Both chains are tuned on placement
-parasitics in the clock-tree stage (``flow/tmr_store/post_cts.tcl``).
+leads the mean by about 45 ps at FF once routed. The 576 second-stage
+registers at the east end, most of the top's port registers, get a branch of
+the same shape, whose chain puts them on the mean at FF within 6 ps. On the
+stock tree their two easternmost leaves came 46 ps after the mean at SS, against
+the port-skew limit of 47.06 ps (run t11). Each partition's clock pin gets a
+chain of its own, chosen so that its flops (the pin's arrival plus the view's
+latency) lie within -12 to +8 ps of the mean at FF. The chains are tuned on
+placement parasitics in the clock-tree stage (``flow/tmr_store/post_cts.tcl``),
+and the bus branches' root and trunk nets are routed at double spacing, the
+tree builder's rule, because coupling on the west branch's 160 um root wire made
+it 35 ps slower in the routed extraction than in that estimate (run t8).
 
 The bus pins sit on their layers' routing tracks, the even bits on every third
 M4 track (0.144 um) and the odd bits on every second M6 track (0.128 um), both
@@ -565,9 +787,9 @@ setup uncertainty                                   28
 total                                               about 600 of 941
 =================================================  ===========
 
-The remaining 340 ps is for the warning revision's window compare, which runs
-in parallel with the subtract, and for repair. The top's longest path is the
-through bus between its two stages, about 480 um. Unbuffered on M6 it has a
+The remaining 340 ps is for the window compare of revision ``warn``, which
+follows the subtract, and for repair. The top's longest path is the through bus
+between its two stages, about 480 um. Unbuffered on M6 it has a
 distributed delay of 0.38 x r x c x L^2 = 0.38 x 11.9 ohm/um x 0.18 fF/um x
 (480 um)^2, about 180 ps, so two or three repeaters keep it well inside the
 cycle.
@@ -699,4 +921,8 @@ failing test, given in its commit message and in the design review. The warning
 revision is no change to the base RTL: it is a patch in ``eco/`` applied to a
 copy. Coverage of the bench is part of every landing's checks from the freeze
 on.
+
+One change has been made since the freeze: the scan chains' order at the top and
+the lockup latches between partitions (``tmr_scan_lockup``), for the reason
+given in the design review under "Changes after the RTL freeze".
 

@@ -5,10 +5,11 @@ import random
 import pytest
 
 from tmr_model import (
-    ALIAS_TICKS, ARM, CLASSES, CONNECTIONS, CREDIT_RETURN, DISARM, ID_VALUE, LATE_HOLD_CYCLES,
-    LATENESS_LIMIT, PARTITIONS, ROWS, SEND_TO_BUFFER, SLOTS, SWEEP_CYCLES, ClassClock, Store,
-    connection_at, decode_entry, decode_expiry, decode_rearm, deadline_for, encode_entry,
-    encode_expiry, encode_rearm, is_expired, lateness, locate,
+    ALIAS_TICKS, ARM, CLASSES, CONNECTIONS, CREDIT_RETURN, DISARM, FIFO_DEPTH, ID_VALUE,
+    LATE_HOLD_CYCLES, LATENESS_LIMIT, PARTITIONS, READ_TO_MERGE, ROWS, SEND_TO_BUFFER, SLOTS,
+    SWEEP_CYCLES, WINDOW_DELAY, WINDOW_MASK, ClassClock, Store, connection_at, decode_entry,
+    decode_expiry, decode_rearm, deadline_for, encode_entry, encode_expiry, encode_rearm,
+    is_expired, lane_of, lateness, locate, remaining, window_in_force,
 )
 
 DELIVERY_BOUND = SWEEP_CYCLES + 16 + 2
@@ -456,3 +457,573 @@ def test_row_fairness_serves_rows_in_turn():
     assert len(rows) >= 180
     for first in range(20, len(rows) - ROWS, 7):
         assert len(set(rows[first:first + ROWS])) >= ROWS - 8
+
+
+# Warning revision
+
+def warned(delivered):
+    return [decode_expiry(word).connection for _, word in delivered if decode_expiry(word).warning]
+
+
+def expired(delivered):
+    return [decode_expiry(word).connection for _, word in delivered if not decode_expiry(word).warning]
+
+
+def test_warn_revision_registers():
+    store = Store(revision="warn")
+    assert store.apb_read(0x000) == (ID_VALUE | 1, False)
+    assert store.apb_write(0x000, 0) is False
+    assert store.apb_read(0x000) == (0x544D5201, False)
+    for rate_class in range(CLASSES):
+        assert store.apb_read(0x080 + 4 * rate_class) == (0, False)
+    for rate_class in range(CLASSES):
+        assert store.apb_write(0x080 + 4 * rate_class, 0xFFFFFC00 | 100 + rate_class) is False
+    for rate_class in range(CLASSES):
+        assert store.apb_read(0x080 + 4 * rate_class) == (100 + rate_class, False)
+
+    store.apb_write(0x084, 0x00000300, strobe=0b0010)
+    assert store.apb_read(0x084) == (0x365, False)
+    store.apb_write(0x085, 0x000000FF, strobe=0b0001)
+    assert store.apb_read(0x084) == (0x3FF, False)
+    store.apb_write(0x084, 0xFFFFFFFF, strobe=0b1100)
+    assert store.apb_read(0x084) == (0x3FF, False)
+    assert store.apb_write(0x084, 0xFFFFFFFF) is False
+    assert store.apb_read(0x084) == (WINDOW_MASK, False)
+
+
+@pytest.mark.parametrize("window, rate, expected", [
+    (0, FASTEST_RATE, 0), (1, FASTEST_RATE, 128), (200, FASTEST_RATE, 200), (1, 512, 1),
+    (1, 513, 2), (5, 0, 5), (1023, FASTEST_RATE, 1023), (3, 0x1000, 8), (0, 0, 0),
+])
+def test_window_in_force_and_its_floor(window, rate, expected):
+    assert window_in_force(window, rate) == expected
+    store = Store(revision="warn")
+    store.apb_write(0x048, rate)
+    store.apb_write(0x088, window)
+    assert store.apb_read(0x088) == (window, False)
+    assert store.windows_in_force()[2] == expected
+    assert Store().windows_in_force()[2] == 0
+
+
+def test_warn_with_windows_off_matches_base():
+    generator = random.Random(9)
+    words = {edge: encode_rearm(generator.choice([ARM, ARM, ARM, DISARM]), generator.randrange(4),
+                                generator.randrange(CLASSES), generator.randrange(2048))
+             for edge in range(1200) if generator.random() < 0.7}
+    streams = []
+    for revision in ("base", "warn"):
+        store = Store(revision=revision)
+        for rate_class in range(CLASSES):
+            store.apb_write(0x040 + 4 * rate_class, FASTEST_RATE >> rate_class)
+        streams.append(run(store, 1600, rearm=words.get, ready=lambda edge: edge % 5 != 0))
+        assert all(decode_entry(entry).spare == 0 for partition in store.partitions
+                   for entry in partition.memory.flat)
+    assert streams[0] == streams[1]
+    assert len(streams[0][1]) > 300
+
+
+def test_one_warning_per_entry_entering_its_window():
+    """Class 1 at the fastest rate with a window of 130 ticks. The arms enter it 2 to 13 ticks later."""
+    window = 130
+    store = Store(revision="warn")
+    store.apb_write(0x044, FASTEST_RATE)
+    store.apb_write(0x084, window)
+    arms = {edge: 37 * edge + 5 for edge in range(24)}
+    deadline = {}
+    entered = {}
+    delivered = []
+    for _ in range(1400):
+        edge = store.cycle
+        connection = arms.get(edge)
+        timeout = window + 2 + edge // 2 if connection is not None else 0
+        result = store.step(encode_rearm(ARM, timeout, 1, connection) if connection is not None else None)
+        if result.accepted:
+            deadline[connection] = deadline_for(store.clocks[1].time, timeout)
+        for watched, due in deadline.items():
+            if watched not in entered and remaining(store.clocks[1].time, due) <= window:
+                entered[watched] = edge
+        if result.delivered is not None:
+            delivered.append((edge, result.delivered))
+
+    assert sorted(warned(delivered)) == sorted(arms.values())
+    assert expired(delivered) == []
+    for edge, word in delivered:
+        fields = decode_expiry(word)
+        assert (fields.warning, fields.lateness, fields.rate_class) == (1, LATENESS_LIMIT, 1)
+        assert entered[fields.connection] < edge <= entered[fields.connection] + DELIVERY_BOUND
+        assert decode_entry(store.entry(fields.connection)).spare == 1
+
+    # The warned arms then expire once each, with no second warning
+    store.set_time(1, max(deadline.values()))
+    delivered = run(store, 3 * SWEEP_CYCLES)[1]
+    assert warned(delivered) == []
+    assert sorted(expired(delivered)) == sorted(arms.values())
+
+
+def test_warning_word_and_pick_order_in_a_row():
+    """Row 12 of partition 4 holds an expired entry, five warning candidates, an entry just
+    outside the window and one already warned."""
+    store = Store(revision="warn")
+    store.set_time(0, 1000)
+    store.apb_write(0x080, 50)
+    row = 12
+    left = {(10, 2): 5, (5, 0): 3, (1, 0): 3, (0, 1): 40, (3, 3): 51, (7, 1): 1}
+    for (macro, slot), ticks in left.items():
+        store.load(connection_at(4, macro, slot, row), encode_entry(1, 0, 1000 + ticks))
+    store.load(connection_at(4, 7, 2, row), encode_entry(1, 0, 1000 - 2))
+    store.load(connection_at(4, 2, 2, row), encode_entry(1, 0, 1000 + 2, spare=1))
+    delivered = run(store, 7 * SWEEP_CYCLES)[1]
+    order = [(locate(connection).macro, locate(connection).slot) for connection in reported(delivered)]
+    assert order == [(7, 2), (7, 1), (1, 0), (5, 0), (10, 2), (0, 1)]
+    assert [tuple(decode_expiry(word))[:2] for _, word in delivered] == \
+        [(0, 2), (1, 1), (1, 3), (1, 3), (1, 5), (1, 31)]
+    assert [second - first for (first, _), (second, _) in zip(delivered, delivered[1:])] == [64] * 5
+
+
+def test_window_at_its_floor():
+    """WINDOW = 1 at the fastest rate is a window of 128 ticks."""
+    store = Store(revision="warn")
+    store.apb_write(0x040, FASTEST_RATE)
+    store.apb_write(0x080, 1)
+    inside, outside = 3000, 3001
+    store.load(inside, encode_entry(1, 0, 100))
+    store.load(outside, encode_entry(1, 0, 130))
+    delivered = run(store, SWEEP_CYCLES + 16)[1]
+    assert warned(delivered) == [inside]
+    assert store.clocks[0].time == 1
+    delivered = run(store, 2 * SWEEP_CYCLES)[1]
+    assert warned(delivered) == [outside]
+    assert store.apb_read(0x080) == (1, False)
+
+    # A slower rate lowers the floor to 8 ticks
+    store.apb_write(0x040, 0x1000)
+    words = {store.cycle: encode_rearm(ARM, 60, 0, 3002), store.cycle + 1: encode_rearm(ARM, 6, 0, 3003)}
+    delivered = run(store, 3 * SWEEP_CYCLES, rearm=words.get)[1]
+    assert warned(delivered) == [3003]
+
+    # A window of 0 is off whatever the floor
+    store.apb_write(0x040, FASTEST_RATE)
+    store.apb_write(0x080, 0)
+    words = {store.cycle + 2: encode_rearm(ARM, 20, 0, 3004)}
+    assert run(store, 3 * SWEEP_CYCLES, rearm=words.get)[1] == []
+
+
+@pytest.mark.parametrize("floor, start, expected_warnings", [
+    (False, 3, 2), (True, 3, 3), (True, 2, 2),
+])
+def test_second_review_case_5_three_entries_share_a_row(floor, start, expected_warnings):
+    """Three entries of one row, due together, with WINDOW = 2 at the fastest rate and the port idle.
+
+    Without the floor the window is two ticks and one entry expires unwarned. With the floor the
+    window is 128 ticks, which saves the case, but not when the arms are due two ticks after the
+    first read.
+    """
+    store = Store(revision="warn", window_floor=floor)
+    store.apb_write(0x040, FASTEST_RATE)
+    store.apb_write(0x080, 2)
+    store.set_time(0, 500 - start)
+    row = 33
+    trio = [connection_at(1, macro, 0, row) for macro in (0, 6, 12)]
+    for connection in trio:
+        store.load(connection, encode_entry(1, 0, 500))
+    delivered = run(store, (start + 3) * SWEEP_CYCLES)[1]
+    assert len(warned(delivered)) == expected_warnings
+    assert sorted(expired(delivered)) == sorted(trio)
+    unwarned = set(trio) - set(warned(delivered))
+    for connection in unwarned:
+        assert reported(delivered).count(connection) == 1
+
+
+def test_spare_bit_is_set_cleared_by_a_rearm_and_warned_again():
+    store = Store(revision="warn")
+    store.set_time(3, 500)
+    store.apb_write(0x08C, 50)
+    connection = 22222
+    words = {5: encode_rearm(ARM, 20, 3, connection)}
+    delivered = run(store, 3 * SWEEP_CYCLES, rearm=words.get)[1]
+    assert [tuple(decode_expiry(word)) for _, word in delivered] == [(1, 20, 3, connection)]
+    assert delivered[0][0] <= 5 + 5 + DELIVERY_BOUND
+    assert decode_entry(store.entry(connection)) == (1, 1, 3, 520)
+
+    words = {store.cycle + 7: encode_rearm(ARM, 30, 3, connection)}
+    delivered = run(store, 3 * SWEEP_CYCLES, rearm=words.get)[1]
+    assert [tuple(decode_expiry(word)) for _, word in delivered] == [(1, 30, 3, connection)]
+    assert decode_entry(store.entry(connection)) == (1, 1, 3, 530)
+
+    words = {store.cycle + 7: encode_rearm(ARM, 51, 3, connection)}
+    assert run(store, 3 * SWEEP_CYCLES, rearm=words.get)[1] == []
+    assert decode_entry(store.entry(connection)) == (1, 0, 3, 551)
+    store.set_time(3, 502)
+    assert warned(run(store, 2 * SWEEP_CYCLES)[1]) == [connection]
+
+    words = {store.cycle + 7: encode_rearm(DISARM, 0, 0, connection)}
+    assert run(store, 2 * SWEEP_CYCLES, rearm=words.get)[1] == []
+    assert store.entry(connection) == 0
+
+
+@pytest.mark.parametrize("kind", ["arm outside", "arm inside", "disarm"])
+@pytest.mark.parametrize("offset", range(-8, 5))
+def test_rearm_against_warning(kind, offset):
+    """WATCHED is 10 ticks from its deadline in a 20-tick window when its row is read."""
+    store = Store(revision="warn")
+    store.apb_write(0x080, 20)
+    store.load(WATCHED, encode_entry(1, 0, 10))
+    read_edge = locate(WATCHED).row
+    word = {"arm outside": encode_rearm(ARM, 1023, 2, WATCHED),
+            "arm inside": encode_rearm(ARM, 5, 0, WATCHED),
+            "disarm": encode_rearm(DISARM, 0, 0, WATCHED)}[kind]
+    accepted, delivered = run(store, 4 * SWEEP_CYCLES,
+                              rearm=lambda edge: word if edge == read_edge + offset else None)
+    assert accepted == [read_edge + offset]
+    old = [(1, 10, 0, WATCHED)] if offset >= 2 else []
+    new = [(1, 5, 0, WATCHED)] if kind == "arm inside" else []
+    assert [tuple(decode_expiry(word)) for _, word in delivered] == old + new
+    final = {"arm outside": encode_entry(1, 2, 1023), "arm inside": encode_entry(1, 0, 5, spare=1),
+             "disarm": 0}[kind]
+    assert store.entry(WATCHED) == final
+
+
+def test_lost_warning_is_offered_again_without_a_late_hold():
+    """Connection 0 rearmed every cycle while two entries of its macro, in rows 9 and 10, are inside
+    their window."""
+    store = Store(revision="warn")
+    store.apb_write(0x080, 40)
+    first, second = connection_at(0, 0, 0, 9), connection_at(0, 0, 0, 10)
+    for connection in (first, second):
+        store.load(connection, encode_entry(1, 0, 35))
+    word = encode_rearm(ARM, 1023, 1, 0)
+    ready_low = 0
+    delivered = []
+    for _ in range(4 * SWEEP_CYCLES):
+        ready_low += not store.rearm_ready
+        result = store.step(word)
+        if result.delivered is not None:
+            delivered.append((store.cycle - 1, result.delivered))
+    assert warned(delivered) == [first, second]
+    assert delivered[1][0] > SWEEP_CYCLES
+    assert ready_low == 0
+    lost = [event for event in store.partitions[0].events if event[0] == "lost"]
+    assert [(event[2].row, event[2].lane, event[2].warning) for event in lost] == [(10, 0, 1)]
+
+
+def test_backpressure_expiries_first():
+    """Every row of partition 2 holds an expired entry and a warning candidate; expiry_ready is low
+    for 300 cycles."""
+    store = Store(revision="warn")
+    store.set_time(0, 100)
+    store.apb_write(0x080, 20)
+    late, early = {}, {}
+    for row in range(ROWS):
+        late[connection_at(2, 0, 0, row)] = row
+        early[connection_at(2, 9, 1, row)] = row
+        store.load(connection_at(2, 0, 0, row), encode_entry(1, 0, 90))
+        store.load(connection_at(2, 9, 1, row), encode_entry(1, 0, 110))
+    delivered = run(store, 1200, ready=lambda edge: edge >= 300)[1]
+
+    assert sorted(expired(delivered)) == sorted(late)
+    assert sorted(warned(delivered)) == sorted(early)
+    stream = reported(delivered)
+    for connection, row in early.items():
+        partner = connection_at(2, 0, 0, row)
+        assert stream.index(partner) < stream.index(connection)
+    assert not any(decode_expiry(word).warning for _, word in delivered[:24])
+
+    events = store.partitions[2].events
+    picks = [event for event in events if event[0] == "picked"]
+    skipped = [event for event in events if event[0] == "skipped"]
+    assert len(picks) == ROWS
+    assert all(event[3] < FIFO_DEPTH // 2 for event in picks)
+    assert skipped and all(event[3] >= FIFO_DEPTH // 2 for event in skipped)
+
+    # One word a cycle of both types once the port is free
+    edges = [edge for edge, _ in delivered]
+    assert edges[:24] == list(range(300, 324))
+
+
+@pytest.mark.parametrize("mix, partitions, expected", [
+    ("warnings", [3], 128), ("warnings", range(PARTITIONS), 256),
+    ("warnings and expiries", range(PARTITIONS), 256),
+])
+def test_warning_stream_rates(mix, partitions, expected):
+    """Eight candidates in each row of the given partitions, with the port free. Words delivered
+    in 256 cycles of steady flow.
+
+    A partition alone sends warnings in bursts of four every eight cycles, because a warning's
+    credit is in use for five cycles after it leaves the FIFO. Eight partitions keep the port
+    busy."""
+    store = Store(revision="warn")
+    store.set_time(0, 100)
+    store.apb_write(0x080, 50)
+    for partition in partitions:
+        for row in range(ROWS):
+            for lane in range(8):
+                deadline = 90 if mix != "warnings" and lane % 2 else 110
+                store.load(connection_at(partition, lane // SLOTS, lane % SLOTS, row),
+                           encode_entry(1, 0, deadline))
+    delivered = run(store, 400)[1]
+    window = [edge for edge, _ in delivered if 64 <= edge < 320]
+    assert len(window) == expected
+    if len(partitions) == 1:
+        assert [edge % 8 for edge, _ in delivered[:32]] == [2, 3, 4, 5] * 8
+
+
+def test_unwarned_expiry_is_reported_alone():
+    """An entry in row 50 is one tick from its deadline in a one-tick window, then expires. With the
+    port free it is warned first. With expiry_ready low for three sweeps, the expired entries of the
+    other rows hold its partition's FIFO at least half full, and it gives its expiry alone."""
+    watched = connection_at(2, 4, 1, 50)
+    for ready_low_cycles, expected in ((0, [(1, 1), (0, 0)]), (3 * SWEEP_CYCLES, [(0, 0)])):
+        store = Store(revision="warn")
+        store.set_time(0, 300)
+        store.apb_write(0x080, 1)
+        for row in range(ROWS):
+            if row != 50:
+                store.load(connection_at(2, 0, 0, row), encode_entry(1, 0, 290))
+        store.load(watched, encode_entry(1, 0, 301))
+        first = run(store, 3 * SWEEP_CYCLES, ready=lambda edge: edge >= ready_low_cycles)[1]
+        store.set_time(0, 301)
+        second = run(store, 3 * SWEEP_CYCLES)[1]
+        words = [decode_expiry(word) for _, word in first + second]
+        seen = [(fields.warning, fields.lateness) for fields in words if fields.connection == watched]
+        assert seen == expected
+
+    # An arm with a timeout of 0 is never inside its window
+    store = Store(revision="warn")
+    store.apb_write(0x080, 300)
+    words = {3: encode_rearm(ARM, 0, 0, 4444)}
+    delivered = run(store, 2 * SWEEP_CYCLES, rearm=words.get)[1]
+    assert [tuple(decode_expiry(word)) for _, word in delivered] == [(0, 0, 0, 4444)]
+
+
+def test_window_write_in_mid_traffic():
+    """Class 5 at the fastest rate holds 128 arms, and class 6 arms a connection every cycle, half of
+    them to expire at once. WINDOW[5] is set to 200 at edge 300 and back to 0 at edge 1600."""
+    store = Store(revision="warn")
+    store.apb_write(0x040 + 4 * 5, FASTEST_RATE)
+    store.apb_write(0x040 + 4 * 6, FASTEST_RATE)
+    deadline = {}
+    first_inside = {}
+    delivered = []
+    switch_on, switch_off, end = 300, 1600, 2000
+    for _ in range(end):
+        edge = store.cycle
+        if edge == switch_on:
+            store.apb_write(0x080 + 4 * 5, 200)
+        if edge == switch_off:
+            store.apb_write(0x080 + 4 * 5, 0)
+        if edge < 128:
+            word = encode_rearm(ARM, 150 + edge, 5, edge)
+        else:
+            word = encode_rearm(ARM, 0 if edge % 2 else 1023, 6, 128 + edge % 4000)
+        result = store.step(word)
+        if result.accepted and edge < 128:
+            deadline[edge] = deadline_for(store.clocks[5].time, 150 + edge)
+        for connection, due in deadline.items():
+            if connection not in first_inside and remaining(store.clocks[5].time, due) <= 200:
+                first_inside[connection] = edge
+        if result.delivered is not None:
+            delivered.append((edge, result.delivered))
+
+    warnings = [(edge, decode_expiry(word)) for edge, word in delivered if decode_expiry(word).warning]
+    assert len(expired(delivered)) > 900
+    assert all(fields.rate_class == 5 for _, fields in warnings)
+    assert len({fields.connection for _, fields in warnings}) == len(warnings)
+    assert min(edge for edge, _ in warnings) > switch_on + WINDOW_DELAY + READ_TO_MERGE
+    assert max(edge for edge, _ in warnings) <= switch_off + WINDOW_DELAY + DELIVERY_BOUND
+
+    # Inside more than a sweep before switch-off: warned once, unless the room rule held the warning
+    # back at its reads. Inside only after it: never warned
+    inside = {connection for connection, edge in first_inside.items() if edge < switch_off - SWEEP_CYCLES}
+    outside = {connection for connection, edge in first_inside.items() if edge >= switch_off}
+    missed = inside - {fields.connection for _, fields in warnings}
+    assert len(missed) <= len(inside) // 20
+    for connection in missed:
+        where = locate(connection)
+        skipped = [event for event in store.partitions[where.partition].events if event[0] == "skipped"
+                   and (event[2].row, event[2].lane) == (where.row, lane_of(where.macro, where.slot))]
+        assert skipped
+    assert not outside & {fields.connection for _, fields in warnings}
+    already = {connection for connection, edge in first_inside.items() if edge <= switch_on}
+    assert 30 < len(already) < len(inside)
+
+
+def test_pick_order_of_two_arms_in_one_row():
+    """Lanes 0 and 1 of one row armed together with timeouts of 100 and 1, in a window of 128, and
+    read before the next tick. Least remaining time first, so lane 1 is warned before it expires."""
+    store = Store(revision="warn")
+    store.apb_write(0x040, FASTEST_RATE)
+    store.apb_write(0x080, 128)
+    row = 10
+    lane_0, lane_1 = connection_at(5, 0, 0, row), connection_at(5, 0, 1, row)
+    words = {0: encode_rearm(ARM, 100, 0, lane_0), 1: encode_rearm(ARM, 1, 0, lane_1)}
+    delivered = run(store, 4 * SWEEP_CYCLES, rearm=words.get)[1]
+    assert [tuple(decode_expiry(word)) for _, word in delivered] == \
+        [(1, 1, 0, lane_1), (0, 0, 0, lane_1), (1, LATENESS_LIMIT, 0, lane_0)]
+    assert delivered[0][0] < SWEEP_CYCLES
+
+
+@pytest.mark.parametrize("offset", range(-8, 5))
+def test_rearm_of_a_neighbour_keeps_the_warning(offset):
+    """Another slot of WATCHED's row is rearmed around the read that warns WATCHED."""
+    store = Store(revision="warn")
+    store.apb_write(0x080, 20)
+    store.load(WATCHED, encode_entry(1, 0, 10))
+    where = locate(WATCHED)
+    neighbour = connection_at(where.partition, where.macro, (where.slot + 1) % SLOTS, where.row)
+    word = encode_rearm(ARM, 1023, 2, neighbour)
+    accepted, delivered = run(store, 3 * SWEEP_CYCLES,
+                              rearm=lambda edge: word if edge == where.row + offset else None)
+    assert accepted == [where.row + offset]
+    assert [tuple(decode_expiry(word)) for _, word in delivered] == [(1, 10, 0, WATCHED)]
+    assert store.entry(WATCHED) == encode_entry(1, 0, 10, spare=1)
+    assert store.entry(neighbour) == encode_entry(1, 2, 1023)
+
+
+def test_held_rearms_can_keep_a_warning_out():
+    """Rearms to rows 0 to 3 of macro 0 in every cycle while rows 40 and 41 of that macro are
+    inside their window. The spare-bit write of row 40 starts a chain of held rearms, and the
+    warning of row 41 loses its port at every read until the entry expires."""
+    store = Store(revision="warn")
+    store.apb_write(0x040, FASTEST_RATE)
+    store.apb_write(0x080, 1)
+    first, second = connection_at(0, 0, 0, 40), connection_at(0, 0, 0, 41)
+    for connection in (first, second):
+        store.load(connection, encode_entry(1, 0, 5))
+    ready_low = 0
+    delivered = []
+    for _ in range(45 * SWEEP_CYCLES):
+        edge = store.cycle
+        ready_low += not store.rearm_ready
+        result = store.step(encode_rearm(ARM, 1023, 1, connection_at(0, 0, 0, edge % 4)))
+        if result.delivered is not None:
+            delivered.append((edge, result.delivered))
+
+    assert warned(delivered) == [first]
+    assert sorted(expired(delivered)) == sorted([first, second])
+    assert all(decode_expiry(word).lateness == LATENESS_LIMIT for _, word in delivered[1:])
+    assert ready_low == 2 * LATE_HOLD_CYCLES
+    lost = [event[2] for event in store.partitions[0].events if event[0] == "lost"]
+    assert sum(candidate.warning and candidate.row == 41 for candidate in lost) >= 4
+
+
+@pytest.mark.parametrize("row", [0, 17, 40, 63])
+def test_warnings_ahead_of_an_expiry(row):
+    """Every partition streams warnings with expiry_ready high, and one entry of partition 0 expires
+    with no other expired entry in its partition. At most four of its partition's warnings are
+    queued ahead of it, which adds up to 32 cycles to the delivery bound."""
+    store = Store(revision="warn")
+    store.apb_write(0x040, FASTEST_RATE)
+    store.apb_write(0x044, FASTEST_RATE)
+    store.apb_write(0x080, 300)
+    store.set_time(0, 100)
+    store.set_time(1, 1000)
+    watched = connection_at(0, 1, 1, row)
+    for partition in range(PARTITIONS):
+        for other_row in range(ROWS):
+            for lane in range(16):
+                store.load(connection_at(partition, lane // SLOTS, lane % SLOTS, other_row),
+                           encode_entry(1, 0, 350))
+    store.load(watched, encode_entry(1, 1, 1003))
+
+    deadline_edge = None
+    most_queued = 0
+    while True:
+        edge = store.cycle
+        result = store.step()
+        if deadline_edge is None and store.clocks[1].time == 1003:
+            deadline_edge = edge
+        for partition in store.partitions:
+            words = list(partition.fifo) + [word for _, word in store.buffers[partition.index]]
+            merging = [candidate for candidate in partition.in_flight
+                       if candidate.read_edge + READ_TO_MERGE == edge + 1]
+            queued = sum(decode_expiry(word).warning for word in words) + \
+                sum(candidate.warning for candidate in merging)
+            most_queued = max(most_queued, queued)
+        if result.delivered is not None and tuple(decode_expiry(result.delivered))[::3] == (0, watched):
+            break
+        assert edge < 600
+
+    assert most_queued == 4
+    assert edge - deadline_edge <= DELIVERY_BOUND + 4 * PARTITIONS
+
+
+def rotation_rounds(events):
+    """Rows served in each round of the row rotation, by expiry or by warning."""
+    rounds = {}
+    for event in events:
+        if event[0] in ("taken", "picked"):
+            rounds.setdefault(event[-1], []).append(event[2].row)
+    return list(rounds.values())
+
+
+def test_warnings_in_the_row_rotation():
+    """Every eighth row of partition 2 holds eight expired entries, and every other row one expired
+    entry and three warning candidates. With expiry_ready high one cycle in four, the heavy rows
+    wait, and the light rows are served by an expiry and then offer warnings."""
+    store = Store(revision="warn")
+    store.set_time(0, 100)
+    store.apb_write(0x080, 200)
+    for row in range(ROWS):
+        if row % 8 == 0:
+            for lane in range(8):
+                store.load(connection_at(2, 2 * lane, 0, row), encode_entry(1, 0, 90 - lane))
+        else:
+            for lane in range(4):
+                deadline = 90 if lane == 0 else 150 + lane
+                store.load(connection_at(2, 4 * lane + 1, lane % SLOTS, row), encode_entry(1, 0, deadline))
+    delivered = run(store, 3000, ready=lambda edge: edge % 4 == 0)[1]
+    assert len(expired(delivered)) == 8 * 8 + 56
+    assert len(warned(delivered)) == 56 * 3
+
+    # One service of each row in a round, whichever its type
+    events = store.partitions[2].events
+    rounds = rotation_rounds(events)
+    assert all(len(set(rows)) == len(rows) for rows in rounds)
+    assert max(len(rows) for rows in rounds) > 32
+
+    # Served rows are passed over with their warnings while a heavy row waits
+    passed = [event for event in events if event[0] == "passed"]
+    assert len(passed) > 20
+    assert all(event[2].row % 8 and event[2].warning for event in passed)
+
+
+def test_full_block_burst_with_warnings_queued():
+    """All 32,768 entries fall due together at the fastest rate, with warnings streaming until the
+    deadline. expiry_ready is low for the first 32,640 cycles after the deadline, the worst pattern
+    that the limit allows, and every expiry is still reported before it aliases."""
+    store = Store(revision="warn")
+    store.apb_write(0x040, FASTEST_RATE)
+    store.apb_write(0x080, 1)
+    deadline = 100
+    store.set_time(0, deadline - 3)
+    for connection in range(CONNECTIONS):
+        store.load(connection, encode_entry(1, 0, deadline))
+    low_cycles = 65_536 - 32_896
+
+    ticks, last = deadline - 3, deadline - 3
+    deadline_edge = alias_edge = last_expiry = None
+    queued_at_deadline = None
+    expiries = warnings = 0
+    while alias_edge is None:
+        edge = store.cycle
+        ready = deadline_edge is None or edge - deadline_edge > low_cycles
+        result = store.step(None, ready)
+        ticks += (store.clocks[0].time - last) % 2048
+        last = store.clocks[0].time
+        if deadline_edge is None and ticks == deadline:
+            deadline_edge = edge
+            queued_at_deadline = [sum(decode_expiry(word).warning for _, word in buffer)
+                                  for buffer in store.buffers]
+        if ticks == deadline + ALIAS_TICKS:
+            alias_edge = edge
+        if result.delivered is not None:
+            if decode_expiry(result.delivered).warning:
+                warnings += 1
+            else:
+                expiries += 1
+                last_expiry = edge
+
+    assert expiries == CONNECTIONS
+    assert warnings > 100
+    assert max(queued_at_deadline) == 4
+    assert alias_edge - last_expiry > 0

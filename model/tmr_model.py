@@ -22,6 +22,7 @@ SWEEP_CYCLES = ROWS
 
 # Queues
 FIFO_DEPTH = 8
+WARNING_ROOM = FIFO_DEPTH // 2
 OUTPUT_DEPTH = 8
 
 # Credits cover the five-edge loop of SEND_TO_BUFFER and CREDIT_RETURN with two to spare
@@ -34,6 +35,14 @@ CLASS_TIME_DELAY = 2
 SEND_TO_BUFFER = 2
 CREDIT_RETURN = 3
 LATE_HOLD_CYCLES = 2
+CANDIDATE_STAGE = READ_TO_MERGE - 1
+WINDOW_DELAY = CLASS_TIME_DELAY
+
+# Revisions
+REVISIONS = ("base", "warn")
+WINDOW_MASK = 0x3FF
+FLOOR_DIVISOR = 512
+SPARE_BIT = 1 << 14
 
 # Opcodes
 ARM = 0
@@ -41,6 +50,7 @@ DISARM = 1
 
 # Registers
 ID_VALUE = 0x544D5200
+WARN_REVISION_ID = 1
 ADDRESS_ID = 0x000
 ADDRESS_STATUS = 0x004
 ADDRESS_DROPPED = 0x008
@@ -118,6 +128,20 @@ def deadline_for(class_time, timeout):
     return (class_time + timeout) % TIME_MODULUS
 
 
+def remaining(class_time, deadline):
+    return (deadline - class_time) % TIME_MODULUS
+
+
+# Warning window
+
+def window_in_force(window, rate, floor=True):
+    if window == 0:
+        return 0
+    if not floor:
+        return window
+    return max(window, -(-rate // FLOOR_DIVISOR))
+
+
 # Class clock
 
 class ClassClock:
@@ -137,7 +161,8 @@ class ClassClock:
 
 # Partition
 
-Candidate = namedtuple("Candidate", "read_edge row lane lateness rate_class")
+# For a warning, ticks is the remaining time rather than the lateness
+Candidate = namedtuple("Candidate", "read_edge row lane ticks rate_class warning", defaults=(0,))
 Request = namedtuple("Request", "merge_edge row lane entry")
 
 
@@ -147,6 +172,12 @@ class Partition:
     Every edge reads one row of all 16 macros, takes at most one expired entry
     from it, and four edges later either pushes and clears that entry or drops
     it. Each macro has one write port a cycle, shared by clears and rearms.
+
+    A row without an expired entry may offer a warning instead. It is picked at
+    the candidate register, three edges after the read, only while the FIFO, the
+    credits in use and the one candidate merging at that edge number fewer than
+    four. The credits count because the words in the top's credit buffer are
+    also ahead of the partition's next expiry.
     """
 
     def __init__(self, index, credits, row_fairness=True):
@@ -155,26 +186,36 @@ class Partition:
         self.row_fairness = row_fairness
         self.fifo = deque()
         self.credits = credits
+        self.credit_limit = credits
         self.credit_returns = deque()
         self.in_flight = deque()
+        self.offers = deque()
         self.requests = deque()
         self.held = {}
         self.history = deque()
         self.waiting = set()
         self.served = set()
         self.last_late_loss = None
+        self.round = 0
         self.events = []
 
     # Row read and candidate pick
-    def read(self, edge, class_time):
+    def read(self, edge, class_time, windows):
+        if self.served and self.waiting <= self.served:
+            self._end_round()
+        self._pick_warning(edge)
+
         row = edge % ROWS
         entries = self.memory[row]
         late = (class_time[(entries >> 11) & 7] - (entries & 0x7FF)) & 0x7FF
-        expired = ((entries >> 15) & 1).astype(bool) & (late < ALIAS_TICKS)
+        armed = ((entries >> 15) & 1).astype(bool)
+        expired = armed & (late < ALIAS_TICKS)
         if not expired.any():
             self.waiting.discard(row)
+            if windows.any():
+                self._offer_warning(edge, row, entries, armed, late, windows[(entries >> 11) & 7])
             return
-        if len(self.fifo) + len(self.in_flight) >= FIFO_DEPTH:
+        if len(self.fifo) + len(self.in_flight) + len(self.offers) >= FIFO_DEPTH:
             if self.row_fairness:
                 self.waiting.add(row)
             return
@@ -184,17 +225,60 @@ class Partition:
         # Greatest lateness, then lowest lane
         lane = int(np.argmax(np.where(expired, late, -1)))
         rate_class = int(entries[lane] >> 11) & 7
-        self.in_flight.append(Candidate(edge, row, lane, int(late[lane]), rate_class))
-        if self.row_fairness:
-            self.served.add(row)
-            self.waiting.discard(row)
-            if self.waiting <= self.served:
-                self.served.clear()
+        candidate = Candidate(edge, row, lane, int(late[lane]), rate_class)
+        self.in_flight.append(candidate)
+        self.events.append(("taken", edge, candidate, self.round))
+        self._serve(row)
 
+    # Row rotation
     def _eligible(self, row):
         if not self.row_fairness or row not in self.served:
             return True
         return not (self.waiting - self.served - {row})
+
+    def _serve(self, row):
+        if not self.row_fairness:
+            return
+        self.served.add(row)
+        self.waiting.discard(row)
+        if self.waiting <= self.served:
+            self._end_round()
+
+    def _end_round(self):
+        self.served.clear()
+        self.round += 1
+
+    # Least remaining time, then lowest lane
+    def _offer_warning(self, edge, row, entries, armed, late, windows):
+        left = (TIME_MODULUS - late) % TIME_MODULUS
+        unwarned = armed & ((entries & SPARE_BIT) == 0)
+        warning = unwarned & (left >= 1) & (left <= windows)
+        if not warning.any():
+            return
+        lane = int(np.argmin(np.where(warning, left, TIME_MODULUS)))
+        rate_class = int(entries[lane] >> 11) & 7
+        self.offers.append(Candidate(edge, row, lane, int(left[lane]), rate_class, 1))
+
+    # Warning pick at the candidate register
+    def _pick_warning(self, edge):
+        while self.offers and self.offers[0].read_edge + CANDIDATE_STAGE <= edge:
+            offer = self.offers.popleft()
+            if not self._eligible(offer.row):
+                self.events.append(("passed", edge, offer))
+                continue
+            occupancy = self.queued(edge)
+            if occupancy >= WARNING_ROOM:
+                self.events.append(("skipped", edge, offer, occupancy))
+                continue
+            position = sum(candidate.read_edge < offer.read_edge for candidate in self.in_flight)
+            self.in_flight.insert(position, offer)
+            self.events.append(("picked", edge, offer, occupancy, self.round))
+            self._serve(offer.row)
+
+    # Words of this partition ahead of a candidate registered at this edge
+    def queued(self, edge):
+        merging = sum(candidate.read_edge + READ_TO_MERGE == edge for candidate in self.in_flight)
+        return len(self.fifo) + self.credit_limit - self.credits + merging
 
     # Expiry stream to the top
     def send(self, edge):
@@ -234,7 +318,7 @@ class Partition:
                 self.events.append(("dropped", edge, candidate))
             elif port.get(macro, candidate.row) != candidate.row:
                 self.events.append(("lost", edge, candidate))
-                late_loss = candidate.lateness >= LATENESS_LIMIT
+                late_loss = not candidate.warning and candidate.ticks >= LATENESS_LIMIT
             else:
                 port[macro] = candidate.row
                 clear = candidate
@@ -251,10 +335,13 @@ class Partition:
         # Memory writes at the falling edge, after this edge's read
         if clear is not None:
             assert len(self.fifo) < FIFO_DEPTH
-            self.memory[clear.row, clear.lane] &= 0x7FFF
+            if clear.warning:
+                self.memory[clear.row, clear.lane] |= SPARE_BIT
+            else:
+                self.memory[clear.row, clear.lane] &= 0x7FFF
             macro, slot = divmod(clear.lane, SLOTS)
             connection = connection_at(self.index, macro, slot, clear.row)
-            self.fifo.append(encode_expiry(clear.lateness, clear.rate_class, connection))
+            self.fifo.append(encode_expiry(clear.ticks, clear.rate_class, connection, clear.warning))
         for request in writes:
             self.memory[request.row, request.lane] = request.entry
             self.history.append((edge, request.row, request.lane))
@@ -288,10 +375,18 @@ class Store:
 
     The model starts with the clearing pass done. Call step() once per rising
     edge of core_clk. APB accesses are whole transfers applied before the next
-    edge, so a RATE write is used by the accumulator at that edge.
+    edge, so a RATE write is used by the accumulator at that edge. The revision
+    is "base" or "warn". window_floor=False drops the floor from the window in
+    force, which only a study of the floor wants.
     """
 
-    def __init__(self, credits=DEFAULT_CREDITS, row_fairness=True):
+    def __init__(self, credits=DEFAULT_CREDITS, row_fairness=True, revision="base",
+                 window_floor=True):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision!r}")
+        self.revision = revision
+        self.window_floor = window_floor
+        self.windows = [0] * CLASSES
         self.cycle = 0
         self.clocks = [ClassClock() for _ in range(CLASSES)]
         self.partitions = [Partition(index, credits, row_fairness) for index in range(PARTITIONS)]
@@ -302,9 +397,15 @@ class Store:
         self.next_partition = 0
         self.times = deque([self.class_times()] * (CLASS_TIME_DELAY + 1),
                            maxlen=CLASS_TIME_DELAY + 1)
+        self.in_force = deque([self.windows_in_force()] * (WINDOW_DELAY + 1),
+                              maxlen=WINDOW_DELAY + 1)
 
     def class_times(self):
         return np.array([clock.time for clock in self.clocks], dtype=np.int64)
+
+    def windows_in_force(self):
+        return np.array([window_in_force(window, clock.rate, self.window_floor)
+                         for window, clock in zip(self.windows, self.clocks)], dtype=np.int64)
 
     # Backdoor access to entries
     def load(self, connection, entry):
@@ -337,12 +438,13 @@ class Store:
         for clock in self.clocks:
             clock.step()
         self.times.append(self.class_times())
+        self.in_force.append(self.windows_in_force())
 
         if accepted:
             self._accept(edge, rearm_word)
 
         for partition in self.partitions:
-            partition.read(edge, self.times[0])
+            partition.read(edge, self.times[0], self.in_force[0])
             word = partition.send(edge)
             if word is not None:
                 self.buffers[partition.index].append((edge + SEND_TO_BUFFER, word))
@@ -393,7 +495,7 @@ class Store:
         if not self._in_map(address):
             return 0, True
         if address == ADDRESS_ID:
-            return ID_VALUE, False
+            return ID_VALUE | (WARN_REVISION_ID if self.revision == "warn" else 0), False
         if address == ADDRESS_STATUS:
             return 1, False
         if address == ADDRESS_DROPPED:
@@ -402,6 +504,8 @@ class Store:
             return self.clocks[(address - ADDRESS_RATE) >> 2].rate, False
         if ADDRESS_TIME <= address < ADDRESS_WINDOW:
             return self.clocks[(address - ADDRESS_TIME) >> 2].time, False
+        if self.revision == "warn":
+            return self.windows[(address - ADDRESS_WINDOW) >> 2], False
         return 0, False
 
     def apb_write(self, address, data, strobe=0xF):
@@ -410,4 +514,8 @@ class Store:
             clock = self.clocks[(address - ADDRESS_RATE) >> 2]
             mask = (0xFF if strobe & 1 else 0) | (0xFF00 if strobe & 2 else 0)
             clock.rate = (clock.rate & ~mask) | (data & mask)
+        if ADDRESS_WINDOW <= address < ADDRESS_END and self.revision == "warn":
+            index = (address - ADDRESS_WINDOW) >> 2
+            mask = ((0xFF if strobe & 1 else 0) | (0xFF00 if strobe & 2 else 0)) & WINDOW_MASK
+            self.windows[index] = (self.windows[index] & ~mask) | (data & mask)
         return not self._in_map(address)
