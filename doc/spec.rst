@@ -741,17 +741,20 @@ are twice as slow, missed setup. The 576 first-stage registers therefore leave
 the stock tree and get a branch of their own: a root buffer beside the clock
 port, a buffer about every 50 um along the strip, four group buffers and 24
 leaves of 24 registers, behind a chain of delay buffers chosen so that the stage
-leads the mean by about 45 ps at FF once routed. The 576 second-stage
-registers at the east end, most of the top's port registers, get a branch of
-the same shape, whose chain puts them on the mean at FF within 6 ps. On the
-stock tree their two easternmost leaves came 46 ps after the mean at SS, against
-the port-skew limit of 47.06 ps (run t11). Each partition's clock pin gets a
-chain of its own, chosen so that its flops (the pin's arrival plus the view's
-latency) lie within -12 to +8 ps of the mean at FF. The chains are tuned on
-placement parasitics in the clock-tree stage (``flow/tmr_store/post_cts.tcl``),
-and the bus branches' root and trunk nets are routed at double spacing, the
-tree builder's rule, because coupling on the west branch's 160 um root wire made
-it 35 ps slower in the routed extraction than in that estimate (run t8).
+leads the mean by about 45 ps at FF once routed. Each partition's clock pin
+gets a chain of its own, chosen so that its flops (the pin's arrival plus the
+view's latency) lie within -12 to +8 ps of the mean at FF. The chains are tuned
+on placement parasitics in the clock-tree stage (``flow/tmr_store/post_cts.tcl``),
+and the bus branch's root and trunk nets are routed at double spacing, the tree
+builder's rule, because coupling on its 160 um root wire made it 35 ps slower
+in the routed extraction than in that estimate (run t8).
+
+The second bus stage at the east end stays on the stock tree. A branch of its
+own, tuned to the mean, was tried in run t12: with its 576 registers off the
+tree, the tree builder built the 565 remaining register sinks with a
+first-level buffer driving 12 leaves over much of the strip, whose leaves then
+differed by up to 272 ps at SS, and paths between them missed setup by up to
+95 ps.
 
 The bus pins sit on their layers' routing tracks, the even bits on every third
 M4 track (0.144 um) and the odd bits on every second M6 track (0.128 um), both
