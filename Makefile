@@ -135,13 +135,14 @@ include scripts/checks.mk
 
 # Checks on every landing: reference model, bench, coverage and mutants at both
 # levels (coverage since the RTL freeze), the partition through placement with
-# its floorplan check, and early sign-off of both levels
+# its floorplan check, early sign-off of both levels, and the bench of the
+# warning revision at both levels (eco/warn.mk)
 SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function-partition ci-function-store ci-flow
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-model ci-function-partition ci-function-store ci-flow
+	$(MAKE) --no-print-directory -j 4 ci-model ci-function-partition ci-function-store ci-flow ci-warn
 
 ci-model:
 	python3 -m pytest -q model

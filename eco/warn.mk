@@ -1,0 +1,175 @@
+# Warning revision: the drop's RTL and bench changes are patches in eco/warn,
+# applied to copies of rtl/, tb/ and sim/ under build/warn/src. rtl/ and tb/
+# stay as frozen, so the base revision still rebuilds to the same databases.
+
+WARN_SOURCE = $(CURDIR)/build/warn/src
+WARN_STAGING = $(CURDIR)/build/warn/src.new
+WARN_PATCHES = $(sort $(wildcard $(CURDIR)/eco/warn/*.patch))
+
+.PHONY: warn-sources
+
+# Copied with checksums, so a file whose content did not change keeps its date
+# and the flow does not redo a stage for it
+warn-sources:
+	rm -rf $(WARN_STAGING)
+	mkdir -p $(WARN_STAGING)
+	cp -r rtl tb sim $(WARN_STAGING)/
+	for patch in $(WARN_PATCHES); do \
+		patch -d $(WARN_STAGING) -p1 --no-backup-if-mismatch --forward --batch -s < $$patch || exit 1; \
+	done
+	mkdir -p $(WARN_SOURCE)
+	rsync -rc --delete $(WARN_STAGING)/ $(WARN_SOURCE)/
+	rm -rf $(WARN_STAGING)
+
+# tmr_partition of the warning revision, an ECO on the base layout. Its
+# floorplan is the base's, read from the base databases, and its standard
+# cells are placed again by the base flow and hooks (flow/warn/config.mk).
+WARN_PARTITION_BUILD = $(CURDIR)/build/warn/tmr_partition
+WARN_PARTITION_RESULTS = $(WARN_PARTITION_BUILD)/results
+BASE_PARTITION_RESULTS = $(CURDIR)/build/base/tmr_partition/results
+
+# Placement and the tree run on 4 threads, routing on 6, pinned so that runs repeat
+WARN_PLACE_CORES = 4
+WARN_ROUTE_CORES = 6
+
+WARN_PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/warn/config.mk \
+	FLOW_VARIANT=warn \
+	WORK_HOME=$(WARN_PARTITION_BUILD) \
+	RESULTS_DIR=$(WARN_PARTITION_RESULTS) \
+	LOG_DIR=$(WARN_PARTITION_BUILD)/logs \
+	REPORTS_DIR=$(WARN_PARTITION_BUILD)/reports \
+	OBJECTS_DIR=$(WARN_PARTITION_BUILD)/objects \
+	NUM_CORES=$(WARN_PLACE_CORES) \
+	DONT_USE_CELLS="$(PARTITION_DONT_USE)"
+
+WARN_PARTITION_MEMORY_LIB = $(WARN_PARTITION_BUILD)/memory/fakeregfile_64x64.lib
+WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
+
+.PHONY: warn-partition warn-partition-synth warn-partition-floorplan-def warn-partition-floorplan \
+	warn-partition-place warn-partition-check warn-partition-frozen warn-partition-timing \
+	warn-partition-cts warn-partition-grt warn-partition-route warn-partition-finish \
+	warn-partition-eco-parasitics warn-partition-eco warn-partition-image \
+	warn-partition-image-routed warn-partition-signoff
+
+# every stage in order, from the patched copy to the hold ECO's GDS
+warn-partition:
+	$(MAKE) --no-print-directory -j1 warn-partition-synth
+	$(MAKE) --no-print-directory -j1 warn-partition-floorplan
+	$(MAKE) --no-print-directory -j1 warn-partition-place
+	$(MAKE) --no-print-directory -j1 warn-partition-check
+	$(MAKE) --no-print-directory -j1 warn-partition-finish
+	$(MAKE) --no-print-directory -j1 warn-partition-eco-parasitics
+	$(MAKE) --no-print-directory -j1 warn-partition-eco
+
+$(WARN_PARTITION_MEMORY_LIB): flow/common/scale_memory_power.py
+	mkdir -p $(dir $@)
+	python3 flow/common/scale_memory_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@ \
+		--frequency-ghz 1.0625 --power-mw 1.5
+
+warn-partition-synth: $(WARN_PARTITION_MEMORY_LIB)
+	@test -d $(WARN_SOURCE)/rtl || { echo "missing $(WARN_SOURCE)/rtl: run make warn-sources" >&2; exit 1; }
+	$(WARN_PARTITION_ORFS) synth
+
+# die, rows, tracks, pins and macros of the base, before its taps and grid
+warn-partition-floorplan-def:
+	@test -s $(BASE_PARTITION_RESULTS)/2_2_floorplan_macro.odb || { echo "missing $(BASE_PARTITION_RESULTS)/2_2_floorplan_macro.odb" >&2; exit 1; }
+	mkdir -p $(dir $(WARN_FLOORPLAN_DEF))
+	BASE_ODB=$(BASE_PARTITION_RESULTS)/2_2_floorplan_macro.odb FLOORPLAN_DEF=$(WARN_FLOORPLAN_DEF) \
+		openroad -no_init -no_splash -exit flow/warn/base_floorplan.tcl
+
+# The flow's rules do not depend on the DEF, so the floorplan is always made again.
+warn-partition-floorplan: $(WARN_PARTITION_MEMORY_LIB) warn-partition-floorplan-def
+	$(WARN_PARTITION_ORFS) clean_floorplan
+	$(WARN_PARTITION_ORFS) floorplan
+
+warn-partition-place: $(WARN_PARTITION_MEMORY_LIB)
+	$(WARN_PARTITION_ORFS) place
+
+# the base's floorplan and scan check, on the placed warn partition
+warn-partition-check: $(WARN_PARTITION_MEMORY_LIB)
+	$(WARN_PARTITION_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py \
+		CHECK_ODB=$(WARN_PARTITION_RESULTS)/3_5_place_dp.odb \
+		RUN_LOG_NAME_STEM=check_floorplan
+
+# macros, rows and supply grid of the latest warn database against the signed-off base
+WARN_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,2_4_floorplan_pdn.odb 3_5_place_dp.odb 6_final.odb 7_eco.odb)))
+
+warn-partition-frozen:
+	@test -n "$(WARN_FROZEN_ODB)" || { echo "no warn database in $(WARN_PARTITION_RESULTS)" >&2; exit 1; }
+	openroad -no_init -no_splash -exit -python scripts/check_frozen_floorplan.py \
+		$(BASE_PARTITION_RESULTS)/7_eco.odb $(WARN_FROZEN_ODB)
+
+warn-partition-timing: $(WARN_PARTITION_MEMORY_LIB)
+	$(WARN_PARTITION_ORFS) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/report_setup.tcl \
+		SETUP_REPORT_ODB=$(WARN_PARTITION_RESULTS)/3_5_place_dp.odb \
+		SETUP_REPORT_DIR=$(WARN_PARTITION_BUILD)/reports \
+		RUN_LOG_NAME_STEM=setup_slow
+
+warn-partition-cts: $(WARN_PARTITION_MEMORY_LIB)
+	$(WARN_PARTITION_ORFS) cts
+
+warn-partition-grt: warn-partition-cts
+	$(WARN_PARTITION_ORFS) NUM_CORES=$(WARN_ROUTE_CORES) grt
+
+warn-partition-route: warn-partition-grt
+	$(WARN_PARTITION_ORFS) NUM_CORES=$(WARN_ROUTE_CORES) route
+
+# fill, final report with extracted parasitics, GDS
+warn-partition-finish: warn-partition-route
+	$(WARN_PARTITION_ORFS) NUM_CORES=$(WARN_ROUTE_CORES) finish
+
+# Hold ECO on the routed partition, the recipe of eco-partition on the warn build
+WARN_ECO_WORK = $(WARN_PARTITION_BUILD)/eco
+WARN_ECO_PARASITICS ?= $(WARN_ECO_WORK)/signoff/parasitics
+
+warn-partition-eco-parasitics:
+	signoff run signoff/tmr_partition_warn.toml -D stage=6_final -j $(WARN_ROUTE_CORES) \
+		--only parasitics --out $(WARN_ECO_WORK)/signoff
+
+warn-partition-eco: $(WARN_PARTITION_MEMORY_LIB)
+	@test -s $(WARN_PARTITION_RESULTS)/6_final.odb || { echo "missing $(WARN_PARTITION_RESULTS)/6_final.odb" >&2; exit 1; }
+	@for corner in SS FF; do test -s $(WARN_ECO_PARASITICS)/$$corner.spef || { echo "missing $(WARN_ECO_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
+	mkdir -p $(WARN_ECO_WORK)/logs $(WARN_ECO_WORK)/objects
+	$(WARN_PARTITION_ORFS) NUM_CORES=$(WARN_ROUTE_CORES) run \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=7_eco \
+		ECO_PARASITICS=$(WARN_ECO_PARASITICS) \
+		ECO_HOLD_MARGIN=5 \
+		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
+		ECO_DEF=$(WARN_ECO_WORK)/6_final.def
+	$(WARN_PARTITION_ORFS) do-gds \
+		RESULTS_DIR=$(WARN_ECO_WORK) \
+		OBJECTS_DIR=$(WARN_ECO_WORK)/objects \
+		LOG_DIR=$(WARN_ECO_WORK)/logs \
+		GDS_MERGED_FILE=$(WARN_ECO_WORK)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(WARN_PARTITION_RESULTS)/7_eco.gds
+	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb && test -s $(WARN_PARTITION_RESULTS)/7_eco.gds
+
+warn-partition-image:
+	IMAGE_ODB=$(WARN_PARTITION_RESULTS)/3_5_place_dp.odb IMAGE_FILE=$(WARN_PARTITION_BUILD)/tmr_partition_placed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
+
+warn-partition-image-routed:
+	IMAGE_ODB=$(WARN_PARTITION_RESULTS)/6_final.odb IMAGE_FILE=$(WARN_PARTITION_BUILD)/tmr_partition_routed.png IMAGE_RESOLUTION=0.25 \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
+
+# the frozen floorplan, then sign-off of the last routed database
+WARN_PARTITION_STAGE ?= $(if $(wildcard $(WARN_PARTITION_RESULTS)/7_eco.odb),7_eco,6_final)
+
+warn-partition-signoff: warn-partition-frozen
+	signoff run signoff/tmr_partition_warn.toml -D stage=$(WARN_PARTITION_STAGE) -j $(WARN_ROUTE_CORES) \
+		--out $(CURDIR)/build/warn/signoff_partition
+
+# Checks on every landing: design and bench of both levels on the patched copy
+.PHONY: ci-warn
+
+ci-warn: warn-sources
+	status=0; \
+	for level in tmr_partition tmr_store; do \
+		signoff run signoff/$${level}_warn.toml -j $(SIGNOFF_CORES) --only lock,design,bench \
+			--out build/ci/$${level}_warn || status=1; \
+	done; \
+	exit $$status
