@@ -198,13 +198,14 @@ Scan
 ----
 
 Eight chains, ``scan_in[i]`` to ``scan_out[i]``, shift at 100 MHz on
-``core_clk`` with ``scan_en`` high. Chain i runs through a top segment of 454
-or 455 flops (chain 2: 390 ``core_clk`` flops, then a lockup latch and 65
-``apb_pclk`` flops) and then chain i of ``u_part0`` to ``u_part7``, 2,141 scan
-flops a partition over its eight chains (267 or 268 a chain; 2,590 to 2,599
-stages a whole chain, from the scan-shift check), with a lockup latch (DLLx1) at every
-partition boundary (``scripts/check_top_floorplan.py`` on t11). The kit's scan
-flop has only an inverted output, so the data inverts at every flop. In
+``core_clk`` with ``scan_en`` high. Chain i runs from ``scan_in[i]`` through
+chain i of ``u_part0`` to ``u_part7``, 2,141 scan flops a partition over its
+eight chains (267 or 268 a chain), with a lockup latch (DLLx1) between
+neighbouring partitions, and then through a top segment of 454 or 455 flops
+behind a lockup latch of its own to ``scan_out[i]`` (chain 2: 65 ``apb_pclk``
+flops, a second lockup latch and 390 ``core_clk`` flops;
+``scripts/check_top_floorplan.py`` on the placed top of run t12). The kit's
+scan flop has only an inverted output, so the data inverts at every flop. In
 shift, the memories' write registers carry chain data and write the memories
 at random: a core reset, with its clearing pass of 64 cycles and a few more,
 must follow any scan test before functional use. ``apb_pclk`` must run during
@@ -224,18 +225,22 @@ Status of this hand-off
 -----------------------
 
 - ``tmr_partition`` is signed off (SIGNOFF PASS, run p7).
-- ``tmr_store`` is not. Its complete sign-off run on ``7_via`` (t11) ends
-  SIGNOFF OPEN: every check passes except ``equiv`` and ``rtl``, which stay
-  open on 'tool:' rows of ``signoff/pending`` (the command reads the 64
-  partition ``scan_in`` pins behind the lockup latches as changed macro
-  inputs).
+- ``tmr_store`` is not. Its complete sign-off run on ``7_via`` (t11) ended
+  SIGNOFF OPEN on ``equiv`` and ``rtl``, because the RTL and the layout then
+  drove the partitions' ``scan_in`` pins differently. The RTL now holds the
+  lockup latches between partitions and runs each chain through the
+  partitions first, and the top is being rebuilt with it (run t12). The
+  other figures in these notes are t11's until t12's sign-off is recorded.
 - Margins are thin at two places (t11): hold at FF is +1.9 ps at worst
   (``u_apb_bridge.hold_data[16]``), and the port skew of ``core_clk``, the
   distance of a port register's clock from the mean at SS, is 46.13 ps on
   registers of the last bus stage against the sign-off limit of 47.06 ps (5%
   of the period).
-- Only the base revision exists. The warning revision keeps the outline and
-  every pin position, but is not built; its views will replace these.
+- The warning revision (``warn``) keeps the outline and every pin position.
+  Its RTL and bench exist as patches in ``eco/warn/``, but its layout is not
+  built, so only the base revision's views are handed off. Switching
+  revisions changes no pin and no outline, only the views; software sees
+  the revision in the ``ID`` register (0 base, 1 warning).
 - The memory's timing view is typical only, derated by 10% at SS and FF, so
   every slack through a memory is an estimate, as is every power and drop
   figure that rests on the scaled power view.

@@ -20,29 +20,31 @@ partition is pictured in [runs/partition_first_route.rst](runs/partition_first_r
 (base revision) is signed off: its complete `signoff run` on the routed and
 hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7, and again as
 run p7 with the bench of commit 37362d3, 28 checks; and from a clean checkout
-of commit 783e32a by `make signoff`, 27 checks, the lock not being found
-there). The top's latest run (t11, flow of commits cebcc13 to 3f42387) routes to GDS and
-then takes three scripted stages on the routed database: a hold-cell trim,
-a routing repair of three named nets, and threshold-voltage swaps of ten
-named cells. Its complete `signoff run` on the result with the power grid's
-V6 vias respaced (`7_via`) ends SIGNOFF OPEN: every check passes, slack
-(setup and hold at every corner and mode), clocks, electrical, routing,
-drc, lvs, gatesim and ir among them (static drop 1.54% against the top's
-1.75%, an estimate; 27 checks pass), but `equiv` and `rtl`, which stay open on their
-'tool:' rows in `signoff/pending`: the command's `[[inserted]]` takes ports
-only, so the 64 partition `scan_in` pins behind the flow's lockup latches
-read as changed macro inputs. Only SIGNOFF PASS counts, so the top stays
-open on those two rows. See [runs/top_t11.rst](runs/top_t11.rst), and
-[runs/top_t10.rst](runs/top_t10.rst) back to
-[runs/top_t7.rst](runs/top_t7.rst) for the runs before. `make signoff`
-from a clean checkout of commit 46d24fc (t11's flow) rebuilt both levels
-to the same databases, byte for byte from the top's routed database on,
-and its sign-offs and own checks gave t11's results (runs/top_t11.rst,
-"Repeated from a clean checkout").
+of commit 783e32a by `make signoff`, 27 checks). Its database is unchanged
+since. The top's last complete run before this revision of the flow (t11)
+ended SIGNOFF OPEN on `equiv` and `rtl` alone, because the RTL and the
+layout drove the partitions' `scan_in` pins differently. The RTL now holds
+the lockup latches between partitions and runs each chain through the
+partitions first (design review F1), and the stages after routing find
+their own targets on the database they read. The top is being rebuilt with
+these changes as run t12 (see [runs/top_t12.rst](runs/top_t12.rst)); until
+its sign-off is recorded there, the top's latest sign-off figures are t11's
+([runs/top_t11.rst](runs/top_t11.rst)).
+
+The warning revision (`warn`) exists as a specification, a reference model,
+an RTL patch and a bench patch in `eco/warn/`, with its sign-off
+configurations; its layout is not built yet (see "What is open").
+
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
-specification), and the bench's coverage is checked on every landing. The
-figures below come from the runs named in [runs/index.rst](runs/index.rst),
-at the commits given there.
+specification); the one change since, the scan order and its lockup
+latches, has its reason in the design review (F1). The bench's coverage is
+checked on every landing. The figures below come from the runs named in
+[runs/index.rst](runs/index.rst), at the commits given there.
+
+The locked limits in `signoff/*.limits.toml` are copies of the locked
+files, which are kept outside this repository where `signoff lock` looks
+for them (`signoff help project`). The `lock` check compares the two on
+every landing, and reports when the locked files are not found.
 
 ## Targets and results
 
@@ -68,53 +70,37 @@ at the commits given there.
 
 ## What is open
 
-- Top sign-off (run t11, `7_via`): SIGNOFF OPEN on the two 'tool:' rows
-  of `signoff/pending`, `equiv` and `rtl`, which read the 64 partition
-  `scan_in` pins behind the flow's lockup latches as changed macro inputs,
-  because `[[inserted]]` takes ports only (tried again with signoff 1.6d in
-  runs t7 to t11). The project's own checks stand in:
-  `scripts/check_top_floorplan.py` traces every chain through those
-  latches, and the scan-shift simulation shifts every chain of both levels.
-- The routing repair and the threshold-voltage swaps take their nets and
-  cells by name from the sign-off and own checks of the run before them
-  (`top.mk`), which
-  holds while the flow repeats exactly; a change upstream of them needs
-  their lists read again from a new sign-off. The hold-cell trim finds its
-  cells itself.
-- The hold ECO of the partition's kind (`make tmr_store-eco`: delay cells
-  at the hold endpoints, detailed route of the changed nets) ran on t7 and
-  ended with 643 router violations. Run t11 found the likely cause, the
-  clock nets' non-default rules, which `eco_route.tcl` now takes off for
-  its route; `eco_hold.tcl` was not changed or run again.
-- The flow times the port budgets from one register picked for both
-  corners, and its estimates of the clock branches differ from the routed
-  extraction by up to 35 ps; it asks the rearm, expiry and bus inputs for
-  30 ps and the scan lockup latches for 30 ps more hold than sign-off does.
-  In t11 that extra hold left HB4 delay cells on the input paths of 11
-  endpoints that missed setup at SS; the trim made two of them BUFx4.
-- The V6 vias are respaced on the routed database (`make tmr_store-via-fix`);
-  `pdn.tcl` still builds them 34 nm apart.
-- Own checks on the routed top (run t11, `7_via`, flow of commit 3f42387):
-  scan shift, flat timing (hold +0.3 ps at FF in shift at worst), Vt mix
-  (6.77% SLVT) and the clock trees pass; the hold-buffer count is recorded.
-  Flat timing had failed on four `scan_in` paths (-20.7 ps at SS in shift,
-  paths sign-off passed), which took seven RVT swaps. Flat timing and the
-  clock-tree check read all three threshold-voltage flavours since t11's
-  swaps, and flat timing fails on a cell that no library describes (its
-  first t11 run had linked the RVT cell as a black box without failing).
-- `make signoff` was run from a clean clone of commit 46d24fc (t11's
-  flow), as root with an empty HOME, in 241 minutes, exit status 0: the
-  partition signed off again (SIGNOFF PASS, 27 checks; the lock, which
-  lives outside the repository, was not found there), the top's four
-  stages after routing wrote databases with the same SHA-256 as t11's, its
-  sign-off ended SIGNOFF OPEN on the two 'tool:' rows with all 119 report
-  figures equal to t11's, the own checks gave t11's results, and the
-  hand-off views were written. The hand-off's resolved constraints and
-  `scripts/check_handoff.py` came later (commits ccee4f7 to 68fe616) and
-  ran on this checkout's databases, which are the same.
-- The merge proof's induction step took 189 s of its 240 s time-out in
-  that run; the time-out is now 600 s (`formal/formal.mk`).
-- The warning revision (`warn`), which comes as a patch in `eco/`.
+- Top sign-off of the base revision. Run t12 rebuilds the top with the
+  RTL's new scan order and the flow of this revision; its record,
+  [runs/top_t12.rst](runs/top_t12.rst), says how far it got. The two
+  'tool:' rows of t11 (`equiv`, `rtl`) stay in `signoff/pending` until a
+  sign-off of t12 passes both items; they were caused by the design, not
+  by the command (design review F1).
+- `make signoff` from a clean checkout has not been run on this revision
+  of the flow; its last clean run was of commit 46d24fc (t11's flow: 241
+  minutes, the same databases and figures as t11).
+- The flow and sign-off: the flow still asks the rearm, expiry and bus
+  inputs for 30 ps, and the scan lockup latches for 30 ps, more hold than
+  sign-off does (`flow/tmr_store/flow.sdc`), because its estimates of the
+  clock branches differed from the routed extraction by up to 35 ps (t8).
+  The bus branch's trunk now carries the tree builder's non-default rule
+  against the coupling that caused most of that; the comparison of the
+  flow's routed slacks with sign-off's on t12 decides whether the extra
+  hold and the hold-cell trim can go.
+- The east bus stage stays on the stock tree: a branch of its own (t12's
+  first tree) left the rest of the tree badly built (see the
+  specification, "Clocking"). Port skew therefore still rests on the
+  stock tree's leaves at the east end (t11: 46.13 ps against 47.06 at SS).
+- The warning revision: the specification, interface and model cover it
+  (170 model tests pass, both revisions), the review of its plan is in the
+  design review (W1 to W9), and `eco/warn/` holds its RTL and bench
+  patches, which `make warn-sources` applies to copies under
+  `build/warn/src`; `make ci-warn` runs its bench at both levels. Its first
+  RTL adds 10,555 cells (+1,038 um2, +38%) to the partition at synthesis
+  against the sheet's estimate of about 2,200, an estimated 59% in the
+  frozen outline against 55%: not met. The layout ECO on the frozen base
+  (`eco/warn.mk`), its sign-off configurations and its hand-off views are
+  not complete, and release 1.0 is not declared.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
   pass or a valid bit covers, load a write bank while no write is enabled, or
@@ -131,8 +117,8 @@ Verilator, Icarus Verilog, SymbiYosys with Z3, and Python 3 with pytest.
 
 The test command is `make ci`, which `.ci/run` calls after installing what is
 missing. It runs the reference model's tests, the bench and its mutants at both
-levels, the partition through placement with its floorplan check, and the
-early sign-off of both levels.
+levels, the partition through placement with its floorplan check, the
+early sign-off of both levels, and the warning revision's bench at both levels.
 
 | target | what it does |
 |---|---|
@@ -141,8 +127,8 @@ early sign-off of both levels.
 | `make timing-partition`, `check-partition`, `early-partition` | setup report, floorplan check, early sign-off |
 | `make tmr_store-partition-views` | the partition's abstract and timing views for the top |
 | `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-grt`, `tmr_store-route`, `tmr_store-final` | top flow stages, to GDS |
-| `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt`, `tmr_store-via-fix` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair, the threshold-voltage swaps, the power-grid via respacing and the GDS again |
-| `make tmr_store-eco-parasitics`, `tmr_store-eco` | the hold ECO of run t7 (not part of `make signoff`) |
+| `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt-parasitics`, `tmr_store-vt`, `tmr_store-gds` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair of the nets that the router's checker marks, sign-off's extraction of `7_route`, the threshold-voltage swaps at hold endpoints under 2 ps, and the GDS of `7_vt` |
+| `make warn-sources`, `ci-warn` | the warning revision's RTL and bench: the patches in `eco/warn/` applied to copies under `build/warn/src`, and its bench at both levels |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels, the own checks and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in and checked by a second session), with a manifest, under `build/REV/handoff`; `scripts/check_handoff.py` then checks that the views of each level agree; see `doc/integration.rst` |
 | `make tmr_store-early`, `tmr_store-check-floorplan` | early sign-off and floorplan check of the top |
@@ -159,6 +145,7 @@ early sign-off of both levels.
 | `model/` | Python reference model with its tests and studies |
 | `sim/` | simulation model of the memory macro |
 | `formal/` | proof of the write merge |
+| `eco/` | the warning revision: RTL and bench patches, and its layout ECO on the base (`eco/warn.mk`) |
 | `flow/` | constraints and flow hooks of each level |
 | `signoff/` | sign-off configurations and locked limits |
 | `scripts/` | the project's own checks |
