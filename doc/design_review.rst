@@ -149,8 +149,8 @@ Bench results are from commit 1d645fb and proof results from 818e711.
      - The outline is sized at 51% from the first routed base run and frozen
        at RTL freeze. The drop must land at 55%.
      - sign-off utilization of the routed base partition: 51.3% on the outline
-       sized from run p3 (run p6). The warning revision: its first RTL
-       synthesizes to +1,038 um2 (+38%), an estimated 59%, open (see W1)
+       sized from run p3 (run p6). The warning revision: its RTL synthesizes
+       to +471.8 um2, an estimated 56.6 to 57.3%, open (see W1)
    * - R12
      - The 45 um central strip held logic only at its centre and ends, so 80%
        of its length was a plain channel almost four times the 12 um limit.
@@ -246,12 +246,14 @@ runs are runs of the warn bench (``eco/warn/tb.patch``).
        synthesis of one compare lane with a window test added 12 um2 a lane,
        about 59 to 62% over 64 lanes.
      - serious
-     - The window test is the cheapest exact form (the inverted lateness
-       compared with the window), and the drop's first synthesis is counted
-       and placed in the frozen outline before layout goes further. No logic
-       is cut for size.
-     - first synthesis of the warn partition: +10,555 cells, +1,038 um2
-       (+38%) with the first RTL, an estimated 59% (open, see the README)
+     - Each lane decodes its class once for both the class-time and the
+       window select, written as AND-OR terms, and tests the window by the
+       carry out of the lateness's low ten bits plus the window. The drop's
+       synthesis is counted before layout goes further. No logic is cut for
+       size.
+     - synthesis of the warn partition: the first RTL +10,555 cells, +1,038
+       um2 (+38%); the second +1,951 cells, +471.8 um2, an estimated 56.6 to
+       57.3% routed against 55% (open, see the README)
    * - W2
      - With all eight partitions sending warnings, one partition can queue 4
        warnings in its FIFO and 8 in its credit buffer ahead of an expiry,

@@ -96,9 +96,12 @@ every landing, and reports when the locked files are not found.
   design review (W1 to W9), and `eco/warn/` holds its RTL and bench
   patches, which `make warn-sources` applies to copies under
   `build/warn/src`; `make ci-warn` runs its bench at both levels. Its first
-  RTL adds 10,555 cells (+1,038 um2, +38%) to the partition at synthesis
-  against the sheet's estimate of about 2,200, an estimated 59% in the
-  frozen outline against 55%: not met. The layout ECO on the frozen base
+  RTL adds 1,951 cells (+471.8 um2, +17%) to the partition at synthesis,
+  against the sheet's estimate of about 2,200 cells; with the 8 to 24% that
+  cells grow to routing that is an estimated 56.6 to 57.3% in the frozen
+  outline against 55%: not met on the estimate, and not yet measured on a
+  layout. The first form of the lane added 10,555 cells (+1,038 um2); one
+  class decode shared by both selects brought it down. The layout ECO on the frozen base
   (`eco/warn.mk`), its sign-off configurations and its hand-off views are
   not complete, and release 1.0 is not declared.
 - Three of the 50 mutants drawn at the top and four at the partition survive
