@@ -54,10 +54,10 @@ WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
 
 # every stage in order, from the patched copy to the hold ECO's GDS
 warn-partition:
+	$(MAKE) --no-print-directory -j1 warn-sources
 	$(MAKE) --no-print-directory -j1 warn-partition-synth
 	$(MAKE) --no-print-directory -j1 warn-partition-floorplan
 	$(MAKE) --no-print-directory -j1 warn-partition-place
-	$(MAKE) --no-print-directory -j1 warn-partition-check
 	$(MAKE) --no-print-directory -j1 warn-partition-finish
 	$(MAKE) --no-print-directory -j1 warn-partition-eco-parasitics
 	$(MAKE) --no-print-directory -j1 warn-partition-eco

@@ -60,13 +60,14 @@ start = "build/base/tmr_partition/results/7_eco.odb"
 keep = ["pins", "pin_order", "outline"]
 reason = "outlines, pin positions and macro placement are frozen across the final RTL drop"
 
-# cells that the drop adds at synthesis, against the 23,090 of the base (run p7)
+# Cells that the drop adds at synthesis, against the 23,090 of the base in run p7.
+# Specification of tmr_store, Floorplan: the drop adds about 2,200 cells.
 [[goal]]
 figure = "warn_cells_added"
 value = "synth_cells - 23090"
 max = 2200
 
-# the drop's utilization in the frozen outline
+# Specification of tmr_store, Floorplan: 55% with the drop, in the frozen outline
 [[goal]]
 figure = "utilisation_pct"
 max = 55.0

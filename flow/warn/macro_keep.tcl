@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![$inst isFixed] || [$inst getHalo] eq "NULL"} {
-    utl::error FLW 983 "macro [$inst getName] is [$inst getPlacementStatus] without the base placement and halo"
+    utl::error FLW 983 "macro [$inst getName] is [$inst getPlacementStatus] and has no halo, so the base floorplan was not read"
   }
   $inst setPlacementStatus FIRM
   incr macros

@@ -1,0 +1,241 @@
+Warning revision of tmr_partition on the base floorplan
+=======================================================
+
+The warning revision is built as an ECO on the signed-off base partition
+(run p7). Its RTL is the base RTL with ``eco/warn/rtl.patch`` applied by
+``make warn-sources``, and ``make warn-partition`` takes it from synthesis to
+the hold ECO under ``build/warn/tmr_partition``. Synthesis uses the base
+settings. The floorplan is not made again. ``flow/warn/base_floorplan.tcl``
+writes the die, rows, tracks, pins and macros of the base database
+``2_2_floorplan_macro.odb`` into a DEF, the flow reads it with
+``FLOORPLAN_DEF``, and ``flow/warn/macro_keep.tcl`` fixes the macros and
+copies the soft blockages along their pin edges from the same database. The
+taps, the write-clock inverters and the power grid are then built by the base
+hooks from the same rows and macros, and every later stage (placement, tree,
+routing, fill, hold ECO, GDS) runs the base hooks unchanged.
+
+``make warn-partition-frozen`` runs ``scripts/check_frozen_floorplan.py``,
+which compares the macros (place, orientation, halo), the rows and every
+shape and via of the supply grid with the base ``7_eco.odb``. Sign-off
+compares the outline and the pins itself (``[frozen]`` in
+``signoff/tmr_partition_warn.toml``). On the routed warn database::
+
+   macros       16 of 16 compared
+   rows         1298 of 1298, 0 differ
+   supply grid  35523 shapes and vias of 35523, 0 lost, 0 added
+   check_frozen_floorplan: PASS
+
+The script failed as it should on a copy of the warn floorplan with one
+macro moved east by one M5 track (``tests/cases/moved_macro.py``)::
+
+   MISS  macro g_macro\[0\].u_sram.u_mem: ('fakeregfile_64x64', (256, 84384), 'MY', True, (2000, 2000, 2000, 2000)) in the frozen layout, ('fakeregfile_64x64', (304, 84384), 'MY', True, (2000, 2000, 2000, 2000)) now
+   check_frozen_floorplan: FAIL, 1 misses
+
+Sign-off's own ``placement`` item of ``[frozen]`` cannot judge the macros
+alone, because every standard cell is placed again. Its name-based figures
+show that as well: 23,213 cells added, 12,145 removed and 11,874 moved
+against the base. The cells that the drop adds are therefore counted at
+synthesis, as ``synth_cells`` less the 23,090 of the base.
+
+Unpatched copy
+--------------
+
+We first ran the ECO flow on the sources without the RTL patch. Its netlist
+equals the base netlist line for line once the source attributes are
+removed (23,106 cells with the 16 macros). After placement the floorplan
+check read 50.0% utilization with 8 chains of 267 and 268 flops, exactly as
+on the base placement, and all 241 pins (the supply pins included) matched
+the base in shape, layer and status. The placement itself is not bit for
+bit the same: the first global placement step starts from an HPWL of 244.4
+mm against 250.9 mm in the base log. We did not take this copy past
+placement.
+
+Patched copies
+--------------
+
+The RTL patch changed four times while the flow ran. Each run started from
+synthesis on the patch as it then stood. The sources of pw3 and pw4 were
+copied as synthesized, so that a later patch would not restart their later
+stages.
+Slack is in ps at SS in the functional mode, from the flow's estimates up to
+global routing. Cells are synthesized cells without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - patch (md5)
+     - cells at synthesis
+     - utilization, placed
+     - WNS / TNS, placed
+     - WNS / TNS, tree
+     - WNS / TNS, global route
+     - reached
+   * - p7 (base)
+     -
+     - 23,090
+     - 50.0%
+     - not read
+     - +1.6 / 0
+     - +0.3 / 0
+     - sign-off PASS
+   * - pw1
+     - 3d792a45
+     - 35,942
+     - 60.3%
+     - -62.6 / -2,933.9
+     - -4.4 / -14.6
+     - -9.4 / -57.2
+     - global route
+   * - pw2
+     - 05a4faa8
+     - 36,419
+     - 57.7%
+     - -31.3 / -415.4
+     -
+     -
+     - placement
+   * - pw3
+     - fd6790af
+     - 33,645
+     - 58.0%
+     - -13.4 / -114.7
+     - +0.1 / 0
+     - -33.1 / -340.4
+     - detailed route, fill, GDS, sign-off of timing and layout
+   * - pw4
+     - e071bbaa
+     - 25,041
+     - 54.3%
+     - -35.6 / -636.2
+     - +0.3 / 0
+     - -55.0 / -508.4
+     - global route
+
+Cause
+-----
+
+The drop adds far more logic than the 2,200 cells of the estimate in pw1 to
+pw3 (12,852, 13,329 and 10,555 cells). In pw1 most of it is combinational (2,375
+AO21, 2,044 OA211, 1,764 NAND2 and 1,735 buffers more) and only 226 are
+flops, so it sits in the 64 lanes' window compares and in the wider
+tournament keys of the extraction. At 58 to 60% after placement the frozen
+outline cannot hold the revision's 55%. pw4 cuts the growth to 1,951 cells
+and places at 54.3%. The tree and repair added 1.3 points in the base and
+1.7 in pw3, so pw4 is expected near 56% when routed.
+
+Timing misses on the compare path and in extraction, never on the
+interfaces. In pw1, 20 of the 25 endpoints that missed at global route, the
+14 worst among them, ran from ``class_now`` (one from ``window_now``) through
+the ripple adder that forms each class's window end (nine MAJx2 in a row) and
+the lane's compare into ``u_compare.lane_warn``. The other five were in the
+extraction.
+
+In pw3 the flow's estimate at global route put all 19 misses in one group of
+the extraction tournament, from ``u_compare.lane_late[238]`` to
+``u_extract.group_best[42..61]``. Sign-off's extraction of the routed pw3
+puts the worst on the compare path itself::
+
+   fail setup/func/SS: -0.030865 ns (at least 0), g_macro[1].u_sram.u_mem/rdata_out[28] to u_compare.lane_warn[5]$_SDFF_PP0_/D; 19 of 7014 endpoints miss, by 0.1946 ns in all
+
+That path leaves the macro at 450 ps on a read-data bit with 44 loads
+(43 fF), so the inverter behind it takes 145 ps. It then runs through the
+lane's class select, the subtract ``now - deadline`` and the window compare
+behind it, eight MAJx2 in all, to ``lane_warn`` at 1,224 ps. The other worst
+endpoints are ``lane_hit[5]`` from the same macro (-24.8), ``lane_warn[36]``
+from macro 9 (-22.9), ``group_best[42]`` from ``lane_late[238]`` (-14.3) and
+``lane_warn[52]`` from ``class_now[22]`` (-13.3).
+
+pw4 misses at global route by more than pw3. Of its 33 endpoints, 11 end in
+``lane_warn`` (the worst -55.0) and 3 in ``lane_hit``, all from
+``class_now``, and 19 are in the extraction (the worst -24.5, from
+``lane_late[241]`` to ``group_best[80]``). Its worst path takes
+``class_now[0]`` through two buffers to a BUFx16f that drives 33 fF of wire
+and pins, so that the first gate of the class select takes 151 ps, and then
+through the subtract and the window compare to ``lane_warn[45]``. Global
+routing needed ten extra iterations and used 308,158 um of wire, about the
+same as pw3 with 7,500 fewer cells.
+
+Fix
+---
+
+Neither miss is mended in the layout. The constraints and the floorplan stay
+as they are, and both the cell count and the compare path are for the RTL
+patch to bring down, for example by taking the window compare's carry chain
+off the path from the read data and the class times. pw4 answers the cell
+count but not the compare path, and was not routed.
+
+Results
+-------
+
+pw3 was routed with the base hooks. Global routing ended with no overflow
+after five extra iterations (310,303 um against 198,057 in the base), and the
+detailed router started at 12,670 violations after its first pass (7,896 in
+the base) and ended at 0 after 50 minutes on 6 threads. Hold was met by the
+flow with 1,562 hold buffers. Sign-off's extraction gave +8.0 ps at FF, above
+the hold ECO's 5 ps margin, so that stage would find nothing to mend and was
+not run.
+
+Sign-off of ``6_final`` was run with ``--only
+lock,frozen,goals,size,placement,macros,grid,routing,parasitics,slack,corners``::
+
+   FAIL  slack        35 of 36 items passed, 136 s
+   FAIL  goals        1 of 3 items passed, 0 s
+           fail warn_cells_added: 10555 (at most 2200)
+           fail utilisation_pct: 59.708 (at most 55)
+   SIGNOFF FAIL tmr_partition-warn (not signed off): 9 passed; failed: slack, goals
+
+The frozen pins, pin order and outline passed with 0 changes, and so did
+placement, macros, grid, routing, parasitics and corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p7 (base)
+     - pw3
+   * - cells at synthesis
+     - 23,090
+     - 33,645
+   * - placed cells
+     - 24,057
+     - 35,125
+   * - cell area (um2)
+     - 3,000
+     - 4,126
+   * - utilization
+     - 51.3%
+     - 59.7%
+   * - worst setup, SS (ps)
+     - +14.8
+     - -30.9
+   * - setup TNS, SS (ps)
+     - 0
+     - -194.6
+   * - worst hold, FF (ps)
+     - +6.8
+     - +8.0
+   * - wire length (um)
+     - 158,474
+     - 254,512
+   * - router violations
+     - 0
+     - 0
+
+Paths that touch the register files rest on the typical-only memory view,
+so the setup figures of both columns are estimates.
+
+.. image:: img/tmr_partition_warn_routed_small.png
+
+Not checked
+-----------
+
+The sign-off of pw3 left out design, bench, coverage, mutants, gatesim,
+equiv, rtl, structure, crossings, antenna, power, ir, drc, lvs, clocks,
+electrical, sdc, constrained and exceptions. Its RTL was replaced by pw4
+before sign-off started, so rtl and the bench would have judged other
+sources than the layout. pw4 was not taken past global routing, and no
+level of the warning revision is signed off. ``make ci-warn`` passed lock,
+design and bench at both levels on the pw4 sources. The top's ``[frozen]``
+table was read by those runs but not judged, because the warn top is not
+built.
