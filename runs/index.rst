@@ -208,3 +208,23 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_via
      - 3,001
      - 46d24fc
+   * - pw3
+     - tmr_partition (warn)
+     - routed to GDS on the frozen base floorplan with the RTL patch's third form (+10,555 cells at synthesis); sign-off of 6_final without drc FAIL on slack and both goals (59.7%), frozen, placement, routing and grid pass (see partition_warn.rst)
+     - -30.9
+     - -194.6
+     - +8.0 at FF
+     - 0
+     - 0 (router)
+     - 4,126
+     - 73021ab
+   * - pw4
+     - tmr_partition (warn)
+     - global route with the patch's second form of the lane (+1,951 cells, 54.3% placed); setup missed on the compare path and in the extraction tournament (see partition_warn.rst)
+     - -55.0
+     - -508
+     - not run
+     - 0
+     - not run
+     -
+     - 73021ab
