@@ -62,8 +62,8 @@
       "+test=collide+hog +seed=7",
       "+test=ratemax+race +seed=9 +cycles=140000 +warnings=1",
       "+test=fairness+workload +seed=11 +conns=32768 +cycles=70000",
-      "+test=warn_once +seed=13",
-      "+test=warn_rearm +seed=14",
+      "+test=warn_once+warn_room +seed=13",
+      "+test=warn_rearm+warn_rotation +seed=14",
       "+test=warn_backpressure +seed=15",
       "+test=warn_window +seed=16",
       "+test=warn_resets +seed=17"
