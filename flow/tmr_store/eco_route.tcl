@@ -42,7 +42,11 @@ close $handle
 set markers [eco_router_markers $check_report]
 set nets {}
 foreach name [lsort -unique $names] {
+  # The report prints bus bits bare, and the database keeps them escaped
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {"[" "\\[" "]" "\\]"} $name]]
+  }
   if {$net eq "NULL"} {
     error "the checker names net $name, which the database lacks"
   }
