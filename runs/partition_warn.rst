@@ -165,6 +165,34 @@ patch to bring down, for example by taking the window compare's carry chain
 off the path from the read data and the class times. pw4 answers the cell
 count but not the compare path, and was not routed.
 
+Timing of the compare path, third RTL form tried
+------------------------------------------------
+
+pw4 was run again on the same patch and repeated its figures exactly (54.3%
+placed, +0.3 ps at the tree, -55.0 ps and -508.4 ps TNS at global route, 33
+endpoints: 14 from ``class_now`` into ``lane_warn`` and ``lane_hit``, 17 from
+the lane registers into ``group_best``, 2 into ``candidate_late``). The
+layouts meet at the tree and lose 55 to 70 ps at global route, where the base
+lost 1.3 ps: global routing needs 9 to 10 extra iterations and about
+310,000 um of wire against 198,057 in the base, and the class-time and window
+broadcast trees alone take about 57,000 um of the placed wire. Both
+``lane_warn`` and ``lane_hit`` end on the same ten-stage borrow chain, which
+the synthesis timing without wires does not show.
+
+Six changes were synthesized and one placed and routed globally. A second
+copy of ``class_now`` for each channel (88 flops, +2,771 cells, 55.0%
+placed) made it worse, -70.2 ps and -1,749.5 ps TNS at global route, with its
+worst path from a source flop clocked 90 ps after the lane flop through a
+BUFx10 on 35 fF of wire. Copies of the window, of the low bits of the class
+times and group flags taken from plain ORs gave +2,387 to +2,802 cells at
+synthesis and were not placed. Every edit moved synthesis by +440 to +850
+cells, so the pw4 count of +1,951 is a favourable point of synthesis rather
+than a margin. A carry-select borrow (about 770 cells) or a parallel second
+subtract (about 500) would take the revision past 55%, and a pipeline stage
+fits only on the class-time path, because the clear path has no spare cycle,
+which would make the documented two-cycle class-time delay three. The patch
+stays at its pw4 form, and the compare path at global route stays open.
+
 Results
 -------
 
