@@ -101,3 +101,85 @@ reference pin that the flow picked is a lockup latch's clock pin
 (``scan_lockup_part4.g_latch[0].u_latch/CLK``), about 40 ps after the
 skid buffer's leaf. The hold-cell trim after routing is the stage for these
 delay cells.
+
+Detailed route and the flow's final report
+------------------------------------------
+
+Detailed routing on 12 threads, beside other runs, took 0th-pass 6,946
+violations (t11: 6,933), then 1,207, 987 and 85, and ended at 0. The flow's
+final report read setup -18.79 ps at SS (TNS -23.58 ps), and
+``make tmr_store-report-modes``, which reads the flow's extraction for each
+corner, gave::
+
+   [INFO FLW-0891] func slow: setup WNS -18.8 ps, TNS -23.4 ps, hold WNS 12.5 ps
+   [INFO FLW-0891] func fast: setup WNS 169.0 ps, TNS 0.0 ps, hold WNS -1.9 ps
+   [INFO FLW-0891] shift slow: setup WNS 673.8 ps, TNS 0.0 ps, hold WNS 30.5 ps
+   [INFO FLW-0891] shift fast: setup WNS 773.7 ps, TNS 0.0 ps, hold WNS 5.2 ps
+
+The layout picture is the routed top:
+
+.. image:: img/tmr_store_t12_routed_small.png
+
+Equivalence
+-----------
+
+``signoff run --only equiv,rtl`` on ``6_final``::
+
+   PASS  equiv        6 of 6 items passed, 30 s
+           note: compared only with scan_en = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
+   PASS  rtl          6 of 6 items passed, 33 s
+
+Both items that t11 left open pass, with the partition pins now driven alike
+in the RTL and the layout, so the two 'tool:' rows left
+``signoff/pending``. The scan-shift simulation passes on every chain of both
+levels on ``6_final`` (``make check-scan-shift``, chains of 5,207 and 5,208
+bits checked).
+
+Stages after routing
+--------------------
+
+- Hold-cell trim (``7_trim``): sign-off's extraction of ``6_final`` and the
+  four surveys found 15 setup endpoints under 5 ps at SS, 14 of them in the
+  expiry skid buffer behind one HB4xp67 on the ``expiry_ready`` input
+  (``hold18325``, -3.75 ps at worst), which became a BUFx4 with 16.8 ps of
+  hold left. The worst endpoint, ``u_rxbus_pipe.west_stage[570]/SI`` at
+  -18.79 ps, has no hold cell on its path.
+- Routing repair (``7_route``): the router's checker marked 211 places on
+  ``7_trim``, naming 79 signal nets. Their wires were removed and the
+  detailed router took 832, 564, 560, 11, 4, 4 and then 0 violations, in 43
+  minutes on 12 threads. The first try stopped because the checker's
+  report names bus bits bare (``class_time[55]``) and the database keeps them
+  escaped.
+
+Sign-off of ``7_trim``
+----------------------
+
+Sign-off without the function, logic and deck checks (``--only
+size,...,goals``, 4 threads), before the routing repair and the swaps::
+
+   FAIL  slack        33 of 36 items passed
+           fail setup/func/SS: -0.01879 ns (at least 0), scan_lockup_top_chain0/Q to u_rxbus_pipe.west_stage[570]$_DFF_P_/SI; 1 of 8447 endpoints miss
+           fail hold/func/FF: -0.001865 ns (at least 0), u_rearm_front.word_connection[13]$_SDFF_PP0_/QN to u_rearm_front.g_request[5].index_q[10]$_DFF_P_/D; 2 of 8443 endpoints miss
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.059799 ns (at most 0.04706), u_rxbus_pipe.rxbus_out[99]$_DFF_P_/CLK at 0.5804, mean 0.5206; 278 of 662 port registers over
+   FAIL  levels       0 of 1 items passed
+           fail tmr_partition: build/signoff/tmr_partition-base/report.json says PASS, but changed since: rtl/tmr_store.sv
+
+Routing, electrical, crossings, structure, placement, macros, grid, power,
+ir, sdc, constrained and exceptions pass.
+
+Causes:
+
+- The setup miss is a half-cycle path in the functional mode, where sign-off
+  times the scan inputs of the flops even with ``scan_en`` held at 0. Chain
+  0's top segment begins at the westmost slice's flop nearest ``u_part7``,
+  a first-stage bus register on the early bus branch, and its lockup latch,
+  on the register tree, opens at the falling edge about 70 ps after that
+  branch. In t11 no top segment began behind a latch. The stitching must not
+  start a segment behind a latch on a register of the early branch.
+- The port skew is the east bus stage: with the scan and latch changes the
+  register tree's mean at SS fell to 520.6 ps while the east stage's leaves
+  stayed near 580 ps (t11: 46.13 ps after two SLVT leaves, 47.99 ps before).
+- The levels item needs the partition's own sign-off run again, because its
+  report names the top's RTL among its bench files.
