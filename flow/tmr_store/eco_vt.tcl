@@ -2,8 +2,8 @@
 #
 # A hold endpoint that sign-off's extraction leaves under VT_HOLD_MARGIN ps in some mode
 # and corner (vt_survey.tcl) gets one cell of its worst path swapped from LVT to its RVT
-# twin: the cell nearest the endpoint whose worst setup slack at SS, in both modes, is at
-# least VT_SETUP_NEED ps. The kit's flavours of a cell share one footprint and one set of
+# twin: the cell nearest the endpoint whose worst setup slack at SS, measured in both
+# modes, is at least VT_SETUP_NEED ps. The kit's flavours of a cell share one footprint and one set of
 # pin and obstruction shapes, so the swap keeps every wire, and the stage checks that for
 # each cell before it swaps. With no endpoint under the margin the stage writes 7_vt
 # unchanged.
@@ -46,6 +46,8 @@ proc shapes_of {master} {
 # Worst hold line of each endpoint, and each cell's worst setup slack at SS
 set endpoints [dict create]
 set setup [dict create]
+set setup_surveys [dict create]
+set ss_surveys [llength [lsearch -all -glob $::env(VT_SURVEYS) *_SS.txt]]
 foreach file $::env(VT_SURVEYS) {
   set corner [expr {[string match *_SS.txt $file] ? "SS" : "FF"}]
   set handle [open $file]
@@ -67,6 +69,7 @@ foreach file $::env(VT_SURVEYS) {
         if {![dict exists $setup $cell] || $slack < [dict get $setup $cell]} {
           dict set setup $cell $slack
         }
+        dict lappend setup_surveys $cell [file tail $file]
       }
       default {
         error "unreadable line in $file: $line"
@@ -81,8 +84,9 @@ dict for {endpoint entry} $endpoints {
   lassign $entry slack cells survey
   set picked ""
   foreach cell $cells {
-    if {![dict exists $setup $cell]} {
-      error "no setup survey of $cell"
+    # a cell is swapped only with its setup slack known in every mode at SS
+    if {![dict exists $setup $cell] || [llength [lsort -unique [dict get $setup_surveys $cell]]] < $ss_surveys} {
+      continue
     }
     if {[dict get $setup $cell] >= $::env(VT_SETUP_NEED) && $cell ni $slower} {
       set picked $cell

@@ -176,6 +176,9 @@ TOP_VT_HOLD_MARGIN = 2
 TOP_VT_SETUP_NEED = 60
 TOP_VT_SURVEYS = func:BC:FF shift:BC:FF func:WC:SS shift:WC:SS
 TOP_VT_FILES = $(foreach survey,$(TOP_VT_SURVEYS),$(TOP_VT_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt)
+# An SS survey measures the setup slack of the cells that the surveys before it name
+TOP_VT_BEFORE_func_SS = func_FF shift_FF
+TOP_VT_BEFORE_shift_SS = func_FF shift_FF func_SS
 .PHONY: tmr_store-vt-parasitics tmr_store-vt
 
 tmr_store-vt-parasitics:
@@ -193,7 +196,7 @@ tmr_store-vt:
 		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(word 1,$(subst :, ,$(survey))).sdc \
 		VT_FROM=7_route VT_SPEF=$(TOP_VT_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
 		VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) VT_OUT=$(TOP_VT_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt \
-		$(if $(filter %:SS,$(survey)),VT_CANDIDATES="$(TOP_VT_FILES)") &&) true
+		$(if $(filter %:SS,$(survey)),VT_CANDIDATES="$(foreach before,$(TOP_VT_BEFORE_$(word 1,$(subst :, ,$(survey)))_SS),$(TOP_VT_WORK)/$(before).txt)") &&) true
 	$(TOP_ORFS) run ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=7_vt \
 		VT_FROM=7_route VT_SURVEYS="$(TOP_VT_FILES)" VT_SETUP_NEED=$(TOP_VT_SETUP_NEED) VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN)
 	@test -s $(TOP_WORK)/results/7_vt.odb && test -s $(TOP_WORK)/results/7_vt.v && test -s $(TOP_WORK)/results/7_vt.spef
