@@ -26,10 +26,16 @@ ended SIGNOFF OPEN on `equiv` and `rtl` alone, because the RTL and the
 layout drove the partitions' `scan_in` pins differently. The RTL now holds
 the lockup latches between partitions and runs each chain through the
 partitions first (design review F1), and the stages after routing find
-their own targets on the database they read. The top is being rebuilt with
-these changes as run t12 (see [runs/top_t12.rst](runs/top_t12.rst)); until
-its sign-off is recorded there, the top's latest sign-off figures are t11's
-([runs/top_t11.rst](runs/top_t11.rst)).
+their own targets on the database they read. Run t12 rebuilt the top with
+these changes from synthesis to GDS (flow of commits 048f219 to ec0bd25):
+`equiv` and `rtl` now pass (6 of 6 items each), so the two 'tool:' rows
+are gone, and the scan-shift simulation passes on every chain. Its
+sign-off is not clean: one functional-mode setup path into a scan input
+(-18.79 ps at SS, from a top segment's lockup latch into a register of the
+early bus branch), hold -1.9 ps at FF before the threshold-voltage swaps,
+and the port skew of the east bus stage (59.8 ps against 47.06). See
+[runs/top_t12.rst](runs/top_t12.rst) for the figures and causes; t11's
+record is [runs/top_t11.rst](runs/top_t11.rst).
 
 The warning revision (`warn`) exists as a specification, a reference model,
 an RTL patch and a bench patch in `eco/warn/`, with its sign-off
@@ -70,12 +76,16 @@ every landing, and reports when the locked files are not found.
 
 ## What is open
 
-- Top sign-off of the base revision. Run t12 rebuilds the top with the
-  RTL's new scan order and the flow of this revision; its record,
-  [runs/top_t12.rst](runs/top_t12.rst), says how far it got. The two
-  'tool:' rows of t11 (`equiv`, `rtl`) stay in `signoff/pending` until a
-  sign-off of t12 passes both items; they were caused by the design, not
-  by the command (design review F1).
+- Top sign-off of the base revision (run t12, see its record). Open:
+  the functional-mode setup path from chain 0's top lockup latch into
+  `u_rxbus_pipe.west_stage[570]/SI` (-18.79 ps at SS), because the
+  stitching let a segment begin on a register of the early bus branch
+  behind a latch on the register tree; the port skew of the east bus
+  stage (59.8 ps at SS against 47.06, 278 of 662 port registers over),
+  because the register tree's mean fell below the east stage's leaves;
+  and `levels`, until the partition's own sign-off is run again on the
+  changed top RTL. Each needs a new placement (t13): the stitch order and
+  the east stage's leaves.
 - `make signoff` from a clean checkout has not been run on this revision
   of the flow; its last clean run was of commit 46d24fc (t11's flow: 241
   minutes, the same databases and figures as t11).
@@ -84,9 +94,12 @@ every landing, and reports when the locked files are not found.
   sign-off does (`flow/tmr_store/flow.sdc`), because its estimates of the
   clock branches differed from the routed extraction by up to 35 ps (t8).
   The bus branch's trunk now carries the tree builder's non-default rule
-  against the coupling that caused most of that; the comparison of the
-  flow's routed slacks with sign-off's on t12 decides whether the extra
-  hold and the hold-cell trim can go.
+  against the coupling that caused most of that. On t12 the flow's routed
+  report, with its own extraction read for each corner, gave the same
+  worst setup (-18.8 ps at SS) and hold (-1.9 ps at FF) paths as sign-off
+  within 0.1 ps; the inputs that carry the extra hold were not compared
+  path by path, so the extra hold and the hold-cell trim stay (the trim
+  took one HB4xp67 off the `expiry_ready` path in t12).
 - The east bus stage stays on the stock tree: a branch of its own (t12's
   first tree) left the rest of the tree badly built (see the
   specification, "Clocking"). Port skew therefore still rests on the
