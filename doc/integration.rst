@@ -229,8 +229,11 @@ Status of this hand-off
   SIGNOFF OPEN on ``equiv`` and ``rtl``, because the RTL and the layout then
   drove the partitions' ``scan_in`` pins differently. The RTL now holds the
   lockup latches between partitions and runs each chain through the
-  partitions first, and the top is being rebuilt with it (run t12). The
-  other figures in these notes are t11's until t12's sign-off is recorded.
+  partitions first. The rebuilt top (run t12, ``7_vt``) passes ``equiv`` and
+  ``rtl`` and 26 checks in all, but misses setup by 17.2 ps at SS on one scan
+  input in the functional mode and the port skew of the east bus stage
+  (59.6 ps against 47.06), so its views are not handed off as signed off.
+  The other figures in these notes are t11's.
 - Margins are thin at two places (t11): hold at FF is +1.9 ps at worst
   (``u_apb_bridge.hold_data[16]``), and the port skew of ``core_clk``, the
   distance of a port register's clock from the mean at SS, is 46.13 ps on

@@ -228,3 +228,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - not run
      -
      - 73021ab
+   * - t12
+     - tmr_store
+     - rebuilt from synthesis with the RTL's new scan order and the query-driven stages after routing, to 7_vt; complete sign-off FAIL on slack (setup -17.2 at SS on one scan input), clocks (port skew 59.6 ps) and levels and record (a race with the partition's run; levels passes alone); equiv and rtl pass (see top_t12.rst)
+     - -17.2
+     - -17.2
+     - +0.7 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_vt
+     - 2,975
+     - ec0bd25

@@ -183,3 +183,98 @@ Causes:
   stayed near 580 ps (t11: 46.13 ps after two SLVT leaves, 47.99 ps before).
 - The levels item needs the partition's own sign-off run again, because its
   report names the top's RTL among its bench files.
+
+Threshold-voltage swaps and sign-off of ``7_vt``
+-----------------------------------------------
+
+Sign-off's extraction of ``7_route`` and the four surveys found two hold
+endpoints under 2 ps, both at FF in the functional mode::
+
+   VT: u_rearm_front.g_request[5].index_q[10]$_DFF_P_/D (-1.93 ps in func_FF.txt): _13539_, 346.79 ps of setup slack at SS
+   VT: u_rearm_front.g_request[5].entry_q[4]$_DFF_P_/D (-1.19 ps in func_FF.txt): _13523_, 114.52 ps of setup slack at SS
+   [INFO FLW-0859] 2 cells swapped to another threshold voltage
+
+The first run of the stage stopped because the functional SS session was
+given the shift SS survey before it existed; each SS survey now measures the
+cells that the surveys before it name.
+
+A complete ``signoff run`` of ``7_vt`` (``-j 10``, drc included, 38
+minutes, beside the partition's own sign-off and the own checks) ended::
+
+   SIGNOFF FAIL tmr_store-base (not signed off): 26 passed; failed: slack, clocks, levels, record;
+   not applicable: frozen, antenna, rebuilt, faults
+
+=============  ===========================================================
+check          t12 (``7_vt``), against t11 (``7_via``)
+=============  ===========================================================
+equiv, rtl     pass, 6 of 6 items each (t11: open, 64 of 1,680 macro
+               inputs differ)
+slack          setup -17.2 ps at SS in the functional mode on one endpoint,
+               ``scan_lockup_top_chain0/Q`` to
+               ``u_rxbus_pipe.west_stage[570]/SI`` (t11: 0.0); hold +0.7 ps
+               at FF, +20.2 ps at SS (t11: +1.9 at FF)
+clocks         port skew 59.6 ps at SS against 47.06, 275 of 662 port
+               registers over, all of the east bus stage (t11: 46.13 with
+               two SLVT leaves); clock slew 37.6 ps
+levels         failed in this run because the partition's own sign-off ran
+               at the same time and its report was being written; run alone
+               afterwards (``--only levels``): pass
+record         power 18.66 mW against the recorded 266.58: the partitions'
+               power counts only through ``levels``
+routing, drc   pass, 0 router violations, drc 3 of 3
+lvs, gatesim   pass; gatesim 24 of 24
+ir             pass, 1.46% (t11: 1.54%), an estimate
+bench,         pass; mutants 2 of 2
+coverage,
+mutants
+=============  ===========================================================
+
+=====================================  ==========================
+``7_vt`` (t12)                         value
+=====================================  ==========================
+placed cells, without taps and fill    19,685 (t11: 19,923)
+standard-cell area (sign-off)          2,974.6 um2 (t11: 3,000.9)
+hold buffers (own count)               2,649 (t11: 2,884)
+signal wire (sign-off)                 468,302 um (t11: 464,119)
+router violations (sign-off)           0 (t11: 0)
+=====================================  ==========================
+
+The partition's own sign-off was run again on this commit, because its
+report names the top's RTL among its bench files, and gave SIGNOFF PASS
+(29 passed, ``make signoff-partition``); its database is the one of p7.
+
+Own checks on ``7_vt``
+----------------------
+
+``make checks`` (3 threads):
+
+- scan shift: PASS, every chain of both levels.
+- flat timing: FAIL on setup in the functional mode at SS, -17.2 ps, the
+  sign-off path above; hold met everywhere, +0.7 ps at FF at worst (t11
+  needed seven RVT swaps on ``scan_in`` paths to pass hold). Paths through
+  partition pins: setup +6.0 ps at SS, hold +26.2 ps at SS and +10.8 ps at
+  FF.
+- Vt mix: PASS, 6.78% SLVT in the block.
+- clock tree: PASS at both levels, both modes, both corners.
+- hold buffers: 990 in the partition, 2,649 at the top.
+
+The flow against sign-off
+-------------------------
+
+The flow's routed report, with the flow's own extraction read for each
+corner, read the same worst setup path as sign-off (-18.8 ps against
+-18.79 ps on ``7_trim``) and the same worst hold path at FF (-1.9 ps
+against -1.865 ps). The inputs that carry the flow's extra 30 ps of hold
+were not compared path by path in this run, so ``flow.sdc`` keeps it and
+the trim stays; the trim took the one HB4xp67 on the ``expiry_ready`` path
+off, which the flow had put there for that extra hold.
+
+Next
+----
+
+Both misses need a new placement (t13). The stitching must not begin a top
+segment behind a latch on a register of the early bus branch (or must leave
+the latch out where the capturing clock leads the launching one), and the
+east bus stage's leaves must come back to the register tree's mean at SS,
+which the branch tried here did not do without spoiling the rest of the
+tree.

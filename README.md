@@ -30,10 +30,15 @@ their own targets on the database they read. Run t12 rebuilt the top with
 these changes from synthesis to GDS (flow of commits 048f219 to ec0bd25):
 `equiv` and `rtl` now pass (6 of 6 items each), so the two 'tool:' rows
 are gone, and the scan-shift simulation passes on every chain. Its
-sign-off is not clean: one functional-mode setup path into a scan input
-(-18.79 ps at SS, from a top segment's lockup latch into a register of the
-early bus branch), hold -1.9 ps at FF before the threshold-voltage swaps,
-and the port skew of the east bus stage (59.8 ps against 47.06). See
+complete sign-off of `7_vt` ends SIGNOFF FAIL with 26 checks passed: one
+functional-mode setup path into a scan input (-17.2 ps at SS, from a top
+segment's lockup latch into a register of the early bus branch) and the
+port skew of the east bus stage (59.6 ps against 47.06) stand in
+`signoff/pending`; hold is met (+0.7 ps at FF after two RVT swaps that the
+Vt stage found), and `levels` and `record` failed only because the
+partition's own sign-off ran at the same time (`levels` passes run alone).
+The partition's sign-off gave SIGNOFF PASS again on this commit (29 checks).
+See
 [runs/top_t12.rst](runs/top_t12.rst) for the figures and causes; t11's
 record is [runs/top_t11.rst](runs/top_t11.rst).
 
@@ -56,23 +61,24 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top met at every corner (sign-off of 7_via: 0.0 ps at SS on two scan lockup latches that borrow, +1.8 ps next; t10: -6.1 ps); flat met (0.0 ps at SS) | p7, 37362d3; t11, cebcc13 |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top met at every corner and mode (sign-off of 7_via, worst +1.9 ps at FF, +10.7 ps at SS; t10: +3.7 ps); flat met, +10.7 ps at SS and +0.3 ps at FF in shift after seven RVT swaps on four `scan_in` paths (first pass: -20.7 ps at SS in shift), +12.5 ps at FF through partition pins | p7; t11 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top t12 (7_vt): -17.2 ps at SS on one scan input in the functional mode, not met (t11: 0.0 ps); flat -17.2 ps, the same path | p7, 37362d3; t12, ec0bd25 |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top t12 (7_vt): +0.7 ps at FF, +20.2 ps at SS, after two RVT swaps found by the Vt stage; flat met, +0.7 ps at FF at worst, +10.8 ps at FF through partition pins | p7; t12, ec0bd25 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
 | rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c |
 | clear written after its read | within 5 cycles | 4.5 | bench race, 510244c |
 | port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
-| SLVT share | at most 28% of cells | 6.77% of the block's cells | p7, t11 (`make check-vt-mix`) |
+| SLVT share | at most 28% of cells | 6.78% of the block's cells | p7, t12 (`make check-vt-mix`) |
 | partition utilization | 51% base, 55% with the drop | 51.3% routed, outline 109.512 x 122.580 um frozen | p6, 91e98b7 |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
 | pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified, every pin on its layer's tracks (`scripts/check_top_floorplan.py`) | t6, e0c0670 |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels | p7; t11 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 1.53% VDD, 1.54% VSS (both estimates: scaled typical memory view) | p7; t7 to t11 |
+| port skew at port registers | 5% of the period, 47.06 ps (sign-off) | top t12: 59.6 ps at SS on the east bus stage, not met (t11: 46.13 ps) | t12, ec0bd25 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 1.46% (t12; t11: 1.54%), both estimates: scaled typical memory view | p7; t12 |
 | partition size | 27,500 cells planned | 23,090 after synthesis, 24,057 placed | p6 |
-| top size | 17,000 cells planned | 19,923 placed, 3,001 um2 at sign-off | t11 |
+| top size | 17,000 cells planned | 19,685 placed, 2,975 um2 at sign-off | t12 |
 
 ## What is open
 
