@@ -67,6 +67,9 @@ export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/bus_stages.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/check_placed.tcl
+# The first through-bus stage, clocked ahead of the tree by a branch of its own (pre_cts.tcl,
+# post_cts.tcl); no scan segment begins on one of them (scan_stitch.tcl)
+export TOP_EARLY_REGISTERS = u_rxbus_pipe.west_stage*
 export TOP_SDC_FILES = $(TOP_FLOW_DIR)/func.sdc $(TOP_FLOW_DIR)/shift.sdc $(TOP_FLOW_DIR)/flow.sdc
 # Reset pins with a set_max_delay bound instead of an input delay
 export ASYNC_INPUTS = core_rst_n apb_presetn

@@ -283,6 +283,137 @@ if {[llength $::edge_clock_pins]} {
   utl::info FLW 893 "[llength $::edge_pins] edge-channel clock pins on their own branch, $edge_leaves leaves"
 }
 
+# 2c. The last bus stage's tap on the tree. The registers that drive rxbus_out stand at the
+# east end of the strip, the register tree's farthest leaves, and the stock tree clocks them
+# late: in run t12 they stood 45 ps after the registers' mean at SS (59.6 ps at worst,
+# against the port-skew limit of 5% of the period, 47.06 ps), and this estimate read +51.2
+# and +60.6 ps on the same tree, at both corners alike. A branch of their own spoiled the rest
+# of the tree (run t12), so the stock tree stays, and the highest tree buffer whose cone is
+# nine tenths that stage's takes its clock from a buffer further up the same path instead:
+# each buffer skipped is one stage less. The tap chosen is the one that brings the stage's
+# register farthest from the registers' mean, at either corner, nearest it, and within
+# east_limit. The estimate gave the t12 tree within 1 ps of sign-off's latest east register
+# at both corners (+60.6 and +59.7 ps, against +59.6 and +59.9).
+set east_limit 30.0
+set ::east_registers [dict create]
+foreach cell [get_fanin -to [get_ports rxbus_out*] -flat -startpoints_only -only_cells] {
+  dict set ::east_registers [[sta::sta_to_db_inst $cell] getName] [get_full_name $cell]
+}
+if {[dict size $::east_registers] != [llength [get_ports rxbus_out*]]} {
+  utl::error FLW 822 "expected one register for each rxbus_out port, found [dict size $::east_registers]"
+}
+# register sinks below each tree buffer, counted as {east other}
+proc cone_counts {inst} {
+  set name [$inst getName]
+  if {[info exists ::cone($name)]} {
+    return $::cone($name)
+  }
+  set east 0
+  set other 0
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$load getMaster] getName]] && [[$load findITerm A] isInputSignal]} {
+        lassign [cone_counts $load] e o
+        incr east $e
+        incr other $o
+      } elseif {[dict exists $::east_registers [$load getName]]} {
+        incr east
+      } elseif {![string match clkload* [$load getName]]} {
+        incr other
+      }
+    }
+  }
+  set ::cone($name) [list $east $other]
+  return $::cone($name)
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc east_share {inst} {
+  lassign [cone_counts $inst] east other
+  return [expr {$east + $other ? double($east) / ($east + $other) : 0.0}]
+}
+array unset ::cone
+set east_roots {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [east_share $inst] < 0.9} continue
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {$driver ne "" && [regexp {^(BUF|HB)} [[$driver getMaster] getName]] && [east_share $driver] >= 0.9} continue
+  if {[lindex [cone_counts $inst] 0] >= [dict size $::east_registers] / 10} {
+    lappend east_roots $inst
+  }
+}
+proc east_offsets {} {
+  set offsets {}
+  foreach scene {slow fast} {
+    set mean [mean_clock_arrival core_clk $scene]
+    set arrivals [lmap name [dict values $::east_registers] {pin_arrival $name/CLK $scene}]
+    lappend offsets [expr {[mean_of $arrivals] - $mean}] [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]
+  }
+  return $offsets
+}
+foreach root $east_roots {
+  # the nets up the path from the root to the clock port, nearest first
+  set taps {}
+  set net [[$root findITerm A] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    lappend taps $net
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  set first_net [lindex $taps 0]
+  set best ""
+  set best_score ""
+  set index 0
+  foreach tap $taps {
+    [$root findITerm A] disconnect
+    [$root findITerm A] connect $tap
+    timing_update
+    lassign [east_offsets] slow_mean slow_min slow_max fast_mean fast_min fast_max
+    # the port skew that the stage shows: its register farthest from the mean at either corner
+    set score [tcl::mathfunc::max {*}[lmap value [list $slow_min $slow_max $fast_min $fast_max] {expr {abs($value)}}]]
+    utl::info FLW 823 [format "%s on %s (%d up): east stage at SS %+.1f ps mean, %+.1f to %+.1f; at FF %+.1f, %+.1f to %+.1f" \
+      [$root getName] [$tap getName] $index $slow_mean $slow_min $slow_max $fast_mean $fast_min $fast_max]
+    if {$score <= $east_limit && ($best eq "" || $score < $best_score)} {
+      set best $tap
+      set best_score $score
+    }
+    # each tap further up is earlier: once the stage leads the mean by the limit, none further
+    # up comes nearer
+    if {$slow_mean < -$east_limit || $fast_mean < -$east_limit} break
+    incr index
+  }
+  if {$best eq ""} {
+    utl::error FLW 824 "no tap above [$root getName] puts the last bus stage within $east_limit ps of the mean"
+  }
+  [$root findITerm A] disconnect
+  [$root findITerm A] connect $best
+  utl::info FLW 825 "[$root getName] takes its clock from [$best getName]"
+  # buffers left without loads between the old tap and the new one go
+  set net $first_net
+  while {$net ne $best && [llength [$net getITerms]] == 1} {
+    set driver [net_driver $net]
+    set upstream [[$driver findITerm A] getNet]
+    utl::info FLW 827 "[$driver getName] drove only [$root getName] and goes"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+if {![llength $east_roots]} {
+  utl::error FLW 826 "no tree buffer clocks the last bus stage alone"
+}
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

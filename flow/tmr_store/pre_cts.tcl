@@ -13,7 +13,7 @@ set clock_net [[$block findBTerm core_clk] getNet]
 set ::bus_clock_pins {}
 foreach iterm [$clock_net getITerms] {
   set name [[$iterm getInst] getName]
-  if {[string match {u_rxbus_pipe.west_stage*} $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+  if {[string match $::env(TOP_EARLY_REGISTERS) $name] && [[$iterm getMTerm] getName] eq "CLK"} {
     lappend ::bus_clock_pins $name
   }
 }

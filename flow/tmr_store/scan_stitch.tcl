@@ -71,9 +71,32 @@ proc source_net {net} {
   return $net
 }
 
-# Chain order from a start point: always the nearest flop not yet taken
+# Chain order from a start point: always the nearest flop not yet taken. The first flop is
+# one whose clock comes from the register tree: a first-stage bus register (TOP_EARLY_REGISTERS)
+# is clocked well ahead of the tree on its own branch, and behind a lockup latch its path has
+# only the half period that the latch leaves, less that lead. In run t12 chain 0 began on
+# u_rxbus_pipe.west_stage[570], 315 ps after the latch at SS, and missed setup by 17.2 ps.
 proc nearest_order {flops x y} {
   set order {}
+  set best -1
+  set best_distance -1
+  set index 0
+  foreach entry $flops {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {![string match $::env(TOP_EARLY_REGISTERS) [[lindex $entry 0] getName]] &&
+        ($best_distance < 0 || $distance < $best_distance)} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 820 "a scan segment holds only first-stage bus registers"
+  }
+  set entry [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+  lappend order $entry
+  lassign $entry inst x y
   while {[llength $flops]} {
     set best 0
     set best_distance -1
@@ -245,11 +268,41 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # them, the apb_pclk flops come first, so the port is driven by a core_clk flop like the
 # others.
 set first 0
+set slices {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  lappend slices [lrange $by_x $first [expr {$first + [lindex $counts $chain] - 1}]]
+  incr first [lindex $counts $chain]
+}
+# A slice of first-stage bus registers alone (the stage is a column of 576 at the west end)
+# trades its east-most flop for the west-most register-tree flop of the slices after it
+proc early {entry} {
+  return [string match $::env(TOP_EARLY_REGISTERS) [[lindex $entry 0] getName]]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set slice [lindex $slices $chain]
+  if {[llength [lmap entry $slice {expr {[early $entry] ? [continue] : 1}}]]} continue
+  set traded 0
+  for {set other [expr {$chain + 1}]} {$other < $chains && !$traded} {incr other} {
+    set donor [lindex $slices $other]
+    for {set index 0} {$index < [llength $donor]} {incr index} {
+      if {![early [lindex $donor $index]]} {
+        set taken [lindex $donor $index]
+        lset slices $other [lreplace $donor $index $index [lindex $slice end]]
+        lset slices $chain [lreplace $slice end end $taken]
+        set traded 1
+        break
+      }
+    }
+  }
+  if {!$traded} {
+    utl::error FLW 819 "scan segment $chain holds only first-stage bus registers"
+  }
+}
+
 set lengths {}
 set exit_partition [lindex $partitions end]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set slice [lrange $by_x $first [expr {$first + [lindex $counts $chain] - 1}]]
-  incr first [lindex $counts $chain]
+  set slice [lindex $slices $chain]
 
   set exit_iterm [$exit_partition findITerm "scan_out\[$chain\]"]
   set tail_net [$exit_iterm getNet]
