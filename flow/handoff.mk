@@ -84,3 +84,16 @@ handoff-store:
 	$(call handoff_sdc,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).odb,$(CURDIR)/build/$(REV)/tmr_store/results/$(TOP_HANDOFF_STAGE).spef,$(TMR_PARTITION_VIEWS),flow/tmr_store)
 	$(call handoff_copy,tmr_store,$(CURDIR)/build/$(REV)/tmr_store/results,$(TOP_HANDOFF_STAGE),$(TOP_HANDOFF_VIEWS),$(TOP_HANDOFF_VIEWS)/tmr_store.lef,$(HANDOFF_SDC_WORK)/tmr_store)
 	python3 scripts/check_handoff.py $(HANDOFF)/tmr_store
+
+# Outline and pins of the two revisions of each level, from their hand-off abstracts: the
+# warn views replace the base views with nothing moved (scripts/check_revisions.py; seen to
+# fail on a copy with one pin moved by tests/cases/moved_pin.py)
+.PHONY: check-revisions
+
+check-revisions:
+	status=0; \
+	for level in tmr_partition tmr_store; do \
+		python3 scripts/check_revisions.py build/base/handoff/$$level/$$level.lef \
+			build/warn/handoff/$$level/$$level.lef || status=1; \
+	done; \
+	exit $$status
