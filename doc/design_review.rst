@@ -246,14 +246,18 @@ runs are runs of the warn bench (``eco/warn/tb.patch``).
        synthesis of one compare lane with a window test added 12 um2 a lane,
        about 59 to 62% over 64 lanes.
      - serious
-     - Each lane decodes its class once for both the class-time and the
-       window select, written as AND-OR terms, and tests the window by the
-       carry out of the lateness's low ten bits plus the window. The drop's
-       synthesis is counted before layout goes further. No logic is cut for
-       size.
+     - Each lane decodes its class once for both of its selects, written as
+       AND-OR terms. The second patch tested the window by the carry out of
+       the lateness's low ten bits plus the window; the third tests it by a
+       second subtract against the window's far end, which each class adds
+       once ahead of the partition's input register, beside the lateness
+       subtract instead of after it. The drop's synthesis is counted before
+       layout goes further. No logic is cut for size.
      - synthesis of the warn partition: the first RTL +10,555 cells, +1,038
-       um2 (+38%); the second +1,951 cells, +471.8 um2, an estimated 56.6 to
-       57.3% routed against 55% (open, see the README)
+       um2 (+38%); the second +1,951 cells, +471.8 um2, 54.3% placed and
+       -55.0 ps at global route (pw4); the third +3,131 cells, +622.6 um2,
+       55.2% placed and -10.6 ps at global route (pw5). Neither meets both
+       the 55% and the compare path (open, see the README)
    * - W2
      - With all eight partitions sending warnings, one partition can queue 4
        warnings in its FIFO and 8 in its credit buffer ahead of an expiry,

@@ -538,9 +538,12 @@ place                                     what the drop adds
 ========================================  ==========================================
 register file, centre of the top          ``WINDOW[0]`` to ``WINDOW[7]``, the floor
                                           and the registered windows in force
-partition input register                  ``warn_window``, 80 bits
-compare lanes, edge e+1                   window select, window compare on the
-                                          lateness subtract, warning flag
+partition input register                  each class's window end, its class
+                                          time plus its window (88 bits), added
+                                          ahead of the register
+compare lanes, edge e+1                   window-end select, a subtract against
+                                          the window end beside the lateness
+                                          subtract, warning flag
 pickers and candidate register, e+2, e+3  warning flag in the rank, room check
                                           with the credits in use, served bit for
                                           a warning
@@ -790,8 +793,11 @@ setup uncertainty                                   28
 total                                               about 600 of 941
 =================================================  ===========
 
-The remaining 340 ps is for the window compare of revision ``warn``, which
-follows the subtract, and for repair. The top's longest path is the through bus
+The remaining 340 ps is for repair. Revision ``warn`` tests the window with a
+second subtract of the same length beside this one, against the window's far
+end, which each class adds once ahead of the partition's input register, where
+the input has half the period; a window test after the subtract (the carry of
+the lateness plus the window) missed by 55 ps at global route (run pw4). The top's longest path is the through bus
 between its two stages, about 480 um. Unbuffered on M6 it has a
 distributed delay of 0.38 x r x c x L^2 = 0.38 x 11.9 ohm/um x 0.18 fF/um x
 (480 um)^2, about 180 ps, so two or three repeaters keep it well inside the

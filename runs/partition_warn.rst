@@ -53,7 +53,8 @@ placement.
 Patched copies
 --------------
 
-The RTL patch changed four times while the flow ran. Each run started from
+The RTL patch changed four times while the flow ran (pw1 to pw4), and once more
+for pw5. Each run started from
 synthesis on the patch as it then stood. The sources of pw3 and pw4 were
 copied as synthesized, so that a later patch would not restart their later
 stages.
@@ -110,6 +111,14 @@ global routing. Cells are synthesized cells without the macros.
      - -35.6 / -636.2
      - +0.3 / 0
      - -55.0 / -508.4
+     - global route
+   * - pw5
+     - 478680b3
+     - 26,221
+     - 55.2%
+     - not read
+     - +0.3 / 0
+     - -10.6 / -63.1
      - global route
 
 Cause
@@ -193,6 +202,69 @@ fits only on the class-time path, because the clear path has no spare cycle,
 which would make the documented two-cycle class-time delay three. The patch
 stays at its pw4 form, and the compare path at global route stays open.
 
+Timing of the compare path, fourth RTL form (pw5)
+-------------------------------------------------
+
+pw4's misses into ``lane_warn`` run through the class select, the ten-stage
+subtract ``now - deadline`` and then the ten-stage carry of the lateness plus
+the window, in series. pw5 takes the carry off that path. Each class's window
+end, its class time plus its window (an 11-bit add), is formed once per class
+ahead of the partition's input register (``class_edge`` in place of
+``window_now``), where the input has half the period, and each lane selects
+the window end of its class and subtracts its deadline from it beside the
+lateness subtract. For an entry that has not expired, that difference is its
+window less its remaining ticks, so its sign is clear exactly when the
+remaining time lies from 1 to the window, as before. ``signoff run
+signoff/tmr_partition_warn.toml --only lock,design,bench,coverage,mutants``
+on the new patch passed design (14 of 14), bench (15 of 15), coverage (3 of
+3) and mutants: 30 of 30 of the drawn mutants caught (one more proved
+equivalent), and 18 of 20 of the control mutants (survivors 96 and 102 in
+``tmr_write_merge.sv``: the reset of ``write_enable`` held off, and port 9's
+``load`` held on). The lock was not applicable in that run, which read a
+separate checkout.
+
+Two other forms of the selects were synthesized and not placed: indexed
+part-selects for both (34,827 cells) and for the window end alone (34,673).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - pw4
+     - pw5
+   * - cells at synthesis
+     - 25,041 (+1,951)
+     - 26,221 (+3,131)
+   * - cell area at synthesis (um2)
+     - 6,839.3 (+471.8)
+     - 6,990.2 (+622.6)
+   * - utilization, placed
+     - 54.3%
+     - 55.2%
+   * - WNS / TNS at the tree (ps)
+     - +0.3 / 0
+     - +0.3 / 0
+   * - WNS / TNS at global route (ps)
+     - -55.0 / -508.4
+     - -10.6 / -63.1
+   * - wire at global route (um)
+     - 308,158
+     - 307,913
+   * - hold buffers at global route
+     - 1,417
+     - 1,356
+
+At global route ``lane_warn``, ``lane_hit`` and ``group_best`` are no longer
+among the misses. The worst path, -10.6 ps, runs from ``group_best[95]``
+through the row's three-level tournament and the saturation of the lateness
+field to ``candidate_late[3]``. The cell count moves the other way: +3,131
+cells against the goal of 2,200. By an estimate from the cell types, about
+550 of the 1,180 more than pw4 are the form's own (the eight adders, eight
+more input flops, one more select bit and one more borrow stage a lane), and
+the rest is the spread between edits that the third round saw (+440 to +850
+cells an edit); the estimate was not checked by synthesizing the parts
+apart.
+
 Results
 -------
 
@@ -262,7 +334,7 @@ The sign-off of pw3 left out design, bench, coverage, mutants, gatesim,
 equiv, rtl, structure, crossings, antenna, power, ir, drc, lvs, clocks,
 electrical, sdc, constrained and exceptions. Its RTL was replaced by pw4
 before sign-off started, so rtl and the bench would have judged other
-sources than the layout. pw4 was not taken past global routing, and no
+sources than the layout. pw4 and pw5 were not taken past global routing, and no
 level of the warning revision is signed off. ``make ci-warn`` passed lock,
 design and bench at both levels on the pw4 sources. The top's ``[frozen]``
 table was read by those runs but not judged, because the warn top is not

@@ -1,21 +1,22 @@
 diff -ruN a/rtl/tmr_compare.sv b/rtl/tmr_compare.sv
 --- a/rtl/tmr_compare.sv
 +++ b/rtl/tmr_compare.sv
-@@ -1,4 +1,4 @@
+@@ -1,4 +1,5 @@
 -// Wrap-around compare of every lane against the time of its class
-+// Wrap-around compare of every lane against the time and warning window of its class
++// Wrap-around compare of every lane against the time of its class and the far end of its
++// warning window
  module tmr_compare
    import tmr_pkg::*;
  #(
-@@ -10,6 +10,7 @@
+@@ -10,6 +11,7 @@
    input  logic                                     clk,
    input  logic                                     reset,
    input  logic [CLASSES*TIME_WIDTH-1:0]            class_time,
-+  input  logic [CLASSES*WINDOW_WIDTH-1:0]          class_window,
++  input  logic [CLASSES*TIME_WIDTH-1:0]            class_edge,
  
    // row on the read data
    input  logic [MACROS-1:0][ROW_WIDTH-1:0]         read_data,
-@@ -18,17 +19,21 @@
+@@ -18,17 +20,22 @@
  
    // lane results
    output logic [COMPARES-1:0]                      lane_hit,
@@ -36,13 +37,14 @@ diff -ruN a/rtl/tmr_compare.sv b/rtl/tmr_compare.sv
 +    logic [CLASSES-1:0]      class_hot;
 +    logic [TIME_WIDTH-1:0]   deadline;
 +    logic [TIME_WIDTH-1:0]   now;
-+    logic [WINDOW_WIDTH-1:0] window;
++    logic [TIME_WIDTH-1:0]   far_end;
 +    logic [TIME_WIDTH-1:0]   elapsed;
++    logic                    beyond;
 +    logic                    in_window;
  
      // lane entry
      // At 32 compares the macros of the other group still hold their last
-@@ -44,17 +49,56 @@
+@@ -44,17 +51,53 @@
        assign entry = read_data[macro][(lane % SLOTS) * ENTRY_WIDTH +: ENTRY_WIDTH];
      end
  
@@ -52,45 +54,42 @@ diff -ruN a/rtl/tmr_compare.sv b/rtl/tmr_compare.sv
 -    assign now = class_time[entry_class * TIME_WIDTH +: TIME_WIDTH];
 -    assign elapsed = now - deadline;
 +
-+    // class time and window
++    // class time and window end
 +    // One decode of the class drives both selects as AND-OR terms, which
 +    // synthesizes to less area than two indexed part-selects.
 +    always_comb begin
 +      now = '0;
-+      window = '0;
++      far_end = '0;
 +      for (int k = 0; k < CLASSES; k++) begin
 +        class_hot[k] = entry_class == CLASS_WIDTH'(k);
 +        now = now | ({TIME_WIDTH{class_hot[k]}} & class_time[k * TIME_WIDTH +: TIME_WIDTH]);
-+        window = window | ({WINDOW_WIDTH{class_hot[k]}} & class_window[k * WINDOW_WIDTH +: WINDOW_WIDTH]);
++        far_end = far_end | ({TIME_WIDTH{class_hot[k]}} & class_edge[k * TIME_WIDTH +: TIME_WIDTH]);
 +      end
 +    end
 +
-+    // lateness
-+    // The subtract and the window carry below are written as ripple chains,
-+    // because they came out smaller than the operators at synthesis and still
-+    // meet the cycle.
++    // lateness and window test
++    // The subtract is written as a ripple chain, because it came out smaller
++    // than the operator at synthesis, and the window's subtract beside it has
++    // the same form; the two run side by side. For an entry that has not expired (elapsed
++    // negative), far_end - deadline is its window less its remaining ticks,
++    // which is negative exactly when the remaining time exceeds the window, so
++    // the entry is in its window when that sign is clear: remaining time from
++    // 1 to the window.
 +    logic [TIME_WIDTH:0] borrow;
++    logic [TIME_WIDTH:0] edge_borrow;
 +
 +    assign borrow[0] = 1'b1;
++    assign edge_borrow[0] = 1'b1;
 +    for (genvar position = 0; position < TIME_WIDTH; position++) begin : g_subtract
 +      assign elapsed[position] = now[position] ^ ~deadline[position] ^ borrow[position];
 +      assign borrow[position + 1] = (now[position] & ~deadline[position])
 +                                  | (borrow[position] & (now[position] | ~deadline[position]));
++      assign edge_borrow[position + 1] = (far_end[position] & ~deadline[position])
++                                       | (edge_borrow[position] & (far_end[position] | ~deadline[position]));
 +    end
 +
-+    // window test
-+    // For an entry that has not expired, the low bits of elapsed are 1,024
-+    // less its remaining ticks, so adding the window carries out exactly when
-+    // the remaining time lies from 1 to the window.
-+    logic [LATENESS_WIDTH:0] carry;
-+
-+    assign carry[0] = 1'b0;
-+    for (genvar position = 0; position < LATENESS_WIDTH; position++) begin : g_carry
-+      assign carry[position + 1] = (elapsed[position] & window[position])
-+                                 | (carry[position] & (elapsed[position] | window[position]));
-+    end
-+
-+    assign in_window = elapsed[TIME_WIDTH-1] & carry[LATENESS_WIDTH];
++    assign beyond = far_end[TIME_WIDTH-1] ^ ~deadline[TIME_WIDTH-1] ^ edge_borrow[TIME_WIDTH-1];
++    assign in_window = elapsed[TIME_WIDTH-1] & ~beyond;
  
      always_ff @(posedge clk) begin
        if (reset) begin
@@ -371,7 +370,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
 -  logic                          credit;
 +  logic                            reset;
 +  logic [CLASSES*TIME_WIDTH-1:0]   class_now;
-+  logic [CLASSES*WINDOW_WIDTH-1:0] window_now;
++  logic [CLASSES*TIME_WIDTH-1:0]   class_edge;
 +  logic                            rearm_valid;
 +  logic                            rearm_disarm;
 +  logic [INDEX_WIDTH-1:0]          rearm_index;
@@ -380,15 +379,21 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
  
    always_ff @(posedge core_clk) begin
      reset <= ~rst_n;
-@@ -63,6 +65,7 @@
+@@ -63,6 +65,13 @@
  
    always_ff @(posedge core_clk) begin
      class_now <= class_time;
-+    window_now <= warn_window;
++    // The far end of each class's warning window, its class time plus its
++    // window, is added here once per class, so that every lane compares its
++    // deadline with it beside the expiry compare instead of after it.
++    for (int k = 0; k < CLASSES; k++) begin
++      class_edge[k * TIME_WIDTH +: TIME_WIDTH] <= class_time[k * TIME_WIDTH +: TIME_WIDTH]
++                                                + TIME_WIDTH'(warn_window[k * WINDOW_WIDTH +: WINDOW_WIDTH]);
++    end
      rearm_disarm <= req_disarm;
      rearm_index <= req_index;
      rearm_entry <= req_entry;
-@@ -110,6 +113,7 @@
+@@ -110,6 +119,7 @@
  
    // compare
    logic [COMPARES-1:0]                     lane_hit;
@@ -396,11 +401,11 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
    logic [COMPARES-1:0][LATENESS_WIDTH-1:0] lane_late;
    logic [COMPARES-1:0][CLASS_WIDTH-1:0]    lane_class;
    logic [READ_BITS-1:0]                    compared_index;
-@@ -118,10 +122,12 @@
+@@ -118,10 +128,12 @@
      .clk            (core_clk),
      .reset          (reset),
      .class_time     (class_now),
-+    .class_window   (window_now),
++    .class_edge     (class_edge),
      .read_data      (read_data),
      .fetched_index  (fetched_index),
      .fetched_live   (fetched_live),
@@ -409,7 +414,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .lane_late      (lane_late),
      .lane_class     (lane_class),
      .compared_index (compared_index)
-@@ -129,7 +135,9 @@
+@@ -129,7 +141,9 @@
  
    // extraction
    logic [COUNT_BITS-1:0]  fifo_count;
@@ -419,7 +424,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
    logic [LATE_WIDTH-1:0]  candidate_late;
    logic [CLASS_WIDTH-1:0] candidate_class;
    logic [MACRO_BITS-1:0]  candidate_macro;
-@@ -140,11 +148,14 @@
+@@ -140,11 +154,14 @@
      .clk             (core_clk),
      .reset           (reset),
      .lane_hit        (lane_hit),
@@ -434,7 +439,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .candidate_late  (candidate_late),
      .candidate_class (candidate_class),
      .candidate_macro (candidate_macro),
-@@ -167,6 +178,7 @@
+@@ -167,6 +184,7 @@
      .rearm_index     (rearm_index),
      .rearm_entry     (rearm_entry),
      .candidate_valid (candidate_valid),
@@ -442,7 +447,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .candidate_late  (candidate_late),
      .candidate_class (candidate_class),
      .candidate_macro (candidate_macro),
-@@ -189,6 +201,7 @@
+@@ -189,6 +207,7 @@
      .push      (push),
      .push_data (push_data),
      .count     (fifo_count),
