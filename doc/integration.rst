@@ -241,9 +241,37 @@ Status of this hand-off
   of the period).
 - The warning revision (``warn``) keeps the outline and every pin position.
   Its RTL and bench exist as patches in ``eco/warn/``, but its layout is not
-  built, so only the base revision's views are handed off. Switching
-  revisions changes no pin and no outline, only the views; software sees
-  the revision in the ``ID`` register (0 base, 1 warning).
+  signed off at either level, so only the base revision's views are handed
+  off (see "Switching between the revisions" below).
 - The memory's timing view is typical only, derated by 10% at SS and FF, so
   every slack through a memory is an estimate, as is every power and drop
   figure that rests on the scaled power view.
+
+Switching between the revisions
+-------------------------------
+
+The hand-off sheet's final RTL drop adds a pre-expiry warning, delivered as
+revision ``warn`` beside ``base``. The drop waits on the transport firmware
+team's approval of the warning semantics, so the base revision is delivered
+as well, and a chip can take either.
+
+- Both revisions of each level have the same outline and the same pins:
+  names, directions, layers and shapes. ``make check-revisions`` compares the
+  two hand-off abstracts of each level pin by pin and shape by shape
+  (``scripts/check_revisions.py``); it has been seen to fail on a copy of the
+  base top's abstract with one pin moved by 48 nm. It can pass only once the
+  warn views are built, which they are not yet.
+- To switch, replace every view of ``tmr_store`` (GDS, LEF, the Liberty of
+  each corner, netlist, SPEF and the two modes' SDC) with the other
+  revision's set from ``build/<rev>/handoff/tmr_store``, and time the chip
+  again with the new Liberty and SPEF. Placement, routing to the pins, the
+  power connection and the clock and reset wiring stay as they are.
+- Function: with every ``WINDOW[k]`` at 0, its reset value, revision
+  ``warn`` gives the same words at the same edges as ``base`` (interface of
+  ``tmr_store``, "Revisions"). Software tells the two apart by the ``ID``
+  register (0 base, 1 warning), and a consumer of the expiry stream that may
+  see ``warn`` must read the word's type bit, which is always 0 in ``base``.
+- Timing: the revisions share the port budgets and constraints. The figures
+  of ``warn`` come from its own sign-off, which is not complete (see the
+  README).
+

@@ -265,6 +265,15 @@ the rest is the spread between edits that the third round saw (+440 to +850
 cells an edit); the estimate was not checked by synthesizing the parts
 apart.
 
+A fifth form, pw5 with the row's tournament made flat (all 28 pairs of the
+eight group winners compared at once, then one AND-OR select: one compare on
+the path to ``candidate_late`` instead of three), gave 26,820 cells at
+synthesis and 55.8% placed, -0.1 ps at the tree and -62.3 ps / -372.4 ps at
+global route (316,193 um of wire). Its worst path runs from
+``lane_late[128]`` into ``group_best[36]``, in the group stage that the form
+did not change, so the placement alone moved that stage by about 60 ps
+between two runs of the same group logic. The patch stays at pw5's form.
+
 Results
 -------
 
