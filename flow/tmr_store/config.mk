@@ -57,11 +57,12 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
-# Detailed routing stops after eight passes. In run t13 it stood at 20 shorts to VSS on M3
-# (high-fanout repair nets among the expiry merge's registers) from the seventh pass on, and the
-# ninth, a stubborn-tile pass, had done 40% in ten minutes at 22 GB with no change; t12 had
-# ended at 0 after five. The routing repair after the trim (eco_route.tcl) reroutes the nets
-# that the router's checker marks.
+# Detailed routing stops after its ninth pass (iterations 0 to 8, the last one included). In
+# run t13 it stood at 20 shorts to VSS on M3 (high-fanout repair nets among the expiry merge's
+# registers) from the seventh pass on, and a first try without a limit was still in the ninth,
+# a stubborn-tile pass, after ten minutes at 22 GB with no change; t12 had ended at 0 after
+# five. The routing repair after the trim (eco_route.tcl) reroutes the nets that the router's
+# checker marks.
 export DETAILED_ROUTE_END_ITERATION = 8
 
 # Routing layers
