@@ -22,3 +22,24 @@ proc eco_write_stage {stage} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$stage.spef
 }
+
+# Pin and obstruction shapes of a master, to tell whether two flavours of a cell share their
+# footprint and wires
+proc shapes_of {master} {
+  set found {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend found [list [$mterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    # the implant layers are what tells the flavours apart
+    if {[$layer getType] ne "ROUTING" && [$layer getType] ne "CUT"} continue
+    lappend found [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $found]
+}

@@ -8,7 +8,7 @@
 # each cell before it swaps. With no endpoint under the margin the stage writes 7_vt
 # unchanged.
 #
-# VT_FROM        stage read (7_route)
+# VT_FROM        stage read (7_skew)
 # VT_SURVEYS     the surveys of every mode and corner
 # VT_SETUP_NEED  ps of setup slack that a swapped cell must have
 # VT_HOLD_MARGIN ps, as in the surveys
@@ -22,25 +22,6 @@ set block [ord::get_db_block]
 set lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 if {[$db findLib [file rootname [file tail $lef]]] eq "NULL"} {
   read_lef -library $lef
-}
-
-proc shapes_of {master} {
-  set found {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend found [list [$mterm getName] [[$box getTechLayer] getName] \
-          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    # the implant layers are what tells the flavours apart
-    if {[$layer getType] ne "ROUTING" && [$layer getType] ne "CUT"} continue
-    lappend found [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  return [lsort $found]
 }
 
 # Worst hold line of each endpoint, and each cell's worst setup slack at SS

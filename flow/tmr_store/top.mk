@@ -166,9 +166,28 @@ tmr_store-route-fix:
 	@test -s $(TOP_WORK)/results/7_route.odb && test -s $(TOP_WORK)/results/7_route.v && test -s $(TOP_WORK)/results/7_route.spef
 	grep -E '^ROUTE:|FLW-087[789]' $(TOP_WORK)/logs/7_route.log
 
-# Threshold-voltage swaps on the routed top (see flow/tmr_store/eco_vt.tcl), 7_route to 7_vt:
-# sign-off's extraction of 7_route, a survey of each mode at FF and then at SS, one corner a
-# session, then the swaps. Hold endpoints under TOP_VT_HOLD_MARGIN ps get one LVT cell of
+# Port skew on the routed top (see flow/tmr_store/eco_skew.tcl), 7_route to 7_skew: the late
+# port registers in sign-off's extraction of 7_route at SS, functional mode, get the LVT cells
+# of their clock paths made SLVT. The limit is 5% of the period, 47.06 ps; the target leaves 7
+# ps of that for the difference between this estimate and sign-off's own session.
+TOP_SKEW_TARGET = 40
+TOP_SKEW_CONE = 100
+.PHONY: tmr_store-skew
+
+tmr_store-skew:
+	@test -s $(TOP_WORK)/results/7_route.odb || { echo "missing $(TOP_WORK)/results/7_route.odb" >&2; exit 1; }
+	@test -s $(TOP_VT_PARASITICS)/SS.spef || { echo "missing $(TOP_VT_PARASITICS)/SS.spef" >&2; exit 1; }
+	rm -f $(TOP_WORK)/results/7_skew.*
+	$(TOP_ORFS) run CORNER=WC ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_skew.tcl \
+		RUN_LOG_NAME_STEM=7_skew SKEW_FROM=7_route SKEW_SPEF=$(TOP_VT_PARASITICS)/SS.spef \
+		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc SKEW_TARGET=$(TOP_SKEW_TARGET) SKEW_CONE=$(TOP_SKEW_CONE) \
+		SKEW_HELD="core_clk apb_pclk scan_en"
+	@test -s $(TOP_WORK)/results/7_skew.odb && test -s $(TOP_WORK)/results/7_skew.v && test -s $(TOP_WORK)/results/7_skew.spef
+	grep -E '^SKEW:|FLW-08(28|29)' $(TOP_WORK)/logs/7_skew.log
+
+# Threshold-voltage swaps on the routed top (see flow/tmr_store/eco_vt.tcl), 7_skew to 7_vt:
+# sign-off's extraction of 7_route (7_skew has the same wires), a survey of each mode at FF and
+# then at SS, one corner a session, then the swaps. Hold endpoints under TOP_VT_HOLD_MARGIN ps get one LVT cell of
 # their path made RVT where it has TOP_VT_SETUP_NEED ps of setup slack at SS.
 TOP_VT_WORK = $(TOP_WORK)/vt
 TOP_VT_PARASITICS ?= $(TOP_VT_WORK)/signoff/parasitics
@@ -186,24 +205,28 @@ tmr_store-vt-parasitics:
 		--only parasitics --out $(TOP_VT_WORK)/signoff
 
 tmr_store-vt:
-	@test -s $(TOP_WORK)/results/7_route.odb || { echo "missing $(TOP_WORK)/results/7_route.odb" >&2; exit 1; }
+	@test -s $(TOP_WORK)/results/$(TOP_VT_FROM).odb || { echo "missing $(TOP_WORK)/results/$(TOP_VT_FROM).odb" >&2; exit 1; }
 	@for corner in SS FF; do test -s $(TOP_VT_PARASITICS)/$$corner.spef || { echo "missing $(TOP_VT_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
 	mkdir -p $(TOP_VT_WORK)
 	rm -f $(TOP_VT_WORK)/*.txt $(TOP_WORK)/results/7_vt.*
-	$(foreach survey,$(TOP_VT_SURVEYS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(survey))) \
+	$(foreach survey,$(TOP_VT_SURVEYS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(survey))) ASAP7_USE_VT="$(TOP_GDS_VT)" \
 		RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/vt_survey.tcl \
 		RUN_LOG_NAME_STEM=7_vt_survey_$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))) \
 		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(word 1,$(subst :, ,$(survey))).sdc \
-		VT_FROM=7_route VT_SPEF=$(TOP_VT_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
+		VT_FROM=$(TOP_VT_FROM) VT_SPEF=$(TOP_VT_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
 		VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) VT_OUT=$(TOP_VT_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt \
 		$(if $(filter %:SS,$(survey)),VT_CANDIDATES="$(foreach before,$(TOP_VT_BEFORE_$(word 1,$(subst :, ,$(survey)))_SS),$(TOP_VT_WORK)/$(before).txt)") &&) true
 	$(TOP_ORFS) run ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_vt.tcl RUN_LOG_NAME_STEM=7_vt \
-		VT_FROM=7_route VT_SURVEYS="$(TOP_VT_FILES)" VT_SETUP_NEED=$(TOP_VT_SETUP_NEED) VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN)
+		VT_FROM=$(TOP_VT_FROM) VT_SURVEYS="$(TOP_VT_FILES)" VT_SETUP_NEED=$(TOP_VT_SETUP_NEED) VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN)
 	@test -s $(TOP_WORK)/results/7_vt.odb && test -s $(TOP_WORK)/results/7_vt.v && test -s $(TOP_WORK)/results/7_vt.spef
 	grep -E '^VT:|FLW-0859' $(TOP_WORK)/logs/7_vt.log
 
-# The swaps' session reads the Liberty of both flavours, and the GDS merges the cells of both
-TOP_GDS_VT = LVT RVT
+# The stage read by the Vt stage
+TOP_VT_FROM = 7_skew
+
+# The sessions after the skew stage read the Liberty of the three flavours, and the GDS merges
+# the cells of all three
+TOP_GDS_VT = LVT RVT SLVT
 
 # GDS of a post-route stage, streamed from its DEF in a folder of its own
 GDS_STAGE ?= 7_vt
