@@ -82,7 +82,17 @@ if {[info exists ::env(ECO_EXTRA_HOLD)]} {
 }
 puts "ECO: [llength $endpoints] hold endpoints under $margin ps at FF"
 if {![llength $endpoints]} {
-  error "no hold endpoint under $margin ps at FF, so there is nothing to mend"
+  # Nothing to mend: the database goes on unchanged as 7_eco, so that the GDS step and
+  # sign-off read the same stage in every run (the warn partition's pw5 had no endpoint
+  # under 5 ps). The base partition's run took the other branch.
+  orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+  write_verilog $::env(RESULTS_DIR)/7_eco.v
+  write_def $::env(ECO_DEF)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/7_eco.spef
+  utl::info FLW 807 "no hold endpoint under $margin ps at FF: 7_eco written unchanged"
+  exit 0
 }
 
 set before [open $::env(REPORTS_DIR)/7_eco_before.rpt w]
