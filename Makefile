@@ -185,12 +185,14 @@ signoff-build:
 	$(MAKE) --no-print-directory -j1 tmr_store-route-fix
 	$(MAKE) --no-print-directory -j1 tmr_store-vt-parasitics
 	$(MAKE) --no-print-directory -j1 tmr_store-skew
+	$(MAKE) --no-print-directory -j1 tmr_store-slew
 	$(MAKE) --no-print-directory -j1 tmr_store-vt
 	$(MAKE) --no-print-directory -j1 tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE)
 
 # The top is signed off on the flow's database after the hold-cell trim (7_trim, see
 # flow/tmr_store/eco_trim.tcl), the routing repair (7_route, eco_route.tcl), the port-skew
-# swaps (7_skew, eco_skew.tcl) and the threshold-voltage swaps for hold (7_vt, eco_vt.tcl).
+# swaps (7_skew, eco_skew.tcl), the slew repair (7_slew, eco_slew.tcl) and the
+# threshold-voltage swaps for hold (7_vt, eco_vt.tcl).
 # Each stage finds its targets on the database that it reads.
 TOP_SIGNOFF_STAGE = 7_vt
 

@@ -8,7 +8,7 @@
 # each cell before it swaps. With no endpoint under the margin the stage writes 7_vt
 # unchanged.
 #
-# VT_FROM        stage read (7_skew)
+# VT_FROM        stage read (7_slew)
 # VT_SURVEYS     the surveys of every mode and corner
 # VT_SETUP_NEED  ps of setup slack that a swapped cell must have
 # VT_HOLD_MARGIN ps, as in the surveys

@@ -185,8 +185,27 @@ tmr_store-skew:
 	@test -s $(TOP_WORK)/results/7_skew.odb && test -s $(TOP_WORK)/results/7_skew.v && test -s $(TOP_WORK)/results/7_skew.spef
 	grep -E '^SKEW:|FLW-08(28|29)' $(TOP_WORK)/logs/7_skew.log
 
-# Threshold-voltage swaps on the routed top (see flow/tmr_store/eco_vt.tcl), 7_skew to 7_vt:
-# sign-off's extraction of 7_route (7_skew has the same wires), a survey of each mode at FF and
+# Slew repair on the routed top (see flow/tmr_store/eco_slew.tcl), 7_skew to 7_slew: a pin
+# over its slew limit in sign-off's extraction of 7_route at SS, functional mode, gets the
+# driver of its net replaced by a larger one that brings it under TOP_SLEW_TARGET ps, and the
+# driver's nets are routed again. The limit is 320 ps.
+TOP_SLEW_TARGET = 300
+.PHONY: tmr_store-slew
+
+tmr_store-slew:
+	@test -s $(TOP_WORK)/results/7_skew.odb || { echo "missing $(TOP_WORK)/results/7_skew.odb" >&2; exit 1; }
+	@test -s $(TOP_VT_PARASITICS)/SS.spef || { echo "missing $(TOP_VT_PARASITICS)/SS.spef" >&2; exit 1; }
+	rm -f $(TOP_WORK)/results/7_slew.*
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run CORNER=WC ASAP7_USE_VT="$(TOP_GDS_VT)" \
+		RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_slew.tcl RUN_LOG_NAME_STEM=7_slew \
+		SLEW_FROM=7_skew SLEW_SPEF=$(TOP_VT_PARASITICS)/SS.spef \
+		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc SLEW_TARGET=$(TOP_SLEW_TARGET)
+	@test -s $(TOP_WORK)/results/7_slew.odb && test -s $(TOP_WORK)/results/7_slew.v && test -s $(TOP_WORK)/results/7_slew.spef
+	grep -E '^SLEW:|FLW-079[7-9]' $(TOP_WORK)/logs/7_slew.log
+
+# Threshold-voltage swaps on the routed top (see flow/tmr_store/eco_vt.tcl), 7_slew to 7_vt:
+# sign-off's extraction of 7_route (7_skew has the same wires, and 7_slew all but the few that
+# its stage routes again), a survey of each mode at FF and
 # then at SS, one corner a session, then the swaps. Hold endpoints under TOP_VT_HOLD_MARGIN ps get one LVT cell of
 # their path made RVT where it has TOP_VT_SETUP_NEED ps of setup slack at SS.
 TOP_VT_WORK = $(TOP_WORK)/vt
@@ -222,7 +241,7 @@ tmr_store-vt:
 	grep -E '^VT:|FLW-0859' $(TOP_WORK)/logs/7_vt.log
 
 # The stage read by the Vt stage
-TOP_VT_FROM = 7_skew
+TOP_VT_FROM = 7_slew
 
 # The sessions after the skew stage read the Liberty of the three flavours, and the GDS merges
 # the cells of all three
