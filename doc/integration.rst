@@ -225,20 +225,16 @@ Status of this hand-off
 -----------------------
 
 - ``tmr_partition`` is signed off (SIGNOFF PASS, run p7).
-- ``tmr_store`` is not. Its complete sign-off run on ``7_via`` (t11) ended
-  SIGNOFF OPEN on ``equiv`` and ``rtl``, because the RTL and the layout then
-  drove the partitions' ``scan_in`` pins differently. The RTL now holds the
-  lockup latches between partitions and runs each chain through the
-  partitions first. The rebuilt top (run t12, ``7_vt``) passes ``equiv`` and
-  ``rtl`` and 26 checks in all, but misses setup by 17.2 ps at SS on one scan
-  input in the functional mode and the port skew of the east bus stage
-  (59.6 ps against 47.06), so its views are not handed off as signed off.
-  The other figures in these notes are t11's.
-- Margins are thin at two places (t11): hold at FF is +1.9 ps at worst
-  (``u_apb_bridge.hold_data[16]``), and the port skew of ``core_clk``, the
-  distance of a port register's clock from the mean at SS, is 46.13 ps on
-  registers of the last bus stage against the sign-off limit of 47.06 ps (5%
-  of the period).
+- ``tmr_store`` (base) is signed off (SIGNOFF PASS, 30 checks, run t13 on
+  ``7_vt``, flow of commit 7c1ce53); ``make signoff`` from a clean checkout
+  has not yet rebuilt it with this flow.
+- Margins are thin at three places (t13's sign-off): hold at FF is
+  +2.4 ps at worst; the port skew of ``core_clk``, the distance of a
+  port register's clock from the mean at SS, is 45.7 ps against the
+  sign-off limit of 47.06 ps (5% of the period), on
+  ``u_expiry_merge.g_buffer[2].credit_q``, which stands before the mean; and
+  setup at SS is +10.5 ps. The figures in these notes from before
+  run t13 are t11's.
 - The warning revision (``warn``) keeps the outline and every pin position.
   Its RTL and bench exist as patches in ``eco/warn/``, but its layout is not
   signed off at either level, so only the base revision's views are handed

@@ -757,7 +757,13 @@ own, tuned to the mean, was tried in run t12: with its 576 registers off the
 tree, the tree builder built the 565 remaining register sinks with a
 first-level buffer driving 12 leaves over much of the strip, whose leaves then
 differed by up to 272 ps at SS, and paths between them missed setup by up to
-95 ps.
+95 ps. On the stock tree the stage is the register tree's farthest leaves, about
+50 ps after the registers' mean at both corners, over the port-skew limit of 5%
+of the period. The highest tree buffer whose cone is nine tenths that stage's
+therefore takes its clock from a buffer further up its own path, the one that
+brings the stage's farthest register nearest the mean at SS and FF in the
+clock-tree stage's estimate: three buffers up in run t13, where the stage
+stands within 23.3 ps of the mean at FF.
 
 The bus pins sit on their layers' routing tracks, the even bits on every third
 M4 track (0.144 um) and the odd bits on every second M6 track (0.128 um), both

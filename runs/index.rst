@@ -238,3 +238,23 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_vt
      - 2,975
      - ec0bd25
+   * - pw5
+     - tmr_partition (warn)
+     - fourth form of the compare path (window end added per class ahead of the input register), routed, 7_eco unchanged from 6_final; complete sign-off FAIL on slack, electrical (slew, 37 pins), ir (0.80%), goals (cells, utilization) and record; frozen passes (see partition_warn.rst)
+     - -7.9
+     - -25.9
+     - +6.7 at FF
+     - 0
+     - 0 (router); sign-off drc passes
+     - 3,778
+     - 5a228ce
+   * - t13
+     - tmr_store
+     - placed again with the stitch and tree changes, routed, then trim, routing repair, port-skew swaps, slew repair and Vt stage to 7_vt; complete sign-off PASS, 30 checks; own checks pass (see top_t13.rst)
+     - +10.5
+     - 0
+     - +2.4 at FF
+     - 0
+     - 0 (router); sign-off drc passes on 7_vt
+     - 2,976
+     - 7c1ce53

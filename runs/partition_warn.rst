@@ -274,6 +274,86 @@ global route (316,193 um of wire). Its worst path runs from
 did not change, so the placement alone moved that stage by about 60 ps
 between two runs of the same group logic. The patch stays at pw5's form.
 
+pw5 routed and signed off
+-------------------------
+
+pw5 went on with the base hooks in a separate checkout (routing at commit
+203a35f, the hold ECO and sign-off at 5a228ce; the patch of fee41d9 in
+both): detailed routing on 6 threads ended at 0 violations after its eighth
+pass, and the hold ECO found no endpoint under 5 ps at FF in sign-off's
+extraction, so it wrote ``7_eco`` unchanged (before 5a228ce the stage
+stopped with an error in that case). The complete ``signoff run signoff/tmr_partition_warn.toml`` of
+``7_eco``, 4 threads, 37 minutes::
+
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 37 pins over; worst place8953/A 0.3643 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed
+           fail setup/func/SS: -0.007945 ns (at least 0), class_now[12]$_DFF_P_/QN to u_compare.lane_warn[6]$_SDFF_PP0_/D; 7 of 7030 endpoints miss, by 0.0259 ns in all
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 0.79586 % (at most 0.75), 5.57 mV at hold11294 (76.653, 122.04)
+   FAIL  goals        1 of 3 items passed
+           fail warn_cells_added: 3131 (at most 2200)
+           fail utilisation_pct: 57.096 (at most 55)
+   SIGNOFF FAIL tmr_partition-warn (not signed off): 24 passed; failed: ir, slack, electrical, goals, record
+
+``frozen`` passes (pins, pin order and outline as the base's), and so do
+``equiv``, ``rtl``, ``lvs``, ``drc``, ``routing``, ``placement``,
+``macros``, ``grid``, the bench, coverage and mutants. ``record`` fails
+because ``runs/signoff.csv`` has no row for the warn partition, which is
+recorded once it signs off. Every miss stands in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - p7 (base)
+     - pw3
+     - pw5
+   * - cells at synthesis
+     - 23,090
+     - 33,645
+     - 26,221
+   * - cell area, sign-off (um2)
+     - 3,000
+     - 4,126
+     - 3,777.9
+   * - utilization, sign-off
+     - 51.3%
+     - 59.7%
+     - 57.1%
+   * - worst setup, SS (ps)
+     - +14.8
+     - -30.9
+     - -7.9
+   * - setup TNS, SS (ps)
+     - 0
+     - -194.6
+     - -25.9
+   * - worst hold, FF (ps)
+     - +6.8
+     - +8.0
+     - +6.7
+   * - wire length (um)
+     - 158,474
+     - 254,512
+     - 252,120
+   * - VDD drop (estimate)
+     - 0.65%
+     - not run
+     - 0.80%
+   * - slew pins over 320 ps at SS
+     - 0
+     - not run
+     - 37
+
+The compare path now misses by 7.9 ps where pw3 missed by 30.9, and the
+rest of the misses come with the size: the slew pins are repair nets whose
+estimate at global route was under the limit, and the drop follows the
+cells. The memory view is typical only, so the setup and drop figures are
+estimates.
+
+.. image:: img/tmr_partition_warn_pw5_routed_small.png
+
 Results
 -------
 
