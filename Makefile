@@ -168,16 +168,33 @@ ci-flow:
 # Every level from a clean checkout to GDS, then the sign-off command at each
 # level, the partition first, the project's own checks and the hand-off views.
 # Every step runs even when an earlier one fails, and the target fails if any
-# did.
-.PHONY: signoff signoff-build signoff-store signoff-own
+# did. Two jobs run at a time: the partition's sign-off beside the top's build,
+# then the top's sign-off beside the own checks, then the hand-off views, which
+# write the partition's timing views again and so wait for both.
+.PHONY: signoff signoff-build signoff-build-partition signoff-store signoff-own \
+	signoff-run-partition signoff-run-store signoff-run-own signoff-run-handoff
 
 signoff:
-	$(MAKE) --no-print-directory -k -j1 signoff-build signoff-partition signoff-store signoff-own handoff
+	$(MAKE) --no-print-directory -k -j2 signoff-run-partition signoff-run-store signoff-run-own signoff-run-handoff
 
-signoff-build:
+signoff-run-partition: signoff-build-partition
+	$(MAKE) --no-print-directory -j1 signoff-partition
+
+signoff-run-store: signoff-build
+	$(MAKE) --no-print-directory -j1 signoff-store
+
+signoff-run-own: signoff-build
+	$(MAKE) --no-print-directory -j1 signoff-own
+
+signoff-run-handoff: signoff-run-store signoff-run-own
+	$(MAKE) --no-print-directory -j1 handoff
+
+signoff-build-partition:
 	$(MAKE) --no-print-directory -j1 finish-partition
 	$(MAKE) --no-print-directory -j1 eco-parasitics-partition
 	$(MAKE) --no-print-directory -j1 eco-partition
+
+signoff-build: signoff-build-partition
 	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
 	$(MAKE) --no-print-directory -j1 tmr_store-final
 	$(MAKE) --no-print-directory -j1 tmr_store-trim-parasitics
