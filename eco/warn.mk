@@ -52,7 +52,7 @@ WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
 	warn-partition-eco-parasitics warn-partition-eco warn-partition-image \
 	warn-partition-image-routed warn-partition-signoff
 
-# every stage in order, from the patched copy to the hold ECO's GDS
+# every stage in order, from the patched copy to the GDS of the SLVT swaps
 warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-sources
 	$(MAKE) --no-print-directory -j1 warn-partition-synth
@@ -61,6 +61,8 @@ warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-partition-finish
 	$(MAKE) --no-print-directory -j1 warn-partition-eco-parasitics
 	$(MAKE) --no-print-directory -j1 warn-partition-eco
+	$(MAKE) --no-print-directory -j1 warn-partition-vt-parasitics
+	$(MAKE) --no-print-directory -j1 warn-partition-vt
 
 $(WARN_PARTITION_MEMORY_LIB): flow/common/scale_memory_power.py
 	mkdir -p $(dir $@)
@@ -94,7 +96,7 @@ warn-partition-check: $(WARN_PARTITION_MEMORY_LIB)
 		RUN_LOG_NAME_STEM=check_floorplan
 
 # macros, rows and supply grid of the latest warn database against the signed-off base
-WARN_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,2_4_floorplan_pdn.odb 3_5_place_dp.odb 6_final.odb 7_eco.odb)))
+WARN_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,2_4_floorplan_pdn.odb 3_5_place_dp.odb 6_final.odb 7_eco.odb 7_vt.odb)))
 
 warn-partition-frozen:
 	@test -n "$(WARN_FROZEN_ODB)" || { echo "no warn database in $(WARN_PARTITION_RESULTS)" >&2; exit 1; }
@@ -148,6 +150,55 @@ warn-partition-eco: $(WARN_PARTITION_MEMORY_LIB)
 		GDS_FINAL_FILE=$(WARN_PARTITION_RESULTS)/7_eco.gds
 	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb && test -s $(WARN_PARTITION_RESULTS)/7_eco.gds
 
+# SLVT swaps for the slew and setup misses of the routed partition, timed on sign-off's
+# extraction of 7_eco (flow/common/eco_vt_fast.tcl): surveys of each mode at SS, then of
+# the listed cells' hold at FF, one mode and one corner a session, then the swaps and the
+# GDS of 7_vt. A fast session reads the port driver's fast view in place of the slow one.
+WARN_VT_WORK = $(WARN_PARTITION_BUILD)/vt
+WARN_VT_PARASITICS = $(WARN_VT_WORK)/signoff/parasitics
+WARN_VT_SETUP_MARGIN = 3
+WARN_VT_SLEW_TARGET = 310
+WARN_VT_HOLD_NEED = 10
+WARN_VT_MAX_SWAPS = 16
+WARN_VT_SLOW_SURVEYS = func shift
+WARN_VT_SLOW_FILES = $(foreach mode,$(WARN_VT_SLOW_SURVEYS),$(WARN_VT_WORK)/$(mode)_SS.txt)
+WARN_VT_FAST_FILES = $(foreach mode,func shift,$(WARN_VT_WORK)/$(mode)_FF.txt)
+WARN_FAST_LIBS = $(WARN_PARTITION_MEMORY_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+.PHONY: warn-partition-vt-parasitics warn-partition-vt
+
+warn-partition-vt-parasitics:
+	signoff run signoff/tmr_partition_warn.toml -D stage=7_eco -j $(WARN_ROUTE_CORES) \
+		--only parasitics --out $(WARN_VT_WORK)/signoff
+
+warn-partition-vt: $(WARN_PARTITION_MEMORY_LIB)
+	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb || { echo "missing $(WARN_PARTITION_RESULTS)/7_eco.odb" >&2; exit 1; }
+	@for corner in SS FF; do test -s $(WARN_VT_PARASITICS)/$$corner.spef || { echo "missing $(WARN_VT_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
+	mkdir -p $(WARN_VT_WORK)/logs $(WARN_VT_WORK)/objects
+	$(foreach mode,$(WARN_VT_SLOW_SURVEYS),$(WARN_PARTITION_ORFS) run CORNER=WC \
+		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=7_vt_survey_$(mode)_SS \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=7_eco FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
+		FAST_ROLE=setup FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) \
+		FAST_OUT=$(WARN_VT_WORK)/$(mode)_SS.txt &&) true
+	$(foreach mode,func shift,$(WARN_PARTITION_ORFS) run CORNER=BC ADDITIONAL_LIBS="$(WARN_FAST_LIBS)" \
+		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=7_vt_survey_$(mode)_FF \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=7_eco FAST_SPEF=$(WARN_VT_PARASITICS)/FF.spef \
+		FAST_ROLE=hold FAST_CANDIDATES="$(WARN_VT_SLOW_FILES)" FAST_OUT=$(WARN_VT_WORK)/$(mode)_FF.txt &&) true
+	$(WARN_PARTITION_ORFS) run CORNER=WC \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_fast.tcl RUN_LOG_NAME_STEM=7_vt \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc FAST_FROM=7_eco FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
+		FAST_SURVEYS="$(WARN_VT_SLOW_FILES) $(WARN_VT_FAST_FILES)" FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) \
+		FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) FAST_HOLD_NEED=$(WARN_VT_HOLD_NEED) FAST_MAX_SWAPS=$(WARN_VT_MAX_SWAPS) \
+		FAST_DEF=$(WARN_VT_WORK)/6_final.def
+	$(WARN_PARTITION_ORFS) do-gds \
+		RESULTS_DIR=$(WARN_VT_WORK) \
+		OBJECTS_DIR=$(WARN_VT_WORK)/objects \
+		LOG_DIR=$(WARN_VT_WORK)/logs \
+		GDS_MERGED_FILE=$(WARN_VT_WORK)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(WARN_PARTITION_RESULTS)/7_vt.gds
+	@test -s $(WARN_PARTITION_RESULTS)/7_vt.odb && test -s $(WARN_PARTITION_RESULTS)/7_vt.gds
+	grep -E '^VT:|FLW-070[345]' $(WARN_PARTITION_BUILD)/logs/7_vt.log
+
 warn-partition-image:
 	IMAGE_ODB=$(WARN_PARTITION_RESULTS)/3_5_place_dp.odb IMAGE_FILE=$(WARN_PARTITION_BUILD)/tmr_partition_placed.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
@@ -157,7 +208,7 @@ warn-partition-image-routed:
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
 
 # the frozen floorplan, then sign-off of the last routed database
-WARN_PARTITION_STAGE ?= $(if $(wildcard $(WARN_PARTITION_RESULTS)/7_eco.odb),7_eco,6_final)
+WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,6_final.odb 7_eco.odb 7_vt.odb)))))
 
 warn-partition-signoff: warn-partition-frozen
 	signoff run signoff/tmr_partition_warn.toml -D stage=$(WARN_PARTITION_STAGE) -j $(WARN_ROUTE_CORES) \

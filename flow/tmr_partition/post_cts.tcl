@@ -54,7 +54,10 @@ foreach iterm $tree_inputs {
 set register_root [odb::dbInst_create $block $master register_clock_root]
 [$register_root findITerm A] connect $port_net
 [$register_root findITerm Y] connect $register_net
-$register_root setLocation $port_x [expr {$port_y - 2 * [[$master getSite] getHeight]}]
+# REGISTER_ROOT_ROWS, rows between the clock port and the root, is 2 unless the level's
+# configuration sets it (flow/warn/config.mk gives its reason)
+set root_rows [expr {[info exists ::env(REGISTER_ROOT_ROWS)] ? $::env(REGISTER_ROOT_ROWS) : 2}]
+$register_root setLocation $port_x [expr {$port_y - $root_rows * [[$master getSite] getHeight]}]
 $register_root setPlacementStatus PLACED
 
 # memory root between the columns, at half their height

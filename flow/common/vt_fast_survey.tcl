@@ -1,0 +1,115 @@
+# Survey for the SLVT swaps of a routed partition (eco_vt_fast.tcl), one mode and one
+# corner a session, on sign-off's extraction of the stage read
+#
+# FAST_FROM          stage read
+# FAST_SPEF          sign-off's SPEF of the session's corner
+# REPORT_SDC         the mode's constraints
+# FAST_ROLE          setup (a slow session) or hold (a fast session)
+# FAST_SETUP_MARGIN  ps: setup endpoints under this slack are listed (setup role)
+# FAST_SLEW_TARGET   ps: pins over this slew are listed (setup role)
+# FAST_CANDIDATES    surveys of the setup role, whose cells get their hold slack here (hold role)
+# FAST_OUT           the survey written here
+#
+# Lines of the setup role:
+#   'setup <endpoint> <slack> <cell> ...'  a setup endpoint under the margin with the LVT
+#                                         cells of its worst path, registers left out
+#   'slew <pin> <slew> <driver>'          a pin over the target and the cell driving its net
+# Lines of the hold role:
+#   'hold <cell> <slack>'                 the worst hold slack through any pin of a cell,
+#                                         or 'none' where no constrained path runs through it
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(FAST_FROM).odb 6_final.sdc
+if {[llength [sta::scenes]] != 1} {
+  error "the survey needs one corner a session, found scenes [sta::scenes]"
+}
+read_spef $::env(FAST_SPEF)
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(REPORT_SDC)]
+set_propagated_clock [all_clocks]
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+  error "the survey reads times in ps, the session's unit is [sta::unit_scale time] s"
+}
+
+proc is_lvt_logic {cell} {
+  return [expr {$cell ne "NULL" && [string match *_ASAP7_75t_L [$cell name]] &&
+                ![regexp {^(SDF|DFF|DLL|DHL|ICG)} [$cell name]]}]
+}
+
+set handle [open $::env(FAST_OUT) w]
+switch $::env(FAST_ROLE) {
+  setup {
+    set count 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max $::env(FAST_SETUP_MARGIN) -sort_by_slack] {
+      set on_path {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+        if {[is_lvt_logic [[$pin instance] liberty_cell]]} {
+          lappend on_path [get_full_name [$pin instance]]
+        }
+      }
+      puts $handle [format "setup %s %.2f %s" [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack] $on_path]
+      incr count
+    }
+    utl::info FLW 700 "$count setup endpoints under $::env(FAST_SETUP_MARGIN) ps"
+
+    # every pin over the target: the design limit is lowered to it for this report only
+    set_max_transition $::env(FAST_SLEW_TARGET) [current_design]
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins [dict create]
+    foreach line [split $text \n] {
+      if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew]} {
+        dict set pins $pin $slew
+      } elseif {[regexp {VIOLATED} $line]} {
+        error "unreadable slew line: $line"
+      }
+    }
+    dict for {pin slew} $pins {
+      set driver ""
+      foreach other [get_pins -of_objects [get_nets -of_objects [get_pins $pin]]] {
+        if {[sta::pin_direction $other] eq "output"} {
+          set driver [get_full_name [$other instance]]
+        }
+      }
+      if {$driver eq ""} {
+        # a port drives the net
+        set driver "-"
+      }
+      puts $handle [format "slew %s %.1f %s" $pin $slew $driver]
+    }
+    utl::info FLW 701 "[dict size $pins] pins over $::env(FAST_SLEW_TARGET) ps of slew"
+  }
+  hold {
+    set cells {}
+    foreach file $::env(FAST_CANDIDATES) {
+      set source [open $file]
+      foreach line [split [read $source] \n] {
+        if {[string trim $line] eq ""} continue
+        switch [lindex $line 0] {
+          setup { lappend cells {*}[lrange $line 3 end] }
+          slew { if {[lindex $line 3] ne "-"} { lappend cells [lindex $line 3] } }
+          default { error "unreadable line in $file: $line" }
+        }
+      }
+      close $source
+    }
+    foreach cell [lsort -unique $cells] {
+      set paths [find_timing_paths -path_delay min -through [get_pins $cell/*] -group_path_count 1]
+      if {![llength $paths]} {
+        puts $handle "hold $cell none"
+      } else {
+        puts $handle [format "hold %s %.2f" $cell [get_property [lindex $paths 0] slack]]
+      }
+    }
+    utl::info FLW 702 "[llength [lsort -unique $cells]] cells surveyed for hold"
+  }
+  default {
+    error "FAST_ROLE is setup or hold, not $::env(FAST_ROLE)"
+  }
+}
+close $handle
