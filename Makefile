@@ -194,16 +194,12 @@ signoff-build-partition:
 	$(MAKE) --no-print-directory -j1 eco-parasitics-partition
 	$(MAKE) --no-print-directory -j1 eco-partition
 
+# The top's stages in order, for either revision (REV)
+TOP_BUILD_STAGES = tmr_store-partition-views tmr_store-final tmr_store-trim-parasitics tmr_store-trim \
+	tmr_store-route-fix tmr_store-vt-parasitics tmr_store-skew tmr_store-slew tmr_store-vt
+
 signoff-build: signoff-build-partition
-	$(MAKE) --no-print-directory -j1 tmr_store-partition-views
-	$(MAKE) --no-print-directory -j1 tmr_store-final
-	$(MAKE) --no-print-directory -j1 tmr_store-trim-parasitics
-	$(MAKE) --no-print-directory -j1 tmr_store-trim
-	$(MAKE) --no-print-directory -j1 tmr_store-route-fix
-	$(MAKE) --no-print-directory -j1 tmr_store-vt-parasitics
-	$(MAKE) --no-print-directory -j1 tmr_store-skew
-	$(MAKE) --no-print-directory -j1 tmr_store-slew
-	$(MAKE) --no-print-directory -j1 tmr_store-vt
+	$(foreach stage,$(TOP_BUILD_STAGES),$(MAKE) --no-print-directory -j1 $(stage) &&) true
 	$(MAKE) --no-print-directory -j1 tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE)
 
 # The top is signed off on the flow's database after the hold-cell trim (7_trim, see

@@ -64,10 +64,13 @@ warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-partition-vt-parasitics
 	$(MAKE) --no-print-directory -j1 warn-partition-vt
 
+# With REV=warn the root Makefile's rule makes the same file
+ifneq ($(WARN_PARTITION_MEMORY_LIB),$(PARTITION_MEMORY_LIB))
 $(WARN_PARTITION_MEMORY_LIB): flow/common/scale_memory_power.py
 	mkdir -p $(dir $@)
 	python3 flow/common/scale_memory_power.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib $@ \
 		--frequency-ghz 1.0625 --power-mw 1.5
+endif
 
 warn-partition-synth: $(WARN_PARTITION_MEMORY_LIB)
 	@test -d $(WARN_SOURCE)/rtl || { echo "missing $(WARN_SOURCE)/rtl: run make warn-sources" >&2; exit 1; }
@@ -213,6 +216,26 @@ WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(
 warn-partition-signoff: warn-partition-frozen
 	signoff run signoff/tmr_partition_warn.toml -D stage=$(WARN_PARTITION_STAGE) -j $(WARN_ROUTE_CORES) \
 		--out $(CURDIR)/build/warn/signoff_partition
+
+# tmr_store of the warning revision: the top's flow and stages with REV=warn, which read the
+# patched copy (designs/tmr_store_warn.json) and the warn partition's views of its last
+# stage. The top's floorplan script gives the base's outline, pins, partition placement and
+# grid from the same configuration; the [frozen] table of signoff/tmr_store_warn.toml
+# compares the outline and pins with the base's signed-off database.
+.PHONY: warn-store-grt warn-store warn-store-signoff
+
+# to global routing, where a change is judged
+warn-store-grt: warn-sources
+	$(MAKE) --no-print-directory -j1 REV=warn tmr_store-partition-views
+	$(MAKE) --no-print-directory -j1 REV=warn tmr_store-grt
+
+warn-store: warn-sources
+	$(foreach stage,$(TOP_BUILD_STAGES),$(MAKE) --no-print-directory -j1 REV=warn $(stage) &&) true
+	$(MAKE) --no-print-directory -j1 REV=warn tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE)
+
+warn-store-signoff:
+	signoff run signoff/tmr_store_warn.toml -D stage=$(TOP_SIGNOFF_STAGE) -j $(ROUTE_CORES) \
+		--out $(CURDIR)/build/warn/signoff_store
 
 # Checks on every landing: design and bench of both levels on the patched copy
 .PHONY: ci-warn

@@ -4,8 +4,9 @@ design = "designs/tmr_partition_warn.json"
 
 [vars]
 rev = "warn"
-# the routed database that is signed off: 7_eco after the hold ECO, 6_final before it
-stage = "7_eco"
+# the routed database that is signed off: 7_vt after the hold ECO and the SLVT swaps
+# (eco/warn.mk), 7_eco or 6_final before them
+stage = "7_vt"
 
 [files]
 synth = "build/$rev/tmr_partition/results/1_2_yosys.v"

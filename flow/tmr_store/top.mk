@@ -9,10 +9,18 @@ TOP_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_store
 PARTITION_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_partition
 TMR_PARTITION_LEF ?= $(PARTITION_WORK)/results/tmr_partition.lef
 TMR_PARTITION_VIEWS ?= $(PARTITION_WORK)/views
-TMR_PARTITION_GDS ?= $(PARTITION_WORK)/results/7_eco.gds
+# The partition's last stage in each revision: the warning revision's SLVT stage
+# (eco/warn.mk) follows the hold ECO
+PARTITION_STAGE_base = 7_eco
+PARTITION_STAGE_warn = 7_vt
+PARTITION_STAGE = $(PARTITION_STAGE_$(REV))
+TMR_PARTITION_GDS ?= $(PARTITION_WORK)/results/$(PARTITION_STAGE).gds
 # The partition comes from its views. Its own RTL is left out, because the front end would
-# hand its generate variables to the black box as parameters.
-TMR_STORE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("/tmr_partition.sv")))' $(PROJECT_ROOT)/designs/tmr_store.json))
+# hand its generate variables to the black box as parameters. The warning revision reads
+# the patched copy that make warn-sources writes.
+TOP_DESIGN_base = designs/tmr_store.json
+TOP_DESIGN_warn = designs/tmr_store_warn.json
+TMR_STORE_RTL ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if not f.endswith("/tmr_partition.sv")))' $(PROJECT_ROOT)/$(TOP_DESIGN_$(REV))))
 
 # The platform sets DONT_USE_CELLS itself, so extra entries must come from the command line.
 # DFFHQx4 has no scan twin, and RVT cells are read only for the port driver.
