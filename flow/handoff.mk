@@ -1,12 +1,13 @@
 # Hand-off views of both levels: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and
 # the constraints of each mode, with a manifest. Included by the root Makefile.
 #
-# The partition's views come from its hold-fixed database (7_eco), and the top's from the
-# database that it is signed off on (TOP_SIGNOFF_STAGE). Each Liberty view is written in a
-# session of its own corner by flow/common/write_views.tcl; the top's sessions read the
-# Liberty of both threshold-voltage flavours in it (TOP_GDS_VT), since its swaps can leave
-# RVT cells. The
-# SPEF is the flow's own extraction of the database that the views come from.
+# The partition's views come from its last database (PARTITION_STAGE of flow/tmr_store/top.mk:
+# 7_eco after the hold ECO in the base, 7_vt after the SLVT swaps in the warning revision),
+# and the top's from the database that it is signed off on (TOP_SIGNOFF_STAGE). Each Liberty
+# view is written in a session of its own corner by flow/common/write_views.tcl; the top's
+# sessions read the Liberty of both threshold-voltage flavours in it (TOP_GDS_VT), since its
+# swaps can leave RVT cells. The SPEF is the flow's own extraction of the database that the
+# views come from.
 #
 # The constraints of each mode count their port budgets from a register clock pin that the
 # sign-off command's sdc.tcl picks on the layout. The hand-off copies have that pin written
@@ -65,9 +66,9 @@ define handoff_sdc
 endef
 
 handoff-partition:
-	$(MAKE) --no-print-directory tmr_store-partition-views PARTITION_ODB=$(PARTITION_RESULTS)/7_eco.odb
-	$(call handoff_sdc,tmr_partition,$(PARTITION_RESULTS)/7_eco.odb,$(PARTITION_RESULTS)/7_eco.spef,,flow/tmr_partition)
-	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),7_eco,$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,$(HANDOFF_SDC_WORK)/tmr_partition)
+	$(MAKE) --no-print-directory tmr_store-partition-views PARTITION_ODB=$(PARTITION_RESULTS)/$(PARTITION_STAGE).odb
+	$(call handoff_sdc,tmr_partition,$(PARTITION_RESULTS)/$(PARTITION_STAGE).odb,$(PARTITION_RESULTS)/$(PARTITION_STAGE).spef,,flow/tmr_partition)
+	$(call handoff_copy,tmr_partition,$(PARTITION_RESULTS),$(PARTITION_STAGE),$(PARTITION_BUILD)/views,$(PARTITION_RESULTS)/tmr_partition.lef,$(HANDOFF_SDC_WORK)/tmr_partition)
 	python3 scripts/check_handoff.py $(HANDOFF)/tmr_partition
 
 TOP_HANDOFF_VIEWS = $(CURDIR)/build/$(REV)/tmr_store/views
