@@ -95,6 +95,17 @@ clean-partition:
 # extracted from 6_final. The GDS step of the flow streams the new database
 # from a folder of its own, whose DEF it must find as 6_final.def.
 ECO_WORK = $(PARTITION_BUILD)/eco
+
+# The GDS of an ECO stage: the flow's command, the stage's work folder, which holds the
+# stage's DEF as 6_final.def, and the GDS written
+define eco_gds
+	$(1) do-gds \
+		RESULTS_DIR=$(2) \
+		OBJECTS_DIR=$(2)/objects \
+		LOG_DIR=$(2)/logs \
+		GDS_MERGED_FILE=$(2)/6_1_merged.gds \
+		GDS_FINAL_FILE=$(3)
+endef
 ECO_PARASITICS ?= $(ECO_WORK)/signoff/parasitics
 ECO_CORES = 6
 
@@ -116,12 +127,7 @@ eco-partition: $(PARTITION_MEMORY_LIB)
 		ECO_HOLD_MARGIN=5 \
 		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
 		ECO_DEF=$(ECO_WORK)/6_final.def
-	$(ORFS_PARTITION) do-gds \
-		RESULTS_DIR=$(ECO_WORK) \
-		OBJECTS_DIR=$(ECO_WORK)/objects \
-		LOG_DIR=$(ECO_WORK)/logs \
-		GDS_MERGED_FILE=$(ECO_WORK)/6_1_merged.gds \
-		GDS_FINAL_FILE=$(PARTITION_RESULTS)/7_eco.gds
+	$(call eco_gds,$(ORFS_PARTITION),$(ECO_WORK),$(PARTITION_RESULTS)/7_eco.gds)
 	@test -s $(PARTITION_RESULTS)/7_eco.odb && test -s $(PARTITION_RESULTS)/7_eco.gds
 
 # tmr_store

@@ -145,12 +145,7 @@ warn-partition-eco: $(WARN_PARTITION_MEMORY_LIB)
 		ECO_HOLD_MARGIN=5 \
 		ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_L \
 		ECO_DEF=$(WARN_ECO_WORK)/6_final.def
-	$(WARN_PARTITION_ORFS) do-gds \
-		RESULTS_DIR=$(WARN_ECO_WORK) \
-		OBJECTS_DIR=$(WARN_ECO_WORK)/objects \
-		LOG_DIR=$(WARN_ECO_WORK)/logs \
-		GDS_MERGED_FILE=$(WARN_ECO_WORK)/6_1_merged.gds \
-		GDS_FINAL_FILE=$(WARN_PARTITION_RESULTS)/7_eco.gds
+	$(call eco_gds,$(WARN_PARTITION_ORFS),$(WARN_ECO_WORK),$(WARN_PARTITION_RESULTS)/7_eco.gds)
 	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb && test -s $(WARN_PARTITION_RESULTS)/7_eco.gds
 
 # SLVT swaps for the slew and setup misses of the routed partition, timed on sign-off's
@@ -193,12 +188,7 @@ warn-partition-vt: $(WARN_PARTITION_MEMORY_LIB)
 		FAST_SURVEYS="$(WARN_VT_SLOW_FILES) $(WARN_VT_FAST_FILES)" FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) \
 		FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) FAST_HOLD_NEED=$(WARN_VT_HOLD_NEED) FAST_MAX_SWAPS=$(WARN_VT_MAX_SWAPS) \
 		FAST_DEF=$(WARN_VT_WORK)/6_final.def
-	$(WARN_PARTITION_ORFS) do-gds \
-		RESULTS_DIR=$(WARN_VT_WORK) \
-		OBJECTS_DIR=$(WARN_VT_WORK)/objects \
-		LOG_DIR=$(WARN_VT_WORK)/logs \
-		GDS_MERGED_FILE=$(WARN_VT_WORK)/6_1_merged.gds \
-		GDS_FINAL_FILE=$(WARN_PARTITION_RESULTS)/7_vt.gds
+	$(call eco_gds,$(WARN_PARTITION_ORFS),$(WARN_VT_WORK),$(WARN_PARTITION_RESULTS)/7_vt.gds)
 	@test -s $(WARN_PARTITION_RESULTS)/7_vt.odb && test -s $(WARN_PARTITION_RESULTS)/7_vt.gds
 	grep -E '^VT:|FLW-070[345]' $(WARN_PARTITION_BUILD)/logs/7_vt.log
 

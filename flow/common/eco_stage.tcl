@@ -1,4 +1,4 @@
-# Helpers of the ECO stages on a routed database (flow/tmr_store/eco_*.tcl)
+# Helpers of the ECO stages on a routed database (flow/tmr_store/eco_*.tcl, flow/common/eco_vt_fast.tcl)
 
 # Markers in a detailed-routing report
 proc eco_router_markers {report} {
@@ -42,4 +42,40 @@ proc shapes_of {master} {
     lappend found [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   return [lsort $found]
+}
+
+# A timing session of one corner on sign-off's extraction: the stage's database, that
+# corner's SPEF and one mode's constraints, with times in ps. The flow's session reads the
+# libraries of the corner that CORNER names.
+proc eco_timing_session {stage spef sdc} {
+  uplevel #0 [list load_design $stage.odb 6_final.sdc]
+  if {[llength [sta::scenes]] != 1} {
+    error "the session needs one corner, found scenes [sta::scenes]"
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+  uplevel #0 [list source $sdc]
+  set_propagated_clock [all_clocks]
+  if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+    error "the session reads times in ps, its unit is [sta::unit_scale time] s"
+  }
+}
+
+# The twin of an instance's cell in another threshold-voltage flavour (L, R or SL), checked
+# to share the cell's footprint and its pin and obstruction shapes, so that a swap keeps
+# every wire
+proc eco_twin {inst from to} {
+  set old [$inst getMaster]
+  if {![regexp "^(.*)_ASAP7_75t_${from}\$" [$old getName] -> base]} {
+    error "[$inst getName] is a [$old getName], not a cell of flavour $from"
+  }
+  set new [[ord::get_db] findMaster ${base}_ASAP7_75t_$to]
+  if {$new eq "NULL"} {
+    error "no ${base}_ASAP7_75t_$to for [$inst getName]"
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] ||
+      [shapes_of $old] ne [shapes_of $new]} {
+    error "[$new getName] does not share the footprint and shapes of [$old getName]"
+  }
+  return $new
 }

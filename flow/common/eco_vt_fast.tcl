@@ -27,17 +27,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_stage.tcl]
-load_design $::env(FAST_FROM).odb 6_final.sdc
-if {[llength [sta::scenes]] != 1} {
-  error "the stage needs one corner a session, found scenes [sta::scenes]"
-}
-read_spef $::env(FAST_SPEF)
-set ::clock_tree_built 1
-uplevel #0 [list source $::env(REPORT_SDC)]
-set_propagated_clock [all_clocks]
-if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
-  error "the stage reads times in ps, the session's unit is [sta::unit_scale time] s"
-}
+eco_timing_session $::env(FAST_FROM) $::env(FAST_SPEF) $::env(REPORT_SDC)
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -115,15 +105,7 @@ proc swap {name reason} {
   global swapped
   set inst [find_inst $name]
   set old [$inst getMaster]
-  regexp {^(.*)_ASAP7_75t_L$} [$old getName] -> base
-  set new [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-  if {$new eq "NULL"} {
-    error "no ${base}_ASAP7_75t_SL for $name"
-  }
-  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] ||
-      [shapes_of $old] ne [shapes_of $new]} {
-    error "[$new getName] does not share the footprint and shapes of [$old getName]"
-  }
+  set new [eco_twin $inst L SL]
   $inst swapMaster $new
   lappend swapped $name
   puts "VT: $name [$old getName] -> [$new getName] ($reason)"

@@ -19,17 +19,8 @@
 #                                         or 'none' where no constrained path runs through it
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(FAST_FROM).odb 6_final.sdc
-if {[llength [sta::scenes]] != 1} {
-  error "the survey needs one corner a session, found scenes [sta::scenes]"
-}
-read_spef $::env(FAST_SPEF)
-set ::clock_tree_built 1
-uplevel #0 [list source $::env(REPORT_SDC)]
-set_propagated_clock [all_clocks]
-if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
-  error "the survey reads times in ps, the session's unit is [sta::unit_scale time] s"
-}
+source [file join [file dirname [info script]] eco_stage.tcl]
+eco_timing_session $::env(FAST_FROM) $::env(FAST_SPEF) $::env(REPORT_SDC)
 
 proc is_lvt_logic {cell} {
   return [expr {$cell ne "NULL" && [string match *_ASAP7_75t_L [$cell name]] &&
