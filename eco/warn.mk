@@ -203,9 +203,12 @@ warn-partition-image-routed:
 # the frozen floorplan, then sign-off of the last routed database
 WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,6_final.odb 7_eco.odb 7_vt.odb)))))
 
+# WARN_SIGNOFF_FLAGS: --record, say, to write the run's figures into runs/signoff.csv
+WARN_SIGNOFF_FLAGS ?=
+
 warn-partition-signoff: warn-partition-frozen
 	signoff run signoff/tmr_partition_warn.toml -D stage=$(WARN_PARTITION_STAGE) -j $(WARN_ROUTE_CORES) \
-		--out $(CURDIR)/build/warn/signoff_partition
+		--out $(CURDIR)/build/warn/signoff_partition $(WARN_SIGNOFF_FLAGS)
 
 # tmr_store of the warning revision: the top's flow and stages with REV=warn, which read the
 # patched copy (designs/tmr_store_warn.json) and the warn partition's views of its last
@@ -225,7 +228,7 @@ warn-store: warn-sources
 
 warn-store-signoff:
 	signoff run signoff/tmr_store_warn.toml -D stage=$(TOP_SIGNOFF_STAGE) -j $(ROUTE_CORES) \
-		--out $(CURDIR)/build/warn/signoff_store
+		--out $(CURDIR)/build/warn/signoff_store $(WARN_SIGNOFF_FLAGS)
 
 # Checks on every landing: design and bench of both levels on the patched copy
 .PHONY: ci-warn

@@ -40,14 +40,14 @@ synthesis, as ``synth_cells`` less the 23,090 of the base.
 Unpatched copy
 --------------
 
-We first ran the ECO flow on the sources without the RTL patch. Its netlist
+The ECO flow was first run on the sources without the RTL patch. Its netlist
 equals the base netlist line for line once the source attributes are
 removed (23,106 cells with the 16 macros). After placement the floorplan
 check read 50.0% utilization with 8 chains of 267 and 268 flops, exactly as
 on the base placement, and all 241 pins (the supply pins included) matched
 the base in shape, layer and status. The placement itself is not bit for
 bit the same: the first global placement step starts from an HPWL of 244.4
-mm against 250.9 mm in the base log. We did not take this copy past
+mm against 250.9 mm in the base log. This copy was not taken past
 placement.
 
 Patched copies
@@ -353,6 +353,90 @@ cells. The memory view is typical only, so the setup and drop figures are
 estimates.
 
 .. image:: img/tmr_partition_warn_pw5_routed_small.png
+
+SLVT stage and the register tree's root (after pw5)
+---------------------------------------------------
+
+Each of pw5's three misses was read on sign-off's reports of that run.
+
+Setup. The worst path, -7.9 ps, leaves ``class_now[12]`` (an SDFHx1, 138 ps
+from clock to QN on 19.8 fF), runs through two LVT buffers of its broadcast
+tree (BUFx5, 107 ps, and BUFx2), the lane's select and nine LVT MAJx2 of the
+subtract to ``u_compare.lane_warn[6]``. The next two, -7.1 and -6.1 ps, end
+in ``group_best[33]`` and ``lane_warn[63]``. The cells on them are mostly
+LVT, and each LVT cell of the kit has an SLVT twin of the same footprint and
+the same pin and obstruction shapes, so a swap needs no placement or
+routing.
+
+Slew. The 37 pins over 320 ps lie on the nets of scan flops of the class
+broadcast (``class_now[4]``, ``class_edge[31]``, ``class_edge[87]``,
+``class_now[28]``), each an SDFHx1 that drives about 20 fF to its buffers,
+the lanes' selects and the next flop's scan input, and on a few nets of
+LVT buffers of the repair. The scan flops have no larger twin that the flow
+may use, since ``SDF*`` stands in the list of cells not to use; their SLVT
+twin drives harder. A probe on pw5's database with sign-off's SS
+extraction gave, for the four flops swapped, 360.5 to 310.4 ps, 334.1 to
+287.7, 331.6 to 285.5 and 320.6 to 276.2.
+
+IR. The worst VDD drop, 5.57 mV at ``hold11294`` beside the register
+tree's root (76.6, 122.04 um), lies on the VDD rail at y = 122.04 um. The
+core's M5 straps that cross the register files stop below that rail, so
+that between x = 44 and 92 um it is fed along its length from the straps at
+its ends: in pw5 every cell on it reads 3.6 to 5.6 mV of drop between
+x = 68 and 84 um, while every rail from y = 121.50 um down reads under
+0.1 mV. The root (a BUFx12 that switches every cycle, 13.7 uW) stands on
+that rail, two rows below the clock port, in both revisions; the base's
+0.65% (run p7) lies at the same root. The warn revision puts 18 hold and
+input buffers of the ``req_entry`` inputs beside it (the base, two).
+
+Fixes. ``make warn-partition-vt`` (``flow/common/eco_vt_fast.tcl`` with
+``flow/common/vt_fast_survey.tcl``) runs after the hold ECO: a survey of
+each mode at SS lists the setup endpoints under 3 ps with the LVT cells of
+their worst paths, and the pins over 310 ps with the cells that drive their
+nets; a survey of each mode at FF gives the hold slack through each listed
+cell, one mode and one corner a session, on sign-off's extraction of
+``7_eco``. The stage then swaps to SLVT the driver of each listed net and,
+endpoint by endpoint, the cell of its worst path with the largest delay
+until the endpoint reaches 3 ps, timing the path again after each swap. A
+cell is swapped only with at least 10 ps of hold through it in both modes,
+and only after its twin's footprint and shapes are checked. The register
+tree's root of the warn revision goes five rows below the clock port
+(``REGISTER_ROOT_ROWS`` in ``flow/warn/config.mk``), on the rail at
+y = 120.96 um; the base keeps two, so that its signed-off layout stands.
+
+The stage on pw5's own ``7_eco`` (flow of commit 8705b0a, in a separate
+checkout) swapped 28 cells: 16 net drivers, 9 of them scan flops, and 12
+path cells. Its session put every pin under 320 ps (the worst 315.0 ps)
+and left two setup endpoints between 1.4 and 3 ps with no cell left that
+the surveys allow. ``signoff run signoff/tmr_partition_warn.toml -D
+stage=7_vt --only timing,electrical,ir`` (6 threads, 7 minutes)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  ir           1 of 2 items passed
+           fail drop/VDD: 0.79586 % (at most 0.75), 5.57 mV at hold11294 (76.653, 122.04)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - pw5, 7_eco
+     - pw5, 7_vt
+   * - worst setup, SS (ps)
+     - -7.9
+     - +1.4 (``lane_late[156]`` to ``group_best[33]``)
+   * - worst hold, FF (ps)
+     - +6.7
+     - +6.7
+   * - slew pins over 320 ps, SS
+     - 37 (364.3 ps)
+     - 0 (315.0 ps)
+   * - VDD drop (estimate)
+     - 0.80%
+     - 0.80%
+
+The drop stays, as it should: the root is placed by the tree stage, so the
+new position takes a run from the tree on (pw6).
 
 Results
 -------
