@@ -215,7 +215,7 @@ warn-partition-signoff: warn-partition-frozen
 # stage. The top's floorplan script gives the base's outline, pins, partition placement and
 # grid from the same configuration; the [frozen] table of signoff/tmr_store_warn.toml
 # compares the outline and pins with the base's signed-off database.
-.PHONY: warn-store-grt warn-store warn-store-signoff
+.PHONY: warn-store-grt warn-store warn-store-frozen warn-store-signoff
 
 # to global routing, where a change is judged
 warn-store-grt: warn-sources
@@ -226,7 +226,16 @@ warn-store: warn-sources
 	$(foreach stage,$(TOP_BUILD_STAGES),$(MAKE) --no-print-directory -j1 REV=warn $(stage) &&) true
 	$(MAKE) --no-print-directory -j1 REV=warn tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE)
 
-warn-store-signoff:
+# partitions, rows and supply grid of the latest warn top database against the signed-off base
+WARN_STORE_RESULTS = $(CURDIR)/build/warn/tmr_store/results
+WARN_STORE_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_STORE_RESULTS)/,2_floorplan.odb 3_place.odb 6_final.odb $(TOP_SIGNOFF_STAGE).odb)))
+
+warn-store-frozen:
+	@test -n "$(WARN_STORE_FROZEN_ODB)" || { echo "no warn top database in $(WARN_STORE_RESULTS)" >&2; exit 1; }
+	openroad -no_init -no_splash -exit -python scripts/check_frozen_floorplan.py \
+		$(CURDIR)/build/base/tmr_store/results/$(TOP_SIGNOFF_STAGE).odb $(WARN_STORE_FROZEN_ODB)
+
+warn-store-signoff: warn-store-frozen
 	signoff run signoff/tmr_store_warn.toml -D stage=$(TOP_SIGNOFF_STAGE) -j $(ROUTE_CORES) \
 		--out $(CURDIR)/build/warn/signoff_store $(WARN_SIGNOFF_FLAGS)
 
