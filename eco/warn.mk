@@ -52,7 +52,7 @@ WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
 	warn-partition-eco-parasitics warn-partition-eco warn-partition-image \
 	warn-partition-image-routed warn-partition-signoff
 
-# every stage in order, from the patched copy to the GDS of the SLVT swaps
+# every stage in order, from the patched copy to the GDS of the slew repair
 warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-sources
 	$(MAKE) --no-print-directory -j1 warn-partition-synth
@@ -63,6 +63,8 @@ warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-partition-eco
 	$(MAKE) --no-print-directory -j1 warn-partition-vt-parasitics
 	$(MAKE) --no-print-directory -j1 warn-partition-vt
+	$(MAKE) --no-print-directory -j1 warn-partition-slew
+	$(MAKE) --no-print-directory -j1 warn-partition-gds
 
 # With REV=warn the root Makefile's rule makes the same file
 ifneq ($(WARN_PARTITION_MEMORY_LIB),$(PARTITION_MEMORY_LIB))
@@ -99,7 +101,7 @@ warn-partition-check: $(WARN_PARTITION_MEMORY_LIB)
 		RUN_LOG_NAME_STEM=check_floorplan
 
 # macros, rows and supply grid of the latest warn database against the signed-off base
-WARN_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,2_4_floorplan_pdn.odb 3_5_place_dp.odb 6_final.odb 7_eco.odb 7_vt.odb)))
+WARN_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,2_4_floorplan_pdn.odb 3_5_place_dp.odb 6_final.odb 7_eco.odb 7_vt.odb 7_slew.odb)))
 
 warn-partition-frozen:
 	@test -n "$(WARN_FROZEN_ODB)" || { echo "no warn database in $(WARN_PARTITION_RESULTS)" >&2; exit 1; }
@@ -149,21 +151,43 @@ warn-partition-eco: $(WARN_PARTITION_MEMORY_LIB)
 	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb && test -s $(WARN_PARTITION_RESULTS)/7_eco.gds
 
 # SLVT swaps for the slew and setup misses of the routed partition, timed on sign-off's
-# extraction of 7_eco (flow/common/eco_vt_fast.tcl): surveys of each mode at SS, then of
-# the listed cells' hold at FF, one mode and one corner a session, then the swaps and the
-# GDS of 7_vt. A fast session reads the port driver's fast view in place of the slow one.
+# extraction of 7_eco (flow/common/eco_vt_fast.tcl), in two rounds: in each, surveys of each
+# mode at SS, then of the listed cells' hold at FF, one mode and one corner a session, then
+# the swaps. The swaps keep every wire, so the second round (7_vt1 to 7_vt) surveys the
+# first round's database on the same extraction and finds the paths that took over. A fast
+# session reads the port driver's fast view in place of the slow one.
 WARN_VT_WORK = $(WARN_PARTITION_BUILD)/vt
 WARN_VT_PARASITICS = $(WARN_VT_WORK)/signoff/parasitics
 WARN_VT_SETUP_MARGIN = 3
 WARN_VT_SLEW_TARGET = 310
 WARN_VT_HOLD_NEED = 10
 WARN_VT_MAX_SWAPS = 16
-WARN_VT_SLOW_SURVEYS = func shift
-WARN_VT_SLOW_FILES = $(foreach mode,$(WARN_VT_SLOW_SURVEYS),$(WARN_VT_WORK)/$(mode)_SS.txt)
-WARN_VT_FAST_FILES = $(foreach mode,func shift,$(WARN_VT_WORK)/$(mode)_FF.txt)
 WARN_FAST_LIBS = $(WARN_PARTITION_MEMORY_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
-.PHONY: warn-partition-vt-parasitics warn-partition-vt
+# one round: stage read, stage written, name of the round
+define warn_vt_round
+	$(foreach mode,func shift,$(WARN_PARTITION_ORFS) run CORNER=WC \
+		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=$(2)_survey_$(mode)_SS \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=$(1) FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
+		FAST_ROLE=setup FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) \
+		FAST_OUT=$(WARN_VT_WORK)/$(3)_$(mode)_SS.txt &&) true
+	$(foreach mode,func shift,$(WARN_PARTITION_ORFS) run CORNER=BC ADDITIONAL_LIBS="$(WARN_FAST_LIBS)" \
+		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=$(2)_survey_$(mode)_FF \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=$(1) FAST_SPEF=$(WARN_VT_PARASITICS)/FF.spef \
+		FAST_ROLE=hold FAST_CANDIDATES="$(foreach m,func shift,$(WARN_VT_WORK)/$(3)_$(m)_SS.txt)" \
+		FAST_OUT=$(WARN_VT_WORK)/$(3)_$(mode)_FF.txt &&) true
+	$(WARN_PARTITION_ORFS) run CORNER=WC \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_fast.tcl RUN_LOG_NAME_STEM=$(2) \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc FAST_FROM=$(1) FAST_TO=$(2) \
+		FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
+		FAST_SURVEYS="$(foreach m,func shift,$(foreach c,SS FF,$(WARN_VT_WORK)/$(3)_$(m)_$(c).txt))" \
+		FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) \
+		FAST_HOLD_NEED=$(WARN_VT_HOLD_NEED) FAST_MAX_SWAPS=$(WARN_VT_MAX_SWAPS)
+	@test -s $(WARN_PARTITION_RESULTS)/$(2).odb && test -s $(WARN_PARTITION_RESULTS)/$(2).spef
+	grep -E '^VT:|FLW-070[345]' $(WARN_PARTITION_BUILD)/logs/$(2).log | grep -v '^VT: slew'
+endef
+
+.PHONY: warn-partition-vt-parasitics warn-partition-vt warn-partition-slew warn-partition-gds
 
 warn-partition-vt-parasitics:
 	signoff run signoff/tmr_partition_warn.toml -D stage=7_eco -j $(WARN_ROUTE_CORES) \
@@ -172,25 +196,36 @@ warn-partition-vt-parasitics:
 warn-partition-vt: $(WARN_PARTITION_MEMORY_LIB)
 	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb || { echo "missing $(WARN_PARTITION_RESULTS)/7_eco.odb" >&2; exit 1; }
 	@for corner in SS FF; do test -s $(WARN_VT_PARASITICS)/$$corner.spef || { echo "missing $(WARN_VT_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
-	mkdir -p $(WARN_VT_WORK)/logs $(WARN_VT_WORK)/objects
-	$(foreach mode,$(WARN_VT_SLOW_SURVEYS),$(WARN_PARTITION_ORFS) run CORNER=WC \
-		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=7_vt_survey_$(mode)_SS \
-		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=7_eco FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
-		FAST_ROLE=setup FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) \
-		FAST_OUT=$(WARN_VT_WORK)/$(mode)_SS.txt &&) true
-	$(foreach mode,func shift,$(WARN_PARTITION_ORFS) run CORNER=BC ADDITIONAL_LIBS="$(WARN_FAST_LIBS)" \
-		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=7_vt_survey_$(mode)_FF \
-		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=7_eco FAST_SPEF=$(WARN_VT_PARASITICS)/FF.spef \
-		FAST_ROLE=hold FAST_CANDIDATES="$(WARN_VT_SLOW_FILES)" FAST_OUT=$(WARN_VT_WORK)/$(mode)_FF.txt &&) true
-	$(WARN_PARTITION_ORFS) run CORNER=WC \
-		RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_fast.tcl RUN_LOG_NAME_STEM=7_vt \
-		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc FAST_FROM=7_eco FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
-		FAST_SURVEYS="$(WARN_VT_SLOW_FILES) $(WARN_VT_FAST_FILES)" FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) \
-		FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) FAST_HOLD_NEED=$(WARN_VT_HOLD_NEED) FAST_MAX_SWAPS=$(WARN_VT_MAX_SWAPS) \
-		FAST_DEF=$(WARN_VT_WORK)/6_final.def
-	$(call eco_gds,$(WARN_PARTITION_ORFS),$(WARN_VT_WORK),$(WARN_PARTITION_RESULTS)/7_vt.gds)
-	@test -s $(WARN_PARTITION_RESULTS)/7_vt.odb && test -s $(WARN_PARTITION_RESULTS)/7_vt.gds
-	grep -E '^VT:|FLW-070[345]' $(WARN_PARTITION_BUILD)/logs/7_vt.log
+	mkdir -p $(WARN_VT_WORK)
+	rm -f $(WARN_PARTITION_RESULTS)/7_vt1.* $(WARN_PARTITION_RESULTS)/7_vt.*
+	$(call warn_vt_round,7_eco,7_vt1,round1)
+	$(call warn_vt_round,7_vt1,7_vt,round2)
+
+# Slew repair (flow/common/eco_slew.tcl, the top's stage) for the pins that the swaps leave
+# over their limit: a driving scan flop or buffer becomes the next larger one, its nets
+# routed again. Timed on 7_eco's extraction, whose wires 7_vt keeps.
+warn-partition-slew: $(WARN_PARTITION_MEMORY_LIB)
+	@test -s $(WARN_PARTITION_RESULTS)/7_vt.odb || { echo "missing $(WARN_PARTITION_RESULTS)/7_vt.odb" >&2; exit 1; }
+	rm -f $(WARN_PARTITION_RESULTS)/7_slew.*
+	$(WARN_PARTITION_ORFS) NUM_CORES=$(WARN_ROUTE_CORES) run CORNER=WC \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=7_slew \
+		SLEW_FROM=7_vt SLEW_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc SLEW_TARGET=$(WARN_VT_SLEW_TARGET)
+	@test -s $(WARN_PARTITION_RESULTS)/7_slew.odb && test -s $(WARN_PARTITION_RESULTS)/7_slew.spef
+	grep -E '^SLEW:|FLW-079[7-9]' $(WARN_PARTITION_BUILD)/logs/7_slew.log
+
+# GDS of the last stage, from a DEF that a session of its own writes from the database. The
+# stage's own session writes none: a DEF written there after eco_write_stage's extraction
+# held a third of the lines of 7_eco's, and its GDS lacked 38,543 wires and vias (pw6).
+WARN_GDS_WORK = $(WARN_PARTITION_BUILD)/gds
+
+warn-partition-gds:
+	@test -s $(WARN_PARTITION_RESULTS)/$(PARTITION_STAGE_warn).odb || { echo "missing $(WARN_PARTITION_RESULTS)/$(PARTITION_STAGE_warn).odb" >&2; exit 1; }
+	rm -rf $(WARN_GDS_WORK) && mkdir -p $(WARN_GDS_WORK)/logs $(WARN_GDS_WORK)/objects
+	echo 'read_db $(WARN_PARTITION_RESULTS)/$(PARTITION_STAGE_warn).odb; write_def $(WARN_GDS_WORK)/6_final.def' > $(WARN_GDS_WORK)/write_def.tcl
+	openroad -no_init -no_splash -exit $(WARN_GDS_WORK)/write_def.tcl > $(WARN_GDS_WORK)/logs/write_def.log 2>&1
+	$(call eco_gds,$(WARN_PARTITION_ORFS),$(WARN_GDS_WORK),$(WARN_PARTITION_RESULTS)/$(PARTITION_STAGE_warn).gds)
+	@test -s $(WARN_PARTITION_RESULTS)/$(PARTITION_STAGE_warn).gds
 
 warn-partition-image:
 	IMAGE_ODB=$(WARN_PARTITION_RESULTS)/3_5_place_dp.odb IMAGE_FILE=$(WARN_PARTITION_BUILD)/tmr_partition_placed.png \
@@ -201,7 +236,7 @@ warn-partition-image-routed:
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
 
 # the frozen floorplan, then sign-off of the last routed database
-WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,6_final.odb 7_eco.odb 7_vt.odb)))))
+WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,6_final.odb 7_eco.odb 7_vt.odb 7_slew.odb)))))
 
 # WARN_SIGNOFF_FLAGS: --record, say, to write the run's figures into runs/signoff.csv
 WARN_SIGNOFF_FLAGS ?=

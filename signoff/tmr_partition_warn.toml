@@ -4,9 +4,9 @@ design = "designs/tmr_partition_warn.json"
 
 [vars]
 rev = "warn"
-# the routed database that is signed off: 7_vt after the hold ECO and the SLVT swaps
-# (eco/warn.mk), 7_eco or 6_final before them
-stage = "7_vt"
+# the routed database that is signed off: 7_slew after the hold ECO, the SLVT swaps and
+# the slew repair (eco/warn.mk), or a stage before them
+stage = "7_slew"
 
 [files]
 synth = "build/$rev/tmr_partition/results/1_2_yosys.v"

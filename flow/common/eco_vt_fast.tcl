@@ -1,4 +1,4 @@
-# SLVT swaps on a routed partition: FAST_FROM to 7_vt
+# SLVT swaps on a routed partition: FAST_FROM to FAST_TO
 #
 # Two kinds of miss in sign-off's extraction at SS are mended by swapping cells from LVT to
 # their SLVT twins, which share one footprint and one set of pin and obstruction shapes, so
@@ -13,17 +13,18 @@
 # and in every mode, as at least FAST_HOLD_NEED ps, since the faster cell takes hold margin.
 # The session loads the slow corner alone and the functional mode, as sign-off times each
 # corner; a setup endpoint of the shift survey is listed and left alone. With nothing to
-# mend the stage writes 7_vt unchanged.
+# mend the stage writes its database unchanged. The swaps keep every wire, so a second
+# round (eco/warn.mk) surveys the first round's database on the same extraction.
 #
-# FAST_FROM          stage read (7_eco)
-# FAST_SPEF          sign-off's SS.spef of FAST_FROM
+# FAST_FROM          stage read (7_eco, or the round before)
+# FAST_TO            stage written
+# FAST_SPEF          sign-off's SS.spef of 7_eco, whose wires every round keeps
 # REPORT_SDC         the functional constraints
 # FAST_SURVEYS       surveys of every mode and corner (vt_fast_survey.tcl)
 # FAST_SETUP_MARGIN  ps, as in the surveys
 # FAST_SLEW_TARGET   ps, as in the surveys
 # FAST_HOLD_NEED     ps of hold slack that a swapped cell must have
 # FAST_MAX_SWAPS     swaps at most for one endpoint
-# FAST_DEF           where the new database's DEF goes, for the GDS step
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_stage.tcl]
@@ -194,6 +195,5 @@ utl::info FLW 703 "[llength $swapped] cells swapped to SLVT; in this session $sl
 set worst [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
 utl::info FLW 704 [format "worst setup at SS in the functional mode: %.2f ps" [get_property $worst slack]]
 
-eco_write_stage 7_vt
-write_def $::env(FAST_DEF)
-utl::info FLW 705 "7_vt written"
+eco_write_stage $::env(FAST_TO)
+utl::info FLW 705 "$::env(FAST_TO) written"

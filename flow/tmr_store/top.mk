@@ -9,10 +9,10 @@ TOP_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_store
 PARTITION_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_partition
 TMR_PARTITION_LEF ?= $(PARTITION_WORK)/results/tmr_partition.lef
 TMR_PARTITION_VIEWS ?= $(PARTITION_WORK)/views
-# The partition's last stage in each revision: the warning revision's SLVT stage
-# (eco/warn.mk) follows the hold ECO
+# The partition's last stage in each revision: in the warning revision the SLVT swaps and
+# the slew repair follow the hold ECO (eco/warn.mk)
 PARTITION_STAGE_base = 7_eco
-PARTITION_STAGE_warn = 7_vt
+PARTITION_STAGE_warn = 7_slew
 PARTITION_STAGE = $(PARTITION_STAGE_$(REV))
 TMR_PARTITION_GDS ?= $(PARTITION_WORK)/results/$(PARTITION_STAGE).gds
 # The partition comes from its views. Its own RTL is left out, because the front end would
@@ -193,7 +193,7 @@ tmr_store-skew:
 	@test -s $(TOP_WORK)/results/7_skew.odb && test -s $(TOP_WORK)/results/7_skew.v && test -s $(TOP_WORK)/results/7_skew.spef
 	grep -E '^SKEW:|FLW-08(28|29)' $(TOP_WORK)/logs/7_skew.log
 
-# Slew repair on the routed top (see flow/tmr_store/eco_slew.tcl), 7_skew to 7_slew: a pin
+# Slew repair on the routed top (see flow/common/eco_slew.tcl), 7_skew to 7_slew: a pin
 # over its slew limit in sign-off's extraction of 7_route at SS, functional mode, gets the
 # driver of its net replaced by a larger one that brings it under TOP_SLEW_TARGET ps, and the
 # driver's nets are routed again. The limit is 320 ps.
@@ -205,7 +205,7 @@ tmr_store-slew:
 	@test -s $(TOP_VT_PARASITICS)/SS.spef || { echo "missing $(TOP_VT_PARASITICS)/SS.spef" >&2; exit 1; }
 	rm -f $(TOP_WORK)/results/7_slew.*
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run CORNER=WC ASAP7_USE_VT="$(TOP_GDS_VT)" \
-		RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_slew.tcl RUN_LOG_NAME_STEM=7_slew \
+		RUN_SCRIPT=$(PROJECT_ROOT)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=7_slew \
 		SLEW_FROM=7_skew SLEW_SPEF=$(TOP_VT_PARASITICS)/SS.spef \
 		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc SLEW_TARGET=$(TOP_SLEW_TARGET)
 	@test -s $(TOP_WORK)/results/7_slew.odb && test -s $(TOP_WORK)/results/7_slew.v && test -s $(TOP_WORK)/results/7_slew.spef

@@ -1,22 +1,24 @@
-# Slew repair on the routed top: SLEW_FROM to 7_slew
+# Slew repair on a routed level: SLEW_FROM to 7_slew
 #
 # A pin that sign-off's extraction puts over its slew limit, in the mode and corner of this
-# session, gets the buffer or inverter that drives its net replaced by the smallest larger
-# one of its flavour that brings the pin under SLEW_TARGET ps, timed on the same
-# extraction. The larger cell is legalized with every other cell held, and the driver's
-# nets are routed again in detail on their own guides, with the other nets' wires in place.
+# session, gets the buffer, inverter or scan flop that drives its net replaced by the
+# smallest larger one of its kind and flavour that brings the pin under SLEW_TARGET ps,
+# timed on the same extraction. The larger cell is legalized with every other cell held,
+# and the driver's nets are routed again in detail on their own guides, with the other
+# nets' wires in place. With no pin over its limit the stage writes the database unchanged.
+# Used at the top (flow/tmr_store/top.mk) and on the warn partition (eco/warn.mk).
 # In run t13 net12683, a BUFx3 driving 31 fF (about 166 um) to two flops and a buffer from
 # the repair at global route, read 343.1 ps on place12683/A at SS against the limit of 320;
-# the repair's own estimate had it under the limit. With no pin over its limit the stage
-# writes the database unchanged.
+# the repair's own estimate had it under the limit. In the warn partition's run pw6 the scan
+# flop class_now[4], an SDFHx1, drove its broadcast net at 378.4 ps, and 327.0 ps as SLVT.
 #
-# SLEW_FROM    stage read (7_skew)
+# SLEW_FROM    stage read (7_skew at the top, 7_vt in the warn partition)
 # SLEW_SPEF    sign-off's SPEF of the session's corner
 # REPORT_SDC   the mode's constraints
 # SLEW_TARGET  ps that a repaired pin must come under
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] .. common eco_stage.tcl]
+source [file join [file dirname [info script]] eco_stage.tcl]
 load_design $::env(SLEW_FROM).odb 6_final.sdc
 if {[llength [sta::scenes]] != 1} {
   error "the stage needs one corner a session, found scenes [sta::scenes]"
@@ -58,9 +60,9 @@ proc pin_slew {pin} {
 }
 
 # Larger cells of a driver's function and flavour, smallest first: BUFx3 gives BUFx4, BUFx4f,
-# BUFx5, BUFx6f and so on
+# BUFx5, BUFx6f and so on, SDFHx1 gives SDFHx2, SDFHx3 and SDFHx4
 proc larger_masters {master} {
-  if {![regexp {^(BUF|INV)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> kind size - flavour]} {
+  if {![regexp {^(BUF|INV|SDFH)x(\d+)(f?)_ASAP7_75t_(\w+)$} [$master getName] -> kind size - flavour]} {
     return {}
   }
   set found {}

@@ -1,0 +1,92 @@
+Warning revision of tmr_store on the base floorplan
+===================================================
+
+The warn top is the top's own flow and stages with ``REV=warn`` (``make
+warn-store-grt``, ``make warn-store``; ``eco/warn.mk``). It reads the patched
+copy of the RTL that ``make warn-sources`` writes (``designs/tmr_store_warn.json``)
+and the warn partition's abstract and timing views of its last stage
+(``7_vt``). The top's floorplan script builds the outline, pins, partition
+placement and grid from the same configuration as the base;
+``make warn-store-frozen`` compares the partitions, rows and grid of the
+latest warn top database with the base's signed-off ``7_vt``, and sign-off's
+``[frozen]`` table in ``signoff/tmr_store_warn.toml`` compares the outline
+and the pins.
+
+tw0: a first placement on pw5's views
+-------------------------------------
+
+Run tw0 took the warn top to global routing in a separate checkout (commit
+27a9293), on views written from pw5's database after its SLVT stage. Those
+are not the views of the partition that is signed off (pw6 places the
+register tree's root elsewhere), so tw0 judges the top's own logic, its
+floorplan and its placement, and none of its figures stands for a layout
+that is kept.
+
+Floorplan. ``check_frozen_floorplan.py`` on tw0's ``3_place`` against the
+base's ``7_vt``::
+
+   macros       8 of 8 compared
+   rows         2121 of 2121, 0 differ
+   supply grid  107695 shapes and vias of 107695, 0 lost, 0 added
+   check_frozen_floorplan: PASS
+
+Cells. ``signoff run signoff/tmr_store_warn.toml --only size,goals``::
+
+   FAIL  goals        0 of 5 items passed
+           fail warn_cells_added: 1034 (at most 500)
+   figures: synth_cells=12955 warn_cells_added=1034
+
+(The other four goal items are the bench and outline figures, which that
+run did not measure.) The drop adds 1,034 cells to the top at synthesis
+against the sheet's few hundred. At the top the patch changes only
+``tmr_regs`` and the wiring in ``tmr_store`` that takes the windows to the
+partitions. ``tmr_regs`` gains, for each of the eight classes, a 10-bit
+window register written by bytes behind two clock gates, the floor from the
+class's rate, its compare and select, and a 10-bit output register that
+holds the window with the floor applied, and one more case in the read
+multiplexer. By the cell types, 160 of the added cells are flops, the two
+10-bit registers of each class, and the other 874 are 211 inverters, 87
+buffers and 576 gates; the parts were not synthesized apart. No logic is
+added or cut for size; the goal stays in ``signoff/pending``.
+
+.. list-table:: Flow figures of tw0 against the base top's t13 (the flow's
+   own estimates, functional mode; slacks in ps)
+   :header-rows: 1
+
+   * - figure
+     - t13 (base)
+     - tw0 (warn, pw5 views)
+   * - cells at synthesis
+     - 11,921
+     - 12,955
+   * - utilization, placed
+     - 71%
+     - 71%
+   * - hold buffers after the tree
+     - 2,362
+     - 2,672
+   * - worst setup / hold after the tree
+     - 0.0 / +10.0
+     - 0.0 / -5.2
+   * - worst setup / hold at global route
+     - -40.9 / -3.8
+     - -45.0 / -24.4
+   * - setup TNS at global route
+     - -326.1
+     - -180.8
+   * - wire at global route (um)
+     - 503,097
+     - 554,498
+
+At global route the worst hold endpoints run from the ``expiry_ready``
+input into ``u_expiry_merge.skid_data`` and ``expiry_data`` (-24.4 to
+-11.5 ps), and two scan lockup latches follow (-16.9 and -15.0 ps). Those
+inputs carry the flow's 30 ps of extra hold (``flow/tmr_store/flow.sdc``,
+see the README's open items), and the capture flops stand about 100 ps
+after the port reference at FF. In t13 the same kind of endpoint read
+-3.8 ps here and +2.4 ps at sign-off after the post-route stages, so tw0
+shows no miss of the warn logic that the base's stages do not meet; that
+stands to be seen on the routed warn top.
+
+Not run: detailed routing, the post-route stages and sign-off of the warn
+top.
