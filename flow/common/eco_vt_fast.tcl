@@ -145,7 +145,7 @@ set setup_left 0
 foreach line [lsort -real -index 3 $setup_lines] {
   set survey [lindex $line 0]
   set endpoint [lindex $line 2]
-  if {![string match func_* $survey]} {
+  if {![string match *func_SS.txt $survey]} {
     puts "VT: $endpoint ([lindex $line 3] ps in $survey): not mended, since this session times the functional mode"
     incr setup_left
     continue
