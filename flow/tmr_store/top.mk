@@ -105,7 +105,10 @@ tmr_store-early: tmr_store-synth
 
 # Abstract and timing views of the partition from its latest database, one corner a session,
 # with the partition's own libraries (CORNER selects them)
-PARTITION_ODB ?= $(lastword $(sort $(filter-out %-failed.odb,$(wildcard $(PARTITION_WORK)/results/[2-7]_*.odb))))
+# the revision's last stage where it exists (the warn partition's stages do not sort by
+# name: 7_slew follows 7_vt1), else the latest database, as in CI's placed partition
+PARTITION_ODB ?= $(firstword $(wildcard $(PARTITION_WORK)/results/$(PARTITION_STAGE).odb) \
+	$(lastword $(sort $(filter-out %-failed.odb,$(wildcard $(PARTITION_WORK)/results/[2-7]_*.odb)))))
 PARTITION_CORNERS = slow:WC fast:BC typical:TC
 
 PARTITION_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
