@@ -438,6 +438,56 @@ stage=7_vt --only timing,electrical,ir`` (6 threads, 7 minutes)::
 The drop stays, as it should: the root is placed by the tree stage, so the
 new position takes a run from the tree on (pw6).
 
+pw6: the root off the weak rail, from the tree on
+-------------------------------------------------
+
+pw6 took pw5's synthesis, floorplan and placement and ran the tree,
+routing, fill, the hold ECO, the SLVT stage, the slew repair and sign-off
+again with the root five rows below the clock port (separate checkout,
+commits 8705b0a to 397f1d1, the patch of pw5; routing on 6 threads). The
+root stands at (76.19, 120.96) um on the VDD rail at y = 120.96 um. The
+tree repeated pw5's figures (+0.3 ps of setup at SS, 27,544 cells, 831 hold
+buffers); the routes did not: global routing ended at -31.6 ps at SS
+(pw5: -10.6), and the flow's final report read -26.5 ps, which is what
+sign-off then read on ``7_eco`` as well.
+
+IR. Sign-off read a VDD drop of 0.56% (3.89 mV) on pw6, against pw5's
+0.80% at the old root, with VSS unchanged at 0.47%; the rail at y = 122.04
+um no longer carries the root.
+
+The first sign-off of pw6 found two faults of the new stages. Its GDS
+lacked 38,543 wires and vias, which failed ``lvs`` (``gds/wires``) and
+``drc`` (that item, and 10,851 spacing and enclosure markers on M2, M3 and
+V1 around x = 50 um where wires came out joined): the SLVT stage had
+written its DEF after ``eco_write_stage``'s extraction, and that DEF held
+276,860 lines against 856,553 in the hold ECO's. The GDS now comes from a
+DEF that a session of its own writes from the last database
+(``make warn-partition-gds``, as the top's ``tmr_store-gds`` does). Its
+setup repair had also stopped after the first endpoint's path: the worst
+endpoint, ``group_best[34]``, stood at -21.8 ps after two swaps with no
+surveyed cell left on its new worst path. The stage now runs twice on the
+same extraction (``7_vt1``, then ``7_vt``); a first try of the two rounds
+left every endpoint alone, because it took the round's file names for the
+shift survey's, and was stopped and mended (commit 397f1d1 and the next).
+
+The two rounds swapped 32 cells: 16 net drivers (12 of them scan flops)
+and 15 path cells in the first, one path cell in the second. The worst
+endpoint stays: after the first round its worst path has one LVT cell
+left, which the second round swapped (-21.8 to -21.0 ps). That path runs
+from ``u_compare.lane_hit[11]``, clocked at 379.4 ps at SS, through 22
+cells of the row's group stage, all but the launching flop SLVT, to
+``u_extract.group_best[34]``, clocked at 291.7 ps: the capture flop stands
+22 um from the group's last gate (an OA21x2 that drives 28 fF, 61.0 ps,
+with a slew of 222 ps at D and 46.9 ps of setup time), and the tree puts
+88 ps of skew against the path. In pw5 the same stage's worst endpoint,
+``group_best[33]``, had the same kind of last net (25.7 fF) and stood at
+-7.1 ps before the swaps.
+
+Slew. The swaps left one net over the limit, ``class_now[4]``'s broadcast
+(327.0 ps on its SLVT SDFHx1). The slew repair made that flop an SDFHx2
+SLVT, legalized in place, and routed its four nets again: 181.0 ps in its
+session.
+
 Results
 -------
 

@@ -138,11 +138,14 @@ if {[llength $resized]} {
       error "[$inst getName] moved $moved um in legalization, beyond its nets' guides"
     }
   }
+  # A larger flop's clock pin stands elsewhere in the cell, so its clock net is routed
+  # again too: left alone, the leaf net of class_now[4] in the warn partition's pw6 missed
+  # the new pin, and sign-off's extraction found the net open.
   set nets {}
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $nets} {
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && $net ni $nets} {
         lappend nets $net
         set wire [$net getWire]
         if {$wire ne "NULL"} {
