@@ -52,7 +52,7 @@ WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
 	warn-partition-eco-parasitics warn-partition-eco warn-partition-image \
 	warn-partition-image-routed warn-partition-signoff
 
-# every stage in order, from the patched copy to the GDS of the slew repair
+# every stage in order, from the patched copy to the GDS of the useful-skew stage
 warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-sources
 	$(MAKE) --no-print-directory -j1 warn-partition-synth
@@ -64,6 +64,7 @@ warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-partition-vt-parasitics
 	$(MAKE) --no-print-directory -j1 warn-partition-vt
 	$(MAKE) --no-print-directory -j1 warn-partition-slew
+	$(MAKE) --no-print-directory -j1 warn-partition-skew
 	$(MAKE) --no-print-directory -j1 warn-partition-gds
 
 # With REV=warn the root Makefile's rule makes the same file
@@ -101,7 +102,7 @@ warn-partition-check: $(WARN_PARTITION_MEMORY_LIB)
 		RUN_LOG_NAME_STEM=check_floorplan
 
 # macros, rows and supply grid of the latest warn database against the signed-off base
-WARN_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,2_4_floorplan_pdn.odb 3_5_place_dp.odb 6_final.odb 7_eco.odb 7_vt.odb 7_slew.odb)))
+WARN_FROZEN_ODB ?= $(lastword $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,2_4_floorplan_pdn.odb 3_5_place_dp.odb 6_final.odb 7_eco.odb 7_vt.odb 7_slew.odb 7_skew.odb)))
 
 warn-partition-frozen:
 	@test -n "$(WARN_FROZEN_ODB)" || { echo "no warn database in $(WARN_PARTITION_RESULTS)" >&2; exit 1; }
@@ -164,23 +165,28 @@ WARN_VT_HOLD_NEED = 10
 WARN_VT_MAX_SWAPS = 16
 WARN_FAST_LIBS = $(WARN_PARTITION_MEMORY_LIB) $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 
-# one round: stage read, stage written, name of the round
-define warn_vt_round
+# surveys of each mode at SS, then of the listed cells' hold at FF: stage read, name
+define warn_fast_surveys
 	$(foreach mode,func shift,$(WARN_PARTITION_ORFS) run CORNER=WC \
 		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=$(2)_survey_$(mode)_SS \
 		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=$(1) FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
 		FAST_ROLE=setup FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) \
-		FAST_OUT=$(WARN_VT_WORK)/$(3)_$(mode)_SS.txt &&) true
+		FAST_OUT=$(WARN_VT_WORK)/$(2)_$(mode)_SS.txt &&) true
 	$(foreach mode,func shift,$(WARN_PARTITION_ORFS) run CORNER=BC ADDITIONAL_LIBS="$(WARN_FAST_LIBS)" \
 		RUN_SCRIPT=$(CURDIR)/flow/common/vt_fast_survey.tcl RUN_LOG_NAME_STEM=$(2)_survey_$(mode)_FF \
 		REPORT_SDC=$(CURDIR)/flow/tmr_partition/$(mode).sdc FAST_FROM=$(1) FAST_SPEF=$(WARN_VT_PARASITICS)/FF.spef \
-		FAST_ROLE=hold FAST_CANDIDATES="$(foreach m,func shift,$(WARN_VT_WORK)/$(3)_$(m)_SS.txt)" \
-		FAST_OUT=$(WARN_VT_WORK)/$(3)_$(mode)_FF.txt &&) true
+		FAST_ROLE=hold FAST_CANDIDATES="$(foreach m,func shift,$(WARN_VT_WORK)/$(2)_$(m)_SS.txt)" \
+		FAST_OUT=$(WARN_VT_WORK)/$(2)_$(mode)_FF.txt &&) true
+endef
+WARN_SURVEY_FILES = $(foreach m,func shift,$(foreach c,SS FF,$(WARN_VT_WORK)/$(1)_$(m)_$(c).txt))
+
+# one round: stage read, stage written, name of the round
+define warn_vt_round
+	$(call warn_fast_surveys,$(1),$(3))
 	$(WARN_PARTITION_ORFS) run CORNER=WC \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_vt_fast.tcl RUN_LOG_NAME_STEM=$(2) \
 		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc FAST_FROM=$(1) FAST_TO=$(2) \
-		FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
-		FAST_SURVEYS="$(foreach m,func shift,$(foreach c,SS FF,$(WARN_VT_WORK)/$(3)_$(m)_$(c).txt))" \
+		FAST_SPEF=$(WARN_VT_PARASITICS)/SS.spef FAST_SURVEYS="$(call WARN_SURVEY_FILES,$(3))" \
 		FAST_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) FAST_SLEW_TARGET=$(WARN_VT_SLEW_TARGET) \
 		FAST_HOLD_NEED=$(WARN_VT_HOLD_NEED) FAST_MAX_SWAPS=$(WARN_VT_MAX_SWAPS)
 	@test -s $(WARN_PARTITION_RESULTS)/$(2).odb && test -s $(WARN_PARTITION_RESULTS)/$(2).spef
@@ -214,6 +220,27 @@ warn-partition-slew: $(WARN_PARTITION_MEMORY_LIB)
 	@test -s $(WARN_PARTITION_RESULTS)/7_slew.odb && test -s $(WARN_PARTITION_RESULTS)/7_slew.spef
 	grep -E '^SLEW:|FLW-079[7-9]' $(WARN_PARTITION_BUILD)/logs/7_slew.log
 
+# Useful skew (flow/common/eco_skew_capture.tcl): a setup endpoint that the swaps leave under
+# the margin gets clock buffers in front of its register, where the register's own paths and
+# hold leave room, surveyed on 7_slew with 7_eco's extraction as the swaps were
+WARN_SKEW_BUFFER = BUFx2_ASAP7_75t_L
+WARN_SKEW_MAX_BUFFERS = 3
+
+.PHONY: warn-partition-skew
+
+warn-partition-skew: $(WARN_PARTITION_MEMORY_LIB)
+	@test -s $(WARN_PARTITION_RESULTS)/7_slew.odb || { echo "missing $(WARN_PARTITION_RESULTS)/7_slew.odb" >&2; exit 1; }
+	rm -f $(WARN_PARTITION_RESULTS)/7_skew.*
+	$(call warn_fast_surveys,7_slew,skew)
+	$(WARN_PARTITION_ORFS) NUM_CORES=$(WARN_ROUTE_CORES) run CORNER=WC \
+		RUN_SCRIPT=$(CURDIR)/flow/common/eco_skew_capture.tcl RUN_LOG_NAME_STEM=7_skew \
+		SKEW_FROM=7_slew SKEW_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc SKEW_SURVEYS="$(call WARN_SURVEY_FILES,skew)" \
+		SKEW_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) SKEW_HOLD_NEED=$(WARN_VT_HOLD_NEED) \
+		SKEW_BUFFER=$(WARN_SKEW_BUFFER) SKEW_MAX_BUFFERS=$(WARN_SKEW_MAX_BUFFERS)
+	@test -s $(WARN_PARTITION_RESULTS)/7_skew.odb && test -s $(WARN_PARTITION_RESULTS)/7_skew.spef
+	grep -E '^SKEW:|FLW-070[67]' $(WARN_PARTITION_BUILD)/logs/7_skew.log
+
 # GDS of the last stage, from a DEF that a session of its own writes from the database. The
 # stage's own session writes none: a DEF written there after eco_write_stage's extraction
 # held a third of the lines of 7_eco's, and its GDS lacked 38,543 wires and vias (pw6).
@@ -236,7 +263,7 @@ warn-partition-image-routed:
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(CURDIR)/flow/common/save_image.tcl
 
 # the frozen floorplan, then sign-off of the last routed database
-WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,6_final.odb 7_eco.odb 7_vt.odb 7_slew.odb)))))
+WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(WARN_PARTITION_RESULTS)/,6_final.odb 7_eco.odb 7_vt.odb 7_slew.odb 7_skew.odb)))))
 
 # WARN_SIGNOFF_FLAGS: --record, say, to write the run's figures into runs/signoff.csv
 WARN_SIGNOFF_FLAGS ?=

@@ -54,6 +54,9 @@ foreach file $::env(FAST_SURVEYS) {
         lappend slew_lines $line
         set role setup
       }
+      capture {
+        # for the useful-skew stage (eco_skew_capture.tcl)
+      }
       hold {
         lassign $line kind cell slack
         if {$slack eq "none"} {

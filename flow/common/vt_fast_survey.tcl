@@ -14,6 +14,8 @@
 #   'setup <endpoint> <slack> <cell> ...'  a setup endpoint under the margin with the LVT
 #                                         cells of its worst path, registers left out
 #   'slew <pin> <slew> <driver>'          a pin over the target and the cell driving its net
+#   'capture <register> <slack>'          the register of a setup endpoint above, with the
+#                                         worst setup slack of the paths that it launches
 # Lines of the hold role:
 #   'hold <cell> <slack>'                 the worst hold slack through any pin of a cell,
 #                                         or 'none' where no constrained path runs through it
@@ -41,8 +43,18 @@ switch $::env(FAST_ROLE) {
           lappend on_path [get_full_name [$pin instance]]
         }
       }
-      puts $handle [format "setup %s %.2f %s" [get_full_name [get_property $path endpoint]] \
-        [get_property $path slack] $on_path]
+      set endpoint [get_property $path endpoint]
+      puts $handle [format "setup %s %.2f %s" [get_full_name $endpoint] [get_property $path slack] $on_path]
+      # the register that captures, with the worst setup slack of the paths it launches
+      if {![$endpoint is_top_level_port]} {
+        set flop [$endpoint instance]
+        set cell [$flop liberty_cell]
+        if {[regexp {^(SDF|DFF)} [$cell name]]} {
+          set out [find_timing_paths -path_delay max -from [get_pins [get_full_name $flop]/CLK] -group_path_count 1]
+          set out_slack [expr {[llength $out] ? [format %.2f [get_property [lindex $out 0] slack]] : "none"}]
+          puts $handle [format "capture %s %s" [get_full_name $flop] $out_slack]
+        }
+      }
       incr count
     }
     utl::info FLW 700 "$count setup endpoints under $::env(FAST_SETUP_MARGIN) ps"
@@ -84,6 +96,7 @@ switch $::env(FAST_ROLE) {
         switch [lindex $line 0] {
           setup { lappend cells {*}[lrange $line 3 end] }
           slew { if {[lindex $line 3] ne "-"} { lappend cells [lindex $line 3] } }
+          capture { lappend cells [lindex $line 1] }
           default { error "unreadable line in $file: $line" }
         }
       }

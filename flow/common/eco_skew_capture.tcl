@@ -1,0 +1,187 @@
+# Useful skew at capture registers of a routed partition: SKEW_FROM to 7_skew
+#
+# A setup endpoint of the functional mode that the SLVT swaps leave under SKEW_SETUP_MARGIN
+# at SS gets its register's clock later: one buffer after another goes in front of the
+# register's clock pin, placed at the register, until the endpoint reaches the margin. The
+# register must have room for the shift on both sides, read from the surveys of
+# vt_fast_survey.tcl on the same database: the paths it launches keep SKEW_SETUP_MARGIN
+# ps of setup after the shift, and the hold through any of its pins at FF, in every mode,
+# keeps SKEW_HOLD_NEED ps. In the warn partition's run pw6, u_extract.group_best[34] stood
+# at -21.0 ps with every cell of its path SLVT but the launching flop: its clock came
+# 88 ps before that flop's, and the paths that it launches had 45.6 ps to spare.
+# The new cells are legalized with every other cell held, and the register's clock net and
+# the new nets are routed again, globally and then in detail. With no endpoint to mend the
+# stage writes the database unchanged.
+#
+# SKEW_FROM          stage read (7_slew)
+# SKEW_SPEF          sign-off's SS.spef of the stage read, or of one with the same wires
+#                    but for the few that the slew repair routes again
+# REPORT_SDC         the functional constraints
+# SKEW_SURVEYS       surveys of every mode and corner of SKEW_FROM
+# SKEW_SETUP_MARGIN  ps
+# SKEW_HOLD_NEED     ps of hold that a register must keep after its shift
+# SKEW_BUFFER        the clock buffer put in front of a register
+# SKEW_MAX_BUFFERS   buffers at most in front of one register
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] eco_stage.tcl]
+eco_timing_session $::env(SKEW_FROM) $::env(SKEW_SPEF) $::env(REPORT_SDC)
+set block [ord::get_db_block]
+
+set endpoints {}
+set launch [dict create]
+set hold [dict create]
+set hold_surveys [dict create]
+set fast_surveys 0
+foreach file $::env(SKEW_SURVEYS) {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    switch [lindex $line 0] {
+      setup {
+        if {[string match *func_SS.txt $file]} {
+          lappend endpoints [lrange $line 1 2]
+        }
+      }
+      capture {
+        if {[string match *func_SS.txt $file]} {
+          dict set launch [lindex $line 1] [lindex $line 2]
+        }
+      }
+      slew {}
+      hold {
+        lassign $line kind cell slack
+        if {$slack eq "none"} {
+          set slack 1e9
+        }
+        if {![dict exists $hold $cell] || $slack < [dict get $hold $cell]} {
+          dict set hold $cell $slack
+        }
+        dict lappend hold_surveys $cell [file tail $file]
+      }
+      default {
+        error "unreadable line in $file: $line"
+      }
+    }
+  }
+  if {[string match *_FF.txt $file]} {
+    incr fast_surveys
+  }
+}
+if {$fast_surveys == 0} {
+  error "no fast survey among $::env(SKEW_SURVEYS)"
+}
+
+proc setup_slack {pin} {
+  return [get_property [lindex [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1] 0] slack]
+}
+
+set margin $::env(SKEW_SETUP_MARGIN)
+set new_cells {}
+set changed_nets {}
+set left 0
+set edits {}
+foreach entry [lsort -real -index 1 $endpoints] {
+  lassign $entry endpoint slack
+  set flop_name [file dirname $endpoint]
+  set slack [setup_slack $endpoint]
+  if {$slack >= $margin} {
+    puts [format "SKEW: %s at %.2f ps, over the margin" $endpoint $slack]
+    continue
+  }
+  if {![dict exists $launch $flop_name]} {
+    puts "SKEW: $endpoint ([format %.2f $slack] ps): no register captures it"
+    incr left
+    continue
+  }
+  set need [expr {$margin - $slack}]
+  set out [dict get $launch $flop_name]
+  if {$out ne "none" && $out - $need < $margin} {
+    puts [format "SKEW: %s (%.2f ps): the paths that %s launches have %.2f ps, too little for a shift of %.2f" \
+      $endpoint $slack $flop_name $out $need]
+    incr left
+    continue
+  }
+  if {![dict exists $hold $flop_name] ||
+      [llength [lsort -unique [dict get $hold_surveys $flop_name]]] < $fast_surveys ||
+      [dict get $hold $flop_name] - $need < $::env(SKEW_HOLD_NEED)} {
+    puts [format "SKEW: %s (%.2f ps): %s has too little hold for a shift of %.2f" $endpoint $slack $flop_name $need]
+    incr left
+    continue
+  }
+  set clock_pin [get_pins $flop_name/CLK]
+  set flop [sta::sta_to_db_inst [get_cells $flop_name]]
+  lassign [$flop getLocation] x y
+  lappend changed_nets [[$flop findITerm CLK] getNet]
+  for {set count 0} {$count < $::env(SKEW_MAX_BUFFERS) && $slack < $margin} {incr count} {
+    # insert_buffer appends a number to both names
+    set buffer [insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [list $clock_pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_skew_buffer_ -net_name eco_skew_net_]
+    set cell [sta::sta_to_db_inst $buffer]
+    lappend new_cells $cell
+    lappend changed_nets [[$cell findITerm A] getNet] [[$cell findITerm Y] getNet]
+    set slack [setup_slack $endpoint]
+    puts [format "SKEW: %s ahead of %s/CLK: %s at %.2f ps" [$cell getName] $flop_name $endpoint $slack]
+  }
+  if {$slack < $margin} {
+    incr left
+  }
+  lappend edits $flop_name
+}
+
+if {[llength $new_cells]} {
+  source $::env(FASTROUTE_TCL)
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach net [lsort -unique $changed_nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "SKEW: [$net getName] routed again"
+  }
+  global_route -end_incremental
+  # the tree's non-default rules are off for the route, as in eco_route.tcl and eco_slew.tcl
+  set rules {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/7_skew_drc.rpt -drc_report_iter_step 5 -verbose 1
+  foreach pair $rules {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
+  set markers [eco_router_markers $::env(REPORTS_DIR)/7_skew_drc.rpt]
+  if {$markers > 0} {
+    error "the detailed route left $markers violations, see $::env(REPORTS_DIR)/7_skew_drc.rpt"
+  }
+  if {![design_is_routed]} {
+    error "the detailed route left unrouted nets"
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+utl::info FLW 706 "[llength $new_cells] clock buffers ahead of [llength $edits] registers; $left endpoints stay under $margin ps"
+
+eco_write_stage 7_skew
+utl::info FLW 707 "7_skew written"
