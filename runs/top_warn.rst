@@ -88,5 +88,56 @@ after the port reference at FF. In t13 the same kind of endpoint read
 shows no miss of the warn logic that the base's stages do not meet; that
 stands to be seen on the routed warn top.
 
+tw1: the placement on pw6's views
+---------------------------------
+
+Run tw1 took the warn top to global routing again (separate checkout,
+commit e95c2b0 and the views of pw6's ``7_slew``, the partition layout
+that this record's partition runs end on; see partition_warn.rst). The
+synthesis is tw0's (12,955 cells).
+
+.. list-table:: Flow figures of tw1 (the flow's own estimates, functional
+   mode; slacks in ps)
+   :header-rows: 1
+
+   * - figure
+     - t13 (base)
+     - tw0 (pw5 views)
+     - tw1 (pw6 views)
+   * - utilization, placed
+     - 71%
+     - 71%
+     - 71%
+   * - hold buffers after the tree
+     - 2,362
+     - 2,672
+     - 2,626
+   * - worst setup / hold after the tree
+     - 0.0 / +10.0
+     - 0.0 / -5.2
+     - -14.7 / -13.0
+   * - worst setup / hold at global route
+     - -40.9 / -3.8
+     - -45.0 / -24.4
+     - -39.0 / -13.8
+   * - setup TNS at global route
+     - -326.1
+     - -180.8
+     - -308.7
+   * - wire at global route (um)
+     - 503,097
+     - 554,498
+     - 558,525
+
+At global route tw1's worst setup endpoints are partition scan inputs
+behind the lockup latches (``u_part4/scan_in[0]`` -39.0, ``u_part6/scan_in[5]``
+-33.4, ``u_part4/scan_in[7]`` -27.5 ps) and the expiry merge's skid
+registers (-14.4 ps); the worst hold endpoints are the expiry merge's
+``expiry_data`` registers (-13.8 ps), with the flow's 30 ps of extra hold
+on their inputs, and one lockup latch (-11.1 ps). These are the kinds of
+endpoint that t13 also had at global route and that its post-route stages
+and sign-off closed (the lockup latch to ``u_part5/scan_in[0]`` was t13's
+worst setup at sign-off, +10.5 ps).
+
 Not run: detailed routing, the post-route stages and sign-off of the warn
 top.

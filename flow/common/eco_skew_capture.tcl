@@ -5,8 +5,9 @@
 # register's clock pin, placed at the register, until the endpoint reaches the margin. The
 # register must have room for the shift on both sides, read from the surveys of
 # vt_fast_survey.tcl on the same database: the paths it launches keep SKEW_SETUP_MARGIN
-# ps of setup after the shift, and the hold through any of its pins at FF, in every mode,
-# keeps SKEW_HOLD_NEED ps. In the warn partition's run pw6, u_extract.group_best[34] stood
+# ps of setup after the shift, and the paths that end at its data pins keep SKEW_HOLD_NEED
+# ps of hold at FF, in every mode. (A later clock only helps the hold of the paths that
+# the register launches.) In the warn partition's run pw6, u_extract.group_best[34] stood
 # at -21.0 ps with every cell of its path SLVT but the launching flop: its clock came
 # 88 ps before that flop's, and the paths that it launches had 45.6 ps to spare.
 # The new cells are legalized with every other cell held, and the register's clock net and
@@ -51,7 +52,8 @@ foreach file $::env(SKEW_SURVEYS) {
         }
       }
       slew {}
-      hold {
+      hold {}
+      holdin {
         lassign $line kind cell slack
         if {$slack eq "none"} {
           set slack 1e9

@@ -54,7 +54,7 @@ foreach file $::env(FAST_SURVEYS) {
         lappend slew_lines $line
         set role setup
       }
-      capture {
+      capture - holdin {
         # for the useful-skew stage (eco_skew_capture.tcl)
       }
       hold {

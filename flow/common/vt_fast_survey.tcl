@@ -19,6 +19,8 @@
 # Lines of the hold role:
 #   'hold <cell> <slack>'                 the worst hold slack through any pin of a cell,
 #                                         or 'none' where no constrained path runs through it
+#   'holdin <register> <slack>'           for a register of a 'capture' line, the worst hold
+#                                         slack of the paths that end at its data pins
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_stage.tcl]
@@ -89,6 +91,7 @@ switch $::env(FAST_ROLE) {
   }
   hold {
     set cells {}
+    set captures {}
     foreach file $::env(FAST_CANDIDATES) {
       set source [open $file]
       foreach line [split [read $source] \n] {
@@ -96,7 +99,7 @@ switch $::env(FAST_ROLE) {
         switch [lindex $line 0] {
           setup { lappend cells {*}[lrange $line 3 end] }
           slew { if {[lindex $line 3] ne "-"} { lappend cells [lindex $line 3] } }
-          capture { lappend cells [lindex $line 1] }
+          capture { lappend cells [lindex $line 1]; lappend captures [lindex $line 1] }
           default { error "unreadable line in $file: $line" }
         }
       }
@@ -110,7 +113,22 @@ switch $::env(FAST_ROLE) {
         puts $handle [format "hold %s %.2f" $cell [get_property [lindex $paths 0] slack]]
       }
     }
-    utl::info FLW 702 "[llength [lsort -unique $cells]] cells surveyed for hold"
+    # the hold of the paths that end at a capturing register, which a later clock there takes
+    foreach flop [lsort -unique $captures] {
+      set data_pins {}
+      foreach pin [get_pins $flop/*] {
+        if {[sta::pin_direction $pin] eq "input" && [get_property $pin lib_pin_name] ne "CLK"} {
+          lappend data_pins $pin
+        }
+      }
+      set paths [find_timing_paths -path_delay min -to $data_pins -group_path_count 1]
+      if {![llength $paths]} {
+        puts $handle "holdin $flop none"
+      } else {
+        puts $handle [format "holdin %s %.2f" $flop [get_property [lindex $paths 0] slack]]
+      }
+    }
+    utl::info FLW 702 "[llength [lsort -unique $cells]] cells surveyed for hold, [llength [lsort -unique $captures]] registers for the hold of their inputs"
   }
   default {
     error "FAST_ROLE is setup or hold, not $::env(FAST_ROLE)"
