@@ -52,7 +52,7 @@ WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
 	warn-partition-eco-parasitics warn-partition-eco warn-partition-image \
 	warn-partition-image-routed warn-partition-signoff
 
-# every stage in order, from the patched copy to the GDS of the useful-skew stage
+# every stage in order, from the patched copy to the GDS of the slew repair
 warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-sources
 	$(MAKE) --no-print-directory -j1 warn-partition-synth
@@ -64,7 +64,6 @@ warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-partition-vt-parasitics
 	$(MAKE) --no-print-directory -j1 warn-partition-vt
 	$(MAKE) --no-print-directory -j1 warn-partition-slew
-	$(MAKE) --no-print-directory -j1 warn-partition-skew
 	$(MAKE) --no-print-directory -j1 warn-partition-gds
 
 # With REV=warn the root Makefile's rule makes the same file
@@ -152,11 +151,13 @@ warn-partition-eco: $(WARN_PARTITION_MEMORY_LIB)
 	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb && test -s $(WARN_PARTITION_RESULTS)/7_eco.gds
 
 # SLVT swaps for the slew and setup misses of the routed partition, timed on sign-off's
-# extraction of 7_eco (flow/common/eco_vt_fast.tcl), in two rounds: in each, surveys of each
+# extraction of 7_eco (flow/common/eco_vt_fast.tcl), in four rounds: in each, surveys of each
 # mode at SS, then of the listed cells' hold at FF, one mode and one corner a session, then
-# the swaps. The swaps keep every wire, so the second round (7_vt1 to 7_vt) surveys the
-# first round's database on the same extraction and finds the paths that took over. A fast
-# session reads the port driver's fast view in place of the slow one.
+# the swaps. The swaps keep every wire, so each round after the first (7_vt1, 7_vt2, 7_vt3,
+# then 7_vt) surveys the round before on the same extraction and finds the paths that took
+# over: in pw6 the second round's one swap left group_best[34]'s worst path on another launch
+# with eight LVT cells, which only a third survey lists. A fast session reads the port
+# driver's fast view in place of the slow one.
 WARN_VT_WORK = $(WARN_PARTITION_BUILD)/vt
 WARN_VT_PARASITICS = $(WARN_VT_WORK)/signoff/parasitics
 WARN_VT_SETUP_MARGIN = 3
@@ -203,9 +204,11 @@ warn-partition-vt: $(WARN_PARTITION_MEMORY_LIB)
 	@test -s $(WARN_PARTITION_RESULTS)/7_eco.odb || { echo "missing $(WARN_PARTITION_RESULTS)/7_eco.odb" >&2; exit 1; }
 	@for corner in SS FF; do test -s $(WARN_VT_PARASITICS)/$$corner.spef || { echo "missing $(WARN_VT_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
 	mkdir -p $(WARN_VT_WORK)
-	rm -f $(WARN_PARTITION_RESULTS)/7_vt1.* $(WARN_PARTITION_RESULTS)/7_vt.*
+	rm -f $(WARN_PARTITION_RESULTS)/7_vt[1-3].* $(WARN_PARTITION_RESULTS)/7_vt.*
 	$(call warn_vt_round,7_eco,7_vt1,round1)
-	$(call warn_vt_round,7_vt1,7_vt,round2)
+	$(call warn_vt_round,7_vt1,7_vt2,round2)
+	$(call warn_vt_round,7_vt2,7_vt3,round3)
+	$(call warn_vt_round,7_vt3,7_vt,round4)
 
 # Slew repair (flow/common/eco_slew.tcl, the top's stage) for the pins that the swaps leave
 # over their limit: a driving scan flop or buffer becomes the next larger one, its nets
@@ -222,7 +225,9 @@ warn-partition-slew: $(WARN_PARTITION_MEMORY_LIB)
 
 # Useful skew (flow/common/eco_skew_capture.tcl): a setup endpoint that the swaps leave under
 # the margin gets clock buffers in front of its register, where the register's own paths and
-# hold leave room, surveyed on 7_slew with 7_eco's extraction as the swaps were
+# hold leave room, surveyed on 7_slew with 7_eco's extraction as the swaps were. It is not
+# in warn-partition: on pw6 it found the one endpoint left, group_best[34] at -21.0 ps,
+# with 14.2 ps of hold on its inputs against the 24 ps shift it needed, and changed nothing.
 WARN_SKEW_BUFFER = BUFx2_ASAP7_75t_L
 WARN_SKEW_MAX_BUFFERS = 3
 

@@ -21,6 +21,34 @@ tmr_partition-base,setup_slack_ns,0.014834
 tmr_partition-base,synth_cells,23090
 tmr_partition-base,timed_endpoints,15221
 tmr_partition-base,wire_length_um,158474
+tmr_partition-warn,bench_apb_max_wait,5
+tmr_partition-warn,bench_burst_per_cycle,1
+tmr_partition-warn,bench_collide_ready_low_cycles,4
+tmr_partition-warn,bench_expiry_per_cycle,1
+tmr_partition-warn,bench_hog_ready_low_cycles,6
+tmr_partition-warn,bench_hog_ready_low_stretches,3
+tmr_partition-warn,bench_one_partition_per_cycle,1
+tmr_partition-warn,bench_rearm_per_cycle,1
+tmr_partition-warn,bench_row_of_three_warnings,1
+tmr_partition-warn,bench_sweep_cycles,64
+tmr_partition-warn,bench_warn_probe_latency,106
+tmr_partition-warn,bench_warning_share,0.374326
+tmr_partition-warn,bench_warnings_skipped,1310
+tmr_partition-warn,bench_window_run_warnings,3007
+tmr_partition-warn,bench_worst_wait_ticks,475
+tmr_partition-warn,cell_area_um2,3792.32
+tmr_partition-warn,core_area_um2,13312.1
+tmr_partition-warn,die_area_um2,13424
+tmr_partition-warn,excepted_endpoints,0
+tmr_partition-warn,exceptions,1
+tmr_partition-warn,hold_slack_ns,0.006708
+tmr_partition-warn,period_ns,0.9412
+tmr_partition-warn,power_mw,31.6414
+tmr_partition-warn,setup_slack_ns,-0.020955
+tmr_partition-warn,synth_cells,26221
+tmr_partition-warn,timed_endpoints,16521
+tmr_partition-warn,warn_cells_added,3131
+tmr_partition-warn,wire_length_um,253033
 tmr_store-base,bench_apb_max_wait,5
 tmr_store-base,bench_burst_per_cycle,1
 tmr_store-base,bench_collide_ready_low_cycles,4
