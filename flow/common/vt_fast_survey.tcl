@@ -34,7 +34,11 @@ proc is_lvt_logic {cell} {
 set handle [open $::env(FAST_OUT) w]
 switch $::env(FAST_ROLE) {
   setup {
+    # A later path search frees the paths of an earlier one, so each search's figures are
+    # taken before the next: the registers' own searches follow the whole list (a search
+    # inside the loop crashed the timer in PathExpanded, pw6's third round).
     set count 0
+    set registers {}
     foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
                     -slack_max $::env(FAST_SETUP_MARGIN) -sort_by_slack] {
       set on_path {}
@@ -47,17 +51,16 @@ switch $::env(FAST_ROLE) {
       }
       set endpoint [get_property $path endpoint]
       puts $handle [format "setup %s %.2f %s" [get_full_name $endpoint] [get_property $path slack] $on_path]
-      # the register that captures, with the worst setup slack of the paths it launches
-      if {![$endpoint is_top_level_port]} {
-        set flop [$endpoint instance]
-        set cell [$flop liberty_cell]
-        if {[regexp {^(SDF|DFF)} [$cell name]]} {
-          set out [find_timing_paths -path_delay max -from [get_pins [get_full_name $flop]/CLK] -group_path_count 1]
-          set out_slack [expr {[llength $out] ? [format %.2f [get_property [lindex $out 0] slack]] : "none"}]
-          puts $handle [format "capture %s %s" [get_full_name $flop] $out_slack]
-        }
+      if {![$endpoint is_top_level_port] && [regexp {^(SDF|DFF)} [[[$endpoint instance] liberty_cell] name]]} {
+        lappend registers [get_full_name [$endpoint instance]]
       }
       incr count
+    }
+    # the register that captures, with the worst setup slack of the paths it launches
+    foreach flop [lsort -unique $registers] {
+      set out [find_timing_paths -path_delay max -from [get_pins $flop/CLK] -group_path_count 1]
+      set out_slack [expr {[llength $out] ? [format %.2f [get_property [lindex $out 0] slack]] : "none"}]
+      puts $handle [format "capture %s %s" $flop $out_slack]
     }
     utl::info FLW 700 "$count setup endpoints under $::env(FAST_SETUP_MARGIN) ps"
 
