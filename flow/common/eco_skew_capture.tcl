@@ -158,27 +158,7 @@ if {[llength $new_cells]} {
     puts "SKEW: [$net getName] routed again"
   }
   global_route -end_incremental
-  # the tree's non-default rules are off for the route, as in eco_route.tcl and eco_slew.tcl
-  set rules {}
-  foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-      lappend rules [list $net $rule]
-      $net setNonDefaultRule NULL
-    }
-  }
-  detailed_route -output_drc $::env(REPORTS_DIR)/7_skew_drc.rpt -drc_report_iter_step 5 -verbose 1
-  foreach pair $rules {
-    lassign $pair net rule
-    $net setNonDefaultRule $rule
-  }
-  set markers [eco_router_markers $::env(REPORTS_DIR)/7_skew_drc.rpt]
-  if {$markers > 0} {
-    error "the detailed route left $markers violations, see $::env(REPORTS_DIR)/7_skew_drc.rpt"
-  }
-  if {![design_is_routed]} {
-    error "the detailed route left unrouted nets"
-  }
+  eco_detailed_route $::env(REPORTS_DIR)/7_skew_drc.rpt -drc_report_iter_step 5 -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

@@ -79,3 +79,29 @@ proc eco_twin {inst from to} {
   }
   return $new
 }
+
+# Detailed routing of the nets whose wires an ECO destroyed, on their guides, with the
+# tree's non-default rules off for the route as in eco_route.tcl; the route must leave no
+# marker and no unrouted net
+proc eco_detailed_route {report args} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend rules [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  detailed_route -output_drc $report {*}$args
+  foreach pair $rules {
+    lassign $pair net rule
+    $net setNonDefaultRule $rule
+  }
+  set markers [eco_router_markers $report]
+  if {$markers > 0} {
+    error "the detailed route left $markers violations, see $report"
+  }
+  if {![design_is_routed]} {
+    error "the detailed route left unrouted nets"
+  }
+}
