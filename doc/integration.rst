@@ -224,10 +224,13 @@ once every entry has been cleared, 64 cycles and a few more.
 Status of this hand-off
 -----------------------
 
-- ``tmr_partition`` is signed off (SIGNOFF PASS, run p7).
+- ``tmr_partition`` (base) is signed off (SIGNOFF PASS, run p7).
 - ``tmr_store`` (base) is signed off (SIGNOFF PASS, 30 checks, run t13 on
-  ``7_vt``, flow of commit 7c1ce53); ``make signoff`` from a clean checkout
-  has not yet rebuilt it with this flow.
+  ``7_vt``, flow of commit 7c1ce53).
+- ``make signoff`` from a clean checkout of commit d0a9251 (run s14, 213
+  minutes) rebuilt both base levels to the same databases, gave SIGNOFF PASS
+  at both, passed every own check and wrote the hand-off views of both
+  levels, which ``scripts/check_handoff.py`` passes.
 - Margins are thin at three places (t13's sign-off): hold at FF is
   +2.4 ps at worst; the port skew of ``core_clk``, the distance of a
   port register's clock from the mean at SS, is 45.7 ps against the
@@ -255,8 +258,9 @@ as well, and a chip can take either.
   names, directions, layers and shapes. ``make check-revisions`` compares the
   two hand-off abstracts of each level pin by pin and shape by shape
   (``scripts/check_revisions.py``); it has been seen to fail on a copy of the
-  base top's abstract with one pin moved by 48 nm. It can pass only once the
-  warn views are built, which they are not yet.
+  base top's abstract with one pin moved by 48 nm. On the partition it
+  passes on the warn views of run pw6 (241 pins, 285 port shapes, 0
+  differ), which are not signed off; the top's warn views are not built.
 - To switch, replace every view of ``tmr_store`` (GDS, LEF, the Liberty of
   each corner, netlist, SPEF and the two modes' SDC) with the other
   revision's set from ``build/<rev>/handoff/tmr_store``, and time the chip

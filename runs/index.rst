@@ -258,3 +258,53 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes on 7_vt
      - 2,976
      - 7c1ce53
+   * - pw5, 7_vt
+     - tmr_partition (warn)
+     - the SLVT stage on pw5's 7_eco (28 swaps); sign-off of timing, electrical and ir only: setup and slew pass, ir fails at the register tree's root (0.80%) (see partition_warn.rst)
+     - +1.4
+     - 0
+     - +6.7 at FF
+     - 0
+     - not run
+     - not read
+     - 8705b0a
+   * - pw6
+     - tmr_partition (warn)
+     - pw5's placement, the tree's root five rows lower, routed again; hold ECO (none), SLVT swaps in four rounds, slew repair (one flop made SDFHx2) to 7_slew; complete sign-off OPEN: one setup endpoint and the two goals; frozen, drc, lvs, ir (0.56%) and electrical pass (see partition_warn.rst)
+     - -20.5
+     - -20.5
+     - +6.7 at FF
+     - 0
+     - 0 (router); sign-off drc passes
+     - 3,792
+     - 8fcf068
+   * - tw0
+     - tmr_store (warn)
+     - synthesis (12,955 cells, +1,034), floorplan as the base's (frozen-floorplan check passes), placement and global route on pw5's views (see top_warn.rst)
+     - -45.0 (flow, global route)
+     - -180.8
+     - -24.4 (flow)
+     - 0
+     - not run
+     - not read
+     - 27a9293
+   * - tw1
+     - tmr_store (warn)
+     - tw0's synthesis placed and routed globally again on pw6's views (see top_warn.rst)
+     - -39.0 (flow, global route)
+     - -308.7
+     - -13.8 (flow)
+     - 0
+     - not run
+     - not read
+     - e95c2b0
+   * - s14
+     - tmr_partition and tmr_store (base)
+     - make signoff from a clean checkout: both levels rebuilt to GDS (p7's and t13's databases again), sign-off PASS at both (29 and 30 checks), own checks pass, hand-off views build and check (see signoff_s14.rst)
+     - +14.8 / +10.5
+     - 0
+     - +6.8 / +2.4 at FF
+     - 0
+     - 0 (router); sign-off drc passes at both
+     - 3,000 / 2,976
+     - d0a9251

@@ -470,23 +470,104 @@ same extraction (``7_vt1``, then ``7_vt``); a first try of the two rounds
 left every endpoint alone, because it took the round's file names for the
 shift survey's, and was stopped and mended (commit 397f1d1 and the next).
 
-The two rounds swapped 32 cells: 16 net drivers (12 of them scan flops)
-and 15 path cells in the first, one path cell in the second. The worst
-endpoint stays: after the first round its worst path has one LVT cell
-left, which the second round swapped (-21.8 to -21.0 ps). That path runs
-from ``u_compare.lane_hit[11]``, clocked at 379.4 ps at SS, through 22
-cells of the row's group stage, all but the launching flop SLVT, to
-``u_extract.group_best[34]``, clocked at 291.7 ps: the capture flop stands
-22 um from the group's last gate (an OA21x2 that drives 28 fF, 61.0 ps,
-with a slew of 222 ps at D and 46.9 ps of setup time), and the tree puts
-88 ps of skew against the path. In pw5 the same stage's worst endpoint,
+The stage now runs four rounds on the same extraction (7_vt1, 7_vt2, 7_vt3,
+then 7_vt). They swapped 34 cells: 16 net drivers (12 of them scan flops)
+and 15 path cells in the first round, and one path cell in each of the
+others, each on a new worst path to the same endpoint:
+``u_extract.group_best[34]`` went from -26.5 to -21.8, -21.0, -21.0 and
+-20.5 ps. Its paths start at lane registers (``lane_warn[15]``,
+``lane_hit[11]``, ``lane_late[127]``) and run through 20 or more cells of
+the row's group stage, nearly all SLVT after the swaps, to the same tail:
+the capture flop stands 22 um from the group's last gate (an OA21x2 that
+drives 28 fF, 61.0 ps, with a slew of 222 ps at D and 46.9 ps of setup
+time), and the tree clocks it at 291.7 ps at SS against 379.4 ps for
+``lane_hit[11]``. In pw5 the same stage's worst endpoint,
 ``group_best[33]``, had the same kind of last net (25.7 fF) and stood at
 -7.1 ps before the swaps.
+
+A later clock at that flop would serve: the paths it launches keep 45.6 ps.
+``make warn-partition-skew`` (``flow/common/eco_skew_capture.tcl``) puts
+clock buffers in front of such a register where the paths it launches keep
+the margin after the shift and the paths that end at its data pins keep
+10 ps of hold at FF in every mode. On pw6 it found ``group_best[34]``'s
+inputs at 14.2 ps of hold, against the 24 ps shift that the endpoint needs,
+and changed nothing, so it is not in ``make warn-partition``. The first form
+of its survey crashed the timer (a path search inside the loop over an
+earlier search's paths, which frees them) and was mended before that run.
 
 Slew. The swaps left one net over the limit, ``class_now[4]``'s broadcast
 (327.0 ps on its SLVT SDFHx1). The slew repair made that flop an SDFHx2
 SLVT, legalized in place, and routed its four nets again: 181.0 ps in its
 session.
+
+Its nets were routed again with its clock net too: a first form of the
+repair left the clock net alone, the SDFHx2's clock pin stood elsewhere in
+the cell, and sign-off's ``parasitics`` found the leaf net open.
+
+``make warn-partition-frozen`` on ``7_slew`` against the base's ``7_eco``:
+16 of 16 macros, 1,298 rows and 35,523 grid shapes and vias equal (PASS).
+After the sign-off below, ``make REV=warn handoff-partition`` wrote the warn
+partition's hand-off views, ``check_handoff`` passed on them, and
+``scripts/check_revisions.py`` found the base and warn abstracts equal (241
+pins, 285 port shapes, 0 differ). The complete ``signoff run signoff/tmr_partition_warn.toml -D
+stage=7_slew --record`` (separate checkout at commit 8fcf068, 6 threads,
+about 20 minutes)::
+
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.020541 ns (at least 0), u_compare.lane_late[127]$_DFF_P_/QN to u_extract.group_best[34]$_DFF_P_/D; 1 of 7030 endpoints miss, by 0.02054 ns in all
+   OPEN  goals        1 of 3 items passed
+           fail warn_cells_added: 3131 (at most 2200)
+           fail utilisation_pct: 57.204 (at most 55)
+   SIGNOFF OPEN tmr_partition-warn (not signed off): 26 passed; open: slack, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+``frozen``, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``routing``,
+``parasitics``, ``electrical``, ``ir``, ``power``, the bench, coverage,
+mutants and gate-level simulation pass; ``record`` wrote the run's figures
+into ``runs/signoff.csv`` and was not judged. The rows for slew, drop and
+record left ``signoff/pending``; the setup and goal rows carry pw6's
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - p7 (base)
+     - pw5, 7_eco
+     - pw6, 7_slew
+   * - worst setup, SS (ps)
+     - +14.8
+     - -7.9
+     - -20.5
+   * - worst hold, FF (ps)
+     - +6.8
+     - +6.7
+     - +6.7
+   * - slew pins over 320 ps, SS
+     - 0
+     - 37 (364.3 ps)
+     - 0 (313.8 ps)
+   * - VDD drop (estimate)
+     - 0.65%
+     - 0.80%
+     - 0.56%
+   * - utilization
+     - 51.3%
+     - 57.1%
+     - 57.2%
+   * - cell area (um2)
+     - 3,000
+     - 3,777.9
+     - 3,792.3
+   * - wire (um)
+     - 158,474
+     - 252,120
+     - 253,030
+   * - power (mW, estimate)
+     - 31.0
+     - not read
+     - 31.6
+
+.. image:: img/tmr_partition_warn_pw6_routed_small.png
 
 Results
 -------
@@ -557,8 +638,10 @@ The sign-off of pw3 left out design, bench, coverage, mutants, gatesim,
 equiv, rtl, structure, crossings, antenna, power, ir, drc, lvs, clocks,
 electrical, sdc, constrained and exceptions. Its RTL was replaced by pw4
 before sign-off started, so rtl and the bench would have judged other
-sources than the layout. pw4 and pw5 were not taken past global routing, and no
-level of the warning revision is signed off. ``make ci-warn`` passed lock,
-design and bench at both levels on the pw4 sources. The top's ``[frozen]``
-table was read by those runs but not judged, because the warn top is not
-built.
+sources than the layout. pw4 was not taken past global routing. pw5's
+sign-off after its SLVT stage ran timing, electrical and ir alone. The
+sign-off of pw6 is complete; ``lock`` was not applicable in it, because it
+ran in a separate checkout, and ``make ci-warn`` runs lock, design and bench
+at both levels on every landing. No level of the warning revision is
+signed off. The warn top is placed and routed globally only (see
+top_warn.rst), so its ``[frozen]`` table has not been judged by sign-off.

@@ -43,8 +43,8 @@ tmr_partition-warn,excepted_endpoints,0
 tmr_partition-warn,exceptions,1
 tmr_partition-warn,hold_slack_ns,0.006708
 tmr_partition-warn,period_ns,0.9412
-tmr_partition-warn,power_mw,31.6414
-tmr_partition-warn,setup_slack_ns,-0.020955
+tmr_partition-warn,power_mw,31.6415
+tmr_partition-warn,setup_slack_ns,-0.020541
 tmr_partition-warn,synth_cells,26221
 tmr_partition-warn,timed_endpoints,16521
 tmr_partition-warn,warn_cells_added,3131

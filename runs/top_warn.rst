@@ -94,7 +94,9 @@ tw1: the placement on pw6's views
 Run tw1 took the warn top to global routing again (separate checkout,
 commit e95c2b0 and the views of pw6's ``7_slew``, the partition layout
 that this record's partition runs end on; see partition_warn.rst). The
-synthesis is tw0's (12,955 cells).
+synthesis is tw0's (12,955 cells). ``check_frozen_floorplan.py`` on tw1's
+``3_place`` against the base's ``7_vt`` passed again (8 of 8 partitions,
+2,121 rows, 107,695 shapes and vias of the grid).
 
 .. list-table:: Flow figures of tw1 (the flow's own estimates, functional
    mode; slacks in ps)

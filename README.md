@@ -16,35 +16,32 @@ central strip between them with the two bus stages at its ends and the shared
 logic at its centre, and the bus pins on the west and east edges. The routed
 partition is pictured in [runs/partition_first_route.rst](runs/partition_first_route.rst).
 
-**Status.** The base revision is signed off at both levels, each by a
-complete `signoff run` in the working tree; a clean-checkout `make signoff`
-of this flow is still open. The partition `tmr_partition`
-(base revision) is signed off: its complete `signoff run` on the routed and
-hold-fixed database gives SIGNOFF PASS (run p6, commit 91e98b7, and again as
-run p7 with the bench of commit 37362d3, 28 checks; and from a clean checkout
-of commit 783e32a by `make signoff`, 27 checks). Its database is unchanged
-since, and its sign-off passed again with the top RTL of the scan change (29
-checks). The top's run t12 rebuilt it with the RTL's lockup latches between
-partitions (design review F1), after which `equiv` and `rtl` pass; its
-sign-off missed setup on one scan input (-17.2 ps) and the port skew of the
-east bus stage (59.6 ps against 47.06). Run t13 (flow of commits a482596 to
-7c1ce53) placed the top again with the stitching and tree changes for
-both, routed it, and added two stages on the routed database: port-skew
-swaps to SLVT on the clock path of a late port register, and a slew repair
-that resizes the driver of a net over its limit. Its complete sign-off of
-`7_vt` gives SIGNOFF PASS (30 checks; setup +10.5 ps at SS, hold +2.4 ps at
-FF, port skew 45.7 ps at SS against 47.06, drc, lvs, equiv and rtl
-included), and every own check passes on it (scan shift, flat timing, Vt
-mix, clock tree, hold buffers). `signoff/pending` holds no row for the base
-revision.
-See [runs/top_t13.rst](runs/top_t13.rst) for the figures and causes; t12's
-record is [runs/top_t12.rst](runs/top_t12.rst).
+**Status.** The base revision is signed off at both levels by one
+clean-checkout `make signoff` (run s14: commit d0a9251 cloned afresh with an
+empty `build/`, run as root with an empty HOME; 213 minutes). The partition
+`tmr_partition` gives SIGNOFF PASS (29 checks) and the top `tmr_store` gives
+SIGNOFF PASS (30 checks). Every own check passes on the rebuilt databases:
+scan shift through every chain, flat timing at SS and FF in both modes, the
+Vt mix, the clock tree, the hold-buffer count, the merge proof, the
+four-state check after reset, the memory clocks, and the floorplan checks of
+both levels (utilization, channels, pin edges, chains). The hand-off views of
+both levels build and check. The run rebuilt the databases of runs p7
+(partition) and t13 (top) exactly, and its sign-off figures are theirs: setup
++14.8 ps at SS and hold +6.8 ps at FF at the partition; setup +10.5 ps at SS,
+hold +2.4 ps at FF and port skew 45.7 ps at SS (against 47.06) at the top.
+`signoff/pending` holds no row for the base revision. The record is
+[runs/signoff_s14.rst](runs/signoff_s14.rst); the top's causes and fixes are
+in [runs/top_t13.rst](runs/top_t13.rst).
 
 The warning revision (`warn`) exists as a specification, a reference model,
 an RTL patch and a bench patch in `eco/warn/`, with its sign-off
-configurations; its partition is built on the frozen base floorplan through
-sign-off (run pw5) and is not signed off, and its top is not built (see
-"What is open").
+configurations, and is not signed off at either level. Its partition is
+built on the frozen base floorplan through sign-off (run pw6, commit
+8fcf068): SIGNOFF OPEN on one setup endpoint at -20.5 ps and the drop's two
+goals (cells and utilization), each in `signoff/pending`, with `frozen`,
+`drc`, `lvs`, `ir` (0.56%), `electrical`, hold and the bench passing. Its
+top is placed and routed globally on pw6's views (run tw1) and not routed
+in detail. See "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification); the one change since, the scan order and its lockup
@@ -59,10 +56,12 @@ every landing, and reports when the locked files are not found.
 
 ## Targets and results
 
+### Base revision
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of t13's 7_vt; t12: -17.2 ps); flat +1.2 ps at SS | p7, 37362d3; t13, 7c1ce53 |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top +2.4 ps at FF (t13); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins | p7; t13, 7c1ce53 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt; t12: -17.2 ps); flat +1.2 ps at SS | p7, 37362d3; t13, 7c1ce53; s14, d0a9251 (clean checkout, the same figures) |
+| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top +2.4 ps at FF (sign-off); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins | p7; t13, 7c1ce53; s14, d0a9251 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
@@ -75,29 +74,78 @@ every landing, and reports when the locked files are not found.
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
 | pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified, every pin on its layer's tracks (`scripts/check_top_floorplan.py`) | t6, e0c0670 |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels | p7; t11 |
-| port skew at port registers | 5% of the period, 47.06 ps (sign-off) | top t13: 45.7 ps at SS (t12: 59.6 ps) | t13, 7c1ce53 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 1.54% (t13), both estimates: scaled typical memory view | p7; t13 |
+| port skew at port registers | 5% of the period, 47.06 ps (sign-off) | top: 45.7 ps at SS (t12: 59.6 ps) | t13, 7c1ce53; s14, d0a9251 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 1.54%, both estimates: scaled typical memory view | p7; t13; s14 |
 | partition size | 27,500 cells planned | 23,090 after synthesis, 24,057 placed | p6 |
 | top size | 17,000 cells planned | 19,676 placed, 2,976 um2 at sign-off | t13 |
 
+### Warning revision
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition -20.5 ps, one endpoint of 7,030 (estimate: typical memory view); top not routed in detail | pw6, 8fcf068 |
+| hold at FF | slack >= 0 | partition +6.7 ps | pw6 |
+| slew at SS | 320 ps | partition 313.8 ps at worst | pw6 |
+| static IR drop | 0.75% partition | partition 0.56% VDD, 0.47% VSS (estimates) | pw6 |
+| partition utilization | 55% with the drop | 57.2% routed | pw6 |
+| cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,131 a partition; 1,034 at the top | pw5 and pw6 (one synthesis); tw0 |
+| outline and pins | those of the base | partition: sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros, rows, grid) pass; top: the frozen-floorplan check passes at placement | pw6; tw1 |
+| throughput | 1.0 rearm and 1.0 word a cycle, 64-cycle sweep | 1.0, 1.0 (both types), 64 cycles on the warn bench | pw6 sign-off `bench` |
+
 ## What is open
 
-- `make signoff` from a clean checkout has not been run on this revision
-  of the flow (its last clean run was of commit 46d24fc, t11's flow, 241
-  minutes). One started on commit 96fdba7 was stopped in the partition's
-  hold ECO, because the top's first detailed route of t13 did not end (see
-  the record) and the clean run's top would have met the same route.
+- The warning revision is not signed off at either level, and release 1.0
+  is not declared. The drop waits on the transport firmware team's
+  approval of the warning semantics, and the base revision is delivered as
+  well. The specification, interface and model cover both revisions (170
+  model tests pass), the review of the drop's plan is in the design review
+  (W1 to W9), `eco/warn/` holds the RTL and bench patches that
+  `make warn-sources` applies to copies under `build/warn/src`, and
+  `make ci-warn` runs the warn bench at both levels on every landing.
+- Warn partition (run pw6, `make warn-partition`, sign-off of `7_slew`):
+  one setup endpoint misses, `u_extract.group_best[34]` at -20.5 ps at SS
+  (an estimate: the memory view is typical only). Its paths from the lane
+  registers run through the row's group stage, whose cells the SLVT stage
+  has made SLVT wherever the surveys allowed; the capture flop stands
+  22 um from the group's last gate (28 fF, 61 ps) and is clocked 88 ps
+  before the launching one. The useful-skew stage (`make
+  warn-partition-skew`) would need a 24 ps later clock there, and the
+  flop's inputs keep only 14.2 ps of hold at FF, so it changed nothing.
+  pw5, with the same placement and another tree, read -7.9 ps before the
+  swaps and +1.4 ps after them; the miss follows the tree and the routes,
+  and the path's own logic is the fourth RTL form's group stage. Next: a
+  hold cell on the flop's short input path, so that the clock can move, or
+  the group registers kept beside their logic.
+- Warn partition goals: 3,131 cells added at synthesis against the
+  sheet's 2,200 and 57.2% routed against 55% in the frozen outline. No
+  logic is added or cut for size; both stand in `signoff/pending`.
+- Warn top (runs tw0 and tw1, `make warn-store-grt`): placed on the base
+  top's floorplan (the frozen-floorplan check passes) and routed globally
+  on pw6's views, with global-route figures like the base top's at the
+  same point; detailed routing, the post-route stages (`make warn-store`)
+  and sign-off (`make warn-store-signoff`) are not run. Its synthesis adds
+  1,034 cells against the sheet's few hundred (the window registers of
+  `tmr_regs`, a goal of `signoff/tmr_store_warn.toml`).
+- Hand-off and release: `make REV=warn handoff-partition` wrote the warn
+  partition's views from pw6's `7_slew`, `check_handoff` passed on them,
+  and `scripts/check_revisions.py` found the base and warn partition
+  abstracts equal in outline and in all 241 pins (285 port shapes); the
+  top level's comparison (`make check-revisions`) waits on the warn top's
+  views. `make signoff` builds and signs off the base revision only; the
+  warn stages join it once they pass. `signoff run --release` was not run
+  on any level.
 - The stitching lets a top segment end on a flop of a late clock-gated
   branch: in t13 the last flop of chain 4, which drives `scan_out[4]`,
   stood 61.8 ps after the registers' mean at SS, and the port-skew stage
   brought it to 42.1 ps with four SLVT clock cells. The earliest port
   register, `u_expiry_merge.g_buffer[2].credit_q`, stands 45.7 ps before
-  the mean at SS against the limit of 47.06 (t13's first sign-off). The
-  next placement should end each segment on a flop of the register tree.
+  the mean at SS against the limit of 47.06 (t13 and s14). The next
+  placement should end each segment on a flop of the register tree.
 - The flow's repair at global route reads slew on its own estimate: one net
   (`net12683`) came out at 343.1 ps against 320 in sign-off's extraction
-  and needed the slew stage. A slew margin in the flow's repair would take
-  the stage's work back into the flow.
+  and needed the slew stage, and in the warn partition the broadcast nets
+  of scan flops needed the SLVT and slew stages. A slew margin in the
+  flow's repair would take that work back into the flow.
 - The flow and sign-off: the flow still asks the rearm, expiry and bus
   inputs for 30 ps, and the scan lockup latches for 30 ps, more hold than
   sign-off does (`flow/tmr_store/flow.sdc`), because its estimates of the
@@ -109,25 +157,12 @@ every landing, and reports when the locked files are not found.
   partitions' flops stand 11 to 24 ps after it at FF, where their delay
   chains can only add.
 - The first detailed route of t13 stood at 20 shorts to VSS on M3 from its
-  seventh pass on; the flow now stops routing after nine passes and leaves
-  the rest to the routing repair (the ninth pass took 20 to 1).
-- The warning revision: the specification, interface and model cover it
-  (170 model tests pass, both revisions), the review of its plan is in the
-  design review (W1 to W9), and `eco/warn/` holds its RTL and bench
-  patches, which `make warn-sources` applies to copies under
-  `build/warn/src`; `make ci-warn` runs its bench at both levels. The
-  partition's layout ECO on the frozen base floorplan is built through
-  sign-off (run pw5, the fourth RTL form of the compare path): SIGNOFF FAIL
-  with 24 checks passed, `frozen` (pins, pin order, outline) among them;
-  open are setup -7.9 ps at SS on the compare path (pw3: -30.9), 37 pins
-  over the slew limit, the VDD drop (0.80% against 0.75%), and the goals:
-  3,131 cells added at synthesis against about 2,200 and 57.1% routed
-  against 55%. Each stands in `signoff/pending`. The warn top, the
-  hand-off views of both warn levels, the outline-and-pin comparison of
-  the revisions (`make check-revisions`, which fails until the warn views
-  exist) and release 1.0 are not done. The drop waits on the transport
-  firmware team's approval of the warning semantics, and the base revision
-  is delivered as well.
+  seventh pass on; the flow stops routing after nine passes and leaves the
+  rest to the routing repair (the ninth pass took 20 to 1; s14 the same).
+- The base partition's register-tree root stands on the VDD rail at
+  y = 122.04 um that the core's M5 straps miss (0.65% of drop, within its
+  0.75%); the warn revision moves its root off that rail
+  (`REGISTER_ROOT_ROWS`), and the base keeps its signed-off layout.
 - Three of the 50 mutants drawn at the top and four at the partition survive
   the bench (the bars are met). Six change a reset value that the clearing
   pass or a valid bit covers, load a write bank while no write is enabled, or
@@ -156,6 +191,9 @@ early sign-off of both levels, and the warning revision's bench at both levels.
 | `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-grt`, `tmr_store-route`, `tmr_store-final` | top flow stages, to GDS |
 | `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt-parasitics`, `tmr_store-skew`, `tmr_store-slew`, `tmr_store-vt`, `tmr_store-gds` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair of the nets that the router's checker marks, sign-off's extraction of `7_route`, SLVT clock-path cells for port registers over 40 ps after the mean, larger drivers for pins over their slew limit, the threshold-voltage swaps at hold endpoints under 2 ps, and the GDS of `7_vt` |
 | `make warn-sources`, `ci-warn` | the warning revision's RTL and bench: the patches in `eco/warn/` applied to copies under `build/warn/src`, and its bench at both levels |
+| `make warn-partition` | the warn partition from the patched copy on the base floorplan to GDS: synthesis, floorplan from the base, placement, tree, routing, hold ECO, the SLVT swaps (`warn-partition-vt`, four rounds on sign-off's extraction), the slew repair (`warn-partition-slew`) and the GDS of `7_slew` (`warn-partition-gds`) |
+| `make warn-partition-frozen`, `warn-partition-signoff`, `warn-partition-skew` | macros, rows and grid against the base; the warn partition's complete sign-off (`WARN_SIGNOFF_FLAGS=--record` writes its figures); the useful-skew stage, not in `warn-partition` |
+| `make warn-store-grt`, `warn-store`, `warn-store-frozen`, `warn-store-signoff` | the warn top with `REV=warn` on the warn partition's views: to global routing, through every stage to the GDS of `7_vt`, its floorplan against the base top's, its sign-off |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels, the own checks and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in and checked by a second session), with a manifest, under `build/REV/handoff`; `scripts/check_handoff.py` then checks that the views of each level agree; see `doc/integration.rst` |
 | `make check-revisions` | outline and pin shapes of base and warn of each level from their hand-off abstracts (`scripts/check_revisions.py`; seen to fail on an abstract with one pin moved by `tests/cases/moved_pin.py`); it fails until the warn views are built |
