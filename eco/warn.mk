@@ -230,6 +230,9 @@ warn-partition-slew: $(WARN_PARTITION_MEMORY_LIB)
 # with 14.2 ps of hold on its inputs against the 24 ps shift it needed, and changed nothing.
 WARN_SKEW_BUFFER = BUFx2_ASAP7_75t_L
 WARN_SKEW_MAX_BUFFERS = 3
+# about 10 ps at FF a BUFx2 at the partition (flow/common/eco_hold.tcl)
+WARN_SKEW_SCAN_BUFFER = BUFx2_ASAP7_75t_L
+WARN_SKEW_SCAN_BUFFER_DELAY = 8
 
 .PHONY: warn-partition-skew
 
@@ -242,7 +245,8 @@ warn-partition-skew: $(WARN_PARTITION_MEMORY_LIB)
 		SKEW_FROM=7_slew SKEW_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
 		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc SKEW_SURVEYS="$(call WARN_SURVEY_FILES,skew)" \
 		SKEW_SETUP_MARGIN=$(WARN_VT_SETUP_MARGIN) SKEW_HOLD_NEED=$(WARN_VT_HOLD_NEED) \
-		SKEW_BUFFER=$(WARN_SKEW_BUFFER) SKEW_MAX_BUFFERS=$(WARN_SKEW_MAX_BUFFERS)
+		SKEW_BUFFER=$(WARN_SKEW_BUFFER) SKEW_MAX_BUFFERS=$(WARN_SKEW_MAX_BUFFERS) \
+		SKEW_SCAN_BUFFER=$(WARN_SKEW_SCAN_BUFFER) SKEW_SCAN_BUFFER_DELAY=$(WARN_SKEW_SCAN_BUFFER_DELAY)
 	@test -s $(WARN_PARTITION_RESULTS)/7_skew.odb && test -s $(WARN_PARTITION_RESULTS)/7_skew.spef
 	grep -E '^SKEW:|FLW-070[67]' $(WARN_PARTITION_BUILD)/logs/7_skew.log
 

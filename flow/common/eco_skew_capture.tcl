@@ -6,8 +6,8 @@
 # register must have room for the shift on both sides, read from the surveys of
 # vt_fast_survey.tcl on the same database: the paths it launches keep SKEW_SETUP_MARGIN
 # ps of setup after the shift, and the paths that end at its data pins keep SKEW_HOLD_NEED
-# ps of hold at FF, in every mode. (A later clock only helps the hold of the paths that
-# the register launches.) In the warn partition's run pw6, u_extract.group_best[34] stood
+# ps of hold at FF, in every mode, the scan input with delay buffers of its own where it
+# needs them. (A later clock only helps the hold of the paths that the register launches.) In the warn partition's run pw6, u_extract.group_best[34] stood
 # at -21.0 ps with every cell of its path SLVT but the launching flop: its clock came
 # 88 ps before that flop's, and the paths that it launches had 45.6 ps to spare.
 # The new cells are legalized with every other cell held, and the register's clock net and
@@ -23,6 +23,8 @@
 # SKEW_HOLD_NEED     ps of hold that a register must keep after its shift
 # SKEW_BUFFER        the clock buffer put in front of a register
 # SKEW_MAX_BUFFERS   buffers at most in front of one register
+# SKEW_SCAN_BUFFER   the buffer put in front of a scan input for its hold
+# SKEW_SCAN_BUFFER_DELAY  ps that one of them adds at FF, for their count
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_stage.tcl]
@@ -54,12 +56,12 @@ foreach file $::env(SKEW_SURVEYS) {
       slew {}
       hold {}
       holdin {
-        lassign $line kind cell slack
+        lassign $line kind cell pin slack
         if {$slack eq "none"} {
           set slack 1e9
         }
-        if {![dict exists $hold $cell] || $slack < [dict get $hold $cell]} {
-          dict set hold $cell $slack
+        if {![dict exists $hold $cell $pin] || $slack < [dict get $hold $cell $pin]} {
+          dict set hold $cell $pin $slack
         }
         dict lappend hold_surveys $cell [file tail $file]
       }
@@ -106,10 +108,28 @@ foreach entry [lsort -real -index 1 $endpoints] {
     incr left
     continue
   }
+  # Each data pin must keep SKEW_HOLD_NEED after the shift. The scan input may get it
+  # from delay buffers of its own, which no functional path crosses: in pw6 the shortest
+  # hold into group_best[34] was its scan input's, 14.2 ps from the flop before it on the
+  # chain, against 138.2 ps on its D pin.
+  set scan_buffers 0
+  set short ""
   if {![dict exists $hold $flop_name] ||
-      [llength [lsort -unique [dict get $hold_surveys $flop_name]]] < $fast_surveys ||
-      [dict get $hold $flop_name] - $need < $::env(SKEW_HOLD_NEED)} {
-    puts [format "SKEW: %s (%.2f ps): %s has too little hold for a shift of %.2f" $endpoint $slack $flop_name $need]
+      [llength [lsort -unique [dict get $hold_surveys $flop_name]]] < $fast_surveys} {
+    set short "no hold survey"
+  } else {
+    dict for {pin pin_hold} [dict get $hold $flop_name] {
+      set after [expr {$pin_hold - $need}]
+      if {$after >= $::env(SKEW_HOLD_NEED)} continue
+      if {$pin eq "SI"} {
+        set scan_buffers [expr {int(ceil(($::env(SKEW_HOLD_NEED) - $after) / $::env(SKEW_SCAN_BUFFER_DELAY)))}]
+      } else {
+        set short [format "%s at %.2f ps of hold" $pin $pin_hold]
+      }
+    }
+  }
+  if {$short ne ""} {
+    puts [format "SKEW: %s (%.2f ps): %s has too little hold for a shift of %.2f: %s" $endpoint $slack $flop_name $need $short]
     incr left
     continue
   }
@@ -117,6 +137,18 @@ foreach entry [lsort -real -index 1 $endpoints] {
   set flop [sta::sta_to_db_inst [get_cells $flop_name]]
   lassign [$flop getLocation] x y
   lappend changed_nets [[$flop findITerm CLK] getNet]
+  if {$scan_buffers > 0} {
+    lappend changed_nets [[$flop findITerm SI] getNet]
+  }
+  for {set count 0} {$count < $scan_buffers} {incr count} {
+    set buffer [insert_buffer -buffer_cell $::env(SKEW_SCAN_BUFFER) -load_pins [list [get_pins $flop_name/SI]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_scan_buffer_ -net_name eco_scan_net_]
+    set cell [sta::sta_to_db_inst $buffer]
+    lappend new_cells $cell
+    lappend changed_nets [[$cell findITerm A] getNet] [[$cell findITerm Y] getNet]
+    puts "SKEW: [$cell getName] ahead of $flop_name/SI, for hold after the shift"
+  }
   for {set count 0} {$count < $::env(SKEW_MAX_BUFFERS) && $slack < $margin} {incr count} {
     # insert_buffer appends a number to both names
     set buffer [insert_buffer -buffer_cell $::env(SKEW_BUFFER) -load_pins [list $clock_pin] \

@@ -19,8 +19,8 @@
 # Lines of the hold role:
 #   'hold <cell> <slack>'                 the worst hold slack through any pin of a cell,
 #                                         or 'none' where no constrained path runs through it
-#   'holdin <register> <slack>'           for a register of a 'capture' line, the worst hold
-#                                         slack of the paths that end at its data pins
+#   'holdin <register> <pin> <slack>'     for a register of a 'capture' line, the worst hold
+#                                         slack of the paths that end at one of its data pins
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_stage.tcl]
@@ -116,19 +116,14 @@ switch $::env(FAST_ROLE) {
         puts $handle [format "hold %s %.2f" $cell [get_property [lindex $paths 0] slack]]
       }
     }
-    # the hold of the paths that end at a capturing register, which a later clock there takes
+    # the hold of the paths that end at each data pin of a capturing register, which a later
+    # clock there takes
     foreach flop [lsort -unique $captures] {
-      set data_pins {}
       foreach pin [get_pins $flop/*] {
-        if {[sta::pin_direction $pin] eq "input" && [get_property $pin lib_pin_name] ne "CLK"} {
-          lappend data_pins $pin
-        }
-      }
-      set paths [find_timing_paths -path_delay min -to $data_pins -group_path_count 1]
-      if {![llength $paths]} {
-        puts $handle "holdin $flop none"
-      } else {
-        puts $handle [format "holdin %s %.2f" $flop [get_property [lindex $paths 0] slack]]
+        if {[sta::pin_direction $pin] ne "input" || [get_property $pin lib_pin_name] eq "CLK"} continue
+        set paths [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+        set slack [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+        puts $handle [format "holdin %s %s %s" $flop [get_property $pin lib_pin_name] $slack]
       }
     }
     utl::info FLW 702 "[llength [lsort -unique $cells]] cells surveyed for hold, [llength [lsort -unique $captures]] registers for the hold of their inputs"
