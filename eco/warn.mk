@@ -52,7 +52,7 @@ WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
 	warn-partition-eco-parasitics warn-partition-eco warn-partition-image \
 	warn-partition-image-routed warn-partition-signoff
 
-# every stage in order, from the patched copy to the GDS of the slew repair
+# every stage in order, from the patched copy to the GDS of the useful-skew stage
 warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-sources
 	$(MAKE) --no-print-directory -j1 warn-partition-synth
@@ -64,6 +64,7 @@ warn-partition:
 	$(MAKE) --no-print-directory -j1 warn-partition-vt-parasitics
 	$(MAKE) --no-print-directory -j1 warn-partition-vt
 	$(MAKE) --no-print-directory -j1 warn-partition-slew
+	$(MAKE) --no-print-directory -j1 warn-partition-skew
 	$(MAKE) --no-print-directory -j1 warn-partition-gds
 
 # With REV=warn the root Makefile's rule makes the same file
@@ -225,9 +226,9 @@ warn-partition-slew: $(WARN_PARTITION_MEMORY_LIB)
 
 # Useful skew (flow/common/eco_skew_capture.tcl): a setup endpoint that the swaps leave under
 # the margin gets clock buffers in front of its register, where the register's own paths and
-# hold leave room, surveyed on 7_slew with 7_eco's extraction as the swaps were. It is not
-# in warn-partition: on pw6 it found the one endpoint left, group_best[34] at -21.0 ps,
-# with 14.2 ps of hold on its inputs against the 24 ps shift it needed, and changed nothing.
+# hold leave room, surveyed on 7_slew with 7_eco's extraction as the swaps were; a scan
+# input short of hold for the shift gets delay buffers first. On pw6 it gave
+# group_best[34] two clock buffers and its scan input three (-21.0 to +9.0 ps in its session).
 WARN_SKEW_BUFFER = BUFx2_ASAP7_75t_L
 WARN_SKEW_MAX_BUFFERS = 3
 # about 10 ps at FF a BUFx2 at the partition (flow/common/eco_hold.tcl)

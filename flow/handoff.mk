@@ -2,12 +2,12 @@
 # the constraints of each mode, with a manifest. Included by the root Makefile.
 #
 # The partition's views come from its last database (PARTITION_STAGE of flow/tmr_store/top.mk:
-# 7_eco after the hold ECO in the base, 7_slew after the SLVT swaps and the slew repair in
-# the warning revision), and the top's from the database that it is signed off on
-# (TOP_SIGNOFF_STAGE). Each Liberty view is written in a session of its own corner by
-# flow/common/write_views.tcl; the top's sessions read the Liberty of both threshold-voltage
-# flavours in it (TOP_GDS_VT), since its swaps can leave RVT cells. The SPEF is the flow's
-# own extraction of the database that the views come from.
+# 7_eco after the hold ECO in the base, 7_skew after the SLVT swaps, the slew repair and the
+# useful-skew stage in the warning revision), and the top's from the database that it is
+# signed off on (TOP_SIGNOFF_STAGE). Each Liberty view is written in a session of its own
+# corner by flow/common/write_views.tcl; the top's sessions read the Liberty of both
+# threshold-voltage flavours in it (TOP_GDS_VT), since its swaps can leave RVT cells. The
+# SPEF is the flow's own extraction of the database that the views come from.
 #
 # The constraints of each mode count their port budgets from a register clock pin that the
 # sign-off command's sdc.tcl picks on the layout. The hand-off copies have that pin written

@@ -4,9 +4,9 @@ design = "designs/tmr_partition_warn.json"
 
 [vars]
 rev = "warn"
-# the routed database that is signed off: 7_slew after the hold ECO, the SLVT swaps and
-# the slew repair (eco/warn.mk), or a stage before them
-stage = "7_slew"
+# the routed database that is signed off: 7_skew after the hold ECO, the SLVT swaps, the
+# slew repair and the useful-skew stage (eco/warn.mk), or a stage before them
+stage = "7_skew"
 
 [files]
 synth = "build/$rev/tmr_partition/results/1_2_yosys.v"

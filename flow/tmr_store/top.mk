@@ -9,10 +9,10 @@ TOP_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_store
 PARTITION_WORK = $(PROJECT_ROOT)/build/$(REV)/tmr_partition
 TMR_PARTITION_LEF ?= $(PARTITION_WORK)/results/tmr_partition.lef
 TMR_PARTITION_VIEWS ?= $(PARTITION_WORK)/views
-# The partition's last stage in each revision: in the warning revision the SLVT swaps and
-# the slew repair follow the hold ECO (eco/warn.mk)
+# The partition's last stage in each revision: in the warning revision the SLVT swaps, the
+# slew repair and the useful-skew stage follow the hold ECO (eco/warn.mk)
 PARTITION_STAGE_base = 7_eco
-PARTITION_STAGE_warn = 7_slew
+PARTITION_STAGE_warn = 7_skew
 PARTITION_STAGE = $(PARTITION_STAGE_$(REV))
 TMR_PARTITION_GDS ?= $(PARTITION_WORK)/results/$(PARTITION_STAGE).gds
 # The partition comes from its views. Its own RTL is left out, because the front end would
