@@ -195,7 +195,8 @@ if {[llength $new_cells]} {
   global_connect
   check_placement
 }
-utl::info FLW 706 "[llength $new_cells] clock buffers ahead of [llength $edits] registers; $left endpoints stay under $margin ps"
+set scan_cells [llength [lsearch -all -glob [lmap cell $new_cells {$cell getName}] eco_scan_buffer_*]]
+utl::info FLW 706 "[expr {[llength $new_cells] - $scan_cells}] clock buffers and $scan_cells scan-input buffers at [llength $edits] registers; $left endpoints stay under $margin ps"
 
 eco_write_stage 7_skew
 utl::info FLW 707 "7_skew written"
