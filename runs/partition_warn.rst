@@ -485,15 +485,23 @@ time), and the tree clocks it at 291.7 ps at SS against 379.4 ps for
 ``group_best[33]``, had the same kind of last net (25.7 fF) and stood at
 -7.1 ps before the swaps.
 
-A later clock at that flop would serve: the paths it launches keep 45.6 ps.
+A later clock at that flop serves: the paths it launches keep 45.6 ps.
 ``make warn-partition-skew`` (``flow/common/eco_skew_capture.tcl``) puts
 clock buffers in front of such a register where the paths it launches keep
 the margin after the shift and the paths that end at its data pins keep
-10 ps of hold at FF in every mode. On pw6 it found ``group_best[34]``'s
-inputs at 14.2 ps of hold, against the 24 ps shift that the endpoint needs,
-and changed nothing, so it is not in ``make warn-partition``. The first form
-of its survey crashed the timer (a path search inside the loop over an
-earlier search's paths, which frees them) and was mended before that run.
+10 ps of hold at FF in every mode. Its first form took the worst hold
+through any of the flop's pins, 14.2 ps, against the 24 ps shift that the
+endpoint needs, and changed nothing. That hold is on the scan input, from
+``group_best[35]``, the flop before it on the chain (its D pin keeps
+138.2 ps), so the stage now gives a scan input short of hold delay buffers
+of its own, which no functional path crosses. On pw6's ``7_slew`` it put
+three BUFx2 in front of ``group_best[34]/SI`` and two in front of its clock
+pin (-21.0 to -7.1 to +9.0 ps in its session), legalized them and routed
+the clock leaf, the scan net and the new nets again (7 nets, 0 markers,
+about 8 minutes on 6 threads). Its summary line, in the form that ran,
+counted the five buffers together as clock buffers. The first form of its
+survey crashed the timer (a path search inside the loop over an earlier
+search's paths, which frees them) and was mended before these runs.
 
 Slew. The swaps left one net over the limit, ``class_now[4]``'s broadcast
 (327.0 ps on its SLVT SDFHx1). The slew repair made that flop an SDFHx2
