@@ -270,14 +270,14 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 8705b0a
    * - pw6
      - tmr_partition (warn)
-     - pw5's placement, the tree's root five rows lower, routed again; hold ECO (none), SLVT swaps in four rounds, slew repair (one flop made SDFHx2) to 7_slew; complete sign-off OPEN: one setup endpoint and the two goals; frozen, drc, lvs, ir (0.56%) and electrical pass (see partition_warn.rst)
-     - -20.5
-     - -20.5
+     - pw5's placement, the tree's root five rows lower, routed again; hold ECO (none), SLVT swaps in four rounds, slew repair (one flop made SDFHx2), useful skew at group_best[34] (-20.5 to +9.0 ps) to 7_skew; complete sign-off OPEN on the two goals (cells, utilization); frozen, drc, lvs, slack, ir (0.56%) and electrical pass (see partition_warn.rst)
+     - +3.4
+     - 0
      - +6.7 at FF
      - 0
      - 0 (router); sign-off drc passes
-     - 3,792
-     - 8fcf068
+     - 3,793
+     - b5ba442
    * - tw0
      - tmr_store (warn)
      - synthesis (12,955 cells, +1,034), floorplan as the base's (frozen-floorplan check passes), placement and global route on pw5's views (see top_warn.rst)

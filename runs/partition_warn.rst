@@ -442,9 +442,10 @@ pw6: the root off the weak rail, from the tree on
 -------------------------------------------------
 
 pw6 took pw5's synthesis, floorplan and placement and ran the tree,
-routing, fill, the hold ECO, the SLVT stage, the slew repair and sign-off
-again with the root five rows below the clock port (separate checkout,
-commits 8705b0a to 397f1d1, the patch of pw5; routing on 6 threads). The
+routing, fill, the hold ECO, the SLVT stage, the slew repair, the
+useful-skew stage and sign-off again with the root five rows below the
+clock port (separate checkout, commits 8705b0a to b5ba442 as the stages
+were mended, the patch of pw5; routing on 6 threads). The
 root stands at (76.19, 120.96) um on the VDD rail at y = 120.96 um. The
 tree repeated pw5's figures (+0.3 ps of setup at SS, 27,544 cells, 831 hold
 buffers); the routes did not: global routing ended at -31.6 ps at SS
@@ -465,13 +466,13 @@ DEF that a session of its own writes from the last database
 (``make warn-partition-gds``, as the top's ``tmr_store-gds`` does). Its
 setup repair had also stopped after the first endpoint's path: the worst
 endpoint, ``group_best[34]``, stood at -21.8 ps after two swaps with no
-surveyed cell left on its new worst path. The stage now runs twice on the
+surveyed cell left on its new worst path. The stage then ran twice on the
 same extraction (``7_vt1``, then ``7_vt``); a first try of the two rounds
 left every endpoint alone, because it took the round's file names for the
-shift survey's, and was stopped and mended (commit 397f1d1 and the next).
+shift survey's, and was stopped and mended (commit 3ee0e76).
 
-The stage now runs four rounds on the same extraction (7_vt1, 7_vt2, 7_vt3,
-then 7_vt). They swapped 34 cells: 16 net drivers (12 of them scan flops)
+The stage now runs four rounds on the same extraction (``7_vt1``,
+``7_vt2``, ``7_vt3``, then ``7_vt``). They swapped 34 cells: 16 net drivers (12 of them scan flops)
 and 15 path cells in the first round, and one path cell in each of the
 others, each on a new worst path to the same endpoint:
 ``u_extract.group_best[34]`` went from -26.5 to -21.8, -21.0, -21.0 and
@@ -514,26 +515,28 @@ the cell, and sign-off's ``parasitics`` found the leaf net open.
 
 ``make warn-partition-frozen`` on ``7_slew`` against the base's ``7_eco``:
 16 of 16 macros, 1,298 rows and 35,523 grid shapes and vias equal (PASS).
-After the sign-off below, ``make REV=warn handoff-partition`` wrote the warn
-partition's hand-off views, ``check_handoff`` passed on them, and
-``scripts/check_revisions.py`` found the base and warn abstracts equal (241
-pins, 285 port shapes, 0 differ). The complete ``signoff run signoff/tmr_partition_warn.toml -D
-stage=7_slew --record`` (separate checkout at commit 8fcf068, 6 threads,
-about 20 minutes)::
+The complete sign-off of ``7_slew`` (commit 8fcf068) was SIGNOFF OPEN on
+the setup endpoint above (-20.5 ps) and the two goals, with the rows for
+slew, drop and record taken out of ``signoff/pending``. After the useful-skew
+stage, the complete ``signoff run signoff/tmr_partition_warn.toml -D
+stage=7_skew --record`` (separate checkout, commit 93b7a11, 6 threads,
+about 25 minutes) passed setup and failed only on the pending setup row
+that no longer had a miss under it; with that row out, the run of commit
+b5ba442 gives::
 
-   OPEN  slack        35 of 36 items passed
-           fail setup/func/SS: -0.020541 ns (at least 0), u_compare.lane_late[127]$_DFF_P_/QN to u_extract.group_best[34]$_DFF_P_/D; 1 of 7030 endpoints miss, by 0.02054 ns in all
    OPEN  goals        1 of 3 items passed
            fail warn_cells_added: 3131 (at most 2200)
-           fail utilisation_pct: 57.204 (at most 55)
-   SIGNOFF OPEN tmr_partition-warn (not signed off): 26 passed; open: slack, goals; not applicable: lock, antenna, rebuilt, levels, faults, record
+           fail utilisation_pct: 57.207 (at most 55)
+   SIGNOFF OPEN tmr_partition-warn (not signed off): 27 passed; open: goals; not applicable: lock, antenna, rebuilt, levels, faults, record
 
 ``frozen``, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``routing``,
-``parasitics``, ``electrical``, ``ir``, ``power``, the bench, coverage,
-mutants and gate-level simulation pass; ``record`` wrote the run's figures
-into ``runs/signoff.csv`` and was not judged. The rows for slew, drop and
-record left ``signoff/pending``; the setup and goal rows carry pw6's
-figures.
+``parasitics``, ``electrical``, ``slack``, ``ir``, ``power``, the bench,
+coverage, mutants and gate-level simulation pass; ``record`` wrote the
+run's figures into ``runs/signoff.csv``. The two goals stay in
+``signoff/pending``. After it, ``make REV=warn handoff-partition`` wrote the
+warn partition's hand-off views from ``7_skew``, ``check_handoff`` passed on
+them (0 failed), and ``scripts/check_revisions.py`` found the base and warn
+abstracts equal: 241 and 241 pins, 285 port shapes, 0 differ.
 
 .. list-table::
    :header-rows: 1
@@ -541,11 +544,11 @@ figures.
    * - figure (sign-off)
      - p7 (base)
      - pw5, 7_eco
-     - pw6, 7_slew
+     - pw6, 7_skew
    * - worst setup, SS (ps)
      - +14.8
      - -7.9
-     - -20.5
+     - +3.4 (``warn_window[70]`` to ``class_edge[86]``)
    * - worst hold, FF (ps)
      - +6.8
      - +6.7
@@ -565,15 +568,19 @@ figures.
    * - cell area (um2)
      - 3,000
      - 3,777.9
-     - 3,792.3
+     - 3,792.7
    * - wire (um)
      - 158,474
      - 252,120
-     - 253,030
+     - 253,041
    * - power (mW, estimate)
      - 31.0
      - not read
      - 31.6
+
+Setup and the drop rest on the typical-only memory view, so they are
+estimates. The picture is pw6's ``7_slew``; the skew stage's five buffers
+do not show at its scale.
 
 .. image:: img/tmr_partition_warn_pw6_routed_small.png
 

@@ -36,12 +36,13 @@ in [runs/top_t13.rst](runs/top_t13.rst).
 The warning revision (`warn`) exists as a specification, a reference model,
 an RTL patch and a bench patch in `eco/warn/`, with its sign-off
 configurations, and is not signed off at either level. Its partition is
-built on the frozen base floorplan through sign-off (run pw6, commit
-8fcf068): SIGNOFF OPEN on one setup endpoint at -20.5 ps and the drop's two
-goals (cells and utilization), each in `signoff/pending`, with `frozen`,
-`drc`, `lvs`, `ir` (0.56%), `electrical`, hold and the bench passing. Its
-top is placed and routed globally on pw6's views (run tw1) and not routed
-in detail. See "What is open".
+built on the frozen base floorplan through sign-off (run pw6, `7_skew`,
+commit b5ba442): SIGNOFF OPEN on the drop's two goals alone (3,131 cells
+added against 2,200; 57.2% against 55%, both in `signoff/pending`), with
+`frozen`, `drc`, `lvs`, setup (+3.4 ps at SS), hold (+6.7 ps at FF), `ir`
+(0.56%), `electrical` and the bench passing. Its top is placed and routed
+globally on pw6's views of `7_slew` (run tw1) and not routed in detail.
+See "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification); the one change since, the scan order and its lockup
@@ -83,7 +84,7 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition -20.5 ps, one endpoint of 7,030 (estimate: typical memory view); top not routed in detail | pw6, 8fcf068 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top not routed in detail | pw6, b5ba442 |
 | hold at FF | slack >= 0 | partition +6.7 ps | pw6 |
 | slew at SS | 320 ps | partition 313.8 ps at worst | pw6 |
 | static IR drop | 0.75% partition | partition 0.56% VDD, 0.47% VSS (estimates) | pw6 |
@@ -102,32 +103,30 @@ every landing, and reports when the locked files are not found.
   (W1 to W9), `eco/warn/` holds the RTL and bench patches that
   `make warn-sources` applies to copies under `build/warn/src`, and
   `make ci-warn` runs the warn bench at both levels on every landing.
-- Warn partition (run pw6, `make warn-partition`, sign-off of `7_slew`):
-  one setup endpoint misses, `u_extract.group_best[34]` at -20.5 ps at SS
-  (an estimate: the memory view is typical only). Its paths from the lane
-  registers run through the row's group stage, whose cells the SLVT stage
-  has made SLVT wherever the surveys allowed; the capture flop stands
-  22 um from the group's last gate (28 fF, 61 ps) and is clocked 88 ps
-  before the launching one. The useful-skew stage (`make
-  warn-partition-skew`) would need a 24 ps later clock there, and the
-  flop's inputs keep only 14.2 ps of hold at FF, so it changed nothing.
-  pw5, with the same placement and another tree, read -7.9 ps before the
-  swaps and +1.4 ps after them; the miss follows the tree and the routes,
-  and the path's own logic is the fourth RTL form's group stage. Next: a
-  hold cell on the flop's short input path, so that the clock can move, or
-  the group registers kept beside their logic.
+- Warn partition (run pw6, `make warn-partition`, sign-off of `7_skew`):
+  setup, hold, slew and drop pass, with thin margins (+3.4 ps of setup at
+  SS, +6.7 ps of hold at FF, 313.8 ps of slew against 320). They came from
+  stages on the routed database that the base partition does not run: SLVT
+  swaps in four rounds, a slew repair that made one scan flop an SDFHx2,
+  and useful skew at `u_extract.group_best[34]` (two clock buffers, and
+  three on its scan input for hold), which stood at -20.5 ps after the
+  swaps. The miss followed the tree and the routes (pw5, with the same
+  placement and another tree, read -7.9 ps there before its swaps): the
+  row's group stage of the fourth RTL form has little room, and its group
+  registers can stand far from their logic.
 - Warn partition goals: 3,131 cells added at synthesis against the
   sheet's 2,200 and 57.2% routed against 55% in the frozen outline. No
   logic is added or cut for size; both stand in `signoff/pending`.
 - Warn top (runs tw0 and tw1, `make warn-store-grt`): placed on the base
   top's floorplan (the frozen-floorplan check passes) and routed globally
-  on pw6's views, with global-route figures like the base top's at the
-  same point; detailed routing, the post-route stages (`make warn-store`)
+  on pw6's views of `7_slew`, before its useful-skew stage, with
+  global-route figures like the base top's at the same point; it is to be
+  placed again on the views of `7_skew`; detailed routing, the post-route stages (`make warn-store`)
   and sign-off (`make warn-store-signoff`) are not run. Its synthesis adds
   1,034 cells against the sheet's few hundred (the window registers of
   `tmr_regs`, a goal of `signoff/tmr_store_warn.toml`).
 - Hand-off and release: `make REV=warn handoff-partition` wrote the warn
-  partition's views from pw6's `7_slew`, `check_handoff` passed on them,
+  partition's views from pw6's `7_skew`, `check_handoff` passed on them,
   and `scripts/check_revisions.py` found the base and warn partition
   abstracts equal in outline and in all 241 pins (285 port shapes); the
   top level's comparison (`make check-revisions`) waits on the warn top's
@@ -191,8 +190,8 @@ early sign-off of both levels, and the warning revision's bench at both levels.
 | `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-grt`, `tmr_store-route`, `tmr_store-final` | top flow stages, to GDS |
 | `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt-parasitics`, `tmr_store-skew`, `tmr_store-slew`, `tmr_store-vt`, `tmr_store-gds` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair of the nets that the router's checker marks, sign-off's extraction of `7_route`, SLVT clock-path cells for port registers over 40 ps after the mean, larger drivers for pins over their slew limit, the threshold-voltage swaps at hold endpoints under 2 ps, and the GDS of `7_vt` |
 | `make warn-sources`, `ci-warn` | the warning revision's RTL and bench: the patches in `eco/warn/` applied to copies under `build/warn/src`, and its bench at both levels |
-| `make warn-partition` | the warn partition from the patched copy on the base floorplan to GDS: synthesis, floorplan from the base, placement, tree, routing, hold ECO, the SLVT swaps (`warn-partition-vt`, four rounds on sign-off's extraction), the slew repair (`warn-partition-slew`) and the GDS of `7_slew` (`warn-partition-gds`) |
-| `make warn-partition-frozen`, `warn-partition-signoff`, `warn-partition-skew` | macros, rows and grid against the base; the warn partition's complete sign-off (`WARN_SIGNOFF_FLAGS=--record` writes its figures); the useful-skew stage, not in `warn-partition` |
+| `make warn-partition` | the warn partition from the patched copy on the base floorplan to GDS: synthesis, floorplan from the base, placement, tree, routing, hold ECO, the SLVT swaps (`warn-partition-vt`, four rounds on sign-off's extraction), the slew repair (`warn-partition-slew`), useful skew at capture registers (`warn-partition-skew`) and the GDS of `7_skew` (`warn-partition-gds`) |
+| `make warn-partition-frozen`, `warn-partition-signoff` | macros, rows and grid against the base; the warn partition's complete sign-off (`WARN_SIGNOFF_FLAGS=--record` writes its figures) |
 | `make warn-store-grt`, `warn-store`, `warn-store-frozen`, `warn-store-signoff` | the warn top with `REV=warn` on the warn partition's views: to global routing, through every stage to the GDS of `7_vt`, its floorplan against the base top's, its sign-off |
 | `make signoff` | every level from a clean checkout to GDS, sign-off of both levels, the own checks and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in and checked by a second session), with a manifest, under `build/REV/handoff`; `scripts/check_handoff.py` then checks that the views of each level agree; see `doc/integration.rst` |
