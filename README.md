@@ -120,9 +120,10 @@ every landing, and reports when the locked files are not found.
 - Warn top (runs tw0 and tw1, `make warn-store-grt`): placed on the base
   top's floorplan (the frozen-floorplan check passes) and routed globally
   on pw6's views of `7_slew`, before its useful-skew stage, with
-  global-route figures like the base top's at the same point; it is to be
-  placed again on the views of `7_skew`; detailed routing, the post-route stages (`make warn-store`)
-  and sign-off (`make warn-store-signoff`) are not run. Its synthesis adds
+  global-route figures like the base top's at the same point. It is to be
+  placed again on the views of `7_skew`; detailed routing, the post-route
+  stages (`make warn-store`) and sign-off (`make warn-store-signoff`) are
+  not run. Its synthesis adds
   1,034 cells against the sheet's few hundred (the window registers of
   `tmr_regs`, a goal of `signoff/tmr_store_warn.toml`).
 - Hand-off and release: `make REV=warn handoff-partition` wrote the warn
