@@ -26,6 +26,9 @@
 # ROUTE_FIX_STUCK   nets of pins that stopped an earlier session
 # ROUTE_FIX_LEAVE   markers this pass may leave (0 if unset)
 # ROUTE_FIX_PASSES  the router's passes at most (its default if unset)
+# ROUTE_FIX_BEFORE  the router's report of the pass before: with no marker there the pass
+#                   writes its database unchanged; its markers at a supply's via stack move
+#                   the signal pin's cell clear of the stack (move_off_supply)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_stage.tcl]
@@ -33,23 +36,40 @@ load_design $::env(ROUTE_FIX_FROM).odb 6_final.sdc
 
 set block [ord::get_db_block]
 
-# Signal nets named by the checker's markers
+# A pass after one whose route left no violation writes that database unchanged. The checker
+# marks places that the router's own last pass leaves, and that sign-off's deck passes: 166
+# on the base top's routed database (112 end-of-line keep-out, 29 metal spacing), and
+# routing their nets again only trades them for others.
 set stage $::env(ROUTE_FIX_TO)
-set check_report $::env(REPORTS_DIR)/${stage}_check.rpt
-drt::check_drc -output_file $check_report
-set handle [open $check_report]
+set clean_before 0
+if {[info exists ::env(ROUTE_FIX_BEFORE)]} {
+  if {![file exists $::env(ROUTE_FIX_BEFORE)]} {
+    error "missing $::env(ROUTE_FIX_BEFORE)"
+  }
+  set clean_before [expr {[eco_router_markers $::env(ROUTE_FIX_BEFORE)] == 0}]
+}
+
+# Signal nets named by the checker's markers
 set names {}
-foreach line [split [read $handle] \n] {
-  if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-    foreach source $sources {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        lappend names $name
+set markers 0
+if {$clean_before} {
+  utl::info FLW 870 "the pass before left no violation ($::env(ROUTE_FIX_BEFORE)), so $stage is its database unchanged"
+} else {
+  set check_report $::env(REPORTS_DIR)/${stage}_check.rpt
+  drt::check_drc -output_file $check_report
+  set handle [open $check_report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          lappend names $name
+        }
       }
     }
   }
+  close $handle
+  set markers [eco_router_markers $check_report]
 }
-close $handle
-set markers [eco_router_markers $check_report]
 
 # and the nets of pins that stopped an earlier session (route_fix below)
 set stuck_file $::env(ROUTE_FIX_STUCK)
@@ -117,6 +137,155 @@ proc route_fix {stuck_file} {
   error "detailed routing stopped on a pin without an access point, see $stuck_file"
 }
 
+# A marker that a whole repair pass could not clear can lie between a pin and a supply's via
+# stack right above it (warn top tw4: the SE pin of u_rearm_front.g_request[7].entry_q[10]
+# under the VSS stack from M2 to M6 at x = 446.33 to 446.83 um, an M3 spacing to net15675
+# that stood through the first pass's 20 router passes and the second's 48). Such a pin's
+# cell moves along its row, a whole number of sites, to the nearest place where its pin
+# clears every supply via within 10 um by 0.1 um and the cell overlaps no other;
+# fill is out by then. Where the row has no such place within 100 sites, the cell stays and
+# its net is routed again in place. The cell's nets are routed again, on guides from an incremental
+# global route.
+set route_fix_clear 0.1
+proc move_off_supply {report clear} {
+  set block [ord::get_db_block]
+  set clear [ord::microns_to_dbu $clear]
+  set reach [ord::microns_to_dbu 10]
+  set moved {}
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set sources {}
+  foreach line $lines {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+          mx0 my0 mx1 my1 layer]} continue
+    set supply {}
+    set signal {}
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      if {$name in {VDD VSS}} {
+        lappend supply $name
+      } else {
+        lappend signal $name
+      }
+    }
+    set sources {}
+    if {[llength $supply] != 1 || [llength $signal] != 1} continue
+    set net [$block findNet [lindex $signal 0]]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {"[" "\\[" "]" "\\]"} [lindex $signal 0]]]
+    }
+    if {$net eq "NULL"} {
+      error "the report names net [lindex $signal 0], which the database lacks"
+    }
+    lassign [lmap value [list $mx0 $my0 $mx1 $my1] {ord::microns_to_dbu $value}] mx0 my0 mx1 my1
+    # the net's pin nearest the marker
+    set best {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} continue
+      set box [$iterm getBBox]
+      set dx [expr {max(0, max([$box xMin] - $mx1, $mx0 - [$box xMax]))}]
+      set dy [expr {max(0, max([$box yMin] - $my1, $my0 - [$box yMax]))}]
+      set distance [expr {$dx + $dy}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $iterm]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $clear} {
+      utl::warn FLW 871 "no movable pin of [$net getName] at the marker on $layer at $mx0 $my0"
+      continue
+    }
+    set iterm [lindex $best 1]
+    set inst [$iterm getInst]
+    if {$inst in $moved} continue
+    set cell [$inst getBBox]
+    set pin [$iterm getBBox]
+    # the supplies' vias within reach of the cell's row, as x spans
+    set stacks {}
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+          if {![$box isVia]} continue
+          if {[$box yMax] < [$cell yMin] || [$box yMin] > [$cell yMax]} continue
+          if {[$box xMax] < [$cell xMin] - $reach || [$box xMin] > [$cell xMax] + $reach} continue
+          # the rails' own vias from M1 to M2 run the whole row
+          if {[$box xMax] - [$box xMin] > [ord::microns_to_dbu 2]} continue
+          lappend stacks [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    # the other cells within reach in the cell's rows
+    set others {}
+    foreach other [$block getInsts] {
+      if {$other eq $inst} continue
+      set box [$other getBBox]
+      if {[$box yMax] <= [$cell yMin] || [$box yMin] >= [$cell yMax]} continue
+      if {[$box xMax] < [$cell xMin] - $reach || [$box xMin] > [$cell xMax] + $reach} continue
+      lappend others [list [$box xMin] [$box xMax]]
+    }
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set core [$block getCoreArea]
+    set found ""
+    for {set step 1} {$step <= 100 && $found eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set dx [expr {$sign * $step * $site}]
+        set x0 [expr {[$cell xMin] + $dx}]
+        set x1 [expr {[$cell xMax] + $dx}]
+        if {$x0 < [$core xMin] || $x1 > [$core xMax]} continue
+        set free 1
+        foreach span $others {
+          if {[lindex $span 1] > $x0 && [lindex $span 0] < $x1} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        foreach span $stacks {
+          if {[lindex $span 1] + $clear > [$pin xMin] + $dx && [lindex $span 0] - $clear < [$pin xMax] + $dx} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set found $dx
+          break
+        }
+      }
+    }
+    if {$found eq ""} {
+      # its net is routed again in place, and the pass must still leave no marker
+      utl::warn FLW 872 "no free place within 100 sites along its row clears [$inst getName]/[[$iterm getMTerm] getName] of the supply's vias"
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $found}] $y
+    puts [format "ROUTE: %s moved by %.3f um, its pin %s clear of the %s vias at the marker on %s" \
+      [$inst getName] [ord::dbu_to_microns $found] [[$iterm getMTerm] getName] [lindex $supply 0] $layer]
+    lappend moved $inst
+  }
+  return $moved
+}
+
+set moved {}
+set incremental [expr {[info exists ::env(ROUTE_FIX_BEFORE)] && [llength $nets]}]
+if {$incremental} {
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+  set moved [move_off_supply $::env(ROUTE_FIX_BEFORE) $route_fix_clear]
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && $net ni $nets} {
+        lappend nets $net
+      }
+    }
+  }
+  utl::info FLW 873 "[llength $moved] cells moved clear of a supply's vias"
+}
+
 if {[llength $nets]} {
   set rules {}
   foreach net [$block getNets] {
@@ -138,8 +307,11 @@ if {[llength $nets]} {
     }
     puts "ROUTE: [$net getName] routed again on [llength [$net getGuides]] guides"
   }
-
-  remove_fillers
+  if {$incremental} {
+    global_route -end_incremental
+  } else {
+    remove_fillers
+  }
   route_fix $stuck_file
   set markers [eco_router_markers $::env(REPORTS_DIR)/${stage}_drc.rpt]
   foreach pair $rules {
@@ -162,6 +334,9 @@ if {[llength $nets]} {
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
+} else {
+  # No marker and no router: the pass's report, which the next pass reads, lists none
+  close [open $::env(REPORTS_DIR)/${stage}_drc.rpt w]
 }
 
 eco_write_stage $stage

@@ -169,25 +169,28 @@ tmr_store-trim:
 # nets that the router's own checker marks on 7_trim are routed again
 .PHONY: tmr_store-route-fix
 
-# One repair pass: stage read, stage written, markers it may leave, router passes at most.
+# One repair pass: stage read, stage written, markers it may leave, router passes at most,
+# and the router's report of the pass before (see ROUTE_FIX_BEFORE in eco_route.tcl).
 # A session that stops on a pin without an access point has written the pin's net to the
 # pass's stuck file, and make runs it again in a new session (flow/tmr_store/eco_route.tcl).
 define top_route_pass
-	rm -f $(TOP_WORK)/results/$(2).* $(TOP_WORK)/results/$(2)_stuck.txt
+	rm -f $(TOP_WORK)/results/$(2).* $(TOP_WORK)/results/$(2)_stuck.txt $(TOP_WORK)/reports/$(2)_drc.rpt
 	for attempt in 1 2 3 4 5 6; do \
 		$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_route.tcl \
 			RUN_LOG_NAME_STEM=$(2) ROUTE_FIX_FROM=$(1) ROUTE_FIX_TO=$(2) ROUTE_FIX_STUCK=$(TOP_WORK)/results/$(2)_stuck.txt \
-			ROUTE_FIX_LEAVE=$(3) $(if $(4),ROUTE_FIX_PASSES=$(4)) && break; \
+			ROUTE_FIX_LEAVE=$(3) $(if $(4),ROUTE_FIX_PASSES=$(4)) $(if $(5),ROUTE_FIX_BEFORE=$(5)) && break; \
 		grep -q 'FLW-0875' $(TOP_WORK)/logs/$(2).log || exit 1; \
 		test $$attempt -lt 6 || exit 1; \
 	done
 	@test -s $(TOP_WORK)/results/$(2).odb && test -s $(TOP_WORK)/results/$(2).v && test -s $(TOP_WORK)/results/$(2).spef
-	grep -E '^ROUTE:|FLW-087[4-9]' $(TOP_WORK)/logs/$(2).log
+	grep -E '^ROUTE:|FLW-087[1-9]' $(TOP_WORK)/logs/$(2).log
 endef
 
 # The first pass may leave a few markers after 20 router passes (the base's cleared after 9,
-# the warn top's stood at two from the 13th to the 40th); the second starts on its database
-# and must leave none.
+# the warn top's stood at two from the 13th to the 40th). The second writes the first one's
+# database unchanged when it left none (the base); otherwise it starts a new session on it,
+# moves the cells of the pins at those markers that touch a supply's vias (warn top tw4: one
+# stood through the second pass's 48 router passes), and must leave none.
 TOP_ROUTE_LEAVE = 10
 TOP_ROUTE_PASSES = 20
 
@@ -195,7 +198,7 @@ tmr_store-route-fix:
 	@test -s $(TOP_WORK)/results/7_trim.odb || { echo "missing $(TOP_WORK)/results/7_trim.odb" >&2; exit 1; }
 	rm -f $(TOP_WORK)/results/7_route.*
 	$(call top_route_pass,7_trim,7_route_pass1,$(TOP_ROUTE_LEAVE),$(TOP_ROUTE_PASSES))
-	$(call top_route_pass,7_route_pass1,7_route,0,)
+	$(call top_route_pass,7_route_pass1,7_route,0,,$(TOP_WORK)/reports/7_route_pass1_drc.rpt)
 
 # Port skew on the routed top (see flow/tmr_store/eco_skew.tcl), 7_route to 7_skew: the late
 # port registers in sign-off's extraction of 7_route at SS, functional mode, get the LVT cells
