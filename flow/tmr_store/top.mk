@@ -57,8 +57,17 @@ tmr_store-floorplan: tmr_store-synth
 tmr_store-place: tmr_store-floorplan
 	$(TOP_ORFS) place
 
+# The views that the clock tree builder reads (see flow/tmr_store/cts_views.py). The base
+# keeps the views as written, which its signed-off tree was built on (run t13: the view's
+# clock tree path 36 ps after its port registers' median at SS). In the warning revision
+# the path stands 84 ps after that median, and the copies give the median.
+TOP_CTS_VIEWS_base = $(TMR_PARTITION_VIEWS)
+TOP_CTS_VIEWS_warn = $(TOP_WORK)/cts_views
+TOP_CTS_VIEWS = $(TOP_CTS_VIEWS_$(REV))
+
 tmr_store-cts: tmr_store-place
-	$(TOP_ORFS) cts
+	$(if $(filter-out $(TMR_PARTITION_VIEWS),$(TOP_CTS_VIEWS)),python3 $(PROJECT_ROOT)/$(TOP_FLOW)/cts_views.py $(TMR_PARTITION_VIEWS) $(TOP_CTS_VIEWS))
+	$(TOP_ORFS) TMR_PARTITION_VIEWS=$(TOP_CTS_VIEWS) cts
 
 # Global and detailed routing run on TOP_ROUTE_CORES threads, pinned so that runs repeat
 TOP_ROUTE_CORES = 12
@@ -127,7 +136,8 @@ tmr_store-partition-views:
 		RUN_LOG_NAME_STEM=partition_view_$(word 1,$(subst :, ,$(pair))) \
 		VIEW_ODB=$(PARTITION_ODB) VIEW_SDC=$(PROJECT_ROOT)/flow/tmr_partition/func.sdc VIEW_CELL=tmr_partition \
 		VIEW_CORNER=$(word 1,$(subst :, ,$(pair))) VIEW_DIR=$(TMR_PARTITION_VIEWS) \
-		VIEW_LEF=$(TMR_PARTITION_LEF) &&) true
+		VIEW_LEF=$(TMR_PARTITION_LEF) \
+		VIEW_PORT_FLOPS=$(TMR_PARTITION_VIEWS)/tmr_partition_$(word 1,$(subst :, ,$(pair)))_port_flops.txt &&) true
 	@for file in $(TOP_VIEWS); do test -s $$file || { echo "missing $$file" >&2; exit 1; }; done
 
 # Hold-cell trim of the routed top (see flow/tmr_store/eco_trim.tcl): sign-off's extraction
