@@ -318,6 +318,16 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 2 markers after the repair
      - not read
      - a33a4e7, b6df656
+   * - tw4
+     - tmr_store (warn)
+     - tw3's 7_trim: routing repair in two passes (two flops moved off a VSS via stack in the second), post-route stages to 7_vt and GDS; sign-off FAIL on slack (setup -44.0 ps, lockup latches into u_part4's scan inputs; hold -0.4 ps) and the cell goal; port skew 41.7 ps, drc, lvs, ir (1.58%) pass (see top_warn.rst)
+     - -44.0 (sign-off)
+     - -109.8
+     - -0.4 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off drc passes
+     - 3,188
+     - 58f8242, 48edc58
    * - s14
      - tmr_partition and tmr_store (base)
      - make signoff from a clean checkout: both levels rebuilt to GDS (p7's and t13's databases again), sign-off PASS at both (29 and 30 checks), own checks pass, hand-off views build and check (see signoff_s14.rst)

@@ -239,3 +239,154 @@ was not followed to its end, and the two passes have not been run on the
 warn top. Not run on tw3: the post-route stages, sign-off, the own checks
 and the hand-off views of the warn top.
 
+
+tw4: routing repair in two passes, post-route stages and sign-off
+-----------------------------------------------------------------
+
+Run tw4 took tw3's ``7_trim`` (the same placement, tree and detailed route
+on pw6's views of ``7_skew``) through ``make REV=warn tmr_store-route-fix``
+at commit 58f8242, then through the second repair pass again at commit
+48edc58, then ``make REV=warn`` ``tmr_store-vt-parasitics``,
+``tmr_store-skew``, ``tmr_store-slew``, ``tmr_store-vt`` and
+``tmr_store-gds GDS_STAGE=7_vt``, and ``make warn-store-signoff
+WARN_SIGNOFF_FLAGS=--record``, all in one checkout and build folder.
+
+.. image:: img/tmr_store_warn_tw4_routed_small.png
+
+The picture is tw4's ``7_vt``, the signed-off stage, drawn by
+``make REV=warn tmr_store-image-routed`` with ``IMAGE_ODB=7_vt``.
+
+**Routing repair.** The first pass (``7_trim`` to ``7_route_pass1``) stopped
+twice with DRT-1231 on the two pins of tw3 (``_00088_``, then ``net15692``),
+each time writing the pin's net to its stuck file, and ran a third session
+with both nets routed again: 239 checker markers on 94 nets, router passes
+at 1,254, 658, 635, 25, 20, 12, then 2 for seven passes, and 3 after the
+20th, so it wrote ``7_route_pass1`` with three violations, all M3 spacing
+to VSS (two on ``net15644``, one on ``net15675``). About 90 minutes with
+the two stopped sessions, on 12 threads.
+
+The second pass at 58f8242 found 163 checker markers on 54 nets there,
+routed them again, and stood at one violation from its seventh router pass
+to its 48th, the same M3 spacing as tw3's::
+
+   violation type: Metal Spacing
+       srcs: net:VSS net:net15675
+       bbox = (446.6520, 166.2890) - (446.6700, 166.3030) on Layer M3
+
+Read in the database, that place is the SE pin of
+``u_rearm_front.g_request[7].entry_q[10]`` (a scan flop at x = 446.094 um)
+under the VSS via stack from M2 to M6 at x = 446.33 to 446.83 um: the
+pin's M3 access at x = 446.553 um lies under the stack's M3 landing, and
+the net's M3 wire ends 28 nm below it. No route of that net clears it while
+the flop stands there. ``eco_route.tcl`` now reads the first pass's own
+report in the second (``ROUTE_FIX_BEFORE``); for each marker there between
+a supply and one signal net, it moves the cell of the net's pin nearest the
+marker along its row by whole sites, to the nearest place where that pin
+clears every supply via within 10 um by 0.1 um and the cell overlaps no
+other (the fill is out), and routes the cell's nets again on guides from an
+incremental global route. In tw4 it moved ``entry_q[10]`` by +0.648 um and
+``u_regs.g_rate[6].g_byte[0].byte_q[6]`` by -0.702 um; ``byte_q[5]``, at
+``net15644``'s other marker, found no free place within 100 sites and
+stayed, its net routed again in place. 62 nets were routed again, the
+router read 923, 406, 385, 12, 5, 1, 1 and 0 violations, and the pass wrote
+``7_route`` with none (about 36 minutes). Where the first pass leaves no
+violation, as the base's does, the second now writes the first one's
+database unchanged: the checker marks 166 places on the base top's routed
+database (112 end-of-line keep-out, 29 metal spacing), which the router's
+last pass does not report and sign-off's deck passes.
+
+**Post-route stages.** The port-skew stage read the registers' mean at
+590.1 ps at SS (504.2 in t13) and 68 of the 1,309 port registers over its
+40 ps target (1 in t13); it made five clock cells SLVT, and 39 registers
+stood over 47.06 ps in its estimate afterwards, at most 50.8 ps (the
+``expiry_data``, ``skid_data`` and ``u_rearm_front.word_*`` registers
+below ``clkbuf_2_1__f_core_clk_regs``, which clocks 273 registers, more than
+the stage's limit of 100). A trial of the stage on tw4's ``7_route`` with the limit at 300 (not
+kept) swapped that buffer and stopped at the next, which clocks 574, with
+the same 39 over.
+The slew stage found no pin over its limit, the Vt stage swapped one cell.
+
+**Sign-off** (``signoff run signoff/tmr_store_warn.toml -D stage=7_vt``,
+26 checks passed): SIGNOFF FAIL on ``slack`` and ``goals``, with ``levels``
+open (the warn partition's own OPEN on its two goals), and ``lock`` not
+applicable because the checkout stood outside the place where the locked
+files are found. ``frozen``, ``drc`` (0), ``lvs``, ``routing`` (0 router
+violations), ``clocks`` (port skew 41.7 ps against 47.06), ``ir``
+(1.58% against 1.75%, estimate), ``electrical``, ``equiv``, ``rtl``,
+``gatesim``, ``bench`` and ``mutants`` (90%) pass; the frozen-floorplan
+check passes (8 partitions, 2,121 rows, 107,695 grid shapes and vias).
+
+.. code-block:: text
+
+   FAIL  slack        33 of 36 items passed
+         fail setup/func/SS: -0.04404 ns (at least 0), scan_lockup_part4.g_latch[0].u_latch/Q to u_part4/scan_in[0]; 6 of 9423 endpoints miss, by 0.1098 ns in all
+         fail hold/func/FF: -0.000367 ns (at least 0), u_expiry_merge.g_buffer[4].g_slot[1].word[3]$_DFF_P_/QN to u_expiry_merge.g_buffer[4].credit_q$_SDFF_PP0_/SI
+         fail hold/shift/FF: -0.000367 ns (at least 0), the same path
+   FAIL  goals        4 of 5 items passed
+         fail warn_cells_added: 1034 (at most 500)
+   SIGNOFF FAIL tmr_store-warn (not signed off): 26 passed; failed: slack, goals; open: levels
+
+The five setup misses are the lockup latches ahead of ``u_part4``'s scan
+inputs (-44.0, -31.8, -15.0, -12.4 and -5.9 ps), timed in the functional
+mode through the partition view's scan-input arcs. Each latch opens on the
+falling edge at 1,257 ps: its clock passes twelve delay buffers
+(``delaybuf_99`` to ``delaybuf_110``, 370 ps) ahead of the register tree,
+while ``u_part4``'s clock pin sees the rising edge at 258 ps after it.
+
+**Cause.** The tree builder balances each partition's clock pin to the
+clock tree path of the partition's view, the latest register inside: 335.4
+ps at SS in pw6's view against 245.5 in the base's. A survey of pw6's
+``7_skew`` with sign-off's clock arrivals (the session of ``write_views.tcl``)
+puts that latest register at ``u_merge.g_port[3].bank_fields[11]``, a
+clock-gated bank register, 83.5 ps after the median of the 236 registers
+at the partition's ports (251.9 ps); in the base the gap is 36.1 ps (latest
+241.3, port registers' median 209.4). At FF the gaps are 74.8 and 21.7 ps,
+at TT 77.9 and 23.5. So the warn top's tree took 111 delay buffers (57 in
+t13), and its registers' mean came out at 621.8 ps at SS in the flow's
+estimate after the tree (537.3 in t13): 84.5 ps later, where the
+partition's port registers stand 42.5 ps later than the base's. Every path
+from a top register into a partition's port register, the lockup latches'
+among them, so lost about 42 ps against the base.
+
+**Next: tw5.** The top's tree is now built on copies of the views whose
+clock tree path is the median of the port registers
+(``flow/tmr_store/cts_views.py``, commit 6d3aca8; the base keeps its
+views). Tried first on tw4's placement with the copies written by hand
+from the survey, the tree took 82 delay buffers, the registers' mean after
+it was 533.2 ps at SS and 341.0 at FF, and global route read 0.0 ps of
+setup (TNS 0.0) and -8.6 ps of hold, no overflow, 550,678 um of wire,
+against tw3's -31.1, -415.7 and -6.7. A second trial with the base's gap
+added to the median (288.0 ps at SS) read -3.6 ps of setup, TNS -11.6 and
+-17.6 ps of hold, and was not taken. Run tw5 builds the warn top again
+with ``make warn-store`` at 6d3aca8.
+
+.. list-table:: tw4 against t13 (slacks in ps)
+   :header-rows: 1
+
+   * - figure
+     - t13 (base)
+     - tw4 (warn)
+   * - delay buffers of the tree, registers' mean after it (SS, flow)
+     - 57, 537.3
+     - 111, 621.8
+   * - routing repair
+     - 0 after 9 passes
+     - first pass 3 after 20; second 0 after 8 with two flops moved
+   * - port registers over 40 ps after the mean (port-skew stage, SS)
+     - 1 of 1,307
+     - 68 of 1,309
+   * - setup at SS, sign-off
+     - +10.5
+     - -44.0 (lockup latch to ``u_part4/scan_in[0]``)
+   * - hold at FF, sign-off
+     - +2.4
+     - -0.4
+   * - port skew at SS, sign-off (limit 47.06)
+     - 45.7
+     - 41.7
+   * - static IR drop, sign-off (estimate)
+     - 1.54%
+     - 1.58%
+   * - wire (sign-off), placed cells
+     - 464,118 um, 19,676
+     - 519,549 um, 20,603

@@ -1,8 +1,9 @@
 # Picture of the placed or the routed top, supplies hidden
 
+# IMAGE_ODB names another routed stage than the flow's 6_final, such as the signed-off 7_vt
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "placed"}]
 if {$stage eq "routed"} {
-  read_db $::env(RESULTS_DIR)/6_final.odb
+  read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(IMAGE_ODB)] ? $::env(IMAGE_ODB) : "6_final"}].odb
 } else {
   read_db $::env(RESULTS_DIR)/3_place.odb
 }

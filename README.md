@@ -41,9 +41,14 @@ commit b5ba442): SIGNOFF OPEN on the drop's two goals alone (3,131 cells
 added against 2,200; 57.2% against 55%, both in `signoff/pending`), with
 `frozen`, `drc`, `lvs`, setup (+3.4 ps at SS), hold (+6.7 ps at FF), `ir`
 (0.56%), `electrical` and the bench passing. `make warn-partition` from a clean clone
-rebuilt it exactly (pw7). Its top is placed and routed in detail on pw6's
-views of `7_skew` (run tw3); its routing repair left two markers, so it is
-not yet through its post-route stages and sign-off. See "What is open".
+rebuilt it exactly (pw7). Its top, on pw6's views of `7_skew`, is routed
+clean and through its post-route stages to `7_vt` (run tw4, commits
+58f8242 and 48edc58): SIGNOFF FAIL on setup (-44.0 ps at SS, the lockup
+latches into `u_part4`'s scan inputs), hold (-0.4 ps at FF) and the cell
+goal (1,034 against 500), with `frozen`, `drc`, `lvs`, port skew (41.7 ps),
+`ir` and the bench passing. The cause is its clock tree, balanced to the
+warn partition view's latest register; run tw5 builds it on views that give
+the partition's port registers' median (commit 6d3aca8). See "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification); the one change since, the scan order and its lockup
@@ -85,13 +90,14 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top not routed in detail | pw6, b5ba442 |
-| hold at FF | slack >= 0 | partition +6.7 ps | pw6 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top -44.0 ps (sign-off of 7_vt, lockup latches into `u_part4`'s scan inputs) | pw6, b5ba442; tw4, 48edc58 |
+| hold at FF | slack >= 0 | partition +6.7 ps; top -0.4 ps | pw6; tw4 |
+| port skew at port registers | 47.06 ps (sign-off) | top 41.7 ps at SS | tw4 |
 | slew at SS | 320 ps | partition 313.8 ps at worst | pw6 |
-| static IR drop | 0.75% partition | partition 0.56% VDD, 0.47% VSS (estimates) | pw6 |
+| static IR drop | 0.75% partition, 1.75% top | partition 0.56% VDD, 0.47% VSS; top 1.58% (estimates) | pw6; tw4 |
 | partition utilization | 55% with the drop | 57.2% routed | pw6 |
 | cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,131 a partition; 1,034 at the top | pw5 and pw6 (one synthesis); tw0 |
-| outline and pins | those of the base | partition: sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros, rows, grid) pass; top: the frozen-floorplan check passes at placement | pw6; tw1 |
+| outline and pins | those of the base | sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros or partitions, rows, grid) pass at both levels | pw6; tw4 |
 | throughput | 1.0 rearm and 1.0 word a cycle, 64-cycle sweep | 1.0, 1.0 (both types), 64 cycles on the warn bench | pw6 sign-off `bench` |
 
 ## What is open
@@ -118,18 +124,28 @@ every landing, and reports when the locked files are not found.
 - Warn partition goals: 3,131 cells added at synthesis against the
   sheet's 2,200 and 57.2% routed against 55% in the frozen outline. No
   logic is added or cut for size; both stand in `signoff/pending`.
-- Warn top (run tw3, `make warn-store`, on pw6's views of `7_skew`):
-  placed on the base top's floorplan and routed in detail (64 minutes, 3
-  violations left for the routing repair). Its routing repair stopped
-  twice with DRT-1231 on flop pins that lie across a router worker's edge;
-  `make tmr_store-route-fix` now runs the stage again in a new session
-  with those pins' nets routed again (`eco_route.tcl`). With that, the
-  repair stood at two M3 spacings to VSS from its thirteenth pass to its
-  fortieth and wrote no database. The repair now runs in two passes, the
-  second in a new session on the first one's database (its start was run
-  on a copy of the base's `7_trim`; not yet on the warn top). Its post-route stages,
-  sign-off (`make warn-store-signoff`), own checks and hand-off views are
-  not run.
+- Warn top (runs tw3 and tw4, on pw6's views of `7_skew`): placed on the
+  base top's floorplan, routed, and taken through the routing repair and
+  the post-route stages to `7_vt` and its GDS. The repair runs in two
+  passes (`make tmr_store-route-fix`); in tw4 the first stopped twice with
+  DRT-1231 on flop pins across a router worker's edge and ran again with
+  their nets, and the second moved two scan flops off a VSS via stack
+  that one marker's pin lay under, then routed clean. Sign-off of `7_vt`
+  (tw4): SIGNOFF FAIL on setup at SS (-44.0 ps, six endpoints, the lockup
+  latches into `u_part4`'s scan inputs), hold at FF (-0.4 ps, one scan
+  input in the expiry merge) and the cell goal, each in `signoff/pending`;
+  `frozen`, `drc`, `lvs`, `routing`, `clocks` (port skew 41.7 ps), `ir`
+  (1.58%), `electrical`, `equiv`, `gatesim`, `bench` and `mutants` pass.
+  The tree builder balanced the partitions to their view's clock tree
+  path, the latest register inside, which in the warn partition stands
+  83.5 ps after its port registers' median at SS (36.1 ps in the base):
+  the top's tree took 111 delay buffers (57 in t13) and its registers'
+  mean came out 84.5 ps later than t13's. The tree is now built on copies
+  of the views with the median as that path (`flow/tmr_store/cts_views.py`,
+  warn only); on tw4's placement that read 0.0 ps of setup and -8.6 ps of
+  hold at global route, against -31.1 and -6.7. Run tw5 (`make
+  warn-store` at 6d3aca8) is not finished; the warn top's own checks,
+  hand-off views and the top-level revision comparison wait on it.
   Its synthesis adds 1,034 cells against the sheet's few hundred (the
   window registers of `tmr_regs`, a goal of `signoff/tmr_store_warn.toml`).
 - Hand-off and release: `make REV=warn handoff-partition` wrote the warn
