@@ -328,6 +328,16 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes
      - 3,188
      - 58f8242, 48edc58
+   * - tw5
+     - tmr_store (warn)
+     - make warn-store with the tree on the port registers' median (80 delay buffers), routed in detail (5 violations left for the repair), through the hold-cell trim; repair, post-route stages and sign-off not run yet (see top_warn.rst)
+     - -27.9 (flow, global route); 0.0 (flow, final)
+     - -80.2 (global route)
+     - -13.5 (flow, global route)
+     - 0
+     - 5 after the detailed route
+     - not read
+     - 6d3aca8
    * - s14
      - tmr_partition and tmr_store (base)
      - make signoff from a clean checkout: both levels rebuilt to GDS (p7's and t13's databases again), sign-off PASS at both (29 and 30 checks), own checks pass, hand-off views build and check (see signoff_s14.rst)

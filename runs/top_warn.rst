@@ -333,6 +333,15 @@ falling edge at 1,257 ps: its clock passes twelve delay buffers
 (``delaybuf_99`` to ``delaybuf_110``, 370 ps) ahead of the register tree,
 while ``u_part4``'s clock pin sees the rising edge at 258 ps after it.
 
+**Own checks** (``make REV=warn checks CHECK_THREADS=2`` on ``7_vt`` and
+pw6's ``7_skew``): scan shift passes through all eight chains at both
+levels, the Vt mix passes (8.93% SLVT), the clock-tree check passes at both
+levels in both modes, and the hold-buffer count reads 1,516 in the
+partition and 2,867 in the top. Flat timing fails where sign-off does: in
+the functional mode -54.7 ps of setup at SS (TNS -215.9), through a
+partition pin, and -0.4 ps of hold at FF; the shift mode passes at both
+corners (+8.3 and +6.7 ps of hold).
+
 **Cause.** The tree builder balances each partition's clock pin to the
 clock tree path of the partition's view, the latest register inside: 335.4
 ps at SS in pw6's view against 245.5 in the base's. A survey of pw6's
@@ -390,3 +399,33 @@ with ``make warn-store`` at 6d3aca8.
    * - wire (sign-off), placed cells
      - 464,118 um, 19,676
      - 519,549 um, 20,603
+
+tw5: the warn top again, its tree on the port registers' median (in progress)
+-----------------------------------------------------------------------------
+
+Run tw5 is ``make warn-store`` at commit 6d3aca8 in a checkout of its own,
+on pw6's partition databases: views written again (with the port-register
+survey), synthesis, placement, then the tree on the copies of the views
+(clock tree path 251.9, 154.2 and 189.7 ps at SS, FF and TT, the medians of
+236 port registers, against 335.4, 229.0 and 267.6 as written). Figures so
+far, from the flow's own reports:
+
+- tree: 80 delay buffers (111 in tw3); the registers' mean 544.0 ps at SS
+  and 347.0 at FF after it (621.8 and 395.0 in tw3; 537.3 and 342.8 in
+  t13); no delay chain at any partition pin.
+- global route: -27.9 ps of setup, TNS -80.2, -13.5 ps of hold, no
+  overflow, 554,142 um of wire (tw3: -31.1, -415.7, -6.7). The worst
+  setup endpoints are top logic (``u_rearm_front.g_request[7].entry_q[6]``
+  -27.9, ``entry_q[8]`` -12.1), no longer the lockup latches.
+- detailed route: 78 minutes on 12 threads, beside other runs; 5
+  violations left after the ninth pass (three shorts and one spacing on M3
+  to a supply, among them the same M3 spacing of ``net15675`` to VSS at x =
+  446.58 um that tw4's second repair pass moved a flop for).
+- final report of the flow: worst setup 0.00 ps, TNS 0.00, core_clk's
+  minimum period 940.88 ps; the lockup latch ahead of ``u_part4``'s scan
+  input is clocked at 695.7 ps (786 in tw4's sign-off).
+- hold-cell trim: 4 setup endpoints under its margin, no hold cell taken.
+
+The routing repair's first pass had begun (225 checker markers on 100
+nets) when this record was written; the repair, the post-route stages,
+sign-off, own checks and hand-off of tw5 are not run yet.

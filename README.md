@@ -144,8 +144,13 @@ every landing, and reports when the locked files are not found.
   of the views with the median as that path (`flow/tmr_store/cts_views.py`,
   warn only); on tw4's placement that read 0.0 ps of setup and -8.6 ps of
   hold at global route, against -31.1 and -6.7. Run tw5 (`make
-  warn-store` at 6d3aca8) is not finished; the warn top's own checks,
-  hand-off views and the top-level revision comparison wait on it.
+  warn-store` at 6d3aca8) has 80 delay buffers, read -27.9 ps of setup
+  and -13.5 ps of hold at global route (top logic, not the lockup
+  latches) and 0.0 ps of setup in the flow's final report, and stands in
+  its routing repair; its post-route stages, sign-off, own checks and
+  hand-off views and the top-level revision comparison are not run. The
+  own checks ran on tw4's `7_vt`: scan shift, Vt mix and clock tree pass,
+  flat timing fails as sign-off does (-54.7 ps at SS, -0.4 ps at FF).
   Its synthesis adds 1,034 cells against the sheet's few hundred (the
   window registers of `tmr_regs`, a goal of `signoff/tmr_store_warn.toml`).
 - Hand-off and release: `make REV=warn handoff-partition` wrote the warn
@@ -158,7 +163,11 @@ every landing, and reports when the locked files are not found.
   four levels, runs the own checks of each revision (the merge proof and
   its mutants, and the four-state check, with warn versions) and writes
   both revisions' hand-off views and their comparison; it has not been run
-  whole. `make warn-partition` alone was run from a clean clone (pw7) and
+  whole. Its longest chain (base floorplan, warn partition about 105
+  minutes, warn top about 3.5 hours in tw3 and tw4 with their two
+  routing-repair passes, the warn top's sign-off about 50 minutes and its
+  hand-off) is close to 6 hours on this machine. `make warn-partition`
+  alone was run from a clean clone (pw7) and
   rebuilt pw6 exactly. `signoff run --release` passes on both base levels
   on p7's and t13's databases (runs/signoff_s14.rst) and was not run on a
   warn level.
