@@ -179,6 +179,13 @@ ci-flow:
 # its chain, the longest, runs beside the base's; only its sign-offs wait for the base
 # databases that their [frozen] tables start from. A revision's hand-off writes its
 # partition's timing views again, so it waits for that revision's sign-offs and checks.
+#
+# Each step (a flow stage, a sign-off run, the own checks of a revision, a hand-off) runs
+# through scripts/signoff_step.sh, which records the steps that ran to their end in
+# build/signoff_steps. The whole run takes longer than one working session, so `make
+# signoff` started again in the same checkout at the same commit, with no tracked file
+# changed, goes on from the first step that has no record and returns the recorded status
+# of the others. SIGNOFF_RESUME=0 runs every step again.
 .PHONY: signoff signoff-build signoff-build-floorplan signoff-build-partition signoff-store signoff-own \
 	signoff-run-partition signoff-run-store signoff-run-own signoff-run-handoff \
 	signoff-build-warn-partition signoff-build-warn-store signoff-run-warn-partition \
@@ -188,58 +195,64 @@ SIGNOFF_JOBS = signoff-run-partition signoff-run-store signoff-run-own signoff-r
 	signoff-run-warn-partition signoff-run-warn-store signoff-run-warn-own signoff-run-warn-handoff \
 	signoff-run-revisions
 
+SIGNOFF_STEPS = $(CURDIR)/build/signoff_steps
+SUBMAKE = $(MAKE) --no-print-directory -j1
+# $(call signoff_step,NAME,TARGETS AND SETTINGS)
+signoff_step = scripts/signoff_step.sh $(SIGNOFF_STEPS) $(1) $(SUBMAKE) $(2)
+
 signoff:
 	$(MAKE) --no-print-directory -k -j3 $(SIGNOFF_JOBS)
 
 signoff-run-partition: signoff-build-partition
-	$(MAKE) --no-print-directory -j1 signoff-partition
+	$(call signoff_step,base-partition-signoff,signoff-partition)
 
 signoff-run-store: signoff-build
-	$(MAKE) --no-print-directory -j1 signoff-store
+	$(call signoff_step,base-store-signoff,signoff-store)
 
 signoff-run-own: signoff-build
-	$(MAKE) --no-print-directory -j1 signoff-own
+	$(call signoff_step,base-own,signoff-own)
 
 signoff-run-handoff: signoff-run-store signoff-run-own
-	$(MAKE) --no-print-directory -j1 handoff
+	$(call signoff_step,base-handoff,handoff)
 
 # warning revision
 signoff-build-warn-partition: signoff-build-floorplan
-	$(MAKE) --no-print-directory -j1 warn-partition
+	$(foreach step,$(WARN_PARTITION_STEPS),$(call signoff_step,$(step),$(step)) &&) true
 
 signoff-build-warn-store: signoff-build-warn-partition
-	$(MAKE) --no-print-directory -j1 warn-store
+	$(foreach stage,$(TOP_BUILD_STAGES),$(call signoff_step,warn-$(stage),REV=warn $(stage)) &&) true
+	$(call signoff_step,warn-tmr_store-gds,REV=warn tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE))
 
 signoff-run-warn-partition: signoff-build-warn-partition signoff-build-partition
-	$(MAKE) --no-print-directory -j1 warn-partition-signoff
+	$(call signoff_step,warn-partition-signoff,warn-partition-signoff)
 
 signoff-run-warn-store: signoff-build-warn-store signoff-build
-	$(MAKE) --no-print-directory -j1 warn-store-signoff
+	$(call signoff_step,warn-store-signoff,warn-store-signoff)
 
 signoff-run-warn-own: signoff-build-warn-store
-	$(MAKE) --no-print-directory -j1 REV=warn signoff-own FORMAL_BUILD=$(CURDIR)/build/warn/formal
+	$(call signoff_step,warn-own,REV=warn signoff-own FORMAL_BUILD=$(CURDIR)/build/warn/formal)
 
 signoff-run-warn-handoff: signoff-run-warn-store signoff-run-warn-own signoff-run-warn-partition
-	$(MAKE) --no-print-directory -j1 REV=warn handoff
+	$(call signoff_step,warn-handoff,REV=warn handoff)
 
 signoff-run-revisions: signoff-run-handoff signoff-run-warn-handoff
-	$(MAKE) --no-print-directory -j1 check-revisions
+	$(call signoff_step,check-revisions,check-revisions)
 
 signoff-build-floorplan:
-	$(MAKE) --no-print-directory -j1 floorplan-partition
+	$(call signoff_step,base-floorplan-partition,floorplan-partition)
 
 signoff-build-partition: signoff-build-floorplan
-	$(MAKE) --no-print-directory -j1 finish-partition
-	$(MAKE) --no-print-directory -j1 eco-parasitics-partition
-	$(MAKE) --no-print-directory -j1 eco-partition
+	$(call signoff_step,base-finish-partition,finish-partition)
+	$(call signoff_step,base-eco-parasitics-partition,eco-parasitics-partition)
+	$(call signoff_step,base-eco-partition,eco-partition)
 
 # The top's stages in order, for either revision (REV)
 TOP_BUILD_STAGES = tmr_store-partition-views tmr_store-final tmr_store-trim-parasitics tmr_store-trim \
 	tmr_store-route-fix tmr_store-vt-parasitics tmr_store-skew tmr_store-slew tmr_store-vt
 
 signoff-build: signoff-build-partition
-	$(foreach stage,$(TOP_BUILD_STAGES),$(MAKE) --no-print-directory -j1 $(stage) &&) true
-	$(MAKE) --no-print-directory -j1 tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE)
+	$(foreach stage,$(TOP_BUILD_STAGES),$(call signoff_step,base-$(stage),$(stage)) &&) true
+	$(call signoff_step,base-tmr_store-gds,tmr_store-gds GDS_STAGE=$(TOP_SIGNOFF_STAGE))
 
 # The top is signed off on the flow's database after the hold-cell trim (7_trim, see
 # flow/tmr_store/eco_trim.tcl), the routing repair (7_route, eco_route.tcl), the port-skew

@@ -53,19 +53,12 @@ WARN_FLOORPLAN_DEF = $(WARN_PARTITION_BUILD)/base/floorplan.def
 	warn-partition-image-routed warn-partition-signoff
 
 # every stage in order, from the patched copy to the GDS of the useful-skew stage
+WARN_PARTITION_STEPS = warn-sources warn-partition-synth warn-partition-floorplan warn-partition-place \
+	warn-partition-finish warn-partition-eco-parasitics warn-partition-eco warn-partition-vt-parasitics \
+	warn-partition-vt warn-partition-slew warn-partition-skew warn-partition-gds
+
 warn-partition:
-	$(MAKE) --no-print-directory -j1 warn-sources
-	$(MAKE) --no-print-directory -j1 warn-partition-synth
-	$(MAKE) --no-print-directory -j1 warn-partition-floorplan
-	$(MAKE) --no-print-directory -j1 warn-partition-place
-	$(MAKE) --no-print-directory -j1 warn-partition-finish
-	$(MAKE) --no-print-directory -j1 warn-partition-eco-parasitics
-	$(MAKE) --no-print-directory -j1 warn-partition-eco
-	$(MAKE) --no-print-directory -j1 warn-partition-vt-parasitics
-	$(MAKE) --no-print-directory -j1 warn-partition-vt
-	$(MAKE) --no-print-directory -j1 warn-partition-slew
-	$(MAKE) --no-print-directory -j1 warn-partition-skew
-	$(MAKE) --no-print-directory -j1 warn-partition-gds
+	$(foreach step,$(WARN_PARTITION_STEPS),$(MAKE) --no-print-directory -j1 $(step) &&) true
 
 # With REV=warn the root Makefile's rule makes the same file
 ifneq ($(WARN_PARTITION_MEMORY_LIB),$(PARTITION_MEMORY_LIB))

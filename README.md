@@ -231,7 +231,7 @@ early sign-off of both levels, and the warning revision's bench at both levels.
 | `make warn-partition` | the warn partition from the patched copy on the base floorplan to GDS: synthesis, floorplan from the base, placement, tree, routing, hold ECO, the SLVT swaps (`warn-partition-vt`, four rounds on sign-off's extraction), the slew repair (`warn-partition-slew`), useful skew at capture registers (`warn-partition-skew`) and the GDS of `7_skew` (`warn-partition-gds`) |
 | `make warn-partition-frozen`, `warn-partition-signoff` | macros, rows and grid against the base; the warn partition's complete sign-off (`WARN_SIGNOFF_FLAGS=--record` writes its figures) |
 | `make warn-store-grt`, `warn-store`, `warn-store-frozen`, `warn-store-signoff` | the warn top with `REV=warn` on the warn partition's views: to global routing, through every stage to the GDS of `7_vt`, its floorplan against the base top's, its sign-off |
-| `make signoff` | both revisions from a clean checkout: every level to GDS (the warn partition from the base partition's floorplan, beside the base's chain), sign-off of all four, the own checks of each revision, the hand-off views of each, and `make check-revisions` |
+| `make signoff` | both revisions from a clean checkout: every level to GDS (the warn partition from the base partition's floorplan, beside the base's chain), sign-off of all four, the own checks of each revision, the hand-off views of each, and `make check-revisions`; each step is recorded in `build/signoff_steps`, and the same command started again in the same checkout at the same commit goes on from the first step not recorded (`SIGNOFF_RESUME=0` runs all) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in and checked by a second session), with a manifest, under `build/REV/handoff`; `scripts/check_handoff.py` then checks that the views of each level agree; see `doc/integration.rst` |
 | `make check-revisions` | outline and pin shapes of base and warn of each level from their hand-off abstracts (`scripts/check_revisions.py`; seen to fail on an abstract with one pin moved by `tests/cases/moved_pin.py`); it fails until the warn views are built |
 | `make tmr_store-early`, `tmr_store-check-floorplan` | early sign-off and floorplan check of the top |
