@@ -248,7 +248,7 @@ signoff-build-partition: signoff-build-floorplan
 
 # The top's stages in order, for either revision (REV)
 TOP_BUILD_STAGES = tmr_store-partition-views tmr_store-final tmr_store-trim-parasitics tmr_store-trim \
-	tmr_store-route-fix tmr_store-vt-parasitics tmr_store-skew tmr_store-slew tmr_store-vt
+	tmr_store-route-fix tmr_store-vt-parasitics tmr_store-skew tmr_store-slew tmr_store-vt tmr_store-hold
 
 signoff-build: signoff-build-partition
 	$(foreach stage,$(TOP_BUILD_STAGES),$(call signoff_step,base-$(stage),$(stage)) &&) true
@@ -257,9 +257,10 @@ signoff-build: signoff-build-partition
 # The top is signed off on the flow's database after the hold-cell trim (7_trim, see
 # flow/tmr_store/eco_trim.tcl), the routing repair (7_route, eco_route.tcl), the port-skew
 # swaps (7_skew, eco_skew.tcl), the slew repair (7_slew, eco_slew.tcl) and the
-# threshold-voltage swaps for hold (7_vt, eco_vt.tcl).
+# threshold-voltage swaps for hold (7_vt, eco_vt.tcl) and the hold buffers where those swaps
+# fall short (7_hold, eco_hold_buffers.tcl).
 # Each stage finds its targets on the database that it reads.
-TOP_SIGNOFF_STAGE = 7_vt
+TOP_SIGNOFF_STAGE = 7_hold
 
 signoff-store:
 	signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=$(TOP_SIGNOFF_STAGE) -j $(ROUTE_CORES)

@@ -29,6 +29,9 @@
 # ROUTE_FIX_BEFORE  the router's report of the pass before: with no marker there the pass
 #                   writes its database unchanged; its markers at a supply's via stack move
 #                   the signal pin's cell clear of the stack (move_off_supply)
+# ROUTE_FIX_NETS    optional: a file of nets to be routed, one a line, in place of the
+#                   checker's (the hold buffers' nets of eco_hold_buffers.tcl); an empty file
+#                   writes the database unchanged
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_stage.tcl]
@@ -52,7 +55,16 @@ if {[info exists ::env(ROUTE_FIX_BEFORE)]} {
 # Signal nets named by the checker's markers
 set names {}
 set markers 0
-if {$clean_before} {
+if {[info exists ::env(ROUTE_FIX_NETS)]} {
+  set handle [open $::env(ROUTE_FIX_NETS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    if {$name ne ""} {
+      lappend names $name
+    }
+  }
+  close $handle
+  utl::info FLW 869 "[llength $names] nets of $::env(ROUTE_FIX_NETS) to be routed, without the checker"
+} elseif {$clean_before} {
   utl::info FLW 870 "the pass before left no violation ($::env(ROUTE_FIX_BEFORE)), so $stage is its database unchanged"
 } else {
   set check_report $::env(REPORTS_DIR)/${stage}_check.rpt

@@ -180,7 +180,8 @@ tmr_store-trim:
 .PHONY: tmr_store-route-fix
 
 # One repair pass: stage read, stage written, markers it may leave, router passes at most,
-# and the router's report of the pass before (see ROUTE_FIX_BEFORE in eco_route.tcl).
+# the router's report of the pass before (see ROUTE_FIX_BEFORE in eco_route.tcl), and
+# other settings of eco_route.tcl.
 # A session that stops on a pin without an access point has written the pin's net to the
 # pass's stuck file, and make runs it again in a new session (flow/tmr_store/eco_route.tcl).
 define top_route_pass
@@ -188,7 +189,7 @@ define top_route_pass
 	for attempt in 1 2 3 4 5 6; do \
 		$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_route.tcl \
 			RUN_LOG_NAME_STEM=$(2) ROUTE_FIX_FROM=$(1) ROUTE_FIX_TO=$(2) ROUTE_FIX_STUCK=$(TOP_WORK)/results/$(2)_stuck.txt \
-			ROUTE_FIX_LEAVE=$(3) $(if $(4),ROUTE_FIX_PASSES=$(4)) $(if $(5),ROUTE_FIX_BEFORE=$(5)) && break; \
+			ROUTE_FIX_LEAVE=$(3) $(if $(4),ROUTE_FIX_PASSES=$(4)) $(if $(5),ROUTE_FIX_BEFORE=$(5)) $(6) && break; \
 		grep -q 'FLW-0875' $(TOP_WORK)/logs/$(2).log || exit 1; \
 		test $$attempt -lt 6 || exit 1; \
 	done
@@ -287,12 +288,44 @@ tmr_store-vt:
 # The stage read by the Vt stage
 TOP_VT_FROM = 7_slew
 
+# Hold buffers on the routed top (see flow/tmr_store/eco_hold_buffers.tcl), 7_vt to 7_hold:
+# a survey of each mode at FF on 7_vt, on the extraction that the Vt stage read, then a
+# chain of buffers at each endpoint still under TOP_HOLD_MARGIN ps, and a routing pass of
+# eco_route.tcl on the new cells' nets alone. With no endpoint under the margin, 7_hold is
+# 7_vt unchanged. A BUFx2 counts 8 ps at FF, under the 10 ps that it adds at the partition.
+TOP_HOLD_WORK = $(TOP_WORK)/hold
+TOP_HOLD_MARGIN = 3
+TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+TOP_HOLD_BUFFER_DELAY = 8
+TOP_HOLD_SURVEYS = func:BC:FF shift:BC:FF
+TOP_HOLD_FILES = $(foreach survey,$(TOP_HOLD_SURVEYS),$(TOP_HOLD_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt)
+.PHONY: tmr_store-hold
+
+tmr_store-hold:
+	@test -s $(TOP_WORK)/results/7_vt.odb || { echo "missing $(TOP_WORK)/results/7_vt.odb" >&2; exit 1; }
+	@test -s $(TOP_VT_PARASITICS)/FF.spef || { echo "missing $(TOP_VT_PARASITICS)/FF.spef" >&2; exit 1; }
+	mkdir -p $(TOP_HOLD_WORK)
+	rm -f $(TOP_HOLD_WORK)/*.txt $(TOP_WORK)/results/7_hold_edit.* $(TOP_WORK)/results/7_hold.*
+	$(foreach survey,$(TOP_HOLD_SURVEYS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(survey))) ASAP7_USE_VT="$(TOP_GDS_VT)" \
+		RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/vt_survey.tcl \
+		RUN_LOG_NAME_STEM=7_hold_survey_$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))) \
+		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(word 1,$(subst :, ,$(survey))).sdc \
+		VT_FROM=7_vt VT_SPEF=$(TOP_VT_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
+		VT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) VT_OUT=$(TOP_HOLD_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt &&) true
+	$(TOP_ORFS) run ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_hold_buffers.tcl \
+		RUN_LOG_NAME_STEM=7_hold_edit HOLD_FROM=7_vt HOLD_TO=7_hold_edit HOLD_SURVEYS="$(TOP_HOLD_FILES)" \
+		HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER=$(TOP_HOLD_BUFFER) HOLD_BUFFER_DELAY=$(TOP_HOLD_BUFFER_DELAY) \
+		HOLD_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt
+	@test -s $(TOP_WORK)/results/7_hold_edit.odb && test -e $(TOP_WORK)/results/7_hold_edit_nets.txt
+	grep -E '^HOLD:|FLW-086[1-3]' $(TOP_WORK)/logs/7_hold_edit.log
+	$(call top_route_pass,7_hold_edit,7_hold,0,,,ROUTE_FIX_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt)
+
 # The sessions after the skew stage read the Liberty of the three flavours, and the GDS merges
 # the cells of all three
 TOP_GDS_VT = LVT RVT SLVT
 
 # GDS of a post-route stage, streamed from its DEF in a folder of its own
-GDS_STAGE ?= 7_vt
+GDS_STAGE ?= 7_hold
 GDS_WORK = $(TOP_WORK)/gds_$(GDS_STAGE)
 .PHONY: tmr_store-gds
 

@@ -1,0 +1,120 @@
+# Hold buffers on the routed top: HOLD_FROM to HOLD_TO, whose new nets the routing pass of
+# eco_route.tcl (ROUTE_FIX_NETS) then routes
+#
+# The Vt stage (eco_vt.tcl) slows one LVT cell of each hold path under its margin. Where that
+# is not enough it leaves the miss: warn top tw5, the scan input of
+# u_expiry_merge.g_buffer[4].credit_q, -9.12 ps at FF before its swap and -6.3 ps in sign-off
+# after it, on a path of two buffers whose capture clock leaf lies 94 ps after the launch's.
+# Each endpoint that the surveys still list under the margin gets a chain of buffers at its
+# pin, as many as the miss needs at HOLD_BUFFER_DELAY ps each, placed at its cell; the other
+# cells stay where they are, and the new cells' nets get guides from an incremental global
+# route. With no endpoint under the margin the stage writes HOLD_FROM unchanged and names
+# no net, and the routing pass then writes it unchanged as well.
+#
+# HOLD_FROM          stage read
+# HOLD_TO            stage written, without fill (the routing pass fills)
+# HOLD_SURVEYS       surveys of vt_survey.tcl on HOLD_FROM, one a mode at FF: their 'hold'
+#                    lines name the endpoints, with their slack in ps
+# HOLD_MARGIN        ps: endpoints under it are buffered
+# HOLD_BUFFER        the buffer cell
+# HOLD_BUFFER_DELAY  ps at FF that one buffer is counted to add
+# HOLD_NETS          file written: the nets to be routed, one a line
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] .. common eco_stage.tcl]
+load_design $::env(HOLD_FROM).odb 6_final.sdc
+
+set block [ord::get_db_block]
+set margin $::env(HOLD_MARGIN)
+
+# The worst slack of each endpoint over the modes' surveys
+set slacks [dict create]
+foreach file $::env(HOLD_SURVEYS) {
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} continue
+    if {![regexp {^(setup|hold) } $line]} {
+      error "unreadable line in $file: $line"
+    }
+    if {[lindex $line 0] ne "hold"} continue
+    if {[llength $line] < 3 || ![string is double -strict [lindex $line 2]]} {
+      error "unreadable hold line in $file: $line"
+    }
+    set name [lindex $line 1]
+    set slack [lindex $line 2]
+    if {$slack >= $margin} continue
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  close $handle
+}
+utl::info FLW 861 "[dict size $slacks] hold endpoints under $margin ps at FF"
+
+set changed {}
+if {[dict size $slacks]} {
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+
+  set new_cells {}
+  foreach name [lsort [dict keys $slacks]] {
+    set slack [dict get $slacks $name]
+    # the endpoint's pin, found in the database: bus bits stand escaped there
+    if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
+      error "endpoint $name names no instance pin"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+      error "endpoint $name is no instance pin of the database"
+    }
+    set pin [sta::db_pin_to_sta [$inst findITerm $pin_name]]
+    set count [expr {max(1, int(ceil(($margin - $slack) / double($::env(HOLD_BUFFER_DELAY)))))}]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      # insert_buffer appends a number to both names
+      set buffer [insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_buffer_ -net_name eco_hold_net_]
+      set cell [sta::sta_to_db_inst $buffer]
+      lappend new_cells $cell
+      lappend changed [[$cell findITerm A] getNet] [[$cell findITerm Y] getNet]
+      puts [format "HOLD: %s (%s) ahead of %s, %.2f ps at FF" [$cell getName] $::env(HOLD_BUFFER) $name $slack]
+    }
+  }
+
+  # only the new cells move in legalisation
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed [lsort -unique $changed]
+  foreach net $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 862 "[llength $new_cells] hold buffers placed, [llength $changed] nets to be routed"
+}
+
+set handle [open $::env(HOLD_NETS) w]
+foreach net $changed {
+  puts $handle [$net getName]
+}
+close $handle
+eco_write_stage $::env(HOLD_TO)
+utl::info FLW 863 "$::env(HOLD_TO) written"
