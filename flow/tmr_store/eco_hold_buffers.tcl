@@ -49,7 +49,7 @@ foreach file $::env(HOLD_SURVEYS) {
   }
   close $handle
 }
-utl::info FLW 861 "[dict size $slacks] hold endpoints under $margin ps at FF"
+utl::info FLW 903 "[dict size $slacks] hold endpoints under $margin ps at FF"
 
 set changed {}
 if {[dict size $slacks]} {
@@ -108,7 +108,7 @@ if {[dict size $slacks]} {
     }
   }
   global_route -end_incremental
-  utl::info FLW 862 "[llength $new_cells] hold buffers placed, [llength $changed] nets to be routed"
+  utl::info FLW 904 "[llength $new_cells] hold buffers placed, [llength $changed] nets to be routed"
 }
 
 set handle [open $::env(HOLD_NETS) w]
@@ -117,4 +117,4 @@ foreach net $changed {
 }
 close $handle
 eco_write_stage $::env(HOLD_TO)
-utl::info FLW 863 "$::env(HOLD_TO) written"
+utl::info FLW 905 "$::env(HOLD_TO) written"

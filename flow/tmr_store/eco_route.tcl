@@ -63,7 +63,7 @@ if {[info exists ::env(ROUTE_FIX_NETS)]} {
     }
   }
   close $handle
-  utl::info FLW 869 "[llength $names] nets of $::env(ROUTE_FIX_NETS) to be routed, without the checker"
+  utl::info FLW 906 "[llength $names] nets of $::env(ROUTE_FIX_NETS) to be routed, without the checker"
 } elseif {$clean_before} {
   utl::info FLW 870 "the pass before left no violation ($::env(ROUTE_FIX_BEFORE)), so $stage is its database unchanged"
 } else {

@@ -194,7 +194,7 @@ define top_route_pass
 		test $$attempt -lt 6 || exit 1; \
 	done
 	@test -s $(TOP_WORK)/results/$(2).odb && test -s $(TOP_WORK)/results/$(2).v && test -s $(TOP_WORK)/results/$(2).spef
-	grep -E '^ROUTE:|FLW-087[1-9]' $(TOP_WORK)/logs/$(2).log
+	grep -E '^ROUTE:|FLW-087[1-9]|FLW-0906' $(TOP_WORK)/logs/$(2).log
 endef
 
 # The first pass may leave a few markers after 20 router passes (the base's cleared after 9,
@@ -317,7 +317,7 @@ tmr_store-hold:
 		HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER=$(TOP_HOLD_BUFFER) HOLD_BUFFER_DELAY=$(TOP_HOLD_BUFFER_DELAY) \
 		HOLD_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt
 	@test -s $(TOP_WORK)/results/7_hold_edit.odb && test -e $(TOP_WORK)/results/7_hold_edit_nets.txt
-	grep -E '^HOLD:|FLW-086[1-3]' $(TOP_WORK)/logs/7_hold_edit.log
+	grep -E '^HOLD:|FLW-090[3-5]' $(TOP_WORK)/logs/7_hold_edit.log
 	$(call top_route_pass,7_hold_edit,7_hold,0,,,ROUTE_FIX_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt)
 
 # The sessions after the skew stage read the Liberty of the three flavours, and the GDS merges
