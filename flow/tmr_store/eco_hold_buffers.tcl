@@ -19,10 +19,19 @@
 # HOLD_BUFFER        the buffer cell
 # HOLD_BUFFER_DELAY  ps at FF that one buffer is counted to add
 # HOLD_NETS          file written: the nets to be routed, one a line
+# HOLD_SPEF, HOLD_SDC  the session's timing: sign-off's extraction at SS and the functional
+#                    mode's constraints, one corner loaded (CORNER = WC)
+# HOLD_SETUP_NEED    ps of setup slack at SS that an endpoint needs for each of its buffers;
+#                    an endpoint with less keeps its miss, and the log says so
+#
+# The shift mode's survey can list functional inputs too: on tw5's 7_vt it gave the D pins of
+# u_expiry_merge.skid_data[1] and [2] at -5.1 ps, behind an input port, which sign-off's shift
+# mode did not report, and whose paths the Vt stage found no cell with 60 ps of setup slack
+# on. The setup check keeps such paths as they are.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. common eco_stage.tcl]
-load_design $::env(HOLD_FROM).odb 6_final.sdc
+eco_timing_session $::env(HOLD_FROM) $::env(HOLD_SPEF) $::env(HOLD_SDC)
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_MARGIN)
@@ -51,28 +60,39 @@ foreach file $::env(HOLD_SURVEYS) {
 }
 utl::info FLW 903 "[dict size $slacks] hold endpoints under $margin ps at FF"
 
+# The buffers each endpoint needs, where its setup slack at SS allows them
+set counts [dict create]
+foreach name [lsort [dict keys $slacks]] {
+  set slack [dict get $slacks $name]
+  set pins [get_pins $name]
+  if {[llength $pins] != 1} {
+    error "endpoint $name matches [llength $pins] pins"
+  }
+  set count [expr {max(1, int(ceil(($margin - $slack) / double($::env(HOLD_BUFFER_DELAY)))))}]
+  set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]
+  if {![llength $paths]} {
+    error "endpoint $name has no setup path at SS"
+  }
+  set setup [get_property [lindex $paths 0] slack]
+  if {$setup < $count * $::env(HOLD_SETUP_NEED)} {
+    puts [format "HOLD: %s left at %.2f ps at FF: %.2f ps of setup at SS, under %d x %s ps" \
+      $name $slack $setup $count $::env(HOLD_SETUP_NEED)]
+    continue
+  }
+  dict set counts $name [list $count $slack $setup]
+}
+
 set changed {}
-if {[dict size $slacks]} {
+if {[dict size $counts]} {
   remove_fillers
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
   set new_cells {}
-  foreach name [lsort [dict keys $slacks]] {
-    set slack [dict get $slacks $name]
-    # the endpoint's pin, found in the database: bus bits stand escaped there
-    if {![regexp {^(.+)/([^/]+)$} $name -> inst_name pin_name]} {
-      error "endpoint $name names no instance pin"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $inst_name]]
-    }
-    if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
-      error "endpoint $name is no instance pin of the database"
-    }
-    set pin [sta::db_pin_to_sta [$inst findITerm $pin_name]]
-    set count [expr {max(1, int(ceil(($margin - $slack) / double($::env(HOLD_BUFFER_DELAY)))))}]
+  foreach name [lsort [dict keys $counts]] {
+    lassign [dict get $counts $name] count slack setup
+    set pin [get_pins $name]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
       # insert_buffer appends a number to both names
@@ -82,7 +102,8 @@ if {[dict size $slacks]} {
       set cell [sta::sta_to_db_inst $buffer]
       lappend new_cells $cell
       lappend changed [[$cell findITerm A] getNet] [[$cell findITerm Y] getNet]
-      puts [format "HOLD: %s (%s) ahead of %s, %.2f ps at FF" [$cell getName] $::env(HOLD_BUFFER) $name $slack]
+      puts [format "HOLD: %s (%s) ahead of %s, %.2f ps at FF, %.2f ps of setup at SS" \
+        [$cell getName] $::env(HOLD_BUFFER) $name $slack $setup]
     }
   }
 

@@ -290,20 +290,22 @@ TOP_VT_FROM = 7_slew
 
 # Hold buffers on the routed top (see flow/tmr_store/eco_hold_buffers.tcl), 7_vt to 7_hold:
 # a survey of each mode at FF on 7_vt, on the extraction that the Vt stage read, then a
-# chain of buffers at each endpoint still under TOP_HOLD_MARGIN ps, and a routing pass of
+# chain of buffers at each endpoint still under TOP_HOLD_MARGIN ps that has TOP_HOLD_SETUP_NEED
+# ps of setup slack at SS for each of them, and a routing pass of
 # eco_route.tcl on the new cells' nets alone. With no endpoint under the margin, 7_hold is
 # 7_vt unchanged. A BUFx2 counts 8 ps at FF, under the 10 ps that it adds at the partition.
 TOP_HOLD_WORK = $(TOP_WORK)/hold
 TOP_HOLD_MARGIN = 3
 TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 TOP_HOLD_BUFFER_DELAY = 8
+TOP_HOLD_SETUP_NEED = 25
 TOP_HOLD_SURVEYS = func:BC:FF shift:BC:FF
 TOP_HOLD_FILES = $(foreach survey,$(TOP_HOLD_SURVEYS),$(TOP_HOLD_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt)
 .PHONY: tmr_store-hold
 
 tmr_store-hold:
 	@test -s $(TOP_WORK)/results/7_vt.odb || { echo "missing $(TOP_WORK)/results/7_vt.odb" >&2; exit 1; }
-	@test -s $(TOP_VT_PARASITICS)/FF.spef || { echo "missing $(TOP_VT_PARASITICS)/FF.spef" >&2; exit 1; }
+	@for corner in SS FF; do test -s $(TOP_VT_PARASITICS)/$$corner.spef || { echo "missing $(TOP_VT_PARASITICS)/$$corner.spef" >&2; exit 1; }; done
 	mkdir -p $(TOP_HOLD_WORK)
 	rm -f $(TOP_HOLD_WORK)/*.txt $(TOP_WORK)/results/7_hold_edit.* $(TOP_WORK)/results/7_hold.*
 	$(foreach survey,$(TOP_HOLD_SURVEYS),$(TOP_ORFS) run CORNER=$(word 2,$(subst :, ,$(survey))) ASAP7_USE_VT="$(TOP_GDS_VT)" \
@@ -312,8 +314,9 @@ tmr_store-hold:
 		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(word 1,$(subst :, ,$(survey))).sdc \
 		VT_FROM=7_vt VT_SPEF=$(TOP_VT_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
 		VT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) VT_OUT=$(TOP_HOLD_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt &&) true
-	$(TOP_ORFS) run ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_hold_buffers.tcl \
+	$(TOP_ORFS) run CORNER=WC ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_hold_buffers.tcl \
 		RUN_LOG_NAME_STEM=7_hold_edit HOLD_FROM=7_vt HOLD_TO=7_hold_edit HOLD_SURVEYS="$(TOP_HOLD_FILES)" \
+		HOLD_SPEF=$(TOP_VT_PARASITICS)/SS.spef HOLD_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc HOLD_SETUP_NEED=$(TOP_HOLD_SETUP_NEED) \
 		HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER=$(TOP_HOLD_BUFFER) HOLD_BUFFER_DELAY=$(TOP_HOLD_BUFFER_DELAY) \
 		HOLD_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt
 	@test -s $(TOP_WORK)/results/7_hold_edit.odb && test -e $(TOP_WORK)/results/7_hold_edit_nets.txt
