@@ -400,8 +400,8 @@ with ``make warn-store`` at 6d3aca8.
      - 464,118 um, 19,676
      - 519,549 um, 20,603
 
-tw5: the warn top again, its tree on the port registers' median (in progress)
------------------------------------------------------------------------------
+tw5: the warn top again, its tree on the port registers' median
+----------------------------------------------------------------
 
 Run tw5 is ``make warn-store`` at commit 6d3aca8 in a checkout of its own,
 on pw6's partition databases: views written again (with the port-register
@@ -426,6 +426,46 @@ far, from the flow's own reports:
   input is clocked at 695.7 ps (786 in tw4's sign-off).
 - hold-cell trim: 4 setup endpoints under its margin, no hold cell taken.
 
-The routing repair's first pass had begun (225 checker markers on 100
-nets) when this record was written; the repair, the post-route stages,
-sign-off, own checks and hand-off of tw5 are not run yet.
+**Routing repair.** The first pass found 225 checker markers on 100 nets
+of ``7_trim``. Its session stopped twice with DRT-1231, first on the SE pin
+of ``u_expiry_merge.g_buffer[4].g_slot[6].word[0]`` (net ``net15653``),
+then on the SI pin of ``g_class[7].u_class_clock.class_time[2]`` (net
+``_00716_``); each time the loop of ``make tmr_store-route-fix`` wrote the
+net to the stuck file and began a new session. The third ran its 20 router
+passes (1,161, 634, 618, 13, 7, 7, 3, 3, then 2 and 1) and wrote
+``7_route_pass1`` with one violation. The second pass found 125 checker
+markers on 45 nets there, moved ``u_rearm_front.g_request[7].entry_q[10]``
+by +0.648 um clear of the VSS vias at its marker on M3 (tw4's flop, tw4's
+move), routed 46 nets again, and the router read 369, 364, 6, 2, 2 and 0
+violations: ``7_route`` with none, 3 hours 24 minutes for both passes with
+the two stopped sessions, beside the clean-checkout run s17.
+
+**Post-route stages.** The port-skew stage read the registers' mean at
+511.9 ps at SS (590.1 in tw4, 504.2 in t13), 80 of the 1,309 port
+registers over its 40 ps target, and made 10 clock-path cells SLVT; the
+registers below ``clkbuf_2_1__f_core_clk_regs``, which clocks 273, more
+than the stage's limit of 100, stayed over its target in its estimate
+(sign-off's port skew was not run on tw5). The slew stage found no pin over its limit. The
+Vt stage listed 4 hold endpoints under 2 ps at FF in the functional mode
+and 2 in the shift mode and swapped 3 cells: ``wire15737`` on the scan
+input of ``u_expiry_merge.g_buffer[4].credit_q`` (-9.12 ps in its survey)
+and one cell each on ``skid_data[4]`` and ``skid_data[22]``; the two shift
+endpoints (``skid_data[1]`` and ``[2]``, -5.1 and -4.8 ps) had no cell with
+60 ps of setup slack.
+
+**Sign-off of timing** (``signoff run signoff/tmr_store_warn.toml -D
+stage=7_vt --only slack``; no other check was run on tw5)::
+
+   FAIL  slack        34 of 36 items passed, 156 s
+         fail hold/func/FF: -0.006344 ns (at least 0), u_expiry_merge.g_buffer[4].g_slot[1].word[3]$_DFF_P_/QN to u_expiry_merge.g_buffer[4].credit_q$_SDFF_PP0_/SI; 1 of 9419 endpoints miss
+         fail hold/shift/FF: -0.006344 ns (at least 0), the same path
+
+Setup passes at every corner and mode: at SS the worst are the lockup
+latches ahead of ``u_part3``, ``u_part5`` and ``u_part7`` at 0.0 ps (a
+latch that lends its time reads zero), then ``u_regs.dropped_count[31]`` at
++3.8 ps; tw4's -44.0 ps at ``u_part4``'s scan inputs is gone. The one hold
+miss is tw4's path, now -6.3 ps: the capture flop's clock passes
+``clkbuf_leaf_9_core_clk_regs`` (87 ps on its long output) and arrives at
+407 ps at FF, the launch's at 313 ps, and the path has two buffers. The
+Vt stage swaps one cell of a path, which gave 2.8 ps here; the miss is what
+the hold-buffer stage of run tw6 is for.

@@ -292,8 +292,9 @@ TOP_VT_FROM = 7_slew
 # a survey of each mode at FF on 7_vt, on the extraction that the Vt stage read, then a
 # chain of buffers at each endpoint still under TOP_HOLD_MARGIN ps that has TOP_HOLD_SETUP_NEED
 # ps of setup slack at SS for each of them, and a routing pass of
-# eco_route.tcl on the new cells' nets alone. With no endpoint under the margin, 7_hold is
-# 7_vt unchanged. A BUFx2 counts 8 ps at FF, under the 10 ps that it adds at the partition.
+# eco_route.tcl on the new cells' nets alone, whose session reads the three flavours (the
+# fill after the route needs SLVT fillers beside the skew stage's SLVT cells: DPL-0050 in
+# tw6's first try). With no endpoint under the margin, 7_hold is 7_vt unchanged. A BUFx2 counts 8 ps at FF, under the 10 ps that it adds at the partition.
 TOP_HOLD_WORK = $(TOP_WORK)/hold
 TOP_HOLD_MARGIN = 3
 TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_L
@@ -321,7 +322,7 @@ tmr_store-hold:
 		HOLD_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt
 	@test -s $(TOP_WORK)/results/7_hold_edit.odb && test -e $(TOP_WORK)/results/7_hold_edit_nets.txt
 	grep -E '^HOLD:|FLW-090[3-5]' $(TOP_WORK)/logs/7_hold_edit.log
-	$(call top_route_pass,7_hold_edit,7_hold,0,,,ROUTE_FIX_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt)
+	$(call top_route_pass,7_hold_edit,7_hold,0,,,ROUTE_FIX_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt ASAP7_USE_VT="$(TOP_GDS_VT)")
 
 # The sessions after the skew stage read the Liberty of the three flavours, and the GDS merges
 # the cells of all three
