@@ -170,18 +170,7 @@ if {[llength $new_cells]} {
   source $::env(FASTROUTE_TCL)
   remove_fillers
   global_route -start_incremental
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  eco_legalize_new_cells $new_cells
   foreach net [lsort -unique $changed_nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

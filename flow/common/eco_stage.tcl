@@ -23,6 +23,22 @@ proc eco_write_stage {stage} {
   write_spef $::env(RESULTS_DIR)/$stage.spef
 }
 
+# Legalisation of the new cells alone: every other placed cell is locked for it
+proc eco_legalize_new_cells {new_cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # Pin and obstruction shapes of a master, to tell whether two flavours of a cell share their
 # footprint and wires
 proc shapes_of {master} {

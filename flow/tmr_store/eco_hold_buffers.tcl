@@ -108,18 +108,7 @@ if {[dict size $counts]} {
   }
 
   # only the new cells move in legalisation
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_cells} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  eco_legalize_new_cells $new_cells
 
   set changed [lsort -unique $changed]
   foreach net $changed {
