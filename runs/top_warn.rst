@@ -469,3 +469,61 @@ miss is tw4's path, now -6.3 ps: the capture flop's clock passes
 407 ps at FF, the launch's at 313 ps, and the path has two buffers. The
 Vt stage swaps one cell of a path, which gave 2.8 ps here; the miss is what
 the hold-buffer stage of run tw6 is for.
+
+
+tw6: hold buffers after the Vt stage (7_hold)
+---------------------------------------------
+
+Run tw6 is the new stage ``make REV=warn tmr_store-hold`` (commit d90c02c,
+``flow/tmr_store/eco_hold_buffers.tcl`` with ``eco_route.tcl``) on tw5's
+``7_vt``, in tw5's checkout and build folder, then ``make REV=warn
+tmr_store-gds GDS_STAGE=7_hold`` and sign-off of ``7_hold``.
+
+**The stage.** ``vt_survey.tcl`` surveys ``7_vt`` at FF in each mode, one
+corner a session, on the extraction that the Vt stage read, and lists the
+hold endpoints under 3 ps. ``eco_hold_buffers.tcl`` then times each at SS
+(functional mode, one corner) and gives it a chain of BUFx2 at its pin, one
+for each 8 ps of its miss under the margin, where its setup slack at SS
+holds 25 ps for each buffer; the other cells stay locked while the new
+ones are legalised, and an incremental global route gives their nets
+guides. ``eco_route.tcl`` then routes those nets alone (``ROUTE_FIX_NETS``,
+without the checker's markers), with the tree's non-default rules off for
+the session as in the routing repair, and must leave no violation. With no
+endpoint under the margin both sessions write ``7_vt`` unchanged.
+
+The surveys listed 8 endpoints: the functional mode's
+``u_expiry_merge.g_buffer[4].credit_q`` scan input at -6.34 ps (sign-off
+read -6.344 on tw5) and ``class_time[7]``'s at +1.37, and in the shift
+mode the D pins of ``u_expiry_merge.skid_data[1]`` and ``[2]`` at -5.11 and
+-4.77 ps and four more D pins between +2.09 and +2.63 ps. Sign-off's shift
+mode on tw5 had listed only the scan input under zero, so the survey's
+shift-mode figures for those D pins (behind input ``input40``) are harsher
+than sign-off's; their setup slack at SS was 34.9 to 81.3 ps, enough for
+the check. The stage placed 10 buffers (two each at ``credit_q`` and
+``skid_data[1]``) and routed their 18 nets in 14 minutes on 12 threads
+(violations 2, 1, 1, 0).
+
+The first try stopped after a clean route, in the fill: ``DPL-0050 No
+fillers found for SLVTN``, since the routing session read the LVT library
+alone and the skew stage's cells are SLVT. The routing pass of the stage
+now reads the three flavours (commit d90c02c), and the second try wrote
+``7_hold``.
+
+**Sign-off of timing** (``--only slack`` on ``7_hold``): every item of
+every mode and corner passes. Hold at FF is +3.0 ps at worst (-6.3 on tw5),
+setup at SS is 0.0 ps at the three lockup latches that lend time and
++3.8 ps at ``u_regs.dropped_count[31]`` next, as on tw5. The three rows
+of the warn top's setup and hold misses in ``signoff/pending`` then failed
+as stale ("nothing fails under the pending row") and were removed
+(commit 88c628c).
+
+**The same stage on the base (trial t14).** On the base top's ``7_vt`` in
+the working build folder (the netlist of t13 and s17), the surveys listed
+one endpoint under 3 ps, the D pin of
+``u_rearm_front.g_request[5].index_q[4]`` at +2.41 ps at FF with 593.9 ps
+of setup at SS; one buffer, two nets, routed clean in 14 minutes. Sign-off
+of timing on that ``7_hold`` (``--only slack``, commit 68e6074's stage,
+whose routing session read the LVT library alone and filled without
+complaint): setup +10.5 ps at SS as before, hold +4.8 ps at FF (+2.4 on
+``7_vt``). No other check was run on it; run s18 builds the base through
+the stage from a clean checkout.
