@@ -330,14 +330,34 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 58f8242, 48edc58
    * - tw5
      - tmr_store (warn)
-     - make warn-store with the tree on the port registers' median (80 delay buffers), routed in detail (5 violations left for the repair), through the hold-cell trim; repair, post-route stages and sign-off not run yet (see top_warn.rst)
-     - -27.9 (flow, global route); 0.0 (flow, final)
-     - -80.2 (global route)
-     - -13.5 (flow, global route)
+     - make warn-store with the tree on the port registers' median (80 delay buffers), routing repair in two passes (DRT-1231 twice in the first, one flop moved in the second), post-route stages to 7_vt and GDS; sign-off of timing only: setup passes, hold -6.3 ps at FF at one scan input (see top_warn.rst)
+     - 0.0 (sign-off, lockup latches; +3.8 next)
      - 0
-     - 5 after the detailed route
+     - -6.3 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off drc not run
      - not read
      - 6d3aca8
+   * - tw6
+     - tmr_store (warn)
+     - tw5's 7_vt through the new hold-buffer stage to 7_hold (10 BUFx2 at 8 endpoints, 18 nets routed clean), GDS, sign-off (see top_warn.rst)
+     - 0.0 (sign-off, lockup latches; +3.8 next)
+     - 0
+     - +3.0 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - TW6_AREA
+     - d90c02c
+   * - t14
+     - tmr_store (base)
+     - trial of the hold-buffer stage on t13's netlist of 7_vt: one BUFx2, two nets routed clean; sign-off of timing only (see top_warn.rst, tw6)
+     - +10.5 (sign-off)
+     - 0
+     - +4.8 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off drc not run
+     - not read
+     - 68e6074
    * - s14
      - tmr_partition and tmr_store (base)
      - make signoff from a clean checkout: both levels rebuilt to GDS (p7's and t13's databases again), sign-off PASS at both (29 and 30 checks), own checks pass, hand-off views build and check (see signoff_s14.rst)
@@ -348,3 +368,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes at both
      - 3,000 / 2,976
      - d0a9251
+   * - s17
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout, resumed once: base partition and top PASS (29 and 30 checks, the same figures as s14), base own checks and hand-off pass; warn partition OPEN (goals), and FAIL under --release on those goals; warn top's detailed route ended by the out-of-memory killer, later steps not run (see signoff_s17.rst)
+     - +14.8 / +10.5 (base); +3.4 (warn partition)
+     - 0
+     - +6.8 / +2.4 at FF (base); +6.7 (warn partition)
+     - 0
+     - 0 (router); sign-off drc passes at the three levels judged
+     - 3,000 / 2,976 (base)
+     - 74df771

@@ -37,6 +37,12 @@ How it ran
   (7_hold, commit 0e0f0d2 and after). Run s18 is ``make signoff`` from a
   clean checkout of the flow with that stage.
 
+The second session's make ended at 16:18:54 with exit status 2 (``real
+103m29s``), from the failed warn step; the first session's ran from 08:42:55
+to about 14:33 and left no final line, since the stop ended it: about 7
+hours 35 minutes over the two sessions, beside the warn chain and other
+runs, so that is not the time on an idle machine.
+
 What it gave
 ------------
 
@@ -72,8 +78,8 @@ What it gave
      - 14:57 to 15:29
      - all pass
    * - base hand-off views
-     - from 16:08
-     - see below
+     - 16:08 to 16:18
+     - written; ``check_handoff`` 0 failed at each base level
    * - warn top: views
      - 12:28 to 12:30
      - written

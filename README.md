@@ -33,22 +33,35 @@ hold +2.4 ps at FF and port skew 45.7 ps at SS (against 47.06) at the top.
 [runs/signoff_s14.rst](runs/signoff_s14.rst); the top's causes and fixes are
 in [runs/top_t13.rst](runs/top_t13.rst).
 
+The same base results came again from the first `make signoff` of both
+revisions (run s17, clean checkout of commit 74df771, resumed once after a
+stop of the machine's session): SIGNOFF PASS at both base levels (29 and 30
+checks, the same figures), every base own check passing, and SIGNOFF OPEN at
+the warn partition on its two goals alone. Its warn top did not finish: the
+kernel's out-of-memory killer ended its detailed route while trial runs
+shared the machine, and it was not run again at that commit. Record:
+[runs/signoff_s17.rst](runs/signoff_s17.rst).
+
 The warning revision (`warn`) exists as a specification, a reference model,
 an RTL patch and a bench patch in `eco/warn/`, with its sign-off
 configurations, and is not signed off at either level. Its partition is
 built on the frozen base floorplan through sign-off (run pw6, `7_skew`,
-commit b5ba442): SIGNOFF OPEN on the drop's two goals alone (3,131 cells
-added against 2,200; 57.2% against 55%, both in `signoff/pending`), with
-`frozen`, `drc`, `lvs`, setup (+3.4 ps at SS), hold (+6.7 ps at FF), `ir`
-(0.56%), `electrical` and the bench passing. `make warn-partition` from a clean clone
-rebuilt it exactly (pw7). Its top, on pw6's views of `7_skew`, is routed
-clean and through its post-route stages to `7_vt` (run tw4, commits
-58f8242 and 48edc58): SIGNOFF FAIL on setup (-44.0 ps at SS, the lockup
-latches into `u_part4`'s scan inputs), hold (-0.4 ps at FF) and the cell
-goal (1,034 against 500), with `frozen`, `drc`, `lvs`, port skew (41.7 ps),
-`ir` and the bench passing. The cause is its clock tree, balanced to the
-warn partition view's latest register; run tw5 builds it on views that give
-the partition's port registers' median (commit 6d3aca8). See "What is open".
+commit b5ba442; rebuilt from a clean checkout in s17): SIGNOFF OPEN on the
+drop's two goals alone (3,131 cells added against 2,200; 57.2% against 55%,
+both in `signoff/pending`), with `frozen`, `drc`, `lvs`, setup (+3.4 ps at
+SS), hold (+6.7 ps at FF), `ir` (0.56%), `electrical` and the bench
+passing; under `--release` it fails on those two goals (s17). Its top,
+with the tree built on the partition's port registers' median (run tw5,
+commit 6d3aca8), routed clean and through the post-route stages to `7_vt`,
+where sign-off's timing missed hold by 6.3 ps at one scan input; the new
+hold-buffer stage (`7_hold`, run tw6, commit d90c02c) took it to +3.0 ps,
+and timing then passes at every corner and mode (setup 0.0 ps at the
+lockup latches, which lend time, +3.8 ps elsewhere). The top's cell goal
+(1,034 added against 500) stays in `signoff/pending`. `make signoff` of
+both revisions with that stage (run s18, clean checkout of commit 88c628c)
+began at 16:13 UTC on 2026-12-28 and was still running when this was
+written; it resumes from its step records. Release 1.0 is not declared. See
+"What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification); the one change since, the scan order and its lockup
