@@ -340,13 +340,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 6d3aca8
    * - tw6
      - tmr_store (warn)
-     - tw5's 7_vt through the new hold-buffer stage to 7_hold (10 BUFx2 at 8 endpoints, 18 nets routed clean), GDS, sign-off (see top_warn.rst)
+     - tw5's 7_vt through the new hold-buffer stage to 7_hold (10 BUFx2 at 8 endpoints, 18 nets routed clean), GDS, sign-off FAIL on port skew (58.8 ps at SS against 47.06) and levels (no warn partition run in its folder), open on the cell goal; frozen, drc, lvs, slack pass (see top_warn.rst)
      - 0.0 (sign-off, lockup latches; +3.8 next)
      - 0
      - +3.0 at FF (sign-off)
      - 0
      - 0 (router)
-     - TW6_AREA
+     - 3,163
      - d90c02c
    * - t14
      - tmr_store (base)
@@ -378,3 +378,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc passes at the three levels judged
      - 3,000 / 2,976 (base)
      - 74df771
+   * - s18
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout with the hold-buffer stage; in progress, resumed from its step records (see signoff_s18.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 96e055e

@@ -527,3 +527,90 @@ whose routing session read the LVT library alone and filled without
 complaint): setup +10.5 ps at SS as before, hold +4.8 ps at FF (+2.4 on
 ``7_vt``). No other check was run on it; run s18 builds the base through
 the stage from a clean checkout.
+
+.. image:: img/tmr_store_warn_tw6_routed_small.png
+
+The picture is tw6's ``7_hold``, drawn by ``make REV=warn
+tmr_store-image-routed`` with ``IMAGE_ODB=7_hold``.
+
+**Sign-off of tw6's 7_hold** (``signoff run signoff/tmr_store_warn.toml -D
+stage=7_hold -j 4 --record`` in tw5's checkout at commit 88c628c, 83
+minutes beside other runs; the frozen-floorplan check first, which passed:
+8 partitions, 2,121 rows, 107,695 grid shapes and vias, against the base's
+``7_hold`` of trial t14)::
+
+   SIGNOFF FAIL tmr_store-warn (not signed off): 26 passed; failed: clocks, levels; open: goals; not applicable: lock, antenna, rebuilt, faults, record
+
+``frozen``, ``drc``, ``lvs``, ``routing``, ``slack`` (hold +3.0 ps at FF,
+setup 0.0 at SS), ``electrical``, ``equiv``, ``rtl``, ``gatesim``,
+``bench``, ``coverage``, ``mutants`` (the five survivors of tw4),
+``crossings``, ``sdc``, ``ir`` and ``power`` pass, on 20,476 placed cells,
+3,163.2 um2 and 519,583 um of wire. ``lock`` was not applicable, the
+checkout standing outside the place where the locked files are found.
+``levels`` failed because tw5's build folder held no sign-off run of the
+warn partition (its views came from pw6's folder), and for the same reason
+the partitions counted with no power of their own: the run's 19.7 mW and
+1.46% of drop leave them out and are not the top's figures (tw4, with
+them, read 273.4 mW and 1.58%). The warn partition's sign-off was then run
+in that folder (``make warn-partition-signoff`` at commit 96e055e: SIGNOFF
+OPEN, 28 passed, open on its two goals), and the top's ``power`` and
+``levels`` checks again with ``--record``: ``levels`` still read "no run of
+its own has judged this GDS" and the power stayed 19.7 mW, so the cause
+there was not found. The figures that tw6's run wrote into that checkout's
+``runs/signoff.csv`` were therefore not taken into the repository, whose
+warn top rows stay tw4's: a later sign-off of the warn top fails ``record``
+on setup (tw4's -44.0 ps against about 0.0) until a run with its
+partitions' power records them. The run fails on the port skew of
+``core_clk`` and is open on the cell goal:
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 829 s
+         fail port_skew/func/SS/core_clk: 0.058828 ns (at most 0.04706), u_expiry_merge.skid_data[3]$_SDFFE_PP0P_/CLK at 0.5703, mean 0.5115; 68 of 664 port registers over
+         fail port_skew/func/TT/core_clk: 0.053169 ns (at most 0.04706), ...; 64 of 664 port registers over
+         fail port_skew/func/FF/core_clk: 0.051775 ns (at most 0.04706), ...; 48 of 664 port registers over
+
+The registers over the limit are the port registers of the expiry merge's
+output and skid stages (``expiry_data``, ``skid_data``, their valid bits)
+and of the rearm front's word stage (``word_connection``, ``word_timeout``,
+``word_class``, ``word_opcode``, ``rearm_ready``), 60 to 70 ps after the
+mean in the port-skew stage's estimate on tw5. All lie below
+``clkbuf_2_1__f_core_clk_regs``, which clocks 273 registers; the stage
+takes only cells with at most 100 below them, so it made ten leaves SLVT
+and left the branch. In tw4 the same registers stood within the limit
+(41.7 ps), with the registers' mean 80 ps later.
+
+The branch's layout, read from tw6's ``7_hold``: its buffer stands at
+(208.7, 158.5) um and drives 13 leaves and one clock load; twelve leaves
+and their sinks lie between x = 193 and 289 um, and the thirteenth,
+``clkbuf_leaf_9_core_clk_regs``, at (101.8, 176.6) um with its 10 sinks
+(``u_expiry_merge.g_buffer[4]``'s, ``credit_q`` among them) around x = 100.
+So the branch's net runs about 107 um west to one leaf, and carries 86.5 fF
+at FF; that leaf alone takes 87 ps at FF. Hanging that leaf on a branch
+near it, and taking the long wire off the rest, is the change that the tree
+needs; it has not been tried, and it needs the nets of both branches routed
+again.
+
+**Own checks** (``make -k REV=warn checks CHECK_THREADS=2`` on tw6's
+``7_hold`` and pw6's ``7_skew``): scan shift passes through all eight
+chains at both levels, the Vt mix passes (8.94% SLVT), the clock-tree check
+passes at both levels in both modes, and the hold-buffer count reads 1,516
+in the partition and 2,768 in the top. Flat timing fails::
+
+   mode   corner  setup ps     TNS ps   hold ps     TNS ps pins setup pins hold unannotated  result
+   func   slow       -39.1     -578.9       8.9        0.0        0.0      19.6        2071  FAIL (489 s)
+   func   fast        74.8        0.0      -5.4       -6.1       74.8      -5.4        2071  FAIL (505 s)
+   shift  slow       696.6        0.0       8.9        0.0     4437.5      19.6        2071  pass (797 s)
+   shift  fast       791.2        0.0      -5.4       -6.1     4604.2      -5.4        2071  FAIL (833 s)
+
+The setup miss is ``rearm_data[26]`` into
+``u_rearm_front.word_timeout[8]``, an input port into a register of the
+late branch above, which sign-off reads at +6.0 ps; the hold miss is
+``u_expiry_merge.g_buffer[3].credit_q`` into ``u_part3``'s ``credit``
+register, through a partition pin (sign-off times the partition by its
+view and reads +3.0 ps at worst). Flat timing reads the flow's extraction of
+both levels and joins them at the pins, so its budgets and parasitics
+differ from sign-off's; the gap on the input path (45 ps) was not traced.
+Both misses stand as the warn top's own-check failures, beside the port
+skew.
+

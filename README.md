@@ -56,11 +56,18 @@ commit 6d3aca8), routed clean and through the post-route stages to `7_vt`,
 where sign-off's timing missed hold by 6.3 ps at one scan input; the new
 hold-buffer stage (`7_hold`, run tw6, commit d90c02c) took it to +3.0 ps,
 and timing then passes at every corner and mode (setup 0.0 ps at the
-lockup latches, which lend time, +3.8 ps elsewhere). The top's cell goal
-(1,034 added against 500) stays in `signoff/pending`. `make signoff` of
-both revisions with that stage (run s18, clean checkout of commit 88c628c)
-began at 16:13 UTC on 2026-12-28 and was still running when this was
-written; it resumes from its step records. Release 1.0 is not declared. See
+lockup latches, which lend time, +3.8 ps elsewhere). The warn top's
+sign-off of `7_hold` (tw6) then fails on port skew alone besides its cell
+goal (1,034 cells added against 500): 58.8 ps at SS against 47.06, one branch of the register tree that
+stands late; both are in `signoff/pending`. `make signoff` of both
+revisions with the hold-buffer stage and those rows (run s18, clean
+checkout of commit 96e055e) began at 16:56 UTC on 2026-12-28 and was still
+running when this was written; it resumes from its step records. Its warn
+top is expected to fail, not only stay open: `record` on tw4's rows, and
+flat timing among its own checks (tw6), so its warn hand-off and the
+top-level revision comparison would not run. In it
+the base top, too, is signed off on `7_hold` (one buffer in trial t14,
+hold +4.8 ps at FF). Release 1.0 is not declared. See
 "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
@@ -80,7 +87,7 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt; t12: -17.2 ps); flat +1.2 ps at SS | p7, 37362d3; t13, 7c1ce53; s14, d0a9251 (clean checkout, the same figures) |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt; t12: -17.2 ps); flat +1.2 ps at SS | p7, 37362d3; t13, 7c1ce53; s14, d0a9251 and s17, 74df771 (clean checkouts, the same figures) |
 | hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top +2.4 ps at FF (sign-off); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins | p7; t13, 7c1ce53; s14, d0a9251 |
 | rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
@@ -103,14 +110,14 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top -44.0 ps (sign-off of 7_vt, lockup latches into `u_part4`'s scan inputs) | pw6, b5ba442; tw4, 48edc58 |
-| hold at FF | slack >= 0 | partition +6.7 ps; top -0.4 ps | pw6; tw4 |
-| port skew at port registers | 47.06 ps (sign-off) | top 41.7 ps at SS | tw4 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top 0.0 ps at the lockup latches (time lent), +3.8 ps elsewhere (sign-off of 7_hold; tw4: -44.0 ps) | pw6, b5ba442; tw6, d90c02c |
+| hold at FF | slack >= 0 | partition +6.7 ps; top +3.0 ps (sign-off of 7_hold; tw5's 7_vt: -6.3 ps) | pw6; tw6 |
+| port skew at port registers | 47.06 ps (sign-off) | top 58.8 ps at SS, 53.2 at TT, 51.8 at FF: missed, in `signoff/pending` (tw4: 41.7 ps on another tree) | tw6 |
 | slew at SS | 320 ps | partition 313.8 ps at worst | pw6 |
-| static IR drop | 0.75% partition, 1.75% top | partition 0.56% VDD, 0.47% VSS; top 1.58% (estimates) | pw6; tw4 |
+| static IR drop | 0.75% partition, 1.75% top | partition 0.56% VDD, 0.47% VSS; top 1.58% (estimates; tw6's run left the partitions' power out) | pw6; tw4 |
 | partition utilization | 55% with the drop | 57.2% routed | pw6 |
 | cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,131 a partition; 1,034 at the top | pw5 and pw6 (one synthesis); tw0 |
-| outline and pins | those of the base | sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros or partitions, rows, grid) pass at both levels | pw6; tw4 |
+| outline and pins | those of the base | sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros or partitions, rows, grid) pass at both levels | pw6; tw6 (against the base's 7_hold of trial t14) |
 | throughput | 1.0 rearm and 1.0 word a cycle, 64-cycle sweep | 1.0, 1.0 (both types), 64 cycles on the warn bench | pw6 sign-off `bench` |
 
 ## What is open
@@ -137,53 +144,64 @@ every landing, and reports when the locked files are not found.
 - Warn partition goals: 3,131 cells added at synthesis against the
   sheet's 2,200 and 57.2% routed against 55% in the frozen outline. No
   logic is added or cut for size; both stand in `signoff/pending`.
-- Warn top (runs tw3 and tw4, on pw6's views of `7_skew`): placed on the
+- Warn top (runs tw3 to tw6, on pw6's views of `7_skew`): placed on the
   base top's floorplan, routed, and taken through the routing repair and
-  the post-route stages to `7_vt` and its GDS. The repair runs in two
-  passes (`make tmr_store-route-fix`); in tw4 the first stopped twice with
-  DRT-1231 on flop pins across a router worker's edge and ran again with
-  their nets, and the second moved two scan flops off a VSS via stack
-  that one marker's pin lay under, then routed clean. Sign-off of `7_vt`
-  (tw4): SIGNOFF FAIL on setup at SS (-44.0 ps, six endpoints, the lockup
-  latches into `u_part4`'s scan inputs), hold at FF (-0.4 ps, one scan
-  input in the expiry merge) and the cell goal, each in `signoff/pending`;
-  `frozen`, `drc`, `lvs`, `routing`, `clocks` (port skew 41.7 ps), `ir`
-  (1.58%), `electrical`, `equiv`, `gatesim`, `bench` and `mutants` pass.
-  The tree builder balanced the partitions to their view's clock tree
-  path, the latest register inside, which in the warn partition stands
-  83.5 ps after its port registers' median at SS (36.1 ps in the base):
-  the top's tree took 111 delay buffers (57 in t13) and its registers'
-  mean came out 84.5 ps later than t13's. The tree is now built on copies
-  of the views with the median as that path (`flow/tmr_store/cts_views.py`,
-  warn only); on tw4's placement that read 0.0 ps of setup and -8.6 ps of
-  hold at global route, against -31.1 and -6.7. Run tw5 (`make
-  warn-store` at 6d3aca8) has 80 delay buffers, read -27.9 ps of setup
-  and -13.5 ps of hold at global route (top logic, not the lockup
-  latches) and 0.0 ps of setup in the flow's final report, and stands in
-  its routing repair; its post-route stages, sign-off, own checks and
-  hand-off views and the top-level revision comparison are not run. The
-  own checks ran on tw4's `7_vt`: scan shift, Vt mix and clock tree pass,
-  flat timing fails as sign-off does (-54.7 ps at SS, -0.4 ps at FF).
-  Its synthesis adds 1,034 cells against the sheet's few hundred (the
-  window registers of `tmr_regs`, a goal of `signoff/tmr_store_warn.toml`).
+  the post-route stages. The repair runs in two passes (`make
+  tmr_store-route-fix`); the first stopped twice with DRT-1231 on flop
+  pins across a router worker's edge in tw4 and in tw5 and ran again with
+  their nets, and the second moved a scan flop off a VSS via stack that a
+  marker's pin lay under, then routed clean. In tw4 the tree was balanced
+  to the warn partition view's latest register, 83.5 ps after its port
+  registers' median at SS, and sign-off missed setup by 44.0 ps at the
+  lockup latches into `u_part4`. The tree is now built on copies of the
+  views with the median as their clock path (`flow/tmr_store/cts_views.py`,
+  warn only): in tw5 setup passes at every corner, and its one hold miss
+  (-6.3 ps at FF, a scan input whose capture clock stands 94 ps after its
+  launch) is taken by the new hold-buffer stage (`make tmr_store-hold`,
+  `7_hold`, both revisions) in tw6: hold +3.0 ps at FF. Sign-off of tw6's
+  `7_hold`: SIGNOFF FAIL on port skew alone besides the cell goal, 58.8 ps
+  at SS (53.2 at TT, 51.8 at FF) against 47.06, with `frozen`, `lvs`,
+  `routing`, `slack`, `ir`, `electrical`, `equiv`, `gatesim` and `bench`
+  passing (see runs/top_warn.rst for the rest). The 68 port registers
+  over the limit (`u_expiry_merge.skid_data` and `expiry_data`,
+  `u_rearm_front.word_*`) lie below one branch of the register tree,
+  `clkbuf_2_1__f_core_clk_regs` with 273 registers, 60 to 70 ps after the
+  mean of 511.5 ps: the median views moved the mean 80 ps earlier than in
+  tw4 and not that branch, and the port-skew stage swaps only cells with at
+  most 100 registers below them. The three port-skew items and the cell
+  goal stand in `signoff/pending`. The fix belongs in the tree: that
+  branch's buffer drives one leaf 107 um to the west (10 registers of
+  `u_expiry_merge.g_buffer[4]`, 87 ps in that leaf at FF) beside twelve
+  leaves near it, 86.5 fF in all; hanging that leaf on a branch near it has
+  not been tried. The own checks on tw6: scan shift, Vt mix, clock tree
+  and the hold-buffer count pass; flat timing fails (-39.1 ps of setup at
+  SS from input `rearm_data[26]` into a register of that branch, which
+  sign-off reads at +6.0 ps; -5.4 ps of hold at FF through a partition
+  pin), a listed miss. In tw6's build folder the sign-off's `levels` check
+  found no run of the warn partition and counted the partitions with no
+  power (19.7 mW), even after that run was made there; the cause was not
+  found, and `runs/signoff.csv` keeps tw4's warn top rows, so `record`
+  fails on the warn top's setup (tw4's -44.0 ps) until a run records
+  them. Its synthesis adds 1,034 cells against the sheet's few
+  hundred (the window registers of `tmr_regs`, a goal of
+  `signoff/tmr_store_warn.toml`).
 - Hand-off and release: `make REV=warn handoff-partition` wrote the warn
   partition's views from pw6's `7_skew`, `check_handoff` passed on them,
   and `scripts/check_revisions.py` found the base and warn partition
   abstracts equal in outline and in all 241 pins (285 port shapes); the
   top level's comparison (`make check-revisions`) waits on the warn top's
-  views. `make signoff` now builds both revisions (the warn partition from
-  the base partition's floorplan beside the base's chain), signs off all
-  four levels, runs the own checks of each revision (the merge proof and
-  its mutants, and the four-state check, with warn versions) and writes
-  both revisions' hand-off views and their comparison; it has not been run
-  whole. Its longest chain (base floorplan, warn partition about 105
-  minutes, warn top about 3.5 hours in tw3 and tw4 with their two
-  routing-repair passes, the warn top's sign-off about 50 minutes and its
-  hand-off) is close to 6 hours on this machine. `make warn-partition`
-  alone was run from a clean clone (pw7) and
-  rebuilt pw6 exactly. `signoff run --release` passes on both base levels
-  on p7's and t13's databases (runs/signoff_s14.rst) and was not run on a
-  warn level.
+  views. `make signoff` builds both revisions (the warn partition from the
+  base partition's floorplan beside the base's chain), signs off all four
+  levels, runs the own checks of each revision and writes both revisions'
+  hand-off views and their comparison. Its first run (s17, commit 74df771)
+  gave the base levels and the warn partition, and lost the warn top to
+  the out-of-memory killer; run s18 is the same from a clean checkout of
+  the flow with the hold-buffer stage and the warn top's port-skew rows in
+  `signoff/pending` (see the status above for its commit), and had not
+  ended when this was written. `signoff run --release` passes on both base
+  levels on p7's and t13's databases (s14) and fails on the warn partition
+  on its two goals (s17); it was not run on the warn top. Release 1.0 is
+  not declared: it waits on a whole clean-checkout run of both revisions.
 - The stitching lets a top segment end on a flop of a late clock-gated
   branch: in t13 the last flop of chain 4, which drives `scan_out[4]`,
   stood 61.8 ps after the registers' mean at SS, and the port-skew stage
@@ -239,11 +257,11 @@ early sign-off of both levels, and the warning revision's bench at both levels.
 | `make timing-partition`, `check-partition`, `early-partition` | setup report, floorplan check, early sign-off |
 | `make tmr_store-partition-views` | the partition's abstract and timing views for the top |
 | `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-grt`, `tmr_store-route`, `tmr_store-final` | top flow stages, to GDS |
-| `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt-parasitics`, `tmr_store-skew`, `tmr_store-slew`, `tmr_store-vt`, `tmr_store-gds` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair of the nets that the router's checker marks, sign-off's extraction of `7_route`, SLVT clock-path cells for port registers over 40 ps after the mean, larger drivers for pins over their slew limit, the threshold-voltage swaps at hold endpoints under 2 ps, and the GDS of `7_vt` |
+| `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt-parasitics`, `tmr_store-skew`, `tmr_store-slew`, `tmr_store-vt`, `tmr_store-hold`, `tmr_store-gds` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair of the nets that the router's checker marks, sign-off's extraction of `7_route`, SLVT clock-path cells for port registers over 40 ps after the mean, larger drivers for pins over their slew limit, the threshold-voltage swaps at hold endpoints under 2 ps, hold buffers at endpoints still under 3 ps where setup allows (`7_hold`), and the GDS of `7_hold` |
 | `make warn-sources`, `ci-warn` | the warning revision's RTL and bench: the patches in `eco/warn/` applied to copies under `build/warn/src`, and its bench at both levels |
 | `make warn-partition` | the warn partition from the patched copy on the base floorplan to GDS: synthesis, floorplan from the base, placement, tree, routing, hold ECO, the SLVT swaps (`warn-partition-vt`, four rounds on sign-off's extraction), the slew repair (`warn-partition-slew`), useful skew at capture registers (`warn-partition-skew`) and the GDS of `7_skew` (`warn-partition-gds`) |
 | `make warn-partition-frozen`, `warn-partition-signoff` | macros, rows and grid against the base; the warn partition's complete sign-off (`WARN_SIGNOFF_FLAGS=--record` writes its figures) |
-| `make warn-store-grt`, `warn-store`, `warn-store-frozen`, `warn-store-signoff` | the warn top with `REV=warn` on the warn partition's views: to global routing, through every stage to the GDS of `7_vt`, its floorplan against the base top's, its sign-off |
+| `make warn-store-grt`, `warn-store`, `warn-store-frozen`, `warn-store-signoff` | the warn top with `REV=warn` on the warn partition's views: to global routing, through every stage to the GDS of `7_hold`, its floorplan against the base top's, its sign-off |
 | `make signoff` | both revisions from a clean checkout: every level to GDS (the warn partition from the base partition's floorplan, beside the base's chain), sign-off of all four, the own checks of each revision, the hand-off views of each, and `make check-revisions`; each step is recorded in `build/signoff_steps`, and the same command started again in the same checkout at the same commit goes on from the first step not recorded (`SIGNOFF_RESUME=0` runs all) |
 | `make handoff` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels (the SDC with its reference pins written in and checked by a second session), with a manifest, under `build/REV/handoff`; `scripts/check_handoff.py` then checks that the views of each level agree; see `doc/integration.rst` |
 | `make check-revisions` | outline and pin shapes of base and warn of each level from their hand-off abstracts (`scripts/check_revisions.py`; seen to fail on an abstract with one pin moved by `tests/cases/moved_pin.py`); it fails until the warn views are built |
