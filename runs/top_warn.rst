@@ -586,9 +586,15 @@ and their sinks lie between x = 193 and 289 um, and the thirteenth,
 ``clkbuf_leaf_9_core_clk_regs``, at (101.8, 176.6) um with its 10 sinks
 (``u_expiry_merge.g_buffer[4]``'s, ``credit_q`` among them) around x = 100.
 So the branch's net runs about 107 um west to one leaf, and carries 86.5 fF
-at FF; that leaf alone takes 87 ps at FF. Hanging that leaf on a branch
-near it, and taking the long wire off the rest, is the change that the tree
-needs; it has not been tried, and it needs the nets of both branches routed
+at FF; that leaf alone takes 87 ps at FF. A timing session of ``7_hold`` at SS
+(functional mode, the extraction that the Vt stage read; late arrivals)
+puts the branch buffer's input at 514 ps and its output at 569: 55 ps in
+that buffer. Its leaves' inputs then read 573 ps (``clkbuf_leaf_7``, 8 um
+away), 605 (``clkbuf_leaf_12``, 62 um east) and 625 (``clkbuf_leaf_9``,
+107 um west), so the long net costs its leaves up to 56 ps more, and
+``skid_data[3]``'s clock reads 626 ps. Hanging the far leaf on a branch
+near it, or splitting the branch's net, is the change that the tree needs;
+it has not been tried, and it needs the nets of both branches routed
 again.
 
 **Own checks** (``make -k REV=warn checks CHECK_THREADS=2`` on tw6's
