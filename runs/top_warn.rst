@@ -592,10 +592,17 @@ puts the branch buffer's input at 514 ps and its output at 569: 55 ps in
 that buffer. Its leaves' inputs then read 573 ps (``clkbuf_leaf_7``, 8 um
 away), 605 (``clkbuf_leaf_12``, 62 um east) and 625 (``clkbuf_leaf_9``,
 107 um west), so the long net costs its leaves up to 56 ps more, and
-``skid_data[3]``'s clock reads 626 ps. Hanging the far leaf on a branch
-near it, or splitting the branch's net, is the change that the tree needs;
-it has not been tried, and it needs the nets of both branches routed
-again.
+``skid_data[3]``'s clock reads 626 ps. The long net alone does not explain
+the miss, though: a survey of the clock nets (every tree buffer whose
+farthest sink stands over 60 um away) finds the same branch of the base's
+``7_hold`` (trial t14) reaching a leaf 113.3 um away, and branches of 98 to
+109 um in both revisions. In the base, the expiry merge's registers stand
+before the mean (``credit_q`` 45.7 ps before it at SS in t13); in tw6 they
+stand after it (58.8 ps): a move of about 100 ps against the mean, which
+follows the tree's balance of the register tree to the partitions' views
+and was not traced further. Shortening that branch (the far leaf hung on a
+branch near it, or the net split) would take part of it back; neither has
+been tried, and either needs the nets routed again.
 
 **Own checks** (``make -k REV=warn checks CHECK_THREADS=2`` on tw6's
 ``7_hold`` and pw6's ``7_skew``): scan shift passes through all eight

@@ -169,11 +169,12 @@ every landing, and reports when the locked files are not found.
   mean of 511.5 ps: the median views moved the mean 80 ps earlier than in
   tw4 and not that branch, and the port-skew stage swaps only cells with at
   most 100 registers below them. The three port-skew items and the cell
-  goal stand in `signoff/pending`. The fix belongs in the tree: that
-  branch's buffer drives one leaf 107 um to the west (10 registers of
-  `u_expiry_merge.g_buffer[4]`, 87 ps in that leaf at FF) beside twelve
-  leaves near it, 86.5 fF in all; hanging that leaf on a branch near it has
-  not been tried. The own checks on tw6: scan shift, Vt mix, clock tree
+  goal stand in `signoff/pending`. That branch's buffer takes 55 ps at SS
+  and its net up to 56 ps more to a leaf 107 um west; but the base's same
+  branch is as long (113 um), and against the mean the expiry merge's
+  registers moved about 100 ps from the base (45.7 ps before it) to tw6
+  (58.8 after it), with the tree's balance to the partitions' views; not
+  traced further, and no fix tried. The own checks on tw6: scan shift, Vt mix, clock tree
   and the hold-buffer count pass; flat timing fails (-39.1 ps of setup at
   SS from input `rearm_data[26]` into a register of that branch, which
   sign-off reads at +6.0 ps; -5.4 ps of hold at FF through a partition
