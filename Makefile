@@ -142,13 +142,17 @@ include scripts/checks.mk
 # Checks on every landing: reference model, bench, coverage and mutants at both
 # levels (coverage since the RTL freeze), the partition through placement with
 # its floorplan check, early sign-off of both levels, and the bench of the
-# warning revision at both levels (eco/warn.mk)
+# warning revision at both levels (eco/warn.mk), and the cases of make signoff's step
+# records (tests/cases/signoff_step_cases.sh)
 SIGNOFF_CORES ?= 4
 
-.PHONY: ci ci-model ci-function-partition ci-function-store ci-flow
+.PHONY: ci ci-model ci-function-partition ci-function-store ci-flow ci-steps
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-model ci-function-partition ci-function-store ci-flow ci-warn
+	$(MAKE) --no-print-directory -j 4 ci-model ci-function-partition ci-function-store ci-flow ci-warn ci-steps
+
+ci-steps:
+	tests/cases/signoff_step_cases.sh scripts/signoff_step.sh
 
 ci-model:
 	python3 -m pytest -q model

@@ -11,6 +11,13 @@
 # runs. No record is written for a changed tree, or for a command ended by a signal (a
 # stop), so such a step always runs again, nor under `make -n`, `-q` or `-t`, whose
 # commands only print or touch. SIGNOFF_RESUME=0 runs every step.
+#
+# A tool that the kernel's out-of-memory killer ends makes the step fail with make's own
+# status, not a signal (run s17: the warn top's detailed route, killed while other runs
+# shared the machine, left a failed record that a resume would have replayed). A failed step
+# during which the kernel's log gained an out-of-memory kill is therefore not recorded
+# either; the kill may have been another step's, and the step then only runs again.
+# SIGNOFF_KERNEL_LOG names a file read in place of the kernel's log (for the step's test).
 set -u
 if [ $# -lt 3 ]; then
 	echo "usage: $0 STAMP_DIR NAME COMMAND [ARG...]" >&2
@@ -40,7 +47,18 @@ if [[ "$flags" != -* && "$flags" == *[nqt]* ]]; then
 	exec "$@"
 fi
 
+# out-of-memory kills in the kernel's log so far; the log may not be readable, which
+# leaves every failure recorded as before
+oom_kills() {
+	if [ -n "${SIGNOFF_KERNEL_LOG:-}" ]; then
+		grep -c 'Out of memory: Killed process' "$SIGNOFF_KERNEL_LOG" 2>/dev/null
+	else
+		dmesg 2>/dev/null | grep -c 'Out of memory: Killed process'
+	fi
+}
+
 rm -f "$stamp"
+kills_before=$(oom_kills)
 start=$(date -u +%Y-%m-%dT%H:%M:%SZ)
 echo "signoff step $name: started $start at $commit"
 "$@"
@@ -50,6 +68,8 @@ if [ -n "$changed" ]; then
 	echo "signoff step $name: status $status, $start to $end; not recorded (tracked files changed)"
 elif [ "$status" -ge 128 ]; then
 	echo "signoff step $name: ended by signal $((status - 128)) at $end; not recorded"
+elif [ "$status" -ne 0 ] && [ -n "$kills_before" ] && [ "$(oom_kills)" -gt "$kills_before" ]; then
+	echo "signoff step $name: status $status, $start to $end, with an out-of-memory kill in the kernel's log; not recorded"
 else
 	mkdir -p "$dir"
 	echo "$commit $status $start $end" > "$stamp.tmp" && mv "$stamp.tmp" "$stamp"

@@ -249,7 +249,11 @@ Verilator, Icarus Verilog, SymbiYosys with Z3, and Python 3 with pytest.
 The test command is `make ci`, which `.ci/run` calls after installing what is
 missing. It runs the reference model's tests, the bench and its mutants at both
 levels, the partition through placement with its floorplan check, the
-early sign-off of both levels, and the warning revision's bench at both levels.
+early sign-off of both levels, the warning revision's bench at both levels, and
+the cases of `make signoff`'s step records (`tests/cases/signoff_step_cases.sh`:
+a failed step is replayed, a step ended by a signal, by an out-of-memory kill or
+on a changed tree is not recorded; the cases fail on the script before the
+out-of-memory rule).
 
 | target | what it does |
 |---|---|
