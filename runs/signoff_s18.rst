@@ -25,4 +25,97 @@ revision comparison would not run.
 Steps recorded so far
 ---------------------
 
-STEPS_TABLE
+.. list-table:: Steps that ended before this record (UTC, 2026-12-28, from the step records)
+   :header-rows: 1
+
+   * - step
+     - start
+     - end
+     - status
+   * - ``base-floorplan-partition``
+     - 16:56
+     - 16:59
+     - 0
+   * - ``base-finish-partition``
+     - 16:59
+     - 17:28
+     - 0
+   * - ``warn-partition-synth``
+     - 16:59
+     - 17:01
+     - 0
+   * - ``warn-sources``
+     - 16:59
+     - 16:59
+     - 0
+   * - ``warn-partition-floorplan``
+     - 17:01
+     - 17:03
+     - 0
+   * - ``warn-partition-place``
+     - 17:03
+     - 17:08
+     - 0
+   * - ``warn-partition-finish``
+     - 17:08
+     - 17:56
+     - 0
+   * - ``base-eco-parasitics-partition``
+     - 17:28
+     - 17:29
+     - 0
+   * - ``base-eco-partition``
+     - 17:29
+     - 17:43
+     - 0
+   * - ``base-partition-signoff``
+     - 17:43
+     - 17:53
+     - 0
+   * - ``base-tmr_store-partition-views``
+     - 17:43
+     - 17:45
+     - 0
+   * - ``warn-partition-eco-parasitics``
+     - 17:56
+     - 17:57
+     - 0
+   * - ``warn-partition-eco``
+     - 17:57
+     - 17:59
+     - 0
+   * - ``warn-partition-vt-parasitics``
+     - 17:59
+     - 18:00
+     - 0
+   * - ``warn-partition-vt``
+     - 18:00
+     - 18:12
+     - 0
+   * - ``warn-partition-slew``
+     - 18:12
+     - 18:24
+     - 0
+   * - ``warn-partition-skew``
+     - 18:24
+     - 18:39
+     - 0
+   * - ``warn-partition-gds``
+     - 18:39
+     - 18:39
+     - 0
+   * - ``warn-partition-signoff``
+     - 18:39
+     - 19:07
+     - 0
+   * - ``warn-tmr_store-partition-views``
+     - 18:39
+     - 18:43
+     - 0
+
+The base partition's sign-off gave SIGNOFF PASS (29 checks) and the warn
+partition's SIGNOFF OPEN (29 passed, open on its two goals), as in s17. At
+this record the flow of each top (``base-tmr_store-final`` from 17:45,
+``warn-tmr_store-final`` from 18:43) was in its detailed route; the stop
+of the working session ends them, and the next start of the same command
+in the same checkout goes on from them.
