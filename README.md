@@ -57,9 +57,12 @@ where sign-off's timing missed hold by 6.3 ps at one scan input; the new
 hold-buffer stage (`7_hold`, run tw6, commit d90c02c) took it to +3.0 ps,
 and timing then passes at every corner and mode (setup 0.0 ps at the
 lockup latches, which lend time, +3.8 ps elsewhere). The warn top's
-sign-off of `7_hold` (tw6) then fails on port skew alone besides its cell
-goal (1,034 cells added against 500): 58.8 ps at SS against 47.06, one branch of the register tree that
-stands late; both are in `signoff/pending`. `make signoff` of both
+sign-off of `7_hold` (tw6) then fails on port skew besides its cell goal
+(1,034 cells added against 500): 58.8 ps at SS against 47.06, one branch
+of the register tree that stands late; both are in `signoff/pending`. It
+also failed `levels`, which found no run of the warn partition in tw6's
+trial folder (runs/top_warn.rst), and its flat timing, an own check,
+fails (-39.1 ps of setup at SS, -5.4 ps of hold at FF). `make signoff` of both
 revisions with the hold-buffer stage and those rows (run s18, clean
 checkout of commit 96e055e) began at 16:56 UTC on 2026-12-28 and was still
 running when this was written; it resumes from its step records. Its warn
