@@ -76,6 +76,10 @@ Steps recorded so far
      - 17:43
      - 17:45
      - 0
+   * - ``base-tmr_store-final``
+     - 17:45
+     - 19:39
+     - 0
    * - ``warn-partition-eco-parasitics``
      - 17:56
      - 17:57
@@ -112,10 +116,20 @@ Steps recorded so far
      - 18:39
      - 18:43
      - 0
+   * - ``base-tmr_store-trim-parasitics``
+     - 19:39
+     - 19:40
+     - 0
+   * - ``base-tmr_store-trim``
+     - 19:40
+     - 19:41
+     - 0
 
 The base partition's sign-off gave SIGNOFF PASS (29 checks) and the warn
 partition's SIGNOFF OPEN (29 passed, open on its two goals), as in s17. At
-this record the flow of each top (``base-tmr_store-final`` from 17:45,
-``warn-tmr_store-final`` from 18:43) was in its detailed route; the stop
-of the working session ends them, and the next start of the same command
-in the same checkout goes on from them.
+this record the base top was in its routing repair (``base-tmr_store-route-fix``
+from 19:41) and the warn top's flow (``warn-tmr_store-final``, from 18:43) in
+its detailed route; the stop of the working session ends them, and the next
+start of the same command in the same checkout runs them again, the flow
+from its first missing result.
+
