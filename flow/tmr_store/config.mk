@@ -89,6 +89,14 @@ export INSERTED_PORTS = scan_in* scan_out*
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# Late port registers on the built tree (port_branch.tcl): a leaf with a port register over
+# PORT_BRANCH_LATE ps after the mean at SS, in the tree's placement estimate, is late; a parent
+# with PORT_BRANCH_GROUP late port registers below it gets a copy beside its late leaves. The
+# estimate read 4 ps under sign-off's extraction on the late branch of run tw6, and the routed
+# top's port-skew stage aims at 40 ps (top.mk); single late registers are left to that stage.
+export PORT_BRANCH_LATE = 35
+export PORT_BRANCH_GROUP = 10
+export PORT_BRANCH_HELD = core_clk apb_pclk scan_en
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 # repair_design aims 20% under the slew and capacitance limits. On the worst channel net of

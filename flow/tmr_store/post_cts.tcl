@@ -542,6 +542,12 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
 }
 utl::info FLW 889 "delay chains: [join [lmap {key value} $chains {string cat $key " " $value}] {, }]"
+
+# 4. Late port registers: their leaves move to a copy of their parent buffer beside them (see
+# port_branch.tcl). It follows the delay chains, which set the bus stage that weighs on the
+# registers' mean, and comes before repair, which pads hold on the port paths for the clock
+# that it finds.
+source [file join [file dirname [info script]] port_branch.tcl]
 global_connect
 
 # The port budgets count from the registers' mean clock arrival, which is known only now
