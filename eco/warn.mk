@@ -271,9 +271,13 @@ WARN_PARTITION_STAGE ?= $(lastword $(basename $(notdir $(wildcard $(addprefix $(
 # WARN_SIGNOFF_FLAGS: --record, say, to write the run's figures into runs/signoff.csv
 WARN_SIGNOFF_FLAGS ?=
 
+# The run stays in sign-off's own folder (build/signoff/tmr_partition-warn), where the warn
+# top's levels check looks for it and takes the partitions' power from it: written elsewhere
+# (build/warn/signoff_partition until run tw7), the top read "no run of its own has judged
+# this GDS" and counted the partitions with no power (run tw6).
 warn-partition-signoff: warn-partition-frozen
 	signoff run signoff/tmr_partition_warn.toml -D stage=$(WARN_PARTITION_STAGE) -j $(WARN_ROUTE_CORES) \
-		--out $(CURDIR)/build/warn/signoff_partition $(WARN_SIGNOFF_FLAGS)
+		$(WARN_SIGNOFF_FLAGS)
 
 # tmr_store of the warning revision: the top's flow and stages with REV=warn, which read the
 # patched copy (designs/tmr_store_warn.json) and the warn partition's views of its last
