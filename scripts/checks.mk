@@ -37,7 +37,7 @@ check-scan-shift:
 check-flat-timing:
 	python3 scripts/flat_timing.py \
 		--partition-netlist $(CHECK_PARTITION_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
-		--partition-spef $(CHECK_PARTITION_SPEF) --top-spef $(CHECK_TOP_SPEF) \
+		--partition-spef $(CHECK_PARTITION_SPEF) --top-spef $(CHECK_TOP_SPEF) --partition-views $(CHECK_PARTITION_VIEWS) \
 		--jobs $(CHECK_THREADS) --timeout $(CHECK_TIMEOUT) --out $(CHECKS_BUILD)/flat_timing $(CHECK_FLAT_OPTIONS)
 
 check-vt-mix:

@@ -17,15 +17,40 @@ from check_scan_shift import CheckError, netlist_from  # noqa: E402
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 SESSION = ROOT / "scripts/flat_timing.tcl"
+REFERENCE = ROOT / "scripts/flat_reference.tcl"
+PICKED = re.compile(r"^flat_reference: (core_clk|apb_pclk) (\S+)$", re.M)
 RESULT = re.compile(r"^flat_timing: (\S+) (\S+) setup (\S+) ps \(TNS (\S+)\) hold (\S+) ps \(TNS (\S+)\), "
                     r"\d+ cells, parasitics \S+ \((\d+) drivers unannotated\), clocks \S+\n"
                     r"flat_timing: \1 \2 through partition pins setup (\S+) ps hold (\S+) ps$", re.M)
+
+
+def reference(mode, corner, env, args):
+    """The registers that the top's own session counts the port budgets from, as
+    FLAT_REFERENCE wants them (CLOCK=PIN;CLOCK=PIN), or None and the reason."""
+    log = args.out / f"{mode}_{corner}_reference.log"
+    try:
+        with open(log, "w") as output:
+            result = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", str(REFERENCE)],
+                                    stdout=output, stderr=subprocess.STDOUT, env=env, timeout=args.timeout)
+    except subprocess.TimeoutExpired:
+        return None, f"reference session timed out after {args.timeout} s"
+    text = log.read_text()
+    picked = dict(PICKED.findall(text))
+    if result.returncode != 0 or set(picked) != {"core_clk", "apb_pclk"}:
+        reason = next((line for line in text.splitlines() if "FAIL" in line or line.startswith("Error")),
+                      f"exit {result.returncode}, clocks {sorted(picked)}")
+        return None, f"reference session: {reason}, see {log}"
+    return ";".join(f"{clock}={pin}" for clock, pin in sorted(picked.items())), None
 
 
 def session(mode, corner, inputs, args):
     """One mode and corner: the figures, or the reason that it gave none."""
     log = args.out / f"{mode}_{corner}.log"
     env = dict(os.environ, FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_REPORTS=str(args.out), **inputs)
+    picked, reason = reference(mode, corner, env, args)
+    if picked is None:
+        return mode, corner, None, reason
+    env["FLAT_REFERENCE"] = picked
     started = time.monotonic()
     try:
         with open(log, "w") as output:
@@ -58,6 +83,8 @@ def main():
     parser.add_argument("--partition-spef", type=pathlib.Path,
                         default=results / "tmr_partition/results/6_final.spef")
     parser.add_argument("--top-spef", type=pathlib.Path, default=results / "tmr_store/results/6_final.spef")
+    parser.add_argument("--partition-views", type=pathlib.Path, default=results / "tmr_partition/views",
+                        help="folder of the partition's timing views, which the top's own session reads")
     parser.add_argument("--no-parasitics", action="store_true", help="time without wire parasitics")
     parser.add_argument("--ideal-clocks", action="store_true", help="keep the clocks ideal, before the tree")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
@@ -77,12 +104,18 @@ def main():
             "FLAT_TOP_NETLIST": str(netlist_from(args.top_netlist, args.out / "netlists")),
             "FLAT_PARASITICS": "none" if args.no_parasitics else "spef",
             "FLAT_CLOCKS": "ideal" if args.ideal_clocks else "propagated",
+            "FLAT_PARTITION_VIEWS": str(args.partition_views),
         }
+        for corner in args.corners:
+            view = args.partition_views / f"tmr_partition_{corner}.lib"
+            if not view.is_file():
+                raise CheckError(f"missing {view}")
         if not args.no_parasitics:
             for path in (args.partition_spef, args.top_spef):
                 if not path.is_file():
                     raise CheckError(f"missing {path}")
             inputs["FLAT_PARTITION_SPEF"] = str(args.partition_spef)
+            inputs["FLAT_TOP_OWN_SPEF"] = str(args.top_spef)
             joined = args.out / "tmr_store_joined.spef"
             result = subprocess.run([sys.executable, str(ROOT / "scripts/flat_spef.py"), "--top", str(args.top_spef),
                                      "--partition", str(args.partition_spef), "--out", str(joined)],

@@ -98,10 +98,35 @@ switch $clocks {
     fail "FLAT_CLOCKS is $clocks, not propagated or ideal"
   }
 }
+# The port budgets count from the registers that the top's own session picks, which
+# scripts/flat_reference.tcl printed for this mode and corner as CLOCK=PIN;CLOCK=PIN (or
+# CLOCK=none): the mean of every flat register would take in the partitions' own
+set reference [setting FLAT_REFERENCE ""]
+if {$reference eq ""} {
+  fail "FLAT_REFERENCE is not set: no reference registers from the top's own session"
+}
+set ::port_reference [dict create]
+foreach entry [split $reference ";"] {
+  if {![regexp {^(core_clk|apb_pclk)=(\S+)$} $entry -> clock pin]} {
+    fail "FLAT_REFERENCE entry '$entry' is not CLOCK=PIN"
+  }
+  if {$pin ne "none"} {
+    if {![llength [get_pins -quiet $pin]]} {
+      fail "reference register pin $pin of $clock is not in the flat design"
+    }
+    dict set ::port_reference $clock $pin
+  }
+}
+foreach clock {core_clk apb_pclk} {
+  if {$clocks eq "propagated" && ![dict exists $::port_reference $clock]} {
+    fail "no reference register for $clock in FLAT_REFERENCE '$reference'"
+  }
+}
 read_sdc $sdc
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
+puts "flat_timing: port budgets from [join [lmap {clock pin} $::port_reference {string cat $clock " " $pin}] {, }]"
 
 set unannotated 0
 set partial 0

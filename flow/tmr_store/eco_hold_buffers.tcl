@@ -16,6 +16,13 @@
 # HOLD_SURVEYS       surveys of vt_survey.tcl on HOLD_FROM, one a mode at FF: their 'hold'
 #                    lines name the endpoints, with their slack in ps
 # HOLD_MARGIN        ps: endpoints under it are buffered
+# HOLD_BLOCK_MARGIN  ps: a hardened block's input pins under it are buffered. Flat timing of
+#                    tw6 read the paths into two partition pins 18 and 23 ps worse at FF than
+#                    the partition's view did (u_part3/exp_credit +17.8 ps by the view, -5.4
+#                    ps flat; u_part6/req_valid +17.4 and -0.7); no other pin stood under 30
+#                    ps by the view, in either revision. Where the gap comes from (the view's
+#                    scalar hold constraint, the derates on the partition's own clock path)
+#                    was not traced.
 # HOLD_BUFFER        the buffer cell
 # HOLD_BUFFER_DELAY  ps at FF that one buffer is counted to add
 # HOLD_NETS          file written: the nets to be routed, one a line
@@ -35,6 +42,18 @@ eco_timing_session $::env(HOLD_FROM) $::env(HOLD_SPEF) $::env(HOLD_SDC)
 
 set block [ord::get_db_block]
 set margin $::env(HOLD_MARGIN)
+set block_margin $::env(HOLD_BLOCK_MARGIN)
+
+# An input pin of a hardened block is buffered under HOLD_BLOCK_MARGIN, any other endpoint
+# under HOLD_MARGIN
+proc endpoint_margin {name} {
+  set pins [get_pins $name]
+  if {[llength $pins] != 1} {
+    error "endpoint $name matches [llength $pins] pins"
+  }
+  set inst [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  return [expr {[[$inst getMaster] isBlock] ? $::env(HOLD_BLOCK_MARGIN) : $::env(HOLD_MARGIN)}]
+}
 
 # The worst slack of each endpoint over the modes' surveys
 set slacks [dict create]
@@ -51,14 +70,14 @@ foreach file $::env(HOLD_SURVEYS) {
     }
     set name [lindex $line 1]
     set slack [lindex $line 2]
-    if {$slack >= $margin} continue
+    if {$slack >= [endpoint_margin $name]} continue
     if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
       dict set slacks $name $slack
     }
   }
   close $handle
 }
-utl::info FLW 903 "[dict size $slacks] hold endpoints under $margin ps at FF"
+utl::info FLW 903 "[dict size $slacks] hold endpoints under $margin ps at FF, or $block_margin ps at a hardened block's pin"
 
 # The buffers each endpoint needs, where its setup slack at SS allows them
 set counts [dict create]
@@ -68,7 +87,7 @@ foreach name [lsort [dict keys $slacks]] {
   if {[llength $pins] != 1} {
     error "endpoint $name matches [llength $pins] pins"
   }
-  set count [expr {max(1, int(ceil(($margin - $slack) / double($::env(HOLD_BUFFER_DELAY)))))}]
+  set count [expr {max(1, int(ceil(([endpoint_margin $name] - $slack) / double($::env(HOLD_BUFFER_DELAY)))))}]
   set paths [find_timing_paths -path_delay max -to $pins -group_path_count 1]
   if {![llength $paths]} {
     error "endpoint $name has no setup path at SS"

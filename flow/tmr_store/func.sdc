@@ -32,8 +32,21 @@ if {[llength [get_lib_cells -quiet */fakeregfile_64x64]]} {
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set apb_outside [at_mean_arrival apb_pclk]
+if {[info exists ::port_reference]} {
+  # Flat timing (scripts/flat_timing.tcl) sees the partitions' registers too, which this
+  # level's own sessions, sign-off's among them, leave out of the mean as a block's. It names
+  # the registers that this level's session picks (scripts/flat_reference.tcl) instead; an
+  # ideal clock has none.
+  foreach clock {core_clk apb_pclk} {
+    set ${clock}_reference [expr {[dict exists $::port_reference $clock] ?
+      [list -clock $clock -reference_pin [get_pins [dict get $::port_reference $clock]]] : [list -clock $clock]}]
+  }
+  set core_outside $core_clk_reference
+  set apb_outside $apb_pclk_reference
+} else {
+  set core_outside [at_mean_arrival core_clk]
+  set apb_outside [at_mean_arrival apb_pclk]
+}
 
 # Rearm and expiry (north edge); rearm_ready and expiry_ready face the same neighbour
 set rearm_expiry_inputs [get_ports {rearm_valid rearm_data[*] expiry_ready}]

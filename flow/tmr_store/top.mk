@@ -297,6 +297,9 @@ TOP_VT_FROM = 7_slew
 # tw6's first try). With no endpoint under the margin, 7_hold is 7_vt unchanged. A BUFx2 counts 8 ps at FF, under the 10 ps that it adds at the partition.
 TOP_HOLD_WORK = $(TOP_WORK)/hold
 TOP_HOLD_MARGIN = 3
+# at a partition's input pins, where flat timing read tw6's paths up to 23 ps worse than the
+# views (see eco_hold_buffers.tcl): the margin and that gap, rounded up
+TOP_HOLD_BLOCK_MARGIN = 28
 TOP_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 TOP_HOLD_BUFFER_DELAY = 8
 TOP_HOLD_SETUP_NEED = 25
@@ -314,11 +317,12 @@ tmr_store-hold:
 		RUN_LOG_NAME_STEM=7_hold_survey_$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))) \
 		REPORT_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/$(word 1,$(subst :, ,$(survey))).sdc \
 		VT_FROM=7_vt VT_SPEF=$(TOP_VT_PARASITICS)/$(word 3,$(subst :, ,$(survey))).spef \
-		VT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) VT_OUT=$(TOP_HOLD_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt &&) true
+		VT_HOLD_MARGIN=$(TOP_HOLD_MARGIN) VT_HOLD_BLOCK_MARGIN=$(TOP_HOLD_BLOCK_MARGIN) \
+		VT_OUT=$(TOP_HOLD_WORK)/$(word 1,$(subst :, ,$(survey)))_$(word 3,$(subst :, ,$(survey))).txt &&) true
 	$(TOP_ORFS) run CORNER=WC ASAP7_USE_VT="$(TOP_GDS_VT)" RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_hold_buffers.tcl \
 		RUN_LOG_NAME_STEM=7_hold_edit HOLD_FROM=7_vt HOLD_TO=7_hold_edit HOLD_SURVEYS="$(TOP_HOLD_FILES)" \
 		HOLD_SPEF=$(TOP_VT_PARASITICS)/SS.spef HOLD_SDC=$(PROJECT_ROOT)/$(TOP_FLOW)/func.sdc HOLD_SETUP_NEED=$(TOP_HOLD_SETUP_NEED) \
-		HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BUFFER=$(TOP_HOLD_BUFFER) HOLD_BUFFER_DELAY=$(TOP_HOLD_BUFFER_DELAY) \
+		HOLD_MARGIN=$(TOP_HOLD_MARGIN) HOLD_BLOCK_MARGIN=$(TOP_HOLD_BLOCK_MARGIN) HOLD_BUFFER=$(TOP_HOLD_BUFFER) HOLD_BUFFER_DELAY=$(TOP_HOLD_BUFFER_DELAY) \
 		HOLD_NETS=$(TOP_WORK)/results/7_hold_edit_nets.txt
 	@test -s $(TOP_WORK)/results/7_hold_edit.odb && test -e $(TOP_WORK)/results/7_hold_edit_nets.txt
 	grep -E '^HOLD:|FLW-090[3-5]' $(TOP_WORK)/logs/7_hold_edit.log

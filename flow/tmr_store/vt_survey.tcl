@@ -5,6 +5,8 @@
 # VT_SPEF          sign-off's SPEF of the session's corner
 # VT_FROM          stage read
 # VT_HOLD_MARGIN   ps: hold endpoints under this slack are listed
+# VT_HOLD_BLOCK_MARGIN  optional, ps: a hardened block's input pins under this slack are
+#                  listed too (the hold-buffer stage's surveys)
 # VT_CANDIDATES    optional: earlier surveys, whose listed cells get their setup slack here
 # VT_OUT           the survey written here
 #
@@ -28,11 +30,10 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
 
 set handle [open $::env(VT_OUT) w]
 
-# Hold endpoints under the margin
-set cells {}
-set count 0
-foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-                -slack_max $::env(VT_HOLD_MARGIN) -sort_by_slack] {
+# Hold endpoints under the margin, and with VT_HOLD_BLOCK_MARGIN the input pins of a
+# hardened block under that margin as well (eco_hold_buffers.tcl). Each path is read into a
+# line at once: a later search reuses the paths' storage.
+proc hold_line {path} {
   set on_path {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -43,12 +44,44 @@ foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoin
       set on_path [linsert $on_path 0 [get_full_name [$pin instance]]]
     }
   }
-  puts $handle [format "hold %s %.2f %s" [get_full_name [get_property $path endpoint]] \
-    [get_property $path slack] $on_path]
+  return [list [get_full_name [get_property $path endpoint]] [get_property $path slack] $on_path]
+}
+set lines [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                -slack_max $::env(VT_HOLD_MARGIN) -sort_by_slack] {
+  set line [hold_line $path]
+  dict set lines [lindex $line 0] $line
+}
+if {[info exists ::env(VT_HOLD_BLOCK_MARGIN)]} {
+  set block_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend block_pins {*}[get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    }
+  }
+  if {![llength $block_pins]} {
+    error "VT_HOLD_BLOCK_MARGIN is set, but the design has no hardened block's input pin"
+  }
+  set block_count 0
+  foreach path [find_timing_paths -path_delay min -to $block_pins -group_path_count 10000 -endpoint_path_count 1 \
+                  -slack_max $::env(VT_HOLD_BLOCK_MARGIN) -sort_by_slack] {
+    set line [hold_line $path]
+    if {![dict exists $lines [lindex $line 0]]} {
+      dict set lines [lindex $line 0] $line
+      incr block_count
+    }
+  }
+  utl::info FLW 912 "$block_count hardened-block input pins under $::env(VT_HOLD_BLOCK_MARGIN) ps besides"
+}
+set cells {}
+set count 0
+dict for {endpoint line} $lines {
+  lassign $line endpoint slack on_path
+  puts $handle [format "hold %s %.2f %s" $endpoint $slack $on_path]
   lappend cells {*}$on_path
   incr count
 }
-utl::info FLW 815 "$count hold endpoints under $::env(VT_HOLD_MARGIN) ps"
+utl::info FLW 815 "$count hold endpoints listed, under $::env(VT_HOLD_MARGIN) ps or at a block pin under its margin"
 
 # Setup slack through the cells that the hold lines name
 if {[info exists ::env(VT_CANDIDATES)]} {
