@@ -627,3 +627,134 @@ differ from sign-off's; the gap on the input path (45 ps) was not traced.
 Both misses stand as the warn top's own-check failures, beside the port
 skew.
 
+
+
+tw7: the late branch traced, a copy of its buffer at the tree, and the own checks' reference
+-----------------------------------------------------------------------------------------
+
+**The late branch, traced.** A survey of every register's clock arrival in
+tw6's ``7_hold`` (sign-off's extraction at SS, functional mode, arrivals
+read as sign-off reads them: the midpoint of the early and late edges, less
+the mean of all 3,799 registers, 511.5 ps, as sign-off's) grouped by the
+tree's level-2 buffers, with the port registers as sign-off's audit lists
+them:
+
+.. code-block:: text
+
+   branch (level-2 buffer)          registers  mean    range           port registers
+   core_clk_regs 2_0                      301  +28.5   +12.6..+117.3     0
+   core_clk_regs 2_1                      273  +44.9   +26.0..+75.2     82  +30.7..+58.8
+   core_clk_regs 2_2                      324  -28.0   -49.3..+80.9    292  -33.1..-24.2
+   core_clk_regs 2_3                      309   -6.4   -55.6..+40.8    284  -12.4..+2.6
+   core_clk (partitions' tree) 2_0..2_3  1,960  +33.5..+40.9              4  +22.1..+39.2
+   first bus stage (own branch)           576  -150.7                 (not counted)
+   edge channels (own branch)              56  +20.5                     2  +24.7..+25.6
+
+The 664 counted port registers span -33.1 to +58.8 ps: 92 ps, under the
+94.1 ps that the limit allows on both sides together, but off centre. The
+576 first-stage bus registers, clocked 150 ps early on purpose, count in
+the mean and pull it 23 ps down. The late ones are the 82 below
+``clkbuf_2_1__f_core_clk_regs``; among its 13 leaves, the five in the east
+(``clkbuf_leaf_11`` to ``14`` and ``16``, x = 229 to 288 um) stand +51.6
+to +58.8 ps, the western ones +26 to +38, and the branch's net also runs
+to the leaf at x = 100 um. In the base (t14, same survey) the same branch's
+port registers stand +5.5 to +34.4 ps and its east leaves +25 to +35: the
+warn top's branch carries 273 registers against 202, more load on the same
+net.
+
+The same survey on tw6's ``4_cts`` in the tree's own placement estimate
+(both corners loaded as in the flow, clock wires as M5) already shows it:
+that branch's port registers +35.2 to +54.7 ps after the mean at SS, against
++58.8 in sign-off's extraction after routing. The fault is the tree's, and
+it is visible before repair. That matters, because repair pads hold for the
+clock that it finds: tw6's input paths into those registers carry up to
+three HB4 cells (``rearm_data[26]`` to ``u_rearm_front.word_timeout[8]``:
+238 ps of hold cells, setup +6.0 ps at SS with the late capture), so a
+clock made earlier after routing would have missed setup there. The fix
+therefore belongs to the tree step.
+
+**The fix** (commit 1550e53, ``flow/tmr_store/port_branch.tcl``, sourced by
+``post_cts.tcl`` after the delay chains and before repair): a leaf with a
+port register more than 35 ps after the mean at SS in the tree's estimate is
+late; a parent buffer with at least ten late port registers below it, and
+other loads as well, gets a copy of its cell driven from its own input net
+and placed at its late leaves' centre, and the late leaves move to it. On
+tw6's ``4_cts`` (a scratch session of the same code) it moved eight leaves
+with 83 late port registers to ``port_branch_0`` at (252.5, 169.0) um and
+took the port registers from -20.8..+54.7 to -20.0..+44.2 ps in the
+estimate; the branch's own port registers from +35..+55 to +23.1..+30.2 ps.
+The four left over 35 ps are single registers behind clock gates (three
+with one late register each), which the routed top's port-skew stage
+swaps. On the base's ``4_cts`` it finds two single late registers and moves
+nothing, so the base's database is unchanged.
+
+**Run tw7** is the warn top from synthesis (unchanged netlist, the source
+paths aside) through the flow at commit 1550e53, in a checkout of its own
+with tw5's warn partition and views (``/var/cache`` trial folders, not
+committed). Its tree step logged::
+
+   [INFO FLW-0907] before the port branches: 666 port registers at SS, -20.8 to +54.8 ps from the mean of 544.0 ps, 86 over 35
+   [INFO FLW-0910] port_branch_0 beside 8 leaves of clkbuf_2_1__f_core_clk_regs (83 late port registers), at (252.5, 169.0) um: ...
+   [INFO FLW-0907] after 1 port branches: 666 port registers at SS, -20.0 to +44.2 ps from the mean of 543.2 ps, 4 over 35
+   [INFO RSZ-0032] Inserted 2515 hold buffers.
+
+2,515 hold buffers at the tree against tw6's 2,579. At global route, after
+repair: setup -2.9 ps, hold +5.0 ps (the flow's estimate).
+
+**Flat timing's reference.** The own flat-timing check read the top's
+constraints in the flat design, where ``at_mean_arrival`` takes the mean of
+every register, the partitions' 230,000 among them; sign-off at the top
+reads the partitions as views and leaves their registers out. In tw6 the
+flat session so counted ``rearm_data[26]``'s budget from
+``u_expiry_merge.g_buffer[1].g_slot[6].word[8]`` (595.8 ps, late edge)
+where sign-off's reference, ``u_rxbus_pipe.rxbus_out[523]``, stands at
+550.7 ps: the 45 ps between -39.1 and +6.0. The check now runs a session of
+the top alone with the partition's view for each mode and corner
+(``scripts/flat_reference.tcl``), which picks the register by sign-off's own
+``at_mean_arrival`` (``rxbus_out[513]`` at SS on the flow's extraction), and
+the flat session's constraints count from it (``::port_reference`` in
+``func.sdc`` and ``shift.sdc``). Run again on tw6's ``7_hold`` and pw6's
+``7_skew`` (functional mode)::
+
+   mode   corner  setup ps     TNS ps   hold ps     TNS ps pins setup pins hold unannotated  result
+   func   slow         0.0        0.0       8.9        0.0        0.0      19.6        2071  pass (226 s)
+   func   fast        74.8        0.0      -5.4       -6.1       74.8      -5.4        2071  FAIL (224 s)
+
+The check failed, as it must, on a folder without the views ("missing
+/tmp/noviews/tmr_partition_slow.lib") and on a reference pin that the flat
+design lacks ("reference register pin u_no_such.register/CLK of core_clk
+is not in the flat design").
+
+**Hold at the partitions' pins.** The hold miss that stays is flat timing's:
+``u_expiry_merge.g_buffer[3].credit_q`` into ``u_part3``'s ``credit``
+register, -5.4 ps at FF, and ``u_rearm_front.g_request[6].valid_q`` into
+``u_part6``'s ``rearm_valid``, -0.7 ps. By the partition's view (tw6's
+``7_hold``, sign-off's extraction at FF) the same paths end at the pins
+``u_part3/exp_credit`` with +17.8 ps and ``u_part6/req_valid`` with +17.4
+ps: flat reads them 23.2 and 18.1 ps worse. No other partition input pin
+stands under 30 ps by the view, in tw6 or in the base's t14. Where the gap
+comes from (the view's scalar hold constraint, the derates on the
+partition's own clock path, which a view's constraint does not take) was
+not traced. The top's hold-buffer stage now buffers a partition's input pin
+under 28 ps by the view (``TOP_HOLD_BLOCK_MARGIN``: the 3 ps margin and
+that gap, rounded up), as many BUFx2 as the other endpoints get for the
+same shortfall. On tw6's ``7_vt`` (a scratch copy, ``7_hold_test``) the
+surveys listed the two pins, and the stage put two BUFx2 ahead of each
+beside the eight endpoints of before (14 buffers, 24 nets).
+
+**The warn partition's run folder.** ``make warn-partition-signoff`` wrote
+to ``build/warn/signoff_partition``; the top's ``levels`` check looks for
+the partition's own run under ``build/signoff`` (``signoff help levels``),
+which explains tw6's "no run of its own has judged this GDS" and its
+partitions counted with no power. The target now leaves the run in
+sign-off's own folder, ``build/signoff/tmr_partition-warn`` (commit
+ab38a1f). In tw7's folder it gave SIGNOFF OPEN, 28 passed, open on the two
+goals, as before.
+
+**The warn top's rows in runs/signoff.csv.** ``record`` holds a run's main
+figures within 2% of the file (a slack within 2% of the period, 18.8 ps).
+The file kept tw4's warn top rows, whose setup (-44.0 ps) no later top
+comes near. Its setup, hold, cell-area and wire-length rows now hold tw6's
+figures from its complete sign-off of ``7_hold`` (0.0 ps, +3.0 ps, 3,163.17
+um2, 519,583 um); the power row keeps tw4's 273.35 mW, the last run that
+counted the partitions' power (tw6's 19.7 mW left it out, see above).
