@@ -133,3 +133,13 @@ its detailed route; the stop of the working session ends them, and the next
 start of the same command in the same checkout runs them again, the flow
 from its first missing result.
 
+
+Not resumed
+-----------
+
+Run s18 was not started again. Its warn top was expected to fail (above),
+and the next session traced the warn top's port skew to the tree
+(runs/top_warn.rst, tw7) and changed the tree step, the hold-buffer stage,
+the warn partition's sign-off folder and the own flat-timing check. The
+clean-checkout run of that flow is s19 (runs/signoff_s19.rst). s18's
+partition results stand as recorded above; its base top was not signed off.

@@ -72,11 +72,17 @@ tmr_store-cts: tmr_store-place
 # Global and detailed routing run on TOP_ROUTE_CORES threads, pinned so that runs repeat
 TOP_ROUTE_CORES = 12
 
+# A top's detailed route peaks at 25 GB in its last passes (30 GB in tw7's first try, which the
+# kernel's out-of-memory killer ended beside a make signoff's partitions), and a pass of the
+# routing repair at 16.5 GB, on a machine of 47 GB. make signoff builds both revisions' tops
+# side by side, so these steps take a lock in the build folder and run one at a time.
+TOP_ROUTE_LOCK = flock $(PROJECT_ROOT)/build/.top_route.lock
+
 tmr_store-grt: tmr_store-cts
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) grt
 
 tmr_store-route: tmr_store-grt
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
+	$(TOP_ROUTE_LOCK) $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
 # Fill, final report and GDS, with the partition's own GDS merged in
 tmr_store-final: tmr_store-route
@@ -187,7 +193,7 @@ tmr_store-trim:
 define top_route_pass
 	rm -f $(TOP_WORK)/results/$(2).* $(TOP_WORK)/results/$(2)_stuck.txt $(TOP_WORK)/reports/$(2)_drc.rpt
 	for attempt in 1 2 3 4 5 6; do \
-		$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_route.tcl \
+		$(TOP_ROUTE_LOCK) $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(PROJECT_ROOT)/$(TOP_FLOW)/eco_route.tcl \
 			RUN_LOG_NAME_STEM=$(2) ROUTE_FIX_FROM=$(1) ROUTE_FIX_TO=$(2) ROUTE_FIX_STUCK=$(TOP_WORK)/results/$(2)_stuck.txt \
 			ROUTE_FIX_LEAVE=$(3) $(if $(4),ROUTE_FIX_PASSES=$(4)) $(if $(5),ROUTE_FIX_BEFORE=$(5)) $(6) && break; \
 		grep -q 'FLW-0875' $(TOP_WORK)/logs/$(2).log || exit 1; \
