@@ -39,7 +39,7 @@ both partitions. A top's detailed route peaks at 25 GB (s18's base top,
 25.1 GB) and a routing repair pass at 16.5 GB (tw6), and ``make signoff``
 builds both tops side by side, so that s18 and s19 would have run two such
 steps at once on a machine of 47 GB, as s17 did when its warn top's route
-was killed. The run was stopped at 21:38, with the steps up to the warn
+was killed. The run was stopped at 21:36, with the steps up to the warn
 partition's and the base partition's routes recorded (the base partition's
 hold ECO and the warn partition's finish were running), and not resumed:
 the top's routing steps now take a lock and run one at a time (commit after
