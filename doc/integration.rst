@@ -236,8 +236,8 @@ Status of this hand-off
 - The top's flow now ends with a hold-buffer stage (``7_hold``, after the
   Vt stage's ``7_vt``), and the top's views are written from that stage.
   On the base's netlist it adds one buffer (trial t14: hold +4.8 ps at FF,
-  setup +10.5 ps at SS, timing only); views built through it come from run
-  s18, which had not ended when these notes were written. The views that
+  setup +10.5 ps at SS, timing only); views built through it come from
+  a whole ``make signoff`` run, which s18 and s19 did not complete. The views that
   s14 and s17 wrote are those of ``7_vt``.
 - Margins are thin at three places (t13's sign-off): hold at FF is
   +2.4 ps at worst; the port skew of ``core_clk``, the distance of a
@@ -250,9 +250,10 @@ Status of this hand-off
   Its RTL and bench exist as patches in ``eco/warn/``, but its layout is not
   signed off at either level, so only the base revision's views are handed
   off (see "Switching between the revisions" below). Its partition misses
-  only its two size goals (cells and utilization); its top (run tw6) misses
-  the port skew of ``core_clk``, 58.8 ps at SS against 47.06, and its cell
-  goal.
+  only its two size goals (cells and utilization); its top misses its cell
+  goal, and its port skew of ``core_clk``, 58.8 ps at SS against 47.06 in
+  run tw6, passes at 38.6 ps in run tw7, whose complete sign-off has not
+  been run.
 - The memory's timing view is typical only, derated by 10% at SS and FF, so
   every slack through a memory is an estimate, as is every power and drop
   figure that rests on the scaled power view.

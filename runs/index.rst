@@ -380,11 +380,31 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 74df771
    * - s18
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout with the hold-buffer stage; in progress, resumed from its step records (see signoff_s18.rst)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - make signoff of both revisions from a clean checkout with the hold-buffer stage; not resumed after a stop of the machine's session, since later commits changed the warn top's flow (see signoff_s18.rst)
+     - not reached
+     -
+     -
+     -
+     -
+     -
      - 96e055e
+   * - s19
+     - both levels of both revisions
+     - make signoff from a clean checkout; stopped at 21:36 UTC on 2026-12-28 during the partitions' routes, since tw7's top route beside it had been killed for memory and the port-branch fix was to follow (see signoff_s19.rst)
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - 9eed2ae
+   * - tw7
+     - tmr_store (warn)
+     - from synthesis with the port branch at the tree (port_branch_0, 8 leaves, 83 late port registers), through routing (0 violations) and the post-route stages to 7_hold and GDS; sign-off groups clocks, slack, size, placement, routing pass, levels open on the warn partition's run; port skew 38.6 ps at SS against 47.06; own flat timing passes in both modes (see top_warn.rst, tw7)
+     - 0.0 (sign-off, lockup latches)
+     - 0
+     - +3.6 at FF (sign-off)
+     - 0
+     - 0 (router); sign-off drc not run
+     - 3,153
+     - 1550e53 (tree), c5c842d (post-route)

@@ -88,12 +88,12 @@ tmr_store-warn,bench_warning_share,0.374326
 tmr_store-warn,bench_warnings_skipped,1310
 tmr_store-warn,bench_window_run_warnings,3007
 tmr_store-warn,bench_worst_wait_ticks,475
-tmr_store-warn,cell_area_um2,3163.17
+tmr_store-warn,cell_area_um2,3152.8
 tmr_store-warn,core_area_um2,154441
 tmr_store-warn,die_area_um2,156250
 tmr_store-warn,excepted_endpoints,312
 tmr_store-warn,exceptions,18
-tmr_store-warn,hold_slack_ns,0.003006
+tmr_store-warn,hold_slack_ns,0.00363
 tmr_store-warn,max_delays_ns,0.94
 tmr_store-warn,multicycles,11
 tmr_store-warn,period_ns,0.9412
@@ -102,4 +102,4 @@ tmr_store-warn,setup_slack_ns,0
 tmr_store-warn,synth_cells,12955
 tmr_store-warn,timed_endpoints,20142
 tmr_store-warn,warn_cells_added,1034
-tmr_store-warn,wire_length_um,519583
+tmr_store-warn,wire_length_um,519850

@@ -758,3 +758,53 @@ comes near. Its setup, hold, cell-area and wire-length rows now hold tw6's
 figures from its complete sign-off of ``7_hold`` (0.0 ps, +3.0 ps, 3,163.17
 um2, 519,583 um); the power row keeps tw4's 273.35 mW, the last run that
 counted the partitions' power (tw6's 19.7 mW left it out, see above).
+
+**tw7's results** (sign-off run on ``7_hold`` in tw7's folder with
+``signoff/tmr_store_warn.toml``, ``--only`` groups, each with its own
+``--out``; the route and post-route stages of ``tw7_run.sh`` at commit
+c5c842d, ended 00:38 UTC on 2026-12-29). Detailed route ended with 0
+violations. Sign-off's ``clocks``::
+
+   port_skew/func/SS/core_clk  pass  0.038578 ns (at most 0.04706), u_expiry_merge.g_buffer[6].g_slot[7].word[12]$_DFF_P_/CLK at 0.5485, mean 0.5099; 0 of 664 port registers over
+   port_skew/func/TT/core_clk  pass  0.030847 ns (at most 0.04706), u_rearm_front.word_connection[13]$_SDFF_PP0_/CLK at 0.4218, mean 0.3909; 0 of 664 port registers over
+   port_skew/func/FF/core_clk  pass  0.025951 ns (at most 0.04706), u_rearm_front.word_connection[13]$_SDFF_PP0_/CLK at 0.3497, mean 0.3238; 0 of 664 port registers over
+   slew/func/TT                pass  52.966 ps (at most 60)
+
+Port skew passes at all three corners (38.6, 30.8 and 26.0 ps against
+47.06), so the three pending rows of tw6 failed as stale ("nothing fails
+under the pending row") and are removed from ``signoff/pending``. The rest
+of what was run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed   setup_slack_ns=0 (the lockup latches) hold_slack_ns=0.00363
+   PASS  size         2 of 2                  synth_cells=12955 cell_area_um2=3152.8
+   PASS  placement    4 of 4
+   PASS  routing      6 of 6                  wire_length_um=5.1985e+05
+   OPEN  levels       tmr_partition: build/signoff/tmr_partition-warn/report.json says OPEN [open: listed at the block's level]
+
+``levels`` now finds the warn partition's own run (SIGNOFF OPEN on its two
+goals), and so leaves the top open rather than failing. The own flat-timing
+check (``make check-flat-timing REV=warn``, tw7's ``7_hold`` with the warn
+partition's ``7_skew``) passes in both modes at both corners::
+
+   mode   corner  setup ps     TNS ps   hold ps     TNS ps pins setup pins hold unannotated  result
+   func   slow         0.0        0.0       7.0        0.0        0.0      57.5        2071  pass (218 s)
+   func   fast        68.8        0.0       2.1        0.0       68.8       2.1        2071  pass (224 s)
+   shift  slow       696.4        0.0       7.0        0.0     4415.0      48.1        2071  pass (216 s)
+   shift  fast       791.1        0.0       3.6        0.0     4598.2       9.1        2071  pass (219 s)
+   flat_timing: PASS
+
+The partitions' input pins, which flat timing read at -5.4 and -0.7 ps in
+tw6, now stand at +2.1 ps and better (the buffers of the hold-buffer stage
+at those pins). The 2,071 unannotated nets are as in tw6 and were not
+traced. Not run on tw7: ``drc``, ``lvs``, ``power``, ``ir``, ``gatesim``,
+``mutants``, ``electrical`` and the other own checks; the clean run (s20)
+runs all of them. ``runs/signoff.csv`` takes tw7's hold (+3.6 ps), cell
+area (3,152.8 um2) and wire length (519,850 um) for the warn top; setup
+stays 0.0 ps and power tw4's 273.35 mW.
+
+.. image:: img/tmr_store_warn_tw7_routed_small.png
+
+The routed warn top of tw7 (``7_hold``), the same outline, pins and
+partition placement as the base.

@@ -50,28 +50,21 @@ commit b5ba442; rebuilt from a clean checkout in s17): SIGNOFF OPEN on the
 drop's two goals alone (3,131 cells added against 2,200; 57.2% against 55%,
 both in `signoff/pending`), with `frozen`, `drc`, `lvs`, setup (+3.4 ps at
 SS), hold (+6.7 ps at FF), `ir` (0.56%), `electrical` and the bench
-passing; under `--release` it fails on those two goals (s17). Its top,
-with the tree built on the partition's port registers' median (run tw5,
-commit 6d3aca8), routed clean and through the post-route stages to `7_vt`,
-where sign-off's timing missed hold by 6.3 ps at one scan input; the new
-hold-buffer stage (`7_hold`, run tw6, commit d90c02c) took it to +3.0 ps,
-and timing then passes at every corner and mode (setup 0.0 ps at the
-lockup latches, which lend time, +3.8 ps elsewhere). The warn top's
-sign-off of `7_hold` (tw6) then fails on port skew besides its cell goal
-(1,034 cells added against 500): 58.8 ps at SS against 47.06, one branch
-of the register tree that stands late; both are in `signoff/pending`. It
-also failed `levels`, which found no run of the warn partition in tw6's
-trial folder (runs/top_warn.rst), and its flat timing, an own check,
-fails (-39.1 ps of setup at SS, -5.4 ps of hold at FF). `make signoff` of both
-revisions with the hold-buffer stage and those rows (run s18, clean
-checkout of commit 96e055e) began at 16:56 UTC on 2026-12-28 and was still
-running when this was written; it resumes from its step records. Its warn
-top is expected to fail, not only stay open: `record` on tw4's rows, and
-flat timing among its own checks (tw6), so its warn hand-off and the
-top-level revision comparison would not run. In it
-the base top, too, is signed off on `7_hold` (one buffer in trial t14,
-hold +4.8 ps at FF). Release 1.0 is not declared. See
-"What is open".
+passing; under `--release` it fails on those two goals (s17). Its top was
+taken in trials from a tree on the partition's port registers' median
+(tw5) through the hold-buffer stage (tw6) to a copy of one late branch's
+buffer at the tree (tw7, commit 1550e53 for the tree, c5c842d after it).
+Sign-off groups run on tw7's `7_hold`: `clocks` (port skew 38.6 ps at SS
+against 47.06; tw6 58.8), `slack` (setup 0.0 ps at the lockup latches,
+which lend time; hold +3.6 ps at FF), `size`, `placement` and `routing`
+pass, and `levels` is open on the warn partition's own run; the own flat
+timing check passes in both modes (tw6: -39.1 ps of setup, -5.4 ps of
+hold). `drc`, `lvs`, `power`, `ir`, `gatesim` and `mutants` were not run
+on tw7; tw6, with the same floorplan and nearly the same cells, passed
+them. The only warn top row left in `signoff/pending` is its cell goal
+(1,034 cells added against 500). Runs s18 and s19 of `make signoff` were
+not carried to their end (runs/signoff_s18.rst, runs/signoff_s19.rst).
+Release 1.0 is not declared. See "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
 specification); the one change since, the scan order and its lockup
@@ -113,9 +106,9 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top 0.0 ps at the lockup latches (time lent), +3.8 ps elsewhere (sign-off of 7_hold; tw4: -44.0 ps) | pw6, b5ba442; tw6, d90c02c |
-| hold at FF | slack >= 0 | partition +6.7 ps; top +3.0 ps (sign-off of 7_hold; tw5's 7_vt: -6.3 ps) | pw6; tw6 |
-| port skew at port registers | 47.06 ps (sign-off) | top 58.8 ps at SS, 53.2 at TT, 51.8 at FF: missed, in `signoff/pending` (tw4: 41.7 ps on another tree) | tw6 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top 0.0 ps at the lockup latches (time lent), +3.8 ps elsewhere in tw6 (sign-off of 7_hold; tw4: -44.0 ps); flat 0.0 ps at SS | pw6, b5ba442; tw6, d90c02c; tw7, c5c842d |
+| hold at FF | slack >= 0 | partition +6.7 ps; top +3.6 ps (sign-off of 7_hold; tw5's 7_vt: -6.3 ps); flat +2.1 ps at FF | pw6; tw7, c5c842d |
+| port skew at port registers | 47.06 ps (sign-off) | top 38.6 ps at SS, 30.8 at TT, 26.0 at FF (sign-off `clocks` of 7_hold; tw6: 58.8 ps) | tw7, c5c842d |
 | slew at SS | 320 ps | partition 313.8 ps at worst | pw6 |
 | static IR drop | 0.75% partition, 1.75% top | partition 0.56% VDD, 0.47% VSS; top 1.58% (estimates; tw6's run left the partitions' power out) | pw6; tw4 |
 | partition utilization | 55% with the drop | 57.2% routed | pw6 |
@@ -147,48 +140,34 @@ every landing, and reports when the locked files are not found.
 - Warn partition goals: 3,131 cells added at synthesis against the
   sheet's 2,200 and 57.2% routed against 55% in the frozen outline. No
   logic is added or cut for size; both stand in `signoff/pending`.
-- Warn top (runs tw3 to tw6, on pw6's views of `7_skew`): placed on the
+- Warn top (runs tw3 to tw7, on pw6's views of `7_skew`): placed on the
   base top's floorplan, routed, and taken through the routing repair and
   the post-route stages. The repair runs in two passes (`make
   tmr_store-route-fix`); the first stopped twice with DRT-1231 on flop
   pins across a router worker's edge in tw4 and in tw5 and ran again with
   their nets, and the second moved a scan flop off a VSS via stack that a
   marker's pin lay under, then routed clean. In tw4 the tree was balanced
-  to the warn partition view's latest register, 83.5 ps after its port
-  registers' median at SS, and sign-off missed setup by 44.0 ps at the
-  lockup latches into `u_part4`. The tree is now built on copies of the
-  views with the median as their clock path (`flow/tmr_store/cts_views.py`,
-  warn only): in tw5 setup passes at every corner, and its one hold miss
-  (-6.3 ps at FF, a scan input whose capture clock stands 94 ps after its
-  launch) is taken by the new hold-buffer stage (`make tmr_store-hold`,
-  `7_hold`, both revisions) in tw6: hold +3.0 ps at FF. Sign-off of tw6's
-  `7_hold`: SIGNOFF FAIL on port skew alone besides the cell goal, 58.8 ps
-  at SS (53.2 at TT, 51.8 at FF) against 47.06, with `frozen`, `lvs`,
-  `routing`, `slack`, `ir`, `electrical`, `equiv`, `gatesim` and `bench`
-  passing (see runs/top_warn.rst for the rest). The 68 port registers
-  over the limit (`u_expiry_merge.skid_data` and `expiry_data`,
-  `u_rearm_front.word_*`) lie below one branch of the register tree,
-  `clkbuf_2_1__f_core_clk_regs` with 273 registers, 60 to 70 ps after the
-  mean of 511.5 ps: the median views moved the mean 80 ps earlier than in
-  tw4 and not that branch, and the port-skew stage swaps only cells with at
-  most 100 registers below them. The three port-skew items and the cell
-  goal stand in `signoff/pending`. That branch's buffer takes 55 ps at SS
-  and its net up to 56 ps more to a leaf 107 um west; but the base's same
-  branch is as long (113 um), and against the mean the expiry merge's
-  registers moved about 100 ps from the base (45.7 ps before it) to tw6
-  (58.8 after it), with the tree's balance to the partitions' views; not
-  traced further, and no fix tried. The own checks on tw6: scan shift, Vt mix, clock tree
-  and the hold-buffer count pass; flat timing fails (-39.1 ps of setup at
-  SS from input `rearm_data[26]` into a register of that branch, which
-  sign-off reads at +6.0 ps; -5.4 ps of hold at FF through a partition
-  pin), a listed miss. In tw6's build folder the sign-off's `levels` check
-  found no run of the warn partition and counted the partitions with no
-  power (19.7 mW), even after that run was made there; the cause was not
-  found, and `runs/signoff.csv` keeps tw4's warn top rows, so `record`
-  fails on the warn top's setup (tw4's -44.0 ps) until a run records
-  them. Its synthesis adds 1,034 cells against the sheet's few
-  hundred (the window registers of `tmr_regs`, a goal of
-  `signoff/tmr_store_warn.toml`).
+  to the warn partition view's latest register and sign-off missed setup
+  by 44.0 ps at the lockup latches into `u_part4`; the tree is now built
+  on copies of the views with the port registers' median as their clock
+  path (`flow/tmr_store/cts_views.py`, warn only), and the hold-buffer
+  stage (`make tmr_store-hold`, `7_hold`, both revisions) takes the hold
+  misses that the swaps leave. tw6 then failed port skew (58.8 ps at SS):
+  82 port registers below one level-2 buffer of the register tree
+  (`clkbuf_2_1__f_core_clk_regs`, 273 registers) stood late, already in the
+  tree's own estimate before repair. The tree step now copies such a
+  buffer, driven from its own input, beside its late leaves
+  (`flow/tmr_store/port_branch.tcl`; in the base it finds no branch and
+  leaves the database unchanged); in tw7 it moved 8 leaves with 83 late
+  port registers, and sign-off's port skew passes at all three corners
+  (38.6, 30.8 and 26.0 ps). Flat timing now counts the port budgets from
+  the register that the top's own session picks (`scripts/flat_reference.tcl`),
+  and the hold-buffer stage buffers a partition's input pins under 28 ps by
+  the view, since flat timing read two such paths about 20 ps worse than
+  the views; the gap itself was not traced. The cell goal (1,034 cells
+  added against the sheet's few hundred: the window registers of
+  `tmr_regs`) stands in `signoff/pending`. The warn top's complete
+  sign-off has not been run since tw6; see runs/top_warn.rst.
 - Hand-off and release: `make REV=warn handoff-partition` wrote the warn
   partition's views from pw6's `7_skew`, `check_handoff` passed on them,
   and `scripts/check_revisions.py` found the base and warn partition
@@ -199,13 +178,13 @@ every landing, and reports when the locked files are not found.
   levels, runs the own checks of each revision and writes both revisions'
   hand-off views and their comparison. Its first run (s17, commit 74df771)
   gave the base levels and the warn partition, and lost the warn top to
-  the out-of-memory killer; run s18 is the same from a clean checkout of
-  the flow with the hold-buffer stage and the warn top's port-skew rows in
-  `signoff/pending` (see the status above for its commit), and had not
-  ended when this was written. `signoff run --release` passes on both base
-  levels on p7's and t13's databases (s14) and fails on the warn partition
-  on its two goals (s17); it was not run on the warn top. Release 1.0 is
-  not declared: it waits on a whole clean-checkout run of both revisions.
+  the out-of-memory killer; s18 and s19 were not carried to their end. The
+  top routing steps now take a lock in the build folder, so that the two
+  tops do not route side by side on this machine's 47 GB. `signoff run
+  --release` passes on both base levels on p7's and t13's databases (s14)
+  and fails on the warn partition on its two goals (s17); it was not run
+  on the warn top. Release 1.0 is not declared: it waits on a whole
+  clean-checkout run of both revisions.
 - The stitching lets a top segment end on a flop of a late clock-gated
   branch: in t13 the last flop of chain 4, which drives `scan_out[4]`,
   stood 61.8 ps after the registers' mean at SS, and the port-skew stage
