@@ -177,12 +177,16 @@ ci-flow:
 
 # Every level of both revisions from a clean checkout to GDS, then the sign-off command
 # at each level, the project's own checks, the hand-off views and the comparison of the
-# two revisions' abstracts. Every step runs even when an earlier one fails, and the target
+# two revisions' abstracts. Every step runs even when an earlier one fails (but see the
+# tops' sign-offs below), and the target
 # fails if any did. Three jobs run at a time, each flow stage alone at its pinned thread
 # count. The warning revision's partition starts from the base partition's floorplan, so
 # its chain, the longest, runs beside the base's; only its sign-offs wait for the base
-# databases that their [frozen] tables start from. A revision's hand-off writes its
-# partition's timing views again, so it waits for that revision's sign-offs and checks.
+# databases that their [frozen] tables start from. A top's sign-off waits for its
+# partition's, whose run its levels check reads (and takes the partitions' power from), so
+# a partition that fails sign-off leaves its top's sign-off unrun. A revision's hand-off
+# writes its partition's timing views again, so it waits for that revision's sign-offs and
+# checks.
 #
 # Each step (a flow stage, a sign-off run, the own checks of a revision, a hand-off) runs
 # through scripts/signoff_step.sh, which records the steps that ran to their end in
@@ -210,7 +214,7 @@ signoff:
 signoff-run-partition: signoff-build-partition
 	$(call signoff_step,base-partition-signoff,signoff-partition)
 
-signoff-run-store: signoff-build
+signoff-run-store: signoff-build signoff-run-partition
 	$(call signoff_step,base-store-signoff,signoff-store)
 
 signoff-run-own: signoff-build
@@ -230,7 +234,7 @@ signoff-build-warn-store: signoff-build-warn-partition
 signoff-run-warn-partition: signoff-build-warn-partition signoff-build-partition
 	$(call signoff_step,warn-partition-signoff,warn-partition-signoff)
 
-signoff-run-warn-store: signoff-build-warn-store signoff-build
+signoff-run-warn-store: signoff-build-warn-store signoff-build signoff-run-warn-partition
 	$(call signoff_step,warn-store-signoff,warn-store-signoff)
 
 signoff-run-warn-own: signoff-build-warn-store
