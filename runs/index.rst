@@ -390,7 +390,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 96e055e
    * - s19
      - both levels of both revisions
-     - make signoff from a clean checkout; stopped at 21:36 UTC on 2026-12-28 during the partitions' routes, since tw7's top route beside it had been killed for memory and the port-branch fix was to follow (see signoff_s19.rst)
+     - make signoff from a clean checkout; stopped at 21:36 UTC on 2026-12-28 during the partitions' routes, since tw7's top route beside it had been killed for memory and the tops' routing steps were to take a lock (see signoff_s19.rst)
      - not reached
      -
      -
@@ -408,3 +408,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0 (router); sign-off drc not run
      - 3,153
      - 1550e53 (tree), c5c842d (post-route)
+   * - s20
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout with the tops' route lock and tw7's flow; in progress (see signoff_s20.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b849ea1

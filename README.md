@@ -64,6 +64,9 @@ on tw7; tw6, with the same floorplan and nearly the same cells, passed
 them. The only warn top row left in `signoff/pending` is its cell goal
 (1,034 cells added against 500). Runs s18 and s19 of `make signoff` were
 not carried to their end (runs/signoff_s18.rst, runs/signoff_s19.rst).
+Run s20, `make signoff` of both revisions from a clean checkout of commit
+b849ea1 (tw7's flow, the tops' route lock), began at 02:38 UTC on
+2026-12-29 and goes on from its step records (runs/signoff_s20.rst).
 Release 1.0 is not declared. See "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
