@@ -410,8 +410,8 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 1550e53 (tree), c5c842d (post-route)
    * - s20
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout with the tops' route lock and tw7's flow; in progress (see signoff_s20.rst)
-     - 
+     - make signoff of both revisions from a clean checkout with the tops' route lock and tw7's flow; stopped after 49 minutes, since tw7's complete sign-off found the hold-buffer stage's slew fault that this run's warn top would repeat (see signoff_s20.rst)
+     - not reached
      - 
      - 
      - 

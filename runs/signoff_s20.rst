@@ -29,3 +29,15 @@ session ends it; the next session starts it again.
 Progress
 --------
 
+Stopped
+-------
+
+At 03:27, 49 minutes in, with the partitions' floorplans, the warn
+partition's placement and the base partition's routing recorded, the run was
+stopped. A complete sign-off of trial tw7's ``7_hold`` beside it (the same
+flow as this run's warn top) failed ``electrical`` on the slew of two pins,
+because the hold-buffer stage placed the buffers of a partition pin at the
+partition's corner (runs/top_warn.rst, tw7). The fix is a change of
+``flow/tmr_store/eco_hold_buffers.tcl``, so this run's warn top would have
+failed the same way; the next clean run starts from the commit with the
+fix.

@@ -808,3 +808,35 @@ stays 0.0 ps and power tw4's 273.35 mW.
 
 The routed warn top of tw7 (``7_hold``), the same outline, pins and
 partition placement as the base.
+
+tw7's complete sign-off, and the hold buffers of a partition pin
+----------------------------------------------------------------
+
+A complete ``signoff run signoff/tmr_store_warn.toml -D stage=7_hold -j 4``
+on tw7's folder (every check, in a folder of its own) failed
+``electrical`` on the slew of two pins at SS::
+
+   eco_hold_buffer_18584/A   494 ps  (limit 320)
+   _11079_/Y (INVx1)         388 ps
+
+The hold-buffer stage (``flow/tmr_store/eco_hold_buffers.tcl``) had placed
+the two BUFx2 for ``u_part3/exp_credit`` at the location of ``u_part3``,
+which is the block's corner, at (374.5, 10.0) um, while the pin lies at
+(457.6, 133.7) um and its driver, the INVx1, at (445.2, 135.5) um; the
+driver reached them over some 200 um of wire. The buffers of
+``u_part6/req_valid`` stood at ``u_part6``'s corner, (254.9, 177.4) um,
+against the pin's (322.4, 179.0) um, at 188 ps of slew. Of the checks that
+had ended before the machine's working session stopped, ``size``,
+``design``, ``structure``, ``frozen``, ``equiv``, ``crossings``, ``grid``,
+``parasitics``, ``corners``, ``slack``, ``placement``, ``lvs``, ``rtl``,
+``ir``, ``coverage`` and ``routing`` passed; ``drc``, ``gatesim``,
+``mutants``, ``power``, ``record``, ``levels`` and ``goals`` had not ended.
+
+The stage now places a hardened block pin's buffers at the pin's own
+shape, and stops with an error where the pin has none. Its placement pass,
+run on tw7's ``7_vt``, put them at (457.65, 135.0) um and (322.43,
+177.4) um, beside their pins. The routing pass of that edit and a sign-off
+of it did not finish before the machine's working session stopped; the
+clean run that follows (s21) runs the stage and every check on it. The
+stage has no slew check of its own: sign-off's ``electrical`` is the check
+that finds such a fault, as it did here.

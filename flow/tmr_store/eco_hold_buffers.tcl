@@ -6,10 +6,11 @@
 # u_expiry_merge.g_buffer[4].credit_q, -9.12 ps at FF before its swap and -6.3 ps in sign-off
 # after it, on a path of two buffers whose capture clock leaf lies 94 ps after the launch's.
 # Each endpoint that the surveys still list under the margin gets a chain of buffers at its
-# pin, as many as the miss needs at HOLD_BUFFER_DELAY ps each, placed at its cell; the other
-# cells stay where they are, and the new cells' nets get guides from an incremental global
-# route. With no endpoint under the margin the stage writes HOLD_FROM unchanged and names
-# no net, and the routing pass then writes it unchanged as well.
+# pin, as many as the miss needs at HOLD_BUFFER_DELAY ps each, placed at its cell (at the pin
+# itself for a hardened block); the other cells stay where they are, and the new cells' nets
+# get guides from an incremental global route. With no endpoint under the margin the stage
+# writes HOLD_FROM unchanged and names no net, and the routing pass then writes it unchanged
+# as well.
 #
 # HOLD_FROM          stage read
 # HOLD_TO            stage written, without fill (the routing pass fills)
@@ -113,6 +114,15 @@ if {[dict size $counts]} {
     set pin [get_pins $name]
     set inst [sta::sta_to_db_inst [$pin instance]]
     lassign [$inst getLocation] x y
+    # A block's location is its corner, which can lie 100 um or more from the pin (tw7:
+    # u_part3/exp_credit's buffers landed at u_part3's origin, and the INVx1 before them
+    # reached them at 494 ps of slew at SS), so a block pin's buffers go to the pin itself
+    if {[[$inst getMaster] isBlock]} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      if {!$found} {
+        error "no shape for the pin $name"
+      }
+    }
     for {set index 0} {$index < $count} {incr index} {
       # insert_buffer appends a number to both names
       set buffer [insert_buffer -buffer_cell $::env(HOLD_BUFFER) -load_pins [list $pin] \
