@@ -418,3 +418,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 
      - 
      - b849ea1
+   * - s21
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout, with the top's hold buffers at the partition pin (see signoff_s21.rst)
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 48b814b

@@ -1,0 +1,24 @@
+s21: make signoff of both revisions with the hold buffers at the pin
+=====================================================================
+
+Commit 48b814b was cloned into an empty folder with ``build/`` a link to an
+empty folder, and ``make signoff`` began there at 03:45:11 UTC on
+2026-12-29, as root with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME
+and PYTHON_EXE in the environment, at ``nice 5``, as in s17 to s20. The
+machine had been replaced since s20, so no build folder of an earlier run
+was on it. The commit adds, against s20's b849ea1, one change of the flow:
+the top's hold-buffer stage places a hardened partition pin's buffers at
+the pin instead of at the partition's corner (runs/top_warn.rst, tw7's
+complete sign-off). The base top's hold stage found no partition pin to
+buffer in t14, so the base revision should come out as in s17.
+
+The run records each step in ``build/signoff_steps`` and goes on from the
+first step not recorded when the same command starts again in the same
+checkout (``scripts/signoff_step.sh``). A stop of the machine's working
+session ends it, and the next session starts it again if the build folder
+is still there.
+
+Progress
+--------
+
+The run has not ended; this section follows it.

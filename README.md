@@ -64,9 +64,13 @@ on tw7; tw6, with the same floorplan and nearly the same cells, passed
 them. The only warn top row left in `signoff/pending` is its cell goal
 (1,034 cells added against 500). Runs s18 and s19 of `make signoff` were
 not carried to their end (runs/signoff_s18.rst, runs/signoff_s19.rst).
-Run s20, `make signoff` of both revisions from a clean checkout of commit
-b849ea1 (tw7's flow, the tops' route lock), began at 02:38 UTC on
-2026-12-29 and goes on from its step records (runs/signoff_s20.rst).
+Run s20 (commit b849ea1) was stopped after 49 minutes, because tw7's
+complete sign-off failed `electrical` on the slew into hold buffers that
+the hold-buffer stage had placed at a partition's corner rather than at
+its pin (runs/top_warn.rst). Run s21, `make signoff` of both revisions from
+a clean checkout of commit 48b814b, which places those buffers at the pin,
+began at 03:45 UTC on 2026-12-29 and goes on from its step records
+(runs/signoff_s21.rst).
 Release 1.0 is not declared. See "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
@@ -169,8 +173,13 @@ every landing, and reports when the locked files are not found.
   the view, since flat timing read two such paths about 20 ps worse than
   the views; the gap itself was not traced. The cell goal (1,034 cells
   added against the sheet's few hundred: the window registers of
-  `tmr_regs`) stands in `signoff/pending`. The warn top's complete
-  sign-off has not been run since tw6; see runs/top_warn.rst.
+  `tmr_regs`) stands in `signoff/pending`. tw7's complete sign-off failed
+  `electrical` on 494 ps of slew at SS (limit 320) into the two hold
+  buffers of `u_part3/exp_credit`, which the hold-buffer stage had placed
+  at the partition's corner, some 200 um from their driver. The stage now
+  places a partition pin's buffers at the pin; its placement pass on tw7
+  puts them beside their pins, and its route and sign-off come with s21.
+  See runs/top_warn.rst.
 - Hand-off and release: `make REV=warn handoff-partition` wrote the warn
   partition's views from pw6's `7_skew`, `check_handoff` passed on them,
   and `scripts/check_revisions.py` found the base and warn partition
@@ -222,7 +231,11 @@ every landing, and reports when the locked files are not found.
   pass or a valid bit covers, load a write bank while no write is enabled, or
   rewrite a memory's last word, which no port shows. One moves a class
   accumulator's reset value by 16 in 2^22, a phase that a short run cannot
-  see.
+  see. On the warning revision's RTL, mutants 3, 5, 25, 99 and 104 at the
+  top and 96 and 102 at the partition survive the warn bench (the bars are
+  met); the partition's two are in `tmr_write_merge.sv` (the reset of
+  `write_enable` held off, and port 9's `load` held on). They have no
+  better test yet (runs/partition_warn.rst, runs/top_warn.rst).
 
 ## Using it
 
