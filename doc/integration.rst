@@ -237,8 +237,9 @@ Status of this hand-off
   Vt stage's ``7_vt``), and the top's views are written from that stage.
   On the base's netlist it adds one buffer (trial t14: hold +4.8 ps at FF,
   setup +10.5 ps at SS, timing only); views built through it come from
-  a whole ``make signoff`` run, which s18 and s19 did not complete. The views that
-  s14 and s17 wrote are those of ``7_vt``.
+  a whole ``make signoff`` run, which s18 to s20 did not complete. The views that
+  s14 and s17 wrote are those of ``7_vt``. Where the stage buffers a
+  partition's input pin, the buffers are placed at the pin.
 - Margins are thin at three places (t13's sign-off): hold at FF is
   +2.4 ps at worst; the port skew of ``core_clk``, the distance of a
   port register's clock from the mean at SS, is 45.7 ps against the
@@ -252,8 +253,10 @@ Status of this hand-off
   off (see "Switching between the revisions" below). Its partition misses
   only its two size goals (cells and utilization); its top misses its cell
   goal, and its port skew of ``core_clk``, 58.8 ps at SS against 47.06 in
-  run tw6, passes at 38.6 ps in run tw7, whose complete sign-off has not
-  been run.
+  run tw6, passes at 38.6 ps in run tw7. tw7's complete sign-off failed
+  the slew limit at two hold buffers of partition pins, which were placed
+  at the partition's corner; run s21 builds the warn top with the buffers
+  at the pins.
 - The memory's timing view is typical only, derated by 10% at SS and FF, so
   every slack through a memory is an estimate, as is every power and drop
   figure that rests on the scaled power view.
