@@ -21,4 +21,35 @@ is still there.
 Progress
 --------
 
-The run has not ended; this section follows it.
+The run has not ended; this section follows it. Times are UTC, from the
+step records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - base partition: floorplan, flow to 6_final, extraction, hold ECO and GDS
+     - 03:45 to 04:41
+     - built
+   * - base partition sign-off of ``7_eco``
+     - 04:41 to 04:53
+     - SIGNOFF PASS, 29 checks; setup +14.8 ps at SS, hold +6.8 ps at FF,
+       23,090 cells at synthesis, 2,999.8 um2, as p7 and s17
+   * - warn partition: sources, synthesis, floorplan from the base's,
+       placement, flow to 6_final, hold ECO, SLVT rounds
+     - 03:48 to 05:15
+     - built so far
+
+Release bars on the base partition
+----------------------------------
+
+``signoff run signoff/tmr_partition.toml -D rev=base --release -j 4 --out
+...`` on this run's ``7_eco``, beside the run, took 18 minutes 29 seconds::
+
+   PASS  drc          3 of 3 items passed, 959 s
+   PASS  gatesim      24 of 24 items passed, 1001 s
+   PASS  mutants      2 of 2 items passed, 1104 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS tmr_partition-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
