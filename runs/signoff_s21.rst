@@ -38,9 +38,15 @@ step records.
      - SIGNOFF PASS, 29 checks; setup +14.8 ps at SS, hold +6.8 ps at FF,
        23,090 cells at synthesis, 2,999.8 um2, as p7 and s17
    * - warn partition: sources, synthesis, floorplan from the base's,
-       placement, flow to 6_final, hold ECO, SLVT rounds
-     - 03:48 to 05:15
-     - built so far
+       placement, flow to 6_final, hold ECO, four SLVT rounds, slew repair,
+       useful skew, GDS
+     - 03:48 to 05:42
+     - built
+   * - warn partition sign-off of ``7_skew``
+     - 05:42 to 06:01
+     - SIGNOFF OPEN, 29 passed, open on its two goals alone (3,131 cells
+       added against 2,200; 57.2% against 55%); setup +3.4 ps at SS, hold
+       +6.7 ps at FF, 0.555% of drop, 0 DRC, ``record`` 30 of 30, as pw6 and s17
 
 Release bars on the base partition
 ----------------------------------
