@@ -59,3 +59,16 @@ Release bars on the base partition
    PASS  mutants      2 of 2 items passed, 1104 s
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS tmr_partition-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release bars on the warn partition
+----------------------------------
+
+``signoff run signoff/tmr_partition_warn.toml -D stage=7_skew --release -j 4
+--out ...`` on this run's ``7_skew``, beside the run, took 26 minutes 49
+seconds. Under the release bars nothing may stay open, so the two goals in
+``signoff/pending`` fail, and every other check passes::
+
+   FAIL  goals        1 of 3 items passed, 0 s
+         fail warn_cells_added: 3131 (at most 2200)
+         fail utilisation_pct: 57.207 (at most 55)
+   SIGNOFF FAIL tmr_partition-warn (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
