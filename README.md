@@ -231,11 +231,17 @@ every landing, and reports when the locked files are not found.
   pass or a valid bit covers, load a write bank while no write is enabled, or
   rewrite a memory's last word, which no port shows. One moves a class
   accumulator's reset value by 16 in 2^22, a phase that a short run cannot
-  see. On the warning revision's RTL, mutants 3, 5, 25, 99 and 104 at the
-  top and 96 and 102 at the partition survive the warn bench (the bars are
-  met); the partition's two are in `tmr_write_merge.sv` (the reset of
-  `write_enable` held off, and port 9's `load` held on). They have no
-  better test yet (runs/partition_warn.rst, runs/top_warn.rst).
+  see. On the warning revision's RTL, the warn bench's window-end check in
+  every lane and its slow-rate class clock check now catch the top's
+  mutants 25 and 5 (29 of 30 of the top's draw). Mutants 3 and 104 at the
+  top and 96 and 102 at the partition change only what the reset and the
+  clearing pass overwrite, or write under an all-zero mask. Mutant 99 (a
+  byte gate of `WINDOW[1]`) shows only on a read with write strobes set,
+  which APB4 forbids, so no test was added for it
+  (runs/mutants_warn.rst). The warn mutant 5 holds a bit of a class
+  accumulator's flip-flop input, not only its reset value; whether the
+  base draw's accumulator mutant has the same form, and so could be caught
+  the same way, was not checked.
 
 ## Using it
 
