@@ -420,7 +420,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - b849ea1
    * - s21
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout, with the top's hold buffers at the partition pin (see signoff_s21.rst)
+     - make signoff of both revisions from a clean checkout, with the top's hold buffers at the partition pin; both partitions signed off as p7 (PASS) and pw6 (OPEN on goals), both tops routed to the hold cell trim; lost with the machine before the tops' sign-off (see signoff_s21.rst)
      - not reached
      - 
      - 
@@ -428,3 +428,13 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 
      - 
      - 48b814b
+   * - s22
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout, with the warn bench's lane checks (see signoff_s22.rst)
+     - not reached
+     - 
+     - 
+     - 
+     - 
+     - 
+     - dfcd857

@@ -21,8 +21,11 @@ is still there.
 Progress
 --------
 
-The run has not ended; this section follows it. Times are UTC, from the
-step records.
+The run did not end: the machine's working session stopped, and the machine
+was replaced before the next, so its build folder and logs are gone and the
+run cannot go on from its step records. The table gives every step recorded
+up to 08:47 UTC, the last look at the records. Times are UTC, from the step
+records.
 
 .. list-table::
    :header-rows: 1
@@ -47,6 +50,19 @@ step records.
      - SIGNOFF OPEN, 29 passed, open on its two goals alone (3,131 cells
        added against 2,200; 57.2% against 55%); setup +3.4 ps at SS, hold
        +6.7 ps at FF, 0.555% of drop, 0 DRC, ``record`` 30 of 30, as pw6 and s17
+   * - base top: partition views, flow to 6_final, sign-off extraction, hold
+       cell trim
+     - 04:41 to 06:30
+     - built
+   * - base top: routing repair (waited on the route lock while the warn
+       top routed), extraction of ``7_route``, port-skew stage
+     - 06:30 to 08:26
+     - built; the slew, Vt, hold, GDS, sign-off, own-check and hand-off
+       steps had not started at 08:47
+   * - warn top: partition views, flow to 6_final (detailed route ended on 4
+       violations, 30 GB at its peak), extraction, hold cell trim
+     - 05:42 to 07:52
+     - built; its routing repair was waiting on the route lock at 08:47
 
 Release bars on the base partition
 ----------------------------------
@@ -72,3 +88,13 @@ seconds. Under the release bars nothing may stay open, so the two goals in
          fail warn_cells_added: 3131 (at most 2200)
          fail utilisation_pct: 57.207 (at most 55)
    SIGNOFF FAIL tmr_partition-warn (not signed off): 29 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults
+
+End
+---
+
+The run reached neither top's sign-off. What it showed: both partitions
+rebuilt from a clean checkout to the figures of p7 and pw6, with the base
+partition signed off and passing the release bars, and both tops routed
+through their flow to ``6_final`` and the hold cell trim without an
+out-of-memory stop, with the route lock keeping their detailed routes apart.
+Run s22 starts again from a clean checkout (runs/signoff_s22.rst).
