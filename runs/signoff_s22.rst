@@ -15,8 +15,8 @@ run, and records. The layouts should come out as in s21.
 
 The whole run takes longer than one working session (s21: both partitions
 in just over two hours, then the tops' detailed routes and routing repairs
-one at a time under the route lock, about 70 GB of peak memory between
-them on a machine of 47 GB). It records each step in
+one at a time under the route lock, since a top's detailed route peaks at
+25 to 30 GB and a routing repair at 16.5 GB on a machine of 47 GB). It records each step in
 ``build/signoff_steps`` and goes on from the first step not recorded when
 the same command starts again in the same checkout at the same commit.
 
