@@ -2,7 +2,7 @@ s22: make signoff of both revisions with the warn bench's lane checks
 ======================================================================
 
 Commit dfcd857 was cloned into an empty folder with ``build/`` a link to an
-empty folder, and ``make signoff`` began there at 09:13 UTC on 2026-12-29,
+empty folder, and ``make signoff`` began there at 09:11 UTC on 2026-12-29,
 as root with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and
 PYTHON_EXE in the environment, at ``nice 5``, as in s17 to s21. The machine
 had been replaced since s21, so no build folder of an earlier run was on it.

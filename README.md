@@ -73,7 +73,7 @@ rebuilt both partitions to the figures of p7 and pw6 (the base partition
 passing the release bars too) and routed both tops to the hold cell trim,
 and was lost with the machine before the tops' sign-off
 (runs/signoff_s21.rst). Run s22, the same from a clean checkout of commit
-dfcd857, began at 09:13 UTC on 2026-12-29 (runs/signoff_s22.rst).
+dfcd857, began at 09:11 UTC on 2026-12-29 (runs/signoff_s22.rst).
 Release 1.0 is not declared. See "What is open".
 
 The RTL is frozen at commit 818e711 (see "RTL freeze" in the
