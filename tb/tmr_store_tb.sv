@@ -2324,6 +2324,84 @@ module tmr_store_tb;
     finish_run();
   endtask
 
+  // -------------------------------------------------------------------
+  // Slow class clocks. Rates of 400 to 624 in steps of 32 all end in 10000
+  // (binary), so an accumulator whose bit 4 is held high gains 16 on every
+  // step. The first tick comes 6,722 to 10,486 cycles after the write, and a
+  // one-tick entry in every row shows a class that ticks early.
+  task automatic run_class_rates();
+    int members [$];
+    int conn;
+    longint value;
+
+    power_on();
+    quiet_check = 1'b1;
+
+    // one entry per row and class
+    for (int k = 0; k < CLASSES; k++) begin
+      for (int row = 0; row < 64; row++) begin
+        conn = conn_of((k + row) % 8, (k + row) % 16, (k + row / 16) % 4, row);
+        members.push_back(conn);
+        send(arm_word(conn, k, 1));
+      end
+    end
+    wait_rearm_drain();
+
+    for (int k = 0; k < CLASSES; k++) set_rate(k, 400 + 32 * k);
+    foreach (members[i]) wait_report(members[i], 1, (1 << 22) / 400 + 4 * SWEEP, "one-tick entry of a slow class");
+    for (int k = 0; k < CLASSES; k++) check_time(k, value);
+    $display("slow rates: %0d one-tick entries reported, worst delivery %0d cycles", members.size(), worst_delivery);
+    finish_run();
+  endtask
+
+  // next test of the same run
+  task automatic follow_on(input string name);
+    wait_cycles(SWEEP);
+    restart_bench();
+    $display("test %s", name);
+  endtask
+
+  function automatic void restart_bench();
+    quiet_check = 1'b0;
+    miss_bound = DELIVERY_BOUND;
+    log_reports = 1'b0;
+    report_log.delete();
+    rearm_on_report = 1'b0;
+    rescue_check = 1'b0;
+    rescue_due = UNKNOWN_EDGE;
+    rescue_rise = UNKNOWN_EDGE;
+    late_report_edge = UNKNOWN_EDGE;
+    rescues = 0;
+    direct_drive = 1'b0;
+    ready_percent = 0;
+    ready_period = 0;
+    rxbus_mode = 0;
+    allow_ready_drop = 1'b0;
+    ready_low_cycles = 0;
+    ready_low_stretches = 0;
+    previous_stretch_start = UNKNOWN_EDGE;
+    traffic_stop = 1'b1;
+    traffic_percent = 50;
+    traffic_classes = 8;
+    traffic_max_timeout = 4;
+    traffic_disarm_percent = 10;
+    traffic_reserved_percent = 0;
+    workload_part = 0;
+    fill_conns.delete();
+    stream_stop = 1'b1;
+    stream_kind = 0;
+    worst_wait_ticks = 0;
+    worst_delivery = 0;
+    rearm_queue.delete();
+    for (int c = 0; c < CONNS; c++) begin
+      expect_lateness[c] = -1;
+      report_count[c] = 0;
+      fair_member[c] = 1'b0;
+      fair_worst[c] = 0;
+      traffic_skip[c] = 1'b0;
+    end
+  endfunction
+
   initial begin
     for (int c = 0; c < CONNS; c++) begin
       expect_lateness[c] = -1;
@@ -2350,7 +2428,11 @@ module tmr_store_tb;
       "directed": run_directed();
       "workload": run_workload();
       "backpressure": run_backpressure();
-      "apb": run_apb();
+      "apb": begin
+        run_apb();
+        follow_on("class_rates");
+        run_class_rates();
+      end
       "rxbus": run_rxbus();
       "resets": run_resets();
       "collide": run_collide();

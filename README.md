@@ -229,22 +229,22 @@ every landing, and reports when the locked files are not found.
   y = 122.04 um that the core's M5 straps miss (0.65% of drop, within its
   0.75%); the warn revision moves its root off that rail
   (`REGISTER_ROOT_ROWS`), and the base keeps its signed-off layout.
-- Three of the 50 mutants drawn at the top and four at the partition survive
-  the bench (the bars are met). Six change a reset value that the clearing
-  pass or a valid bit covers, load a write bank while no write is enabled, or
-  rewrite a memory's last word, which no port shows. One moves a class
-  accumulator's reset value by 16 in 2^22, a phase that a short run cannot
-  see. On the warning revision's RTL, the warn bench's window-end check in
+- Two of the 50 mutants drawn at the top and four at the partition survive
+  the base bench (the bars are met). They change a reset value that the
+  clearing pass or a valid bit covers, load a write bank while no write is
+  enabled, or rewrite a memory's last word, which no port shows. The top's
+  mutant 5, which holds bit 4 of class 3's accumulator input high, survived
+  until the base bench took the warn bench's `class_rates` test into its
+  `apb` run (runs/mutants_base.rst); runs s14 to s22 used the bench before
+  it. On the warning revision's RTL, the warn bench's window-end check in
   every lane and its slow-rate class clock check now catch the top's
   mutants 25 and 5 (29 of 30 of the top's draw). Mutants 3 and 104 at the
   top and 96 and 102 at the partition change only what the reset and the
   clearing pass overwrite, or write under an all-zero mask. Mutant 99 (a
   byte gate of `WINDOW[1]`) shows only on a read with write strobes set,
   which APB4 forbids, so no test was added for it
-  (runs/mutants_warn.rst). The warn mutant 5 holds a bit of a class
-  accumulator's flip-flop input, not only its reset value; whether the
-  base draw's accumulator mutant has the same form, and so could be caught
-  the same way, was not checked.
+  (runs/mutants_warn.rst). The base draw's accumulator mutant had the
+  same form as the warn mutant 5 and is caught the same way now.
 
 ## Using it
 
