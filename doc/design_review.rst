@@ -179,7 +179,7 @@ Bench results are from commit 1d645fb and proof results from 818e711.
        held rearm in every cycle, so the clear of connection 16 in row 2 loses
        its port on every sweep without bound.
      - serious
-     - Late-clear rule. A clear at least 31 ticks late that loses its port
+     - Lost-clear rule (as changed by F2). A clear that loses its port
        raises ``req_hold`` one sweep later, and the rearm port is blanked for
        two cycles so that the next clear has its port. ``req_hold`` was added
        before the partition pins freeze.
@@ -293,9 +293,9 @@ runs are runs of the warn bench (``eco/warn/tb.patch``).
        port, even with the expiry port idle.
      - moderate
      - None in hardware. Warnings are best effort under write-port contention,
-       as under back-pressure; the late-clear rule stays for expiries only,
+       as under back-pressure, and the lost-clear rule stays for expiries only,
        because blanking ``rearm_ready`` for an advisory word costs more than
-       it saves.
+       it saves. Since F2 a run of held rearms lasts at most six cycles.
      - model test of the held-rearm chain (pass)
    * - W6
      - An entry inside its window goes unwarned with the port idle after a
@@ -361,4 +361,27 @@ Changes after the RTL freeze
      - ``scripts/check_top_floorplan.py`` traces the new order on the placed
        top (run t12); the scan-shift simulation, ``equiv`` and ``rtl`` on
        the routed top of run t12
-
+   * - F2
+     - A rearm of one connection at every accept edge, legal traffic, kept a
+       held rearm in its macro at every merge once one clear had held one
+       back. Every clear of another row of that macro was then dropped at
+       every read, and its row still counted as served. With all 32,768
+       entries expiring on one tick, ``expiry_ready`` low for the allowed
+       32,640 cycles and such a stream into macro 0 of one partition, 134 to
+       234 entries of that partition aliased unreported. A lone entry of the
+       macro waited until it was 31 ticks late (2,063 to 2,116 cycles at the
+       fastest rate), and one of a class at rate 0 was never reported while
+       the stream went on.
+     - serious
+     - Three changes in the partition, pins and floorplan unchanged. A rearm
+       that waits behind one held by a clear or warning write raises
+       ``req_hold`` for one cycle, which ends the run of held rearms within
+       six merges. Any lost clear
+       of an expiry fills the lost-clear record, whatever its lateness. A
+       candidate that loses its port leaves its row waiting and unserved.
+       Specification sections "Extraction", "Write-port merge" and "Lost
+       clears", and interface sections "Rearm port", "Sweep and extraction"
+       and "Requests that meet" give the rules.
+     - merge properties ``hold_on_second`` and ``clear_loss_when_lost``
+       with their mutants; bench tests of both cases in both revisions; model
+       tests

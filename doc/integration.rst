@@ -207,10 +207,12 @@ flops, a second lockup latch and 390 ``core_clk`` flops;
 ``scripts/check_top_floorplan.py`` on the placed top of run t12). The kit's
 scan flop has only an inverted output, so the data inverts at every flop. In
 shift, the memories' write registers carry chain data and write the memories
-at random: a core reset, with its clearing pass of 64 cycles and a few more,
-must follow any scan test before functional use. ``apb_pclk`` must run during
-shift for chain 2's APB segment. The reset synchronizers' flops and the first
-stage of each data synchronizer are off the chains (10 flops at the top).
+at random, so a core reset must follow any scan test, and functional use can
+start once ``rearm_ready`` rises (see Resets). In shift, ``apb_pclk`` must be
+pulsed in phase with ``core_clk``, from the same tester edge, because chain 2
+passes between its ``core_clk`` and ``apb_pclk`` flops through lockup latches.
+The reset synchronizers' flops and the first stage of each data synchronizer
+are off the chains (10 flops at the top).
 ``scan_en`` must be held low in functional operation.
 
 Resets
@@ -218,8 +220,9 @@ Resets
 
 Both resets are asynchronous and active low at the pins; each must stay low
 for at least two rising edges of its own clock, with the clock running
-(``interface.rst``, Resets). After ``core_rst_n`` rises, ``rearm_ready`` rises
-once every entry has been cleared, 64 cycles and a few more.
+(``interface.rst``, Resets). After ``core_rst_n`` rises, ``rearm_ready`` and
+``STATUS.ready`` rise at the 68th rising edge of ``core_clk`` after the core
+domain leaves reset.
 
 Status of this hand-off
 -----------------------

@@ -76,7 +76,8 @@ Ports
      - in
      - 1
      -
-     - APB clock, 10 ns, asynchronous to ``core_clk``
+     - APB clock, 100 MHz or slower, asynchronous to ``core_clk``, may stop
+       while no transfer is in progress
    * - ``apb_presetn``
      - in
      - 1
@@ -134,7 +135,8 @@ Each connection has a 16-bit entry.
      - class time at which the entry expires
 
 An armed entry is expired when ``(T - deadline) mod 2048 < 1024``, where ``T``
-is the current time of its class. Its lateness is ``(T - deadline) mod 2048``.
+is the time of its class in the cycle before the edge at which the row is read.
+Its lateness is ``(T - deadline) mod 2048``.
 A deadline therefore aliases once its class time has moved 1024 ticks past it,
 and the block must report it before that happens (see `Delivery`_).
 
@@ -143,7 +145,8 @@ Rearm port
 
 A rearm word is transferred at a rising edge where ``rearm_valid`` and
 ``rearm_ready`` are both high. ``rearm_valid`` may rise at any time and need
-not wait for ``rearm_ready``. ``rearm_ready`` does not depend on
+not wait for ``rearm_ready``. It may also fall again, and ``rearm_data``
+change, before a transfer. ``rearm_ready`` does not depend on
 ``rearm_valid``.
 
 .. list-table::
@@ -180,16 +183,23 @@ its write had to wait one cycle for the macro's write port. Either is inside the
 were accepted, so the last word for a connection decides its entry.
 
 ``rearm_ready`` is high whenever the core is out of reset and its clearing pass
-has ended, with one exception. When the clear of an entry that is at least 31
-ticks late loses its macro's write port (see `Requests that meet`_), the block
-lowers ``rearm_ready`` for two cycles one sweep later, so that the entry's next
-clear is sure of its port. The two cycles fall just before that clear, so with
-the expiry path otherwise idle the entry is reported within 16 cycles after
-``rearm_ready`` rises again. A partition keeps one such entry at a time, and
-others that lose their port meanwhile wait for later sweeps. This happens at
-most once per sweep in each of the eight partitions, and never while expiries
-are delivered on time. A warning that loses its port never lowers
-``rearm_ready``.
+has ended, with two exceptions, both where an expired entry meets rearms at its
+macro's write port (see `Requests that meet`_).
+
+- When the clear of an expired entry, or in ``warn`` the write of a warning,
+  makes a rearm for another row of its macro wait a cycle, and the word
+  accepted next is for the same macro, that word has to wait behind the first.
+  ``rearm_ready`` is then low for one cycle, five cycles after that word was
+  accepted. Each later rearm into the macro would otherwise wait behind the one
+  before, and the gap ends this within six cycles. It happens at most once per
+  word reported.
+- When the clear of an expired entry loses its macro's write port, the block
+  lowers ``rearm_ready`` for two cycles one sweep later, so that the entry's
+  row gets its port at its next read. The two cycles fall just before that
+  clear. A partition keeps one such row at a time, and others that lose their
+  port meanwhile wait for later sweeps. This happens at most once per sweep in
+  each of the eight partitions. A warning that loses its port never lowers
+  ``rearm_ready``.
 
 Expiry port
 -----------
@@ -240,10 +250,12 @@ the expired entries of the row it takes the one with the greatest lateness,
 and among equals the one of the lowest lane (4 x macro + slot). While a
 partition's expiry FIFO is
 full, it takes none. Rows share the FIFO in turn: once a row has been served, it
-is passed over while another row that found the FIFO full has not been served,
-and when every such row has been served, all rows are eligible again. A backlog
-of expired entries is thus served oldest first within a row and in rotation
-across rows. The top takes words from the eight partitions in round-robin order.
+is passed over while another row that was read with an expired entry and took
+none has not been served, and when every such row has been served, all rows are
+eligible again. A row whose expired entry lost its write port at the merge
+counts as not served. A backlog of expired entries is thus served most late first
+within a row, in ticks of each entry's class, and in rotation across rows.
+The top takes words from the eight partitions in round-robin order.
 
 Warnings
 --------
@@ -275,7 +287,7 @@ A partition picks from a row as follows:
   read of its row.
 - A warning serves its row in the rotation of `Sweep and extraction`_ in the
   same way as an expiry. A row that the rotation passes over gives no warning,
-  and a warning that is not taken does not count as finding the FIFO full.
+  and a warning that is not taken never causes another row to be passed over.
 
 No entry is expired and a warning candidate at the same read, so an entry gives
 at most one word per read. Since a class ticks at most once a sweep, an arm that
@@ -290,8 +302,8 @@ that, warnings are best effort, and an entry that reaches its deadline unwarned
 reports its expiry alone. This can happen in these cases:
 
 - while words of its partition are backed up, since warnings wait for room,
-- when rearms into its macro arrive at every accept edge, so that one is held
-  at each read of its row,
+- when rearms into its macro arrive at every accept edge and other clears or
+  warnings of that macro keep making them wait just before its reads,
 - when the rate of its class is raised while it is inside the window,
 - when other arms into its row win its reads, and
 - when the timeout of its arm is shorter than the reads that its row needs.
@@ -302,11 +314,10 @@ A warning word counts against the port's one word a cycle in the same way as an
 expiry.
 
 With ``expiry_ready`` high and no other word on its way from its row or its
-partition, a warning is reported within one sweep plus 18 cycles, as an expiry
-is in `Delivery`_, counted from the cycle in which the entry's remaining time
-falls to W[k]. For an arm that is
-already inside its window, the count starts at the edge from which the arm is
-visible to the sweep.
+partition, a warning is reported within the bound of an expiry in `Delivery`_,
+counted from the cycle in which the entry's remaining time falls to W[k]. For
+an arm that is already inside its window, the count starts at the edge from
+which the arm is visible to the sweep.
 
 A write to ``WINDOW[k]`` or ``RATE[k]`` changes W[k]. A row read before the
 write's APB transfer completes may use the old or the new window, and every row
@@ -341,10 +352,14 @@ the specification's five cycles. The outcomes where requests meet are these.
    * - two words for one connection
      - the later one stands
    * - an arm and a clear for different rows of one macro
-     - the clear is written, the arm one cycle later, ahead of any new clear
+     - the clear is written, the arm one cycle later, ahead of any new clear.
+       If the next word is for the same macro, ``rearm_ready`` is low for one
+       cycle (see `Rearm port`_)
    * - a clear and an arm that waited from the cycle before, in one macro
-     - the arm is written; the entry is not reported and is read again one sweep
-       later
+     - the arm is written. The entry is not reported, its row keeps its turn,
+       and it is read again one sweep later, when its row is sure of the port
+       unless another row of the partition holds the record (see `Rearm
+       port`_)
    * - disarm of an entry that is not armed
      - the entry stays zero
 
@@ -372,11 +387,13 @@ points as an expiry and its clear, so the same offsets apply.
    * - arm or disarm of another connection in the same row, at any edge
      - the warning is reported, and the word is applied as usual
    * - a warning and an arm for different rows of one macro
-     - the spare bit is written, the arm one cycle later
+     - the spare bit is written, the arm one cycle later. If the next word is
+       for the same macro, ``rearm_ready`` is low for one cycle (see `Rearm
+       port`_)
    * - a warning and an arm that waited from the cycle before, in one macro
      - the arm is written. The warning is not reported, ``rearm_ready`` is not
-       lowered, and the entry is offered again at the next read of its row.
-       Rearms into the macro at every accept edge can repeat this at every read
+       lowered for it, and the entry is offered again at the next read of its
+       row
    * - expiry and warning of one entry
      - never at one read. An arm's warning is taken at least one sweep before
        its expiry and reaches the port first
@@ -400,12 +417,15 @@ accepted the superseding word.
 Delivery
 --------
 
-With ``expiry_ready`` high and no other expired entry on its way from its row
-or its partition, an entry is reported within one sweep plus 16 cycles of the
-cycle in which its class time reaches its deadline, plus two cycles for the
-class time to reach the partition. In ``warn`` each warning of its partition
-that is queued ahead of it can add 8 cycles, and at most four are queued, so
-with warnings on the bound is one sweep plus 50 cycles.
+With ``expiry_ready`` high from the deadline on and no other expired entry on
+its way from its row or its partition, an entry is reported within one sweep
+plus 18 cycles of the cycle in which its class time reaches its deadline.
+Words of other partitions queued at the top add up to 14 cycles. Each word that
+the round robin takes ahead of the entry adds one cycle, and it takes at most
+one from each of the other seven partitions. Each word ahead of the entry in
+the 8-word output FIFO adds one more, and at most seven are there. In
+``warn`` each warning of its partition that is queued ahead of it can add 8
+cycles, and at most four are queued, so warnings add up to 32 cycles.
 
 Every expired entry is reported before its class time moves 1024 ticks past
 its deadline, provided that
@@ -450,12 +470,15 @@ honour ``apb_pstrb``.
      - ``STATUS``
      - RO
      - 0
-     - 0: ready, set when the clearing pass after a core reset has ended
+     - 0: ready, set when the clearing pass after a core reset has ended.
+       Reads 1, since an access waits for the clearing pass
    * - 0x008
      - ``DROPPED``
      - RO
      - 0
-     - 31:0 count of rearm words with a reserved opcode, wrapping
+     - 31:0 count of rearm words with a reserved opcode, wrapping. A read
+       counts every reserved word accepted before its setup phase. For a word
+       accepted during the transfer the order is free
    * - 0x040 + 4k
      - ``RATE[k]``
      - RW
@@ -479,8 +502,11 @@ bits 9:8.
 
 An access outside 0x000 to 0x00B, 0x040 to 0x09F completes with
 ``apb_pslverr`` high, reads 0 and writes nothing. Transfers complete in order,
-with wait states while the request crosses into ``core_clk`` and back, at most
-12 ``apb_pclk`` cycles after the setup phase while the core is out of reset.
+with wait states while the request crosses into ``core_clk`` and back. A
+transfer completes at most 12 ``apb_pclk`` cycles after its setup phase, also
+when it starts while the APB domain leaves its reset. A transfer that waited for
+the clearing pass after a core reset completes at most 12 ``apb_pclk`` cycles
+after the pass ends.
 
 Class clocks
 ------------
@@ -498,7 +524,11 @@ Resets
 Both resets are asynchronous and active low at the pins, and each takes effect
 in its own domain on a clock edge. A reset must be held low for at least two
 rising edges of its own clock, and ``core_rst_n`` also needs ``core_clk`` to be
-running.
+running. At power-up, ``apb_presetn`` must be applied with ``apb_pclk`` running
+before ``core_rst_n`` rises. The ``apb_pclk`` side of the bridge resets
+synchronously, and until it has been clocked through an APB reset it holds
+power-up values that the core would carry out as an access once its clearing
+pass ends.
 
 The core domain enters reset at the second rising edge of ``core_clk`` after
 ``core_rst_n`` falls, and ``rearm_ready`` and ``expiry_valid`` fall at that same
@@ -506,9 +536,9 @@ edge. A word accepted before then is either applied or lost with the rest of the
 state. The domain leaves reset at the fourth rising edge after the pin rises, or the
 fifth when the release falls close to an edge. Each
 partition then writes every entry to zero, one row of every macro a cycle, and
-``rearm_ready`` and ``STATUS.ready`` rise after those 64 cycles and a few more
-for the pipeline. A core reset clears every entry, the class clocks, the rates,
-the windows, ``DROPPED``, and all words in flight. It does not touch the through bus.
+``rearm_ready`` and ``STATUS.ready`` rise at the 68th rising edge after the
+domain leaves reset. A core reset clears every entry, the class clocks, the
+rates, the windows, ``DROPPED``, and all words in flight. It does not touch the through bus.
 
 An APB access that meets a core reset is completed, not torn. One that the core
 had already acknowledged completes with its result. One that it had not yet
@@ -526,8 +556,8 @@ Scan
 
 In functional mode ``scan_en`` is low and ``scan_in`` is ignored. With
 ``scan_en`` high, eight chains shift from ``scan_in[i]`` to ``scan_out[i]`` at
-100 MHz, each through a segment of the top and then the same chain of each
-partition in floorplan order.
+100 MHz, each through the same chain of every partition in floorplan order and
+then a segment of the top.
 
 Revisions
 ---------
@@ -556,9 +586,9 @@ base revision sees the following, and revision ``warn`` differs only here.
    * - entry spare bit
      - always written 0
      - set by a warning, written 0 by an arm
-   * - delivery bound of one entry in `Delivery`_
-     - one sweep plus 18 cycles
-     - one sweep plus 50 cycles with warnings on
+   * - warning term of the delivery bound in `Delivery`_
+     - none
+     - up to 32 cycles with warnings on
 
 With every ``WINDOW[k]`` at 0, its reset value, revision ``warn`` gives the same
 words at the same edges as ``base`` for the same inputs, and differs only in the

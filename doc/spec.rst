@@ -66,10 +66,10 @@ without ever being seen inside a one-tick window (R5). For an example of a
 normal rate, ``RATE`` = 4,096 gives one tick every 2^22 / 4,096 = 1,024 cycles
 (about 0.96 us), so the longest timeout of 1,023 ticks is about 0.99 ms.
 
-The class times reach the compares two cycles late, through a repeater flop in
-the central strip and the partition's input register. The delay is the same for
-every entry, and the rearm front end adds timeouts to the class time of the
-cycle after acceptance, so a timeout of 0 still expires at the first compare.
+The class times reach the compares one cycle late, through the partition's
+input register. The delay is the same for every entry, and the rearm front end
+adds timeouts to the class time of the cycle after acceptance, so a timeout of 0
+still expires at the first compare.
 
 Partition pipeline
 ------------------
@@ -114,7 +114,7 @@ most one entry from the row at each read, the one with the greatest lateness
 and, among equals, the lowest lane. The first stage picks a winner in each of
 the eight groups of eight lanes (two macros), and the second stage picks among
 the eight winners. Because the full lateness is compared, a backlog in one row
-is served oldest first.
+is served most late first, in ticks of each entry's class.
 
 Rows share the expiry FIFO in rotation. The extractor keeps two bits per row
 (per read, at 32 compares). A row is marked waiting when it has a hit that it
@@ -122,7 +122,9 @@ cannot hand on, and it stops waiting when it is read without a hit, so a row
 whose entries were rearmed meanwhile does not keep its priority. A row is marked
 served when it hands on a candidate. A served row is passed over while any
 waiting row is not yet served, and once no row waits unserved the served bits
-are cleared.
+are cleared. When an expiry candidate loses its write port at the merge (see
+`Lost clears`_), its row is marked waiting and unserved again at that edge, so
+the row keeps its turn in the round.
 
 The rotation is needed because the sweep and the top's round robin can lock in
 step. With every partition backlogged, a partition's FIFO frees one slot every
@@ -159,9 +161,9 @@ write takes the place of the clear (see `Spare-bit write`_).
 
 The candidate is dropped, neither pushed nor cleared, in two cases:
 
-- a rearm or disarm of the same entry loads its write register at one of the
-  edges e to e+4, which the merge sees in a history of the last four rearm
-  writes and the one merging now, or
+- a rearm or disarm of the same entry loads its write register, or is held, at
+  one of the edges e to e+4, which the merge sees in a history of the last four
+  rearm writes and the one merging now, or
 - the macro's port goes to a held rearm for a different row.
 
 In the first case the rearm wins and the old deadline is not reported, which
@@ -169,38 +171,53 @@ gives the outcomes listed in "Interface of tmr_store", section "Requests that
 meet". In the second case the entry stays armed and is read again one sweep
 later. Putting the clear ahead of new rearms is the fix for R1, where a steady
 stream of rearms into macro 0 won the port from the clear of an idle expired
-entry on every sweep until it aliased. A clear can now lose only to a rearm that
+entry on every sweep until it aliased. A clear can lose only to a rearm that
 an earlier clear or held rearm of the same macro held back.
 
-Late clears
+Lost clears
 -----------
 
-Losing to a held rearm can still repeat without bound. Back-to-back rearms to
-one macro (connection 0 in every cycle) keep a held rearm in that macro in
-every cycle once one clear has held one back, so the clear of connection 16 in
-row 2 of the same macro loses its port on every sweep (second review, case 2).
-The late-clear rule, driven by the partition output ``req_hold``, ends this.
+A held rearm comes from a clear or warning write that took its macro's port
+from a new rearm for another row. With rearms into that macro at every accept
+edge, each later rearm waits behind the one before, so held rearms would own the
+port at every merge and every clear of another row of the macro would be
+dropped at every read. Two rules, both driven by the partition output
+``req_hold``, keep such losses short and rare.
 
-When the clear of an entry that is at least 31 ticks late loses its port and
-the partition's late-clear record is empty, the partition stores the entry's
-row r in the record. One sweep later, with the row read again at edge e', the partition
-raises ``req_hold`` after edges e' - 2 and e' - 1, and the top lowers
-``rearm_ready`` for the accept edges e' and e' + 1 (``HOLD_TO_ACCEPT`` = 2).
-Those are the words that would reach the merge together with the clear of row
-r - 1 and with the clear of row r, so neither a held nor a new rearm can meet
-the recorded clear, and it gets its port. The record empties at that merge.
-Only the clear of an expiry can fill the record, never a warning.
-Since a record lasts one sweep, the port is blanked at most once per sweep in
-each partition, and only when entries are already 31 ticks late, which never
-happens while expiries are delivered on time.
+The first ends every run of held rearms within six merges. A run starts at
+merge edge t, when a clear or warning write takes its macro's port from a new
+rearm for another row, which is held. If the rearm merging at t + 1 is for the
+same macro, it has to wait behind the held one, and the partition raises
+``req_hold`` after edge t + 1 for one cycle. The top lowers ``rearm_ready`` for
+the accept edge t + 3 (``HOLD_TO_ACCEPT`` = 2), so the merge at t + 6 gets no
+new rearm. The rearm held from t + 5 is written there and the port is free from
+t + 7. Held rearms therefore own a port at the merges t + 1 to t + 6 at most. A
+run that ends with its first rearm, as with rearms spread over the macros,
+costs the rearm port nothing, and a longer one costs it one cycle. Without
+another clear or warning write of the same macro in the six merges before it,
+a clear never loses its port.
 
-An entry's clear can lose its port only while the entry is less than 32 ticks
-late, and after that at most once more for each other row that holds the record
-ahead of it. The record is taken by the first late loss after it empties, so
-recorded rows follow each other in sweep order and fewer than 64 rows can come
-first. Each loss costs one sweep, which is at most one tick, so port losses add
-fewer than 64 ticks to an entry that is already 31 ticks late, far from the
-1,024 ticks at which it would alias.
+The second bounds repeated losses. When the clear of an expiry loses its port
+and the partition's lost-clear record is empty, the partition stores the
+entry's row r in the record. One sweep later, with the row read again at edge
+e', the partition raises ``req_hold`` after edges e' - 2 and e' - 1, and the top
+lowers ``rearm_ready`` for the accept edges e' and e' + 1. Those are the words
+that would reach the merge together with the clear of row r - 1 and with the
+clear of row r, so neither a held nor a new rearm can meet the row's clear, and
+it gets its port. The record empties at that merge. Only the clear of an expiry
+can fill the record, never a warning. Since a record lasts one sweep, the port
+is blanked this way at most once per sweep in each partition.
+
+The record is taken by the first loss after it empties, so recorded rows follow
+each other in sweep order and fewer than 64 rows can come ahead of an entry
+whose clear keeps losing. Each loss costs one sweep, so port losses delay an
+entry by fewer than 64 sweeps whatever its lateness and whatever the rate of
+its class. At the fastest rate that is fewer than 64 ticks, far from the 1,024
+ticks at which it would alias.
+
+A lost candidate leaves its row waiting and unserved (see `Extraction`_), and
+its FIFO room goes to the next row read, so losses do not slow a partition's
+stream in a backlog, where its FIFO holds words.
 
 Expiry path
 -----------
@@ -235,9 +252,21 @@ entries above the round trip let a partition keep sending through a cycle or two
 in which the round robin serves another partition.
 
 When nothing else is queued, an entry read at edge e is pushed at e+4, leaves
-the partition at e+5, is popped at e+7 and is offered at the port at about e+9.
-The delivery bound in "Interface of tmr_store" (one sweep plus 16 cycles, plus
-two cycles for the class time) leaves seven cycles of that for repeater stages.
+the partition at e+5, is popped at e+7, is offered at the port from e+8 and is
+taken at e+9. Because the class time reaches the compares one cycle late, the
+read that finds the entry expired comes at most 64 cycles after the cycle in
+which its class time reaches its deadline, so the entry is reported within 73
+cycles. The bound of one sweep plus 18 cycles in "Interface of tmr_store",
+section "Delivery", leaves nine cycles of that for repeater stages.
+
+Words of other partitions queued at the top add at most 14 cycles to this. The
+round robin serves each of the other seven partitions at most once before the
+entry's partition, and the entry enters the 8-entry output FIFO behind at most
+seven words, each of which takes one cycle at the port. The skid buffer adds
+nothing while ``expiry_ready`` stays high, because it fills only at an edge
+where ``expiry_valid`` is high and ``expiry_ready`` is low. With the other seven
+partitions backlogged, for example, the output FIFO stays full, so an entry of
+the eighth always waits behind seven words there.
 
 Delivery limit on expiry_ready
 ------------------------------
@@ -261,9 +290,10 @@ With ``expiry_ready`` high one cycle in three, no stretch is long, but 32,768
 words take 98,304 cycles to drain, past the 65,536-cycle alias point (second
 review, case 4).
 
-The count assumes that a candidate's clear gets its port and that no new arms
-join the backlog while it drains. Port losses are bounded separately in
-`Late clears`_, and the 128-cycle margin does not include them.
+The count assumes that no new arms join the backlog while it drains. A clear
+that loses its port uses neither its row's service nor a word of the port (see
+`Lost clears`_), so the count holds with rearms into one macro at every accept
+edge.
 
 The count holds in revision ``warn`` with warnings on as well, because a
 warning hand-off is one of its row's services in a round and at most four
@@ -494,13 +524,13 @@ Delivery with warnings
 
 A queued warning delays a later expiry of its partition by at most 8 cycles,
 one turn of the round robin, and at most four are queued. With warnings on, the
-bound for a single entry in "Interface of tmr_store" therefore grows by 32
-cycles, from one sweep plus 18 cycles to one sweep plus 50.
+bound for a single entry in "Interface of tmr_store", section "Delivery",
+therefore grows by 32 cycles.
 
 The limit on ``expiry_ready`` holds with warnings on. Of its 128 cycles of
-margin, the class-time delay takes 2, the sweep that finds the entry 64, the
-pipeline to the port 16, and the output FIFO and skid buffer 10. That is 92,
-which leaves 36 for the four warnings that can be queued in a partition when a
+margin, the class-time delay takes 1, the sweep that finds the entry 64, the
+pipeline to the port 16, and the output FIFO and skid buffer 10. That is 91,
+which leaves 37 for the four warnings that can be queued in a partition when a
 backlog starts, 4 x 8 = 32 cycles. Once the backlog runs, a warning hand-off is
 one of its row's services in a round, so the count of 4,096 services already
 includes it. In the reference model a burst of all 32,768 entries at the
@@ -514,14 +544,14 @@ Spare-bit write
 A warning candidate takes the place of a clear in the merge. Its masked write
 sets only bit 14 of its slot, can share a write with a rearm of the same row,
 and has the clear's place in the port order. It is dropped, neither pushed nor
-written, in the same two cases as a clear. When a rearm or disarm of the same
-entry loads its write register at one of the edges e to e+4, the new entry
+written, in the same two cases as a clear. In the first case the new entry
 stands with its spare bit clear, and a new deadline inside the window is warned
 at a later read. A rearm of another entry, even in the same row, leaves the
 warning alone. When the port goes to a held rearm for another row, the entry is
 read again one sweep later and warned then if it is still inside its window.
-A warning that loses its port never fills the late-clear record, because that
-would lower ``rearm_ready`` for an advisory word.
+A warning that loses its port never fills the lost-clear record, because that
+would lower ``rearm_ready`` for an advisory word. A warning write that holds back
+a rearm ends the run of held rearms as a clear does (see `Lost clears`_).
 
 An arm writes the spare bit to zero and a disarm writes the whole entry to
 zero, so each arm is warned at most once and a rearmed connection can be warned
@@ -597,11 +627,10 @@ reports its expiry alone. We know of these cases:
 
 - Back-pressure. Warnings wait while four or more words of the partition are
   queued, and an entry can reach its deadline while it waits.
-- Write-port contention. Connection 0 rearmed at every accept edge keeps a held
-  rearm in macro 0 in every cycle, once one write for another row has held one
-  back. Every warning in rows 1 to 63 of that macro, up to 252 entries, then
-  loses its port at every read. The expiries still get out through the
-  late-clear rule.
+- Write-port contention. With connection 0 rearmed at every accept edge, a
+  warning of another row of macro 0 loses its port when another clear or
+  warning of that macro took the port within the five merges before it. It is
+  offered again at the next read of its row.
 - A rate raised while entries are inside the window. Class 0 at ``RATE`` = 512
   with ``WINDOW`` = 1 has a window of 1 tick, 8,192 cycles or 128 reads. If a
   row holds 64 entries at r = 1 and the rate is raised to 65,535 after 10
@@ -640,7 +669,7 @@ west channel               about 22     compare lanes and write registers of
                                         columns 0 and 1
 column 1, upright (R0)     8.36         macros 4 to 7, pins facing west
 central region             about 33     extraction, merge, rearm history,
-                                        late-clear record, expiry FIFO
+                                        lost-clear record, expiry FIFO
 column 2, mirrored (MY)    8.36         macros 8 to 11, pins facing east
 east channel               about 22     compare lanes and write registers of
                                         columns 2 and 3

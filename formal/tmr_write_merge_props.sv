@@ -60,7 +60,8 @@ module tmr_write_merge_props
   // merge under test
   logic                             push;
   logic [EXP_WIDTH-1:0]             push_data;
-  logic                             late_loss;
+  logic                             clear_loss;
+  logic                             port_hold;
   logic [MACROS-1:0]                write_enable;
   logic [MACROS-1:0][ROW_BITS-1:0]  write_addr;
   logic [MACROS-1:0][ROW_WIDTH-1:0] write_data;
@@ -84,7 +85,8 @@ module tmr_write_merge_props
     .candidate_row   (candidate_row),
     .push            (push),
     .push_data       (push_data),
-    .late_loss       (late_loss),
+    .clear_loss      (clear_loss),
+    .port_hold       (port_hold),
     .write_enable    (write_enable),
     .write_addr      (write_addr),
     .write_data      (write_data),
@@ -109,9 +111,13 @@ module tmr_write_merge_props
   logic   last_candidate_valid;
   place_t last_candidate;
   logic   last_push;
+  logic   last_clear_loss;
+  logic   last_port_hold;
   logic   last_superseded;
   logic   last_port_taken;
   rearm_t held;
+  logic   held_first;
+  logic   last_held_first;
   logic   superseded;
   logic   port_taken;
 
@@ -121,9 +127,12 @@ module tmr_write_merge_props
     last_clear_row <= clear_row;
     last_arriving <= arriving;
     last_held <= held;
+    last_held_first <= held_first;
     last_candidate_valid <= candidate_valid & ~reset;
     last_candidate <= candidate;
     last_push <= push;
+    last_clear_loss <= clear_loss;
+    last_port_hold <= port_hold;
     last_superseded <= superseded;
     last_port_taken <= port_taken;
   end
@@ -204,10 +213,11 @@ module tmr_write_merge_props
   assign arriving_written = (|arriving_found) & ~(last_held.valid & (last_held.place.macro == last_arriving.place.macro));
   assign clear_written = |clear_found;
 
-  // rearm held now
+  // rearm held now, and whether it is the first of a run in its macro
   assign held.valid = last_arriving.valid & ~arriving_written & ~last_reset;
   assign held.place = last_arriving.place;
   assign held.data = last_arriving.data;
+  assign held_first = ~(last_held.valid & (last_held.place.macro == held.place.macro));
 
   // rearm writes of the last edges, newest first
   localparam int HISTORY = READ_TO_MERGE - 1;
@@ -331,11 +341,15 @@ module tmr_write_merge_props
         push_iff_clear: assert (last_push == clear_written);
       end
       if (last_candidate_valid && last_superseded) begin
-        dropped_when_superseded: assert (!last_push && !clear_written);
+        dropped_when_superseded: assert (!last_push && !clear_written && !last_clear_loss);
       end
       if (last_port_taken) begin
         dropped_when_port_taken: assert (!last_push);
       end
+      if (!last_superseded) begin
+        clear_loss_when_lost: assert (last_clear_loss == (last_candidate_valid & last_port_taken));
+      end
+      hold_on_second: assert (last_port_hold == (held.valid & ~held_first & last_held_first));
     end
     if (!reset && push) begin
       push_needs_candidate: assert (candidate_valid);
@@ -353,6 +367,7 @@ module tmr_write_merge_props
                                && arriving_now.place.row == last_candidate.row);
       cover_held_by_clear: cover (last_push && held.valid && held.place.macro == last_candidate.macro);
       cover_two_writes: cover (held_now.valid && arriving_now.valid);
+      cover_hold_on_second: cover (last_port_hold);
     end
   end
 

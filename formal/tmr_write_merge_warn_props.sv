@@ -69,7 +69,8 @@ module tmr_write_merge_warn_props
   // merge under test
   logic                             push;
   logic [EXP_WIDTH-1:0]             push_data;
-  logic                             late_loss;
+  logic                             clear_loss;
+  logic                             port_hold;
   logic [MACROS-1:0]                write_enable;
   logic [MACROS-1:0][ROW_BITS-1:0]  write_addr;
   logic [MACROS-1:0][ROW_WIDTH-1:0] write_data;
@@ -94,7 +95,8 @@ module tmr_write_merge_warn_props
     .candidate_row   (candidate_row),
     .push            (push),
     .push_data       (push_data),
-    .late_loss       (late_loss),
+    .clear_loss      (clear_loss),
+    .port_hold       (port_hold),
     .write_enable    (write_enable),
     .write_addr      (write_addr),
     .write_data      (write_data),
@@ -118,13 +120,15 @@ module tmr_write_merge_warn_props
   rearm_t last_held;
   logic   last_candidate_valid;
   logic   last_candidate_warn;
-  logic [LATE_WIDTH-1:0] last_candidate_late;
   place_t last_candidate;
   logic   last_push;
-  logic   last_late_loss;
+  logic   last_clear_loss;
+  logic   last_port_hold;
   logic   last_superseded;
   logic   last_port_taken;
   rearm_t held;
+  logic   held_first;
+  logic   last_held_first;
   logic   superseded;
   logic   port_taken;
 
@@ -134,12 +138,13 @@ module tmr_write_merge_warn_props
     last_clear_row <= clear_row;
     last_arriving <= arriving;
     last_held <= held;
+    last_held_first <= held_first;
     last_candidate_valid <= candidate_valid & ~reset;
     last_candidate_warn <= candidate_warn;
-    last_candidate_late <= candidate_late;
     last_candidate <= candidate;
     last_push <= push;
-    last_late_loss <= late_loss;
+    last_clear_loss <= clear_loss;
+    last_port_hold <= port_hold;
     last_superseded <= superseded;
     last_port_taken <= port_taken;
   end
@@ -220,10 +225,11 @@ module tmr_write_merge_warn_props
   assign arriving_written = (|arriving_found) & ~(last_held.valid & (last_held.place.macro == last_arriving.place.macro));
   assign clear_written = |clear_found;
 
-  // rearm held now
+  // rearm held now, and whether it is the first of a run in its macro
   assign held.valid = last_arriving.valid & ~arriving_written & ~last_reset;
   assign held.place = last_arriving.place;
   assign held.data = last_arriving.data;
+  assign held_first = ~(last_held.valid & (last_held.place.macro == held.place.macro));
 
   // rearm writes of the last edges, newest first
   localparam int HISTORY = READ_TO_MERGE - 1;
@@ -364,7 +370,7 @@ module tmr_write_merge_warn_props
         push_iff_clear: assert (last_push == clear_written);
       end
       if (last_candidate_valid && last_superseded) begin
-        dropped_when_superseded: assert (!last_push && !clear_written);
+        dropped_when_superseded: assert (!last_push && !clear_written && !last_clear_loss);
       end
       if (last_candidate_valid && last_candidate_warn && last_superseded) begin
         warning_dropped_when_superseded: assert (!last_push && !clear_written && spare_set_port == '0);
@@ -372,10 +378,12 @@ module tmr_write_merge_warn_props
       if (last_port_taken) begin
         dropped_when_port_taken: assert (!last_push);
       end
-      late_loss_when_lost: assert (last_late_loss == (last_candidate_valid & ~last_superseded & last_port_taken
-                                                      & ~last_candidate_warn & (&last_candidate_late)));
+      if (!last_superseded) begin
+        clear_loss_when_lost: assert (last_clear_loss == (last_candidate_valid & last_port_taken & ~last_candidate_warn));
+      end
+      hold_on_second: assert (last_port_hold == (held.valid & ~held_first & last_held_first));
     end
-    no_late_loss_for_warning: assert (!(candidate_warn && late_loss));
+    no_clear_loss_for_warning: assert (!(candidate_warn && clear_loss));
     if (!reset && push) begin
       push_needs_candidate: assert (candidate_valid);
       push_type: assert (push_data[EXP_WIDTH-1] == candidate_warn);
@@ -393,13 +401,13 @@ module tmr_write_merge_warn_props
                                && arriving_now.place.row == last_candidate.row);
       cover_held_by_clear: cover (last_push && held.valid && held.place.macro == last_candidate.macro);
       cover_two_writes: cover (held_now.valid && arriving_now.valid);
+      cover_hold_on_second: cover (last_port_hold);
       cover_warning_pushed: cover (last_push && last_candidate_warn);
       cover_warning_shared_row: cover (last_push && last_candidate_warn && arriving_now.valid
                                        && arriving_now.place.macro == last_candidate.macro
                                        && arriving_now.place.row == last_candidate.row);
       cover_warning_superseded: cover (candidate_valid && candidate_warn && superseded);
-      cover_warning_port_taken: cover (candidate_valid && candidate_warn && !superseded && port_taken
-                                       && (&candidate_late));
+      cover_warning_port_taken: cover (candidate_valid && candidate_warn && !superseded && port_taken);
     end
   end
 

@@ -5,7 +5,8 @@
 // group of 8 lanes, then over the group winners. The second stage also decides
 // whether the row may use the FIFO now. A row with a hit that finds no room, or
 // that was served while another row still waits unserved, is marked waiting,
-// and served bits are cleared once no row waits unserved.
+// and served bits are cleared once no row waits unserved. A candidate that
+// loses its write port at the merge leaves its row waiting and unserved.
 module tmr_hit_extract
   import tmr_pkg::*;
 #(
@@ -28,6 +29,9 @@ module tmr_hit_extract
 
   // FIFO room
   input  logic [COUNT_BITS-1:0]                    fifo_count,
+
+  // candidate that lost its write port
+  input  logic                                     candidate_lost,
 
   // candidate
   output logic                                     candidate_valid,
@@ -127,6 +131,7 @@ module tmr_hit_extract
   logic                    room;
   logic                    someone_waiting;
   logic                    take;
+  logic [READ_BITS-1:0]    candidate_read;
 
   assign row_hit = |group_valid;
   assign room = COUNT_BITS'(fifo_count + COUNT_BITS'(candidate_valid)) < COUNT_BITS'(EXPIRY_FIFO_DEPTH);
@@ -147,6 +152,10 @@ module tmr_hit_extract
         served[grouped_index] <= 1'b1;
       end
       waiting[grouped_index] <= row_hit & ~take;
+      if (candidate_lost) begin
+        served[candidate_read] <= 1'b0;
+        waiting[candidate_read] <= 1'b1;
+      end
     end
   end
 
@@ -177,6 +186,7 @@ module tmr_hit_extract
     candidate_macro <= best_macro;
     candidate_slot <= best.lane[SLOT_BITS-1:0];
     candidate_row <= grouped_index[ROW_BITS-1:0];
+    candidate_read <= grouped_index;
   end
 
 endmodule

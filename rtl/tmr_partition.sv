@@ -74,7 +74,8 @@ module tmr_partition
   logic [READ_BITS-1:0] fetched_index;
   logic                 fetched_live;
   logic                 clearing;
-  logic                 late_loss;
+  logic                 clear_loss;
+  logic                 port_hold;
 
   tmr_sweep u_sweep (
     .clk           (core_clk),
@@ -84,7 +85,8 @@ module tmr_partition
     .fetched_index (fetched_index),
     .fetched_live  (fetched_live),
     .clearing      (clearing),
-    .late_loss     (late_loss),
+    .clear_loss    (clear_loss),
+    .port_hold     (port_hold),
     .req_hold      (req_hold)
   );
 
@@ -144,6 +146,7 @@ module tmr_partition
     .lane_class      (lane_class),
     .compared_index  (compared_index),
     .fifo_count      (fifo_count),
+    .candidate_lost  (clear_loss),
     .candidate_valid (candidate_valid),
     .candidate_late  (candidate_late),
     .candidate_class (candidate_class),
@@ -174,7 +177,8 @@ module tmr_partition
     .candidate_row   (candidate_row),
     .push            (push),
     .push_data       (push_data),
-    .late_loss       (late_loss),
+    .clear_loss      (clear_loss),
+    .port_hold       (port_hold),
     .write_enable    (write_enable),
     .write_addr      (write_addr),
     .write_data      (write_data),

@@ -3,8 +3,9 @@
 // The read counter steps every cycle and never stalls. Its low six bits are the
 // row address of every macro, and at 32 compares its top bit picks the group of
 // macros that is read. The first 64 counts after reset are the clearing pass,
-// whose reads are not live. req_hold covers reset, the pass, and two cycles one
-// sweep after a late clear lost its write port.
+// whose reads are not live. req_hold covers reset, the pass, one cycle after a
+// clear held back a rearm, and two cycles one sweep after a clear lost its write
+// port.
 module tmr_sweep
   import tmr_pkg::*;
 #(
@@ -24,7 +25,8 @@ module tmr_sweep
   output logic                 clearing,
 
   // rearm hold
-  input  logic                 late_loss,
+  input  logic                 clear_loss,
+  input  logic                 port_hold,
   output logic                 req_hold
 );
 
@@ -32,8 +34,8 @@ module tmr_sweep
   localparam int HOLD_LEAD = HOLD_TO_ACCEPT + REARM_TO_MERGE + 1;
 
   logic [READ_BITS-1:0] read_index;
-  logic                 late_pending;
-  logic [READ_BITS-1:0] late_mark;
+  logic                 record_pending;
+  logic [READ_BITS-1:0] record_mark;
   logic                 hold_start;
   logic                 hold_tail;
 
@@ -73,32 +75,32 @@ module tmr_sweep
     end
   end
 
-  // late clear record
+  // lost clear record
   // We keep the counter of the merge edge where the clear lost. The counter
   // returns to that value at the same row's next merge, one sweep later, and
   // we blank that merge and the one before it. Further losses are ignored
   // until then, so the hold comes at most once a sweep.
-  assign hold_start = late_pending & (read_index == late_mark - READ_BITS'(HOLD_LEAD));
+  assign hold_start = record_pending & (read_index == record_mark - READ_BITS'(HOLD_LEAD));
 
   always_ff @(posedge clk) begin
-    if (late_loss & ~late_pending) begin
-      late_mark <= read_index;
+    if (clear_loss & ~record_pending) begin
+      record_mark <= read_index;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      late_pending <= 1'b0;
+      record_pending <= 1'b0;
       hold_tail <= 1'b0;
       req_hold <= 1'b1;
     end else begin
-      if (late_loss & ~late_pending) begin
-        late_pending <= 1'b1;
-      end else if (read_index == late_mark) begin
-        late_pending <= 1'b0;
+      if (clear_loss & ~record_pending) begin
+        record_pending <= 1'b1;
+      end else if (read_index == record_mark) begin
+        record_pending <= 1'b0;
       end
       hold_tail <= hold_start;
-      req_hold <= clearing | hold_start | hold_tail;
+      req_hold <= clearing | hold_start | hold_tail | port_hold;
     end
   end
 

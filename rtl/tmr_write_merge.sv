@@ -6,6 +6,8 @@
 // write of a rearm to its own row. A rearm that loses is held for one edge. A
 // candidate is pushed and cleared together, or dropped when a rearm of its entry
 // has loaded since its read or when a held rearm of another row owns its port.
+// A run of held rearms that outlasts its first rearm asks for a gap in the
+// rearm stream, so that held rearms own a port for at most six merges.
 module tmr_write_merge
   import tmr_pkg::*;
 #(
@@ -40,8 +42,9 @@ module tmr_write_merge
   output logic                                push,
   output logic [EXP_WIDTH-1:0]                push_data,
 
-  // late clear that lost its port
-  output logic                                late_loss,
+  // clear that lost its port, and gap request
+  output logic                                clear_loss,
+  output logic                                port_hold,
 
   // macro write ports
   output logic [MACROS-1:0]                   write_enable,
@@ -72,6 +75,7 @@ module tmr_write_merge
   logic [HISTORY-1:0]                  recent_valid;
   logic [HISTORY-1:0][INDEX_WIDTH-1:0] recent_index;
   logic [HISTORY-2:0]                  recent_held;
+  logic                                held_first;
   logic                                held_armed;
   logic [FIELD_WIDTH-1:0]              held_fields;
 
@@ -110,7 +114,7 @@ module tmr_write_merge
   assign clear_wanted = candidate_valid & ~superseded;
   assign clear_lost = held_valid & (held_macro == candidate_macro) & (held_row != candidate_row);
   assign push = clear_wanted & ~clear_lost;
-  assign late_loss = clear_wanted & clear_lost & (&candidate_late);
+  assign clear_loss = clear_wanted & clear_lost;
 
   // A new rearm never shares a write with the held one, because the two may
   // carry different fields and the data register has one field set.
@@ -118,6 +122,15 @@ module tmr_write_merge
                        | (push & (candidate_macro == rearm_macro) & (candidate_row != rearm_row));
   assign rearm_load = rearm_valid & ~rearm_blocked;
   assign rearm_wait = rearm_valid & rearm_blocked;
+
+  // A rearm held behind a clear starts a run of held rearms in its macro, which
+  // a rearm into that macro at every edge would keep going. When the second
+  // rearm of a run has to wait, we ask for a gap, which reaches the merge five
+  // edges later and ends the run.
+  logic held_same_macro;
+
+  assign held_same_macro = held_valid & (held_macro == rearm_macro);
+  assign port_hold = rearm_wait & held_same_macro & held_first;
 
   // rearm history
   always_ff @(posedge clk) begin
@@ -134,6 +147,7 @@ module tmr_write_merge
     recent_index <= {recent_index[HISTORY-2:0], rearm_index};
     held_armed <= rearm_armed;
     held_fields <= rearm_fields;
+    held_first <= ~held_same_macro;
   end
 
   // expiry word

@@ -149,20 +149,23 @@ diff -ruN a/rtl/tmr_expiry_fifo.sv b/rtl/tmr_expiry_fifo.sv
 diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
 --- a/rtl/tmr_hit_extract.sv
 +++ b/rtl/tmr_hit_extract.sv
-@@ -5,7 +5,11 @@
+@@ -5,8 +5,13 @@
  // group of 8 lanes, then over the group winners. The second stage also decides
  // whether the row may use the FIFO now. A row with a hit that finds no room, or
  // that was served while another row still waits unserved, is marked waiting,
--// and served bits are cleared once no row waits unserved.
-+// and served bits are cleared once no row waits unserved. Lanes inside their
-+// warning window take part in the same tournaments below every hit, so a row
-+// offers its most urgent warning only when nothing in it has expired. A warning
-+// is taken only while fewer than four words of the partition are queued or
-+// unacknowledged, and its hand-off counts as the row's service.
+-// and served bits are cleared once no row waits unserved. A candidate that
+-// loses its write port at the merge leaves its row waiting and unserved.
++// and served bits are cleared once no row waits unserved. An expiry candidate
++// that loses its write port at the merge leaves its row waiting and unserved.
++// Lanes inside their warning window take part in the same tournaments below
++// every hit, so a row offers its most urgent warning only when nothing in it
++// has expired. A warning is taken only while fewer than four words of the
++// partition are queued or unacknowledged, and its hand-off counts as the row's
++// service.
  module tmr_hit_extract
    import tmr_pkg::*;
  #(
-@@ -15,22 +19,26 @@
+@@ -16,25 +21,29 @@
    localparam int MACRO_BITS = $clog2(MACROS),
    localparam int SLOT_BITS = $clog2(SLOTS),
    localparam int LATENESS_WIDTH = TIME_WIDTH - 1,
@@ -185,13 +188,16 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    input  logic [COUNT_BITS-1:0]                    fifo_count,
 +  input  logic [CREDIT_BITS-1:0]                   fifo_credits,
  
+   // candidate that lost its write port
+   input  logic                                     candidate_lost,
+ 
    // candidate
    output logic                                     candidate_valid,
 +  output logic                                     candidate_warn,
    output logic [LATE_WIDTH-1:0]                    candidate_late,
    output logic [CLASS_WIDTH-1:0]                   candidate_class,
    output logic [MACRO_BITS-1:0]                    candidate_macro,
-@@ -43,15 +51,19 @@
+@@ -47,15 +56,19 @@
  
    typedef struct packed {
      logic                      valid;
@@ -213,7 +219,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    function automatic record_t most_late(input record_t [FAN_IN-1:0] records);
      record_t best [FAN_IN];
      for (int position = 0; position < FAN_IN; position++) begin
-@@ -69,6 +81,7 @@
+@@ -73,6 +86,7 @@
  
    record_t [GROUPS-1:0] group_best;
    logic    [GROUPS-1:0] group_valid;
@@ -221,7 +227,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    logic [READ_BITS-1:0] grouped_index;
  
    // group winners
-@@ -78,17 +91,19 @@
+@@ -82,17 +96,19 @@
      for (genvar position = 0; position < FAN_IN; position++) begin : g_lane
        localparam int LANE = group * FAN_IN + position;
  
@@ -242,7 +248,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -102,8 +117,9 @@
+@@ -106,8 +122,9 @@
    // row winner
    record_t [FAN_IN-1:0] groups;
  
@@ -254,7 +260,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    /* verilator lint_off UNUSEDSIGNAL */
    record_t              best;
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -120,21 +136,39 @@
+@@ -124,22 +141,40 @@
  
    // row fairness and FIFO room
    // The candidate registered now is pushed at the next edge, so it still
@@ -277,6 +283,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
 +  logic                    passed_over;
    logic                    take;
 +  logic                    warn_take;
+   logic [READ_BITS-1:0]    candidate_read;
  
    assign row_hit = |group_valid;
 -  assign room = COUNT_BITS'(fifo_count + COUNT_BITS'(candidate_valid)) < COUNT_BITS'(EXPIRY_FIFO_DEPTH);
@@ -298,7 +305,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        served <= '0;
-@@ -143,7 +177,7 @@
+@@ -148,7 +183,7 @@
        if (~someone_waiting) begin
          served <= '0;
        end
@@ -307,7 +314,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
          served[grouped_index] <= 1'b1;
        end
        waiting[grouped_index] <= row_hit & ~take;
-@@ -159,19 +193,32 @@
+@@ -168,19 +203,32 @@
      assign best_macro = {grouped_index[READ_BITS-1:ROW_BITS], best.lane[LANE_BITS-1:SLOT_BITS]};
    end
  
@@ -393,7 +400,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      rearm_disarm <= req_disarm;
      rearm_index <= req_index;
      rearm_entry <= req_entry;
-@@ -110,6 +119,7 @@
+@@ -112,6 +121,7 @@
  
    // compare
    logic [COMPARES-1:0]                     lane_hit;
@@ -401,7 +408,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
    logic [COMPARES-1:0][LATENESS_WIDTH-1:0] lane_late;
    logic [COMPARES-1:0][CLASS_WIDTH-1:0]    lane_class;
    logic [READ_BITS-1:0]                    compared_index;
-@@ -118,10 +128,12 @@
+@@ -120,10 +130,12 @@
      .clk            (core_clk),
      .reset          (reset),
      .class_time     (class_now),
@@ -414,7 +421,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .lane_late      (lane_late),
      .lane_class     (lane_class),
      .compared_index (compared_index)
-@@ -129,7 +141,9 @@
+@@ -131,7 +143,9 @@
  
    // extraction
    logic [COUNT_BITS-1:0]  fifo_count;
@@ -424,7 +431,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
    logic [LATE_WIDTH-1:0]  candidate_late;
    logic [CLASS_WIDTH-1:0] candidate_class;
    logic [MACRO_BITS-1:0]  candidate_macro;
-@@ -140,11 +154,14 @@
+@@ -142,12 +156,15 @@
      .clk             (core_clk),
      .reset           (reset),
      .lane_hit        (lane_hit),
@@ -434,12 +441,13 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .compared_index  (compared_index),
      .fifo_count      (fifo_count),
 +    .fifo_credits    (fifo_credits),
+     .candidate_lost  (clear_loss),
      .candidate_valid (candidate_valid),
 +    .candidate_warn  (candidate_warn),
      .candidate_late  (candidate_late),
      .candidate_class (candidate_class),
      .candidate_macro (candidate_macro),
-@@ -167,6 +184,7 @@
+@@ -170,6 +187,7 @@
      .rearm_index     (rearm_index),
      .rearm_entry     (rearm_entry),
      .candidate_valid (candidate_valid),
@@ -447,7 +455,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .candidate_late  (candidate_late),
      .candidate_class (candidate_class),
      .candidate_macro (candidate_macro),
-@@ -189,6 +207,7 @@
+@@ -193,6 +211,7 @@
      .push      (push),
      .push_data (push_data),
      .count     (fifo_count),
@@ -619,16 +627,18 @@ diff -ruN a/rtl/tmr_store.sv b/rtl/tmr_store.sv
 diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
 --- a/rtl/tmr_write_merge.sv
 +++ b/rtl/tmr_write_merge.sv
-@@ -6,6 +6,8 @@
- // write of a rearm to its own row. A rearm that loses is held for one edge. A
+@@ -7,7 +7,9 @@
  // candidate is pushed and cleared together, or dropped when a rearm of its entry
  // has loaded since its read or when a held rearm of another row owns its port.
-+// A warning candidate takes the same path, and its write sets the spare bit of
-+// its slot instead of clearing the armed bit.
+ // A run of held rearms that outlasts its first rearm asks for a gap in the
+-// rearm stream, so that held rearms own a port for at most six merges.
++// rearm stream, so that held rearms own a port for at most six merges. A warning candidate takes the
++// same path, and its write sets the spare bit of its slot instead of clearing
++// the armed bit.
  module tmr_write_merge
    import tmr_pkg::*;
  #(
-@@ -30,6 +32,7 @@
+@@ -32,6 +34,7 @@
  
    // candidate
    input  logic                                candidate_valid,
@@ -636,7 +646,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
    input  logic [LATE_WIDTH-1:0]               candidate_late,
    input  logic [CLASS_WIDTH-1:0]              candidate_class,
    input  logic [MACRO_BITS-1:0]               candidate_macro,
-@@ -50,7 +53,7 @@
+@@ -53,7 +56,7 @@
    output logic [MACROS-1:0][ROW_WIDTH-1:0]    write_mask
  );
  
@@ -645,7 +655,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
    localparam int HISTORY = 5;
  
    // new rearm
-@@ -64,7 +67,7 @@
+@@ -67,7 +70,7 @@
    assign rearm_macro = rearm_index[ROW_BITS +: MACRO_BITS];
    assign rearm_row = rearm_index[ROW_BITS-1:0] ^ rearm_index[INDEX_WIDTH-1:ROW_BITS];
    assign rearm_armed = ~rearm_disarm;
@@ -654,16 +664,16 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
  
    // rearms of the last edges, newest first
    // Entry 0 is also the held rearm when it lost its port. The oldest entry is
-@@ -110,7 +113,7 @@
+@@ -114,7 +117,7 @@
    assign clear_wanted = candidate_valid & ~superseded;
    assign clear_lost = held_valid & (held_macro == candidate_macro) & (held_row != candidate_row);
    assign push = clear_wanted & ~clear_lost;
--  assign late_loss = clear_wanted & clear_lost & (&candidate_late);
-+  assign late_loss = clear_wanted & clear_lost & ~candidate_warn & (&candidate_late);
+-  assign clear_loss = clear_wanted & clear_lost;
++  assign clear_loss = clear_wanted & clear_lost & ~candidate_warn;
  
    // A new rearm never shares a write with the held one, because the two may
    // carry different fields and the data register has one field set.
-@@ -137,12 +140,14 @@
+@@ -151,12 +154,14 @@
    end
  
    // expiry word
@@ -682,7 +692,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
    // During reset the bank takes the clearing pass values, so the gate enable
    // that carries the reset also leaves every bank in a known state.
    logic pass;
-@@ -158,11 +163,13 @@
+@@ -172,11 +177,13 @@
      logic [SLOT_BITS-1:0]   source_slot;
      logic [ROW_BITS-1:0]    next_addr;
      logic [SLOTS-1:0]       next_armed;
@@ -696,7 +706,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
      logic [FIELD_WIDTH-1:0] bank_fields;
      logic [SLOTS-1:0]       bank_armed_mask;
      logic [SLOTS-1:0]       bank_field_mask;
-@@ -177,11 +184,16 @@
+@@ -191,11 +198,16 @@
      always_comb begin
        next_addr = candidate_row;
        next_armed = '0;
@@ -714,7 +724,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
        end
        if (rearm_here) begin
          next_addr = held_here ? held_row : rearm_row;
-@@ -192,6 +204,7 @@
+@@ -206,6 +218,7 @@
        if (pass) begin
          next_addr = clear_row;
          next_armed = '0;
@@ -722,7 +732,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
          next_fields = '0;
          next_armed_mask = '1;
          next_field_mask = '1;
-@@ -208,6 +221,7 @@
+@@ -222,6 +235,7 @@
      always_ff @(posedge bank_clk) begin
        bank_addr <= next_addr;
        bank_armed <= next_armed;
@@ -730,7 +740,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
        bank_fields <= next_fields;
        bank_armed_mask <= next_armed_mask;
        bank_field_mask <= next_field_mask;
-@@ -225,8 +239,11 @@
+@@ -239,8 +253,11 @@
      // macro pins
      assign write_addr[macro] = bank_addr;
      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
