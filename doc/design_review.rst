@@ -376,8 +376,8 @@ Changes after the RTL freeze
      - Three changes in the partition, pins and floorplan unchanged. A rearm
        that waits behind one held by a clear or warning write raises
        ``req_hold`` for one cycle, which ends the run of held rearms within
-       six merges. Any lost clear
-       of an expiry fills the lost-clear record, whatever its lateness. A
+       six merges. A clear of an expiry that loses its port at two reads of
+       its row in a row fills the lost-clear record, whatever its lateness. A
        candidate that loses its port leaves its row waiting and unserved.
        Specification sections "Extraction", "Write-port merge" and "Lost
        clears", and interface sections "Rearm port", "Sweep and extraction"

@@ -193,9 +193,9 @@ macro's write port (see `Requests that meet`_).
   accepted. Each later rearm into the macro would otherwise wait behind the one
   before, and the gap ends this within six cycles. It happens at most once per
   word reported.
-- When the clear of an expired entry loses its macro's write port, the block
-  lowers ``rearm_ready`` for two cycles one sweep later, so that the entry's
-  row gets its port at its next read. The two cycles fall just before that
+- When the clear of an expired entry loses its macro's write port at two
+  reads of its row in a row, the block lowers ``rearm_ready`` for two cycles
+  one sweep later, so that the row gets its port at its next read. The two cycles fall just before that
   clear. A partition keeps one such row at a time, and others that lose their
   port meanwhile wait for later sweeps. This happens at most once per sweep in
   each of the eight partitions. A warning that loses its port never lowers
@@ -357,9 +357,9 @@ the specification's five cycles. The outcomes where requests meet are these.
        cycle (see `Rearm port`_)
    * - a clear and an arm that waited from the cycle before, in one macro
      - the arm is written. The entry is not reported, its row keeps its turn,
-       and it is read again one sweep later, when its row is sure of the port
-       unless another row of the partition holds the record (see `Rearm
-       port`_)
+       and it is read again one sweep later. After a second such loss the row
+       is sure of its port one sweep later, unless another row of the
+       partition holds the record (see `Rearm port`_)
    * - disarm of an entry that is not armed
      - the entry stays zero
 

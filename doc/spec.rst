@@ -197,8 +197,11 @@ costs the rearm port nothing, and a longer one costs it one cycle. Without
 another clear or warning write of the same macro in the six merges before it,
 a clear never loses its port.
 
-The second bounds repeated losses. When the clear of an expiry loses its port
-and the partition's lost-clear record is empty, the partition stores the
+The second bounds repeated losses. The extractor keeps a bit per row that is
+set when the row's candidate loses its port and cleared when a later candidate
+of the row is pushed or dropped for a rearm of its own entry, or the row is read
+without a hit. When the clear of an expiry loses its port with that bit already
+set, and the partition's lost-clear record is empty, the partition stores the
 entry's row r in the record. One sweep later, with the row read again at edge
 e', the partition raises ``req_hold`` after edges e' - 2 and e' - 1, and the top
 lowers ``rearm_ready`` for the accept edges e' and e' + 1. Those are the words
@@ -208,12 +211,14 @@ it gets its port. The record empties at that merge. Only the clear of an expiry
 can fill the record, never a warning. Since a record lasts one sweep, the port
 is blanked this way at most once per sweep in each partition.
 
-The record is taken by the first loss after it empties, so recorded rows follow
-each other in sweep order and fewer than 64 rows can come ahead of an entry
-whose clear keeps losing. Each loss costs one sweep, so port losses delay an
-entry by fewer than 64 sweeps whatever its lateness and whatever the rate of
-its class. At the fastest rate that is fewer than 64 ticks, far from the 1,024
-ticks at which it would alias.
+A single loss is not recorded, because it costs one sweep and the next read
+rarely meets another run of held rearms, while a record costs the rearm port
+two cycles. The record is taken by the first repeated loss after it empties, so
+recorded rows follow each other in sweep order and fewer than 64 rows can come
+ahead of an entry whose clear keeps losing. Each loss costs one sweep, so port
+losses delay an entry by fewer than 65 sweeps whatever its lateness and
+whatever the rate of its class. At the fastest rate that is fewer than 65
+ticks, far from the 1,024 ticks at which it would alias.
 
 A lost candidate leaves its row waiting and unserved (see `Extraction`_), and
 its FIFO room goes to the next row read, so losses do not slow a partition's

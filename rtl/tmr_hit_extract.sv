@@ -35,6 +35,7 @@ module tmr_hit_extract
 
   // candidate
   output logic                                     candidate_valid,
+  output logic                                     candidate_repeat,
   output logic [LATE_WIDTH-1:0]                    candidate_late,
   output logic [CLASS_WIDTH-1:0]                   candidate_class,
   output logic [MACRO_BITS-1:0]                    candidate_macro,
@@ -132,6 +133,7 @@ module tmr_hit_extract
   logic                    someone_waiting;
   logic                    take;
   logic [READ_BITS-1:0]    candidate_read;
+  logic [SWEEP_CYCLES-1:0] lost;
 
   assign row_hit = |group_valid;
   assign room = COUNT_BITS'(fifo_count + COUNT_BITS'(candidate_valid)) < COUNT_BITS'(EXPIRY_FIFO_DEPTH);
@@ -155,6 +157,20 @@ module tmr_hit_extract
       if (candidate_lost) begin
         served[candidate_read] <= 1'b0;
         waiting[candidate_read] <= 1'b1;
+      end
+    end
+  end
+
+  // rows whose last candidate lost its port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lost <= '0;
+    end else begin
+      if (~row_hit) begin
+        lost[grouped_index] <= 1'b0;
+      end
+      if (candidate_valid) begin
+        lost[candidate_read] <= candidate_lost;
       end
     end
   end
@@ -187,6 +203,7 @@ module tmr_hit_extract
     candidate_slot <= best.lane[SLOT_BITS-1:0];
     candidate_row <= grouped_index[ROW_BITS-1:0];
     candidate_read <= grouped_index;
+    candidate_repeat <= lost[grouped_index];
   end
 
 endmodule

@@ -75,6 +75,7 @@ module tmr_partition
   logic                 fetched_live;
   logic                 clearing;
   logic                 clear_loss;
+  logic                 candidate_repeat;
   logic                 port_hold;
 
   tmr_sweep u_sweep (
@@ -85,9 +86,10 @@ module tmr_partition
     .fetched_index (fetched_index),
     .fetched_live  (fetched_live),
     .clearing      (clearing),
-    .clear_loss    (clear_loss),
-    .port_hold     (port_hold),
-    .req_hold      (req_hold)
+    .clear_loss       (clear_loss),
+    .candidate_repeat (candidate_repeat),
+    .port_hold        (port_hold),
+    .req_hold         (req_hold)
   );
 
   // memories
@@ -148,6 +150,7 @@ module tmr_partition
     .fifo_count      (fifo_count),
     .candidate_lost  (clear_loss),
     .candidate_valid (candidate_valid),
+    .candidate_repeat (candidate_repeat),
     .candidate_late  (candidate_late),
     .candidate_class (candidate_class),
     .candidate_macro (candidate_macro),

@@ -3,9 +3,9 @@
 // The read counter steps every cycle and never stalls. Its low six bits are the
 // row address of every macro, and at 32 compares its top bit picks the group of
 // macros that is read. The first 64 counts after reset are the clearing pass,
-// whose reads are not live. req_hold covers reset, the pass, one cycle after a
-// clear held back a rearm, and two cycles one sweep after a clear lost its write
-// port.
+// whose reads are not live. req_hold covers reset, the pass, one cycle to end a
+// run of held rearms, and two cycles one sweep after a row's clear lost its
+// write port a second time.
 module tmr_sweep
   import tmr_pkg::*;
 #(
@@ -26,6 +26,7 @@ module tmr_sweep
 
   // rearm hold
   input  logic                 clear_loss,
+  input  logic                 candidate_repeat,
   input  logic                 port_hold,
   output logic                 req_hold
 );
@@ -36,6 +37,7 @@ module tmr_sweep
   logic [READ_BITS-1:0] read_index;
   logic                 record_pending;
   logic [READ_BITS-1:0] record_mark;
+  logic                 record_loss;
   logic                 hold_start;
   logic                 hold_tail;
 
@@ -76,14 +78,16 @@ module tmr_sweep
   end
 
   // lost clear record
-  // We keep the counter of the merge edge where the clear lost. The counter
+  // A row whose clear loses its port again at its next read is recorded. We
+  // keep the counter of the merge edge where the clear lost. The counter
   // returns to that value at the same row's next merge, one sweep later, and
   // we blank that merge and the one before it. Further losses are ignored
   // until then, so the hold comes at most once a sweep.
+  assign record_loss = clear_loss & candidate_repeat;
   assign hold_start = record_pending & (read_index == record_mark - READ_BITS'(HOLD_LEAD));
 
   always_ff @(posedge clk) begin
-    if (clear_loss & ~record_pending) begin
+    if (record_loss & ~record_pending) begin
       record_mark <= read_index;
     end
   end
@@ -94,7 +98,7 @@ module tmr_sweep
       hold_tail <= 1'b0;
       req_hold <= 1'b1;
     end else begin
-      if (clear_loss & ~record_pending) begin
+      if (record_loss & ~record_pending) begin
         record_pending <= 1'b1;
       end else if (read_index == record_mark) begin
         record_pending <= 1'b0;

@@ -165,7 +165,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
  module tmr_hit_extract
    import tmr_pkg::*;
  #(
-@@ -16,25 +21,29 @@
+@@ -16,19 +21,22 @@
    localparam int MACRO_BITS = $clog2(MACROS),
    localparam int SLOT_BITS = $clog2(SLOTS),
    localparam int LATENESS_WIDTH = TIME_WIDTH - 1,
@@ -190,14 +190,15 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
  
    // candidate that lost its write port
    input  logic                                     candidate_lost,
- 
+@@ -36,6 +44,7 @@
    // candidate
    output logic                                     candidate_valid,
+   output logic                                     candidate_repeat,
 +  output logic                                     candidate_warn,
    output logic [LATE_WIDTH-1:0]                    candidate_late,
    output logic [CLASS_WIDTH-1:0]                   candidate_class,
    output logic [MACRO_BITS-1:0]                    candidate_macro,
-@@ -47,15 +56,19 @@
+@@ -48,15 +57,19 @@
  
    typedef struct packed {
      logic                      valid;
@@ -219,7 +220,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    function automatic record_t most_late(input record_t [FAN_IN-1:0] records);
      record_t best [FAN_IN];
      for (int position = 0; position < FAN_IN; position++) begin
-@@ -73,6 +86,7 @@
+@@ -74,6 +87,7 @@
  
    record_t [GROUPS-1:0] group_best;
    logic    [GROUPS-1:0] group_valid;
@@ -227,7 +228,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    logic [READ_BITS-1:0] grouped_index;
  
    // group winners
-@@ -82,17 +96,19 @@
+@@ -83,17 +97,19 @@
      for (genvar position = 0; position < FAN_IN; position++) begin : g_lane
        localparam int LANE = group * FAN_IN + position;
  
@@ -248,7 +249,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -106,8 +122,9 @@
+@@ -107,8 +123,9 @@
    // row winner
    record_t [FAN_IN-1:0] groups;
  
@@ -260,7 +261,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    /* verilator lint_off UNUSEDSIGNAL */
    record_t              best;
    /* verilator lint_on UNUSEDSIGNAL */
-@@ -124,22 +141,40 @@
+@@ -125,23 +142,41 @@
  
    // row fairness and FIFO room
    // The candidate registered now is pushed at the next edge, so it still
@@ -284,6 +285,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    logic                    take;
 +  logic                    warn_take;
    logic [READ_BITS-1:0]    candidate_read;
+   logic [SWEEP_CYCLES-1:0] lost;
  
    assign row_hit = |group_valid;
 -  assign room = COUNT_BITS'(fifo_count + COUNT_BITS'(candidate_valid)) < COUNT_BITS'(EXPIRY_FIFO_DEPTH);
@@ -305,7 +307,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
    always_ff @(posedge clk) begin
      if (reset) begin
        served <= '0;
-@@ -148,7 +183,7 @@
+@@ -150,7 +185,7 @@
        if (~someone_waiting) begin
          served <= '0;
        end
@@ -314,7 +316,7 @@ diff -ruN a/rtl/tmr_hit_extract.sv b/rtl/tmr_hit_extract.sv
          served[grouped_index] <= 1'b1;
        end
        waiting[grouped_index] <= row_hit & ~take;
-@@ -168,19 +203,32 @@
+@@ -184,19 +219,32 @@
      assign best_macro = {grouped_index[READ_BITS-1:ROW_BITS], best.lane[LANE_BITS-1:SLOT_BITS]};
    end
  
@@ -400,7 +402,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      rearm_disarm <= req_disarm;
      rearm_index <= req_index;
      rearm_entry <= req_entry;
-@@ -112,6 +121,7 @@
+@@ -114,6 +123,7 @@
  
    // compare
    logic [COMPARES-1:0]                     lane_hit;
@@ -408,7 +410,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
    logic [COMPARES-1:0][LATENESS_WIDTH-1:0] lane_late;
    logic [COMPARES-1:0][CLASS_WIDTH-1:0]    lane_class;
    logic [READ_BITS-1:0]                    compared_index;
-@@ -120,10 +130,12 @@
+@@ -122,10 +132,12 @@
      .clk            (core_clk),
      .reset          (reset),
      .class_time     (class_now),
@@ -421,7 +423,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .lane_late      (lane_late),
      .lane_class     (lane_class),
      .compared_index (compared_index)
-@@ -131,7 +143,9 @@
+@@ -133,7 +145,9 @@
  
    // extraction
    logic [COUNT_BITS-1:0]  fifo_count;
@@ -431,7 +433,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
    logic [LATE_WIDTH-1:0]  candidate_late;
    logic [CLASS_WIDTH-1:0] candidate_class;
    logic [MACRO_BITS-1:0]  candidate_macro;
-@@ -142,12 +156,15 @@
+@@ -144,13 +158,16 @@
      .clk             (core_clk),
      .reset           (reset),
      .lane_hit        (lane_hit),
@@ -443,11 +445,12 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
 +    .fifo_credits    (fifo_credits),
      .candidate_lost  (clear_loss),
      .candidate_valid (candidate_valid),
+     .candidate_repeat (candidate_repeat),
 +    .candidate_warn  (candidate_warn),
      .candidate_late  (candidate_late),
      .candidate_class (candidate_class),
      .candidate_macro (candidate_macro),
-@@ -170,6 +187,7 @@
+@@ -173,6 +190,7 @@
      .rearm_index     (rearm_index),
      .rearm_entry     (rearm_entry),
      .candidate_valid (candidate_valid),
@@ -455,7 +458,7 @@ diff -ruN a/rtl/tmr_partition.sv b/rtl/tmr_partition.sv
      .candidate_late  (candidate_late),
      .candidate_class (candidate_class),
      .candidate_macro (candidate_macro),
-@@ -193,6 +211,7 @@
+@@ -196,6 +214,7 @@
      .push      (push),
      .push_data (push_data),
      .count     (fifo_count),
