@@ -430,7 +430,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 48b814b
    * - s22
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout, with the warn bench's lane checks (see signoff_s22.rst)
+     - make signoff of both revisions from a clean checkout, with the warn bench's lane checks; both partitions through their ECO stages, base top in its first detailed route, then lost with the machine (see signoff_s22.rst)
      - not reached
      - 
      - 

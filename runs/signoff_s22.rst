@@ -23,5 +23,37 @@ the same command starts again in the same checkout at the same commit.
 Progress
 --------
 
-The run has not ended; this section follows it. Times are UTC, from the
-step records.
+Times are UTC on 2026-12-29, from the step records as last read at 11:06.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ended
+   * - base partition: floorplan
+     - 09:14
+   * - warn partition: sources, synthesis, floorplan, placement
+     - 09:14 to 09:23
+   * - base partition: flow to 6_final, extraction, hold ECO
+     - 09:42 to 09:56
+   * - base top: partition views
+     - 09:57
+   * - base partition sign-off of ``7_eco``
+     - 10:05 (verdict not read before the machine was replaced)
+   * - warn partition: flow to 6_final, extraction, hold ECO, SLVT rounds,
+       slew repair, useful skew, GDS
+     - 10:06 to 10:47
+   * - warn top: partition views
+     - 10:49
+
+At 11:06 the base top was in its first detailed route (pass 1, 40%) and the
+warn partition's sign-off was running.
+
+End
+---
+
+The machine was replaced before the run could go on, and its build folder,
+logs and step records went with it, so s22 gives no verdict. Its steps up to
+the partitions' hold ECOs took the same times as in s21. The next clean run,
+s23, is of a later commit with a changed partition RTL (design review F2), so
+s22 was not started again.
