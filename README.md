@@ -16,70 +16,37 @@ central strip between them with the two bus stages at its ends and the shared
 logic at its centre, and the bus pins on the west and east edges. The routed
 partition is pictured in [runs/partition_first_route.rst](runs/partition_first_route.rst).
 
-**Status.** The base revision is signed off at both levels by one
-clean-checkout `make signoff` (run s14: commit d0a9251 cloned afresh with an
-empty `build/`, run as root with an empty HOME; 213 minutes). The partition
-`tmr_partition` gives SIGNOFF PASS (29 checks) and the top `tmr_store` gives
-SIGNOFF PASS (30 checks). Every own check passes on the rebuilt databases:
-scan shift through every chain, flat timing at SS and FF in both modes, the
-Vt mix, the clock tree, the hold-buffer count, the merge proof, the
-four-state check after reset, the memory clocks, and the floorplan checks of
-both levels (utilization, channels, pin edges, chains). The hand-off views of
-both levels build and check. The run rebuilt the databases of runs p7
-(partition) and t13 (top) exactly, and its sign-off figures are theirs: setup
-+14.8 ps at SS and hold +6.8 ps at FF at the partition; setup +10.5 ps at SS,
-hold +2.4 ps at FF and port skew 45.7 ps at SS (against 47.06) at the top.
-`signoff/pending` holds no row for the base revision. The record is
-[runs/signoff_s14.rst](runs/signoff_s14.rst); the top's causes and fixes are
-in [runs/top_t13.rst](runs/top_t13.rst).
+**Status.** At this commit neither revision is signed off at either level.
+The partition's write-port merge changed after the RTL freeze (design review
+F2: a rearm of one connection at every accept edge could hold back its
+macro's expiries without bound), so every layout that an earlier run signed
+off is of the old RTL. Run s23, `make signoff` of both revisions at both
+levels from a clean checkout of commit b3f6d31, which holds the change, began
+at 03:57 UTC on 2026-12-30 and is recorded in
+[runs/signoff_s23.rst](runs/signoff_s23.rst).
 
-The same base results came again from the first `make signoff` of both
-revisions (run s17, clean checkout of commit 74df771, resumed once after a
-stop of the machine's session): SIGNOFF PASS at both base levels (29 and 30
-checks, the same figures), every base own check passing, and SIGNOFF OPEN at
-the warn partition on its two goals alone. Its warn top did not finish: the
-kernel's out-of-memory killer ended its detailed route while trial runs
-shared the machine, and it was not run again at that commit. Record:
-[runs/signoff_s17.rst](runs/signoff_s17.rst).
+The base top in particular is not signed off at the delivered commit, nor at
+any earlier one for the stage that is handed off. The base's last complete
+sign-off (runs s14 and s17, commits d0a9251 and 74df771: SIGNOFF PASS at both
+levels) was of the top's `7_vt`. `make signoff` and `make handoff` have since
+signed off and handed off the top's `7_hold`, the hold-buffer stage, which on
+the base netlist adds one buffer and two routed nets (trial t14) and had only
+a timing sign-off there. s23 signs off `7_hold`.
 
-The warning revision (`warn`) exists as a specification, a reference model,
-an RTL patch and a bench patch in `eco/warn/`, with its sign-off
-configurations, and is not signed off at either level. Its partition is
-built on the frozen base floorplan through sign-off (run pw6, `7_skew`,
-commit b5ba442; rebuilt from a clean checkout in s17): SIGNOFF OPEN on the
-drop's two goals alone (3,131 cells added against 2,200; 57.2% against 55%,
-both in `signoff/pending`), with `frozen`, `drc`, `lvs`, setup (+3.4 ps at
-SS), hold (+6.7 ps at FF), `ir` (0.56%), `electrical` and the bench
-passing; under `--release` it fails on those two goals (s17). Its top was
-taken in trials from a tree on the partition's port registers' median
-(tw5) through the hold-buffer stage (tw6) to a copy of one late branch's
-buffer at the tree (tw7, commit 1550e53 for the tree, c5c842d after it).
-Sign-off groups run on tw7's `7_hold`: `clocks` (port skew 38.6 ps at SS
-against 47.06; tw6 58.8), `slack` (setup 0.0 ps at the lockup latches,
-which lend time; hold +3.6 ps at FF), `size`, `placement` and `routing`
-pass, and `levels` is open on the warn partition's own run; the own flat
-timing check passes in both modes (tw6: -39.1 ps of setup, -5.4 ps of
-hold). `drc`, `lvs`, `power`, `ir`, `gatesim` and `mutants` were not run
-on tw7; tw6, with the same floorplan and nearly the same cells, passed
-them. The only warn top row left in `signoff/pending` is its cell goal
-(1,034 cells added against 500). Runs s18 and s19 of `make signoff` were
-not carried to their end (runs/signoff_s18.rst, runs/signoff_s19.rst).
-Run s20 (commit b849ea1) was stopped after 49 minutes, because tw7's
-complete sign-off failed `electrical` on the slew into hold buffers that
-the hold-buffer stage had placed at a partition's corner rather than at
-its pin (runs/top_warn.rst). Run s21, `make signoff` of both revisions from
-a clean checkout of commit 48b814b, which places those buffers at the pin,
-rebuilt both partitions to the figures of p7 and pw6 (the base partition
-passing the release bars too) and routed both tops to the hold cell trim,
-and was lost with the machine before the tops' sign-off
-(runs/signoff_s21.rst). Run s22, the same from a clean checkout of commit
-dfcd857, began at 09:11 UTC on 2026-12-29 (runs/signoff_s22.rst).
-Release 1.0 is not declared. See "What is open".
+The figures in the tables below come from the runs that they name, all of
+the RTL before F2 unless a row names s23. They stand for the layout as it was
+then, and are kept until s23 replaces them: the base partition (p7) and top
+(t13) passed sign-off with +14.8 ps and +10.5 ps of setup at SS; the warn
+partition (pw6) was open on its two goals alone (3,131 cells added against
+2,200; 57.2% against 55%); the warn top (tw7) was taken through trials only.
+The earlier clean runs are s14 and s17 (complete for the base), s18 to s20
+(stopped), and s21 and s22, both lost with the machine before the tops'
+sign-off (runs/index.rst). Release 1.0 is not declared. See "What is open".
 
-The RTL is frozen at commit 818e711 (see "RTL freeze" in the
-specification); the one change since, the scan order and its lockup
-latches, has its reason in the design review (F1). The bench's coverage is
-checked on every landing. The figures below come from the runs named in
+The RTL froze at commit 818e711 (see "RTL freeze" in the specification). The
+changes since have their reasons in the design review: F1, the scan order and
+its lockup latches, and F2, the merge. The bench's coverage is checked on
+every landing. The figures below come from the runs named in
 [runs/index.rst](runs/index.rst), at the commits given there.
 
 The locked limits in `signoff/*.limits.toml` are copies of the locked
