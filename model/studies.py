@@ -6,7 +6,8 @@ import time
 from collections import deque
 
 from tmr_model import (
-    ALIAS_TICKS, ARM, CONNECTIONS, Store, decode_expiry, encode_entry, encode_rearm,
+    ALIAS_TICKS, ARM, CONNECTIONS, RECORD_HOLD_CYCLES, Store, connection_at, decode_expiry,
+    encode_entry, encode_rearm,
 )
 
 FASTEST_RATE = 0xFFFF
@@ -15,6 +16,7 @@ LOCK_STEP_TIMEOUT = 32
 BURST_DEADLINE = 100
 READY_WINDOW = 65_536
 READY_HIGH = 32_896
+STREAMED = connection_at(0, 0, 1, 0)
 
 
 class TickCounter:
@@ -69,23 +71,28 @@ def lock_step(row_fairness):
     return reports, total / max(reports, 1), longest, aliased
 
 
-def burst(ready_of):
+def burst(ready_of, stream):
     store = Store()
     store.apb_write(0x040, FASTEST_RATE)
     store.set_time(0, BURST_DEADLINE - 1)
     for connection in range(CONNECTIONS):
         store.load(connection, encode_entry(1, 0, BURST_DEADLINE))
+
+    # Class 1 is stopped, so the streamed connection never expires
+    word = encode_rearm(ARM, 1023, 1, STREAMED) if stream else None
     clock = TickCounter(store)
     deadline_edge = None
     alias_edge = None
     before_alias = 0
     delivered = 0
     last_edge = None
+    ready_low = 0
 
     while alias_edge is None or store.cycle < alias_edge + 1000:
         edge = store.cycle
+        ready_low += not store.rearm_ready
         since = None if deadline_edge is None else edge - deadline_edge
-        result = store.step(None, since is None or ready_of(since))
+        result = store.step(word, since is None or ready_of(since))
         now = clock.update()
         if deadline_edge is None and now == BURST_DEADLINE:
             deadline_edge = edge
@@ -95,18 +102,21 @@ def burst(ready_of):
             delivered += 1
             before_alias += alias_edge is None
             last_edge = edge
-    return before_alias, delivered, alias_edge - deadline_edge, alias_edge - last_edge
+
+    # Rearm port holds, in cycles
+    kinds = [event[0] for partition in store.partitions for event in partition.events]
+    holds = (kinds.count("gap"), RECORD_HOLD_CYCLES * kinds.count("recorded"), ready_low)
+    return before_alias, delivered, alias_edge - deadline_edge, alias_edge - last_edge, holds
 
 
-def main():
-    failed = False
-
+def lock_step_study():
     print("Lock-step class: 32,768 connections, one class at the fastest rate (a tick every 64")
     print(f"cycles), {LOCK_STEP_TIMEOUT}-tick timeouts, rearmed on each report, expiry_ready high,")
     print(f"{LOCK_STEP_CYCLES:,} cycles. Waits are ticks from deadline to report; the limit is 1024.")
     print()
     print(f"{'extraction':20s} {'reports':>8s} {'mean wait':>10s} {'longest wait':>13s} "
           f"{'aliased':>8s} {'seconds':>8s}")
+    failed = False
     for label, row_fairness in (("row fairness", True), ("fixed priority", False)):
         start = time.time()
         reports, mean, longest, aliased = lock_step(row_fairness)
@@ -114,30 +124,55 @@ def main():
         if row_fairness and longest >= ALIAS_TICKS:
             failed = True
     print()
+    return failed
 
+
+def burst_study():
     print("Burst: all 32,768 entries expire on one tick at the fastest rate. Delivered before the")
-    print("class time is 1024 ticks past the deadline, by expiry_ready pattern.")
+    print("class time is 1024 ticks past the deadline, by expiry_ready pattern. With the rearm")
+    print(f"stream, connection {STREAMED} (macro 0 of partition 0) is rearmed at every accept edge")
+    print("and never expires, so 32,767 entries are due. The last three columns count the cycles")
+    print("in which rearm_ready was low for gaps, for lost-clear records and in all.")
     print()
-    print(f"{'expiry_ready':40s} {'before alias':>12s} {'in all':>7s} {'alias after':>12s} "
-          f"{'last word before alias':>23s} {'seconds':>8s}")
+    print(f"{'expiry_ready':40s} {'stream':>6s} {'before alias':>12s} {'in all':>7s} {'alias after':>12s} "
+          f"{'last word before alias':>23s} {'seconds':>8s} {'gap':>5s} {'record':>6s} {'low':>5s}")
+    compliant_pattern = (f"low {READY_WINDOW - READY_HIGH:,} then high {READY_HIGH:,} of {READY_WINDOW:,}",
+                         lambda since: since % READY_WINDOW >= READY_WINDOW - READY_HIGH)
     patterns = (
-        ("always high", lambda since: True, True),
-        ("high one cycle in three", lambda since: since % 3 == 0, False),
-        ("high 129 of every 256", lambda since: since % 256 < 129, True),
-        (f"low {READY_WINDOW - READY_HIGH:,} then high {READY_HIGH:,} of {READY_WINDOW:,}",
-         lambda since: since % READY_WINDOW >= READY_WINDOW - READY_HIGH, True),
+        ("always high", lambda since: True, False, True),
+        ("high one cycle in three", lambda since: since % 3 == 0, False, False),
+        ("high 129 of every 256", lambda since: since % 256 < 129, False, True),
+        (*compliant_pattern, False, True),
+        (*compliant_pattern, True, True),
     )
-    for label, ready_of, compliant in patterns:
+    failed = False
+    for label, ready_of, stream, compliant in patterns:
         start = time.time()
-        before_alias, delivered, alias_cycles, margin = burst(ready_of)
-        margin = f"{margin} cy" if before_alias == CONNECTIONS else "-"
-        print(f"{label:40s} {before_alias:12d} {delivered:7d} {alias_cycles:9d} cy "
-              f"{margin:>23s} {time.time() - start:8.0f}")
-        if compliant and before_alias < CONNECTIONS:
+        before_alias, delivered, alias_cycles, margin, holds = burst(ready_of, stream)
+        due = CONNECTIONS - stream
+        margin = f"{margin} cy" if before_alias == due else "-"
+        print(f"{label:40s} {'yes' if stream else 'no':>6s} {before_alias:12d} {delivered:7d} "
+              f"{alias_cycles:9d} cy {margin:>23s} {time.time() - start:8.0f} "
+              f"{holds[0]:5d} {holds[1]:6d} {holds[2]:5d}")
+        if compliant and before_alias < due:
             failed = True
+    print()
+    return failed
+
+
+def main():
+    studies = {"lock-step": lock_step_study, "burst": burst_study}
+    names = sys.argv[1:] or list(studies)
+    unknown = [name for name in names if name not in studies]
+    if unknown:
+        print(f"unknown study {unknown[0]!r}, choose from {', '.join(studies)}")
+        return 2
+    failed = False
+    for name in names:
+        failed |= studies[name]()
 
     if failed:
-        print("\nFAIL: a case that the specification covers lost an expiry")
+        print("FAIL: a case that the specification covers lost an expiry")
         return 1
     return 0
 

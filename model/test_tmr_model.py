@@ -1,15 +1,16 @@
 """Tests of the tmr_store reference model."""
 
 import random
+from collections import deque
 
 import pytest
 
 from tmr_model import (
-    ALIAS_TICKS, ARM, CLASSES, CONNECTIONS, CREDIT_RETURN, DISARM, FIFO_DEPTH, ID_VALUE,
-    LATE_HOLD_CYCLES, LATENESS_LIMIT, PARTITIONS, READ_TO_MERGE, ROWS, SEND_TO_BUFFER, SLOTS,
-    SWEEP_CYCLES, WINDOW_DELAY, WINDOW_MASK, ClassClock, Store, connection_at, decode_entry,
-    decode_expiry, decode_rearm, deadline_for, encode_entry, encode_expiry, encode_rearm,
-    is_expired, lane_of, lateness, locate, remaining, window_in_force,
+    ALIAS_TICKS, ARM, CLASSES, CONNECTIONS, CREDIT_RETURN, DISARM, FIFO_DEPTH, HOLD_TO_ACCEPT,
+    ID_VALUE, LATENESS_LIMIT, PARTITIONS, READ_TO_MERGE, REARM_TO_MERGE, RECORD_HOLD_CYCLES,
+    REVISIONS, ROWS, SEND_TO_BUFFER, SLOTS, SWEEP_CYCLES, WINDOW_DELAY, WINDOW_MASK, ClassClock,
+    Store, connection_at, decode_entry, decode_expiry, decode_rearm, deadline_for, encode_entry,
+    encode_expiry, encode_rearm, is_expired, lane_of, lateness, locate, remaining, window_in_force,
 )
 
 DELIVERY_BOUND = SWEEP_CYCLES + 16 + 2
@@ -36,6 +37,27 @@ def run(store, cycles, rearm=None, ready=None):
 
 def reported(delivered):
     return [decode_expiry(word).connection for _, word in delivered]
+
+
+def edges_of(store, partition, kind):
+    return [event[1] for event in store.partitions[partition].events if event[0] == kind]
+
+
+def record_hold(loss):
+    """Accept edges of the words that would merge just before and at the next merge of a row
+    whose clear lost its port at edge loss."""
+    next_merge = loss + SWEEP_CYCLES
+    return [next_merge - REARM_TO_MERGE - 1, next_merge - REARM_TO_MERGE]
+
+
+def ready_low_edges(store, cycles, rearm):
+    """Step the store, offering rearm(edge), and return the edges at which rearm_ready was low."""
+    low = []
+    for _ in range(cycles):
+        if not store.rearm_ready:
+            low.append(store.cycle)
+        store.step(rearm(store.cycle))
+    return low
 
 
 # Encodings
@@ -361,9 +383,10 @@ def test_review_r1_clear_keeps_its_port(phase):
     for connection in range(64):
         assert store.entry(connection) == encode_entry(1, 0, 1023)
 
-    # Exactly one phase puts a rearm into macro 0 at the edge of the clear
-    held = [event for event in store.partitions[0].events if event[0] == "held"]
-    assert len(held) == (1 if phase == 7 else 0)
+    # Exactly one phase puts a rearm into macro 0 at the edge of the clear. The
+    # next rearm goes to another partition, so the run ends without a gap.
+    assert len(edges_of(store, 0, "held")) == (1 if phase == 7 else 0)
+    assert edges_of(store, 0, "gap") == []
 
 
 def test_review_r4_shared_low_bits_drain_one_a_cycle():
@@ -412,39 +435,254 @@ def test_second_review_case_2_one_connection_rearmed_every_cycle():
     assert reported(delivered) == [8, 16]
     assert delivered[0][0] <= DELIVERY_BOUND
     assert delivered[1][0] <= SWEEP_CYCLES + DELIVERY_BOUND
-    assert len(accepted) == 4 * SWEEP_CYCLES
     assert store.entry(0) >> 15 == 1
 
-    # 16 loses its port once, to the rearm that the clear of 8 held back
+    # 16 loses its port once, to the rearm that the clear of 8 held back, and
+    # is not recorded. Each clear starts a run of held rearms, and each run
+    # costs one word, three edges after the clear.
     lost = [event for event in store.partitions[0].events if event[0] == "lost"]
     assert [(event[2].row, event[2].lane) for event in lost] == [(locate(16).row, 0)]
+    assert edges_of(store, 0, "recorded") == []
+    clears = [locate(8).row + READ_TO_MERGE, locate(16).row + SWEEP_CYCLES + READ_TO_MERGE]
+    assert edges_of(store, 0, "gap") == [clear + 1 for clear in clears]
+    refused = sorted(set(range(4 * SWEEP_CYCLES)) - set(accepted))
+    assert refused == [clear + 1 + HOLD_TO_ACCEPT for clear in clears]
 
 
-def test_late_clear_breaks_a_chain_of_held_rearms():
-    """Rearms to four rows of macro 0 every cycle while rows 40 and 41 hold expired entries."""
+@pytest.mark.parametrize("second_read", ["hit", "no hit"])
+def test_lost_clear_is_recorded_at_its_second_loss(second_read):
+    """Rearms to rows 0 to 3 of macro 0 every cycle while row 40 of that macro holds three expired
+    entries and row 41 one. Each clear of row 40 starts a run of held rearms, and the clear of row
+    41 loses its port to the first two runs. The second loss is recorded, and the record hold one
+    sweep later lets the clear of row 41 through, although row 40 is cleared again just before it.
+    When row 41 is read without a hit between its two losses, neither is recorded."""
     store = Store()
-    store.apb_write(0x040, FASTEST_RATE)
-    start_late = 20
-    first, second = connection_at(0, 0, 0, 40), connection_at(0, 0, 0, 41)
-    for connection in (first, second):
-        store.load(connection, encode_entry(1, 0, 2048 - start_late))
-    late_edge = None
-    ready_low = 0
+    crowded = [connection_at(0, 0, slot, 40) for slot in range(3)]
+    second = connection_at(0, 0, 0, 41)
+    for connection in crowded + [second]:
+        store.load(connection, encode_entry(1, 0, 0))
+    first_loss = 41 + READ_TO_MERGE
+    low = []
     delivered = []
-    for _ in range(1400):
+    for _ in range(5 * SWEEP_CYCLES):
         edge = store.cycle
-        ready_low += not store.rearm_ready
+        if second_read == "no hit" and edge in (first_loss + 1, first_loss + SWEEP_CYCLES + 1):
+            store.load(second, encode_entry(1, 0, 0 if edge > SWEEP_CYCLES else 500))
+        if not store.rearm_ready:
+            low.append(edge)
         result = store.step(encode_rearm(ARM, 1023, 1, connection_at(0, 0, 0, edge % 4)))
-        if late_edge is None and store.clocks[0].time == LATENESS_LIMIT - start_late:
-            late_edge = edge
         if result.delivered is not None:
             delivered.append((edge, result.delivered))
 
-    assert reported(delivered) == [first, second]
+    assert reported(delivered) == crowded + [second]
     assert delivered[0][0] <= DELIVERY_BOUND
-    assert late_edge < delivered[1][0] <= late_edge + 2 + 2 * SWEEP_CYCLES + 16
-    assert decode_expiry(delivered[1][1]).lateness == LATENESS_LIMIT
-    assert ready_low == LATE_HOLD_CYCLES
+    lost = edges_of(store, 0, "lost")
+    gaps = [edge + HOLD_TO_ACCEPT for edge in edges_of(store, 0, "gap")]
+    if second_read == "hit":
+        assert lost == [first_loss, first_loss + SWEEP_CYCLES]
+        assert edges_of(store, 0, "recorded") == [lost[1]]
+        assert delivered[3][0] - delivered[2][0] == 1
+        assert low == gaps + record_hold(lost[1])
+        assert len(low) == 2 + RECORD_HOLD_CYCLES
+    else:
+        assert lost == [first_loss, first_loss + 2 * SWEEP_CYCLES]
+        assert edges_of(store, 0, "recorded") == []
+        assert delivered[3][0] - delivered[2][0] == SWEEP_CYCLES + 1
+        assert low == gaps
+        assert len(low) == 4
+
+
+STREAM_PARTITION = 5
+STREAMED = connection_at(STREAM_PARTITION, 3, 1, 10)
+
+
+def streamed_word(edge):
+    return encode_rearm(ARM, 1023, 1, STREAMED)
+
+
+@pytest.mark.parametrize("rate, timeout", [(FASTEST_RATE, 2), (0, 0)])
+def test_stream_of_one_connection_holds_back_no_expiry(rate, timeout):
+    """STREAMED, in row 10 of macro 3 of partition 5, is rearmed at every accept edge. An entry in
+    row 20 of that macro is armed with a timeout of 0, and its clear holds back a rearm of
+    STREAMED. The watched entry, in row 40, is armed later in class 4, at the fastest rate or
+    stopped, and must be reported within the delivery bound of its deadline, or of the edge at
+    which its arm is written when the class is stopped. Each of the two clears starts a run of
+    held rearms, which costs the rearm port exactly one cycle, three edges after the clear."""
+    store = Store()
+    store.apb_write(0x040 + 4 * 4, rate)
+    early = connection_at(STREAM_PARTITION, 3, 0, 20)
+    watched = connection_at(STREAM_PARTITION, 3, 2, 40)
+    arms = {2: encode_rearm(ARM, 0, 2, early), 100: encode_rearm(ARM, timeout, 4, watched)}
+    pending = deque()
+    deadline = None
+    reference = None
+    low = []
+    delivered = []
+    for _ in range(6 * SWEEP_CYCLES):
+        edge = store.cycle
+        if edge in arms:
+            pending.append(arms[edge])
+        if not store.rearm_ready:
+            low.append(edge)
+        word = pending[0] if pending else streamed_word(edge)
+        result = store.step(word)
+        if result.accepted and pending:
+            if decode_rearm(pending.popleft()).connection == watched:
+                deadline = deadline_for(store.clocks[4].time, timeout)
+        if reference is None and deadline is not None:
+            if rate and store.clocks[4].time == deadline:
+                reference = edge
+            if not rate and decode_entry(store.entry(watched)).armed:
+                reference = edge
+        if result.delivered is not None:
+            delivered.append((edge, result.delivered))
+
+    assert reported(delivered) == [early, watched]
+    assert delivered[1][0] - reference <= DELIVERY_BOUND
+
+    # One gap for each clear, and no record
+    held = edges_of(store, STREAM_PARTITION, "held")
+    clears = [edge for edge in held if edge - 1 not in held]
+    assert clears[0] == 20 + READ_TO_MERGE
+    assert len(clears) == 2
+    assert low == [clear + 1 + HOLD_TO_ACCEPT for clear in clears]
+    assert edges_of(store, STREAM_PARTITION, "recorded") == []
+
+
+@pytest.mark.parametrize("following", ["same row", "other macro"])
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_gap_when_the_second_rearm_of_a_run_waits(revision, following):
+    """STREAMED alone is rearmed at every edge, or its rearms alternate with those of a connection
+    in another macro of its partition, while row 20 of STREAMED's macro holds an entry that is
+    expired (base) or inside its window (warn). The clear or spare-bit write of that entry at merge
+    edge t holds back a rearm of STREAMED. When the rearm merging at t + 1 is for the same macro, it
+    waits behind the held one although both are for one row, and so do the rearms after it.
+    rearm_ready is then low for accept edge t + 3 alone, and the held rearms own the port at merges
+    t + 1 to t + 6. When that rearm is for another macro, the run ends with its first rearm and
+    costs nothing."""
+    store = Store(revision=revision)
+    due = connection_at(STREAM_PARTITION, 3, 0, 20)
+    if revision == "warn":
+        store.apb_write(0x080, 50)
+        store.load(due, encode_entry(1, 0, 10))
+    else:
+        store.load(due, encode_entry(1, 0, 0))
+    other = connection_at(STREAM_PARTITION, 4, 0, 10)
+
+    def words(edge):
+        if following == "other macro" and edge % 2 == 0:
+            return encode_rearm(ARM, 1023, 1, other)
+        return streamed_word(edge)
+
+    low = ready_low_edges(store, 3 * SWEEP_CYCLES, words)
+
+    merge = 20 + READ_TO_MERGE
+    held = [event[2] for event in store.partitions[STREAM_PARTITION].events if event[0] == "held"]
+    assert {request.row for request in held} == {locate(STREAMED).row}
+    if following == "same row":
+        assert [request.merge_edge for request in held] == list(range(merge, merge + 6))
+        assert edges_of(store, STREAM_PARTITION, "gap") == [merge + 1]
+        assert low == [merge + 1 + HOLD_TO_ACCEPT]
+    else:
+        assert [request.merge_edge for request in held] == [merge]
+        assert edges_of(store, STREAM_PARTITION, "gap") == []
+        assert low == []
+        assert store.entry(other) == encode_entry(1, 1, 1023)
+    assert store.entry(STREAMED) == encode_entry(1, 1, 1023)
+    assert decode_entry(store.entry(due)) == ((0, 0, 0, 0) if revision == "base" else (1, 1, 0, 10))
+
+
+@pytest.mark.parametrize("kind", ["expiry", "warning"])
+def test_lost_candidate_leaves_its_row_waiting(kind):
+    """STREAMED is rearmed at every edge while rows 20 and 21 of its macro each hold an entry that
+    is expired or inside its window. The clear of row 20 holds back a rearm, which takes the port
+    from the candidate of row 21. A lost expiry leaves its row waiting and unserved, so the row
+    keeps its turn in the rotation. A lost warning serves its row. Neither a single loss nor a
+    warning fills the lost-clear record."""
+    store = Store(revision="warn")
+    store.apb_write(0x080, 50)
+    deadline = 0 if kind == "expiry" else 10
+    first, second = connection_at(STREAM_PARTITION, 3, 0, 20), connection_at(STREAM_PARTITION, 3, 2, 21)
+    for connection in (first, second):
+        store.load(connection, encode_entry(1, 0, deadline))
+    loss = 21 + READ_TO_MERGE
+    run(store, loss + 1, rearm=streamed_word)
+
+    partition = store.partitions[STREAM_PARTITION]
+    lost = [event[2] for event in partition.events if event[0] == "lost"]
+    assert [(candidate.row, candidate.warning) for candidate in lost] == [(21, kind == "warning")]
+    assert edges_of(store, STREAM_PARTITION, "lost") == [loss]
+    if kind == "expiry":
+        assert 21 in partition.waiting and 21 not in partition.served
+        assert partition.lost_rows == {21}
+    else:
+        assert 21 not in partition.waiting
+        assert partition.lost_rows == set()
+
+    # Offered again at the next read of the row
+    delivered = run(store, 2 * SWEEP_CYCLES, rearm=streamed_word)[1]
+    assert reported(delivered) == [first, second]
+    assert {decode_expiry(word).warning for _, word in delivered} == {kind == "warning"}
+    assert loss + SWEEP_CYCLES < delivered[1][0] <= loss + SWEEP_CYCLES + READ_TO_MERGE
+    assert 21 not in partition.waiting
+    assert partition.lost_rows == set()
+    assert edges_of(store, STREAM_PARTITION, "recorded") == []
+
+
+def test_backlog_with_a_stream_into_its_macro():
+    """A stand-in for the full block backlog at an eighth of its size. The 2,048 entries of macro 0
+    in every partition fall due on one tick at the fastest rate, expiry_ready is low for the
+    first 2,048 - 128 cycles after the deadline, and a connection of macro 0 of partition 0 is
+    rearmed at every accept edge. Every other entry must be reported within 2 x 2,048 cycles of
+    the deadline, as the full block must report within 65,536. Each clear in partition 0 starts a
+    run of held rearms, clears that lose their port twice in a row are recorded, and rearm_ready
+    falls only for those gaps and record holds."""
+    store = Store()
+    store.apb_write(0x040, FASTEST_RATE)
+    deadline = 100
+    store.set_time(0, deadline - 1)
+    due = [connection_at(partition, 0, slot, row)
+           for partition in range(PARTITIONS) for slot in range(SLOTS) for row in range(ROWS)]
+    for connection in due:
+        store.load(connection, encode_entry(1, 0, deadline))
+    streamed = connection_at(0, 0, 1, 0)
+    word = encode_rearm(ARM, 1023, 1, streamed)
+    low_cycles = len(due) - 128
+
+    deadline_edge = None
+    low = []
+    delivered = []
+    while deadline_edge is None or store.cycle <= deadline_edge + 2 * len(due):
+        edge = store.cycle
+        if not store.rearm_ready:
+            low.append(edge)
+        ready = deadline_edge is None or edge - deadline_edge >= low_cycles
+        result = store.step(word, ready)
+        if deadline_edge is None and store.clocks[0].time == deadline:
+            deadline_edge = edge
+        if result.delivered is not None:
+            delivered.append((edge, result.delivered))
+
+    assert sorted(reported(delivered)) == sorted(set(due) - {streamed})
+    assert edges_of(store, 0, "lost")
+    assert store.entry(streamed) == encode_entry(1, 1, 1023)
+
+    # Each record follows two lost clears of its row
+    outcomes = {}
+    for event in store.partitions[0].events:
+        if event[0] == "taken":
+            outcomes.setdefault(event[2].row, []).append("pushed")
+        elif event[0] in ("lost", "dropped"):
+            outcomes[event[2].row][-1] = event[0]
+        elif event[0] == "recorded":
+            assert outcomes[event[2].row][-2:] == ["lost", "lost"]
+
+    # Holds of partition 0 alone, a record at most once a sweep
+    records = edges_of(store, 0, "recorded")
+    assert records
+    assert all(later - earlier > SWEEP_CYCLES for earlier, later in zip(records, records[1:]))
+    gaps = [edge + HOLD_TO_ACCEPT for edge in edges_of(store, 0, "gap")]
+    assert low == sorted(set(gaps + [edge for loss in records for edge in record_hold(loss)]))
 
 
 def test_row_fairness_serves_rows_in_turn():
@@ -683,27 +921,31 @@ def test_rearm_against_warning(kind, offset):
     assert store.entry(WATCHED) == final
 
 
-def test_lost_warning_is_offered_again_without_a_late_hold():
+def test_lost_warning_is_offered_again_without_a_record_hold():
     """Connection 0 rearmed every cycle while two entries of its macro, in rows 9 and 10, are inside
-    their window."""
+    their window. rearm_ready falls only for the gaps after the two spare-bit writes."""
     store = Store(revision="warn")
     store.apb_write(0x080, 40)
     first, second = connection_at(0, 0, 0, 9), connection_at(0, 0, 0, 10)
     for connection in (first, second):
         store.load(connection, encode_entry(1, 0, 35))
     word = encode_rearm(ARM, 1023, 1, 0)
-    ready_low = 0
+    low = []
     delivered = []
     for _ in range(4 * SWEEP_CYCLES):
-        ready_low += not store.rearm_ready
+        if not store.rearm_ready:
+            low.append(store.cycle)
         result = store.step(word)
         if result.delivered is not None:
             delivered.append((store.cycle - 1, result.delivered))
     assert warned(delivered) == [first, second]
     assert delivered[1][0] > SWEEP_CYCLES
-    assert ready_low == 0
     lost = [event for event in store.partitions[0].events if event[0] == "lost"]
     assert [(event[2].row, event[2].lane, event[2].warning) for event in lost] == [(10, 0, 1)]
+    assert edges_of(store, 0, "recorded") == []
+    gaps = edges_of(store, 0, "gap")
+    assert len(gaps) == 2
+    assert low == [edge + HOLD_TO_ACCEPT for edge in gaps]
 
 
 def test_backpressure_expiries_first():
@@ -803,6 +1045,7 @@ def test_window_write_in_mid_traffic():
     store.apb_write(0x040 + 4 * 6, FASTEST_RATE)
     deadline = {}
     first_inside = {}
+    immediate = []
     delivered = []
     switch_on, switch_off, end = 300, 1600, 2000
     for _ in range(end):
@@ -818,6 +1061,8 @@ def test_window_write_in_mid_traffic():
         result = store.step(word)
         if result.accepted and edge < 128:
             deadline[edge] = deadline_for(store.clocks[5].time, 150 + edge)
+        if result.accepted and edge % 2 and 128 <= edge < end - 3 * SWEEP_CYCLES:
+            immediate.append(decode_rearm(word).connection)
         for connection, due in deadline.items():
             if connection not in first_inside and remaining(store.clocks[5].time, due) <= 200:
                 first_inside[connection] = edge
@@ -825,7 +1070,8 @@ def test_window_write_in_mid_traffic():
             delivered.append((edge, result.delivered))
 
     warnings = [(edge, decode_expiry(word)) for edge, word in delivered if decode_expiry(word).warning]
-    assert len(expired(delivered)) > 900
+    assert len(immediate) > 700
+    assert set(immediate) <= set(expired(delivered))
     assert all(fields.rate_class == 5 for _, fields in warnings)
     assert len({fields.connection for _, fields in warnings}) == len(warnings)
     assert min(edge for edge, _ in warnings) > switch_on + WINDOW_DELAY + READ_TO_MERGE
@@ -879,31 +1125,41 @@ def test_rearm_of_a_neighbour_keeps_the_warning(offset):
     assert store.entry(neighbour) == encode_entry(1, 2, 1023)
 
 
-def test_held_rearms_can_keep_a_warning_out():
+def test_held_rearms_delay_a_warning_by_one_sweep():
     """Rearms to rows 0 to 3 of macro 0 in every cycle while rows 40 and 41 of that macro are
-    inside their window. The spare-bit write of row 40 starts a chain of held rearms, and the
-    warning of row 41 loses its port at every read until the entry expires."""
+    inside their window. The spare-bit write of row 40 starts a run of held rearms, and the
+    warning of row 41 loses its port to it once. When the two entries expire, the clear of row 41
+    loses in the same way. A lost warning leaves no mark on its row, so that loss is a single one
+    and is not recorded."""
     store = Store(revision="warn")
     store.apb_write(0x040, FASTEST_RATE)
     store.apb_write(0x080, 1)
     first, second = connection_at(0, 0, 0, 40), connection_at(0, 0, 0, 41)
     for connection in (first, second):
         store.load(connection, encode_entry(1, 0, 5))
-    ready_low = 0
+    low = []
     delivered = []
-    for _ in range(45 * SWEEP_CYCLES):
+    for _ in range(8 * SWEEP_CYCLES):
         edge = store.cycle
-        ready_low += not store.rearm_ready
+        if not store.rearm_ready:
+            low.append(edge)
         result = store.step(encode_rearm(ARM, 1023, 1, connection_at(0, 0, 0, edge % 4)))
         if result.delivered is not None:
             delivered.append((edge, result.delivered))
 
-    assert warned(delivered) == [first]
-    assert sorted(expired(delivered)) == sorted([first, second])
-    assert all(decode_expiry(word).lateness == LATENESS_LIMIT for _, word in delivered[1:])
-    assert ready_low == 2 * LATE_HOLD_CYCLES
-    lost = [event[2] for event in store.partitions[0].events if event[0] == "lost"]
-    assert sum(candidate.warning and candidate.row == 41 for candidate in lost) >= 4
+    assert warned(delivered) == [first, second]
+    assert expired(delivered) == [first, second]
+    assert delivered[1][0] - delivered[0][0] == SWEEP_CYCLES + 1
+    assert delivered[3][0] - delivered[2][0] == SWEEP_CYCLES + 1
+
+    lost = [event for event in store.partitions[0].events if event[0] == "lost"]
+    assert [(event[2].row, event[2].warning) for event in lost] == [(41, 1), (41, 0)]
+    assert edges_of(store, 0, "recorded") == []
+
+    # A gap for each of the four writes
+    gaps = edges_of(store, 0, "gap")
+    assert len(gaps) == 4
+    assert low == [edge + HOLD_TO_ACCEPT for edge in gaps]
 
 
 @pytest.mark.parametrize("row", [0, 17, 40, 63])

@@ -34,7 +34,8 @@ READ_TO_MERGE = 4
 CLASS_TIME_DELAY = 2
 SEND_TO_BUFFER = 2
 CREDIT_RETURN = 3
-LATE_HOLD_CYCLES = 2
+HOLD_TO_ACCEPT = 2
+RECORD_HOLD_CYCLES = 2
 CANDIDATE_STAGE = READ_TO_MERGE - 1
 WINDOW_DELAY = CLASS_TIME_DELAY
 
@@ -178,6 +179,11 @@ class Partition:
     credits in use and the one candidate merging at that edge number fewer than
     four. The credits count because the words in the top's credit buffer are
     also ahead of the partition's next expiry.
+
+    merge() returns the accept edges at which the partition holds rearm_ready
+    low: one edge when the second rearm of a run of held rearms waits, and two
+    edges one sweep after an expiry's clear lost its port at two reads of its
+    row in a row.
     """
 
     def __init__(self, index, credits, row_fairness=True):
@@ -192,10 +198,12 @@ class Partition:
         self.offers = deque()
         self.requests = deque()
         self.held = {}
+        self.held_first = False
         self.history = deque()
         self.waiting = set()
         self.served = set()
-        self.last_late_loss = None
+        self.lost_rows = set()
+        self.record_edge = None
         self.round = 0
         self.events = []
 
@@ -212,6 +220,7 @@ class Partition:
         expired = armed & (late < ALIAS_TICKS)
         if not expired.any():
             self.waiting.discard(row)
+            self.lost_rows.discard(row)
             if windows.any():
                 self._offer_warning(edge, row, entries, armed, late, windows[(entries >> 11) & 7])
             return
@@ -247,6 +256,12 @@ class Partition:
     def _end_round(self):
         self.served.clear()
         self.round += 1
+
+    def _unserve(self, row):
+        if not self.row_fairness:
+            return
+        self.served.discard(row)
+        self.waiting.add(row)
 
     # Least remaining time, then lowest lane
     def _offer_warning(self, edge, row, entries, armed, late, windows):
@@ -300,6 +315,7 @@ class Partition:
         for macro, request in self.held.items():
             port[macro] = request.row
             writes.append(request)
+        rearm_owned = set(self.held)
         self.held = {}
 
         new = None
@@ -310,27 +326,48 @@ class Partition:
         if self.in_flight and self.in_flight[0].read_edge + READ_TO_MERGE == edge:
             candidate = self.in_flight.popleft()
 
-        late_loss = False
+        repeated_loss = False
         clear = None
         if candidate is not None:
             macro = candidate.lane // SLOTS
+            clear_loss = False
             if self._rewritten(candidate, writes, new):
                 self.events.append(("dropped", edge, candidate))
             elif port.get(macro, candidate.row) != candidate.row:
                 self.events.append(("lost", edge, candidate))
-                late_loss = not candidate.warning and candidate.ticks >= LATENESS_LIMIT
+                if not candidate.warning:
+                    clear_loss = True
+                    repeated_loss = candidate.row in self.lost_rows
+                    self._unserve(candidate.row)
             else:
                 port[macro] = candidate.row
                 clear = candidate
 
+            # Rows whose last expiry lost its port
+            if clear_loss:
+                self.lost_rows.add(candidate.row)
+            else:
+                self.lost_rows.discard(candidate.row)
+
+        # Two rearms never share a write, even for one row
+        holds = []
         if new is not None:
             macro = new.lane // SLOTS
-            if port.get(macro, new.row) == new.row:
+            behind_held = macro in rearm_owned
+            if not behind_held and port.get(macro, new.row) == new.row:
                 port[macro] = new.row
                 writes.append(new)
             else:
-                self.held[macro] = new
                 self.events.append(("held", edge, new))
+
+                # A clear that holds back a rearm starts a run of held rearms in
+                # its macro. When the second rearm of the run waits, we ask for a
+                # gap, which reaches the merge five edges later and ends the run.
+                if behind_held and self.held_first:
+                    holds.append(edge + HOLD_TO_ACCEPT)
+                    self.events.append(("gap", edge, new))
+                self.held[macro] = new
+                self.held_first = not behind_held
 
         # Memory writes at the falling edge, after this edge's read
         if clear is not None:
@@ -346,12 +383,15 @@ class Partition:
             self.memory[request.row, request.lane] = request.entry
             self.history.append((edge, request.row, request.lane))
 
-        # One late hold per sweep in each partition
-        if late_loss:
-            if self.last_late_loss is None or edge - self.last_late_loss >= SWEEP_CYCLES:
-                self.last_late_loss = edge
-                return True
-        return False
+        # Lost-clear record, one a sweep
+        # The hold covers the accept edges that merge with the clear of the row
+        # before and with the recorded row's own clear.
+        if repeated_loss and (self.record_edge is None or edge - self.record_edge > SWEEP_CYCLES):
+            self.record_edge = edge
+            self.events.append(("recorded", edge, candidate))
+            first = edge + SWEEP_CYCLES - REARM_TO_MERGE - (RECORD_HOLD_CYCLES - 1)
+            holds.extend(range(first, first + RECORD_HOLD_CYCLES))
+        return holds
 
     def _rewritten(self, candidate, writes, new):
         key = (candidate.row, candidate.lane)
@@ -448,9 +488,7 @@ class Store:
             word = partition.send(edge)
             if word is not None:
                 self.buffers[partition.index].append((edge + SEND_TO_BUFFER, word))
-            if partition.merge(edge):
-                first = edge + SWEEP_CYCLES - REARM_TO_MERGE - LATE_HOLD_CYCLES
-                self.ready_low.update(range(first, first + LATE_HOLD_CYCLES))
+            self.ready_low.update(partition.merge(edge))
 
         delivered = None
         if self.output and expiry_ready:
