@@ -5,12 +5,13 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# apb_pclk
+# apb_pclk, pulsed from the same tester edge as core_clk, so the two are timed as one
+# synchronous pair and the chain's hops between them get ordinary setup and hold checks
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 300 [get_clocks apb_pclk]
 set_clock_uncertainty -hold 8 [get_clocks apb_pclk]
 
-# The tester holds scan_en high for the whole shift, so only the chain paths are live
+# The tester holds scan_en high for the whole shift, so every scan flop takes its SI
 set_case_analysis 1 [get_ports scan_en]
 
 # Port electrical
@@ -76,13 +77,20 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# Crossings between core_clk and apb_pclk go through the bridge's four-phase handshake and its
-# synchronizers. Bound the data and control to 940 ps and drop the hold check.
-set_max_delay 940 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+# The bridge's crossings stay timed with scan_en high, since the kit's scan flop checks D
+# without a condition and the synchronizers' first stages are plain flops. Nothing uses what
+# these D pins catch during shift, so they keep the functional 940 ps bound and no hold check.
+# They end on D pins only, because the chain's hops end on SI pins of the same flops.
+set bridge_apb_launch [get_pins {u_apb_bridge.request*/CLK u_apb_bridge.command_*/CLK}]
+set bridge_core_capture [get_pins {u_apb_bridge.u_request_sync.stage1*/D u_apb_bridge.access_*/D}]
+set_max_delay 940 -ignore_clock_latency -from $bridge_apb_launch -to $bridge_core_capture
+set_false_path -hold -from $bridge_apb_launch -to $bridge_core_capture
+
 # Same bound for the acknowledge and read data returned to the APB side
-set_max_delay 940 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+set bridge_core_launch [get_pins {u_apb_bridge.acknowledge*/CLK u_apb_bridge.hold_*/CLK}]
+set bridge_apb_capture [get_pins {u_apb_bridge.u_acknowledge_sync.stage1*/D u_apb_bridge.apb_prdata*/D u_apb_bridge.apb_pslverr*/D}]
+set_max_delay 940 -ignore_clock_latency -from $bridge_core_launch -to $bridge_apb_capture
+set_false_path -hold -from $bridge_core_launch -to $bridge_apb_capture
 
 # Both resets are asynchronous at the pins and caught by reset synchronizers, so they get
 # a bound to the synchronizer and no hold check
