@@ -88,6 +88,12 @@ export SCAN_CHAINS = 8
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(PARTITION_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(PARTITION_FLOW)/post_cts.tcl
+# The register tree's root, a BUFx12, goes five rows below the clock port. Two rows down
+# it stands on the VDD rail at y = 122.04 um, which the core's M5 straps above the
+# register files do not reach: sign-off's drop analysis put the worst VDD drop on that
+# rail at the root (5.57 mV, 0.80% against 0.75, in warn run pw5; 5.41 mV, 0.77%, in the
+# base partition of s23), with the rows from y = 121.50 um down under 0.1 mV.
+export REGISTER_ROOT_ROWS = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 # Hold is repaired to 10 ps on estimated parasitics, because extraction took
 # up to 12 ps from the worst hold paths of the first routed run.

@@ -54,9 +54,8 @@ foreach iterm $tree_inputs {
 set register_root [odb::dbInst_create $block $master register_clock_root]
 [$register_root findITerm A] connect $port_net
 [$register_root findITerm Y] connect $register_net
-# REGISTER_ROOT_ROWS, rows between the clock port and the root, is 2 unless the level's
-# configuration sets it (flow/warn/config.mk gives its reason)
-set root_rows [expr {[info exists ::env(REGISTER_ROOT_ROWS)] ? $::env(REGISTER_ROOT_ROWS) : 2}]
+# REGISTER_ROOT_ROWS, rows between the clock port and the root (config.mk gives its reason)
+set root_rows $::env(REGISTER_ROOT_ROWS)
 $register_root setLocation $port_x [expr {$port_y - $root_rows * [[$master getSite] getHeight]}]
 $register_root setPlacementStatus PLACED
 

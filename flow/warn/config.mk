@@ -20,11 +20,3 @@ export CORE_AREA =
 export IO_CONSTRAINTS =
 export MACRO_PLACEMENT_TCL = $(WARN_FLOW)/macro_keep.tcl
 
-# clock tree
-# The register tree's root, a BUFx12, goes five rows below the clock port rather than
-# the base's two. Two rows down it stands on the VDD rail at y = 122.04 um, which the
-# core's M5 straps above the register files do not reach: sign-off's drop analysis of
-# run pw5 put the worst VDD drop, 5.57 mV (0.80% against 0.75), on that rail at the
-# root, with the rows from y = 121.50 um down under 0.1 mV. The base keeps two rows
-# (0.65% at the same root in run p7), so that its signed-off layout stands.
-export REGISTER_ROOT_ROWS = 5
