@@ -21,6 +21,36 @@ A first start at 03:48 of the commit before, 9aefd3e, whose gap came at every
 rearm held behind a clear, was stopped after nine minutes in the base
 partition's floorplan and is not part of this run.
 
+Restarts
+--------
+
+The run was started again twice in the same folder, each time after the
+checkout was fast-forwarded on main, and the step records of the earlier
+commit no longer counted:
+
+- 04:13, at a3e034f: the shift constraints (the crossing exceptions limited
+  to the bridge's registers) and the model. The flow's stages that had ended
+  kept their results; the base partition's global route and the warn
+  partition's placement, which were running, ran again.
+- 05:52, at f6e2fe9: the register tree's root five rows below the clock port
+  in the base partition too. The base partition's sign-off at a3e034f (05:13 to
+  05:32) had failed ``ir`` on 5.41 mV (0.77% against 0.75) at
+  ``register_clock_root`` on the rail at y = 122.04 um, the cause already
+  mended in the warn revision. The flow's own makefile does not redo a stage
+  when the configuration changes, so the base partition's results from
+  ``4_cts`` on, its ECO and view folders and the base top's folder were
+  deleted by hand before the restart. The warn partition's first detailed
+  route, running since 04:54, was lost with the restart, and its floorplan
+  step rewrote its floorplan, so it was rebuilt from placement.
+
+That first sign-off of the base partition, of the layout with the root two
+rows down, gave: setup +12.1 ps at SS, hold +7.0 ps at FF, 24,455 cells at
+synthesis (23,090 before F2), 3,158.5 um2, 52.4% utilization, ``drc``,
+``lvs``, ``equiv``, ``rtl``, ``crossings``, ``slack``, ``electrical`` and
+``power`` passing; ``bench`` and ``gatesim`` failing on ``collide`` and
+``hog`` only, whose checks of ``rearm_ready`` were those of the old merge;
+``record`` failing on the figures of the old RTL.
+
 Progress
 --------
 
