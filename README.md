@@ -95,14 +95,29 @@ every landing, and reports when the locked files are not found.
 
 ## What is open
 
-- The warning revision is not signed off at either level, and release 1.0
-  is not declared. The drop waits on the transport firmware team's
-  approval of the warning semantics, and the base revision is delivered as
-  well. The specification, interface and model cover both revisions (170
-  model tests pass), the review of the drop's plan is in the design review
-  (W1 to W9), `eco/warn/` holds the RTL and bench patches that
-  `make warn-sources` applies to copies under `build/warn/src`, and
-  `make ci-warn` runs the warn bench at both levels on every landing.
+- Neither revision is signed off at this commit, and release 1.0 is not
+  declared. The merge change (design review F2) needs both partitions and
+  both tops laid out and signed off again; s23 does that, and its status is
+  in runs/signoff_s23.rst. The warning revision also waits on the transport
+  firmware team's approval of the warning semantics. The specification,
+  interface and model cover both revisions (180 model tests pass), the
+  review of the drop's plan is in the design review (W1 to W9), `eco/warn/`
+  holds the RTL and bench patches that `make warn-sources` applies to copies
+  under `build/warn/src`, and `make ci-warn` runs the warn bench at both
+  levels on every landing.
+- The merge change costs the rearm port cycles in two cases, both stated in
+  the interface ("Rearm port"): one cycle when the second rearm of a run
+  waits behind one that a clear held back, and two cycles one sweep after a
+  row's second port loss in a row. The model's burst study with a rearm of
+  one connection of macro 0 at every accept edge gives 262 low cycles while
+  32,767 expired entries drain (242 gap, 20 record), all reported 131 cycles
+  before the alias point. Uniform traffic, which spreads rearms over the
+  partitions, gives none in the model's mid-traffic test (2,000 cycles).
+- The shift constraints now time chain 2's hops between `core_clk` and
+  `apb_pclk` as synchronous paths for setup and hold, with the crossing
+  exceptions on the bridge's registers alone. On a placed top with ideal
+  clocks the hops have 4.6 ns of setup and 5.0 ns of hold; their figures
+  after the tree come from s23's sign-off of the tops, not yet run.
 - Warn partition (run pw6, `make warn-partition`, sign-off of `7_skew`):
   setup, hold, slew and drop pass, with thin margins (+3.4 ps of setup at
   SS, +6.7 ps of hold at FF, 313.8 ps of slew against 320). They came from
@@ -192,10 +207,11 @@ every landing, and reports when the locked files are not found.
 - The first detailed route of t13 stood at 20 shorts to VSS on M3 from its
   seventh pass on; the flow stops routing after nine passes and leaves the
   rest to the routing repair (the ninth pass took 20 to 1; s14 the same).
-- The base partition's register-tree root stands on the VDD rail at
-  y = 122.04 um that the core's M5 straps miss (0.65% of drop, within its
-  0.75%); the warn revision moves its root off that rail
-  (`REGISTER_ROOT_ROWS`), and the base keeps its signed-off layout.
+- The register tree's root of the partition stands five rows below the
+  clock port in both revisions (REGISTER_ROOT_ROWS in
+  `flow/tmr_partition/config.mk`), off the VDD rail at y = 122.04 um that the
+  core's M5 straps miss. The base partition of s23, with the root two rows
+  down, failed `ir` there (0.77% against 0.75).
 - Two of the 50 mutants drawn at the top and four at the partition survive
   the base bench (the bars are met). They change a reset value that the
   clearing pass or a valid bit covers, load a write bank while no write is
