@@ -1,10 +1,14 @@
 name,figure,value
 tmr_partition-base,bench_apb_max_wait,5
 tmr_partition-base,bench_burst_per_cycle,1
-tmr_partition-base,bench_collide_ready_low_cycles,4
+tmr_partition-base,bench_collide_ready_gaps,108
+tmr_partition-base,bench_collide_ready_holds,12
+tmr_partition-base,bench_collide_ready_low_cycles,132
 tmr_partition-base,bench_expiry_per_cycle,1
-tmr_partition-base,bench_hog_ready_low_cycles,6
-tmr_partition-base,bench_hog_ready_low_stretches,3
+tmr_partition-base,bench_hog_backlog_ready_gaps,241
+tmr_partition-base,bench_hog_backlog_ready_holds,9
+tmr_partition-base,bench_hog_ready_gaps,6
+tmr_partition-base,bench_hog_ready_holds,1
 tmr_partition-base,bench_one_partition_per_cycle,1
 tmr_partition-base,bench_rearm_per_cycle,1
 tmr_partition-base,bench_sweep_cycles,64
@@ -23,18 +27,21 @@ tmr_partition-base,timed_endpoints,15551
 tmr_partition-base,wire_length_um,165424
 tmr_partition-warn,bench_apb_max_wait,5
 tmr_partition-warn,bench_burst_per_cycle,1
-tmr_partition-warn,bench_collide_ready_low_cycles,4
+tmr_partition-warn,bench_collide_ready_gaps,108
+tmr_partition-warn,bench_collide_ready_holds,12
+tmr_partition-warn,bench_collide_ready_low_cycles,132
 tmr_partition-warn,bench_expiry_per_cycle,1
-tmr_partition-warn,bench_hog_ready_low_cycles,6
-tmr_partition-warn,bench_hog_ready_low_stretches,3
+tmr_partition-warn,bench_hog_backlog_ready_gaps,241
+tmr_partition-warn,bench_hog_backlog_ready_holds,9
+tmr_partition-warn,bench_hog_ready_gaps,6
+tmr_partition-warn,bench_hog_ready_holds,1
 tmr_partition-warn,bench_one_partition_per_cycle,1
 tmr_partition-warn,bench_rearm_per_cycle,1
 tmr_partition-warn,bench_row_of_three_warnings,1
 tmr_partition-warn,bench_sweep_cycles,64
-tmr_partition-warn,bench_warn_probe_latency,106
-tmr_partition-warn,bench_warning_share,0.374326
+tmr_partition-warn,bench_warn_probe_latency,108
 tmr_partition-warn,bench_warnings_skipped,1310
-tmr_partition-warn,bench_window_run_warnings,3007
+tmr_partition-warn,bench_window_run_warnings,3000
 tmr_partition-warn,bench_worst_wait_ticks,475
 tmr_partition-warn,cell_area_um2,3792.68
 tmr_partition-warn,core_area_um2,13312.1
@@ -51,10 +58,14 @@ tmr_partition-warn,warn_cells_added,3131
 tmr_partition-warn,wire_length_um,253041
 tmr_store-base,bench_apb_max_wait,5
 tmr_store-base,bench_burst_per_cycle,1
-tmr_store-base,bench_collide_ready_low_cycles,4
+tmr_store-base,bench_collide_ready_gaps,108
+tmr_store-base,bench_collide_ready_holds,12
+tmr_store-base,bench_collide_ready_low_cycles,132
 tmr_store-base,bench_expiry_per_cycle,1
-tmr_store-base,bench_hog_ready_low_cycles,6
-tmr_store-base,bench_hog_ready_low_stretches,3
+tmr_store-base,bench_hog_backlog_ready_gaps,241
+tmr_store-base,bench_hog_backlog_ready_holds,9
+tmr_store-base,bench_hog_ready_gaps,6
+tmr_store-base,bench_hog_ready_holds,1
 tmr_store-base,bench_one_partition_per_cycle,1
 tmr_store-base,bench_rearm_per_cycle,1
 tmr_store-base,bench_sweep_cycles,64
@@ -75,18 +86,21 @@ tmr_store-base,timed_endpoints,18190
 tmr_store-base,wire_length_um,464118
 tmr_store-warn,bench_apb_max_wait,5
 tmr_store-warn,bench_burst_per_cycle,1
-tmr_store-warn,bench_collide_ready_low_cycles,4
+tmr_store-warn,bench_collide_ready_gaps,108
+tmr_store-warn,bench_collide_ready_holds,12
+tmr_store-warn,bench_collide_ready_low_cycles,132
 tmr_store-warn,bench_expiry_per_cycle,1
-tmr_store-warn,bench_hog_ready_low_cycles,6
-tmr_store-warn,bench_hog_ready_low_stretches,3
+tmr_store-warn,bench_hog_backlog_ready_gaps,241
+tmr_store-warn,bench_hog_backlog_ready_holds,9
+tmr_store-warn,bench_hog_ready_gaps,6
+tmr_store-warn,bench_hog_ready_holds,1
 tmr_store-warn,bench_one_partition_per_cycle,1
 tmr_store-warn,bench_rearm_per_cycle,1
 tmr_store-warn,bench_row_of_three_warnings,1
 tmr_store-warn,bench_sweep_cycles,64
-tmr_store-warn,bench_warn_probe_latency,106
-tmr_store-warn,bench_warning_share,0.374326
+tmr_store-warn,bench_warn_probe_latency,108
 tmr_store-warn,bench_warnings_skipped,1310
-tmr_store-warn,bench_window_run_warnings,3007
+tmr_store-warn,bench_window_run_warnings,3000
 tmr_store-warn,bench_worst_wait_ticks,475
 tmr_store-warn,cell_area_um2,3152.8
 tmr_store-warn,core_area_um2,154441

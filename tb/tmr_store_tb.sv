@@ -8,8 +8,12 @@ module tmr_store_tb;
   localparam int CLASSES = 8;
   localparam int SWEEP = 64;
   localparam int DELIVERY_BOUND = SWEEP + 16 + 2 + 1;
+  localparam int ALIAS_TICKS = 1024;
+  localparam int READY_LOW_MOST = 32640;
   localparam int CLEAR_SLACK = 32;
   localparam int RESCUE_REPORT = 16;
+  localparam int GAP_SECOND = 5;
+  localparam int GAP_FIRST = 6;
   localparam int APB_WAIT_LIMIT = 12;
   localparam logic [31:0] ID_VALUE = 32'h544D_5200;
   localparam int MAX_ERRORS = 20;
@@ -286,22 +290,24 @@ module tmr_store_tb;
   bit     fair_member [CONNS];
   longint fair_worst [CONNS];
 
-  // late-clear rescues, each owed a report once rearm_ready is back
+  // record holds, each owed a report of the recorded entry
   bit     rescue_check = 1'b0;
   longint rescue_due = UNKNOWN_EDGE;
-  longint rescue_rise = UNKNOWN_EDGE;
+  longint rescue_hold = UNKNOWN_EDGE;
   longint late_report_edge = UNKNOWN_EDGE;
   int     rescues = 0;
 
-  // The rescued entry lost its clear one sweep before the read that
-  // reports it, and was at least 31 ticks late at that earlier read. A
-  // report leaves no sooner than four edges after its read.
-  function automatic bit rescue_fits(int conn, int class_id, int lateness, longint at_edge);
+  // The recorded entry lost its clear at the two reads of its row before the
+  // one that reports it, so it was visible and expired two sweeps before that
+  // read. A report leaves no sooner than four edges after its read.
+  function automatic bit rescue_fits(int conn, int class_id, longint at_edge);
     longint earliest;
-    if (partition_of(conn) != 0 || lateness != 31) return 1'b0;
+    if (partition_of(conn) != 0) return 1'b0;
     if (!armed[conn] || arm_class[conn] != class_id) return 1'b0;
-    earliest = possible_edge(class_id, deadline_low[conn] + 31);
-    return earliest != UNKNOWN_EDGE && earliest <= at_edge - SWEEP - 4;
+    earliest = possible_edge(class_id, deadline_low[conn]);
+    if (earliest == UNKNOWN_EDGE) return 1'b0;
+    if (earliest < arm_edge[conn] + 4) earliest = arm_edge[conn] + 4;
+    return earliest <= at_edge - 2 * SWEEP - 4;
   endfunction
 
   function automatic void wipe_model();
@@ -429,7 +435,7 @@ module tmr_store_tb;
       fail($sformatf("expiry word %06h has the type bit set; the base revision reports type 0", word));
     end
 
-    if (rescue_check && rescue_fits(conn, class_id, lateness, at_edge)) begin
+    if (rescue_check && rescue_fits(conn, class_id, at_edge)) begin
       late_report_edge = at_edge;
       if (rescue_due != UNKNOWN_EDGE && at_edge <= rescue_due) begin
         rescue_due = UNKNOWN_EDGE;
@@ -561,11 +567,16 @@ module tmr_store_tb;
   longint core_ready_edge = 0;
   real    core_ready_time = 0.0;
   int     core_resets = 0;
-  bit     allow_ready_drop = 1'b0;
   longint ready_low_cycles = 0;
-  longint ready_low_stretches = 0;
   longint ready_low_start = UNKNOWN_EDGE;
-  longint previous_stretch_start = UNKNOWN_EDGE;
+  bit     low_fits_gap [$];
+  int     accepted_key [8];
+  longint hold_starts [$];
+  longint ready_gaps = 0;
+  longint ready_holds = 0;
+  int     hold_partitions = 8;
+  longint gap_words_mark = 0;
+  int     gap_resets_mark = 0;
   bit     expiry_waiting = 1'b0;
   logic [23:0] expiry_waiting_word = '0;
   logic [575:0] rxbus_history [4];
@@ -635,33 +646,40 @@ module tmr_store_tb;
     if (core_phase == PHASE_RESET && rearm_ready) begin
       fail("rearm_ready high while the core is in reset");
     end
+    accepted_key[cycle & 7] = -1;
     if (rearm_valid && rearm_ready && core_phase != PHASE_START) begin
       if (core_phase == PHASE_RESET) begin
         fail($sformatf("rearm word %08h accepted in reset", rearm_data));
       end else begin
         accept_word(rearm_data, cycle);
+        if (!rearm_data[31]) accepted_key[cycle & 7] = macro_key(int'(rearm_data[14:0]));
       end
       if (!direct_drive && rearm_queue.size() > 0) void'(rearm_queue.pop_front());
     end
     if (core_phase == PHASE_RUN && rearm_valid) offered_cycles++;
 
-    // rearm_ready outside reset
+    // rearm_ready outside reset and the clearing pass
     if (core_phase == PHASE_RUN) begin
       if (!rearm_ready) begin
-        if (ready_low_start == UNKNOWN_EDGE) ready_low_start = cycle;
+        if (ready_low_start == UNKNOWN_EDGE) begin
+          ready_low_start = cycle;
+          low_fits_gap.delete();
+        end
         ready_low_cycles++;
+        low_fits_gap.push_back(accepted_key[(cycle - GAP_SECOND) & 7] >= 0 &&
+                               accepted_key[(cycle - GAP_SECOND) & 7] == accepted_key[(cycle - GAP_FIRST) & 7]);
       end else if (ready_low_start != UNKNOWN_EDGE) begin
-        end_ready_stretch(cycle - ready_low_start);
+        end_ready_stretch();
         ready_low_start = UNKNOWN_EDGE;
       end
     end else begin
       ready_low_start = UNKNOWN_EDGE;
     end
 
-    // report owed after a late-clear hold
+    // report owed after a record hold
     if (rescue_due != UNKNOWN_EDGE && cycle > rescue_due) begin
-      fail($sformatf("no report of a partition 0 entry at lateness 31, late since a sweep before, within %0d cycles after rearm_ready rose at edge %0d",
-                     RESCUE_REPORT, rescue_rise));
+      fail($sformatf("no report of a partition 0 entry expired two sweeps before within %0d cycles after the record hold at edges %0d and %0d",
+                     RESCUE_REPORT, rescue_hold, rescue_hold + 1));
       rescue_due = UNKNOWN_EDGE;
     end
 
@@ -677,28 +695,125 @@ module tmr_store_tb;
                                  expiry_valid |-> !expiry_data[23])
     else fail($sformatf("expiry word %06h offered with the type bit set", expiry_data));
 
-  function automatic void end_ready_stretch(longint length);
-    ready_low_stretches++;
-    if (!allow_ready_drop) begin
-      fail($sformatf("rearm_ready low for %0d cycles outside reset", length));
-    end else begin
-      if (length != 2) begin
-        fail($sformatf("rearm_ready low for %0d cycles; the late-clear exception lowers it for two", length));
-      end
-      if (previous_stretch_start != UNKNOWN_EDGE && ready_low_start - previous_stretch_start < SWEEP) begin
-        fail($sformatf("rearm_ready lowered again %0d cycles after the previous time, within one sweep",
-                       ready_low_start - previous_stretch_start));
-      end
-      previous_stretch_start = ready_low_start;
+  function automatic int macro_key(int conn);
+    return ((conn >> 9) & 15) * 8 + partition_of(conn);
+  endfunction
 
-      // rearm_ready rose at the edge before this one
-      if (rescue_check) begin
-        rescue_rise = cycle - 1;
-        rescue_due = rescue_rise + RESCUE_REPORT;
-        if (late_report_edge == cycle) begin
-          rescue_due = UNKNOWN_EDGE;
-          rescues++;
+  function automatic string key_text(int key);
+    if (key < 0) return "no word";
+    return $sformatf("partition %0d macro %0d", key % 8, key / 8);
+  endfunction
+
+  // A record hold is two low cycles, and each partition holds at most once in
+  // a sweep.
+  function automatic void note_hold(longint start);
+    ready_holds++;
+    while (hold_starts.size() > 0 && hold_starts[0] <= start - SWEEP) void'(hold_starts.pop_front());
+    hold_starts.push_back(start);
+    if (hold_starts.size() > hold_partitions) begin
+      fail($sformatf("%0d record holds of rearm_ready start in the %0d cycles up to edge %0d; %0d partitions can hold, each once a sweep",
+                     hold_starts.size(), SWEEP, start, hold_partitions));
+    end
+    if (rescue_check) begin
+      rescue_hold = start;
+      rescue_due = start + 1 + RESCUE_REPORT;
+      if (late_report_edge > start) begin
+        rescue_due = UNKNOWN_EDGE;
+        rescues++;
+      end
+    end
+  endfunction
+
+  // A low stretch splits into gaps and record holds. A gap is one cycle whose
+  // words accepted GAP_FIRST and GAP_SECOND edges before were for one macro of
+  // one partition (a word accepted at edge a merges at a + 3, and req_hold
+  // after edge h blocks the accept edge h + 2). Two gaps never touch, because
+  // the word between them would have to belong to both runs. A hold covers two
+  // cycles, and holds of different partitions may overlap. We take the split
+  // with the fewest holds: states are after a gap, or inside a run of hold
+  // cycles one long, odd or even.
+  localparam int AFTER_GAP = 0;
+  localparam int HOLD_ONE = 1;
+  localparam int HOLD_ODD = 2;
+  localparam int HOLD_EVEN = 3;
+  localparam int NO_SPLIT = 1 << 20;
+
+  function automatic void end_ready_stretch();
+    int length;
+    int best [64][4];
+    int from [64][4];
+    int state;
+    int last_state;
+    bit in_hold [64];
+
+    length = low_fits_gap.size();
+    if (length > 64) begin
+      fail($sformatf("rearm_ready low for %0d cycles from edge %0d", length, ready_low_start));
+      return;
+    end
+    for (int i = 0; i < length; i++) begin
+      for (int s = 0; s < 4; s++) begin
+        best[i][s] = NO_SPLIT;
+        from[i][s] = -1;
+      end
+      for (int p = 0; p < 4; p++) begin
+        int cost;
+        if (i == 0 && p != AFTER_GAP) continue;
+        cost = (i == 0) ? 0 : best[i - 1][p];
+        if (cost >= NO_SPLIT) continue;
+        if (low_fits_gap[i] && i > 0 && (p == HOLD_ODD || p == HOLD_EVEN) && cost < best[i][AFTER_GAP]) begin
+          best[i][AFTER_GAP] = cost;
+          from[i][AFTER_GAP] = p;
         end
+        if (low_fits_gap[i] && i == 0) begin
+          best[i][AFTER_GAP] = 0;
+          from[i][AFTER_GAP] = -1;
+        end
+        case (p)
+          AFTER_GAP: state = HOLD_ONE;
+          HOLD_ONE: state = HOLD_EVEN;
+          HOLD_EVEN: state = HOLD_ODD;
+          default: state = HOLD_EVEN;
+        endcase
+        if (p == AFTER_GAP || p == HOLD_EVEN) cost++;
+        if (cost < best[i][state]) begin
+          best[i][state] = cost;
+          from[i][state] = p;
+        end
+      end
+    end
+
+    last_state = -1;
+    for (int s = 0; s < 4; s++) begin
+      if (s != HOLD_ONE && best[length - 1][s] < NO_SPLIT && (last_state < 0 || best[length - 1][s] < best[length - 1][last_state])) begin
+        last_state = s;
+      end
+    end
+    if (last_state < 0) begin
+      if (length == 1) begin
+        fail($sformatf("rearm_ready low for one cycle at edge %0d, and the words accepted %0d and %0d edges before (%s, %s) do not make a gap",
+                       ready_low_start, GAP_FIRST, GAP_SECOND,
+                       key_text(accepted_key[(ready_low_start - GAP_FIRST) & 7]), key_text(accepted_key[(ready_low_start - GAP_SECOND) & 7])));
+      end else begin
+        fail($sformatf("rearm_ready low for %0d cycles from edge %0d, which no set of gaps and two-cycle record holds makes up",
+                       length, ready_low_start));
+      end
+      return;
+    end
+
+    state = last_state;
+    for (int i = length - 1; i >= 0; i--) begin
+      in_hold[i] = state != AFTER_GAP;
+      if (!in_hold[i]) ready_gaps++;
+      state = from[i][state];
+    end
+    for (int i = 0; i < length; i++) begin
+      if (in_hold[i] && (i == 0 || !in_hold[i - 1])) begin
+        int last;
+        last = i;
+        while (last + 1 < length && in_hold[last + 1]) last++;
+        for (int start = i; start < last; start += 2) note_hold(ready_low_start + start);
+        if ((last - i) % 2 == 0) note_hold(ready_low_start + last - 1);
       end
     end
   endfunction
@@ -987,6 +1102,8 @@ module tmr_store_tb;
     apb_presetn = 1'b1;
     wait_core_ready();
     ready_percent = 100;
+    gap_words_mark = transfers;
+    gap_resets_mark = core_resets;
     repeat (2) @(posedge apb_pclk);
   endtask
 
@@ -1033,8 +1150,15 @@ module tmr_store_tb;
       end
     end
     if (missing > 0) fail($sformatf("%0d expired arms never reported", missing));
+
+    // each gap follows a clear or warning write, whose word reaches the port
+    if (core_resets == gap_resets_mark && ready_gaps > transfers - gap_words_mark) begin
+      fail($sformatf("rearm_ready gave %0d gaps for %0d words reported since power-on; a gap comes at most once per word",
+                     ready_gaps, transfers - gap_words_mark));
+    end
     $display("summary: %0d cycles, %0d words accepted, %0d expiries, %0d APB transfers, worst delivery %0d cycles, worst wait %0d ticks, %0d core resets, %0d APB resets",
              cycle, accepts, transfers, apb_transfers, worst_delivery, worst_wait_ticks, core_resets, apb_resets);
+    $display("rearm_ready: %0d low cycles, %0d gaps, %0d record holds", ready_low_cycles, ready_gaps, ready_holds);
   endtask
 
   function automatic int random_conn_in(int partition);
@@ -1872,6 +1996,10 @@ module tmr_store_tb;
     end
   endtask
 
+  // Each row of macro 0 holds three entries of R2, and port losses delay an
+  // entry by fewer than 65 sweeps.
+  localparam int R2_LIMIT = 3 * 65 * SWEEP;
+
   task automatic run_collide();
     int late_rows [$];
     int burst [$];
@@ -1880,13 +2008,15 @@ module tmr_store_tb;
     longint last;
     int waited;
     bit all_done;
+    longint gaps_before;
+    longint holds_before;
 
     power_on();
     set_rate(0, 32'h0);
     set_rate(1, 32'h8000);
     set_rate(2, 32'hFFFF);
     miss_bound = FOREVER;
-    allow_ready_drop = 1'b1;
+    hold_partitions = 1;
 
     // R1: connections 0 to 63 in turn, an idle expired entry elsewhere in macro 0
     stream_kind = 0;
@@ -1906,6 +2036,8 @@ module tmr_store_tb;
     wait_rearm_drain();
 
     // R2: connections 8k in phase with the sweep, every other entry of macro 0 expired
+    gaps_before = ready_gaps;
+    holds_before = ready_holds;
     stream_kind = 1;
     fork
       collide_stream();
@@ -1927,9 +2059,10 @@ module tmr_store_tb;
           if (report_count[8192 * slot + 8 * m] == 0) all_done = 1'b0;
         end
       end
-    end while (!all_done && waited < 12000);
+    end while (!all_done && waited < R2_LIMIT);
     if (!all_done) fail("R2: expired entries of macro 0 not reported while rearms ran in phase with the sweep");
-    $display("R2: 192 expired entries of macro 0 reported within %0d cycles; rearm_ready low %0d cycles", waited, ready_low_cycles);
+    $display("R2: 192 expired entries of macro 0 reported within %0d cycles; rearm_ready gave %0d gaps and %0d record holds",
+             waited, ready_gaps - gaps_before, ready_holds - holds_before);
     stream_stop = 1'b1;
     wait_rearm_drain();
 
@@ -1953,6 +2086,8 @@ module tmr_store_tb;
     $display("FIGURE burst_per_cycle %0.6f", ratio(64, last - first + 1));
     if (last - first + 1 > 66) fail("R4: burst of one-row connections did not drain at one per cycle");
     $display("FIGURE collide_ready_low_cycles %0d", ready_low_cycles);
+    $display("FIGURE collide_ready_gaps %0d", ready_gaps);
+    $display("FIGURE collide_ready_holds %0d", ready_holds);
     finish_run();
   endtask
 
@@ -2054,22 +2189,24 @@ module tmr_store_tb;
   task automatic run_hog();
     longint limit;
     longint start;
-    longint late_edge;
-    longint previous;
-    int victims [6];
-    int waiting [$];
+    longint bound;
+    longint worst;
+    int victims [7];
     bit all_reported;
 
     power_on();
     set_rate(1, 32'h0);
     set_rate(2, 32'hFFFF);
     miss_bound = FOREVER;
-    allow_ready_drop = 1'b1;
     rescue_check = 1'b1;
+    hold_partitions = 1;
     limit = (run_cycles > 0) ? run_cycles : 64 * SWEEP;
 
-    // macro 0 of partition 0, rows 1, 2, 4, 8, 16 and 32
-    victims = '{8, 16, 32, 64, 128, 256};
+    // Macro 0 of partition 0, rows 1, 2, 3, 4, 8, 16 and 32. Rows 1 to 4 are
+    // read at consecutive edges, so at each sweep the first of them to win
+    // its port starts a run of held rearms that takes the port from the rest,
+    // and the last ones lose twice in a row, which fills the record.
+    victims = '{8, 16, 24, 32, 64, 128, 256};
 
     stream_stop = 1'b0;
     fork
@@ -2085,18 +2222,6 @@ module tmr_store_tb;
     start = cycle;
     foreach (victims[i]) while (!armed[victims[i]] && report_count[victims[i]] == 0) @(negedge core_clk);
 
-    // all victims 31 ticks late at the partition
-    late_edge = 0;
-    foreach (victims[i]) begin
-      longint reached;
-      reached = UNKNOWN_EDGE;
-      while (reached == UNKNOWN_EDGE && cycle - start < limit) begin
-        reached = sure_edge(2, deadline_high[victims[i]] + 31);
-        if (reached == UNKNOWN_EDGE) @(negedge core_clk);
-      end
-      if (reached + 2 > late_edge) late_edge = reached + 2;
-    end
-
     all_reported = 1'b0;
     while (!all_reported && cycle - start < limit) begin
       @(negedge core_clk);
@@ -2105,44 +2230,147 @@ module tmr_store_tb;
     end
     stream_stop = 1'b1;
 
+    // A clear loses its port only to a run of held rearms that the winning
+    // clear of another victim started in the six merges before it, and each
+    // loss costs one sweep. Each victim loses at most once to each of the
+    // others, and their words can stand ahead of it.
+    bound = DELIVERY_BOUND + ($size(victims) - 1) * (SWEEP + 1);
+    worst = 0;
     foreach (victims[i]) begin
       int conn;
+      longint reached;
       conn = victims[i];
+      reached = arm_sure_edge(2, deadline_high[conn], arm_edge[conn]);
       if (report_count[conn] == 0) begin
         fail($sformatf("connection %0d not reported while connection 0 was rearmed every cycle (%s)", conn, arm_text(conn)));
+      end else if (reached == UNKNOWN_EDGE) begin
+        fail($sformatf("bench fault: connection %0d reported before its deadline was surely reached", conn));
       end else begin
-        longint ticks;
-        ticks = (last_report_edge[conn] - arm_edge[conn]) / SWEEP;
-        $display("hog: connection %0d reported %0d cycles after its arm with lateness %0d",
-                 conn, last_report_edge[conn] - arm_edge[conn], last_report_word[conn][22:18]);
-        if (ticks > 31 + 2 * $size(victims)) fail($sformatf("connection %0d waited %0d ticks behind a hogged write port", conn, ticks));
-        if (last_report_edge[conn] > late_edge) waiting.push_back(conn);
-
-        // read after it was 31 ticks late
-        if (last_report_edge[conn] > late_edge + 4 + RESCUE_REPORT && last_report_word[conn][22:18] != 31) begin
-          fail($sformatf("connection %0d reported at edge %0d with lateness %0d; it was 31 ticks late from edge %0d",
-                         conn, last_report_edge[conn], last_report_word[conn][22:18], late_edge));
+        $display("hog: connection %0d (row %0d) reported at edge %0d, %0d cycles from the edge at which its deadline was surely reached, lateness %0d",
+                 conn, row_of(conn), last_report_edge[conn], last_report_edge[conn] - reached, last_report_word[conn][22:18]);
+        if (last_report_edge[conn] - reached > worst) worst = last_report_edge[conn] - reached;
+        if (last_report_edge[conn] - reached > bound) begin
+          fail($sformatf("connection %0d reported %0d cycles after its deadline was reached at edge %0d, behind a write port hogged by connection 0; %0d victims allow %0d",
+                         conn, last_report_edge[conn] - reached, reached, $size(victims), bound));
         end
       end
     end
 
-    // A partition holds one late entry at a time. Once all are 31 ticks
-    // late, each waiting victim is read within a sweep of the last report
-    // and, if its clear loses, is rescued one sweep later, so reports
-    // follow each other within two sweeps plus the clear and report delay.
-    waiting.sort() with (last_report_edge[item]);
-    previous = late_edge;
-    foreach (waiting[i]) begin
-      if (last_report_edge[waiting[i]] - previous > 2 * SWEEP + 4 + RESCUE_REPORT) begin
-        fail($sformatf("connection %0d reported at edge %0d, %0d cycles after the report before it; one held entry at a time allows %0d",
-                       waiting[i], last_report_edge[waiting[i]], last_report_edge[waiting[i]] - previous, 2 * SWEEP + 4 + RESCUE_REPORT));
-      end
-      previous = last_report_edge[waiting[i]];
+    // every record hold let its entry through
+    $display("hog: worst delivery %0d cycles (bound %0d), %0d gaps and %0d record holds of rearm_ready, %0d holds followed by the recorded entry",
+             worst, bound, ready_gaps, ready_holds, rescues);
+    if (ready_holds == 0) fail("no record hold, although rows 1 to 4 of macro 0 lose their port twice in a row");
+    if (rescues != ready_holds) fail($sformatf("%0d record holds, and only %0d followed by the report of an entry that lost its port twice", ready_holds, rescues));
+    if (ready_gaps == 0 || ready_gaps > $size(victims)) begin
+      fail($sformatf("%0d gaps of rearm_ready; each winning clear of a victim starts a run of held rearms, and a run behind a stream ends with one gap", ready_gaps));
     end
-    $display("hog: victims 31 ticks late from edge %0d, %0d reported after it, %0d late-clear holds, %0d reports after them",
-             late_edge, waiting.size(), ready_low_stretches, rescues);
-    $display("FIGURE hog_ready_low_cycles %0d", ready_low_cycles);
-    $display("FIGURE hog_ready_low_stretches %0d", ready_low_stretches);
+    $display("FIGURE hog_ready_gaps %0d", ready_gaps);
+    $display("FIGURE hog_ready_holds %0d", ready_holds);
+    finish_run();
+  endtask
+
+  // -------------------------------------------------------------------
+  // One connection rearmed at every accept edge. The first two words go into
+  // the queue at once, so a caller a quarter cycle after an edge aims the
+  // first at the next edge. The queue never runs dry, so topping it up at
+  // the falling edge cannot race the port driver.
+  task automatic next_quarter();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic rearm_stream(input int conn, input int class_id);
+    stream_stop = 1'b0;
+    while (!stream_stop) begin
+      while (rearm_queue.size() < 2) rearm_queue.push_back(arm_word(conn, class_id, 1023));
+      @(negedge core_clk);
+    end
+  endtask
+
+  // A lone expiry in a macro rearmed at every accept edge. The clear of the
+  // first entry holds back one of the streamed rearms, and the run of held
+  // rearms that follows ends with a gap within six merges, long before the
+  // victim is read. The victim's clear then starts a run of its own.
+  task automatic hog_expiry_case(input int class_id, input int timeout);
+    int rows [$];
+    int row;
+    int partition;
+    int macro;
+    int hog;
+    int first;
+    int victim;
+    longint due;
+    longint tick_cycles;
+    longint limit;
+    longint gaps_before;
+    longint holds_before;
+    string from;
+
+    gaps_before = ready_gaps;
+    holds_before = ready_holds;
+    partition = random_below(8);
+    macro = random_below(16);
+    while (rows.size() < 3) begin
+      row = random_below(64);
+      if (!(row inside {rows})) rows.push_back(row);
+    end
+    hog = conn_of(partition, macro, random_below(4), rows[0]);
+    first = conn_of(partition, macro, random_below(4), rows[1]);
+    victim = conn_of(partition, macro, random_below(4), rows[2]);
+
+    fork
+      rearm_stream(hog, 5);
+    join_none
+    wait_cycles(2 * SWEEP);
+    send(arm_word(first, 4, 0));
+    wait_report(first, 1, 2 * SWEEP + DELIVERY_BOUND, "clear that holds a rearm back");
+    send(arm_word(victim, class_id, timeout));
+    while (!armed[victim] && report_count[victim] == 0) @(negedge core_clk);
+
+    // A stopped class has no deadline tick. The bound then runs from a + 5,
+    // the latest edge from which the arm is visible to the sweep.
+    if (rate_now[class_id] == 0) begin
+      due = arm_edge[victim] + 5;
+      tick_cycles = SWEEP;
+      from = "its arm became visible";
+    end else begin
+      while (arm_sure_edge(class_id, deadline_high[victim], arm_edge[victim]) == UNKNOWN_EDGE) @(negedge core_clk);
+      due = arm_sure_edge(class_id, deadline_high[victim], arm_edge[victim]);
+      tick_cycles = ((longint'(1) << 22) + rate_now[class_id] - 1) / rate_now[class_id];
+      from = "its deadline was reached";
+    end
+
+    limit = 40 * tick_cycles;
+    while (report_count[victim] == 0 && cycle < due + limit) @(negedge core_clk);
+    if (report_count[victim] == 0) begin
+      fail($sformatf("connection %0d (class %0d at RATE %04h, timeout %0d) not reported within %0d cycles after %s at edge %0d, with connection %0d of its macro rearmed at every accept edge; the bound is %0d",
+                     victim, class_id, rate_now[class_id], timeout, limit, from, due, hog, DELIVERY_BOUND));
+    end else begin
+      $display("hog_expiry: class %0d at RATE %04h, timeout %0d: connection %0d reported %0d cycles after %s at edge %0d",
+               class_id, rate_now[class_id], timeout, victim, last_report_edge[victim] - due, from, due);
+      if (last_report_edge[victim] - due > DELIVERY_BOUND) begin
+        fail($sformatf("connection %0d (class %0d at RATE %04h, timeout %0d) reported %0d cycles after %s at edge %0d, with connection %0d of its macro rearmed at every accept edge; the bound is %0d",
+                       victim, class_id, rate_now[class_id], timeout, last_report_edge[victim] - due, from, due, hog, DELIVERY_BOUND));
+      end
+    end
+
+    stream_stop = 1'b1;
+    wait_rearm_drain();
+    wait_report(victim, 1, 2 * SWEEP + DELIVERY_BOUND, "expiry once the rearms stopped");
+    if (ready_gaps - gaps_before != 2 || ready_holds != holds_before) begin
+      fail($sformatf("hog_expiry: rearm_ready gave %0d gaps and %0d record holds; the two clears of macro %0d of partition %0d each start a run of held rearms that ends with one gap, and neither loses its port",
+                     ready_gaps - gaps_before, ready_holds - holds_before, macro, partition));
+    end
+  endtask
+
+  task automatic run_hog_expiry();
+    power_on();
+    hold_partitions = 1;
+    set_rate(2, 32'hFFFF);
+    set_rate(3, 32'h4000);
+    hog_expiry_case(2, 2);
+    hog_expiry_case(3, 2);
+    hog_expiry_case(6, 0);
     finish_run();
   endtask
 
@@ -2156,6 +2384,7 @@ module tmr_store_tb;
     longint start;
     longint reports_start;
     int worst_conn;
+    int starved;
 
     // Every member is armed while the classes stand still, so the whole
     // set expires at once and stays a backlog, each report rearming its
@@ -2190,6 +2419,112 @@ module tmr_store_tb;
     $display("fairness: %0d connections, %0d expiries in %0d cycles, longest wait %0d ticks (connection %0d)",
              count, transfers - reports_start, cycle - start, worst, worst_conn);
     $display("FIGURE worst_wait_ticks %0d", worst);
+
+    // The standing backlog would take as many cycles again to drain, and
+    // hog_backlog, which follows in the same run, drains a full backlog
+    // against the alias point. So we only check that no member still waits
+    // past its alias point, and leave the rest to the next core reset.
+    wait_rearm_drain();
+    starved = 0;
+    foreach (members[i]) begin
+      int conn;
+      conn = members[i];
+      if (armed[conn] && time_low[arm_class[conn]] - deadline_high[conn] >= 1024) begin
+        starved++;
+        if (starved <= 5) fail($sformatf("connection %0d still unreported 1,024 ticks after its deadline (%s)", conn, arm_text(conn)));
+      end
+    end
+    $display("summary: %0d cycles, %0d words accepted, %0d expiries, %0d members unreported past their alias point",
+             cycle, accepts, transfers, starved);
+  endtask
+
+  // -------------------------------------------------------------------
+  // The whole store due at one tick D of class 0, expiry_ready low from D for
+  // as long as the delivery limit allows, and one connection of macro 0 of a
+  // partition rearmed at every accept edge from D. Every other entry must be
+  // reported before class 0 reaches D + 1024.
+  task automatic run_hog_backlog();
+    int order [CONNS];
+    int timeout;
+    int partition;
+    int hog;
+    int members [8];
+    int missing [8];
+    int lost [$];
+    longint deadline;
+    longint start_edge;
+    longint alias_edge;
+
+    power_on();
+    miss_bound = FOREVER;
+    hold_partitions = 1;
+    partition = random_below(8);
+    hog = conn_of(partition, 0, random_below(4), random_below(64));
+
+    // every connection, in random order, while class 0 stands still
+    for (int c = 0; c < CONNS; c++) order[c] = c;
+    for (int i = CONNS - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_below(i + 1);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    timeout = 8;
+    deadline = time_low[0] + timeout;
+    foreach (order[i]) send(arm_word(order[i], 0, timeout));
+    wait_rearm_drain(2 * CONNS + 1000);
+    for (int c = 0; c < CONNS; c++) begin
+      if (!armed[c] || deadline_low[c] != deadline || deadline_high[c] != deadline) begin
+        fail($sformatf("bench fault: connection %0d not armed at tick %0d (%s)", c, deadline, arm_text(c)));
+        return;
+      end
+    end
+    set_rate(0, 32'hFFFF);
+
+    // rearms and expiry_ready low from the first edge at which class 0 may be at D
+    next_quarter();
+    while (((sum_high[0] + rate_now[0]) >>> 22) < deadline) next_quarter();
+    start_edge = cycle + 1;
+    ready_percent = 0;
+    fork
+      rearm_stream(hog, 1);
+    join_none
+    while (cycle < start_edge + READY_LOW_MOST - 2) @(negedge core_clk);
+    next_quarter();
+    ready_percent = 100;
+
+    while (time_low[0] < deadline + ALIAS_TICKS) @(negedge core_clk);
+    alias_edge = sure_edge(0, deadline + ALIAS_TICKS);
+    for (int c = 0; c < CONNS; c++) begin
+      if (c != hog) begin
+        members[partition_of(c)]++;
+        if (report_count[c] == 0) begin
+          missing[partition_of(c)]++;
+          lost.push_back(c);
+        end
+      end
+    end
+    $display("hog_backlog: class 0 reached tick %0d between edges %0d and %0d and tick %0d by edge %0d, connection %0d rearmed from edge %0d, expiry_ready low at edges %0d to %0d",
+             deadline, possible_edge(0, deadline), sure_edge(0, deadline), deadline + ALIAS_TICKS, alias_edge,
+             hog, start_edge, start_edge, start_edge + READY_LOW_MOST - 1);
+    for (int p = 0; p < 8; p++) begin
+      $display("hog_backlog: partition %0d reported %0d of %0d entries before the alias point", p, members[p] - missing[p], members[p]);
+      if (missing[p] > 0) begin
+        fail($sformatf("partition %0d: %0d of %0d entries due at tick %0d of class 0 not reported before it reached tick %0d at edge %0d, with connection %0d (partition %0d, macro 0) rearmed at every accept edge and expiry_ready low %0d cycles",
+                       p, missing[p], members[p], deadline, deadline + ALIAS_TICKS, alias_edge, hog, partition, READY_LOW_MOST));
+      end
+    end
+    $display("hog_backlog: rearm_ready gave %0d gaps and %0d record holds", ready_gaps, ready_holds);
+    $display("FIGURE hog_backlog_ready_gaps %0d", ready_gaps);
+    $display("FIGURE hog_backlog_ready_holds %0d", ready_holds);
+
+    // Aliased entries stay unexpired for another 1024 ticks and are
+    // disarmed to end the run.
+    stream_stop = 1'b1;
+    foreach (lost[i]) send(disarm_word(lost[i]));
+    wait_rearm_drain();
     finish_run();
   endtask
 
@@ -2244,6 +2579,8 @@ module tmr_store_tb;
 
   task automatic run_race();
     int conn;
+    longint row_residue [8];
+    longint row_minimum [8];
     longint read_residue;
     longint read_edge;
     longint minimum;
@@ -2298,23 +2635,36 @@ module tmr_store_tb;
 
     // A word for a neighbour that differs in one index bit must not
     // suppress the report of the entry being read. The entry's index is
-    // all ones, then all zeros, in every partition.
+    // all ones, then all zeros, in every partition. Both lie in row 0, so
+    // one search finds the read of both. Each read meets five neighbours,
+    // one at each edge from three before the read to one after it, and over
+    // twelve reads each bit is flipped at each of those edges.
     for (int trial = 0; trial < 16; trial++) begin
       int partition;
+      int neighbours [5];
       partition = trial % 8;
       conn = (trial < 8) ? (32'h7FF8 | partition) : partition;
-      find_read(conn, read_residue, minimum);
-      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+      if (trial < 8) begin
+        find_read(conn, read_residue, minimum);
+        row_residue[partition] = read_residue;
+        row_minimum[partition] = minimum;
+      end else begin
+        read_residue = row_residue[partition];
+        minimum = row_minimum[partition];
+      end
+      for (int step = 0; step < 12; step++) begin
+        read_edge = next_edge_like(read_residue, 30);
+        prior = report_count[conn];
+        drive_at(read_edge - 12, arm_word(conn, 7, 0));
         for (int offset = -3; offset <= 1; offset++) begin
-          read_edge = next_edge_like(read_residue, 30);
-          prior = report_count[conn];
-          drive_at(read_edge - 12, arm_word(conn, 7, 0));
-          drive_at(read_edge + offset, disarm_word(conn ^ (1 << (3 + bit_index))));
-          wait_report(conn, prior + 1, SWEEP + DELIVERY_BOUND, "neighbour word at the read");
-          if (last_report_edge[conn] != read_edge + minimum - 4) begin
-            fail($sformatf("entry %0d read at edge %0d reported at edge %0d, expected %0d, after a disarm of connection %0d at offset %0d",
-                           conn, read_edge, last_report_edge[conn], read_edge + minimum - 4, conn ^ (1 << (3 + bit_index)), offset));
-          end
+          neighbours[offset + 3] = conn ^ (1 << (3 + (step + offset + 3) % 12));
+          drive_at(read_edge + offset, disarm_word(neighbours[offset + 3]));
+        end
+        wait_report(conn, prior + 1, SWEEP + DELIVERY_BOUND, "neighbour words at the read");
+        if (last_report_edge[conn] != read_edge + minimum - 4) begin
+          fail($sformatf("entry %0d read at edge %0d reported at edge %0d, expected %0d, after disarms of connections %0d, %0d, %0d, %0d and %0d at offsets -3 to 1",
+                         conn, read_edge, last_report_edge[conn], read_edge + minimum - 4,
+                         neighbours[0], neighbours[1], neighbours[2], neighbours[3], neighbours[4]));
         end
       end
     end
@@ -2369,17 +2719,18 @@ module tmr_store_tb;
     rearm_on_report = 1'b0;
     rescue_check = 1'b0;
     rescue_due = UNKNOWN_EDGE;
-    rescue_rise = UNKNOWN_EDGE;
+    rescue_hold = UNKNOWN_EDGE;
     late_report_edge = UNKNOWN_EDGE;
     rescues = 0;
     direct_drive = 1'b0;
     ready_percent = 0;
     ready_period = 0;
     rxbus_mode = 0;
-    allow_ready_drop = 1'b0;
     ready_low_cycles = 0;
-    ready_low_stretches = 0;
-    previous_stretch_start = UNKNOWN_EDGE;
+    ready_gaps = 0;
+    ready_holds = 0;
+    hold_starts.delete();
+    hold_partitions = 8;
     traffic_stop = 1'b1;
     traffic_percent = 50;
     traffic_classes = 8;
@@ -2438,8 +2789,16 @@ module tmr_store_tb;
       "collide": run_collide();
       "one_partition": run_one_partition();
       "ratemax": run_ratemax();
-      "hog": run_hog();
-      "fairness": run_fairness();
+      "hog": begin
+        run_hog();
+        follow_on("hog_expiry");
+        run_hog_expiry();
+      end
+      "fairness": begin
+        run_fairness();
+        follow_on("hog_backlog");
+        run_hog_backlog();
+      end
       "race": run_race();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
