@@ -51,7 +51,44 @@ synthesis (23,090 before F2), 3,158.5 um2, 52.4% utilization, ``drc``,
 ``hog`` only, whose checks of ``rearm_ready`` were those of the old merge;
 ``record`` failing on the figures of the old RTL.
 
+At 08:06 the checkout was fast-forwarded once more, in place and without
+stopping ``make signoff``, to cb42e78, which adds the bench's tests of a
+rearm stream into one macro, its check of ``rearm_ready`` against the new
+rules, the warn workload's miss in ``signoff/pending`` and the new figures in
+``runs/signoff.csv``. No file that a layout stage reads changed. ``make
+warn-sources`` was run by hand so that the warn bench's copy follows. Steps
+that began before then are recorded against f6e2fe9, and steps that begin
+after it against cb42e78.
+
 Progress
 --------
 
 Times are UTC, from the step records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - base partition: flow to 6_final (from 4_cts), extraction, hold ECO,
+       views
+     - 05:52 to 06:58
+     - built. Routed without violations; global route of the top's later
+       start found no overflow
+   * - base partition sign-off of ``7_eco`` (at f6e2fe9)
+     - 06:54 to 07:10
+     - SIGNOFF FAIL on the old bench alone: setup +12.7 ps at SS, hold +5.8
+       ps at FF, drop 0.50% (``ir`` passes), 24,455 cells at synthesis,
+       3,159.0 um2, 52.4%; ``bench`` and ``gatesim`` fail on ``collide`` and
+       ``hog`` (the ready rule of the old merge), ``coverage`` and
+       ``mutants`` with them, ``record`` on the four bench figures that the
+       old tests printed. The top's sign-off waits on this step, so it was
+       run again by hand at cb42e78 (below)
+   * - warn partition: placement, flow to 6_final, extraction
+     - 05:56 to 07:58
+     - built
+   * - base top: flow from synthesis (global route: no overflow, -34.1 ps
+       of setup in the flow's estimate before its ECO stages)
+     - from 06:58
+     - in its first detailed route at 08:06
