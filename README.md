@@ -23,7 +23,16 @@ macro's expiries without bound), so every layout that an earlier run signed
 off is of the old RTL. Run s23, `make signoff` of both revisions at both
 levels from a clean checkout of commit b3f6d31, which holds the change, began
 at 03:57 UTC on 2026-12-30 and is recorded in
-[runs/signoff_s23.rst](runs/signoff_s23.rst).
+[runs/signoff_s23.rst](runs/signoff_s23.rst). It was started again at
+f6e2fe9, which moves the partition's register-tree root off a weak VDD rail
+in the base as in the warn revision, and its checkout was brought to cb42e78,
+the bench for the change, while it ran. By 08:30 UTC it had rebuilt the base
+partition (setup +12.7 ps at SS, hold +5.8 ps at FF, 0.50% drop, 24,455
+cells at synthesis; sign-off of the new bench on it was still running), the
+warn partition up to its ECO stages, and the base top up to its first
+detailed route (no global-route overflow). Neither top was signed off when
+this commit was made. A whole run takes longer than one working session,
+so its end depends on its build folder being kept.
 
 The base top in particular is not signed off at the delivered commit, nor at
 any earlier one for the stage that is handed off. The base's last complete
