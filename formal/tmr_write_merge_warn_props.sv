@@ -128,7 +128,9 @@ module tmr_write_merge_warn_props
   logic   last_port_taken;
   rearm_t held;
   logic   held_first;
-  logic   last_held_first;
+  logic   last_lost;
+  logic   asked;
+  logic   last_asked;
   logic   superseded;
   logic   port_taken;
 
@@ -138,7 +140,7 @@ module tmr_write_merge_warn_props
     last_clear_row <= clear_row;
     last_arriving <= arriving;
     last_held <= held;
-    last_held_first <= held_first;
+    last_asked <= asked;
     last_candidate_valid <= candidate_valid & ~reset;
     last_candidate_warn <= candidate_warn;
     last_candidate <= candidate;
@@ -230,6 +232,12 @@ module tmr_write_merge_warn_props
   assign held.place = last_arriving.place;
   assign held.data = last_arriving.data;
   assign held_first = ~(last_held.valid & (last_held.place.macro == held.place.macro));
+
+  // Gap rule: at an edge where the held rearm takes the port of a clear or
+  // warning of its macro and the arriving rearm of that macro waits behind it,
+  // the run asks for a gap, unless it has asked before.
+  assign last_lost = last_candidate_valid & ~last_superseded & last_port_taken;
+  assign asked = held.valid & ~held_first & (last_asked | last_lost);
 
   // rearm writes of the last edges, newest first
   localparam int HISTORY = READ_TO_MERGE - 1;
@@ -381,7 +389,10 @@ module tmr_write_merge_warn_props
       if (!last_superseded) begin
         clear_loss_when_lost: assert (last_clear_loss == (last_candidate_valid & last_port_taken & ~last_candidate_warn));
       end
-      hold_on_second: assert (last_port_hold == (held.valid & ~held_first & last_held_first));
+      hold_on_loss: assert (last_port_hold == (held.valid & ~held_first & last_lost & ~last_asked));
+      if (held.valid) begin
+        asked_matches_merge: assert (u_merge.run_asked == asked);
+      end
     end
     no_clear_loss_for_warning: assert (!(candidate_warn && clear_loss));
     if (!reset && push) begin
@@ -401,7 +412,9 @@ module tmr_write_merge_warn_props
                                && arriving_now.place.row == last_candidate.row);
       cover_held_by_clear: cover (last_push && held.valid && held.place.macro == last_candidate.macro);
       cover_two_writes: cover (held_now.valid && arriving_now.valid);
-      cover_hold_on_second: cover (last_port_hold);
+      cover_hold_on_loss: cover (last_port_hold);
+      cover_run_without_hold: cover (held.valid && !held_first && !last_port_hold && !asked);
+      cover_asked_run_loses: cover (held.valid && !held_first && last_lost && last_asked);
       cover_warning_pushed: cover (last_push && last_candidate_warn);
       cover_warning_shared_row: cover (last_push && last_candidate_warn && arriving_now.valid
                                        && arriving_now.place.macro == last_candidate.macro

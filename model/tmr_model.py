@@ -181,7 +181,8 @@ class Partition:
     also ahead of the partition's next expiry.
 
     merge() returns the accept edges at which the partition holds rearm_ready
-    low: one edge when the second rearm of a run of held rearms waits, and two
+    low: one edge, once a run of held rearms, when a clear or warning of the
+    run's macro loses its port to the run and the run goes on, and two
     edges one sweep after an expiry's clear lost its port at two reads of its
     row in a row.
     """
@@ -198,7 +199,7 @@ class Partition:
         self.offers = deque()
         self.requests = deque()
         self.held = {}
-        self.held_first = False
+        self.run_asked = False
         self.history = deque()
         self.waiting = set()
         self.served = set()
@@ -327,6 +328,7 @@ class Partition:
             candidate = self.in_flight.popleft()
 
         repeated_loss = False
+        lost_macro = None
         clear = None
         if candidate is not None:
             macro = candidate.lane // SLOTS
@@ -335,6 +337,7 @@ class Partition:
                 self.events.append(("dropped", edge, candidate))
             elif port.get(macro, candidate.row) != candidate.row:
                 self.events.append(("lost", edge, candidate))
+                lost_macro = macro
                 if not candidate.warning:
                     clear_loss = True
                     repeated_loss = candidate.row in self.lost_rows
@@ -361,13 +364,15 @@ class Partition:
                 self.events.append(("held", edge, new))
 
                 # A clear that holds back a rearm starts a run of held rearms in
-                # its macro. When the second rearm of the run waits, we ask for a
-                # gap, which reaches the merge five edges later and ends the run.
-                if behind_held and self.held_first:
+                # its macro. When a clear or warning of that macro loses its port
+                # to the run and the run goes on, we ask for a gap, once a run,
+                # which reaches the merge five edges later and ends the run.
+                run_holds_back = behind_held and lost_macro == macro
+                if run_holds_back and not self.run_asked:
                     holds.append(edge + HOLD_TO_ACCEPT)
                     self.events.append(("gap", edge, new))
                 self.held[macro] = new
-                self.held_first = not behind_held
+                self.run_asked = behind_held and (self.run_asked or run_holds_back)
 
         # Memory writes at the falling edge, after this edge's read
         if clear is not None:

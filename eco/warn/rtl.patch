@@ -630,18 +630,22 @@ diff -ruN a/rtl/tmr_store.sv b/rtl/tmr_store.sv
 diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
 --- a/rtl/tmr_write_merge.sv
 +++ b/rtl/tmr_write_merge.sv
-@@ -7,7 +7,9 @@
+@@ -6,9 +6,11 @@
+ // write of a rearm to its own row. A rearm that loses is held for one edge. A
  // candidate is pushed and cleared together, or dropped when a rearm of its entry
  // has loaded since its read or when a held rearm of another row owns its port.
- // A run of held rearms that outlasts its first rearm asks for a gap in the
--// rearm stream, so that held rearms own a port for at most six merges.
-+// rearm stream, so that held rearms own a port for at most six merges. A warning candidate takes the
+-// A run of held rearms that holds back a clear of its macro and goes on asks
+-// once for a gap in the rearm stream, so that held rearms hold back their
+-// macro's clears for at most six merges.
++// A run of held rearms that holds back a clear or warning of its macro and goes
++// on asks once for a gap in the rearm stream, so that held rearms hold back
++// their macro's writes for at most six merges. A warning candidate takes the
 +// same path, and its write sets the spare bit of its slot instead of clearing
 +// the armed bit.
  module tmr_write_merge
    import tmr_pkg::*;
  #(
-@@ -32,6 +34,7 @@
+@@ -33,6 +35,7 @@
  
    // candidate
    input  logic                                candidate_valid,
@@ -649,7 +653,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
    input  logic [LATE_WIDTH-1:0]               candidate_late,
    input  logic [CLASS_WIDTH-1:0]              candidate_class,
    input  logic [MACRO_BITS-1:0]               candidate_macro,
-@@ -53,7 +56,7 @@
+@@ -54,7 +57,7 @@
    output logic [MACROS-1:0][ROW_WIDTH-1:0]    write_mask
  );
  
@@ -658,7 +662,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
    localparam int HISTORY = 5;
  
    // new rearm
-@@ -67,7 +70,7 @@
+@@ -68,7 +71,7 @@
    assign rearm_macro = rearm_index[ROW_BITS +: MACRO_BITS];
    assign rearm_row = rearm_index[ROW_BITS-1:0] ^ rearm_index[INDEX_WIDTH-1:ROW_BITS];
    assign rearm_armed = ~rearm_disarm;
@@ -667,16 +671,33 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
  
    // rearms of the last edges, newest first
    // Entry 0 is also the held rearm when it lost its port. The oldest entry is
-@@ -114,7 +117,7 @@
-   assign clear_wanted = candidate_valid & ~superseded;
+@@ -117,7 +120,7 @@
    assign clear_lost = held_valid & (held_macro == candidate_macro) & (held_row != candidate_row);
    assign push = clear_wanted & ~clear_lost;
--  assign clear_loss = clear_wanted & clear_lost;
-+  assign clear_loss = clear_wanted & clear_lost & ~candidate_warn;
+   assign port_lost = clear_wanted & clear_lost;
+-  assign clear_loss = port_lost;
++  assign clear_loss = port_lost & ~candidate_warn;
  
    // A new rearm never shares a write with the held one, because the two may
    // carry different fields and the data register has one field set.
-@@ -151,12 +154,14 @@
+@@ -126,11 +129,11 @@
+   assign rearm_load = rearm_valid & ~rearm_blocked;
+   assign rearm_wait = rearm_valid & rearm_blocked;
+ 
+-  // A rearm held behind a clear starts a run of held rearms in its macro, which
+-  // a rearm into that macro at every edge keeps going. The run costs nothing
+-  // until a clear of its macro loses the port to it. When that happens and the
+-  // run goes on, we ask for a gap, once a run, which reaches the merge five
+-  // edges later and ends the run.
++  // A rearm held behind a clear or warning starts a run of held rearms in its
++  // macro, which a rearm into that macro at every edge keeps going. The run
++  // costs nothing until a clear or warning of its macro loses the port to it.
++  // When that happens and the run goes on, we ask for a gap, once a run, which
++  // reaches the merge five edges later and ends the run.
+   logic held_same_macro;
+   logic run_goes_on;
+ 
+@@ -157,12 +160,14 @@
    end
  
    // expiry word
@@ -695,7 +716,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
    // During reset the bank takes the clearing pass values, so the gate enable
    // that carries the reset also leaves every bank in a known state.
    logic pass;
-@@ -172,11 +177,13 @@
+@@ -178,11 +183,13 @@
      logic [SLOT_BITS-1:0]   source_slot;
      logic [ROW_BITS-1:0]    next_addr;
      logic [SLOTS-1:0]       next_armed;
@@ -709,7 +730,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
      logic [FIELD_WIDTH-1:0] bank_fields;
      logic [SLOTS-1:0]       bank_armed_mask;
      logic [SLOTS-1:0]       bank_field_mask;
-@@ -191,11 +198,16 @@
+@@ -197,11 +204,16 @@
      always_comb begin
        next_addr = candidate_row;
        next_armed = '0;
@@ -727,7 +748,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
        end
        if (rearm_here) begin
          next_addr = held_here ? held_row : rearm_row;
-@@ -206,6 +218,7 @@
+@@ -212,6 +224,7 @@
        if (pass) begin
          next_addr = clear_row;
          next_armed = '0;
@@ -735,7 +756,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
          next_fields = '0;
          next_armed_mask = '1;
          next_field_mask = '1;
-@@ -222,6 +235,7 @@
+@@ -228,6 +241,7 @@
      always_ff @(posedge bank_clk) begin
        bank_addr <= next_addr;
        bank_armed <= next_armed;
@@ -743,7 +764,7 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
        bank_fields <= next_fields;
        bank_armed_mask <= next_armed_mask;
        bank_field_mask <= next_field_mask;
-@@ -239,8 +253,11 @@
+@@ -245,8 +259,11 @@
      // macro pins
      assign write_addr[macro] = bank_addr;
      for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
