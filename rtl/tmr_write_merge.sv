@@ -153,7 +153,7 @@ module tmr_write_merge
     recent_index <= {recent_index[HISTORY-2:0], rearm_index};
     held_armed <= rearm_armed;
     held_fields <= rearm_fields;
-    run_asked <= held_same_macro & (run_asked | port_lost);
+    run_asked <= run_goes_on & (run_asked | port_lost);
   end
 
   // expiry word
