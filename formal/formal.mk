@@ -15,11 +15,11 @@ FORMAL_MERGE = $(FORMAL_MERGE_$(REV))
 FORMAL_PROPS_base = tmr_write_merge_props
 FORMAL_PROPS_warn = tmr_write_merge_warn_props
 FORMAL_PROPS = $(FORMAL_PROPS_$(REV))
-FORMAL_MUTANTS_base = held_last rearm_wins short_history spare_one port_hold_none port_hold_no_loss \
-	port_hold_every_loss clear_loss_late
+FORMAL_MUTANTS_base = held_last rearm_wins short_history spare_one port_hold_none port_hold_third \
+	run_count_wraps clear_loss_late
 FORMAL_MUTANTS_warn = held_last rearm_wins short_history warn_arm_spare_one warn_spare_as_clear \
 	warn_spare_unmasked warn_expiry_spare warn_superseded warn_type_low warn_clear_loss port_hold_none \
-	port_hold_no_loss port_hold_every_loss warn_port_hold_clears
+	port_hold_third run_count_wraps
 FORMAL_MUTANTS = $(FORMAL_MUTANTS_$(REV))
 XPROP_ARGS_base = --out $(FORMAL_BUILD)/xprop
 XPROP_ARGS_warn = --design designs/tmr_store_warn.json --driver tests/cases/tmr_xprop_warn_driver.sv \

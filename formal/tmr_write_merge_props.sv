@@ -117,9 +117,8 @@ module tmr_write_merge_props
   logic   last_port_taken;
   rearm_t held;
   logic   held_first;
-  logic   last_lost;
-  logic   asked;
-  logic   last_asked;
+  logic [2:0] run_place;
+  logic [2:0] last_run_place;
   logic   superseded;
   logic   port_taken;
 
@@ -129,7 +128,7 @@ module tmr_write_merge_props
     last_clear_row <= clear_row;
     last_arriving <= arriving;
     last_held <= held;
-    last_asked <= asked;
+    last_run_place <= run_place;
     last_candidate_valid <= candidate_valid & ~reset;
     last_candidate <= candidate;
     last_push <= push;
@@ -221,11 +220,10 @@ module tmr_write_merge_props
   assign held.data = last_arriving.data;
   assign held_first = ~(last_held.valid & (last_held.place.macro == held.place.macro));
 
-  // Gap rule: at an edge where the held rearm takes the port of a clear or
-  // warning of its macro and the arriving rearm of that macro waits behind it,
-  // the run asks for a gap, unless it has asked before.
-  assign last_lost = last_candidate_valid & ~last_superseded & last_port_taken;
-  assign asked = held.valid & ~held_first & (last_asked | last_lost);
+  // place of the held rearm in its run of held rearms in one macro, counted up to 4
+  assign run_place = ~held.valid ? 3'd0
+                   : held_first ? 3'd1
+                   : (last_run_place == 3'd4) ? 3'd4 : last_run_place + 3'd1;
 
   // rearm writes of the last edges, newest first
   localparam int HISTORY = READ_TO_MERGE - 1;
@@ -357,10 +355,8 @@ module tmr_write_merge_props
       if (!last_superseded) begin
         clear_loss_when_lost: assert (last_clear_loss == (last_candidate_valid & last_port_taken));
       end
-      hold_on_loss: assert (last_port_hold == (held.valid & ~held_first & last_lost & ~last_asked));
-      if (held.valid) begin
-        asked_matches_merge: assert (u_merge.run_asked == asked);
-      end
+      hold_on_fourth: assert (last_port_hold == (run_place == 3'd4 && last_run_place == 3'd3));
+      run_count_matches: assert (u_merge.run_count == ((run_place == 3'd0) ? 2'd0 : 2'(run_place - 3'd1)));
     end
     if (!reset && push) begin
       push_needs_candidate: assert (candidate_valid);
@@ -378,9 +374,8 @@ module tmr_write_merge_props
                                && arriving_now.place.row == last_candidate.row);
       cover_held_by_clear: cover (last_push && held.valid && held.place.macro == last_candidate.macro);
       cover_two_writes: cover (held_now.valid && arriving_now.valid);
-      cover_hold_on_loss: cover (last_port_hold);
-      cover_run_without_hold: cover (held.valid && !held_first && !last_port_hold && !asked);
-      cover_asked_run_loses: cover (held.valid && !held_first && last_lost && last_asked);
+      cover_hold_on_fourth: cover (last_port_hold);
+      cover_third_without_hold: cover (run_place == 3'd3 && !last_port_hold);
     end
   end
 

@@ -36,6 +36,8 @@ SEND_TO_BUFFER = 2
 CREDIT_RETURN = 3
 HOLD_TO_ACCEPT = 2
 RECORD_HOLD_CYCLES = 2
+# the place in a run of held rearms at which a waiting rearm asks for a gap
+RUN_GAP = 4
 CANDIDATE_STAGE = READ_TO_MERGE - 1
 WINDOW_DELAY = CLASS_TIME_DELAY
 
@@ -181,8 +183,7 @@ class Partition:
     also ahead of the partition's next expiry.
 
     merge() returns the accept edges at which the partition holds rearm_ready
-    low: one edge, once a run of held rearms, when a clear or warning of the
-    run's macro loses its port to the run and the run goes on, and two
+    low: one edge when the fourth rearm of a run of held rearms waits, and two
     edges one sweep after an expiry's clear lost its port at two reads of its
     row in a row.
     """
@@ -199,7 +200,7 @@ class Partition:
         self.offers = deque()
         self.requests = deque()
         self.held = {}
-        self.run_asked = False
+        self.held_place = 0
         self.history = deque()
         self.waiting = set()
         self.served = set()
@@ -328,7 +329,6 @@ class Partition:
             candidate = self.in_flight.popleft()
 
         repeated_loss = False
-        lost_macro = None
         clear = None
         if candidate is not None:
             macro = candidate.lane // SLOTS
@@ -337,7 +337,6 @@ class Partition:
                 self.events.append(("dropped", edge, candidate))
             elif port.get(macro, candidate.row) != candidate.row:
                 self.events.append(("lost", edge, candidate))
-                lost_macro = macro
                 if not candidate.warning:
                     clear_loss = True
                     repeated_loss = candidate.row in self.lost_rows
@@ -364,15 +363,14 @@ class Partition:
                 self.events.append(("held", edge, new))
 
                 # A clear that holds back a rearm starts a run of held rearms in
-                # its macro. When a clear or warning of that macro loses its port
-                # to the run and the run goes on, we ask for a gap, once a run,
-                # which reaches the merge five edges later and ends the run.
-                run_holds_back = behind_held and lost_macro == macro
-                if run_holds_back and not self.run_asked:
+                # its macro. When the fourth rearm of the run waits, we ask for a
+                # gap, which reaches the merge five edges later and ends the run.
+                place = self.held_place + 1 if behind_held else 1
+                if place == RUN_GAP:
                     holds.append(edge + HOLD_TO_ACCEPT)
                     self.events.append(("gap", edge, new))
                 self.held[macro] = new
-                self.run_asked = behind_held and (self.run_asked or run_holds_back)
+                self.held_place = place
 
         # Memory writes at the falling edge, after this edge's read
         if clear is not None:

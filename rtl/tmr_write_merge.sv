@@ -6,9 +6,8 @@
 // write of a rearm to its own row. A rearm that loses is held for one edge. A
 // candidate is pushed and cleared together, or dropped when a rearm of its entry
 // has loaded since its read or when a held rearm of another row owns its port.
-// A run of held rearms that holds back a clear of its macro and goes on asks
-// once for a gap in the rearm stream, so that held rearms hold back their
-// macro's clears for at most six merges.
+// A run of held rearms that reaches its fourth rearm asks for a gap in the
+// rearm stream, so that held rearms own a port for at most eight merges.
 module tmr_write_merge
   import tmr_pkg::*;
 #(
@@ -56,6 +55,7 @@ module tmr_write_merge
 
   localparam int FIELD_WIDTH = ENTRY_WIDTH - 1;
   localparam int HISTORY = 5;
+  localparam int RUN_GAP = 4;
 
   // new rearm
   logic [SLOT_BITS-1:0]   rearm_slot;
@@ -76,7 +76,7 @@ module tmr_write_merge
   logic [HISTORY-1:0]                  recent_valid;
   logic [HISTORY-1:0][INDEX_WIDTH-1:0] recent_index;
   logic [HISTORY-2:0]                  recent_held;
-  logic                                run_asked;
+  logic [1:0]                          run_count;
   logic                                held_armed;
   logic [FIELD_WIDTH-1:0]              held_fields;
 
@@ -108,7 +108,6 @@ module tmr_write_merge
   // port decisions
   logic clear_wanted;
   logic clear_lost;
-  logic port_lost;
   logic rearm_blocked;
   logic rearm_load;
   logic rearm_wait;
@@ -116,8 +115,7 @@ module tmr_write_merge
   assign clear_wanted = candidate_valid & ~superseded;
   assign clear_lost = held_valid & (held_macro == candidate_macro) & (held_row != candidate_row);
   assign push = clear_wanted & ~clear_lost;
-  assign port_lost = clear_wanted & clear_lost;
-  assign clear_loss = port_lost;
+  assign clear_loss = clear_wanted & clear_lost;
 
   // A new rearm never shares a write with the held one, because the two may
   // carry different fields and the data register has one field set.
@@ -127,16 +125,18 @@ module tmr_write_merge
   assign rearm_wait = rearm_valid & rearm_blocked;
 
   // A rearm held behind a clear starts a run of held rearms in its macro, which
-  // a rearm into that macro at every edge keeps going. The run costs nothing
-  // until a clear of its macro loses the port to it. When that happens and the
-  // run goes on, we ask for a gap, once a run, which reaches the merge five
-  // edges later and ends the run.
+  // a rearm into that macro at every edge would keep going. When the fourth
+  // rearm of a run has to wait, we ask for a gap, which reaches the merge five
+  // edges later and ends the run. Only a stream into one macro makes such a
+  // run: rearms spread over the connections put four words in a row into one
+  // macro of one partition too rarely to cost the rearm port anything.
+  // run_count is the held rearm's place in its run less one, held at 3.
   logic held_same_macro;
   logic run_goes_on;
 
   assign held_same_macro = held_valid & (held_macro == rearm_macro);
   assign run_goes_on = rearm_wait & held_same_macro;
-  assign port_hold = run_goes_on & port_lost & ~run_asked;
+  assign port_hold = run_goes_on & (run_count == 2'(RUN_GAP - 2));
 
   // rearm history
   always_ff @(posedge clk) begin
@@ -153,7 +153,7 @@ module tmr_write_merge
     recent_index <= {recent_index[HISTORY-2:0], rearm_index};
     held_armed <= rearm_armed;
     held_fields <= rearm_fields;
-    run_asked <= run_goes_on & (run_asked | port_lost);
+    run_count <= ~run_goes_on ? 2'd0 : (&run_count) ? run_count : run_count + 2'd1;
   end
 
   // expiry word

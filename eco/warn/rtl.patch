@@ -630,22 +630,18 @@ diff -ruN a/rtl/tmr_store.sv b/rtl/tmr_store.sv
 diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
 --- a/rtl/tmr_write_merge.sv
 +++ b/rtl/tmr_write_merge.sv
-@@ -6,9 +6,11 @@
- // write of a rearm to its own row. A rearm that loses is held for one edge. A
+@@ -7,7 +7,9 @@
  // candidate is pushed and cleared together, or dropped when a rearm of its entry
  // has loaded since its read or when a held rearm of another row owns its port.
--// A run of held rearms that holds back a clear of its macro and goes on asks
--// once for a gap in the rearm stream, so that held rearms hold back their
--// macro's clears for at most six merges.
-+// A run of held rearms that holds back a clear or warning of its macro and goes
-+// on asks once for a gap in the rearm stream, so that held rearms hold back
-+// their macro's writes for at most six merges. A warning candidate takes the
-+// same path, and its write sets the spare bit of its slot instead of clearing
-+// the armed bit.
+ // A run of held rearms that reaches its fourth rearm asks for a gap in the
+-// rearm stream, so that held rearms own a port for at most eight merges.
++// rearm stream, so that held rearms own a port for at most eight merges. A
++// warning candidate takes the same path, and its write sets the spare bit of
++// its slot instead of clearing the armed bit.
  module tmr_write_merge
    import tmr_pkg::*;
  #(
-@@ -33,6 +35,7 @@
+@@ -32,6 +34,7 @@
  
    // candidate
    input  logic                                candidate_valid,
@@ -653,15 +649,15 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
    input  logic [LATE_WIDTH-1:0]               candidate_late,
    input  logic [CLASS_WIDTH-1:0]              candidate_class,
    input  logic [MACRO_BITS-1:0]               candidate_macro,
-@@ -54,7 +57,7 @@
+@@ -53,7 +56,7 @@
    output logic [MACROS-1:0][ROW_WIDTH-1:0]    write_mask
  );
  
 -  localparam int FIELD_WIDTH = ENTRY_WIDTH - 1;
 +  localparam int FIELD_WIDTH = ENTRY_WIDTH - 2;
    localparam int HISTORY = 5;
+   localparam int RUN_GAP = 4;
  
-   // new rearm
 @@ -68,7 +71,7 @@
    assign rearm_macro = rearm_index[ROW_BITS +: MACRO_BITS];
    assign rearm_row = rearm_index[ROW_BITS-1:0] ^ rearm_index[INDEX_WIDTH-1:ROW_BITS];
@@ -671,32 +667,15 @@ diff -ruN a/rtl/tmr_write_merge.sv b/rtl/tmr_write_merge.sv
  
    // rearms of the last edges, newest first
    // Entry 0 is also the held rearm when it lost its port. The oldest entry is
-@@ -117,7 +120,7 @@
+@@ -115,7 +118,7 @@
+   assign clear_wanted = candidate_valid & ~superseded;
    assign clear_lost = held_valid & (held_macro == candidate_macro) & (held_row != candidate_row);
    assign push = clear_wanted & ~clear_lost;
-   assign port_lost = clear_wanted & clear_lost;
--  assign clear_loss = port_lost;
-+  assign clear_loss = port_lost & ~candidate_warn;
+-  assign clear_loss = clear_wanted & clear_lost;
++  assign clear_loss = clear_wanted & clear_lost & ~candidate_warn;
  
    // A new rearm never shares a write with the held one, because the two may
    // carry different fields and the data register has one field set.
-@@ -126,11 +129,11 @@
-   assign rearm_load = rearm_valid & ~rearm_blocked;
-   assign rearm_wait = rearm_valid & rearm_blocked;
- 
--  // A rearm held behind a clear starts a run of held rearms in its macro, which
--  // a rearm into that macro at every edge keeps going. The run costs nothing
--  // until a clear of its macro loses the port to it. When that happens and the
--  // run goes on, we ask for a gap, once a run, which reaches the merge five
--  // edges later and ends the run.
-+  // A rearm held behind a clear or warning starts a run of held rearms in its
-+  // macro, which a rearm into that macro at every edge keeps going. The run
-+  // costs nothing until a clear or warning of its macro loses the port to it.
-+  // When that happens and the run goes on, we ask for a gap, once a run, which
-+  // reaches the merge five edges later and ends the run.
-   logic held_same_macro;
-   logic run_goes_on;
- 
 @@ -157,12 +160,14 @@
    end
  

@@ -1,3 +1,3 @@
 # a run of held rearms asks for no gap
-# expect hold_on_loss
-s/^  assign port_hold = run_goes_on & port_lost & ~run_asked;$/  assign port_hold = 1'b0;/
+# expect hold_on_fourth
+s/^  assign port_hold = run_goes_on & (run_count == 2'(RUN_GAP - 2));$/  assign port_hold = 1'b0;/
