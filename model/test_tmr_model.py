@@ -438,15 +438,18 @@ def test_second_review_case_2_one_connection_rearmed_every_cycle():
     assert store.entry(0) >> 15 == 1
 
     # 16 loses its port once, to the rearm that the clear of 8 held back, and
-    # is not recorded. Each clear starts a run of held rearms, and each run
-    # costs one word, three edges after the clear.
+    # is not recorded. Each clear starts a run of held rearms. The fourth rearm
+    # of the run waits at the third merge after the clear and asks for the gap,
+    # so each run costs one word, five edges after the clear, and holds the
+    # port for eight merges.
     lost = [event for event in store.partitions[0].events if event[0] == "lost"]
     assert [(event[2].row, event[2].lane) for event in lost] == [(locate(16).row, 0)]
     assert edges_of(store, 0, "recorded") == []
     clears = [locate(8).row + READ_TO_MERGE, locate(16).row + SWEEP_CYCLES + READ_TO_MERGE]
-    assert edges_of(store, 0, "gap") == [clear + 1 for clear in clears]
+    assert edges_of(store, 0, "held") == [edge for clear in clears for edge in range(clear, clear + 8)]
+    assert edges_of(store, 0, "gap") == [clear + 3 for clear in clears]
     refused = sorted(set(range(4 * SWEEP_CYCLES)) - set(accepted))
-    assert refused == [clear + 1 + HOLD_TO_ACCEPT for clear in clears]
+    assert refused == [clear + 3 + HOLD_TO_ACCEPT for clear in clears]
 
 
 @pytest.mark.parametrize("second_read", ["hit", "no hit"])
@@ -507,7 +510,9 @@ def test_stream_of_one_connection_holds_back_no_expiry(rate, timeout):
     STREAMED. The watched entry, in row 40, is armed later in class 4, at the fastest rate or
     stopped, and must be reported within the delivery bound of its deadline, or of the edge at
     which its arm is written when the class is stopped. Each of the two clears starts a run of
-    held rearms, which costs the rearm port exactly one cycle, three edges after the clear."""
+    held rearms. The fourth rearm of the run waits at the third merge after the clear and asks for
+    a gap, so the run holds the port for eight merges and costs the rearm port one cycle, five
+    edges after the clear."""
     store = Store()
     store.apb_write(0x040 + 4 * 4, rate)
     early = connection_at(STREAM_PARTITION, 3, 0, 20)
@@ -545,21 +550,23 @@ def test_stream_of_one_connection_holds_back_no_expiry(rate, timeout):
     clears = [edge for edge in held if edge - 1 not in held]
     assert clears[0] == 20 + READ_TO_MERGE
     assert len(clears) == 2
-    assert low == [clear + 1 + HOLD_TO_ACCEPT for clear in clears]
+    assert held == [edge for clear in clears for edge in range(clear, clear + 8)]
+    assert edges_of(store, STREAM_PARTITION, "gap") == [clear + 3 for clear in clears]
+    assert low == [clear + 3 + HOLD_TO_ACCEPT for clear in clears]
     assert edges_of(store, STREAM_PARTITION, "recorded") == []
 
 
 @pytest.mark.parametrize("following", ["same row", "other macro"])
 @pytest.mark.parametrize("revision", REVISIONS)
-def test_gap_when_the_second_rearm_of_a_run_waits(revision, following):
+def test_gap_when_the_fourth_rearm_of_a_run_waits(revision, following):
     """STREAMED alone is rearmed at every edge, or its rearms alternate with those of a connection
     in another macro of its partition, while row 20 of STREAMED's macro holds an entry that is
     expired (base) or inside its window (warn). The clear or spare-bit write of that entry at merge
     edge t holds back a rearm of STREAMED. When the rearm merging at t + 1 is for the same macro, it
-    waits behind the held one although both are for one row, and so do the rearms after it.
-    rearm_ready is then low for accept edge t + 3 alone, and the held rearms own the port at merges
-    t + 1 to t + 6. When that rearm is for another macro, the run ends with its first rearm and
-    costs nothing."""
+    waits behind the held one although both are for one row, and so do the rearms after it. The
+    fourth held rearm of the run, merging at t + 3, asks for a gap, so rearm_ready is low for
+    accept edge t + 5 alone, and the held rearms own the port at merges t + 1 to t + 8. When the
+    rearm at t + 1 is for another macro, the run ends with its first rearm and costs nothing."""
     store = Store(revision=revision)
     due = connection_at(STREAM_PARTITION, 3, 0, 20)
     if revision == "warn":
@@ -580,15 +587,57 @@ def test_gap_when_the_second_rearm_of_a_run_waits(revision, following):
     held = [event[2] for event in store.partitions[STREAM_PARTITION].events if event[0] == "held"]
     assert {request.row for request in held} == {locate(STREAMED).row}
     if following == "same row":
-        assert [request.merge_edge for request in held] == list(range(merge, merge + 6))
-        assert edges_of(store, STREAM_PARTITION, "gap") == [merge + 1]
-        assert low == [merge + 1 + HOLD_TO_ACCEPT]
+        assert [request.merge_edge for request in held] == list(range(merge, merge + 8))
+        assert edges_of(store, STREAM_PARTITION, "gap") == [merge + 3]
+        assert low == [merge + 3 + HOLD_TO_ACCEPT]
     else:
         assert [request.merge_edge for request in held] == [merge]
         assert edges_of(store, STREAM_PARTITION, "gap") == []
         assert low == []
         assert store.entry(other) == encode_entry(1, 1, 1023)
     assert store.entry(STREAMED) == encode_entry(1, 1, 1023)
+    assert decode_entry(store.entry(due)) == ((0, 0, 0, 0) if revision == "base" else (1, 1, 0, 10))
+
+
+@pytest.mark.parametrize("length", [3, 4])
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_run_of_three_held_rearms_is_free_and_four_ask_a_gap(revision, length):
+    """Row 20 of STREAMED's macro holds an entry that is expired (base) or inside its window (warn),
+    and its clear or spare-bit write at merge edge t holds back a rearm of STREAMED. STREAMED is
+    rearmed for the merges t to t + length - 1, and a connection in another macro of the partition
+    at all other edges, so the run of held rearms is exactly length long. A run of three ends
+    without a gap. A run of four asks for one at its fourth rearm, merging at t + 3, and
+    rearm_ready is low for accept edge t + 5 alone."""
+    store = Store(revision=revision)
+    due = connection_at(STREAM_PARTITION, 3, 0, 20)
+    if revision == "warn":
+        store.apb_write(0x080, 50)
+        store.load(due, encode_entry(1, 0, 10))
+    else:
+        store.load(due, encode_entry(1, 0, 0))
+    other = connection_at(STREAM_PARTITION, 4, 0, 10)
+    merge = 20 + READ_TO_MERGE
+
+    def words(edge):
+        if merge <= edge + REARM_TO_MERGE < merge + length:
+            return streamed_word(edge)
+        return encode_rearm(ARM, 1023, 1, other)
+
+    cycles = 3 * SWEEP_CYCLES
+    accepted, delivered = run(store, cycles, rearm=words)
+
+    assert edges_of(store, STREAM_PARTITION, "held") == list(range(merge, merge + length))
+    assert edges_of(store, STREAM_PARTITION, "lost") == []
+    if length == 3:
+        assert edges_of(store, STREAM_PARTITION, "gap") == []
+        assert accepted == list(range(cycles))
+    else:
+        assert edges_of(store, STREAM_PARTITION, "gap") == [merge + 3]
+        assert sorted(set(range(cycles)) - set(accepted)) == [merge + 3 + HOLD_TO_ACCEPT]
+    assert reported(delivered) == [due]
+    assert decode_expiry(delivered[0][1]).warning == (revision == "warn")
+    assert store.entry(STREAMED) == encode_entry(1, 1, 1023)
+    assert store.entry(other) == encode_entry(1, 1, 1023)
     assert decode_entry(store.entry(due)) == ((0, 0, 0, 0) if revision == "base" else (1, 1, 0, 10))
 
 
@@ -683,6 +732,51 @@ def test_backlog_with_a_stream_into_its_macro():
     assert all(later - earlier > SWEEP_CYCLES for earlier, later in zip(records, records[1:]))
     gaps = [edge + HOLD_TO_ACCEPT for edge in edges_of(store, 0, "gap")]
     assert low == sorted(set(gaps + [edge for loss in records for edge in record_hold(loss)]))
+
+
+SPREAD_SEEDS = range(1, 9)
+
+
+def spread_arms(seed):
+    generator = random.Random(seed)
+    connections = list(range(CONNECTIONS))
+    generator.shuffle(connections)
+    return [encode_rearm(ARM, 0, generator.randrange(CLASSES), connection) for connection in connections]
+
+
+@pytest.mark.parametrize("seed", SPREAD_SEEDS)
+@pytest.mark.parametrize("revision", REVISIONS)
+def test_spread_arms_keep_rearm_ready_high(revision, seed):
+    """Every connection is armed once, in random order and class, with a timeout of 0, one word
+    offered at every edge, every WINDOW at 0, class c at rate 0xFFFF >> c and expiry_ready high.
+    Each entry expires at its first read, so about one word a cycle is reported, and clears start
+    short runs of held rearms at random. A run asks for a gap only at its fourth rearm, which needs
+    four words in a row for one macro of one partition, and no run of these seeds gets that far,
+    so rearm_ready never falls while the arms are offered. With the gap at the second rearm of a
+    run, every one of these seeds lowered rearm_ready one to five times, and with it at the third,
+    seed 6 lowered it once (accept edge 8421)."""
+    store = Store(revision=revision)
+    for rate_class in range(CLASSES):
+        store.apb_write(0x040 + 4 * rate_class, FASTEST_RATE >> rate_class)
+        store.apb_write(0x080 + 4 * rate_class, 0)
+    words = deque(spread_arms(seed))
+    low = []
+    delivered = []
+    while words:
+        if not store.rearm_ready:
+            low.append(store.cycle)
+        result = store.step(words[0])
+        if result.accepted:
+            words.popleft()
+        if result.delivered is not None:
+            delivered.append((store.cycle - 1, result.delivered))
+    offered = store.cycle
+    delivered += run(store, 4 * SWEEP_CYCLES)[1]
+
+    assert low == []
+    assert offered == CONNECTIONS
+    assert expired(delivered) == reported(delivered)
+    assert sorted(reported(delivered)) == list(range(CONNECTIONS))
 
 
 def test_row_fairness_serves_rows_in_turn():
