@@ -556,6 +556,17 @@ def test_stream_of_one_connection_holds_back_no_expiry(rate, timeout):
     assert edges_of(store, STREAM_PARTITION, "recorded") == []
 
 
+def load_due_in_row_20(store, revision):
+    """An entry in row 20 of STREAMED's macro that is expired (base) or inside its window (warn)."""
+    due = connection_at(STREAM_PARTITION, 3, 0, 20)
+    if revision == "warn":
+        store.apb_write(0x080, 50)
+        store.load(due, encode_entry(1, 0, 10))
+    else:
+        store.load(due, encode_entry(1, 0, 0))
+    return due
+
+
 @pytest.mark.parametrize("following", ["same row", "other macro"])
 @pytest.mark.parametrize("revision", REVISIONS)
 def test_gap_when_the_fourth_rearm_of_a_run_waits(revision, following):
@@ -568,12 +579,7 @@ def test_gap_when_the_fourth_rearm_of_a_run_waits(revision, following):
     accept edge t + 5 alone, and the held rearms own the port at merges t + 1 to t + 8. When the
     rearm at t + 1 is for another macro, the run ends with its first rearm and costs nothing."""
     store = Store(revision=revision)
-    due = connection_at(STREAM_PARTITION, 3, 0, 20)
-    if revision == "warn":
-        store.apb_write(0x080, 50)
-        store.load(due, encode_entry(1, 0, 10))
-    else:
-        store.load(due, encode_entry(1, 0, 0))
+    due = load_due_in_row_20(store, revision)
     other = connection_at(STREAM_PARTITION, 4, 0, 10)
 
     def words(edge):
@@ -609,12 +615,7 @@ def test_run_of_three_held_rearms_is_free_and_four_ask_a_gap(revision, length):
     without a gap. A run of four asks for one at its fourth rearm, merging at t + 3, and
     rearm_ready is low for accept edge t + 5 alone."""
     store = Store(revision=revision)
-    due = connection_at(STREAM_PARTITION, 3, 0, 20)
-    if revision == "warn":
-        store.apb_write(0x080, 50)
-        store.load(due, encode_entry(1, 0, 10))
-    else:
-        store.load(due, encode_entry(1, 0, 0))
+    due = load_due_in_row_20(store, revision)
     other = connection_at(STREAM_PARTITION, 4, 0, 10)
     merge = 20 + READ_TO_MERGE
 
