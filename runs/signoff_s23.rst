@@ -88,7 +88,77 @@ Times are UTC, from the step records.
    * - warn partition: placement, flow to 6_final, extraction
      - 05:56 to 07:58
      - built
-   * - base top: flow from synthesis (global route: no overflow, -34.1 ps
-       of setup in the flow's estimate before its ECO stages)
-     - from 06:58
-     - in its first detailed route at 08:06
+   * - base partition sign-off of ``7_eco`` at cb42e78, by hand
+       (``signoff run signoff/tmr_partition.toml -D rev=base -j 4``, its own
+       ``--out``)
+     - 08:06 to 08:48
+     - SIGNOFF PASS, 29 checks: setup +12.7 ps at SS, hold +5.8 ps at FF,
+       24,455 cells at synthesis, 3,159 um2, 165,410 um of wire, 31.26 mW;
+       ``bench`` 15 of 15, ``gatesim`` 24 of 24, ``mutants`` with seven
+       survivors named in its notes
+   * - warn partition: hold ECO, SLVT swaps, slew repair
+     - 07:58 to 09:14
+     - built
+   * - warn partition: useful skew (``7_skew``)
+     - 09:14 to 09:34
+     - failed: the detailed route of the new clock buffers ended with no
+       marker but with unrouted nets ("the detailed route left unrouted
+       nets"); ``u_extract.candidate_macro[1]`` stood at -8.9 ps in the
+       stage's own estimate, with too little room on its launch side for the
+       shift. The warn partition's sign-off and the warn top were not run
+   * - base top: flow from synthesis to ``6_final``, extraction, hold cell
+       trim
+     - 06:58 to 10:24
+     - built: detailed route 2 h 46 min (peak 25 GB), the flow's final
+       report at +10.1 ps of setup
+   * - base top: routing repair (``7_route``)
+     - from 10:24
+     - running when the machine stopped; the log ends at 11:28
+
+End
+---
+
+s23 ended there: the step records and results were kept in its build folder,
+but the partition RTL changed again before the run could go on (design review
+F3), so none of its layouts is of the current RTL. Its base partition
+sign-off is the only complete sign-off of F2's RTL. Run s24 takes over.
+
+The warn partition's ``7_skew`` failure was reproduced on s23's ``7_slew``
+afterwards. The two nets without wires, ``eco_skew_net_11471`` and
+``eco_skew_net_11476``, each from a new clock buffer to its register, had no
+global-route guides: the stage inserted its buffers before it opened the
+incremental global route, which then took a new net only where legalization
+moved one of its pins into another gcell, and the router leaves a net without
+guides alone. A second incremental route with the nets reconnected gave them
+none either. With the route opened before the first buffer, all 18 changed
+nets had guides and ``7_skew`` routed with no marker and no unrouted net (24
+minutes, 12 clock buffers and one scan-input buffer at 8 registers,
+``u_extract.candidate_macro[1]`` still at -8.9 ps in the stage's estimate).
+
+Shift hops on the routed base top
+---------------------------------
+
+After the run, sign-off's ``parasitics`` and ``slack`` checks alone were run
+on the base top's ``6_final`` of s23 (``signoff run signoff/tmr_store.toml -D
+rev=base -D stage=6_final --only parasitics,slack``, its own ``--out``), to
+see chain 2's hops between ``core_clk`` and ``apb_pclk`` after the tree. The
+check failed on one hold path inside ``g_class[5]`` (-2.7 ps at FF, in both
+modes), which the stages after ``6_final`` repair. Shift mode, from the
+reports of each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hop
+     - setup at SS, TT, FF (ns)
+     - hold
+   * - ``scan_lockup_top_chain2`` to ``u_apb_bridge.apb_prdata[28]``
+       (core_clk to apb_pclk)
+     - 4.09, 4.28, 4.37
+     - not among the five worst of the apb_pclk group at any corner (the
+       fifth: +36.3, +19.9, +11.7 ps)
+   * - ``u_apb_bridge.u_acknowledge_sync.sync_out`` to
+       ``scan_lockup_apb_chain2`` (apb_pclk to core_clk)
+     - 4.56, 4.60, 4.63
+     - not among the five worst of the core_clk group at any corner (the
+       fifth: +27.5, +17.1, +6.5 ps)

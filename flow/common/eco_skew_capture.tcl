@@ -133,6 +133,13 @@ foreach entry [lsort -real -index 1 $endpoints] {
     incr left
     continue
   }
+  # The new nets are made inside the incremental global route. One made before it gets a route
+  # only if legalization takes one of its pins to another gcell: in the warn partition's 7_skew
+  # of run s23, two such nets kept their gcells, had no guides and stayed unrouted.
+  if {![llength $new_cells]} {
+    source $::env(FASTROUTE_TCL)
+    global_route -start_incremental
+  }
   set clock_pin [get_pins $flop_name/CLK]
   set flop [sta::sta_to_db_inst [get_cells $flop_name]]
   lassign [$flop getLocation] x y
@@ -167,9 +174,7 @@ foreach entry [lsort -real -index 1 $endpoints] {
 }
 
 if {[llength $new_cells]} {
-  source $::env(FASTROUTE_TCL)
   remove_fillers
-  global_route -start_incremental
   eco_legalize_new_cells $new_cells
   foreach net [lsort -unique $changed_nets] {
     set wire [$net getWire]

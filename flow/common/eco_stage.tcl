@@ -100,34 +100,6 @@ proc eco_twin {inst from to} {
 # tree's non-default rules off for the route as in eco_route.tcl; the route must leave no
 # marker and no unrouted net
 proc eco_detailed_route {report args} {
-  eco_route_on_guides $report {*}$args
-  if {[design_is_routed]} {
-    return
-  }
-
-  # A net whose wire was destroyed while none of its cells moved can come out of the
-  # incremental global route without guides, and the router then leaves it alone (the
-  # warn partition's 7_skew of run s23). Such nets are listed, reconnected inside a new
-  # incremental global route so that it takes them, and routed once more.
-  set unrouted [eco_unrouted_nets]
-  puts "ECO: [llength $unrouted] unrouted nets after the detailed route: [lmap net $unrouted {$net getName}]"
-  global_route -start_incremental
-  foreach net $unrouted {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      error "unrouted net [$net getName] has no cell pin to reconnect"
-    }
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  eco_route_on_guides $report {*}$args
-  if {![design_is_routed -verbose]} {
-    error "the detailed route left unrouted nets twice"
-  }
-}
-
-proc eco_route_on_guides {report args} {
   set rules {}
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
@@ -144,6 +116,14 @@ proc eco_route_on_guides {report args} {
   set markers [eco_router_markers $report]
   if {$markers > 0} {
     error "the detailed route left $markers violations, see $report"
+  }
+
+  # A net without guides is left alone by the router. Another incremental global route
+  # gives it none while its pins stay in their gcells, so the nets are named and the stage
+  # stops.
+  if {![design_is_routed]} {
+    set unrouted [eco_unrouted_nets]
+    error "the detailed route left [llength $unrouted] nets unrouted: [lmap net $unrouted {$net getName}]"
   }
 }
 
