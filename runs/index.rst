@@ -438,3 +438,24 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 
      - 
      - dfcd857
+   * - s23
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout with F2's merge; base partition SIGNOFF PASS (setup +12.7 ps at SS, hold +5.8 ps at FF), warn partition stopped in its useful-skew stage on two unrouted nets, base top routed (2 h 46 min of detailed route) and in its routing repair when the machine stopped; superseded by F3 (see signoff_s23.rst)
+     - +12.7 (partition)
+     - 
+     - +5.8 (partition)
+     - 0 (base top)
+     - 
+     - 3,159 (partition)
+     - cb42e78
+   * - s24
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout with F3's merge, from 15:09 on 2026-12-30 (see signoff_s24.rst)
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - f102ff1
