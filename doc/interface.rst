@@ -187,12 +187,16 @@ has ended, with two exceptions, both where an expired entry meets rearms at its
 macro's write port (see `Requests that meet`_).
 
 - When the clear of an expired entry, or in ``warn`` the write of a warning,
-  makes a rearm for another row of its macro wait a cycle, and the word
-  accepted next is for the same macro, that word has to wait behind the first.
-  ``rearm_ready`` is then low for one cycle, five cycles after that word was
-  accepted. Each later rearm into the macro would otherwise wait behind the one
-  before, and the gap ends this within six cycles. It happens at most once per
-  word reported.
+  makes a rearm for another row of its macro wait a cycle, each word accepted
+  next for the same macro waits behind the one before. If the three words
+  accepted after the first are all for that macro of that partition, the
+  third of them waits as the fourth in a row, and ``rearm_ready`` is low for
+  one cycle, five cycles after it was accepted. Each later rearm into the
+  macro would otherwise wait behind the one before, and the gap ends this
+  within eight cycles. It happens at most once per word reported, and only
+  under a stream of rearms into one macro: words spread over the connections
+  put four in a row into one macro of one partition with odds of 1 in 128
+  for each of the last three.
 - When the clear of an expired entry loses its macro's write port at two
   reads of its row in a row, the block lowers ``rearm_ready`` for two cycles
   one sweep later, so that the row gets its port at its next read. The two cycles fall just before that
@@ -353,8 +357,8 @@ the specification's five cycles. The outcomes where requests meet are these.
      - the later one stands
    * - an arm and a clear for different rows of one macro
      - the clear is written, the arm one cycle later, ahead of any new clear.
-       If the next word is for the same macro, ``rearm_ready`` is low for one
-       cycle (see `Rearm port`_)
+       If the next three words are for the same macro, ``rearm_ready`` is low
+       for one cycle (see `Rearm port`_)
    * - a clear and an arm that waited from the cycle before, in one macro
      - the arm is written. The entry is not reported, its row keeps its turn,
        and it is read again one sweep later. After a second such loss the row
@@ -387,9 +391,9 @@ points as an expiry and its clear, so the same offsets apply.
    * - arm or disarm of another connection in the same row, at any edge
      - the warning is reported, and the word is applied as usual
    * - a warning and an arm for different rows of one macro
-     - the spare bit is written, the arm one cycle later. If the next word is
-       for the same macro, ``rearm_ready`` is low for one cycle (see `Rearm
-       port`_)
+     - the spare bit is written, the arm one cycle later. If the next three
+       words are for the same macro, ``rearm_ready`` is low for one cycle (see
+       `Rearm port`_)
    * - a warning and an arm that waited from the cycle before, in one macro
      - the arm is written. The warning is not reported, ``rearm_ready`` is not
        lowered for it, and the entry is offered again at the next read of its

@@ -184,18 +184,23 @@ port at every merge and every clear of another row of the macro would be
 dropped at every read. Two rules, both driven by the partition output
 ``req_hold``, keep such losses short and rare.
 
-The first ends every run of held rearms within six merges. A run starts at
+The first ends every run of held rearms within eight merges. A run starts at
 merge edge t, when a clear or warning write takes its macro's port from a new
-rearm for another row, which is held. If the rearm merging at t + 1 is for the
-same macro, it has to wait behind the held one, and the partition raises
-``req_hold`` after edge t + 1 for one cycle. The top lowers ``rearm_ready`` for
-the accept edge t + 3 (``HOLD_TO_ACCEPT`` = 2), so the merge at t + 6 gets no
-new rearm. The rearm held from t + 5 is written there and the port is free from
-t + 7. Held rearms therefore own a port at the merges t + 1 to t + 6 at most. A
-run that ends with its first rearm, as with rearms spread over the macros,
-costs the rearm port nothing, and a longer one costs it one cycle. Without
-another clear or warning write of the same macro in the six merges before it,
-a clear never loses its port.
+rearm for another row, which is held. Each rearm for the same macro that merges
+after it waits behind the one before, so the run goes on while such rearms come
+at every merge. If the rearm merging at t + 3 is the fourth in a row for that
+macro, it has to wait behind the third, and the partition raises ``req_hold``
+after edge t + 3 for one cycle. The top lowers ``rearm_ready`` for the accept
+edge t + 5 (``HOLD_TO_ACCEPT`` = 2), so the merge at t + 8 gets no new rearm.
+The rearm held from t + 7 is written there and the port is free from t + 9.
+Held rearms therefore own a port at the merges t + 1 to t + 8 at most. A run
+that ends within three rearms costs the rearm port nothing, and a longer one
+costs it one cycle. Rearms spread over the connections rarely make one:
+after a clear has held a rearm back, the next three words must all be for the
+same macro of the same partition, with odds of 1 in 128 each. A stream into
+one macro makes one at every clear of that macro that holds a rearm back.
+Without another clear or warning write of the same macro in the eight merges
+before it, a clear never loses its port.
 
 The second bounds repeated losses. The extractor keeps a bit per row that is
 set when the row's candidate loses its port and cleared when a later candidate
