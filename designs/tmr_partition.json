@@ -48,9 +48,9 @@
       "+test=rxbus +seed=5",
       "+test=resets +seed=6",
       "+test=collide +seed=7",
-      "+test=one_partition +seed=8",
+      "+test=one_partition+spread +seed=8",
       "+test=ratemax +seed=9 +cycles=140000",
-      "+test=hog +seed=10",
+      "+test=hog+held_runs +seed=10",
       "+test=fairness +seed=11 +conns=32768 +cycles=70000",
       "+test=race +seed=12"
     ]

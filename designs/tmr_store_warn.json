@@ -59,14 +59,14 @@
       "+test=workload +seed=2 +warnings=1",
       "+test=backpressure+rxbus +seed=3",
       "+test=resets+one_partition +seed=6",
-      "+test=collide+hog +seed=7",
+      "+test=collide+hog+held_runs +seed=7",
       "+test=ratemax+race +seed=9 +cycles=140000 +warnings=1",
       "+test=fairness+workload +seed=11 +conns=32768 +cycles=70000",
       "+test=warn_once+warn_room +seed=13",
       "+test=warn_rearm+warn_rotation +seed=14",
       "+test=warn_backpressure +seed=15",
       "+test=warn_window +seed=16",
-      "+test=warn_resets +seed=17"
+      "+test=warn_resets+spread +seed=17"
     ]
   },
   "spec": "doc/spec.rst",

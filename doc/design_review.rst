@@ -295,7 +295,8 @@ runs are runs of the warn bench (``eco/warn/tb.patch``).
      - None in hardware. Warnings are best effort under write-port contention,
        as under back-pressure, and the lost-clear rule stays for expiries only,
        because blanking ``rearm_ready`` for an advisory word costs more than
-       it saves. Since F2 a run of held rearms lasts at most six cycles.
+       it saves. Since F2 and F3 a run of held rearms lasts at most eight
+       cycles.
      - model test of the held-rearm chain (pass)
    * - W6
      - An entry inside its window goes unwarned with the port idle after a
@@ -376,12 +377,39 @@ Changes after the RTL freeze
      - Three changes in the partition, pins and floorplan unchanged. A rearm
        that waits behind one held by a clear or warning write raises
        ``req_hold`` for one cycle, which ends the run of held rearms within
-       six merges. A clear of an expiry that loses its port at two reads of
+       six merges (at the fourth rearm of a run and within eight merges since
+       F3). A clear of an expiry that loses its port at two reads of
        its row in a row fills the lost-clear record, whatever its lateness. A
        candidate that loses its port leaves its row waiting and unserved.
        Specification sections "Extraction", "Write-port merge" and "Lost
        clears", and interface sections "Rearm port", "Sweep and extraction"
        and "Requests that meet" give the rules.
-     - merge properties ``hold_on_second`` and ``clear_loss_when_lost``
-       with their mutants; bench tests of both cases in both revisions; model
-       tests
+     - merge property ``clear_loss_when_lost`` with its mutant (the gap's
+       property is ``hold_on_fourth`` since F3); bench tests of both cases in
+       both revisions; model tests
+   * - F3
+     - F2's gap came when the second rearm of a run of held rearms waited.
+       Arms of all 32,768 connections in random order at one word a cycle,
+       timeout 0 and ``expiry_ready`` high, so that about one expiry a cycle
+       is delivered, lowered ``rearm_ready`` for 2 of 32,771 cycles in two of
+       four seeds: a clear held back a rearm and the next word happened to be
+       for the same macro of the same partition. The warn bench's workload
+       with warnings on took 6,777 words in 6,778 cycles. The sheet's one
+       rearm a cycle was missed for traffic that holds nothing back.
+     - moderate
+     - The gap comes when the fourth rearm of a run waits, once a run, so
+       runs of two or three held rearms cost nothing and every run still ends
+       within eight merges. A gap only at a port that a run takes from a clear
+       was tried first and dropped: a run that held nothing back then went on
+       until the next clear of its macro lost its port, and a lone expired
+       entry under a stream into its macro was reported 112 cycles after its
+       deadline in the model, against the bound of 82. Pins, outline and
+       macro placement unchanged.
+     - merge property ``hold_on_fourth`` with the mutants
+       ``port_hold_none``, ``port_hold_third`` and ``run_count_wraps``;
+       bench ``spread`` (arms of all connections in random order, four
+       passes) and ``held_runs`` (runs of two, three and four held rearms),
+       both revisions, both levels, which fail on F2's RTL; model tests
+       ``test_gap_when_the_fourth_rearm_of_a_run_waits``,
+       ``test_run_of_three_held_rearms_is_free_and_four_ask_a_gap`` and
+       ``test_spread_arms_keep_rearm_ready_high``

@@ -1,16 +1,17 @@
 name,figure,value
 tmr_partition-base,bench_apb_max_wait,5
 tmr_partition-base,bench_burst_per_cycle,1
-tmr_partition-base,bench_collide_ready_gaps,108
-tmr_partition-base,bench_collide_ready_holds,12
-tmr_partition-base,bench_collide_ready_low_cycles,132
+tmr_partition-base,bench_collide_ready_gaps,101
+tmr_partition-base,bench_collide_ready_holds,19
+tmr_partition-base,bench_collide_ready_low_cycles,139
 tmr_partition-base,bench_expiry_per_cycle,1
-tmr_partition-base,bench_hog_backlog_ready_gaps,241
-tmr_partition-base,bench_hog_backlog_ready_holds,9
-tmr_partition-base,bench_hog_ready_gaps,6
-tmr_partition-base,bench_hog_ready_holds,1
+tmr_partition-base,bench_hog_backlog_ready_gaps,217
+tmr_partition-base,bench_hog_backlog_ready_holds,28
+tmr_partition-base,bench_hog_ready_gaps,5
+tmr_partition-base,bench_hog_ready_holds,2
 tmr_partition-base,bench_one_partition_per_cycle,1
 tmr_partition-base,bench_rearm_per_cycle,1
+tmr_partition-base,bench_spread_ready_low_cycles,0
 tmr_partition-base,bench_sweep_cycles,64
 tmr_partition-base,bench_worst_wait_ticks,475
 tmr_partition-base,cell_area_um2,3158.52
@@ -27,17 +28,18 @@ tmr_partition-base,timed_endpoints,15551
 tmr_partition-base,wire_length_um,165424
 tmr_partition-warn,bench_apb_max_wait,5
 tmr_partition-warn,bench_burst_per_cycle,1
-tmr_partition-warn,bench_collide_ready_gaps,108
-tmr_partition-warn,bench_collide_ready_holds,12
-tmr_partition-warn,bench_collide_ready_low_cycles,132
+tmr_partition-warn,bench_collide_ready_gaps,101
+tmr_partition-warn,bench_collide_ready_holds,19
+tmr_partition-warn,bench_collide_ready_low_cycles,139
 tmr_partition-warn,bench_expiry_per_cycle,1
-tmr_partition-warn,bench_hog_backlog_ready_gaps,241
-tmr_partition-warn,bench_hog_backlog_ready_holds,9
-tmr_partition-warn,bench_hog_ready_gaps,6
-tmr_partition-warn,bench_hog_ready_holds,1
+tmr_partition-warn,bench_hog_backlog_ready_gaps,217
+tmr_partition-warn,bench_hog_backlog_ready_holds,28
+tmr_partition-warn,bench_hog_ready_gaps,5
+tmr_partition-warn,bench_hog_ready_holds,2
 tmr_partition-warn,bench_one_partition_per_cycle,1
 tmr_partition-warn,bench_rearm_per_cycle,1
 tmr_partition-warn,bench_row_of_three_warnings,1
+tmr_partition-warn,bench_spread_ready_low_cycles,0
 tmr_partition-warn,bench_sweep_cycles,64
 tmr_partition-warn,bench_warn_probe_latency,108
 tmr_partition-warn,bench_warnings_skipped,1310
@@ -58,16 +60,17 @@ tmr_partition-warn,warn_cells_added,3131
 tmr_partition-warn,wire_length_um,253041
 tmr_store-base,bench_apb_max_wait,5
 tmr_store-base,bench_burst_per_cycle,1
-tmr_store-base,bench_collide_ready_gaps,108
-tmr_store-base,bench_collide_ready_holds,12
-tmr_store-base,bench_collide_ready_low_cycles,132
+tmr_store-base,bench_collide_ready_gaps,101
+tmr_store-base,bench_collide_ready_holds,19
+tmr_store-base,bench_collide_ready_low_cycles,139
 tmr_store-base,bench_expiry_per_cycle,1
-tmr_store-base,bench_hog_backlog_ready_gaps,241
-tmr_store-base,bench_hog_backlog_ready_holds,9
-tmr_store-base,bench_hog_ready_gaps,6
-tmr_store-base,bench_hog_ready_holds,1
+tmr_store-base,bench_hog_backlog_ready_gaps,217
+tmr_store-base,bench_hog_backlog_ready_holds,28
+tmr_store-base,bench_hog_ready_gaps,5
+tmr_store-base,bench_hog_ready_holds,2
 tmr_store-base,bench_one_partition_per_cycle,1
 tmr_store-base,bench_rearm_per_cycle,1
+tmr_store-base,bench_spread_ready_low_cycles,0
 tmr_store-base,bench_sweep_cycles,64
 tmr_store-base,bench_worst_wait_ticks,475
 tmr_store-base,cell_area_um2,3000.86
@@ -86,17 +89,18 @@ tmr_store-base,timed_endpoints,18190
 tmr_store-base,wire_length_um,464118
 tmr_store-warn,bench_apb_max_wait,5
 tmr_store-warn,bench_burst_per_cycle,1
-tmr_store-warn,bench_collide_ready_gaps,108
-tmr_store-warn,bench_collide_ready_holds,12
-tmr_store-warn,bench_collide_ready_low_cycles,132
+tmr_store-warn,bench_collide_ready_gaps,101
+tmr_store-warn,bench_collide_ready_holds,19
+tmr_store-warn,bench_collide_ready_low_cycles,139
 tmr_store-warn,bench_expiry_per_cycle,1
-tmr_store-warn,bench_hog_backlog_ready_gaps,241
-tmr_store-warn,bench_hog_backlog_ready_holds,9
-tmr_store-warn,bench_hog_ready_gaps,6
-tmr_store-warn,bench_hog_ready_holds,1
+tmr_store-warn,bench_hog_backlog_ready_gaps,217
+tmr_store-warn,bench_hog_backlog_ready_holds,28
+tmr_store-warn,bench_hog_ready_gaps,5
+tmr_store-warn,bench_hog_ready_holds,2
 tmr_store-warn,bench_one_partition_per_cycle,1
 tmr_store-warn,bench_rearm_per_cycle,1
 tmr_store-warn,bench_row_of_three_warnings,1
+tmr_store-warn,bench_spread_ready_low_cycles,0
 tmr_store-warn,bench_sweep_cycles,64
 tmr_store-warn,bench_warn_probe_latency,108
 tmr_store-warn,bench_warnings_skipped,1310

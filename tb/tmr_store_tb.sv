@@ -12,8 +12,8 @@ module tmr_store_tb;
   localparam int READY_LOW_MOST = 32640;
   localparam int CLEAR_SLACK = 32;
   localparam int RESCUE_REPORT = 16;
-  localparam int GAP_SECOND = 5;
-  localparam int GAP_FIRST = 6;
+  localparam int GAP_FIRST = 8;
+  localparam int GAP_LAST = 5;
   localparam int APB_WAIT_LIMIT = 12;
   localparam logic [31:0] ID_VALUE = 32'h544D_5200;
   localparam int MAX_ERRORS = 20;
@@ -570,7 +570,8 @@ module tmr_store_tb;
   longint ready_low_cycles = 0;
   longint ready_low_start = UNKNOWN_EDGE;
   bit     low_fits_gap [$];
-  int     accepted_key [8];
+  int     accepted_key [16];
+  logic [31:0] accepted_word [16];
   longint hold_starts [$];
   longint ready_gaps = 0;
   longint ready_holds = 0;
@@ -581,6 +582,9 @@ module tmr_store_tb;
   logic [23:0] expiry_waiting_word = '0;
   logic [575:0] rxbus_history [4];
   longint ready_delay_max = 0;
+  bit     ready_watch = 1'b0;
+  longint ready_watch_low = UNKNOWN_EDGE;
+  longint ready_watch_accepts = 0;
 
   always @(posedge core_clk) begin
     bit enter_now;
@@ -646,17 +650,25 @@ module tmr_store_tb;
     if (core_phase == PHASE_RESET && rearm_ready) begin
       fail("rearm_ready high while the core is in reset");
     end
-    accepted_key[cycle & 7] = -1;
+    accepted_key[cycle & 15] = -1;
     if (rearm_valid && rearm_ready && core_phase != PHASE_START) begin
       if (core_phase == PHASE_RESET) begin
         fail($sformatf("rearm word %08h accepted in reset", rearm_data));
       end else begin
         accept_word(rearm_data, cycle);
-        if (!rearm_data[31]) accepted_key[cycle & 7] = macro_key(int'(rearm_data[14:0]));
+        accepted_word[cycle & 15] = rearm_data;
+        if (!rearm_data[31]) accepted_key[cycle & 15] = macro_key(int'(rearm_data[14:0]));
       end
       if (!direct_drive && rearm_queue.size() > 0) void'(rearm_queue.pop_front());
     end
     if (core_phase == PHASE_RUN && rearm_valid) offered_cycles++;
+
+    // rearm_ready under a stream that must not lower it
+    if (ready_watch && core_phase == PHASE_RUN && rearm_valid && !rearm_ready && ready_watch_low == UNKNOWN_EDGE) begin
+      ready_watch_low = cycle;
+      fail($sformatf("rearm_ready low at edge %0d with rearm_valid high, after %0d words of the stream were accepted; words accepted at edges %0d to %0d: %s",
+                     cycle, accepts - ready_watch_accepts, cycle - GAP_FIRST, cycle - 1, recent_words_text(cycle - GAP_FIRST, cycle - 1)));
+    end
 
     // rearm_ready outside reset and the clearing pass
     if (core_phase == PHASE_RUN) begin
@@ -666,8 +678,7 @@ module tmr_store_tb;
           low_fits_gap.delete();
         end
         ready_low_cycles++;
-        low_fits_gap.push_back(accepted_key[(cycle - GAP_SECOND) & 7] >= 0 &&
-                               accepted_key[(cycle - GAP_SECOND) & 7] == accepted_key[(cycle - GAP_FIRST) & 7]);
+        low_fits_gap.push_back(run_fits_gap(cycle));
       end else if (ready_low_start != UNKNOWN_EDGE) begin
         end_ready_stretch();
         ready_low_start = UNKNOWN_EDGE;
@@ -699,9 +710,34 @@ module tmr_store_tb;
     return ((conn >> 9) & 15) * 8 + partition_of(conn);
   endfunction
 
-  function automatic string key_text(int key);
-    if (key < 0) return "no word";
-    return $sformatf("partition %0d macro %0d", key % 8, key / 8);
+  function automatic string recent_words_text(longint first, longint last);
+    string text;
+    int conn;
+    text = "";
+    for (longint e = first; e <= last; e++) begin
+      if (text != "") text = {text, ", "};
+      if (accepted_key[e & 15] < 0) begin
+        text = {text, "none"};
+      end else begin
+        conn = int'(accepted_word[e & 15][14:0]);
+        text = {text, $sformatf("%0d (partition %0d macro %0d row %0d)", conn, partition_of(conn), (conn >> 9) & 15, row_of(conn))};
+      end
+    end
+    return text;
+  endfunction
+
+  // A gap at accept edge L comes from the merge at L - 2, where the word
+  // accepted at L - 5 waited as the fourth of a run of held rearms. The run
+  // began when a clear took the port from the word accepted at L - 8, and
+  // the three words after it were for the same macro of the same partition.
+  function automatic bit run_fits_gap(longint low_edge);
+    int key;
+    key = accepted_key[(low_edge - GAP_FIRST) & 15];
+    if (key < 0) return 1'b0;
+    for (longint e = low_edge - GAP_FIRST + 1; e <= low_edge - GAP_LAST; e++) begin
+      if (accepted_key[e & 15] != key) return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   // A record hold is two low cycles, and each partition holds at most once in
@@ -725,10 +761,10 @@ module tmr_store_tb;
   endfunction
 
   // A low stretch splits into gaps and record holds. A gap is one cycle whose
-  // words accepted GAP_FIRST and GAP_SECOND edges before were for one macro of
-  // one partition (a word accepted at edge a merges at a + 3, and req_hold
+  // words accepted GAP_FIRST to GAP_LAST edges before were all for one macro
+  // of one partition (a word accepted at edge a merges at a + 3, and req_hold
   // after edge h blocks the accept edge h + 2). Two gaps never touch, because
-  // the word between them would have to belong to both runs. A hold covers two
+  // their words would make one run, which asks once. A hold covers two
   // cycles, and holds of different partitions may overlap. We take the split
   // with the fewest holds: states are after a gap, or inside a run of hold
   // cycles one long, odd or even.
@@ -791,9 +827,8 @@ module tmr_store_tb;
     end
     if (last_state < 0) begin
       if (length == 1) begin
-        fail($sformatf("rearm_ready low for one cycle at edge %0d, and the words accepted %0d and %0d edges before (%s, %s) do not make a gap",
-                       ready_low_start, GAP_FIRST, GAP_SECOND,
-                       key_text(accepted_key[(ready_low_start - GAP_FIRST) & 7]), key_text(accepted_key[(ready_low_start - GAP_SECOND) & 7])));
+        fail($sformatf("rearm_ready low for one cycle at edge %0d, and the words accepted %0d to %0d edges before are not all for one macro of one partition: %s",
+                       ready_low_start, GAP_FIRST, GAP_LAST, recent_words_text(ready_low_start - GAP_FIRST, ready_low_start - GAP_LAST)));
       end else begin
         fail($sformatf("rearm_ready low for %0d cycles from edge %0d, which no set of gaps and two-cycle record holds makes up",
                        length, ready_low_start));
@@ -2231,7 +2266,7 @@ module tmr_store_tb;
     stream_stop = 1'b1;
 
     // A clear loses its port only to a run of held rearms that the winning
-    // clear of another victim started in the six merges before it, and each
+    // clear of another victim started in the eight merges before it, and each
     // loss costs one sweep. Each victim loses at most once to each of the
     // others, and their words can stand ahead of it.
     bound = DELIVERY_BOUND + ($size(victims) - 1) * (SWEEP + 1);
@@ -2289,8 +2324,9 @@ module tmr_store_tb;
 
   // A lone expiry in a macro rearmed at every accept edge. The clear of the
   // first entry holds back one of the streamed rearms, and the run of held
-  // rearms that follows ends with a gap within six merges, long before the
-  // victim is read. The victim's clear then starts a run of its own.
+  // rearms that follows asks for a gap at its fourth rearm and ends within
+  // eight merges, long before the victim is read. The victim's clear then
+  // starts a run of its own.
   task automatic hog_expiry_case(input int class_id, input int timeout);
     int rows [$];
     int row;
@@ -2675,6 +2711,170 @@ module tmr_store_tb;
   endtask
 
   // -------------------------------------------------------------------
+  // Every connection armed once a pass, in random order, at one word a cycle
+  // with timeout 0 and a random class. Each entry expires at its first read,
+  // so the expiry port also takes about one word a cycle. A clear holds back
+  // about one rearm in 128, and the next word is for the same macro of the
+  // same partition once in 128, so a run of held rearms reaches its second
+  // rearm about twice a pass and its fourth about once in 8,000 passes.
+  // rearm_ready must stay high while the stream is offered. Four passes make
+  // sure that a merge asking for a gap at the second rearm is caught.
+  localparam int SPREAD_PASSES = 4;
+
+  task automatic run_spread();
+    int order [CONNS];
+    int wrong;
+    longint offered_start;
+    longint accepted_start;
+    longint reports_start;
+    longint waited;
+    longint low_cycles;
+
+    power_on();
+    set_rate(0, 32'h0);
+    for (int k = 1; k < CLASSES; k++) set_rate(k, 32'h1000 + random_below(32'hF000));
+    low_cycles = 0;
+
+    for (int pass = 0; pass < SPREAD_PASSES; pass++) begin
+      for (int c = 0; c < CONNS; c++) order[c] = c;
+      for (int i = CONNS - 1; i > 0; i--) begin
+        int j;
+        int swap;
+        j = random_below(i + 1);
+        swap = order[i];
+        order[i] = order[j];
+        order[j] = swap;
+      end
+
+      // the stream, watched for rearm_ready low
+      @(negedge core_clk);
+      offered_start = offered_cycles;
+      accepted_start = accepts;
+      reports_start = transfers;
+      low_cycles -= ready_low_cycles;
+      ready_watch_low = UNKNOWN_EDGE;
+      ready_watch_accepts = accepts;
+      ready_watch = 1'b1;
+      foreach (order[i]) rearm_queue.push_back(arm_word(order[i], random_below(CLASSES), 0));
+      wait_rearm_drain(2 * CONNS);
+      ready_watch = 1'b0;
+      low_cycles += ready_low_cycles;
+      $display("spread pass %0d: %0d words accepted in %0d cycles with rearm_valid high", pass,
+               accepts - accepted_start, offered_cycles - offered_start);
+
+      // one report of each entry
+      waited = 0;
+      while (transfers - reports_start < CONNS && waited < 4000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      wait_cycles(2 * SWEEP + DELIVERY_BOUND);
+      wrong = 0;
+      for (int c = 0; c < CONNS; c++) begin
+        if (report_count[c] != pass + 1) begin
+          wrong++;
+          if (wrong <= 5) fail($sformatf("spread pass %0d: connection %0d reported %0d times in all, expected %0d", pass, c, report_count[c], pass + 1));
+        end
+      end
+      if (wrong > 0) fail($sformatf("spread pass %0d: %0d connections not reported exactly once", pass, wrong));
+    end
+    $display("FIGURE spread_ready_low_cycles %0d", low_cycles);
+    finish_run();
+  endtask
+
+  // -------------------------------------------------------------------
+  // Runs of held rearms of a set length. The clear of an expired entry at
+  // merge t holds back a rearm of another row of its macro. That connection
+  // is rearmed for the merges t to t + length - 1, and a connection of
+  // another macro of the partition at every other edge, so the run is exactly
+  // that long. Runs of two and three leave rearm_ready high, and a run of four
+  // lowers it for the one accept edge five after its fourth word.
+  localparam int READ_TO_MERGE = 4;
+  localparam int REARM_TO_MERGE = 3;
+
+  task automatic run_held_runs();
+    int partition;
+    int macro;
+    int row;
+    int due;
+    int streamed;
+    int other;
+    int prior;
+    longint read_residue;
+    longint read_edge;
+    longint minimum;
+    longint merge;
+    longint fourth_edge;
+    longint gaps_before;
+    longint holds_before;
+    longint low_edges [$];
+    logic [31:0] word;
+
+    power_on();
+    set_rate(6, 32'h0);
+    set_rate(7, 32'h0);
+    quiet_check = 1'b1;
+    partition = random_below(8);
+    macro = random_below(16);
+    row = random_below(64);
+    due = conn_of(partition, macro, random_below(4), row);
+    streamed = conn_of(partition, macro, random_below(4), (row + 1 + random_below(63)) % 64);
+    other = conn_of(partition, (macro + 1 + random_below(15)) % 16, random_below(4), random_below(64));
+    direct_drive = 1'b1;
+    @(negedge core_clk);
+    find_read(due, read_residue, minimum);
+
+    for (int length = 2; length <= 4; length++) begin
+      read_edge = next_edge_like(read_residue, 40);
+      merge = read_edge + READ_TO_MERGE;
+      prior = report_count[due];
+      gaps_before = ready_gaps;
+      holds_before = ready_holds;
+      low_edges.delete();
+      fourth_edge = UNKNOWN_EDGE;
+      drive_at(read_edge - 12, arm_word(due, 7, 0));
+
+      // one word at every edge, and the edges at which none was taken
+      for (longint at_edge = read_edge - 11; at_edge <= merge + 16; at_edge++) begin
+        if (at_edge + REARM_TO_MERGE >= merge && at_edge + REARM_TO_MERGE < merge + length) begin
+          word = arm_word(streamed, 6, 1023);
+          if (at_edge + REARM_TO_MERGE == merge + 3) fourth_edge = at_edge;
+        end else begin
+          word = arm_word(other, 6, 1023);
+        end
+        drive_at(at_edge, word);
+        if (accepted_key[at_edge & 15] < 0) low_edges.push_back(at_edge);
+      end
+      wait_report(due, prior + 1, 2 * SWEEP + DELIVERY_BOUND, "clear that starts a run");
+      wait_cycles(SWEEP);
+
+      // the clear won its port at the read, so the run began at its merge
+      if (last_report_edge[due] != read_edge + minimum - 4) begin
+        fail($sformatf("held runs: entry %0d read at edge %0d reported at edge %0d, expected %0d",
+                       due, read_edge, last_report_edge[due], read_edge + minimum - 4));
+      end
+      $display("held runs: run of %0d from merge %0d, rearm_ready low at %0d edges%s", length, merge, low_edges.size(),
+               (low_edges.size() > 0) ? $sformatf(" from edge %0d", low_edges[0]) : "");
+      if (length < 4 && low_edges.size() != 0) begin
+        fail($sformatf("run of %0d held rearms from merge %0d lowered rearm_ready at edge %0d; a run of two or three costs the rearm port nothing",
+                       length, merge, low_edges[0]));
+      end
+      if (length == 4 && (low_edges.size() != 1 || low_edges[0] != fourth_edge + 5)) begin
+        fail($sformatf("run of four held rearms from merge %0d lowered rearm_ready at %0d edges%s, expected edge %0d alone, five after the fourth word",
+                       merge, low_edges.size(), (low_edges.size() > 0) ? $sformatf(" from edge %0d", low_edges[0]) : "",
+                       fourth_edge + 5));
+      end
+      if (ready_gaps - gaps_before != ((length == 4) ? 1 : 0) || ready_holds != holds_before) begin
+        fail($sformatf("run of %0d held rearms: %0d gaps and %0d record holds of rearm_ready counted, expected %0d and 0",
+                       length, ready_gaps - gaps_before, ready_holds - holds_before, (length == 4) ? 1 : 0));
+      end
+    end
+
+    direct_drive = 1'b0;
+    finish_run();
+  endtask
+
+  // -------------------------------------------------------------------
   // Slow class clocks. Rates of 400 to 624 in steps of 32 all end in 10000
   // (binary), so an accumulator whose bit 4 is held high gains 16 on every
   // step. The first tick comes 6,722 to 10,486 cycles after the write, and a
@@ -2753,29 +2953,8 @@ module tmr_store_tb;
     end
   endfunction
 
-  initial begin
-    for (int c = 0; c < CONNS; c++) begin
-      expect_lateness[c] = -1;
-      report_count[c] = 0;
-      fair_member[c] = 1'b0;
-      fair_worst[c] = 0;
-      traffic_skip[c] = 1'b0;
-    end
-    for (int k = 0; k < CLASSES; k++) begin
-      rate_pending[k] = 1'b0;
-      rate_next[k] = 0;
-    end
-    wipe_model();
-
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("cycles=%d", run_cycles));
-    void'($value$plusargs("conns=%d", run_conns));
-    rng = rng ^ (longint'(seed) * 64'hD1B5_4A32_D192_ED03);
-    for (int i = 0; i < 8; i++) void'(random32());
-    $display("test %s seed %0d core period %0.4f ns APB phase %0.3f ns", test_name, seed, core_period, apb_offset);
-
-    case (test_name)
+  task automatic run_one(input string name);
+    case (name)
       "directed": run_directed();
       "workload": run_workload();
       "backpressure": run_backpressure();
@@ -2800,8 +2979,58 @@ module tmr_store_tb;
         run_hog_backlog();
       end
       "race": run_race();
-      default: fail($sformatf("unknown test %s", test_name));
+      "spread": run_spread();
+      "held_runs": run_held_runs();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  function automatic void split_tests(string text, ref string names [$]);
+    int start;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == "+") begin
+        names.push_back(text.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Several tests in one run, each after the bench's own state is set back,
+  // so that the runs fit the sign-off limit of twelve
+  initial begin
+    string tests [$];
+    for (int c = 0; c < CONNS; c++) begin
+      expect_lateness[c] = -1;
+      report_count[c] = 0;
+      fair_member[c] = 1'b0;
+      fair_worst[c] = 0;
+      traffic_skip[c] = 1'b0;
+    end
+    for (int k = 0; k < CLASSES; k++) begin
+      rate_pending[k] = 1'b0;
+      rate_next[k] = 0;
+    end
+    wipe_model();
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", run_cycles));
+    void'($value$plusargs("conns=%d", run_conns));
+    rng = rng ^ (longint'(seed) * 64'hD1B5_4A32_D192_ED03);
+    for (int i = 0; i < 8; i++) void'(random32());
+    $display("test %s seed %0d core period %0.4f ns APB phase %0.3f ns", test_name, seed, core_period, apb_offset);
+
+    split_tests(test_name, tests);
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        wait_cycles(SWEEP);
+        restart_bench();
+        rng = rng ^ (longint'(seed + i) * 64'hD1B5_4A32_D192_ED03);
+        $display("test %s", tests[i]);
+      end
+      run_one(tests[i]);
+    end
 
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -2814,11 +3043,14 @@ module tmr_store_tb;
     longint limit_cycles;
     longint extra_cycles;
     longint extra_conns;
+    string tests [$];
     extra_cycles = 0;
     extra_conns = 0;
     void'($value$plusargs("cycles=%d", extra_cycles));
     void'($value$plusargs("conns=%d", extra_conns));
-    limit_cycles = 150000 + 2 * extra_cycles + 4 * extra_conns;
+    void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name, tests);
+    limit_cycles = (150000 + 2 * extra_cycles + 4 * extra_conns) * tests.size();
     limit_ns = real'(limit_cycles) * 0.9412;
     #(limit_ns);
     $display("ERROR watchdog expired at %0.1f ns in test %s", $realtime, test_name);
