@@ -358,7 +358,23 @@ proc route_eco {attempt} {
   utl::warn FLW 895 "DRT-1231 at [$inst getName]/$pin_name: [llength [lsort -unique $cleared]] nets around it routed again (attempt [expr {$attempt + 1}])"
   route_eco [expr {$attempt + 1}]
 }
+# The tree's non-default rules come off for the route and go back on after it, as in
+# eco_route.tcl and eco_stage.tcl: with them in place, the ECO route of run s24's base
+# partition stood at 114 spacing markers on the trees of the write banks' clock gates
+# through every pass.
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rules [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
 route_eco 0
+foreach pair $rules {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
 # The router can also end with markers left, which writes a database that sign-off's routing
 # check would fail (643 in run t7's ECO, most of them spacing to the supply rails)
 set markers 0
