@@ -450,8 +450,8 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - cb42e78
    * - s24
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout with F3's merge, from 15:09 on 2026-12-30 (see signoff_s24.rst)
-     - running
+     - make signoff of both revisions from a clean checkout with F3's merge, from 15:09 on 2026-12-30; both partitions routed without markers, base partition's hold ECO failed on 114 spacing markers on clock-gate trees with their non-default rules in place; stopped for s25 (see signoff_s24.rst)
+     - base partition +10.0, flow estimate
      - 
      - 
      - 
@@ -459,3 +459,14 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 
      - 
      - f102ff1
+   * - s25
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout with F3's merge and the hold ECO's route without the tree's non-default rules, from 18:45 on 2026-12-30 (see signoff_s25.rst)
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0c7f626

@@ -34,9 +34,38 @@ Times are UTC, from the step records.
    * - step
      - time
      - result
-   * - started
-     - 15:09
-     - both partitions' floorplans
+   * - base partition: synthesis to ``6_final``
+     - 15:09 to 16:23
+     - built: 23,826 cells at synthesis (24,455 with F2's merge), detailed
+       route 43 min with no marker, the flow's final report at +10.0 ps of
+       setup
+   * - warn partition: synthesis on the base floorplan to ``6_final``
+     - 15:15 to 17:19
+     - built: 26,402 cells at synthesis, detailed route 68 min with no
+       marker, the flow's final report at -15.1 ps of setup, which its SLVT,
+       slew and skew stages are there to take
+   * - base partition: hold ECO (``7_eco``)
+     - 16:25 to 17:39
+     - failed: one hold buffer, then a detailed route that stood at 114
+       metal-spacing markers on the trees of the write banks' clock gates
+       (``clknet_0_u_merge.g_port[*].bank_clk`` and their leaves, against
+       VSS, VDD and neighbours on M1 and M2) through every pass, across one
+       DRT-1231 retry of 333 nets. The tree's non-default rules were in place
+       for that route, which the other ECO stages take off
+   * - warn partition: hold ECO
+     - from 17:23
+     - running when the run was stopped
+
+End
+---
+
+s24 was stopped at 18:44. Its base partition could not go on: ``make
+signoff`` replays a recorded failure at the same commit, and a checkout
+brought forward would have had its warn partition's floorplan, which that
+step always makes again, and everything after it redone. The hold ECO now
+takes the rules off for its route (0c7f626), and run s25 starts from a clean
+checkout of that commit. s24's base partition ``6_final`` was kept to try
+the mended stage on (see runs/signoff_s25.rst).
 
 Checkout brought forward
 ------------------------

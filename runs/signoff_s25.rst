@@ -1,0 +1,35 @@
+s25: make signoff of both revisions with F3's merge and the mended hold ECO
+==========================================================================
+
+Commit 0c7f626 was cloned into an empty folder under ``/var/cache``, where later
+working sessions find the checkout, its file dates and its build folder as
+they were, and ``make signoff`` began there at 18:45 UTC on 2026-12-30, as root
+with an empty HOME and only PATH, PDK_ROOT, FLOW_HOME and PYTHON_EXE in the
+environment, at ``nice 5``. The build folder was empty.
+
+Against s24's b8beb79 the commit changes the hold ECO (``flow/common/eco_hold.tcl``:
+the clock tree's non-default rules off for its detailed route, which s24's base
+partition failed on) and the bench (``spread`` and ``held_runs``, the gap
+classified by four words, the figures in ``runs/signoff.csv``). The RTL is that
+of s24 (design review F3). The partitions' layout figures in
+``runs/signoff.csv`` are still those of s23, so the partitions' ``record``
+check will fail on them until they are recorded from this run.
+
+The mended hold ECO was also run by hand on s24's base partition
+``6_final`` (``make eco-partition`` in s24's checkout brought to 0c7f626),
+beside this run.
+
+Progress
+--------
+
+Times are UTC, from the step records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - started
+     - 18:45
+     - both partitions from synthesis

@@ -17,22 +17,28 @@ logic at its centre, and the bus pins on the west and east edges. The routed
 partition is pictured in [runs/partition_first_route.rst](runs/partition_first_route.rst).
 
 **Status.** At this commit neither revision is signed off at either level.
-The partition's write-port merge changed after the RTL freeze (design review
-F2: a rearm of one connection at every accept edge could hold back its
-macro's expiries without bound), so every layout that an earlier run signed
-off is of the old RTL. Run s23, `make signoff` of both revisions at both
-levels from a clean checkout of commit b3f6d31, which holds the change, began
-at 03:57 UTC on 2026-12-30 and is recorded in
-[runs/signoff_s23.rst](runs/signoff_s23.rst). It was started again at
-f6e2fe9, which moves the partition's register-tree root off a weak VDD rail
-in the base as in the warn revision, and its checkout was brought to cb42e78,
-the bench for the change, while it ran. By 08:30 UTC it had rebuilt the base
-partition (setup +12.7 ps at SS, hold +5.8 ps at FF, 0.50% drop, 24,455
-cells at synthesis; sign-off of the new bench on it was still running), the
-warn partition up to its ECO stages, and the base top up to its first
-detailed route (no global-route overflow). Neither top was signed off when
-this commit was made. A whole run takes longer than one working session,
-so its end depends on its build folder being kept.
+The partition's write-port merge changed twice after the RTL freeze: F2 (a
+rearm of one connection at every accept edge could hold back its macro's
+expiries without bound) and F3 (F2's gap at the second rearm of a run cost
+the rearm port cycles under traffic spread over the connections; the gap now
+comes at the fourth), both in the design review's table of changes after the
+freeze. Every layout that a run signed off is therefore of older RTL. Run s25,
+`make signoff` of both revisions at both levels from a clean checkout of
+commit 0c7f626, which holds F3, its bench and a mended hold ECO, began at 18:45
+UTC on 2026-12-30 and is recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst),
+with its state when this commit was made. The commits after 0c7f626 change
+records and documents only. s24, at f102ff1 and b8beb79, routed both
+partitions of F3 without markers and then failed the base partition's hold
+ECO on 114 spacing markers on clock-gate trees, which the ECO's route met with
+the tree's non-default rules in place (runs/signoff_s24.rst); it was stopped
+for s25. A whole run takes longer than one working session (s23, of F2's RTL,
+took 2 h 46 min for the base top's first detailed route alone), so s25 goes on
+in its own checkout and build folder under `/var/cache` in the next session,
+at the same commit, from the steps it has recorded. Its partitions' `record`
+check will fail on layout figures that `runs/signoff.csv` still holds from s23
+until they are recorded from s25 (`signoff run --record`). s23
+(runs/signoff_s23.rst) signed off the base partition of F2's RTL (SIGNOFF
+PASS: +12.7 ps of setup at SS, +5.8 ps of hold at FF) and ended with it.
 
 The base top in particular is not signed off at the delivered commit, nor at
 any earlier one for the stage that is handed off. The base's last complete
@@ -40,11 +46,12 @@ sign-off (runs s14 and s17, commits d0a9251 and 74df771: SIGNOFF PASS at both
 levels) was of the top's `7_vt`. `make signoff` and `make handoff` have since
 signed off and handed off the top's `7_hold`, the hold-buffer stage, which on
 the base netlist adds one buffer and two routed nets (trial t14) and had only
-a timing sign-off there. s23 signs off `7_hold`.
+a timing sign-off there. s25 signs off `7_hold`.
 
-The figures in the tables below come from the runs that they name, all of
-the RTL before F2 unless a row names s23. They stand for the layout as it was
-then, and are kept until s23 replaces them: the base partition (p7) and top
+The layout figures in the tables below come from the runs that they name,
+all of the RTL before F2 unless a row names s23. They stand for the layout as
+it was then, and are kept until s25 replaces them; the bench rows are of the
+current RTL: the base partition (p7) and top
 (t13) passed sign-off with +14.8 ps and +10.5 ps of setup at SS; the warn
 partition (pw6) was open on its two goals alone (3,131 cells added against
 2,200; 57.2% against 55%); the warn top (tw7) was taken through trials only.
@@ -54,7 +61,7 @@ sign-off (runs/index.rst). Release 1.0 is not declared. See "What is open".
 
 The RTL froze at commit 818e711 (see "RTL freeze" in the specification). The
 changes since have their reasons in the design review: F1, the scan order and
-its lockup latches, and F2, the merge. The bench's coverage is checked on
+its lockup latches, and F2 and F3, the merge. The bench's coverage is checked on
 every landing. The figures below come from the runs named in
 [runs/index.rst](runs/index.rst), at the commits given there.
 
@@ -71,11 +78,11 @@ every landing, and reports when the locked files are not found.
 |---|---|---|---|
 | setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt; t12: -17.2 ps); flat +1.2 ps at SS | p7, 37362d3; t13, 7c1ce53; s14, d0a9251 and s17, 74df771 (clean checkouts, the same figures) |
 | hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top +2.4 ps at FF (sign-off); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins | p7; t13, 7c1ce53; s14, d0a9251 |
-| rearm accepted per cycle | 1.0 | 1.0 | bench workload, 510244c |
-| expiry delivered per cycle | 1.0 | 1.0 | bench workload, 510244c |
-| sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload, 510244c |
-| rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c |
-| clear written after its read | within 5 cycles | 4.5 | bench race, 510244c |
+| rearm accepted per cycle | 1.0 | 1.0 in the workload (both revisions, warnings on in warn); `rearm_ready` never low while all 32,768 connections are armed in random order at one word a cycle (`spread`, four passes) | bench of 909e76d (F3's RTL), both levels |
+| expiry delivered per cycle | 1.0 | 1.0 | bench workload of 909e76d |
+| sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload of 909e76d |
+| rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c; passes in the bench of 909e76d |
+| clear written after its read | within 5 cycles | 4.5 | bench race, 510244c; passes in the bench of 909e76d |
 | port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
 | SLVT share | at most 28% of cells | 6.78% of the block's cells (the top's 4 SLVT clock cells from the port-skew stage included) | p7, t13 (`make check-vt-mix`) |
 | partition utilization | 51% base, 55% with the drop | 51.3% routed, outline 109.512 x 122.580 um frozen | p6, 91e98b7 |
@@ -100,33 +107,52 @@ every landing, and reports when the locked files are not found.
 | partition utilization | 55% with the drop | 57.2% routed | pw6 |
 | cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,131 a partition; 1,034 at the top | pw5 and pw6 (one synthesis); tw0 |
 | outline and pins | those of the base | sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros or partitions, rows, grid) pass at both levels | pw6; tw6 (against the base's 7_hold of trial t14) |
-| throughput | 1.0 rearm and 1.0 word a cycle, 64-cycle sweep | 1.0, 1.0 (both types), 64 cycles on the warn bench | pw6 sign-off `bench` |
+| throughput | 1.0 rearm and 1.0 word a cycle, 64-cycle sweep | 1.0, 1.0 (both types), 64 cycles on the warn bench, the workload with warnings on taking 6,778 words in 6,778 cycles | bench of 909e76d (F3's RTL), both levels |
 
 ## What is open
 
 - Neither revision is signed off at this commit, and release 1.0 is not
-  declared. The merge change (design review F2) needs both partitions and
-  both tops laid out and signed off again; s23 does that, and its status is
-  in runs/signoff_s23.rst. The warning revision also waits on the transport
-  firmware team's approval of the warning semantics. The specification,
-  interface and model cover both revisions (180 model tests pass), the
-  review of the drop's plan is in the design review (W1 to W9), `eco/warn/`
-  holds the RTL and bench patches that `make warn-sources` applies to copies
-  under `build/warn/src`, and `make ci-warn` runs the warn bench at both
-  levels on every landing.
-- The merge change costs the rearm port cycles in two cases, both stated in
-  the interface ("Rearm port"): one cycle when the second rearm of a run
-  waits behind one that a clear held back, and two cycles one sweep after a
-  row's second port loss in a row. The model's burst study with a rearm of
-  one connection of macro 0 at every accept edge gives 262 low cycles while
-  32,767 expired entries drain (242 gap, 20 record), all reported 131 cycles
-  before the alias point. Uniform traffic, which spreads rearms over the
-  partitions, gives none in the model's mid-traffic test (2,000 cycles).
+  declared. The merge changes (design review F2 and F3) need both partitions
+  and both tops laid out and signed off again; s25 does that, and its status
+  is in runs/signoff_s25.rst. The warning revision also waits on the
+  transport firmware team's approval of the warning semantics. The
+  specification, interface and model cover both revisions (200 model
+  tests pass), the review of the drop's plan is in the design review (W1 to
+  W9), `eco/warn/` holds the RTL and bench patches that `make warn-sources`
+  applies to copies under `build/warn/src`, and `make ci-warn` runs the warn
+  bench at both levels on every landing.
+- The merge costs the rearm port cycles in two cases, both stated in the
+  interface ("Rearm port"): one cycle when the fourth rearm of a run of held
+  rearms waits, which only a stream of rearms into one macro makes, and two
+  cycles one sweep after a row's second port loss in a row. The model's
+  burst study with a rearm of one connection of macro 0 at every accept edge
+  gives 275 low cycles while 32,767 expired entries drain (220 gap, 56
+  record, one cycle both), all reported 131 cycles before the alias point
+  (262 low cycles with F2's gap at the second rearm). Arms of all 32,768
+  connections in random order at one word a cycle, timeout 0 and
+  `expiry_ready` high, keep `rearm_ready` high throughout in the model
+  (eight seeds, both revisions) and in the bench's `spread` test (four
+  passes, both revisions, both levels); with F2's rule every model seed
+  lowered it one to five times. The rule's odds still allow a gap under such
+  traffic: four words in a row for one macro of one partition after a clear
+  held back the first.
 - The shift constraints now time chain 2's hops between `core_clk` and
   `apb_pclk` as synchronous paths for setup and hold, with the crossing
   exceptions on the bridge's registers alone. On a placed top with ideal
-  clocks the hops have 4.6 ns of setup and 5.0 ns of hold; their figures
-  after the tree come from s23's sign-off of the tops, not yet run.
+  clocks the hops have 4.6 ns of setup and 5.0 ns of hold. After the tree,
+  on s23's routed base top of F2's RTL (`6_final`, before its ECO stages;
+  sign-off's `slack` check alone), the core_clk-to-apb_pclk hop
+  (`scan_lockup_top_chain2` to `u_apb_bridge.apb_prdata[28]`) had 4.09 ns
+  of setup at SS, 4.28 at TT and 4.37 at FF, and the apb_pclk-to-core_clk
+  hop (`u_apb_bridge.u_acknowledge_sync.sync_out` to
+  `scan_lockup_apb_chain2`) 4.56, 4.60 and 4.63 ns. The hold reports list
+  the five worst paths of each clock group, and neither hop was among them
+  at any corner (the fifth stood at +11.7 ps in the apb_pclk group and +6.5
+  ps in the core_clk group at FF), so their own hold figures were not
+  read. The same check failed on one functional and shift hold path inside
+  `g_class[5]` (-2.7 ps at FF), which the ECO stages after `6_final` exist
+  for. The hops' figures at sign-off come from s25's sign-off of both
+  tops.
 - Warn partition (run pw6, `make warn-partition`, sign-off of `7_skew`):
   setup, hold, slew and drop pass, with thin margins (+3.4 ps of setup at
   SS, +6.7 ps of hold at FF, 313.8 ps of slew against 320). They came from
