@@ -136,6 +136,12 @@ every landing, and reports when the locked files are not found.
   lowered it one to five times. The rule's odds still allow a gap under such
   traffic: four words in a row for one macro of one partition after a clear
   held back the first.
+- Bench run time: sign-off notes that the warn bench's runs take longer than
+  its 40 s (126 s at the top and 63 s at the partition in all, on a loaded
+  machine, for 909e76d), which makes `gatesim` and `mutants` slow; the base
+  bench's took 84 s and 61 s of wall time. `hog_expiry` prints negative
+  "cycles after its deadline" for some victims, as it did before F3; the
+  figure's reference was not traced.
 - The shift constraints now time chain 2's hops between `core_clk` and
   `apb_pclk` as synchronous paths for setup and hold, with the crossing
   exceptions on the bridge's registers alone. On a placed top with ideal
