@@ -17,7 +17,11 @@ check will fail on them until they are recorded from this run.
 
 The mended hold ECO was also run by hand on s24's base partition
 ``6_final`` (``make eco-partition`` in s24's checkout brought to 0c7f626),
-beside this run.
+beside this run, from 18:46: it placed the same hold buffer
+(``eco_hold_buffer_6144`` ahead of ``u_merge.g_port[0].bank_armed_mask[3]``'s
+scan input), its route read 0 markers after the first pass, and it wrote
+``7_eco`` with its GDS by 18:58, where s24's stage had stood at 114 markers
+for 74 minutes. That database was not signed off.
 
 Progress
 --------
