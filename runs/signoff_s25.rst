@@ -34,6 +34,19 @@ Times are UTC, from the step records.
    * - step
      - time
      - result
-   * - started
-     - 18:45
-     - both partitions from synthesis
+   * - base partition: floorplan (with synthesis)
+     - 18:45 to 18:50
+     - built
+   * - base partition: placement to ``6_final``
+     - from 18:50
+     - in its detailed route at 19:39
+   * - warn partition: synthesis, floorplan from the base, placement
+     - 18:50 to 19:06
+     - built
+   * - warn partition: tree to ``6_final``
+     - from 19:06
+     - in its detailed route at 19:39
+
+The working session ended at about 19:45 with both partitions in their first
+detailed route, which a session's end stops; ``make signoff`` started again in
+this checkout at 0c7f626 goes on from the recorded steps.
