@@ -143,7 +143,8 @@ include scripts/checks.mk
 # levels (coverage since the RTL freeze), the partition through placement with
 # its floorplan check, early sign-off of both levels, and the bench of the
 # warning revision at both levels (eco/warn.mk), and the cases of make signoff's step
-# records (tests/cases/signoff_step_cases.sh)
+# records (tests/cases/signoff_step_cases.sh) and of the shift-hop report
+# (tests/cases/shift_hops_cases.sh)
 SIGNOFF_CORES ?= 4
 
 .PHONY: ci ci-model ci-function-partition ci-function-store ci-flow ci-steps
@@ -153,6 +154,7 @@ ci:
 
 ci-steps:
 	tests/cases/signoff_step_cases.sh scripts/signoff_step.sh
+	tests/cases/shift_hops_cases.sh scripts/report_shift_hops.py
 
 ci-model:
 	python3 -m pytest -q model
@@ -272,6 +274,15 @@ TOP_SIGNOFF_STAGE = 7_hold
 
 signoff-store:
 	signoff run signoff/tmr_store.toml -D rev=$(REV) -D stage=$(TOP_SIGNOFF_STAGE) -j $(ROUTE_CORES)
+
+# Chain 2's path ends at its two lockup latches, between core_clk and apb_pclk, in shift
+# mode at every corner, from the per-endpoint slacks of a top's sign-off run; it reports,
+# and fails on a missing figure or a negative slack (scripts/report_shift_hops.py)
+SHIFT_HOPS_OUT_base = build/signoff/tmr_store-base
+SHIFT_HOPS_OUT_warn = build/warn/signoff_store
+.PHONY: report-shift-hops
+report-shift-hops:
+	python3 scripts/report_shift_hops.py $(SHIFT_HOPS_OUT_$(REV))
 
 # the partition's floorplan check of each revision's own flow configuration
 OWN_PARTITION_CHECK_base = check-partition
