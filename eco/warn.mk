@@ -206,14 +206,17 @@ warn-partition-vt: $(WARN_PARTITION_MEMORY_LIB)
 
 # Slew repair (flow/common/eco_slew.tcl, the top's stage) for the pins that the swaps leave
 # over their limit: a driving scan flop or buffer becomes the next larger one, its nets
-# routed again. Timed on 7_eco's extraction, whose wires 7_vt keeps.
+# routed again, and a net that no larger driver repairs is split by a buffer at its far
+# loads. Timed on 7_eco's extraction, whose wires 7_vt keeps.
+WARN_SLEW_SPLIT_BUFFER = BUFx4f_ASAP7_75t_SL
 warn-partition-slew: $(WARN_PARTITION_MEMORY_LIB)
 	@test -s $(WARN_PARTITION_RESULTS)/7_vt.odb || { echo "missing $(WARN_PARTITION_RESULTS)/7_vt.odb" >&2; exit 1; }
 	rm -f $(WARN_PARTITION_RESULTS)/7_slew.*
 	$(WARN_PARTITION_ORFS) NUM_CORES=$(WARN_ROUTE_CORES) run CORNER=WC \
 		RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=7_slew \
 		SLEW_FROM=7_vt SLEW_SPEF=$(WARN_VT_PARASITICS)/SS.spef \
-		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc SLEW_TARGET=$(WARN_VT_SLEW_TARGET)
+		REPORT_SDC=$(CURDIR)/flow/tmr_partition/func.sdc SLEW_TARGET=$(WARN_VT_SLEW_TARGET) \
+		SLEW_SPLIT_BUFFER=$(WARN_SLEW_SPLIT_BUFFER)
 	@test -s $(WARN_PARTITION_RESULTS)/7_slew.odb && test -s $(WARN_PARTITION_RESULTS)/7_slew.spef
 	grep -E '^SLEW:|FLW-079[7-9]' $(WARN_PARTITION_BUILD)/logs/7_slew.log
 

@@ -16,6 +16,15 @@
 # SLEW_SPEF    sign-off's SPEF of the session's corner
 # REPORT_SDC   the mode's constraints
 # SLEW_TARGET  ps that a repaired pin must come under
+# SLEW_SPLIT_BUFFER  where set, the buffer that splits a net which no larger driver repairs
+#
+# A net whose wire, not its driver, sets the slew gets no larger driver that helps: in the
+# warn partition of run s25 (F3's RTL), place9379's net of 24 loads over 40 x 63 um read
+# 362.2 ps at _25124_/A1, and 322.1 ps still with a BUFx24. Where SLEW_SPLIT_BUFFER is set,
+# such a net keeps its driver and gets that buffer at the centre of its far loads (those
+# further from the driver than half the furthest), which then drives them. The new nets are
+# made inside an incremental global route, so that they get guides (see eco_skew_capture.tcl).
+# After the route the stage extracts the level and fails if any pin is still over its limit.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_stage.tcl]
@@ -78,6 +87,7 @@ proc larger_masters {master} {
 }
 
 set origins [dict create]
+set split_drivers {}
 set violators [slew_violators]
 utl::info FLW 797 "[dict size $violators] pins over their slew limit"
 set resized {}
@@ -89,7 +99,7 @@ dict for {pin slew} $violators {
       set driver [$other getInst]
     }
   }
-  if {$driver eq "" || [$driver getName] in [lmap entry $resized {$entry getName}]} {
+  if {$driver eq "" || [$driver getName] in [lmap entry [concat $resized $split_drivers] {$entry getName}]} {
     puts "SLEW: $pin ($slew ps): no driver to resize, or resized already"
     continue
   }
@@ -106,18 +116,73 @@ dict for {pin slew} $violators {
   }
   if {$chosen eq ""} {
     $driver swapMaster $old
-    error "no larger cell than [$old getName] brings $pin under $::env(SLEW_TARGET) ps"
+    if {![info exists ::env(SLEW_SPLIT_BUFFER)]} {
+      error "no larger cell than [$old getName] brings $pin under $::env(SLEW_TARGET) ps"
+    }
+    puts "SLEW: $pin: no larger cell than [$old getName] helps; its net is split"
+    lappend split_drivers $driver
+    continue
   }
   lappend resized $driver
   dict set origins [$driver getName] [$driver getLocation]
 }
 
-if {[llength $resized]} {
+# Each net to split: its far loads get a buffer of their own at their centre
+set new_cells {}
+set split_nets {}
+if {[llength $split_drivers]} {
+  source $::env(FASTROUTE_TCL)
+  global_route -start_incremental
+}
+foreach driver $split_drivers {
+  set net ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] - dx dy
+    }
+  }
+  set loads {}
+  set furthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] - x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    lappend loads [list $iterm $x $y $distance]
+    set furthest [expr {max($furthest, $distance)}]
+  }
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign $load iterm x y distance
+    if {$distance > $furthest / 2} {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "no timing pin for $name"
+      }
+      lappend far $pin
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  set centre [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+  set buffer [insert_buffer -buffer_cell $::env(SLEW_SPLIT_BUFFER) -load_pins $far -location $centre \
+    -buffer_name eco_slew_buffer_ -net_name eco_slew_net_]
+  set cell [sta::sta_to_db_inst $buffer]
+  lappend new_cells $cell
+  lappend split_nets $net [[$cell findITerm Y] getNet]
+  puts "SLEW: [$cell getName] drives [llength $far] of the [llength $loads] loads of [$net getName], from $centre"
+}
+
+if {[llength $resized] || [llength $new_cells]} {
   remove_fillers
-  # only the resized cells move
+  # only the resized and new cells move
   set held {}
   foreach inst [$block getInsts] {
-    if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+    if {$inst ni $resized && $inst ni $new_cells && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend held $inst
     }
@@ -134,14 +199,22 @@ if {[llength $resized]} {
     lassign [$inst getLocation] new_x new_y
     set moved [ord::dbu_to_microns [expr {abs($new_x - $x) + abs($new_y - $y)}]]
     puts "SLEW: [$inst getName] placed [format %.3f $moved] um from where it stood"
-    if {$moved > 2.0} {
+    # with a split, the incremental global route gives moved cells' nets new guides
+    if {$moved > 2.0 && ![llength $split_drivers]} {
       error "[$inst getName] moved $moved um in legalization, beyond its nets' guides"
     }
   }
   # A larger flop's clock pin stands elsewhere in the cell, so its clock net is routed
   # again too: left alone, the leaf net of class_now[4] in the warn partition's pw6 missed
   # the new pin, and sign-off's extraction found the net open.
-  set nets {}
+  set nets $split_nets
+  foreach net $split_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "SLEW: [$net getName] routed again"
+  }
   foreach inst $resized {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -155,12 +228,27 @@ if {[llength $resized]} {
       }
     }
   }
+  if {[llength $split_drivers]} {
+    global_route -end_incremental
+  }
   eco_detailed_route $::env(REPORTS_DIR)/7_slew_drc.rpt -drc_report_iter_step 5 -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement
 }
-utl::info FLW 798 "[llength $resized] drivers resized: [lmap inst $resized {$inst getName}]"
+if {[llength $split_drivers]} {
+  # the split nets' slews on the level's own extraction of the new wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set left [slew_violators]
+  dict for {pin slew} $left {
+    puts "SLEW: $pin still at $slew ps"
+  }
+  if {[dict size $left]} {
+    error "[dict size $left] pins stay over their slew limit after the splits"
+  }
+}
+utl::info FLW 798 "[llength $resized] drivers resized, [llength $new_cells] nets split: [lmap inst [concat $resized $split_drivers] {$inst getName}]"
 
 eco_write_stage 7_slew
 utl::info FLW 799 "7_slew written"
