@@ -14,18 +14,18 @@ tmr_partition-base,bench_rearm_per_cycle,1
 tmr_partition-base,bench_spread_ready_low_cycles,0
 tmr_partition-base,bench_sweep_cycles,64
 tmr_partition-base,bench_worst_wait_ticks,475
-tmr_partition-base,cell_area_um2,3158.52
+tmr_partition-base,cell_area_um2,3100.5
 tmr_partition-base,core_area_um2,13312.1
 tmr_partition-base,die_area_um2,13424
 tmr_partition-base,excepted_endpoints,0
 tmr_partition-base,exceptions,1
-tmr_partition-base,hold_slack_ns,0.007014
+tmr_partition-base,hold_slack_ns,0.006144
 tmr_partition-base,period_ns,0.9412
-tmr_partition-base,power_mw,31.2571
-tmr_partition-base,setup_slack_ns,0.0121
-tmr_partition-base,synth_cells,24455
-tmr_partition-base,timed_endpoints,15551
-tmr_partition-base,wire_length_um,165424
+tmr_partition-base,power_mw,31.1131
+tmr_partition-base,setup_slack_ns,0.009997
+tmr_partition-base,synth_cells,23810
+tmr_partition-base,timed_endpoints,15556
+tmr_partition-base,wire_length_um,162131
 tmr_partition-warn,bench_apb_max_wait,5
 tmr_partition-warn,bench_burst_per_cycle,1
 tmr_partition-warn,bench_collide_ready_gaps,101
