@@ -457,16 +457,14 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 
      - 
      - 
-     - 
      - f102ff1
    * - s25
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout with F3's merge and the hold ECO's route without the tree's non-default rules, from 18:45 on 2026-12-30 (see signoff_s25.rst)
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - make signoff of both revisions from a clean checkout with F3's merge and the hold ECO's route without the tree's non-default rules, from 18:45 on 2026-12-30 (see signoff_s25.rst): base partition SIGNOFF PASS of 7_eco (with --record); base top in its first detailed route from 22:17; warn partition stopped at 7_slew (49 pins over the slew limit), and the mended stage (81711fd) gave a database on which 7_skew's route failed
+     - +10.0 ps at SS (base partition)
+     - 0
+     - +6.1 ps at FF (base partition)
+     - 0
+     - 0
+     - 3,100.5 um2 of cells (base partition)
      - 0c7f626

@@ -16,29 +16,34 @@ central strip between them with the two bus stages at its ends and the shared
 logic at its centre, and the bus pins on the west and east edges. The routed
 partition is pictured in [runs/partition_first_route.rst](runs/partition_first_route.rst).
 
-**Status.** At this commit neither revision is signed off at either level.
+**Status.** Neither revision is signed off at both levels at this commit.
 The partition's write-port merge changed twice after the RTL freeze: F2 (a
 rearm of one connection at every accept edge could hold back its macro's
 expiries without bound) and F3 (F2's gap at the second rearm of a run cost
 the rearm port cycles under traffic spread over the connections; the gap now
 comes at the fourth), both in the design review's table of changes after the
-freeze. Every layout that a run signed off is therefore of older RTL. Run s25,
-`make signoff` of both revisions at both levels from a clean checkout of
-commit 0c7f626, which holds F3, its bench and a mended hold ECO, began at 18:45
-UTC on 2026-12-30 and is recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst),
-with its state when this commit was made. The commits after 0c7f626 change
-records and documents only. s24, at f102ff1 and b8beb79, routed both
-partitions of F3 without markers and then failed the base partition's hold
-ECO on 114 spacing markers on clock-gate trees, which the ECO's route met with
-the tree's non-default rules in place (runs/signoff_s24.rst); it was stopped
-for s25. A whole run takes longer than one working session (s23, of F2's RTL,
-took 2 h 46 min for the base top's first detailed route alone), so s25 goes on
-in its own checkout and build folder under `/var/cache` in the next session,
-at the same commit, from the steps it has recorded. Its partitions' `record`
-check will fail on layout figures that `runs/signoff.csv` still holds from s23
-until they are recorded from s25 (`signoff run --record`). s23
-(runs/signoff_s23.rst) signed off the base partition of F2's RTL (SIGNOFF
-PASS: +12.7 ps of setup at SS, +5.8 ps of hold at FF) and ended with it.
+freeze. Run s25, `make signoff` of both revisions at both levels from a
+clean checkout of commit 0c7f626 (F3, its bench and a mended hold ECO), is
+recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst):
+
+- Base partition (F3's RTL): **SIGNOFF PASS** of `7_eco` from s25's layout at
+  0c7f626, with `runs/signoff.csv` as recorded from that run (commit
+  522385c): +10.0 ps of setup at SS, +6.1 ps of hold at FF, 23,810 cells at
+  synthesis, 52.0%, IR drop 0.57%.
+- Base top: not signed off. s25's top was in its first detailed route when
+  this commit was made (from 22:17 UTC on 2026-12-30; s23's took 2 h 46 min),
+  and its ECO stages through `7_hold`, the stage that is handed off, and its
+  sign-off follow in the same checkout.
+- Warn partition: not signed off. s25's slew stage found 49 pins over the
+  slew limit that no larger driver repairs; the stage now splits such nets
+  (81711fd), and its database then made the next stage's detailed route
+  fail (1.3 million violations and a crash, twice). See "What is open".
+- Warn top: not laid out for F3's RTL.
+
+s24, at f102ff1 and b8beb79, routed both partitions of F3 without markers and
+then failed the base partition's hold ECO on 114 spacing markers, which
+0c7f626 mends (runs/signoff_s24.rst). s23 (runs/signoff_s23.rst) signed off
+the base partition of F2's RTL and ended with it.
 
 The base top in particular is not signed off at the delivered commit, nor at
 any earlier one for the stage that is handed off. The base's last complete
@@ -48,16 +53,16 @@ signed off and handed off the top's `7_hold`, the hold-buffer stage, which on
 the base netlist adds one buffer and two routed nets (trial t14) and had only
 a timing sign-off there. s25 signs off `7_hold`.
 
-The layout figures in the tables below come from the runs that they name,
-all of the RTL before F2 unless a row names s23. They stand for the layout as
-it was then, and are kept until s25 replaces them; the bench rows are of the
-current RTL: the base partition (p7) and top
-(t13) passed sign-off with +14.8 ps and +10.5 ps of setup at SS; the warn
-partition (pw6) was open on its two goals alone (3,131 cells added against
-2,200; 57.2% against 55%); the warn top (tw7) was taken through trials only.
-The earlier clean runs are s14 and s17 (complete for the base), s18 to s20
-(stopped), and s21 and s22, both lost with the machine before the tops'
-sign-off (runs/index.rst). Release 1.0 is not declared. See "What is open".
+The layout figures in the tables below come from the runs that they name.
+The base partition's rows are s25's (F3's RTL); the other levels' layout rows
+are of the RTL before F2 and stand for those layouts until s25 replaces them
+(the base top (t13) passed sign-off with +10.5 ps of setup at SS; the warn
+partition (pw6) was open on its two goals alone, 3,131 cells added against
+2,200 and 57.2% against 55%; the warn top (tw7) was taken through trials
+only). The bench rows are of the current RTL. The earlier clean runs are s14
+and s17 (complete for the base), s18 to s20 (stopped), and s21 and s22, both
+lost with the machine before the tops' sign-off (runs/index.rst). Release 1.0
+is not declared. See "What is open".
 
 The RTL froze at commit 818e711 (see "RTL freeze" in the specification). The
 changes since have their reasons in the design review: F1, the scan order and
@@ -76,8 +81,8 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +14.8 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt; t12: -17.2 ps); flat +1.2 ps at SS | p7, 37362d3; t13, 7c1ce53; s14, d0a9251 and s17, 74df771 (clean checkouts, the same figures) |
-| hold at SS and FF | slack >= 0 | partition +18.7 ps at SS, +6.8 ps at FF (sign-off); top +2.4 ps at FF (sign-off); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins | p7; t13, 7c1ce53; s14, d0a9251 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +10.0 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt, RTL before F2; t12: -17.2 ps); flat +1.2 ps at SS (RTL before F2) | s25, 0c7f626 (partition); t13, 7c1ce53; s14, d0a9251 and s17, 74df771 |
+| hold at SS and FF | slack >= 0 | partition +11.1 ps at SS, +6.1 ps at FF (sign-off); top +2.4 ps at FF (sign-off, RTL before F2); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins (RTL before F2) | s25, 0c7f626 (partition); t13, 7c1ce53; s14, d0a9251 |
 | rearm accepted per cycle | 1.0 | 1.0 in the workload (both revisions, warnings on in warn); `rearm_ready` never low while all 32,768 connections are armed in random order at one word a cycle (`spread`, four passes) | bench of 909e76d (F3's RTL), both levels |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload of 909e76d |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload of 909e76d |
@@ -85,14 +90,14 @@ every landing, and reports when the locked files are not found.
 | clear written after its read | within 5 cycles | 4.5 | bench race, 510244c; passes in the bench of 909e76d |
 | port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
 | SLVT share | at most 28% of cells | 6.78% of the block's cells (the top's 4 SLVT clock cells from the port-skew stage included) | p7, t13 (`make check-vt-mix`) |
-| partition utilization | 51% base, 55% with the drop | 51.3% routed, outline 109.512 x 122.580 um frozen | p6, 91e98b7 |
+| partition utilization | 51% base, 55% with the drop | 52.0% routed (sign-off), outline 109.512 x 122.580 um frozen | s25, 0c7f626 |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
 | pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified, every pin on its layer's tracks (`scripts/check_top_floorplan.py`) | t6, e0c0670 |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels | p7; t11 |
 | port skew at port registers | 5% of the period, 47.06 ps (sign-off) | top: 45.7 ps at SS (t12: 59.6 ps) | t13, 7c1ce53; s14, d0a9251 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.65%; top 1.54%, both estimates: scaled typical memory view | p7; t13; s14 |
-| partition size | 27,500 cells planned | 23,090 after synthesis, 24,057 placed | p6 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.57% (s25); top 1.54% (RTL before F2), both estimates: scaled typical memory view | s25, 0c7f626; t13; s14 |
+| partition size | 27,500 cells planned | 23,810 after synthesis, 24,827 placed, 3,100.5 um2 of cells | s25, 0c7f626 |
 | top size | 17,000 cells planned | 19,676 placed, 2,976 um2 at sign-off | t13 |
 
 ### Warning revision
@@ -111,10 +116,23 @@ every landing, and reports when the locked files are not found.
 
 ## What is open
 
-- Neither revision is signed off at this commit, and release 1.0 is not
-  declared. The merge changes (design review F2 and F3) need both partitions
-  and both tops laid out and signed off again; s25 does that, and its status
-  is in runs/signoff_s25.rst. The warning revision also waits on the
+- Only the base partition is signed off at this commit (s25), and release
+  1.0 is not declared. The merge changes (design review F2 and F3) need both
+  tops and the warn partition laid out and signed off again; s25's base top
+  goes on in its own checkout, and its status is in runs/signoff_s25.rst.
+- Warn partition of F3's RTL: its routed layout (the same in s24 and s25)
+  has 49 pins over the 320 ps slew limit at SS after the SLVT swaps, on six
+  long nets of placement buffers whose wire, not their driver, sets the
+  slew (s23's layout of F2's RTL had fewer, under 342 ps, which resizing
+  mended). The slew stage now splits such a net with a buffer at its far
+  loads (81711fd), and on s25's `7_vt` it left no pin over the limit. The
+  useful-skew stage after it then failed twice on that database: its
+  detailed route's first pass rose to 1.3 million violations and the
+  router crashed. The cause was not found; the split's incremental global
+  route is the suspect, since the skew stage routed cleanly on a `7_slew`
+  written without one (s23). A slew margin in the flow's own repair, which
+  would keep these nets out of the ECO stages, is the other way; either
+  needs the warn partition's stages after `7_vt` run again. The warning revision also waits on the
   transport firmware team's approval of the warning semantics. The
   specification, interface and model cover both revisions (200 model
   tests pass), the review of the drop's plan is in the design review (W1 to
@@ -142,23 +160,22 @@ every landing, and reports when the locked files are not found.
   bench's took 84 s and 61 s of wall time. `hog_expiry` prints negative
   "cycles after its deadline" for some victims, as it did before F3; the
   figure's reference was not traced.
-- The shift constraints now time chain 2's hops between `core_clk` and
+- The shift constraints time chain 2's hops between `core_clk` and
   `apb_pclk` as synchronous paths for setup and hold, with the crossing
-  exceptions on the bridge's registers alone. On a placed top with ideal
-  clocks the hops have 4.6 ns of setup and 5.0 ns of hold. After the tree,
-  on s23's routed base top of F2's RTL (`6_final`, before its ECO stages;
-  sign-off's `slack` check alone), the core_clk-to-apb_pclk hop
-  (`scan_lockup_top_chain2` to `u_apb_bridge.apb_prdata[28]`) had 4.09 ns
-  of setup at SS, 4.28 at TT and 4.37 at FF, and the apb_pclk-to-core_clk
-  hop (`u_apb_bridge.u_acknowledge_sync.sync_out` to
-  `scan_lockup_apb_chain2`) 4.56, 4.60 and 4.63 ns. The hold reports list
-  the five worst paths of each clock group, and neither hop was among them
-  at any corner (the fifth stood at +11.7 ps in the apb_pclk group and +6.5
-  ps in the core_clk group at FF), so their own hold figures were not
-  read. The same check failed on one functional and shift hold path inside
-  `g_class[5]` (-2.7 ps at FF), which the ECO stages after `6_final` exist
-  for. The hops' figures at sign-off come from s25's sign-off of both
-  tops.
+  exceptions on the bridge's registers alone. Sign-off's `slack` check
+  times them at every corner; `make report-shift-hops`
+  (`scripts/report_shift_hops.py`) prints the slack of the four path ends
+  at the chain's two lockup latches from a top's sign-off run and fails on
+  a missing figure or a negative slack. On s23's routed base top of F2's
+  RTL (`6_final`, before its ECO stages; sign-off's `slack` check alone),
+  setup at SS, TT and FF was 4.09, 4.28 and 4.37 ns from
+  `scan_lockup_top_chain2` into the APB registers (core_clk to apb_pclk)
+  and 5.31, 5.23 and 5.19 ns from `scan_lockup_apb_chain2` onward
+  (apb_pclk to core_clk); hold was +5.48, +5.33 and +5.25 ns and +4.54,
+  +4.65 and +4.71 ns on those two hops, and the tightest hold of the four
+  path ends was into `scan_lockup_apb_chain2`: +106.8, +75.0 and +52.9 ps.
+  No hop missed. The figures of F3's tops come with their sign-off, which
+  neither top has had yet.
 - Warn partition (run pw6, `make warn-partition`, sign-off of `7_skew`):
   setup, hold, slew and drop pass, with thin margins (+3.4 ps of setup at
   SS, +6.7 ps of hold at FF, 313.8 ps of slew against 320). They came from
@@ -284,7 +301,9 @@ early sign-off of both levels, the warning revision's bench at both levels, and
 the cases of `make signoff`'s step records (`tests/cases/signoff_step_cases.sh`:
 a failed step is replayed, a step ended by a signal, by an out-of-memory kill or
 on a changed tree is not recorded; the cases fail on the script before the
-out-of-memory rule).
+out-of-memory rule) and of the shift-hop report (`tests/cases/shift_hops_cases.sh`:
+a missing corner, a missing path end, a line it cannot read and a negative
+slack each fail).
 
 | target | what it does |
 |---|---|
@@ -295,7 +314,7 @@ out-of-memory rule).
 | `make tmr_store-synth`, `tmr_store-place`, `tmr_store-cts`, `tmr_store-grt`, `tmr_store-route`, `tmr_store-final` | top flow stages, to GDS |
 | `make tmr_store-trim-parasitics`, `tmr_store-trim`, `tmr_store-route-fix`, `tmr_store-vt-parasitics`, `tmr_store-skew`, `tmr_store-slew`, `tmr_store-vt`, `tmr_store-hold`, `tmr_store-gds` | the stages on the routed top that `make signoff` runs: sign-off's extraction of `6_final`, the hold-cell trim, the routing repair of the nets that the router's checker marks, sign-off's extraction of `7_route`, SLVT clock-path cells for port registers over 40 ps after the mean, larger drivers for pins over their slew limit, the threshold-voltage swaps at hold endpoints under 2 ps, hold buffers at endpoints still under 3 ps where setup allows (`7_hold`), and the GDS of `7_hold` |
 | `make warn-sources`, `ci-warn` | the warning revision's RTL and bench: the patches in `eco/warn/` applied to copies under `build/warn/src`, and its bench at both levels |
-| `make warn-partition` | the warn partition from the patched copy on the base floorplan to GDS: synthesis, floorplan from the base, placement, tree, routing, hold ECO, the SLVT swaps (`warn-partition-vt`, four rounds on sign-off's extraction), the slew repair (`warn-partition-slew`), useful skew at capture registers (`warn-partition-skew`) and the GDS of `7_skew` (`warn-partition-gds`) |
+| `make warn-partition` | the warn partition from the patched copy on the base floorplan to GDS: synthesis, floorplan from the base, placement, tree, routing, hold ECO, the SLVT swaps (`warn-partition-vt`, four rounds on sign-off's extraction), the slew repair (`warn-partition-slew`: larger drivers, and a buffer at the far loads of a net that no larger driver mends), useful skew at capture registers (`warn-partition-skew`) and the GDS of `7_skew` (`warn-partition-gds`) |
 | `make warn-partition-frozen`, `warn-partition-signoff` | macros, rows and grid against the base; the warn partition's complete sign-off (`WARN_SIGNOFF_FLAGS=--record` writes its figures) |
 | `make warn-store-grt`, `warn-store`, `warn-store-frozen`, `warn-store-signoff` | the warn top with `REV=warn` on the warn partition's views: to global routing, through every stage to the GDS of `7_hold`, its floorplan against the base top's, its sign-off |
 | `make signoff` | both revisions from a clean checkout: every level to GDS (the warn partition from the base partition's floorplan, beside the base's chain), sign-off of all four, the own checks of each revision, the hand-off views of each, and `make check-revisions`; each step is recorded in `build/signoff_steps`, and the same command started again in the same checkout at the same commit goes on from the first step not recorded (`SIGNOFF_RESUME=0` runs all) |
@@ -304,6 +323,7 @@ out-of-memory rule).
 | `make tmr_store-early`, `tmr_store-check-floorplan` | early sign-off and floorplan check of the top |
 | `make checks` | scan shift through every chain, flat timing, Vt mix, clock tree, hold buffers |
 | `make formal`, `xprop`, `memclocks` | merge proof, four-state check after reset, memory clock check |
+| `make report-shift-hops` | chain 2's path ends at its lockup latches (core_clk and apb_pclk) in shift mode, setup and hold at SS, TT and FF, from a top's sign-off run (`REV=base` or `warn`) |
 
 ## Where things are
 
