@@ -84,8 +84,15 @@ in the same checkout at 0c7f626 at 20:43 and went on from the recorded steps:
      - built; global route with no overflow, the flow's worst slack 0.0 ps
        of setup and +7.5 ps of hold there
    * - base top: detailed route
-     - from 22:17
-     - running at the end of this record
+     - 22:17 to 00:52
+     - killed by the kernel's out-of-memory killer at 00:52 (31.1 GB peak,
+       2 h 35 min in, in a late pass with 16 violations), while the warn
+       partition's stages and the probes below ran beside it on the same
+       machine; not recorded, as ``scripts/signoff_step.sh`` intends
+   * - base top: detailed route again (``make signoff`` in the same
+       checkout, from ``5_1_grt``)
+     - from 01:20
+     - running when this record was written, with nothing else beside it
    * - warn partition: first detailed route again, finish
      - 20:43 to 22:00
      - routed with no marker
@@ -114,6 +121,13 @@ both times its detailed route's first pass rose from 0 to 1,339,593
 violations between 20% and 100% of its workers, with 13 GB of memory against
 5.7 GB at 10%, and the router then crashed (exit 139, "checkConnectivity
 break" on 1,465 nets). The skew stage routed cleanly on s23's ``7_slew``, which
-the stage before the mend wrote without a global route, so the suspect is the
-mended stage's database; its cause was not found in this session. The warn
+the stage before the mend wrote without a global route. A plain
+``detailed_route`` on the mended stage's ``7_slew``, with no edit (6 threads,
+00:45), rose the same way (524,237 violations at 30% of its first pass),
+while the same command on this run's ``7_vt`` stood at 38 at 30% and 92 at
+80%. The mended stage's database is therefore what the router cannot take up
+again, though its own route ended with no marker and every net has its
+wires; the incremental global route and the second extraction in that
+session are what it adds, and neither was tested apart. Its cause was not
+found in this session. The warn
 partition is therefore not signed off, and the warn top was not started.

@@ -30,10 +30,11 @@ recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst):
   0c7f626, with `runs/signoff.csv` as recorded from that run (commit
   522385c): +10.0 ps of setup at SS, +6.1 ps of hold at FF, 23,810 cells at
   synthesis, 52.0%, IR drop 0.57%.
-- Base top: not signed off. s25's top was in its first detailed route when
-  this commit was made (from 22:17 UTC on 2026-12-30; s23's took 2 h 46 min),
-  and its ECO stages through `7_hold`, the stage that is handed off, and its
-  sign-off follow in the same checkout.
+- Base top: not signed off. s25's first detailed route of the top was
+  killed by the out-of-memory killer after 2 h 35 min, with other runs
+  beside it, and began again from its global route at 01:20 UTC on
+  2026-12-31, alone; its ECO stages through `7_hold`, the stage that is
+  handed off, and its sign-off follow in the same checkout.
 - Warn partition: not signed off. s25's slew stage found 49 pins over the
   slew limit that no larger driver repairs; the stage now splits such nets
   (81711fd), and its database then made the next stage's detailed route
@@ -128,9 +129,11 @@ every landing, and reports when the locked files are not found.
   loads (81711fd), and on s25's `7_vt` it left no pin over the limit. The
   useful-skew stage after it then failed twice on that database: its
   detailed route's first pass rose to 1.3 million violations and the
-  router crashed. The cause was not found; the split's incremental global
-  route is the suspect, since the skew stage routed cleanly on a `7_slew`
-  written without one (s23). A slew margin in the flow's own repair, which
+  router crashed. A plain detailed route of that `7_slew`, with no edit,
+  rose the same way, and of `7_vt` did not, so the slew stage's database is
+  what the router cannot take up again; the stage's incremental global
+  route and its second extraction are what it adds, and were not tested
+  apart (runs/signoff_s25.rst). A slew margin in the flow's own repair, which
   would keep these nets out of the ECO stages, is the other way; either
   needs the warn partition's stages after `7_vt` run again. The warning revision also waits on the
   transport firmware team's approval of the warning semantics. The
