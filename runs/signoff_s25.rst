@@ -131,3 +131,18 @@ wires; the incremental global route and the second extraction in that
 session are what it adds, and neither was tested apart. Its cause was not
 found in this session. The warn
 partition is therefore not signed off, and the warn top was not started.
+
+Going on
+--------
+
+- Base top: ``make signoff`` in s25's checkout (0c7f626) goes on from its
+  recorded steps; the partition's sign-off that the top's ``levels`` check
+  reads is the passing run above, in the build folder's
+  ``signoff/tmr_partition-base``. The top's sign-off of ``7_hold`` then runs
+  by hand in the second checkout, with ``--record`` and its own ``--out``
+  for any partial run, and ``make report-shift-hops`` reads its
+  per-endpoint slacks.
+- Warn partition: its stages after ``7_vt`` run again once the slew stage
+  writes a database that the router can take up again; then its sign-off
+  (``make warn-partition-signoff WARN_SIGNOFF_FLAGS=--record``) and the
+  warn top, never beside another top's detailed route or a router probe.
