@@ -24,7 +24,8 @@
 # such a net keeps its driver and gets that buffer at the centre of its far loads (those
 # further from the driver than half the furthest), which then drives them. The new nets are
 # made inside an incremental global route, so that they get guides (see eco_skew_capture.tcl).
-# After the route the stage extracts the level and fails if any pin is still over its limit.
+# After the route the stage writes the database, extracts it, and fails (removing what it
+# wrote) if any pin is still over its limit.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_stage.tcl]
@@ -236,19 +237,27 @@ if {[llength $resized] || [llength $new_cells]} {
   global_connect
   check_placement
 }
+utl::info FLW 798 "[llength $resized] drivers resized, [llength $new_cells] nets split: [lmap inst [concat $resized $split_drivers] {$inst getName}]"
+
+# The database is written before the level is extracted, as in the hold ECO
+# (eco_hold.tcl), which also routes after an incremental global route. Extracted first
+# (81711fd), the stage wrote a 7_slew that the router could not take up again in run
+# s25 (a plain detailed_route of it rose to 524,237 violations in its first pass, where
+# 7_vt's stood at 38); that order was the one difference found from the hold ECO.
+eco_write_stage 7_slew
 if {[llength $split_drivers]} {
-  # the split nets' slews on the level's own extraction of the new wires
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  # the split nets' slews on the extraction that eco_write_stage wrote, as eco_hold.tcl
+  # reads its own
+  read_spef $::env(RESULTS_DIR)/7_slew.spef
   set left [slew_violators]
   dict for {pin slew} $left {
     puts "SLEW: $pin still at $slew ps"
   }
   if {[dict size $left]} {
-    error "[dict size $left] pins stay over their slew limit after the splits"
+    foreach file [glob -nocomplain $::env(RESULTS_DIR)/7_slew.*] {
+      file delete $file
+    }
+    error "[dict size $left] pins stay over their slew limit after the splits; 7_slew removed"
   }
 }
-utl::info FLW 798 "[llength $resized] drivers resized, [llength $new_cells] nets split: [lmap inst [concat $resized $split_drivers] {$inst getName}]"
-
-eco_write_stage 7_slew
 utl::info FLW 799 "7_slew written"
