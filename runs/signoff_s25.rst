@@ -127,9 +127,12 @@ the stage before the mend wrote without a global route. A plain
 while the same command on this run's ``7_vt`` stood at 38 at 30% and 92 at
 80%. The mended stage's database is therefore what the router cannot take up
 again, though its own route ended with no marker and every net has its
-wires; the incremental global route and the second extraction in that
-session are what it adds, and neither was tested apart. Its cause was not
-found in this session. The warn
+wires. The hold ECO, which also routes after an incremental global route and
+whose ``7_eco`` the router took up again in this run, writes its database
+before it extracts the level; the mended slew stage extracted first, and the
+router's errors were on zero-length wire segments. a58fdce makes the slew
+stage write first; it was not run in this session, since the base top's
+detailed route then held most of the machine's memory. The warn
 partition is therefore not signed off, and the warn top was not started.
 
 Going on
@@ -142,7 +145,8 @@ Going on
   by hand in the second checkout, with ``--record`` and its own ``--out``
   for any partial run, and ``make report-shift-hops`` reads its
   per-endpoint slacks.
-- Warn partition: its stages after ``7_vt`` run again once the slew stage
-  writes a database that the router can take up again; then its sign-off
+- Warn partition: its stages after ``7_vt`` run again with a58fdce's slew
+  stage, first checking that a plain detailed route of its ``7_slew`` stays
+  near ``7_vt``'s; then its sign-off
   (``make warn-partition-signoff WARN_SIGNOFF_FLAGS=--record``) and the
   warn top, never beside another top's detailed route or a router probe.

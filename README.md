@@ -131,9 +131,10 @@ every landing, and reports when the locked files are not found.
   detailed route's first pass rose to 1.3 million violations and the
   router crashed. A plain detailed route of that `7_slew`, with no edit,
   rose the same way, and of `7_vt` did not, so the slew stage's database is
-  what the router cannot take up again; the stage's incremental global
-  route and its second extraction are what it adds, and were not tested
-  apart (runs/signoff_s25.rst). A slew margin in the flow's own repair, which
+  what the router cannot take up again. That stage extracted the level
+  before writing its database, which the hold ECO (whose database routes
+  again) does the other way round; a58fdce writes first, and has not been
+  run yet (runs/signoff_s25.rst). A slew margin in the flow's own repair, which
   would keep these nets out of the ECO stages, is the other way; either
   needs the warn partition's stages after `7_vt` run again. The warning revision also waits on the
   transport firmware team's approval of the warning semantics. The
