@@ -131,8 +131,14 @@ wires. The hold ECO, which also routes after an incremental global route and
 whose ``7_eco`` the router took up again in this run, writes its database
 before it extracts the level; the mended slew stage extracted first, and the
 router's errors were on zero-length wire segments. a58fdce makes the slew
-stage write first; it was not run in this session, since the base top's
-detailed route then held most of the machine's memory. The warn
+stage write first. Run by hand on this run's ``7_vt`` at a58fdce (4 threads,
+01:42 to 02:13, beside the base top's route while that stood near 12 GB, with
+a watch that would have stopped it under 7 GB of free memory), it resized the
+same four drivers, split the same two nets, routed with no marker, and found
+no pin over its limit in the SPEF it wrote. A plain detailed route of that
+``7_slew`` then stood at 38 violations at 30% of its first pass, as ``7_vt``'s
+did (stopped there). That ``7_slew`` replaces the broken one in this run's
+build folder; the skew stage has not been run on it. The warn
 partition is therefore not signed off, and the warn top was not started.
 
 Going on
@@ -145,8 +151,7 @@ Going on
   by hand in the second checkout, with ``--record`` and its own ``--out``
   for any partial run, and ``make report-shift-hops`` reads its
   per-endpoint slacks.
-- Warn partition: its stages after ``7_vt`` run again with a58fdce's slew
-  stage, first checking that a plain detailed route of its ``7_slew`` stays
-  near ``7_vt``'s; then its sign-off
+- Warn partition: the skew stage and the GDS on the ``7_slew`` of a58fdce
+  (in the build folder), then its sign-off
   (``make warn-partition-signoff WARN_SIGNOFF_FLAGS=--record``) and the
   warn top, never beside another top's detailed route or a router probe.

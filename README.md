@@ -38,7 +38,8 @@ recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst):
 - Warn partition: not signed off. s25's slew stage found 49 pins over the
   slew limit that no larger driver repairs; the stage now splits such nets
   (81711fd), and its database then made the next stage's detailed route
-  fail (1.3 million violations and a crash, twice). See "What is open".
+  fail (1.3 million violations and a crash, twice); a58fdce mends the
+  stage, and the stages after it wait. See "What is open".
 - Warn top: not laid out for F3's RTL.
 
 s24, at f102ff1 and b8beb79, routed both partitions of F3 without markers and
@@ -133,8 +134,11 @@ every landing, and reports when the locked files are not found.
   rose the same way, and of `7_vt` did not, so the slew stage's database is
   what the router cannot take up again. That stage extracted the level
   before writing its database, which the hold ECO (whose database routes
-  again) does the other way round; a58fdce writes first, and has not been
-  run yet (runs/signoff_s25.rst). A slew margin in the flow's own repair, which
+  again) does the other way round. a58fdce writes first: run on s25's
+  `7_vt`, it mended the same pins, and a plain detailed route of its
+  `7_slew` stood at 38 violations at 30% of its first pass, as `7_vt`'s
+  did. The skew stage, the GDS and the sign-off of the warn partition have
+  not been run on it (runs/signoff_s25.rst). A slew margin in the flow's own repair, which
   would keep these nets out of the ECO stages, is the other way; either
   needs the warn partition's stages after `7_vt` run again. The warning revision also waits on the
   transport firmware team's approval of the warning semantics. The
