@@ -155,3 +155,17 @@ Going on
   (in the build folder), then its sign-off
   (``make warn-partition-signoff WARN_SIGNOFF_FLAGS=--record``) and the
   warn top, never beside another top's detailed route or a router probe.
+
+End of the run
+--------------
+
+The base top's second detailed route and its finish (step
+``base-tmr_store-final``) ended at 04:10 UTC on 2026-12-31 with status 0: no
+violation after the router's last pass, and +14.55 ps of worst setup slack in
+the flow's own final report. The sign-off's extraction for the hold-cell trim
+(``base-tmr_store-trim-parasitics``) began at 04:10, and the working session
+ended soon after. The machine was replaced before the next session: s25's
+checkout and build folder, with the routed base top and the warn partition's
+``7_slew``, were lost with it, and none of the top's ECO stages or
+sign-offs was run. Run s26 starts again from a clean checkout
+(runs/signoff_s26.rst).
