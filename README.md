@@ -30,17 +30,19 @@ recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst):
   0c7f626, with `runs/signoff.csv` as recorded from that run (commit
   522385c): +10.0 ps of setup at SS, +6.1 ps of hold at FF, 23,810 cells at
   synthesis, 52.0%, IR drop 0.57%.
-- Base top: not signed off. s25's first detailed route of the top was
-  killed by the out-of-memory killer after 2 h 35 min, with other runs
-  beside it, and began again from its global route at 01:20 UTC on
-  2026-12-31, alone; its ECO stages through `7_hold`, the stage that is
-  handed off, and its sign-off follow in the same checkout.
+- Base top: not signed off. s25 routed it with no violation (its second
+  detailed route, alone, ended at 04:10 UTC on 2026-12-31), and its build
+  folder was then lost with the machine before any ECO stage or sign-off.
 - Warn partition: not signed off. s25's slew stage found 49 pins over the
   slew limit that no larger driver repairs; the stage now splits such nets
-  (81711fd), and its database then made the next stage's detailed route
-  fail (1.3 million violations and a crash, twice); a58fdce mends the
-  stage, and the stages after it wait. See "What is open".
+  (81711fd) and writes its database before extracting it (a58fdce); run by
+  hand on s25's `7_vt` it mended them, and the stages after it were not run
+  before the build folder was lost. See "What is open".
 - Warn top: not laid out for F3's RTL.
+
+Run s26, `make signoff` from a clean checkout of e04a5cc (the same RTL, the
+mended slew stage), began at 06:32 UTC on 2026-12-31 and is recorded in
+[runs/signoff_s26.rst](runs/signoff_s26.rst) as it goes.
 
 s24, at f102ff1 and b8beb79, routed both partitions of F3 without markers and
 then failed the base partition's hold ECO on 114 spacing markers, which
@@ -53,11 +55,11 @@ sign-off (runs s14 and s17, commits d0a9251 and 74df771: SIGNOFF PASS at both
 levels) was of the top's `7_vt`. `make signoff` and `make handoff` have since
 signed off and handed off the top's `7_hold`, the hold-buffer stage, which on
 the base netlist adds one buffer and two routed nets (trial t14) and had only
-a timing sign-off there. s25 signs off `7_hold`.
+a timing sign-off there. s26 signs off `7_hold`.
 
 The layout figures in the tables below come from the runs that they name.
 The base partition's rows are s25's (F3's RTL); the other levels' layout rows
-are of the RTL before F2 and stand for those layouts until s25 replaces them
+are of the RTL before F2 and stand for those layouts until s26 replaces them
 (the base top (t13) passed sign-off with +10.5 ps of setup at SS; the warn
 partition (pw6) was open on its two goals alone, 3,131 cells added against
 2,200 and 57.2% against 55%; the warn top (tw7) was taken through trials
@@ -120,8 +122,9 @@ every landing, and reports when the locked files are not found.
 
 - Only the base partition is signed off at this commit (s25), and release
   1.0 is not declared. The merge changes (design review F2 and F3) need both
-  tops and the warn partition laid out and signed off again; s25's base top
-  goes on in its own checkout, and its status is in runs/signoff_s25.rst.
+  tops and the warn partition laid out and signed off again; s25's layouts
+  were lost with its machine, and s26 lays them out again
+  (runs/signoff_s26.rst).
 - Warn partition of F3's RTL: its routed layout (the same in s24 and s25)
   has 49 pins over the 320 ps slew limit at SS after the SLVT swaps, on six
   long nets of placement buffers whose wire, not their driver, sets the
@@ -138,7 +141,7 @@ every landing, and reports when the locked files are not found.
   `7_vt`, it mended the same pins, and a plain detailed route of its
   `7_slew` stood at 38 violations at 30% of its first pass, as `7_vt`'s
   did. The skew stage, the GDS and the sign-off of the warn partition have
-  not been run on it (runs/signoff_s25.rst). A slew margin in the flow's own repair, which
+  not been run on it; s26 runs them (runs/signoff_s26.rst). A slew margin in the flow's own repair, which
   would keep these nets out of the ECO stages, is the other way; either
   needs the warn partition's stages after `7_vt` run again. The warning revision also waits on the
   transport firmware team's approval of the warning semantics. The
