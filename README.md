@@ -169,8 +169,20 @@ every landing, and reports when the locked files are not found.
   its 40 s (126 s at the top and 63 s at the partition in all, on a loaded
   machine, for 909e76d), which makes `gatesim` and `mutants` slow; the base
   bench's took 84 s and 61 s of wall time. `hog_expiry` prints negative
-  "cycles after its deadline" for some victims, as it did before F3; the
-  figure's reference was not traced.
+  "cycles after its deadline" for some victims. The bench's class-time
+  model knows a class's phase only to within the crossing of a `RATE`
+  write (the edge where the write takes effect is not seen at the ports),
+  so each deadline lies between two edges, and the figure and the check
+  count from the later one. A trace of `+test=hog +seed=10` at both levels,
+  with the design's own class time read beside the model, put the edge
+  that the bench uses 107 cycles (class 2 at `RATE` 0xFFFF, 43 of crossing
+  and one 64-cycle tick of arm phase) and 44 cycles (class 3) after the
+  design's, and the real latencies at 49 and 16 cycles, within the
+  "Delivery" bound of one sweep plus 18 cycles. The check is therefore
+  looser than that bound by the same amount: a latency of about 190 cycles
+  in class 2 would pass it. Arming the victim while the model's two class
+  times agree would remove the tick, not the crossing. The bench is
+  unchanged.
 - The shift constraints time chain 2's hops between `core_clk` and
   `apb_pclk` as synchronous paths for setup and hold, with the crossing
   exceptions on the bridge's registers alone. Sign-off's `slack` check
