@@ -37,5 +37,28 @@ Times are UTC, from the step records.
      - time
      - result
    * - base partition: floorplan (with synthesis)
-     - from 06:32
-     - running
+     - 06:32 to 06:39
+     - built
+   * - base partition: placement to ``6_final``
+     - 06:39 to 07:57
+     - routed with no marker
+   * - base partition: sign-off's extraction, hold ECO (``7_eco``)
+     - 07:57 to 08:13
+     - built
+   * - base partition: sign-off (``make signoff``'s step, no ``--record``)
+     - 08:13 to 08:34
+     - **SIGNOFF PASS**, all 34 checks, ``record`` among them. Every figure
+       is s25's: +10.0 ps of setup at SS, +6.1 ps of hold at FF (+11.1 at
+       SS), 23,810 cells at synthesis, 24,827 placed, 3,100.5 um2 of cells,
+       52.0%, 162,131 um of wire, 0 router violations and 0 DRC, IR drop
+       0.57%, 31.11 mW, port skew 21.0 ps, coverage 100% of lines and
+       branches, mutants 86.7%
+   * - warn partition: synthesis, floorplan from the base, placement
+     - 06:39 to 07:04
+     - built
+   * - warn partition: tree to ``6_final``
+     - from 07:04
+     - routed; its finish running at 08:45
+   * - base top: partition views, synthesis to global route
+     - from 08:13
+     - in its global route at 08:45
