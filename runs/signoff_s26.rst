@@ -57,8 +57,40 @@ Times are UTC, from the step records.
      - 06:39 to 07:04
      - built
    * - warn partition: tree to ``6_final``
-     - from 07:04
-     - routed; its finish running at 08:45
+     - 07:04 to 08:52
+     - routed with no marker
+   * - warn partition: extraction, hold ECO, SLVT swaps in four rounds
+     - 08:52 to 09:42
+     - built
+   * - warn partition: slew repair (``7_slew``)
+     - 09:42 to 10:10
+     - built: four drivers resized and two nets split (``place9379`` and
+       ``place9786``), as in the by-hand run on s25's ``7_vt``
+   * - warn partition: useful skew (``7_skew``) and GDS
+     - 10:10 to 10:39
+     - built; its detailed route stood at 2 violations in its first pass
+       where s25's two tries on the earlier ``7_slew`` rose to 1.3 million,
+       and ended with none
+   * - warn partition: sign-off (``make signoff``'s step, no ``--record``)
+     - 10:39 to 11:18
+     - SIGNOFF FAIL on ``record`` alone, with ``goals`` open as before (see
+       below); 27 checks passed
    * - base top: partition views, synthesis to global route
-     - from 08:13
-     - in its global route at 08:45
+     - 08:13 to 08:55
+     - built; global route with no overflow, the flow's worst slack 0.0 ps
+       of setup and +7.5 ps of hold there, as in s25
+   * - base top: detailed route
+     - from 08:55
+     - 6,580 violations after the first pass (25 min), 1,123 after the
+       second (37 min), then 878, 92, 35, 34, 32, 32; the last pass (the
+       stubborn tiles) at 16 violations and 30 GB at 11:30
+
+The warn partition's sign-off of ``7_skew`` passes every check on the layout:
++2.5 ps of setup at SS, +6.8 ps of hold at FF (+15.0 at SS), 0 router
+violations and 0 DRC, IR drop 0.573%, 31.82 mW, 100% of lines and branches,
+100% of the mutants. ``record`` failed because F3's RTL is not the one
+whose figures ``runs/signoff.csv`` holds for this level (pw6, before F2):
+16,856 timed endpoints against 16,521, 3,296 cells added at synthesis
+against 3,131, and the bench's ``bench_warning_share`` (0.374), which the
+file does not list. The goals stay open on 3,296 cells added against the
+sheet's 2,200 and 57.3% against 55%, both in ``signoff/pending``.
