@@ -42,22 +42,23 @@ tmr_partition-warn,bench_row_of_three_warnings,1
 tmr_partition-warn,bench_spread_ready_low_cycles,0
 tmr_partition-warn,bench_sweep_cycles,64
 tmr_partition-warn,bench_warn_probe_latency,108
+tmr_partition-warn,bench_warning_share,0.374326
 tmr_partition-warn,bench_warnings_skipped,1310
 tmr_partition-warn,bench_window_run_warnings,3000
 tmr_partition-warn,bench_worst_wait_ticks,475
-tmr_partition-warn,cell_area_um2,3792.68
+tmr_partition-warn,cell_area_um2,3805.55
 tmr_partition-warn,core_area_um2,13312.1
 tmr_partition-warn,die_area_um2,13424
 tmr_partition-warn,excepted_endpoints,0
 tmr_partition-warn,exceptions,1
-tmr_partition-warn,hold_slack_ns,0.00671
+tmr_partition-warn,hold_slack_ns,0.006848
 tmr_partition-warn,period_ns,0.9412
-tmr_partition-warn,power_mw,31.6456
-tmr_partition-warn,setup_slack_ns,0.003364
-tmr_partition-warn,synth_cells,26221
-tmr_partition-warn,timed_endpoints,16521
-tmr_partition-warn,warn_cells_added,3131
-tmr_partition-warn,wire_length_um,253041
+tmr_partition-warn,power_mw,31.8219
+tmr_partition-warn,setup_slack_ns,0.002474
+tmr_partition-warn,synth_cells,26386
+tmr_partition-warn,timed_endpoints,16856
+tmr_partition-warn,warn_cells_added,3296
+tmr_partition-warn,wire_length_um,256460
 tmr_store-base,bench_apb_max_wait,5
 tmr_store-base,bench_burst_per_cycle,1
 tmr_store-base,bench_collide_ready_gaps,101

@@ -94,3 +94,28 @@ whose figures ``runs/signoff.csv`` holds for this level (pw6, before F2):
 against 3,131, and the bench's ``bench_warning_share`` (0.374), which the
 file does not list. The goals stay open on 3,296 cells added against the
 sheet's 2,200 and 57.3% against 55%, both in ``signoff/pending``.
+
+The warn partition's sign-off ran again by hand with ``--record``, in a second
+checkout whose build folder is this run's (``make warn-partition-signoff
+WARN_SIGNOFF_FLAGS=--record WARN_ROUTE_CORES=4``, 11:33 to 12:26)::
+
+   SIGNOFF OPEN tmr_partition-warn (not signed off): 27 passed; open: goals;
+   not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its 33 figures are in ``runs/signoff.csv``. The warn partition is therefore
+not signed off: its two goals stay open in ``signoff/pending``, with s26's
+figures.
+
+Base top after its detailed route
+---------------------------------
+
+The detailed route's last pass ended with no violation. The finish, the
+trim's extraction and the hold-cell trim ran by 12:18, and the routing
+repair (``7_route``) was in its first pass at 13:35, when this record was
+written. The top's later ECO stages, its sign-off of ``7_hold`` (which a
+watch in the run replaces with the same command with ``--record``, in the
+second checkout) and the shift-hop report had not run. The warn top's
+stages are held by the run's watch and had not started. A working session
+ends about an hour later, so the base top is not signed off in this
+session; if the build folder is found again, ``make signoff`` goes on
+from its recorded steps.

@@ -42,7 +42,15 @@ recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst):
 
 Run s26, `make signoff` from a clean checkout of e04a5cc (the same RTL, the
 mended slew stage), began at 06:32 UTC on 2026-12-31 and is recorded in
-[runs/signoff_s26.rst](runs/signoff_s26.rst) as it goes.
+[runs/signoff_s26.rst](runs/signoff_s26.rst). The base partition repeated
+s25's layout figure for figure and passed sign-off. The warn partition's
+slew and useful-skew stages routed cleanly, and its sign-off of `7_skew`
+with `--record` is SIGNOFF OPEN on its two goals alone (3,296 cells added
+against 2,200, 57.3% against 55%), with +2.5 ps of setup at SS and +6.8 ps
+of hold at FF; its figures are in `runs/signoff.csv`. The base top routed
+with no violation (4 h of detailed route) and stood in its routing repair
+when this was written; its later stages, its sign-off and the warn top
+were not run in s26's working session.
 
 s24, at f102ff1 and b8beb79, routed both partitions of F3 without markers and
 then failed the base partition's hold ECO on 114 spacing markers, which
