@@ -468,3 +468,23 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - 0
      - 3,100.5 um2 of cells (base partition)
      - 0c7f626
+   * - s26
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout of e04a5cc, from 06:32 on 2026-12-31 (see signoff_s26.rst): base partition SIGNOFF PASS of 7_eco, figure for figure as s25; warn partition SIGNOFF OPEN on its two goals alone (sign-off of 7_skew with --record); base top routed with no violation (3 h 15 min of detailed route) and through its port-skew stage when the session ended; build folder lost with the machine
+     - +10.0 ps at SS (base partition); +2.5 ps at SS (warn partition)
+     - 0
+     - +6.1 ps at FF (base partition); +6.8 ps at FF (warn partition)
+     - 0
+     - 0
+     - 3,100.5 um2 of cells (base partition); 3,805.6 um2 (warn partition)
+     - e04a5cc
+   * - s27
+     - both levels of both revisions
+     - make signoff of both revisions from a clean checkout of 6b19a71 (the RTL and flow of e04a5cc), from 22:37 on 2026-12-31 (see signoff_s27.rst)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6b19a71

@@ -119,3 +119,15 @@ stages are held by the run's watch and had not started. A working session
 ends about an hour later, so the base top is not signed off in this
 session; if the build folder is found again, ``make signoff`` goes on
 from its recorded steps.
+
+End of the run
+--------------
+
+The routing repair (``7_route``, 12:18 to 13:46) ended with status 0, and the
+extraction of ``7_route`` and the port-skew stage (``7_skew``) were recorded
+by 13:49, when the slew stage began. The working session ended with the slew
+stage running; the slew, Vt and hold-buffer stages, the GDS, the top's
+sign-off and the shift-hop report had not run. The machine was then
+replaced, and the build folder was lost with it, so s27 lays both revisions
+out again (runs/signoff_s27.rst). s26's figures of the two partitions stand
+in ``runs/signoff.csv``; nothing of its base top was signed off.

@@ -16,71 +16,38 @@ central strip between them with the two bus stages at its ends and the shared
 logic at its centre, and the bus pins on the west and east edges. The routed
 partition is pictured in [runs/partition_first_route.rst](runs/partition_first_route.rst).
 
-**Status.** Neither revision is signed off at both levels at this commit.
-The partition's write-port merge changed twice after the RTL freeze: F2 (a
-rearm of one connection at every accept edge could hold back its macro's
-expiries without bound) and F3 (F2's gap at the second rearm of a run cost
-the rearm port cycles under traffic spread over the connections; the gap now
-comes at the fourth), both in the design review's table of changes after the
-freeze. Run s25, `make signoff` of both revisions at both levels from a
-clean checkout of commit 0c7f626 (F3, its bench and a mended hold ECO), is
-recorded in [runs/signoff_s25.rst](runs/signoff_s25.rst):
+**Status.** Neither revision is signed off at both levels with the delivered
+RTL, which is that of commit 57d7836 (the write-port merge of design review F2
+and F3) and has not changed since. Each level stands as follows.
 
-- Base partition (F3's RTL): **SIGNOFF PASS** of `7_eco` from s25's layout at
-  0c7f626, with `runs/signoff.csv` as recorded from that run (commit
-  522385c): +10.0 ps of setup at SS, +6.1 ps of hold at FF, 23,810 cells at
-  synthesis, 52.0%, IR drop 0.57%.
-- Base top: not signed off. s25 routed it with no violation (its second
-  detailed route, alone, ended at 04:10 UTC on 2026-12-31), and its build
-  folder was then lost with the machine before any ECO stage or sign-off.
-- Warn partition: not signed off. s25's slew stage found 49 pins over the
-  slew limit that no larger driver repairs; the stage now splits such nets
-  (81711fd) and writes its database before extracting it (a58fdce); run by
-  hand on s25's `7_vt` it mended them, and the stages after it were not run
-  before the build folder was lost. See "What is open".
-- Warn top: not laid out for F3's RTL.
+| level | with the delivered RTL | last finished sign-off or hand-off |
+|---|---|---|
+| base partition | **SIGNOFF PASS** of `7_eco` | s26 at e04a5cc, as s25 at 0c7f626 figure for figure |
+| warn partition | SIGNOFF OPEN on its two goals in `signoff/pending` alone (sign-off of `7_skew` with `--record`); every other check passes | s26 at e04a5cc |
+| base top | not signed off: routed with no violation in s25 and s26, whose build folders were lost with their machines before its ECO stages ended | SIGNOFF PASS of `7_vt` with the RTL before F2 (t13; s14 at d0a9251, s17 at 74df771) |
+| warn top | not laid out | none: its last layout (tw7 at c5c842d, RTL before F2) was not signed off |
+| hand-off views | not written for either revision | base: both levels, top of `7_vt`, RTL before F2 (s14 and s17); warn: partition of pw6 alone |
 
-Run s26, `make signoff` from a clean checkout of e04a5cc (the same RTL, the
-mended slew stage), began at 06:32 UTC on 2026-12-31 and is recorded in
-[runs/signoff_s26.rst](runs/signoff_s26.rst). The base partition repeated
-s25's layout figure for figure and passed sign-off. The warn partition's
-slew and useful-skew stages routed cleanly, and its sign-off of `7_skew`
-with `--record` is SIGNOFF OPEN on its two goals alone (3,296 cells added
-against 2,200, 57.3% against 55%), with +2.5 ps of setup at SS and +6.8 ps
-of hold at FF; its figures are in `runs/signoff.csv`. The base top routed
-with no violation (4 h of detailed route) and stood in its routing repair
-when this was written; its later stages, its sign-off and the warn top
-were not run in s26's working session.
+Run s27, `make signoff` of both revisions at both levels from a clean checkout
+of 6b19a71, began at 22:37 UTC on 2026-12-31 (runs/signoff_s27.rst). From a
+clean checkout the base top takes about nine hours to its sign-off on this
+machine (s26: 1 h 40 min of partition, 40 min to global route, 3 h 15 min of
+detailed route and some 3 h of ECO stages before a sign-off of about an hour),
+more than one working session; `make signoff` started again in the same
+checkout goes on from its recorded steps.
 
-s24, at f102ff1 and b8beb79, routed both partitions of F3 without markers and
-then failed the base partition's hold ECO on 114 spacing markers, which
-0c7f626 mends (runs/signoff_s24.rst). s23 (runs/signoff_s23.rst) signed off
-the base partition of F2's RTL and ended with it.
-
-The base top in particular is not signed off at the delivered commit, nor at
-any earlier one for the stage that is handed off. The base's last complete
-sign-off (runs s14 and s17, commits d0a9251 and 74df771: SIGNOFF PASS at both
-levels) was of the top's `7_vt`. `make signoff` and `make handoff` have since
-signed off and handed off the top's `7_hold`, the hold-buffer stage, which on
-the base netlist adds one buffer and two routed nets (trial t14) and had only
-a timing sign-off there. s26 signs off `7_hold`.
-
-The layout figures in the tables below come from the runs that they name.
-The base partition's rows are s25's (F3's RTL); the other levels' layout rows
-are of the RTL before F2 and stand for those layouts until s26 replaces them
-(the base top (t13) passed sign-off with +10.5 ps of setup at SS; the warn
-partition (pw6) was open on its two goals alone, 3,131 cells added against
-2,200 and 57.2% against 55%; the warn top (tw7) was taken through trials
-only). The bench rows are of the current RTL. The earlier clean runs are s14
-and s17 (complete for the base), s18 to s20 (stopped), and s21 and s22, both
-lost with the machine before the tops' sign-off (runs/index.rst). Release 1.0
-is not declared. See "What is open".
+The stage of the top that is handed off is `7_hold`, the hold-buffer stage,
+which had only a timing sign-off on the base netlist before F2 (trial t14: one
+buffer, two routed nets). The tables below give the figures of the runs that
+they name: the partitions' rows are of the delivered RTL, the tops' layout
+rows of the RTL before F2 (marked so), and the bench rows of the delivered
+RTL. Release 1.0 is not declared. See "What is open".
 
 The RTL froze at commit 818e711 (see "RTL freeze" in the specification). The
 changes since have their reasons in the design review: F1, the scan order and
 its lockup latches, and F2 and F3, the merge. The bench's coverage is checked on
-every landing. The figures below come from the runs named in
-[runs/index.rst](runs/index.rst), at the commits given there.
+every landing. The runs and their commits are listed in
+[runs/index.rst](runs/index.rst).
 
 The locked limits in `signoff/*.limits.toml` are copies of the locked
 files, which are kept outside this repository where `signoff lock` looks
@@ -93,104 +60,110 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +10.0 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt, RTL before F2; t12: -17.2 ps); flat +1.2 ps at SS (RTL before F2) | s25, 0c7f626 (partition); t13, 7c1ce53; s14, d0a9251 and s17, 74df771 |
-| hold at SS and FF | slack >= 0 | partition +11.1 ps at SS, +6.1 ps at FF (sign-off); top +2.4 ps at FF (sign-off, RTL before F2); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins (RTL before F2) | s25, 0c7f626 (partition); t13, 7c1ce53; s14, d0a9251 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +10.0 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt, RTL before F2); flat +1.2 ps at SS (RTL before F2) | s26, e04a5cc (partition); t13, 7c1ce53; s14, d0a9251 and s17, 74df771 |
+| hold at SS and FF | slack >= 0 | partition +11.1 ps at SS, +6.1 ps at FF (sign-off); top +2.4 ps at FF (sign-off, RTL before F2); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins (RTL before F2) | s26, e04a5cc (partition); t13, 7c1ce53; s14, d0a9251 |
 | rearm accepted per cycle | 1.0 | 1.0 in the workload (both revisions, warnings on in warn); `rearm_ready` never low while all 32,768 connections are armed in random order at one word a cycle (`spread`, four passes) | bench of 909e76d (F3's RTL), both levels |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload of 909e76d |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload of 909e76d |
 | rearm visible to the sweep | within 6 cycles | 4, or 5 after a port wait | bench race, 510244c; passes in the bench of 909e76d |
 | clear written after its read | within 5 cycles | 4.5 | bench race, 510244c; passes in the bench of 909e76d |
 | port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
-| SLVT share | at most 28% of cells | 6.78% of the block's cells (the top's 4 SLVT clock cells from the port-skew stage included) | p7, t13 (`make check-vt-mix`) |
-| partition utilization | 51% base, 55% with the drop | 52.0% routed (sign-off), outline 109.512 x 122.580 um frozen | s25, 0c7f626 |
+| SLVT share | at most 28% of cells | 6.78% of the block's cells (the top's 4 SLVT clock cells from the port-skew stage included; RTL before F2) | p7, t13 (`make check-vt-mix`) |
+| partition utilization | 51% base, 55% with the drop | 52.0% routed (sign-off), outline 109.512 x 122.580 um frozen | s26, e04a5cc |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
 | pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified, every pin on its layer's tracks (`scripts/check_top_floorplan.py`) | t6, e0c0670 |
-| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels | p7; t11 |
-| port skew at port registers | 5% of the period, 47.06 ps (sign-off) | top: 45.7 ps at SS (t12: 59.6 ps) | t13, 7c1ce53; s14, d0a9251 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.57% (s25); top 1.54% (RTL before F2), both estimates: scaled typical memory view | s25, 0c7f626; t13; s14 |
-| partition size | 27,500 cells planned | 23,810 after synthesis, 24,827 placed, 3,100.5 um2 of cells | s25, 0c7f626 |
-| top size | 17,000 cells planned | 19,676 placed, 2,976 um2 at sign-off | t13 |
+| layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels (top: RTL before F2) | s26 (partition); t13 |
+| port skew at port registers | 5% of the period, 47.06 ps (sign-off) | partition 21.0 ps; top 45.7 ps at SS (RTL before F2) | s26, e04a5cc; t13, 7c1ce53; s14, d0a9251 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.57%; top 1.54% (RTL before F2), both estimates: scaled typical memory view | s26, e04a5cc; t13; s14 |
+| partition size | 27,500 cells planned | 23,810 after synthesis, 24,827 placed, 3,100.5 um2 of cells | s26, e04a5cc |
+| top size | 17,000 cells planned | 19,676 placed, 2,976 um2 at sign-off (RTL before F2) | t13 |
 
 ### Warning revision
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +3.4 ps (estimate: typical memory view); top 0.0 ps at the lockup latches (time lent), +3.8 ps elsewhere in tw6 (sign-off of 7_hold; tw4: -44.0 ps); flat 0.0 ps at SS | pw6, b5ba442; tw6, d90c02c; tw7, c5c842d |
-| hold at FF | slack >= 0 | partition +6.7 ps; top +3.6 ps (sign-off of 7_hold; tw5's 7_vt: -6.3 ps); flat +2.1 ps at FF | pw6; tw7, c5c842d |
-| port skew at port registers | 47.06 ps (sign-off) | top 38.6 ps at SS, 30.8 at TT, 26.0 at FF (sign-off `clocks` of 7_hold; tw6: 58.8 ps) | tw7, c5c842d |
-| slew at SS | 320 ps | partition 313.8 ps at worst | pw6 |
-| static IR drop | 0.75% partition, 1.75% top | partition 0.56% VDD, 0.47% VSS; top 1.58% (estimates; tw6's run left the partitions' power out) | pw6; tw4 |
-| partition utilization | 55% with the drop | 57.2% routed | pw6 |
-| cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,131 a partition; 1,034 at the top | pw5 and pw6 (one synthesis); tw0 |
-| outline and pins | those of the base | sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros or partitions, rows, grid) pass at both levels | pw6; tw6 (against the base's 7_hold of trial t14) |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +2.5 ps (sign-off of 7_skew, extracted); top (RTL before F2, not signed off) 0.0 ps at the lockup latches (time lent), +3.8 ps elsewhere (sign-off run of 7_hold); flat 0.0 ps at SS (RTL before F2) | s26, e04a5cc; tw6, d90c02c; tw7, c5c842d |
+| hold at FF | slack >= 0 | partition +6.8 ps at FF, +15.0 ps at SS (sign-off); top +3.6 ps (sign-off run of 7_hold, RTL before F2); flat +2.1 ps at FF (RTL before F2) | s26, e04a5cc; tw7, c5c842d |
+| port skew at port registers | 47.06 ps (sign-off) | top 38.6 ps at SS, 30.8 at TT, 26.0 at FF (sign-off `clocks` of 7_hold, RTL before F2) | tw7, c5c842d |
+| slew at SS | 320 ps | partition: sign-off `electrical` passes (s26 kept no worst figure); top 494 ps into two hold buffers (tw7, RTL before F2), see "What is open" | s26, e04a5cc; tw7 |
+| static IR drop | 0.75% partition, 1.75% top | partition 0.573% (estimate: scaled typical memory view); top 1.58% (estimate; tw4's run left the partitions' power out, RTL before F2) | s26, e04a5cc; tw4 |
+| partition utilization | 55% with the drop | 57.3% routed (open, `signoff/pending`) | s26, e04a5cc |
+| cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,296 a partition (open, `signoff/pending`); 1,034 at the top (RTL before F2) | s26, e04a5cc; tw0 |
+| outline and pins | those of the base | sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros or partitions, rows, grid) pass at both levels | s26 (partition); tw6 (against the base's 7_hold of trial t14, RTL before F2) |
 | throughput | 1.0 rearm and 1.0 word a cycle, 64-cycle sweep | 1.0, 1.0 (both types), 64 cycles on the warn bench, the workload with warnings on taking 6,778 words in 6,778 cycles | bench of 909e76d (F3's RTL), both levels |
 
 ## What is open
 
-- Only the base partition is signed off at this commit (s25), and release
-  1.0 is not declared. The merge changes (design review F2 and F3) need both
-  tops and the warn partition laid out and signed off again; s25's layouts
-  were lost with its machine, and s26 lays them out again
-  (runs/signoff_s26.rst).
-- Warn partition of F3's RTL: its routed layout (the same in s24 and s25)
-  has 49 pins over the 320 ps slew limit at SS after the SLVT swaps, on six
-  long nets of placement buffers whose wire, not their driver, sets the
-  slew (s23's layout of F2's RTL had fewer, under 342 ps, which resizing
-  mended). The slew stage now splits such a net with a buffer at its far
-  loads (81711fd), and on s25's `7_vt` it left no pin over the limit. The
-  useful-skew stage after it then failed twice on that database: its
-  detailed route's first pass rose to 1.3 million violations and the
-  router crashed. A plain detailed route of that `7_slew`, with no edit,
-  rose the same way, and of `7_vt` did not, so the slew stage's database is
-  what the router cannot take up again. That stage extracted the level
-  before writing its database, which the hold ECO (whose database routes
-  again) does the other way round. a58fdce writes first: run on s25's
-  `7_vt`, it mended the same pins, and a plain detailed route of its
-  `7_slew` stood at 38 violations at 30% of its first pass, as `7_vt`'s
-  did. The skew stage, the GDS and the sign-off of the warn partition have
-  not been run on it; s26 runs them (runs/signoff_s26.rst). A slew margin in the flow's own repair, which
-  would keep these nets out of the ECO stages, is the other way; either
-  needs the warn partition's stages after `7_vt` run again. The warning revision also waits on the
-  transport firmware team's approval of the warning semantics. The
-  specification, interface and model cover both revisions (200 model
-  tests pass), the review of the drop's plan is in the design review (W1 to
-  W9), `eco/warn/` holds the RTL and bench patches that `make warn-sources`
-  applies to copies under `build/warn/src`, and `make ci-warn` runs the warn
-  bench at both levels on every landing.
+- Layout of the delivered RTL: the base top's ECO stages after its detailed
+  route, its sign-off of `7_hold` with `--record` and the shift-hop report;
+  the warn top's layout and sign-off on the warn partition's views of
+  `7_skew`; both revisions' hand-off views (`make handoff`, `make REV=warn
+  handoff`) and their comparison (`make check-revisions`). s27 runs them.
+  Release 1.0 is not declared: it waits on these. `signoff run --release`
+  passed on both base levels of the RTL before F2 (s14) and fails on the
+  warn partition on its two goals.
+- Warn partition goals: 3,296 cells added at synthesis against the sheet's
+  2,200, and 57.3% routed against 55% in the frozen outline (s26). No
+  logic is added or cut for size; both stand in `signoff/pending`.
+- Warn partition margins are thin: +2.5 ps of setup at SS and +6.8 ps of
+  hold at FF in sign-off (s26). They come from stages on the routed
+  database that the base partition does not run: the SLVT swaps in four
+  rounds on sign-off's extraction, the slew repair (s26: four drivers
+  resized, and the nets `place9379` and `place9786` split by a buffer at
+  their far loads, since their wire and not their driver set the slew) and
+  useful skew at capture registers. The row's group stage of the warning
+  RTL has little room, and its group registers can stand far from their
+  logic. The warning revision also waits on the transport firmware team's
+  approval of the warning semantics. The specification, interface and
+  model cover both revisions, the review of the drop's plan is in the
+  design review (W1 to W9), `eco/warn/` holds the RTL and bench patches
+  that `make warn-sources` applies to copies under `build/warn/src`, and
+  `make ci-warn` runs the warn bench at both levels on every landing.
+- Warn top: its flow differs from the base's in three steps, each made for
+  a miss of an earlier layout (runs/top_warn.rst). The tree is built on
+  copies of the partition views whose clock path is the median of the
+  port registers' arrivals (`flow/tmr_store/cts_views.py`); the tree step
+  copies a level-2 buffer beside its late port-register leaves
+  (`flow/tmr_store/port_branch.tcl`, which finds no branch in the base);
+  and the hold-buffer stage buffers a partition input pin under 28 ps by
+  the view, at the pin (tw7's sign-off failed `electrical` on 494 ps of
+  slew at SS, limit 320, into two such buffers placed at the partition's
+  corner, some 200 um from their driver; the stage's placement pass on
+  tw7 then put them beside their pins, and no route or sign-off followed). The cell goal (1,034 cells added at the top
+  against the sheet's few hundred: the window registers of `tmr_regs`,
+  tw0) stands in `signoff/pending`. Flat timing read two partition input
+  paths about 20 ps worse than the views; the gap was not traced.
 - The merge costs the rearm port cycles in two cases, both stated in the
   interface ("Rearm port"): one cycle when the fourth rearm of a run of held
   rearms waits, which only a stream of rearms into one macro makes, and two
   cycles one sweep after a row's second port loss in a row. The model's
   burst study with a rearm of one connection of macro 0 at every accept edge
   gives 275 low cycles while 32,767 expired entries drain (220 gap, 56
-  record, one cycle both), all reported 131 cycles before the alias point
-  (262 low cycles with F2's gap at the second rearm). Arms of all 32,768
-  connections in random order at one word a cycle, timeout 0 and
-  `expiry_ready` high, keep `rearm_ready` high throughout in the model
-  (eight seeds, both revisions) and in the bench's `spread` test (four
-  passes, both revisions, both levels); with F2's rule every model seed
-  lowered it one to five times. The rule's odds still allow a gap under such
-  traffic: four words in a row for one macro of one partition after a clear
-  held back the first.
+  record, one cycle both), all reported 131 cycles before the alias point.
+  Arms of all 32,768 connections in random order at one word a cycle,
+  timeout 0 and `expiry_ready` high, keep `rearm_ready` high throughout in
+  the model (eight seeds, both revisions) and in the bench's `spread` test
+  (four passes, both revisions, both levels). The rule's odds still allow
+  a gap under such traffic: four words in a row for one macro of one
+  partition after a clear held back the first.
 - Bench run time: sign-off notes that the warn bench's runs take longer than
   its 40 s (126 s at the top and 63 s at the partition in all, on a loaded
   machine, for 909e76d), which makes `gatesim` and `mutants` slow; the base
-  bench's took 84 s and 61 s of wall time. `hog_expiry` prints negative
-  "cycles after its deadline" for some victims. The bench's class-time
-  model knows a class's phase only to within the crossing of a `RATE`
-  write (the edge where the write takes effect is not seen at the ports),
-  so each deadline lies between two edges, and the figure and the check
-  count from the later one. A trace of `+test=hog +seed=10` at both levels,
-  with the design's own class time read beside the model, put the edge
-  that the bench uses 107 cycles (class 2 at `RATE` 0xFFFF, 43 of crossing
-  and one 64-cycle tick of arm phase) and 44 cycles (class 3) after the
-  design's, and the real latencies at 49 and 16 cycles, within the
-  "Delivery" bound of one sweep plus 18 cycles. The check is therefore
-  looser than that bound by the same amount: a latency of about 190 cycles
-  in class 2 would pass it. Arming the victim while the model's two class
-  times agree would remove the tick, not the crossing. The bench is
-  unchanged.
+  bench's took 84 s and 61 s of wall time.
+- `hog_expiry`'s check is looser than the "Delivery" bound of one sweep
+  plus 18 cycles. The bench's class-time model knows a class's phase only
+  to within the crossing of a `RATE` write (the edge where the write takes
+  effect is not seen at the ports), so each deadline lies between two
+  edges, and the figure and the check count from the later one; some
+  victims print a negative "cycles after its deadline". A trace of
+  `+test=hog +seed=10` at both levels, with the design's own class time
+  read beside the model, put the edge that the bench uses 107 cycles
+  (class 2 at `RATE` 0xFFFF: 43 of crossing and one 64-cycle tick of arm
+  phase) and 44 cycles (class 3) after the design's, and the real
+  latencies at 49 and 16 cycles, within the bound; a latency of about 190
+  cycles in class 2 would pass the check. Arming the victim while the
+  model's two class times agree would remove the tick, not the crossing.
 - The shift constraints time chain 2's hops between `core_clk` and
   `apb_pclk` as synchronous paths for setup and hold, with the crossing
   exceptions on the bridge's registers alone. Sign-off's `slack` check
@@ -205,72 +178,11 @@ every landing, and reports when the locked files are not found.
   (apb_pclk to core_clk); hold was +5.48, +5.33 and +5.25 ns and +4.54,
   +4.65 and +4.71 ns on those two hops, and the tightest hold of the four
   path ends was into `scan_lockup_apb_chain2`: +106.8, +75.0 and +52.9 ps.
-  No hop missed. The figures of F3's tops come with their sign-off, which
-  neither top has had yet.
-- Warn partition (run pw6, `make warn-partition`, sign-off of `7_skew`):
-  setup, hold, slew and drop pass, with thin margins (+3.4 ps of setup at
-  SS, +6.7 ps of hold at FF, 313.8 ps of slew against 320). They came from
-  stages on the routed database that the base partition does not run: SLVT
-  swaps in four rounds, a slew repair that made one scan flop an SDFHx2,
-  and useful skew at `u_extract.group_best[34]` (two clock buffers, and
-  three on its scan input for hold), which stood at -20.5 ps after the
-  swaps. The miss followed the tree and the routes (pw5, with the same
-  placement and another tree, read -7.9 ps there before its swaps): the
-  row's group stage of the fourth RTL form has little room, and its group
-  registers can stand far from their logic.
-- Warn partition goals: 3,131 cells added at synthesis against the
-  sheet's 2,200 and 57.2% routed against 55% in the frozen outline. No
-  logic is added or cut for size; both stand in `signoff/pending`.
-- Warn top (runs tw3 to tw7, on pw6's views of `7_skew`): placed on the
-  base top's floorplan, routed, and taken through the routing repair and
-  the post-route stages. The repair runs in two passes (`make
-  tmr_store-route-fix`); the first stopped twice with DRT-1231 on flop
-  pins across a router worker's edge in tw4 and in tw5 and ran again with
-  their nets, and the second moved a scan flop off a VSS via stack that a
-  marker's pin lay under, then routed clean. In tw4 the tree was balanced
-  to the warn partition view's latest register and sign-off missed setup
-  by 44.0 ps at the lockup latches into `u_part4`; the tree is now built
-  on copies of the views with the port registers' median as their clock
-  path (`flow/tmr_store/cts_views.py`, warn only), and the hold-buffer
-  stage (`make tmr_store-hold`, `7_hold`, both revisions) takes the hold
-  misses that the swaps leave. tw6 then failed port skew (58.8 ps at SS):
-  82 port registers below one level-2 buffer of the register tree
-  (`clkbuf_2_1__f_core_clk_regs`, 273 registers) stood late, already in the
-  tree's own estimate before repair. The tree step now copies such a
-  buffer, driven from its own input, beside its late leaves
-  (`flow/tmr_store/port_branch.tcl`; in the base it finds no branch and
-  leaves the database unchanged); in tw7 it moved 8 leaves with 83 late
-  port registers, and sign-off's port skew passes at all three corners
-  (38.6, 30.8 and 26.0 ps). Flat timing now counts the port budgets from
-  the register that the top's own session picks (`scripts/flat_reference.tcl`),
-  and the hold-buffer stage buffers a partition's input pins under 28 ps by
-  the view, since flat timing read two such paths about 20 ps worse than
-  the views; the gap itself was not traced. The cell goal (1,034 cells
-  added against the sheet's few hundred: the window registers of
-  `tmr_regs`) stands in `signoff/pending`. tw7's complete sign-off failed
-  `electrical` on 494 ps of slew at SS (limit 320) into the two hold
-  buffers of `u_part3/exp_credit`, which the hold-buffer stage had placed
-  at the partition's corner, some 200 um from their driver. The stage now
-  places a partition pin's buffers at the pin; its placement pass on tw7
-  puts them beside their pins, and its route and sign-off come with s21.
-  See runs/top_warn.rst.
-- Hand-off and release: `make REV=warn handoff-partition` wrote the warn
-  partition's views from pw6's `7_skew`, `check_handoff` passed on them,
-  and `scripts/check_revisions.py` found the base and warn partition
-  abstracts equal in outline and in all 241 pins (285 port shapes); the
-  top level's comparison (`make check-revisions`) waits on the warn top's
-  views. `make signoff` builds both revisions (the warn partition from the
-  base partition's floorplan beside the base's chain), signs off all four
-  levels, runs the own checks of each revision and writes both revisions'
-  hand-off views and their comparison. Its first run (s17, commit 74df771)
-  gave the base levels and the warn partition, and lost the warn top to
-  the out-of-memory killer; s18 and s19 were not carried to their end. The
-  top routing steps now take a lock in the build folder, so that the two
-  tops do not route side by side on this machine's 47 GB. `signoff run
-  --release` passes on both base levels on p7's and t13's databases (s14)
-  and fails on the warn partition on its two goals (s17); it was not run
-  on the warn top. Release 1.0 is not declared: it waits on a whole
-  clean-checkout run of both revisions.
+  No hop missed. The report has not run on a top of the delivered RTL.
+- `make signoff`'s sign-off step of the top runs without `--record`, so
+  its `record` check compares the top's figures with those of t13 (RTL
+  before F2) in `runs/signoff.csv`; the top's sign-off is therefore run
+  again with `--record`, as the warn partition's was in s26.
 - The stitching lets a top segment end on a flop of a late clock-gated
   branch: in t13 the last flop of chain 4, which drives `scan_out[4]`,
   stood 61.8 ps after the registers' mean at SS, and the port-skew stage
