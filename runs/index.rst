@@ -480,10 +480,10 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - e04a5cc
    * - s27
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout of 6b19a71 (the RTL and flow of e04a5cc), from 22:37 on 2026-12-31 (see signoff_s27.rst)
-     - 
-     - 
-     - 
+     - make signoff of both revisions from a clean checkout of 6b19a71 (the RTL and flow of e04a5cc), from 22:37 on 2026-12-31 (see signoff_s27.rst): base partition SIGNOFF PASS and warn partition SIGNOFF OPEN on its two goals alone, both figure for figure as s26; base top in its detailed route's last pass at 03:45
+     - +10.0 ps at SS (base partition); +2.5 ps at SS (warn partition)
+     - 0
+     - +6.1 ps at FF (base partition); +6.8 ps at FF (warn partition)
      - 
      - 
      - 

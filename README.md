@@ -22,14 +22,18 @@ and F3) and has not changed since. Each level stands as follows.
 
 | level | with the delivered RTL | last finished sign-off or hand-off |
 |---|---|---|
-| base partition | **SIGNOFF PASS** of `7_eco` | s26 at e04a5cc, as s25 at 0c7f626 figure for figure |
-| warn partition | SIGNOFF OPEN on its two goals in `signoff/pending` alone (sign-off of `7_skew` with `--record`); every other check passes | s26 at e04a5cc |
+| base partition | **SIGNOFF PASS** of `7_eco` | s27 at 6b19a71, as s26 at e04a5cc and s25 at 0c7f626, figure for figure |
+| warn partition | SIGNOFF OPEN on its two goals in `signoff/pending` alone (sign-off of `7_skew`); every other check passes, `record` among them | s27 at 6b19a71, as s26 at e04a5cc (with `--record`), figure for figure |
 | base top | not signed off: routed with no violation in s25 and s26, whose build folders were lost with their machines before its ECO stages ended | SIGNOFF PASS of `7_vt` with the RTL before F2 (t13; s14 at d0a9251, s17 at 74df771) |
 | warn top | not laid out | none: its last layout (tw7 at c5c842d, RTL before F2) was not signed off |
 | hand-off views | not written for either revision | base: both levels, top of `7_vt`, RTL before F2 (s14 and s17); warn: partition of pw6 alone |
 
 Run s27, `make signoff` of both revisions at both levels from a clean checkout
-of 6b19a71, began at 22:37 UTC on 2026-12-31 (runs/signoff_s27.rst). From a
+of 6b19a71, began at 22:37 UTC on 2026-12-31 (runs/signoff_s27.rst). By
+03:45 it had repeated s26's sign-off of both partitions figure for figure,
+and the base top's detailed route stood at 5 violations in its last pass;
+the warn top's steps are held until the base top's routing repair has run,
+so that the two tops do not route side by side. From a
 clean checkout the base top takes about nine hours to its sign-off on this
 machine (s26: 1 h 40 min of partition, 40 min to global route, 3 h 15 min of
 detailed route and some 3 h of ECO stages before a sign-off of about an hour),
@@ -60,8 +64,8 @@ every landing, and reports when the locked files are not found.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +10.0 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt, RTL before F2); flat +1.2 ps at SS (RTL before F2) | s26, e04a5cc (partition); t13, 7c1ce53; s14, d0a9251 and s17, 74df771 |
-| hold at SS and FF | slack >= 0 | partition +11.1 ps at SS, +6.1 ps at FF (sign-off); top +2.4 ps at FF (sign-off, RTL before F2); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins (RTL before F2) | s26, e04a5cc (partition); t13, 7c1ce53; s14, d0a9251 |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +10.0 ps (sign-off, extracted); top +10.5 ps at SS (sign-off of 7_vt, RTL before F2); flat +1.2 ps at SS (RTL before F2) | s26, e04a5cc and s27, 6b19a71 (partition); t13, 7c1ce53; s14, d0a9251 and s17, 74df771 |
+| hold at SS and FF | slack >= 0 | partition +11.1 ps at SS, +6.1 ps at FF (sign-off); top +2.4 ps at FF (sign-off, RTL before F2); flat met, +2.4 ps at FF at worst, +16.8 ps at FF through partition pins (RTL before F2) | s26, e04a5cc and s27, 6b19a71 (partition); t13, 7c1ce53; s14, d0a9251 |
 | rearm accepted per cycle | 1.0 | 1.0 in the workload (both revisions, warnings on in warn); `rearm_ready` never low while all 32,768 connections are armed in random order at one word a cycle (`spread`, four passes) | bench of 909e76d (F3's RTL), both levels |
 | expiry delivered per cycle | 1.0 | 1.0 | bench workload of 909e76d |
 | sweep of all entries | 64 cycles (at most 128) | 64 cycles | bench workload of 909e76d |
@@ -69,27 +73,27 @@ every landing, and reports when the locked files are not found.
 | clear written after its read | within 5 cycles | 4.5 | bench race, 510244c; passes in the bench of 909e76d |
 | port budgets | rearm in 470, expiry out 425, bus 510 each way, APB 4.0 ns | in the constraints; sign-off `sdc` passes at the partition, early sign-off at the top | p6; CI |
 | SLVT share | at most 28% of cells | 6.78% of the block's cells (the top's 4 SLVT clock cells from the port-skew stage included; RTL before F2) | p7, t13 (`make check-vt-mix`) |
-| partition utilization | 51% base, 55% with the drop | 52.0% routed (sign-off), outline 109.512 x 122.580 um frozen | s26, e04a5cc |
+| partition utilization | 51% base, 55% with the drop | 52.0% routed (sign-off), outline 109.512 x 122.580 um frozen | s26, e04a5cc and s27, 6b19a71 |
 | block outline | rectangle, 1.6 to 1 | 500 x 312.5 um, 1.600 | t4, 592bca0 |
 | plain channels | at most 12 um | 10.1 um | t2, a94be1f |
 | pin edges | bus west in, east out; rearm and expiry north; APB and scan south | as specified, every pin on its layer's tracks (`scripts/check_top_floorplan.py`) | t6, e0c0670 |
 | layers | partition M1 to M6, top M1 to M7, M8 and M9 power | sign-off `routing` passes at both levels (top: RTL before F2) | s26 (partition); t13 |
-| port skew at port registers | 5% of the period, 47.06 ps (sign-off) | partition 21.0 ps; top 45.7 ps at SS (RTL before F2) | s26, e04a5cc; t13, 7c1ce53; s14, d0a9251 |
-| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.57%; top 1.54% (RTL before F2), both estimates: scaled typical memory view | s26, e04a5cc; t13; s14 |
-| partition size | 27,500 cells planned | 23,810 after synthesis, 24,827 placed, 3,100.5 um2 of cells | s26, e04a5cc |
+| port skew at port registers | 5% of the period, 47.06 ps (sign-off) | partition 21.0 ps; top 45.7 ps at SS (RTL before F2) | s26, e04a5cc and s27, 6b19a71; t13, 7c1ce53; s14, d0a9251 |
+| static IR drop | 2.5% per rail (0.75% partition, 1.75% top) | partition 0.57%; top 1.54% (RTL before F2), both estimates: scaled typical memory view | s26, e04a5cc and s27, 6b19a71; t13; s14 |
+| partition size | 27,500 cells planned | 23,810 after synthesis, 24,827 placed, 3,100.5 um2 of cells | s26, e04a5cc and s27, 6b19a71 |
 | top size | 17,000 cells planned | 19,676 placed, 2,976 um2 at sign-off (RTL before F2) | t13 |
 
 ### Warning revision
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +2.5 ps (sign-off of 7_skew, extracted); top (RTL before F2, not signed off) 0.0 ps at the lockup latches (time lent), +3.8 ps elsewhere (sign-off run of 7_hold); flat 0.0 ps at SS (RTL before F2) | s26, e04a5cc; tw6, d90c02c; tw7, c5c842d |
-| hold at FF | slack >= 0 | partition +6.8 ps at FF, +15.0 ps at SS (sign-off); top +3.6 ps (sign-off run of 7_hold, RTL before F2); flat +2.1 ps at FF (RTL before F2) | s26, e04a5cc; tw7, c5c842d |
+| setup at SS with OCV | 941.2 ps, slack >= 0 | partition +2.5 ps (sign-off of 7_skew, extracted); top (RTL before F2, not signed off) 0.0 ps at the lockup latches (time lent), +3.8 ps elsewhere (sign-off run of 7_hold); flat 0.0 ps at SS (RTL before F2) | s26, e04a5cc and s27, 6b19a71; tw6, d90c02c; tw7, c5c842d |
+| hold at FF | slack >= 0 | partition +6.8 ps at FF, +15.0 ps at SS (sign-off); top +3.6 ps (sign-off run of 7_hold, RTL before F2); flat +2.1 ps at FF (RTL before F2) | s26, e04a5cc and s27, 6b19a71; tw7, c5c842d |
 | port skew at port registers | 47.06 ps (sign-off) | top 38.6 ps at SS, 30.8 at TT, 26.0 at FF (sign-off `clocks` of 7_hold, RTL before F2) | tw7, c5c842d |
-| slew at SS | 320 ps | partition: sign-off `electrical` passes (s26 kept no worst figure); top 494 ps into two hold buffers (tw7, RTL before F2), see "What is open" | s26, e04a5cc; tw7 |
-| static IR drop | 0.75% partition, 1.75% top | partition 0.573% (estimate: scaled typical memory view); top 1.58% (estimate; tw4's run left the partitions' power out, RTL before F2) | s26, e04a5cc; tw4 |
-| partition utilization | 55% with the drop | 57.3% routed (open, `signoff/pending`) | s26, e04a5cc |
-| cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,296 a partition (open, `signoff/pending`); 1,034 at the top (RTL before F2) | s26, e04a5cc; tw0 |
+| slew at SS | 320 ps | partition 315.9 ps at worst (sign-off, SS); top 494 ps into two hold buffers (tw7, RTL before F2), see "What is open" | s27, 6b19a71; tw7 |
+| static IR drop | 0.75% partition, 1.75% top | partition 0.50% VDD, 0.57% VSS (estimate: scaled typical memory view); top 1.58% (estimate; tw4's run left the partitions' power out, RTL before F2) | s27, 6b19a71; tw4 |
+| partition utilization | 55% with the drop | 57.3% routed (open, `signoff/pending`) | s26, e04a5cc and s27, 6b19a71 |
+| cells the drop adds | about 2,200 a partition, a few hundred at the top | 3,296 a partition (open, `signoff/pending`); 1,034 at the top (RTL before F2) | s26, e04a5cc and s27, 6b19a71; tw0 |
 | outline and pins | those of the base | sign-off `frozen` (pins, pin order, outline) and the frozen-floorplan check (macros or partitions, rows, grid) pass at both levels | s26 (partition); tw6 (against the base's 7_hold of trial t14, RTL before F2) |
 | throughput | 1.0 rearm and 1.0 word a cycle, 64-cycle sweep | 1.0, 1.0 (both types), 64 cycles on the warn bench, the workload with warnings on taking 6,778 words in 6,778 cycles | bench of 909e76d (F3's RTL), both levels |
 
