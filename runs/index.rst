@@ -480,7 +480,7 @@ view are estimates. Area is standard-cell area without taps, in um2.
      - e04a5cc
    * - s27
      - both levels of both revisions
-     - make signoff of both revisions from a clean checkout of 6b19a71 (the RTL and flow of e04a5cc), from 22:37 on 2026-12-31 (see signoff_s27.rst): base partition SIGNOFF PASS and warn partition SIGNOFF OPEN on its two goals alone, both figure for figure as s26; base top in its detailed route's last pass at 03:45
+     - make signoff of both revisions from a clean checkout of 6b19a71 (the RTL and flow of e04a5cc), from 22:37 on 2026-12-31 (see signoff_s27.rst): base partition SIGNOFF PASS and warn partition SIGNOFF OPEN on its two goals alone, both figure for figure as s26; base top routed with no violation (3 h 13 min of detailed route) and in its routing repair at 04:10
      - +10.0 ps at SS (base partition); +2.5 ps at SS (warn partition)
      - 0
      - +6.1 ps at FF (base partition); +6.8 ps at FF (warn partition)

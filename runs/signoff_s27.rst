@@ -103,9 +103,19 @@ Times are UTC, from the step records.
        second, then 717, 80, 35, 34, 32, 32 (s26: 6,580, 1,123, 878, 92,
        35, 34, 32, 32, on the same global route figures); the stubborn-tile
        pass, the ninth, at 16 violations and 30 GB at 50% at 03:18
+   * - base top: detailed route ends, finish (``6_final``)
+     - to 04:05
+     - the stubborn-tile pass ended with no violation (3 h 13 min of
+       detailed route in all, 30.4 GB at its peak)
+   * - base top: sign-off's extraction of ``6_final``, hold-cell trim
+     - 04:05 to 04:08
+     - ``7_trim``: no setup endpoint under the trim's 5 ps margin at SS,
+       so no hold cell was taken
+   * - warn top: partition views
+     - 02:28 to 04:08
+     - held by the watch until 04:05, then written
 
-At 03:45, when this record was written, the stubborn-tile pass stood at 5
-violations at 80% (30 GB). The warn top's first step (its partition views)
-had started at 02:28 and was held by the watch. The base top's finish,
-trim, routing repair and later ECO stages, its sign-off and the warn top
-follow; a working session ends at about 06:35.
+At 04:10, when this record was written, the base top's routing repair
+(``7_route``) was in its first pass and the warn top in its synthesis. The
+base top's later ECO stages, its sign-off and the warn top follow; a working
+session ends at about 06:35.

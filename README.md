@@ -30,8 +30,8 @@ and F3) and has not changed since. Each level stands as follows.
 
 Run s27, `make signoff` of both revisions at both levels from a clean checkout
 of 6b19a71, began at 22:37 UTC on 2026-12-31 (runs/signoff_s27.rst). By
-03:45 it had repeated s26's sign-off of both partitions figure for figure,
-and the base top's detailed route stood at 5 violations in its last pass;
+04:10 it had repeated s26's sign-off of both partitions figure for figure,
+and the base top had routed with no violation and stood in its routing repair;
 the warn top's steps are held until the base top's routing repair has run,
 so that the two tops do not route side by side. From a
 clean checkout the base top takes about nine hours to its sign-off on this
